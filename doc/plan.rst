@@ -1,0 +1,296 @@
+Urchin-DCA specification
+========================
+
+Urchin-DCA is the direct-cache-access router of one PCIe/CXL stack. It takes
+posted 64-byte writes from four root ports, looks up the affinity of each
+write's queue, maps the queue's core to the LLC slice or the L2 that should
+receive the line, and injects the write at one of four mesh stops. A tracker
+holds back a write whose target has moved until the earlier writes of its
+queue are acknowledged, so the order of a queue's writes holds across slices
+while the queue migrates. A learner watches core reads on two snoop feeds and
+retrains the affinity entries. Configuration arrives on a register ring that
+runs on its own clock.
+
+The block is one flat ASAP7 partition at 1.35 GHz (740 ps) with 24 SRAM macros.
+The ports and the register map are in the interface document (Urchin-DCA
+interface).
+
+Sizes
+-----
+
+=====================  =======  ==============================================
+name                   value    meaning
+=====================  =======  ==============================================
+``TRACKER_ENTRIES``    96       tracker entries, the sizing parameter (16 to 128)
+ports                  4        root ports and mesh stops
+payload buffer         8        entries per root port
+credits                16       initial credits of each mesh stop
+hit queue              4        learner hits waiting for an update
+count width            10 bits  writes in flight per tracker entry
+queues                 2,048    11-bit queue handle
+cores, slices          128      7-bit core and slice numbers
+=====================  =======  ==============================================
+
+Normal operation
+----------------
+
+Numbering and hashes
+~~~~~~~~~~~~~~~~~~~~
+
+* Slice ``s`` (0 to 127) belongs to mesh stop ``s[6:5]``. Stop 0 is the
+  westmost, so the slices of one stop are neighbours on the mesh.
+* The queue hash gives a disabled queue its slice:
+  ``qhash(qh) = qh[6:0] ^ {3'b000, qh[10:7]}``.
+* The page number of a snoop is its line address without the line-in-page
+  bits, ``page = addr[45:6]`` (4 KB pages, 64-byte lines).
+* The ring-page hash gives the ring-table index of a page:
+  ``rhash(page) = page[10:0] ^ page[21:11] ^ page[32:22] ^ {4'b0000, page[39:33]}``.
+  The entry lies in ring-table bank ``rhash[2:0]``, row ``rhash[10:3]``.
+
+Affinity entry
+~~~~~~~~~~~~~~
+
+Each root port has its own copy (replica) of the affinity table, four
+256x64 banks. Queue ``q`` lies in bank ``q[1:0]``, row ``q[9:2]``, and in the
+low (``q[10]`` = 0) or high half of the 64-bit word. The 32-bit entry:
+
+=======  ==========  ======================================
+bits     field       meaning
+=======  ==========  ======================================
+6:0      current     core that reads the queue
+14:8     candidate   core seen reading instead
+19:16    confidence  reads by the candidate so far
+31       enable      the entry is trained
+=======  ==========  ======================================
+
+Other bits are written as zero and ignored.
+
+Target
+~~~~~~
+
+The target of a write is 9 bits, ``{home, push, slice[6:0]}``.
+
+* An enabled entry gives ``{0, map[current].push, map[current].slice}``
+  through the slice map.
+* A disabled entry gives ``{1, 0, qhash(qh)}``. Every write of a disabled
+  queue therefore goes to one slice, so a queue that has never been trained
+  keeps its order like any other (see the design review, second round, case 3).
+
+The stop is ``slice[6:5]``. ``msM_slice`` and ``msM_push`` carry the target's
+slice and push bit, and ``msM_tag`` carries the tracker entry of the write.
+
+Pipeline
+~~~~~~~~
+
+Edges are counted from the edge at which ``rpP_valid`` and ``rpP_ready`` are
+both high (edge 0).
+
+=====  ======================================================================
+edge   stage
+=====  ======================================================================
+0      Accept. The payload enters the buffer entry that the registered write
+       pointer selects. The handle enters the lookup pipeline.
+1      The affinity bank ``qh[1:0]`` samples row ``qh[9:2]``, unless the handle
+       equals the previous lookup's handle on this port, in which case the
+       entry held from that lookup is reused and the bank stays idle.
+2      The entry (half ``qh[10]``) is registered in the port's column. A skid
+       register keeps a read word whose stage is held by a stall.
+3      Centre: the target (slice map read) and the tracker hit vector are
+       registered.
+4      Decision. The write commits if it wins its stop, the stop has a credit
+       and the tracker allows it. The commit, the entry and each entry's
+       increments are registered.
+5      Tracker counts update. The port's launch register is loaded from the
+       buffer entry and the buffer entry is freed.
+6      The stop's output register is loaded through the centre select and
+       ``msM_valid`` rises for one cycle.
+=====  ======================================================================
+
+A write that does not commit at its decision stays there and holds every
+later write of its port in the stages behind it, so a port's writes commit in
+the order accepted. Without contention, ``msM_valid`` rises at edge 6, which is
+the latency bound of six cycles.
+
+``rpP_ready`` is a register. It is high when the payload buffer has room for
+one more write whatever happens in the current cycle: it is computed from the
+buffer occupancy after the current edge plus one possible accept, never from
+``rpP_valid``. The buffer entries are loaded through clock gates whose enables
+come from the registered write pointer and ``rpP_ready``, so the 335 ps input
+budget never reaches a gate enable. The data of an entry is loaded whenever the
+pointer selects it and ready is high; ``rpP_valid`` only moves the pointer.
+
+Stops and credits
+~~~~~~~~~~~~~~~~~
+
+Each stop takes at most one write per cycle. Among the ports whose writes the
+tracker allows, each stop grants one in round-robin order, and only while its
+credit count is above zero. A grant takes one credit. Each cycle in which
+``msM_credit`` is high returns one credit; it is counted one cycle after the
+pin is sampled. After a fabric reset every stop has 16 credits. The block
+never injects without a credit.
+
+Each write is acknowledged once by ``msM_ack_valid`` with its entry's tag on
+some stop's ack port, in any order and at any later time. Each ack port takes
+one ack per cycle.
+
+Tracker
+~~~~~~~
+
+Each entry ``e`` holds ``valid``, ``qh``, ``target``, ``count``, ``drain``,
+``owner`` (a port) and ``reserved``. At most one valid entry holds a given
+handle. An entry keeps its handle while its count is zero, so a queue that
+pauses keeps its entry.
+
+The hit vector of a write is registered at edge 3 and held, with the write,
+for as long as stalls keep it before its decision. Every cycle each held vector
+sets the bit of an entry that is given to its handle at that edge, and clears
+the bit of an entry that is given to another handle.
+
+At its decision, a write of queue ``q`` with target ``t`` on port ``p`` is
+allowed when one of these holds:
+
+1. It hits entry ``e``, ``e`` is not reserved, ``e.drain`` is clear, ``t``
+   equals ``e.target`` and ``e`` is not near its maximum count.
+2. It hits entry ``e``, ``e`` is not reserved, ``e`` is zero, and ``e.drain``
+   is clear or ``e.owner`` is ``p``. Committing replaces ``e.target`` by ``t``
+   and clears ``e.drain``.
+3. It hits no entry, and an entry is free. Committing gives the entry to ``q``
+   with target ``t``. At most one write allocates in a cycle; when several
+   ports miss, the one that allocates is chosen in round-robin order.
+4. It hits no entry, an entry ``e`` is reserved for ``p``, and ``e`` is zero.
+   Committing gives ``e`` to ``q`` with target ``t`` and clears its drain and
+   reserved bits.
+
+Otherwise the write waits, and:
+
+* If it hits ``e`` with a different target, ``e`` is not zero and
+  ``e.drain`` is clear, it sets ``e.drain`` and makes ``p`` the owner. The
+  drain bit holds back later writes with the old target, so the count reaches
+  zero within one ack round trip, and the owner then has the first commit.
+  A write that finds another port's drain waits, and claims the drain as soon
+  as the owner has committed, so waiting ports take turns.
+* If it hits no entry, no entry is free and port ``p`` holds no reservation,
+  it reserves a victim: the next entry, in round-robin order, that is valid and
+  has neither drain nor reserved set. The victim gets drain and reserved with
+  owner ``p``. Writes that hit a reserved entry wait, so it drains, and when its
+  count is zero it is given to port ``p``'s queue. Writes of the victim's queue
+  then miss, and allocate or reserve in turn. A reservation is withdrawn when
+  port ``p`` commits by another rule, which clears the entry's reserved and
+  drain bits.
+
+Definitions:
+
+* ``e`` is zero when its registered count is zero and it received no commit at
+  the previous decision. Its count does not yet include that commit.
+* ``e`` is near its maximum when its count is 1,016 or more, which leaves room
+  for the four commits not yet counted and four more.
+* ``e`` is free when it is not valid, or when it is zero, has neither drain nor
+  reserved set, and no held hit vector points to it.
+
+Within one cycle, writes from several ports to one entry are resolved in port
+order. The lowest port that the rules allow sets the entry's target for that
+cycle, and a higher port is allowed only if its target equals that one and its
+own rule allows it. Two ports with one handle and one target can therefore
+commit to one entry in one cycle (they do only if they go to different
+stops, which one target never does, so in practice they commit in successive
+cycles). With different targets the lower port goes first.
+
+A write that the tracker refuses makes no stop request, so it never takes a
+stop cycle from another port. Its request returns when registered state
+shows that it would pass.
+
+Counts update at the edge after the decision, by the commits registered at
+the decision and the acks registered at the pins, up to four of each in one
+cycle. An ack whose entry would go below zero is ignored and counted as a
+stray ack (interface document, status registers).
+
+Learner
+~~~~~~~
+
+Each snoop is registered at the pins. Its page selects a ring-table bank and
+row by the ring-page hash, and the bank is read at the next edge. When both
+feeds address one bank in one cycle, feed 1's snoop is dropped; when software
+accesses that bank in that cycle, the snoop is dropped. Both are counted as
+snoop drops.
+
+A ring-table entry hits when it is valid and its page equals the snoop's page.
+A hit ``(q, C)`` enters the hit queue; a hit that finds the queue full is
+dropped and counted.
+
+The learner takes one hit at a time. It reads ``q``'s word from a replica whose
+bank ``q[1:0]`` is idle in that cycle, computes the new entry by the rule below,
+and, if the entry changed, writes the word into all four replicas, each in a
+cycle in which that port leaves the bank idle. A port's held reuse entry for
+``q`` is updated with its replica. The next hit is taken only when all four
+writes are done, so the other half of the word can't change in between. The
+learner never takes a bank cycle from a port; each cycle in which it waits for
+an idle bank is counted.
+
+The rule, with ``C`` the snooping core and the threshold from ``LEARN_CTRL``:
+
+* a disabled entry takes ``current = C``, ``candidate = 0``,
+  ``confidence = 0`` and is enabled;
+* ``C`` equal to ``current`` clears the confidence;
+* ``C`` equal to ``candidate`` adds one to the confidence, and when the
+  confidence reaches the threshold the candidate becomes the current core and
+  the confidence is cleared;
+* any other ``C`` becomes the candidate with a confidence of one (and is
+  promoted at once when the threshold is one or zero).
+
+A word that does not change is not written. The confidence saturates at 15.
+
+Init sweep
+~~~~~~~~~~
+
+After a fabric reset, an init sweep writes zero to every row of all 24 SRAMs in
+256 cycles. ``rpP_ready`` stays low, snoops are ignored and ring-table
+accesses wait until it ends. Software then rewrites the ring table.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring carries one packet per ``rr_clk`` cycle with no flow control, and the
+ring master has one request outstanding at a time. A request whose hop count
+is zero is addressed to this node: it is consumed, and answered later by a
+response packet in the first free slot. Other requests leave with their hop
+count less one, and responses pass unchanged. A packet takes two ``rr_clk``
+cycles from the west inputs to the east outputs.
+
+Every register lives in the ``clk`` domain. A consumed request crosses to
+``clk`` by a four-phase request and acknowledge handshake through two-flop
+synchronizers, with address and data held stable while the request is up.
+
+Resets
+------
+
+``rst_n`` (fabric)
+  Asserted asynchronously and taken into ``clk`` through a two-flop
+  synchronizer. ``rpP_ready`` and ``msM_valid`` are cleared one edge before
+  the rest of the ``clk`` logic enters reset, so no transfer completes at an
+  edge where reset acts, and no port accepts a transfer while the logic behind
+  it is in reset. A fabric reset empties the buffers and the tracker, restores
+  the credits, the slice map, ``LEARN_CTRL`` and the counters to their reset
+  values, and starts the init sweep. Writes accepted before it are lost. The
+  mesh stops share the fabric reset, so the acks and credits of writes injected
+  before it are never returned; an ack that arrives anyway is a stray ack.
+  The register ring keeps running, and the node answers every request for the
+  ``clk`` domain with an error response while the fabric is in reset.
+
+``rr_rst_n`` (register ring)
+  Synchronous to ``rr_clk``. The node drops packets while it is low, abandons
+  a request in progress without a response, and takes a packet in the first
+  cycle after it rises. Its copy into ``clk`` goes through a synchronizer and
+  resets the ``clk`` side of the handshake, so no false request is seen. The
+  registers in the ``clk`` domain keep their values.
+
+Clocks and test
+---------------
+
+``clk`` is 740 ps and ``rr_clk`` is 4.0 ns, asynchronous to each other. Every
+flip-flop except the synchronizers has a synchronous reset or none (data
+flip-flops have none), because ASAP7's scan flip-flop has no asynchronous
+reset. ``test_mode`` bypasses the synchronizers. Registers are clock-gated by
+their load enables through an integrated clock gate whose test enable is
+``scan_en``. Scan flip-flops are swapped in after the floorplan and stitched by
+location into 16 chains in the ``clk`` domain and one (chain 16) in the
+``rr_clk`` domain, with shift at 100 MHz.
