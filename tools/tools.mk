@@ -1,0 +1,23 @@
+# SYNTHESIS AND LAYOUT TOOLS
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SYNTH_EFFORT ?= medium
+
+# $(call synthesize,log)
+define synthesize
+$(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
+endef
+
+# $(call pnr_run,script,log)
+define pnr_run
+$(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+endef
+
+# VERSIONS
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) --version
+	@$(EQUIV_TOOL) --version
+
+.PHONY: tool-versions
