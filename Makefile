@@ -15,6 +15,7 @@ all: test
 -include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+-include scripts/kit.mk
 
 # SIGN-OFF
 signoff-fast:
