@@ -2,8 +2,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_ECO := $(BUILD)/kit_eco
+OPENROAD ?= openroad
 
-.PHONY: kit-eco check-banned-selftest
+.PHONY: kit-eco check-banned-selftest eco-measure
 
 kit-eco: $(KIT_ECO)/banned_cells.txt
 
@@ -23,3 +24,19 @@ check-banned-selftest: $(KIT_ECO)/banned_cells.txt
 	   [ $$(grep -vc '^banned instances:' $(KIT_ECO)/selftest.log) -ne 1 ]; then \
 		echo "check-banned-selftest: wrong instances listed"; exit 1; fi; \
 	echo "check-banned-selftest: banned cell found as expected"
+
+# ECO COST ON A ROUTED DATABASE
+ROUTED_DEF ?=
+ECO_SDC ?= constraints/func.sdc
+ECO_VTS ?= R L SL
+ECO_MACROS ?= fakeram_256x64
+ECO_OUT ?= $(BUILD)/eco_measure
+
+eco-measure: $(KIT_ECO)/banned_cells.txt
+	@if [ -z "$(ROUTED_DEF)" ]; then echo "eco-measure: give ROUTED_DEF=path/to/routed.def"; exit 2; fi
+	mkdir -p $(ECO_OUT)
+	ROUTED_DEF=$(abspath $(ROUTED_DEF)) ECO_SDC=$(abspath $(ECO_SDC)) KIT_DIR=$(KIT_DIR) \
+	KIT_ECO=$(abspath $(KIT_ECO)) ECO_VTS="$(ECO_VTS)" ECO_MACROS="$(ECO_MACROS)" \
+	ECO_OUT=$(abspath $(ECO_OUT)) THREADS=$(THREADS) \
+	$(OPENROAD) -no_init -exit -threads $(THREADS) flow/eco_measure.tcl 2>&1 | tee $(ECO_OUT)/eco_measure.log; \
+	exit $${PIPESTATUS[0]}
