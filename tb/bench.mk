@@ -1,0 +1,7 @@
+# TESTBENCH
+.PHONY: bench
+
+bench:
+	tests/run_bench.sh
+
+test: bench

@@ -1,0 +1,1214 @@
+  typedef bit [10:0] queue_list [$];
+
+  function automatic queue_list one_queue(bit [10:0] qh);
+    queue_list list;
+    list.push_back(qh);
+    return list;
+  endfunction
+
+  function automatic queue_list two_queues(bit [10:0] first, bit [10:0] second);
+    queue_list list;
+    list.push_back(first);
+    list.push_back(second);
+    return list;
+  endfunction
+
+  // Distinct handles, none of them in used
+  function automatic queue_list fresh_queues(int count, ref bit used [int], input int stop = -1);
+    queue_list list;
+    while (list.size() < count) begin
+      bit [10:0] qh;
+      qh = stop >= 0 ? home_queue(stop) : 11'(rng.next());
+      if (!used.exists(int'(qh))) begin
+        used[int'(qh)] = 1;
+        list.push_back(qh);
+      end
+    end
+    return list;
+  endfunction
+
+  // One write or a few, drained before the learner works again
+  task automatic probe(int port, bit [10:0] qh, int count = 1);
+    send(port, qh, count);
+    wait_idle();
+  endtask
+
+  task automatic expect_progress(int port, bit [10:0] qh, longint earlier, longint at_least,
+                                 string what);
+    if (injected_of(port, qh) - earlier < at_least) begin
+      fail($sformatf("%s: port %0d queue %0d injected %0d writes, expected at least %0d", what,
+                     port, qh, injected_of(port, qh) - earlier, at_least));
+    end
+  endtask
+
+  // WORKLOAD
+  // Each port streams 24 queues of its own stop. A third of them are trained
+  // to pairs of cores that share a slice, so the snoops retrain them all the
+  // time without moving them.
+  task automatic test_workload();
+    queue_list queues [PORTS];
+    longint    start_count;
+    longint    end_count;
+    longint    start_edge;
+    longint    end_edge;
+    realtime   start_ns;
+    realtime   end_ns;
+    real       per_cycle;
+    real       gbps;
+    bit [63:0] value;
+    bit [63:0] drops;
+
+    for (int stop = 0; stop < STOPS; stop++) begin
+      for (int k = 0; k < 4; k++) begin
+        set_slice(32 * stop + 2 * k, 32 * stop + 8 * k + 3, k[0]);
+        set_slice(32 * stop + 2 * k + 1, 32 * stop + 8 * k + 3, k[0]);
+      end
+    end
+    set_learn_ctrl(1, 2);
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 24; i++) begin
+        bit [10:0] qh;
+        qh = {4'(rng.next()), 2'(p), 5'(i)};
+        queues[p].push_back(qh);
+        if (i < 8) begin
+          bind_queue(qh);
+          snoop_pool_addr.push_back(snoop_addr_for(qh));
+          snoop_pool_core_a.push_back(7'(32 * p + 2 * (i % 4)));
+          snoop_pool_core_b.push_back(7'(32 * p + 2 * (i % 4) + 1));
+        end
+      end
+    end
+
+    // train every bound queue earlier traffic starts
+    foreach (snoop_pool_addr[k]) begin
+      snoop(0, snoop_pool_addr[k], snoop_pool_core_a[k]);
+      snoop_gap(0, 6);
+    end
+    wait_snoops();
+    wait_cycles(200);
+
+    credit_delay_low = 1;
+    credit_delay_high = 6;
+    ack_delay_low = 4;
+    ack_delay_high = 40;
+    sb.registers.counter_exact[CNT_RETRAINS] = 0;
+    sb.registers.counter_exact[CNT_HIT_DROPS] = 0;
+    sb.registers.counter_exact[CNT_LEARN_WAITS] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, queues[p], 1, 8, 0);
+    end
+    for (int s = 0; s < FEEDS; s++) begin
+      snoop_pool_percent[s] = 25;
+      snoop_random_percent[s] = 30;
+    end
+    wait_cycles(600);
+
+    // steady window
+    start_count = sb.injected_all;
+    start_edge = cycle;
+    start_ns = $realtime;
+    wait_cycles(3000);
+    end_count = sb.injected_all;
+    end_edge = cycle;
+    end_ns = $realtime;
+    per_cycle = real'(end_count - start_count) / real'(end_edge - start_edge);
+    gbps = real'(end_count - start_count) * 64.0 / (end_ns - start_ns);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", end_ns);
+    $display("FIGURE throughput_gbps %0.2f", gbps);
+    $display("workload: %0d writes in %0d cycles, %0.4f writes per cycle", end_count - start_count,
+             end_edge - start_edge, per_cycle);
+    if (per_cycle < 3.989) begin
+      fail($sformatf("workload carried %0.4f writes per cycle, below 4 ports at one write per cycle",
+                     per_cycle));
+    end
+
+    settle_traffic();
+    counter_check(ADDR_RING_HITS, sb.registers.counter[CNT_RING_HITS]);
+    counter_check(ADDR_SNOOP_DROPS, sb.registers.counter[CNT_SNOOP_DROPS]);
+    counter_check(ADDR_STRAY_ACKS, 0);
+    ring_read(ADDR_RETRAINS, value);
+    if (value == 0) begin
+      fail("workload retrained nothing");
+    end
+    ring_read(ADDR_HIT_DROPS, drops);
+    $display("workload: %0d ring hits, %0d retrains, %0d hits dropped",
+             sb.registers.counter[CNT_RING_HITS], value, drops);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    bit [10:0] own [PORTS];
+    bit [10:0] trained;
+    bit used [int];
+
+    credit_delay_low = 1;
+    credit_delay_high = 4;
+    sb.latency_exact = 1;
+
+    // single writes on an idle block
+    for (int i = 0; i < 24; i++) begin
+      int p;
+      p = rng.below(PORTS);
+      send(p, home_queue(rng.below(STOPS)));
+      wait_injected(p);
+      wait_cycles(rng.range(0, 6));
+    end
+
+    // one port at a time at full rate
+    for (int p = 0; p < PORTS; p++) begin
+      own[p] = home_queue(p);
+      send(p, own[p], 48);
+      wait_injected(p);
+    end
+
+    // all ports at once, each to its own stop
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, own[p], 64);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p);
+    end
+
+    // an enabled queue
+    trained = home_queue(1);
+    bind_queue(trained);
+    train(trained, 7'd70);
+    send(3, trained, 32);
+    wait_injected(3);
+
+    // gaps on every port
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, one_queue(own[p]), 1, 1, 40, 100);
+    end
+    wait_idle();
+    sb.latency_exact = 0;
+    $display("FIGURE latency_cycles %0d", sb.latency_max);
+  endtask
+
+  // DISABLED QUEUES
+  task automatic test_disabled();
+    bit [10:0] qh;
+    bit [10:0] own [PORTS];
+    longint span;
+
+    credit_delay_low = 1;
+    credit_delay_high = 6;
+    sb.latency_exact = 1;
+
+    // one queue at one write per cycle
+    qh = home_queue(rng.below(STOPS));
+    first_injection_edge[0] = -1;
+    send(0, qh, 400);
+    wait_injected(0);
+    span = last_injection_edge[0] - first_injection_edge[0] + 1;
+    if (span != 400) begin
+      fail($sformatf("400 writes of disabled queue %0d took %0d cycles", qh, span));
+    end
+
+    // every port with its own queue, after one write each to allocate
+    for (int p = 0; p < PORTS; p++) begin
+      own[p] = home_queue(p);
+      send(p, own[p]);
+      wait_injected(p);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      first_injection_edge[p] = -1;
+      send(p, own[p], 300);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      span = last_injection_edge[p] - first_injection_edge[p] + 1;
+      if (span != 300) begin
+        fail($sformatf("port %0d: 300 writes of disabled queue %0d took %0d cycles", p, own[p], span));
+      end
+    end
+    sb.latency_exact = 0;
+
+    // one queue on two ports shares its stop
+    qh = home_queue(2);
+    first_injection_edge[1] = -1;
+    first_injection_edge[3] = -1;
+    send(1, qh, 200);
+    send(3, qh, 200);
+    wait_injected(1);
+    wait_injected(3);
+    span = (last_injection_edge[1] > last_injection_edge[3] ? last_injection_edge[1] : last_injection_edge[3])
+         - (first_injection_edge[1] < first_injection_edge[3] ? first_injection_edge[1] : first_injection_edge[3]) + 1;
+    if (span > 402) begin
+      fail($sformatf("400 writes of one disabled queue from two ports took %0d cycles", span));
+    end
+
+    // random byte enables and many queues
+    be_mode = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      queue_list list;
+      for (int i = 0; i < 6; i++) begin
+        list.push_back(home_queue(rng.below(STOPS)));
+      end
+      stream(p, list, 1, 16, 5, 300);
+    end
+    wait_idle();
+    be_mode = 0;
+  endtask
+
+  // MIGRATION
+  task automatic test_migrate();
+    bit [10:0] qh;
+    bit [10:0] other;
+    bit [10:0] stream_qh;
+    bit [6:0]  cores [$];
+    longint    earlier [PORTS];
+    bit [63:0] value;
+
+    set_learn_ctrl(1, 1);
+    ack_delay_low = 20;
+    ack_delay_high = 60;
+
+    // one port, enabled across stops and back
+    qh = home_queue(0, 0);
+    bind_queue(qh);
+    train(qh, 7'd10);
+    stream(0, one_queue(qh), 1, 1);
+    wait_cycles(200);
+    cores = '{7'd70, 7'd40, 7'd10, 7'd100};
+    foreach (cores[i]) begin
+      earlier[0] = injected_of(0, qh);
+      snoop(i % 2, snoop_addr_for(qh), cores[i]);
+      wait_snoops();
+      wait_cycles(300);
+      expect_progress(0, qh, earlier[0], 100, "one-port migration");
+    end
+    stop_streams();
+    wait_idle();
+
+    // home target to an enabled one while streaming
+    qh = home_queue(3, 1);
+    bind_queue(qh);
+    stream(1, one_queue(qh), 1, 1);
+    wait_cycles(200);
+    earlier[1] = injected_of(1, qh);
+    snoop(1, snoop_addr_for(qh), 7'd20);
+    wait_snoops();
+    wait_cycles(300);
+    expect_progress(1, qh, earlier[1], 100, "home to enabled");
+    stop_streams();
+    wait_idle();
+
+    // Two ports on one queue. Port 1 reads the bank every cycle with
+    // alternating handles, so the learner reaches its replica last and
+    // the ports disagree while port 0 waits for the drain.
+    qh = home_queue(1, 2);
+    other = qh ^ 11'h010;
+    bind_queue(qh);
+    train(qh, 7'd12);
+    sb.affinity.settle_cycles = 100000;
+    stream(0, one_queue(qh), 1, 1);
+    stream(1, two_queues(qh, other), 1, 1, 0, -1, 1);
+    wait_cycles(200);
+    snoop(0, snoop_addr_for(qh), 7'd75);
+    wait_snoops();
+    earlier[0] = injected_of(0, qh);
+    earlier[1] = injected_of(1, qh);
+    wait_cycles(2500);
+    expect_progress(0, qh, earlier[0], 10, "drain owner");
+    expect_progress(1, qh, earlier[1], 10, "drain owner");
+    ring_read(ADDR_LEARN_WAITS, value);
+    if (value == 0) begin
+      fail("the learner never waited for port 1's busy bank");
+    end
+    stop_streams();
+    wait_idle();
+    sb.affinity.settle_cycles = 400;
+    wait_cycles(400);
+    send(1, qh, 4);
+    send(0, qh, 4);
+    wait_idle();
+
+    // one queue on two ports, moved back and forth
+    qh = home_queue(2, 3);
+    bind_queue(qh);
+    train(qh, 7'd30);
+    stream(0, one_queue(qh), 1, 1);
+    stream(2, one_queue(qh), 1, 1);
+    wait_cycles(200);
+    cores = '{7'd90, 7'd30, 7'd60, 7'd110, 7'd5, 7'd45};
+    foreach (cores[i]) begin
+      earlier[0] = injected_of(0, qh);
+      earlier[2] = injected_of(2, qh);
+      snoop(i % 2, snoop_addr_for(qh), cores[i]);
+      wait_snoops();
+      wait_cycles(250);
+      expect_progress(0, qh, earlier[0], 20, "two-port migration");
+      expect_progress(2, qh, earlier[2], 20, "two-port migration");
+    end
+    stop_streams();
+    wait_idle();
+
+    // A migration held by its acks must leave the new stop to a port that
+    // streams there at full rate.
+    qh = home_queue(0, 0);
+    bind_queue(qh);
+    train(qh, 7'd40);
+    stream_qh = home_queue(2, 1);
+    stream(0, one_queue(qh), 1, 1);
+    stream(1, one_queue(stream_qh), 1, 1);
+    wait_cycles(200);
+    ack_hold_queue[int'(qh)] = 1;
+    snoop(0, snoop_addr_for(qh), 7'd80);
+    wait_snoops();
+    wait_cycles(40);
+    earlier[1] = injected_of(1, stream_qh);
+    wait_cycles(300);
+    expect_progress(1, stream_qh, earlier[1], 298, "full-rate port beside a waiting migration");
+    earlier[0] = injected_of(0, qh);
+    ack_hold_queue[int'(qh)] = 0;
+    wait_cycles(300);
+    expect_progress(0, qh, earlier[0], 50, "migration after its acks");
+    stop_streams();
+    wait_idle();
+    set_learn_ctrl(1, 3);
+  endtask
+
+  // TRACKER FULL AND COUNT LIMIT
+  task automatic test_full();
+    bit used [int];
+    queue_list first_set;
+    queue_list extra;
+    queue_list busy [PORTS];
+    bit [10:0] qh;
+    longint last;
+    longint outstanding;
+    int waited;
+
+    // 96 queues in flight with their acks held
+    ack_hold_all = 1;
+    first_set = fresh_queues(TRACKER_ENTRIES, used);
+    foreach (first_set[i]) begin
+      send(0, first_set[i]);
+    end
+    wait_injected(0);
+    extra = fresh_queues(1, used);
+    send(1, extra[0]);
+    wait_cycles(300);
+    if (sb.pending[1].size() != 1) begin
+      fail("a 97th queue was injected while every entry had writes in flight");
+    end
+    ack_hold_all = 0;
+    wait_injected(1, 1000);
+    wait_idle();
+
+    // Three ports keep every count above zero while port 1 brings new queues
+    ack_delay_low = 40;
+    ack_delay_high = 80;
+    first_set = fresh_queues(TRACKER_ENTRIES, used);
+    foreach (first_set[i]) begin
+      busy[i % 3 == 0 ? 0 : (i % 3 == 1 ? 2 : 3)].push_back(first_set[i]);
+    end
+    stream(0, busy[0], 1, 3);
+    stream(2, busy[2], 1, 3);
+    stream(3, busy[3], 1, 3);
+    wait_cycles(600);
+    extra = fresh_queues(5, used);
+    foreach (extra[i]) begin
+      send(1, extra[i], 3);
+      wait_injected(1, 4000);
+    end
+    stop_streams();
+    wait_idle();
+    ack_delay_low = 3;
+    ack_delay_high = 30;
+
+    // count near its maximum: acks of one queue held, credits flowing
+    qh = home_queue(1);
+    ack_hold_queue[int'(qh)] = 1;
+    stream(0, one_queue(qh), 1, 1, 0, 1100);
+    waited = 0;
+    last = -1;
+    while (injected_of(0, qh) != last) begin
+      last = injected_of(0, qh);
+      wait_cycles(100);
+      waited += 100;
+      if (waited > 3000) begin
+        fail("writes of a queue with held acks never stopped");
+        break;
+      end
+    end
+    outstanding = sb.outstanding_queue(qh);
+    $display("full: queue %0d stopped at %0d writes in flight", qh, outstanding);
+    if (outstanding < NEAR_MAX || outstanding > COUNT_MAX) begin
+      fail($sformatf("queue stopped at %0d writes in flight, expected %0d to %0d", outstanding,
+                     NEAR_MAX, COUNT_MAX));
+    end
+    wait_cycles(200);
+    if (sb.outstanding_queue(qh) != outstanding) begin
+      fail("writes went on past the count limit");
+    end
+    ack_hold_queue[int'(qh)] = 0;
+    wait_idle(5000);
+    counter_check(ADDR_STRAY_ACKS, 0);
+  endtask
+
+  // PAUSED QUEUES AND HELD HIT VECTORS
+  task automatic test_paused();
+    bit used [int];
+    queue_list pool;
+    queue_list fresh;
+    bit [10:0] paused;
+    bit [10:0] filler;
+    bit [10:0] late;
+    longint base;
+
+    // every entry holds a paused queue
+    pool = fresh_queues(TRACKER_ENTRIES - 2, used);
+    paused = home_queue(3);
+    while (used.exists(int'(paused))) paused = home_queue(3);
+    used[int'(paused)] = 1;
+    filler = home_queue(3);
+    while (used.exists(int'(filler))) filler = home_queue(3);
+    used[int'(filler)] = 1;
+    pool.push_back(paused);
+    pool.push_back(filler);
+    foreach (pool[i]) begin
+      send(i % PORTS, pool[i]);
+    end
+    wait_idle();
+
+    // The paused queue resumes behind a stop without credits and holds its
+    // hit vector while port 1 and 2 allocate 120 new queues.
+    credit_hold[3] = 1;
+    base = sb.injected_on_stop[3];
+    send(0, filler, INITIAL_CREDITS);
+    wait_cycles(60);
+    if (sb.injected_on_stop[3] - base != INITIAL_CREDITS) begin
+      fail($sformatf("stop 3 took %0d writes on %0d credits", sb.injected_on_stop[3] - base,
+                     INITIAL_CREDITS));
+    end
+    ack_hold_queue[int'(paused)] = 1;
+    send(0, paused, 2);
+    wait_cycles(20);
+    fresh = fresh_queues(60, used, 0);
+    foreach (fresh[i]) begin
+      send(1, fresh[i]);
+    end
+    fresh = fresh_queues(60, used, 1);
+    foreach (fresh[i]) begin
+      send(2, fresh[i]);
+    end
+    wait_injected(1);
+    wait_injected(2);
+    wait_cycles(40);
+    credit_hold[3] = 0;
+    wait_injected(0);
+
+    // whichever queue holds the paused queue's entry now hits it
+    fresh = fresh_queues(0, used);
+    foreach (used[key]) begin
+      if (key != int'(paused) && key != int'(filler)) begin
+        fresh.push_back(11'(key));
+      end
+    end
+    foreach (fresh[i]) begin
+      send(1 + i % 3, fresh[i]);
+    end
+    send(0, paused, 2);
+    wait_cycles(200);
+    ack_hold_queue[int'(paused)] = 0;
+    wait_idle();
+
+    // A write waiting behind a stall picks up the entry that another port
+    // allocates for its handle meanwhile.
+    for (int trial = 0; trial < 4; trial++) begin
+      credit_hold[3] = 1;
+      send(0, filler, INITIAL_CREDITS);
+      wait_injected(0);
+      fresh = fresh_queues(1, used, trial % 3);
+      late = fresh[0];
+      send(0, filler);
+      send(0, late, 1 + trial % 2);
+      wait_cycles(10 + trial);
+      ack_hold_queue[int'(late)] = 1;
+      send(2, late);
+      wait_injected(2);
+      wait_cycles(20);
+      credit_hold[3] = 0;
+      wait_injected(0);
+      send(1, late);
+      wait_cycles(100);
+      ack_hold_queue[int'(late)] = 0;
+      wait_idle();
+    end
+
+    // two ports miss on one new handle in the same cycle
+    for (int trial = 0; trial < 4; trial++) begin
+      fresh = fresh_queues(1, used);
+      ack_hold_queue[int'(fresh[0])] = 1;
+      send(trial % 2, fresh[0], 3);
+      send(2 + trial % 2, fresh[0], 3);
+      wait_cycles(100);
+      ack_hold_queue[int'(fresh[0])] = 0;
+      wait_idle();
+    end
+  endtask
+
+  // CREDITS, BACK-PRESSURE AND STALLED LOOKUPS
+  task automatic test_credits();
+    bit [10:0] starved;
+    bit [10:0] flowing;
+    bit [10:0] held;
+    bit [10:0] neighbour;
+    bit [10:0] sibling;
+    bit [10:0] stalled;
+    bit [10:0] other;
+    longint base;
+    longint earlier;
+    queue_list pool;
+
+    // one stop without credits, the others at full rate
+    starved = home_queue(1);
+    flowing = home_queue(0);
+    send(1, starved);
+    send(0, flowing);
+    wait_idle();
+    credit_hold[1] = 1;
+    base = sb.injected_on_stop[1];
+    stream(1, one_queue(starved), 1, 1, 0, 200);
+    stream(0, one_queue(flowing), 1, 1, 0, 400);
+    wait_cycles(30);
+    earlier = injected_of(0, flowing);
+    wait_cycles(100);
+    if (sb.injected_on_stop[1] - base != INITIAL_CREDITS) begin
+      fail($sformatf("stop 1 took %0d writes on %0d credits", sb.injected_on_stop[1] - base,
+                     INITIAL_CREDITS));
+    end
+    if (rp_ready[1] !== 1'b0) begin
+      fail("rp1_ready high with its buffer full behind a stop without credits");
+    end
+    expect_progress(0, flowing, earlier, 99, "port beside a stop without credits");
+    credit_hold[1] = 0;
+    wait_idle();
+
+    // slow credits throttle one stop
+    credit_delay_low = 25;
+    credit_delay_high = 35;
+    stream(2, one_queue(home_queue(2)), 1, 1, 0, 200);
+    wait_idle();
+    credit_delay_low = 1;
+    credit_delay_high = 6;
+
+    // The learner writes the bank of a port stalled at its decision while
+    // that bank's read word waits in the port's skid register.
+    set_learn_ctrl(1, 1);
+    for (int trial = 0; trial < 8; trial++) begin
+      int bank;
+      bank = trial % 4;
+      held = home_queue(1, bank);
+      neighbour = home_queue(3, bank);
+      while (neighbour[9:2] == held[9:2]) neighbour = home_queue(3, bank);
+      sibling = held ^ 11'h400;
+      stalled = home_queue(0);
+      other = home_queue(2, (bank + 1) % 4);
+      bind_queue(held);
+      bind_queue(neighbour);
+      bind_queue(sibling);
+      train(held, 7'(64 + trial));
+      train(neighbour, 7'(20 + trial));
+      train(sibling, 7'(100 + trial));
+      send(0, stalled);
+      wait_idle();
+
+      credit_hold[0] = 1;
+      send(0, stalled, INITIAL_CREDITS + 1);
+      wait_cycles(40);
+      send(0, held);
+      if (trial % 2 == 1) begin
+        send(0, other);
+      end
+      for (int d = 0; d < trial / 2; d++) begin
+        send(0, held);
+      end
+      wait_cycles(8 + trial);
+      snoop(0, snoop_addr_for(neighbour), 7'(40 + trial));
+      snoop_gap(0, trial);
+      snoop(1, snoop_addr_for(sibling), 7'(10 + trial));
+      wait_snoops();
+      wait_cycles(150);
+      credit_hold[0] = 0;
+      wait_idle();
+      send(0, held, 2);
+      send(0, neighbour);
+      send(0, sibling);
+      send(2, held);
+      wait_idle();
+    end
+    set_learn_ctrl(1, 3);
+
+    // random credit stalls on every stop with ready checked every cycle
+    for (int i = 0; i < 24; i++) begin
+      pool.push_back(home_queue(i % STOPS));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, pool, 1, 6, 10);
+    end
+    for (int step = 0; step < 60; step++) begin
+      credit_hold[rng.below(STOPS)] = rng.chance(50);
+      wait_cycles(rng.range(10, 60));
+    end
+    settle_traffic();
+  endtask
+
+  // FABRIC RESET
+  task automatic test_fabric_reset();
+    bit used [int];
+    queue_list pool;
+    queue_list bound;
+    bit [1:0]  answer_op;
+    bit [63:0] answer_data;
+    longint    sent_clk;
+    longint    done_clk;
+    longint    reset_start;
+    int        errors_seen;
+    bit [63:0] used_tag;
+
+    // configuration that the reset must undo
+    set_slice(3, 99, 1);
+    set_slice(127, 0, 1);
+    set_learn_ctrl(1, 5);
+    bound = fresh_queues(6, used);
+    foreach (bound[i]) begin
+      bind_queue(bound[i], 100 + i);
+      snoop_pool_addr.push_back(snoop_addr_for(bound[i]));
+      snoop_pool_core_a.push_back(7'd3);
+      snoop_pool_core_b.push_back(7'd127);
+    end
+    train(bound[0], 7'd3);
+
+    // traffic everywhere, then the reset
+    pool = fresh_queues(34, used);
+    foreach (bound[i]) begin
+      pool.push_back(bound[i]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, pool, 1, 6, 10);
+    end
+    for (int s = 0; s < FEEDS; s++) begin
+      snoop_random_percent[s] = 30;
+      snoop_pool_percent[s] = 5;
+    end
+    ring_through_percent = 40;
+    wait_cycles(400 + rng.below(50));
+    used_tag = ms_tag[0];
+
+    reset_request = 1;
+    reset_start = cycle;
+    errors_seen = 0;
+    wait_cycles(40);
+    while (cycle < reset_start + 300) begin
+      ring_access(OP_READ, 16'(rng.below(CORES)), '0, answer_op, answer_data, sent_clk, done_clk);
+      if (cycle < reset_start + 300) begin
+        if (answer_op != OP_ERROR) begin
+          fail($sformatf("ring read sent at edge %0d during a fabric reset answered with op %0d",
+                         sent_clk, answer_op));
+        end
+        errors_seen++;
+      end
+    end
+    if (errors_seen == 0) begin
+      fail("no ring request completed during the fabric reset");
+    end
+
+    // Snoops of stale ring-table pages during the sweep are ignored
+    for (int s = 0; s < FEEDS; s++) begin
+      snoop_random_percent[s] = 0;
+      snoop_pool_percent[s] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      first_cycle_accepts[p] = 0;
+    end
+    reset_request = 0;
+    for (int i = 0; i < 40; i++) begin
+      snoop(i % 2, snoop_addr_for(bound[i % bound.size()]), 7'(i));
+      snoop_gap(i % 2, 3);
+    end
+    wait_ring_cycles(6);
+    ring_access(OP_READ, ADDR_LEARN_CTRL, '0, answer_op, answer_data, sent_clk, done_clk);
+    if (fabric_state != S_RESET && answer_op == OP_RESPONSE && answer_data != 64'(LEARN_CTRL_RESET)) begin
+      fail($sformatf("LEARN_CTRL read %h during the sweep", answer_data));
+    end
+    ring_access(OP_READ, ADDR_RING_TABLE + 16'd100, '0, answer_op, answer_data, sent_clk, done_clk);
+    if (answer_op != OP_RESPONSE || answer_data != 0) begin
+      fail($sformatf("ring-table read during the sweep answered op %0d data %h", answer_op,
+                     answer_data));
+    end
+    wait_live();
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_cycle_accepts[p] != 1) begin
+        fail($sformatf("port %0d did not accept its waiting write in the first ready cycle", p));
+      end
+    end
+    wait_cycles(300);
+    wait_snoops();
+
+    // every register back at its reset value
+    ring_check(16'd3);
+    ring_check(16'd127);
+    ring_check(ADDR_LEARN_CTRL);
+    ring_check(ADDR_STATUS);
+    for (int a = 0; a < COUNTERS; a++) begin
+      ring_check(ADDR_SNOOP_DROPS + 16'(a));
+    end
+    foreach (bound[i]) begin
+      ring_check(ADDR_RING_TABLE + 16'(100 + i));
+    end
+    settle_traffic();
+
+    // stray acks after the reset count and change nothing
+    stray_tag_list.push_back(int'(used_tag));
+    wait_cycles(10);
+    stray_tag_list.push_back(int'(rng.below(TRACKER_ENTRIES)));
+    wait_cycles(10);
+    counter_check(ADDR_STRAY_ACKS, 2);
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, pool, 1, 6, 10, 300);
+    end
+    wait_idle();
+    counter_check(ADDR_STRAY_ACKS, 2);
+
+    // short resets with credits withheld and acks outstanding
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        stream(p, pool, 1, 6, 10);
+      end
+      ack_delay_low = 50;
+      ack_delay_high = 200;
+      wait_cycles(150);
+      credit_hold[trial + 1] = 1;
+      wait_cycles(30 + 13 * trial);
+      reset_request = 1;
+      wait_cycles(4 + 7 * trial);
+      credit_hold[trial + 1] = 0;
+      reset_request = 0;
+      ack_delay_low = 3;
+      ack_delay_high = 30;
+      wait_cycles(2);
+      wait_live();
+      wait_cycles(200);
+      settle_traffic();
+      counter_check(ADDR_STRAY_ACKS, 0);
+    end
+  endtask
+
+  // RING RESET
+  task automatic test_ring_reset();
+    bit used [int];
+    queue_list pool;
+    ring_request request;
+    ring_request probe;
+    bit [63:0] value;
+    bit [7:0]  old_value;
+    bit [7:0]  new_value;
+    longint    earlier;
+
+    pool = fresh_queues(30, used);
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, pool, 1, 6, 20);
+    end
+    for (int s = 0; s < FEEDS; s++) begin
+      snoop_random_percent[s] = 20;
+    end
+    ring_through_percent = 50;
+    for (int c = 100; c < 112; c++) begin
+      set_slice(c, c - 50, c[0]);
+    end
+
+    for (int trial = 0; trial < 12; trial++) begin
+      int core;
+      core = 100 + trial;
+      old_value = sb.registers.slice_map[core];
+      new_value = 8'(rng.next());
+      request = new();
+      request.op = trial % 3 == 2 ? OP_READ : OP_WRITE;
+      request.addr = 16'(core);
+      request.data = {56'h0, new_value};
+      ring_queue.push_back(request);
+      while (request.sent_clk == 0) begin
+        @(posedge rr_clk);
+      end
+      wait_ring_cycles(trial % 6);
+      earlier = sb.injected_all;
+
+      @(posedge rr_clk);
+      ring_reset_request = 1;
+      wait_ring_cycles(1 + trial % 4);
+
+      // a request or a passing packet in the first cycle after the reset
+      probe = new();
+      probe.op = OP_READ;
+      probe.addr = ADDR_LEARN_CTRL;
+      if (trial % 4 != 3) begin
+        ring_queue.push_front(probe);
+      end
+      ring_first_after_reset = 1;
+      ring_reset_request = 0;
+      if (trial % 4 != 3) begin
+        while (!probe.done && !probe.abandoned) begin
+          @(posedge rr_clk);
+        end
+        if (!probe.done || probe.answer_op != OP_RESPONSE ||
+            probe.answer_data != sb.registers.read_value(ADDR_LEARN_CTRL, 1)) begin
+          fail($sformatf("request in the first cycle after a ring reset: done %0d op %0d data %h",
+                         probe.done, probe.answer_op, probe.answer_data));
+        end
+      end
+      wait_ring_cycles(4);
+
+      // the interrupted request either happened or did not
+      if (request.done) begin
+        if (request.op == OP_WRITE) begin
+          sb.registers.write(request.addr, request.data);
+          sb.affinity.map_write(7'(core), new_value, request.sent_clk, request.done_clk);
+        end
+      end else begin
+        ring_read(16'(core), value);
+        if (request.op == OP_WRITE && value[7:0] == new_value) begin
+          sb.registers.write(request.addr, request.data);
+          sb.affinity.map_write(7'(core), new_value, request.sent_clk, cycle);
+        end else if (value[7:0] != old_value) begin
+          fail($sformatf("SLICE_MAP[%0d] read %h after an interrupted request, expected %h or %h",
+                         core, value, old_value, new_value));
+        end
+      end
+      if (sb.injected_all == earlier) begin
+        fail("fabric traffic stopped during a ring reset");
+      end
+    end
+
+    // nothing else changed
+    for (int c = 100; c < 112; c++) begin
+      ring_check(16'(c));
+    end
+    ring_check(ADDR_LEARN_CTRL);
+    ring_check(ADDR_STRAY_ACKS);
+    settle_traffic();
+    ring_check(ADDR_SNOOP_DROPS);
+    ring_check(ADDR_RING_HITS);
+  endtask
+
+  // REGISTER MAP
+  task automatic test_regmap();
+    bit [63:0] value;
+    bit [15:0] addr;
+    bit [10:0] qh;
+    int        index;
+    bit [15:0] unmapped [$];
+    bit [1:0]  answer_op;
+    bit [63:0] answer_data;
+    longint    sent_clk;
+    longint    done_clk;
+
+    ring_through_percent = 40;
+
+    // reset values
+    for (int c = 0; c < CORES; c++) begin
+      ring_check(16'(c));
+    end
+    ring_check(ADDR_LEARN_CTRL);
+    for (int a = 0; a < COUNTERS; a++) begin
+      ring_check(ADDR_SNOOP_DROPS + 16'(a));
+    end
+    ring_read(ADDR_STATUS, value);
+    if (value != 64'h1) begin
+      fail($sformatf("STATUS read %h after the sweep", value));
+    end
+    ring_check(ADDR_RING_TABLE);
+    ring_check(ADDR_RING_TABLE + 16'd1);
+    ring_check(ADDR_RING_TABLE + 16'd7);
+    ring_check(ADDR_RING_TABLE + 16'd1023);
+    ring_check(ADDR_RING_TABLE + 16'd2047);
+    for (int i = 0; i < 12; i++) begin
+      ring_check(ADDR_RING_TABLE + 16'(rng.below(RING_ENTRIES)));
+    end
+
+    // every writable field, with the unused bits set
+    for (int c = 0; c < CORES; c++) begin
+      ring_write(16'(c), rng.next());
+    end
+    for (int c = 0; c < CORES; c++) begin
+      ring_check(16'(c));
+    end
+    for (int i = 0; i < 4; i++) begin
+      ring_write(ADDR_LEARN_CTRL, rng.next());
+      ring_check(ADDR_LEARN_CTRL);
+    end
+    ring_write(ADDR_LEARN_CTRL, 64'hFFFF_FFFF_FFFF_FEF3);
+    ring_check(ADDR_LEARN_CTRL);
+    for (int i = 0; i < 24; i++) begin
+      index = i < 2 ? i * 2047 : rng.below(RING_ENTRIES);
+      ring_write(ADDR_RING_TABLE + 16'(index), rng.next());
+    end
+    for (int i = 0; i < RING_ENTRIES; i += 97) begin
+      ring_check(ADDR_RING_TABLE + 16'(i));
+    end
+    for (int i = 0; i < 24; i++) begin
+      index = rng.below(RING_ENTRIES);
+      ring_write(ADDR_RING_TABLE + 16'(index), rng.next() & ~64'h8000_0000_0000_0000);
+      ring_check(ADDR_RING_TABLE + 16'(index));
+    end
+
+    // slice and push of a written map entry reach the stop
+    set_learn_ctrl(1, 3);
+    set_slice(33, 77, 1);
+    set_slice(34, 2, 0);
+    qh = home_queue(0);
+    bind_queue(qh);
+    train(qh, 7'd33);
+    send(1, qh, 4);
+    wait_idle();
+
+    // counters
+    for (int i = 0; i < 5; i++) begin
+      int bank;
+      bank = rng.below(8);
+      snoop(0, miss_addr(bank), 7'd1);
+      snoop(1, miss_addr(bank), 7'd2);
+      snoop_gap(0, 3);
+      snoop_gap(1, 3);
+    end
+    snoop(0, miss_addr(1), 7'd1);
+    snoop(1, miss_addr(2), 7'd2);
+    for (int i = 0; i < 3; i++) begin
+      snoop(i % 2, snoop_addr_for(qh), 7'd33);
+      snoop_gap(i % 2, 5);
+    end
+    wait_snoops();
+    wait_cycles(100);
+    stray_tag_list.push_back(3);
+    wait_cycles(3);
+    stray_tag_list.push_back(90);
+    wait_cycles(20);
+    if (sb.registers.counter[CNT_SNOOP_DROPS] != 5 || sb.registers.counter[CNT_STRAY_ACKS] != 2) begin
+      fail("the counter stimulus did not give the events it was built for");
+    end
+    for (int a = 0; a < COUNTERS; a++) begin
+      addr = ADDR_SNOOP_DROPS + 16'(a);
+      if (addr == ADDR_RETRAINS) begin
+        retrains_check(sb.registers.counter[CNT_RETRAINS]);
+      end else begin
+        ring_check(addr);
+      end
+      ring_write(addr, rng.next());
+      counter_check(addr, 0);
+    end
+
+    // STATUS is read-only
+    ring_access(OP_WRITE, ADDR_STATUS, 64'h0, answer_op, answer_data, sent_clk, done_clk);
+    ring_read(ADDR_STATUS, value);
+    if (value != 64'h1) begin
+      fail($sformatf("STATUS read %h after a write", value));
+    end
+
+    // unmapped addresses
+    unmapped = '{16'h0080, 16'h00FF, 16'h0101, 16'h01FF, 16'h0206, 16'h02FF, 16'h0301,
+                 16'h0FFF, 16'h1800, 16'hFFFF, 16'h8000, 16'h0200 - 16'h1};
+    for (int i = 0; i < 10; i++) begin
+      addr = 16'(rng.next());
+      while (register_mapped(addr)) addr = 16'(rng.next());
+      unmapped.push_back(addr);
+    end
+    foreach (unmapped[i]) begin
+      ring_expect_error(OP_READ, unmapped[i]);
+      ring_expect_error(OP_WRITE, unmapped[i]);
+    end
+    ring_check(16'd0);
+    ring_check(16'd127);
+    ring_check(ADDR_LEARN_CTRL);
+
+    // forwarding at a high packet rate
+    ring_through_percent = 80;
+    for (int i = 0; i < 8; i++) begin
+      ring_check(16'(rng.below(CORES)));
+    end
+    wait_ring_cycles(100);
+    ring_through_percent = 30;
+    $display("regmap: %0d packets forwarded, %0d responses, %0d errors", ring_forwarded,
+             ring_responses, ring_errors);
+  endtask
+
+  // LEARNER
+  task automatic test_learner();
+    bit [10:0] qh;
+    bit [10:0] pair;
+    bit [10:0] busy_a;
+    bit [10:0] busy_b;
+    bit [10:0] hits [$];
+    bit [63:0] value;
+    longint    drops;
+    longint    kept;
+    longint    retrains_then;
+    longint    snoop_drops;
+    int        bank;
+
+    sb.affinity.settle_cycles = 100;
+    set_slice(5, 5, 0);
+    set_slice(6, 38, 1);
+    set_slice(7, 71, 0);
+    set_slice(9, 100, 0);
+    set_slice(11, 120, 1);
+
+    // current core 5 then 6 gives 6, never 7
+    qh = home_queue(1, 2);
+    bind_queue(qh);
+    send(0, qh, 2);
+    wait_idle();
+    train(qh, 7'd5);
+    send(0, qh, 2);
+    wait_idle();
+    set_learn_ctrl(1, 1);
+    train(qh, 7'd6);
+    send(1, qh, 2);
+    wait_idle();
+
+    // threshold 3: two reads by 9 do nothing, a read by 6 clears them
+    set_learn_ctrl(1, 3);
+    train(qh, 7'd9);
+    train(qh, 7'd9);
+    probe(2, qh);
+    train(qh, 7'd6);
+    train(qh, 7'd9);
+    train(qh, 7'd9);
+    probe(3, qh);
+    train(qh, 7'd9);
+    probe(0, qh, 3);
+
+    // threshold 0 and 15
+    set_learn_ctrl(1, 0);
+    train(qh, 7'd11);
+    probe(1, qh);
+    set_learn_ctrl(1, 15);
+    for (int i = 0; i < 15; i++) begin
+      train(qh, 7'd5, i % 2, 30);
+      if (i == 13 || i == 14) begin
+        wait_cycles(70);
+        probe(2, qh);
+      end
+    end
+
+    // with the learner disabled hits are counted and nothing changes
+    set_learn_ctrl(0, 1);
+    train(qh, 7'd7);
+    train(qh, 7'd9, 1);
+    probe(3, qh, 2);
+    set_learn_ctrl(1, 1);
+
+    // both halves of one word
+    pair = qh ^ 11'h400;
+    bind_queue(pair);
+    train(pair, 7'd7);
+    train(qh, 7'd9);
+    train(pair, 7'd11);
+    probe(0, qh);
+    probe(1, pair);
+    train(qh, 7'd6);
+    probe(2, pair);
+    probe(3, qh);
+
+    // both feeds on one bank in one cycle: feed 1 is dropped
+    snoop(0, miss_addr(int'(rhash(queue_page[qh]) % 8)), 7'd1);
+    snoop(1, snoop_addr_for(qh), 7'd7);
+    wait_snoops();
+    wait_cycles(100);
+    probe(0, qh);
+    snoop(0, snoop_addr_for(pair), 7'd9);
+    snoop(1, snoop_addr_for(qh), 7'd5);
+    wait_snoops();
+    wait_cycles(100);
+    send(1, qh);
+    send(1, pair);
+    wait_idle();
+    counter_check(ADDR_SNOOP_DROPS, sb.registers.counter[CNT_SNOOP_DROPS]);
+    counter_check(ADDR_RING_HITS, sb.registers.counter[CNT_RING_HITS]);
+    retrains_check(sb.registers.counter[CNT_RETRAINS]);
+    counter_check(ADDR_HIT_DROPS, 0);
+    counter_check(ADDR_LEARN_WAITS, 0);
+
+    // Software reads and writes of one ring bank each drop one snoop of a
+    // feed that reads that bank every cycle.
+    bank = 5;
+    snoop_drops = sb.registers.counter[CNT_SNOOP_DROPS];
+    snoop_bank_only[0] = bank;
+    snoop_random_percent[0] = 100;
+    wait_cycles(20);
+    for (int i = 0; i < 6; i++) begin
+      int index;
+      index = (rng.below(256) << 3) | bank;
+      if (i % 2 == 0) begin
+        ring_check(ADDR_RING_TABLE + 16'(index));
+      end else begin
+        ring_write(ADDR_RING_TABLE + 16'(index), {1'b0, 63'(rng.next())});
+      end
+    end
+    wait_cycles(20);
+    snoop_random_percent[0] = 0;
+    snoop_bank_only[0] = -1;
+    wait_cycles(20);
+    counter_check(ADDR_SNOOP_DROPS, snoop_drops + 6);
+    sb.registers.counter[CNT_SNOOP_DROPS] = snoop_drops + 6;
+
+    // A port reading one bank every cycle with new handles holds the
+    // learner, so the hit queue fills and later hits are dropped.
+    bank = 1;
+    busy_a = home_queue(0, bank);
+    busy_b = busy_a ^ 11'h004;
+    for (int i = 0; i < 10; i++) begin
+      bit [10:0] hit;
+      hit = home_queue(rng.below(STOPS), bank);
+      while (hit == busy_a || hit == busy_b || hit == qh || hit == pair) hit = home_queue(rng.below(STOPS), bank);
+      hits.push_back(hit);
+      bind_queue(hit);
+    end
+    retrains_then = sb.registers.counter[CNT_RETRAINS];
+    stream(0, two_queues(busy_a, busy_b), 1, 1, 0, -1, 1);
+    wait_cycles(50);
+    sb.learn_auto = 0;
+    foreach (hits[i]) begin
+      snoop(0, snoop_addr_for(hits[i]), 7'(20 + i));
+      snoop_gap(0, 8);
+    end
+    wait_snoops();
+    wait_cycles(100);
+    ring_read(ADDR_HIT_DROPS, value);
+    drops = value;
+    ring_read(ADDR_LEARN_WAITS, value);
+    if (value == 0) begin
+      fail("LEARN_WAITS stayed zero while a port held the learner's bank");
+    end
+    if (drops < hits.size() - 6 || drops > hits.size() - 4) begin
+      fail($sformatf("%0d of %0d hits dropped behind a four-entry hit queue", drops, hits.size()));
+    end
+    stop_streams();
+    wait_idle();
+    wait_cycles(200);
+    sb.learn_auto = 1;
+    kept = hits.size() - drops;
+    for (int i = 0; i < kept; i++) begin
+      void'(sb.affinity.learn(hits[i], 7'(20 + i), 4'd1, cycle - 150));
+      sb.registers.count(CNT_RETRAINS);
+    end
+    sb.registers.counter[CNT_HIT_DROPS] = drops;
+    foreach (hits[i]) begin
+      send(i % PORTS, hits[i]);
+    end
+    wait_idle();
+    retrains_check(sb.registers.counter[CNT_RETRAINS]);
+    counter_check(ADDR_RING_HITS, sb.registers.counter[CNT_RING_HITS]);
+    sb.affinity.settle_cycles = 400;
+  endtask
+
+  // MODEL-CHECK COUNTEREXAMPLES
+  task automatic test_model_check();
+    fail("no counterexample cases yet");
+  endtask
