@@ -1,0 +1,61 @@
+// One root port's replica of the affinity table in four SRAM banks.
+module dca_affinity_table (
+    input  wire        clk,
+
+    // INIT SWEEP
+    input  wire        sweep_active,
+    input  wire [7:0]  sweep_row,
+
+    // PORT LOOKUP
+    input  wire        lookup_read,   // bank read at the coming edge
+    input  wire [1:0]  lookup_bank,
+    input  wire [7:0]  lookup_row,
+    input  wire [1:0]  word_bank,     // bank read at the last edge
+    output wire [63:0] lookup_word,
+
+    // LEARNER
+    input  wire        learn_read,
+    input  wire        learn_write,
+    input  wire [1:0]  learn_bank,
+    input  wire [7:0]  learn_row,
+    input  wire [63:0] learn_wdata,
+    output wire [63:0] learn_rdata,
+    output wire [3:0]  bank_busy
+);
+
+    wire [63:0] rdata [0:3];
+    reg  [1:0]  learn_word_bank;
+
+    // BANKS
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_bank
+            wire        lookup_here = lookup_read & (lookup_bank == b);
+            wire        learn_here = (learn_read | learn_write) & (learn_bank == b);
+            wire        ce = sweep_active | lookup_here | learn_here;
+            wire        we = sweep_active | (learn_write & (learn_bank == b));
+            wire [7:0]  addr = sweep_active ? sweep_row : (lookup_here ? lookup_row : learn_row);
+            wire [63:0] wdata = sweep_active ? 64'd0 : learn_wdata;
+
+            dca_sram u_bank (
+                .clk   (clk),
+                .ce    (ce),
+                .we    (we),
+                .addr  (addr),
+                .wdata (wdata),
+                .rdata (rdata[b])
+            );
+
+            assign bank_busy[b] = lookup_here;
+        end
+    endgenerate
+
+    // READ DATA
+    always @(posedge clk) begin
+        learn_word_bank <= learn_bank;
+    end
+
+    assign lookup_word = rdata[word_bank];
+    assign learn_rdata = rdata[learn_word_bank];
+
+endmodule

@@ -1,0 +1,306 @@
+// Root-port front end: payload buffer, affinity lookup, decision stage and launch register.
+module dca_port_front (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         early_rst,
+    input  wire         scan_en,
+    input  wire         sweep_done,
+
+    // ROOT PORT PINS
+    input  wire         rp_valid,
+    input  wire [45:0]  rp_addr,
+    input  wire [511:0] rp_data,
+    input  wire [63:0]  rp_be,
+    input  wire [10:0]  rp_qh,
+    output reg          rp_ready,
+
+    // AFFINITY TABLE
+    output wire         lookup_read,
+    output wire [1:0]   lookup_bank,
+    output wire [7:0]   lookup_row,
+    output wire [1:0]   word_bank,
+    input  wire [63:0]  lookup_word,
+    input  wire         learn_write,
+    input  wire [1:0]   learn_bank,
+    input  wire [7:0]   learn_row,
+    input  wire [63:0]  learn_wdata,
+
+    // SLICE MAP
+    output wire [6:0]   map_core,
+    input  wire [7:0]   map_entry,    // {push, slice}
+
+    // TRACKER AND STOP
+    output wire         stage3_load,
+    output wire [10:0]  load_qh,
+    output reg          stage3_valid,
+    output reg  [10:0]  stage3_qh,
+    output reg  [8:0]   stage3_target,  // {home, push, slice}
+    input  wire         commit,
+    input  wire [6:0]   tag,
+    input  wire         launch,         // commit registered at the last edge
+
+    // LAUNCH REGISTER
+    output reg  [45:0]  launch_addr,
+    output reg  [511:0] launch_data,
+    output reg  [63:0]  launch_be,
+    output reg  [6:0]   launch_slice,
+    output reg          launch_push,
+    output reg  [6:0]   launch_tag
+);
+
+    localparam PAYLOAD = 622;  // addr, be, data
+
+    // Pointers carry a wrap bit above the 3-bit entry index.
+    reg  [3:0]           write_ptr;
+    reg  [3:0]           lookup_ptr;
+    reg  [3:0]           launch_ptr;
+    wire [8*11-1:0]      entry_qh;
+    wire [8*PAYLOAD-1:0] entry_payload;
+
+    // PAYLOAD BUFFER
+    // An entry is loaded whenever the pointer selects it and ready is high;
+    // rp_valid only moves the pointer, which keeps the input budget off the gate enables.
+    genvar e;
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_entry
+            wire               entry_clk;
+            reg  [10:0]        qh;
+            reg  [PAYLOAD-1:0] payload;
+
+            dca_clock_gate u_gate (
+                .clk     (clk),
+                .en      (rp_ready & (write_ptr[2:0] == e)),
+                .test_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                qh <= rp_qh;
+                payload <= {rp_addr, rp_be, rp_data};
+            end
+
+            assign entry_qh[e*11 +: 11] = qh;
+            assign entry_payload[e*PAYLOAD +: PAYLOAD] = payload;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_ptr <= 4'd0;
+        end else if (rp_valid & rp_ready) begin
+            write_ptr <= write_ptr + 4'd1;
+        end
+    end
+
+    // READY
+    // Counts the possible accept at this edge as taken, so rp_valid never reaches ready.
+    wire [3:0] occupancy = write_ptr - launch_ptr;
+    wire [3:0] worst_occupancy = occupancy + {3'd0, rp_ready} - {3'd0, launch};
+
+    always @(posedge clk) begin
+        if (early_rst) begin
+            rp_ready <= 1'b0;
+        end else begin
+            rp_ready <= sweep_done & (worst_occupancy < 4'd8);
+        end
+    end
+
+    // LOOKUP ISSUE
+    // A lookup is issued only while fewer than four writes sit between the bank
+    // and the decision, so the stages before the decision never stall and the
+    // commit stays off the bank enables.
+    reg         stage1_valid;
+    reg  [10:0] stage1_qh;
+    reg         stage1_reuse;
+    reg         stage2_valid;
+    reg  [10:0] stage2_qh;
+    reg  [7:0]  stage2_entry;     // {enable, current}
+    reg  [1:0]  queue_count;
+    reg         last_valid;
+    reg  [10:0] last_qh;
+    reg  [7:0]  held_entry;
+    reg  [10:0] issue_qh;
+    integer     i;
+
+    always @(*) begin
+        issue_qh = 11'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            issue_qh = issue_qh | (entry_qh[i*11 +: 11] & {11{lookup_ptr[2:0] == i[2:0]}});
+        end
+    end
+
+    wire [2:0] in_flight = {2'd0, stage1_valid} + {2'd0, stage2_valid} + {2'd0, stage3_valid} + {1'b0, queue_count};
+    wire       issue = (lookup_ptr != write_ptr) & (in_flight < 3'd4);
+    wire       reuse = last_valid & (issue_qh == last_qh);
+
+    assign lookup_read = issue & ~reuse;
+    assign lookup_bank = issue_qh[1:0];
+    assign lookup_row = issue_qh[9:2];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lookup_ptr <= 4'd0;
+            last_valid <= 1'b0;
+        end else if (issue) begin
+            lookup_ptr <= lookup_ptr + 4'd1;
+            last_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue) begin
+            last_qh <= issue_qh;
+        end
+    end
+
+    // STAGE 1: BANK READ
+    always @(posedge clk) begin
+        if (rst) begin
+            stage1_valid <= 1'b0;
+        end else begin
+            stage1_valid <= issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        stage1_qh <= issue_qh;
+        stage1_reuse <= reuse;
+    end
+
+    assign word_bank = stage1_qh[1:0];
+
+    // HELD REUSE ENTRY
+    // A learner write to the held row wins over the read of that row, which
+    // returned the word from before the write.
+    wire [31:0] read_half = stage1_qh[10] ? lookup_word[63:32] : lookup_word[31:0];
+    wire [7:0]  read_entry = {read_half[31], read_half[6:0]};
+    wire [31:0] learn_half = last_qh[10] ? learn_wdata[63:32] : learn_wdata[31:0];
+    wire        learn_hit = learn_write & (learn_bank == last_qh[1:0]) & (learn_row == last_qh[9:2]);
+
+    always @(posedge clk) begin
+        if (learn_hit) begin
+            held_entry <= {learn_half[31], learn_half[6:0]};
+        end else if (stage1_valid & ~stage1_reuse) begin
+            held_entry <= read_entry;
+        end
+    end
+
+    // STAGE 2: ENTRY REGISTER
+    always @(posedge clk) begin
+        if (rst) begin
+            stage2_valid <= 1'b0;
+        end else begin
+            stage2_valid <= stage1_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        stage2_qh <= stage1_qh;
+        stage2_entry <= stage1_reuse ? held_entry : read_entry;
+    end
+
+    // TARGET
+    wire [6:0] home_slice = stage2_qh[6:0] ^ {3'b000, stage2_qh[10:7]};
+    wire [8:0] stage2_target = stage2_entry[7] ? {1'b0, map_entry} : {2'b10, home_slice};
+
+    assign map_core = stage2_entry[6:0];
+
+    // DECISION QUEUE
+    // Writes that reach the decision while it is held wait here in order,
+    // with their targets, in at most three places (slot 0 in the low bits).
+    reg  [59:0] queue_word;
+    wire [59:0] queue_shifted = {queue_word[59:40], queue_word[59:20]};
+    wire        queue_ready = queue_count != 2'd0;
+    wire        head_free = ~stage3_valid | commit;
+    wire        push = stage2_valid & (queue_ready | ~head_free);
+    wire        pop = stage3_load & queue_ready;
+    wire [1:0]  push_slot = queue_count - {1'b0, pop};
+    wire [8:0]  next_target = queue_ready ? queue_word[8:0] : stage2_target;
+    integer     k;
+
+    assign load_qh = queue_ready ? queue_word[19:9] : stage2_qh;
+    assign stage3_load = (queue_ready | stage2_valid) & head_free;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            queue_count <= 2'd0;
+        end else begin
+            queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < 3; k = k + 1) begin
+            if (push & (push_slot == k[1:0])) begin
+                queue_word[k*20 +: 20] <= {stage2_qh, stage2_target};
+            end else if (pop) begin
+                queue_word[k*20 +: 20] <= queue_shifted[k*20 +: 20];
+            end
+        end
+    end
+
+    // STAGE 3: DECISION
+    always @(posedge clk) begin
+        if (rst) begin
+            stage3_valid <= 1'b0;
+        end else if (head_free) begin
+            stage3_valid <= queue_ready | stage2_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (stage3_load) begin
+            stage3_qh <= load_qh;
+            stage3_target <= next_target;
+        end
+    end
+
+    // Loaded every cycle and used at the next edge only after a commit.
+    reg [6:0] decision_slice;
+    reg       decision_push;
+    reg [6:0] decision_tag;
+
+    always @(posedge clk) begin
+        decision_slice <= stage3_target[6:0];
+        decision_push <= stage3_target[7];
+        decision_tag <= tag;
+    end
+
+    // LAUNCH
+    reg [PAYLOAD-1:0] launch_payload;
+    wire              launch_clk;
+    integer           j;
+
+    always @(*) begin
+        launch_payload = {PAYLOAD{1'b0}};
+        for (j = 0; j < 8; j = j + 1) begin
+            launch_payload = launch_payload | (entry_payload[j*PAYLOAD +: PAYLOAD] & {PAYLOAD{launch_ptr[2:0] == j[2:0]}});
+        end
+    end
+
+    dca_clock_gate u_launch_gate (
+        .clk     (clk),
+        .en      (launch),
+        .test_en (scan_en),
+        .gclk    (launch_clk)
+    );
+
+    always @(posedge launch_clk) begin
+        launch_addr <= launch_payload[PAYLOAD-1 -: 46];
+        launch_be <= launch_payload[575:512];
+        launch_data <= launch_payload[511:0];
+        launch_slice <= decision_slice;
+        launch_push <= decision_push;
+        launch_tag <= decision_tag;
+    end
+
+    // The entry is free once its payload is in the launch register.
+    always @(posedge clk) begin
+        if (rst) begin
+            launch_ptr <= 4'd0;
+        end else if (launch) begin
+            launch_ptr <= launch_ptr + 4'd1;
+        end
+    end
+
+endmodule
