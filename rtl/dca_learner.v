@@ -1,0 +1,224 @@
+// Learner: snoop lookup in the ring table, hit queue and affinity retraining.
+module dca_learner (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+
+    // SNOOP PINS
+    // The line-in-page bits, addr[5:0], take no part in the page.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire         sn0_valid,
+    input  wire [45:0]  sn0_addr,
+    input  wire [6:0]   sn0_core,
+    input  wire         sn1_valid,
+    input  wire [45:0]  sn1_addr,
+    input  wire [6:0]   sn1_core,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // INIT SWEEP
+    input  wire         sweep_active,
+    input  wire [7:0]   sweep_row,
+    input  wire         sweep_done,
+
+    // LEARN_CTRL
+    input  wire         learn_enable,
+    input  wire [3:0]   threshold,
+
+    // RING TABLE REGISTER ACCESS
+    input  wire         table_request,
+    input  wire         table_write,
+    input  wire [10:0]  table_index,
+    input  wire [63:0]  table_wdata,
+    output wire         table_grant,
+    output wire [63:0]  table_rdata,
+
+    // AFFINITY REPLICAS
+    input  wire [15:0]  bank_busy,
+    output wire [3:0]   aff_rd,
+    output wire [3:0]   aff_wr,
+    output wire [1:0]   aff_bank,
+    output wire [7:0]   aff_row,
+    output wire [63:0]  aff_wdata,
+    input  wire [255:0] aff_rdata,
+
+    // EVENTS
+    output wire [1:0]   snoop_drops,
+    output wire [1:0]   hit_drops,
+    output wire [1:0]   ring_hits,
+    output wire         learn_wait,
+    output wire         retrain
+);
+
+    // SNOOP PIN REGISTERS
+    reg  [1:0] pin_valid;
+    reg [39:0] pin_page0;
+    reg [39:0] pin_page1;
+    reg  [6:0] pin_core0;
+    reg  [6:0] pin_core1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pin_valid <= 2'b00;
+        end else begin
+            pin_valid <= {sn1_valid, sn0_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        pin_page0 <= sn0_addr[45:6];
+        pin_page1 <= sn1_addr[45:6];
+        pin_core0 <= sn0_core;
+        pin_core1 <= sn1_core;
+    end
+
+    // RING-PAGE HASH
+    wire [10:0] hash0 = pin_page0[10:0] ^ pin_page0[21:11] ^ pin_page0[32:22] ^ {4'd0, pin_page0[39:33]};
+    wire [10:0] hash1 = pin_page1[10:0] ^ pin_page1[21:11] ^ pin_page1[32:22] ^ {4'd0, pin_page1[39:33]};
+    wire  [2:0] bank0 = hash0[2:0];
+    wire  [2:0] bank1 = hash1[2:0];
+
+    // BANK ARBITRATION
+    // Software goes first, then feed 0. Snoops and software wait for the sweep.
+    wire [2:0] table_bank = table_index[2:0];
+    wire       look0 = pin_valid[0] & sweep_done;
+    wire       look1 = pin_valid[1] & sweep_done;
+    wire       drop0 = look0 & table_grant & (bank0 == table_bank);
+    wire       drop1 = look1 & ((look0 & (bank1 == bank0)) | (table_grant & (bank1 == table_bank)));
+    wire       go0 = look0 & ~drop0;
+    wire       go1 = look1 & ~drop1;
+
+    assign table_grant = table_request & sweep_done;
+    assign snoop_drops = {drop0 & drop1, drop0 ^ drop1};
+
+    // RING TABLE BANKS
+    wire  [63:0] fill_data = sweep_active ? 64'd0 : table_wdata;
+    wire [511:0] bank_rdata;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : bank
+            wire       table_here = table_grant & (table_bank == b);
+            wire       snoop0_here = go0 & (bank0 == b);
+            wire       snoop1_here = go1 & (bank1 == b);
+            wire       enable = sweep_active | table_here | snoop0_here | snoop1_here;
+            wire       write = sweep_active | (table_here & table_write);
+            wire [7:0] row = table_here ? table_index[10:3] : (snoop0_here ? hash0[10:3] : (snoop1_here ? hash1[10:3] : sweep_row));
+
+            dca_sram u_ram (
+                .clk   (clk),
+                .ce    (enable),
+                .we    (write),
+                .addr  (row),
+                .wdata (fill_data),
+                .rdata (bank_rdata[b*64 +: 64])
+            );
+        end
+    endgenerate
+
+    // READ STAGE
+    reg  [1:0] read_valid;
+    reg  [2:0] read_bank0;
+    reg  [2:0] read_bank1;
+    reg [39:0] read_page0;
+    reg [39:0] read_page1;
+    reg  [6:0] read_core0;
+    reg  [6:0] read_core1;
+    reg  [2:0] table_read_bank;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_valid <= 2'b00;
+        end else begin
+            read_valid <= {go1, go0};
+        end
+    end
+
+    always @(posedge clk) begin
+        read_bank0 <= bank0;
+        read_bank1 <= bank1;
+        read_page0 <= pin_page0;
+        read_page1 <= pin_page1;
+        read_core0 <= pin_core0;
+        read_core1 <= pin_core1;
+    end
+
+    always @(posedge clk) begin
+        if (table_grant) begin
+            table_read_bank <= table_bank;
+        end
+    end
+
+    // {valid, handle, page} of each feed's entry
+    wire [51:0] ring_entry0 = {bank_rdata[read_bank0*64 + 63], bank_rdata[read_bank0*64 +: 51]};
+    wire [51:0] ring_entry1 = {bank_rdata[read_bank1*64 + 63], bank_rdata[read_bank1*64 +: 51]};
+    wire        hit0 = read_valid[0] & ring_entry0[51] & (ring_entry0[39:0] == read_page0);
+    wire        hit1 = read_valid[1] & ring_entry1[51] & (ring_entry1[39:0] == read_page1);
+
+    assign table_rdata = bank_rdata[table_read_bank*64 +: 64];
+
+    // HIT STAGE
+    reg  [1:0] hit_valid;
+    reg [10:0] hit_handle0;
+    reg [10:0] hit_handle1;
+    reg  [6:0] hit_core0;
+    reg  [6:0] hit_core1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hit_valid <= 2'b00;
+        end else begin
+            hit_valid <= {hit1, hit0};
+        end
+    end
+
+    always @(posedge clk) begin
+        hit_handle0 <= ring_entry0[50:40];
+        hit_handle1 <= ring_entry1[50:40];
+        hit_core0 <= read_core0;
+        hit_core1 <= read_core1;
+    end
+
+    assign ring_hits = {hit_valid[0] & hit_valid[1], hit_valid[0] ^ hit_valid[1]};
+
+    // HIT QUEUE
+    // With the learner disabled hits are still counted, but none is queued.
+    wire        hit_ready;
+    wire        hit_take;
+    wire [17:0] hit_head;
+
+    dca_hit_queue u_hit_queue (
+        .clk         (clk),
+        .rst         (rst),
+        .scan_en     (scan_en),
+        .push        (hit_valid & {2{learn_enable}}),
+        .push_entry0 ({hit_handle0, hit_core0}),
+        .push_entry1 ({hit_handle1, hit_core1}),
+        .pop         (hit_take),
+        .ready       (hit_ready),
+        .head        (hit_head),
+        .drops       (hit_drops)
+    );
+
+    // RETRAINING
+    dca_affinity_update u_update (
+        .clk          (clk),
+        .rst          (rst),
+        .scan_en      (scan_en),
+        .hit_ready    (hit_ready),
+        .hit_handle   (hit_head[17:7]),
+        .hit_core     (hit_head[6:0]),
+        .hit_take     (hit_take),
+        .learn_enable (learn_enable),
+        .threshold    (threshold),
+        .bank_busy    (bank_busy),
+        .aff_rd       (aff_rd),
+        .aff_wr       (aff_wr),
+        .aff_bank     (aff_bank),
+        .aff_row      (aff_row),
+        .aff_wdata    (aff_wdata),
+        .aff_rdata    (aff_rdata),
+        .learn_wait   (learn_wait),
+        .retrain      (retrain)
+    );
+
+endmodule
