@@ -14,6 +14,9 @@ define pnr_run
 $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 endef
 
+# A script whose output goes to the terminal
+PNR_SCRIPT = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
 # VERSIONS
 tool-versions:
 	@$(SYNTH_TOOL) --version
