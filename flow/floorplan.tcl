@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_verilog $build/1_synth.v
+link_design $design_top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# The core holds the synthesized cells and the SRAMs at the target utilization, in a 4:1 strip.
+set cell_area 0.0
+set memory_area 0.0
+set memories {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master getName] eq $memory_master} {
+        set memory_area [expr {$memory_area + $area}]
+        lappend memories $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findSite $site_name]
+    if {$found ne "NULL"} {
+        set site $found
+    }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_area [expr {($cell_area + $memory_area) / $utilization}]
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, %d rows of %d sites" \
+    $cell_area $memory_area $core_width $core_height $rows $sites]
+
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 [expr {$core_ux + $core_margin}] [expr {$core_uy + $core_margin}]] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $platform/openRoad/make_tracks.tcl
+
+# SRAMS
+# Affinity banks go under their root port's quarter of the south edge, ring-table banks in two
+# clusters at the ends of the north edge. Port and bank are the first and last numbers of an
+# affinity bank's instance name, and the bank the last number of a ring-table bank's.
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+set memory_width [expr {[[[lindex $memories 0] getMaster] getWidth] / double($dbu)}]
+set memory_height [expr {[[[lindex $memories 0] getMaster] getHeight] / double($dbu)}]
+set quarter [expr {$core_width / 4.0}]
+set bank_step [expr {$pin_channel + $memory_width}]
+set cluster_width [expr {4 * $bank_step}]
+if {$cluster_width > $quarter} {
+    error "a cluster of four SRAMs with their pin channels is $cluster_width um, wider than a quarter ($quarter um)"
+}
+if {2 * ($memory_height + $macro_halo) > $core_height} {
+    error "two SRAM rows do not fit in a core $core_height um high"
+}
+
+set south_y [expr {ceil($core_ly / $macro_grid_y) * $macro_grid_y}]
+set north_y [expr {floor(($core_uy - $memory_height) / $macro_grid_y) * $macro_grid_y}]
+set placed 0
+foreach inst $memories {
+    set name [$inst getName]
+    set numbers [regexp -all -inline {[0-9]+} $name]
+    set bank [lindex $numbers end]
+    if {[regexp $ring_bank_pattern $name]} {
+        set quarter_index [expr {$bank < 4 ? 0 : 3}]
+        set slot [expr {$bank % 4}]
+        set y $north_y
+    } else {
+        set quarter_index [lindex $numbers 0]
+        set slot $bank
+        set y $south_y
+    }
+    if {$quarter_index > 3 || $slot > 3} {
+        error "cannot place $name: quarter $quarter_index, slot $slot"
+    }
+    set cluster_x [expr {$core_lx + $quarter_index * $quarter + ($quarter - $cluster_width) / 2.0}]
+    set x [snap [expr {$cluster_x + $slot * $bank_step + $pin_channel}] $macro_grid_x]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    incr placed
+}
+if {$placed != 24} {
+    error "placed $placed SRAMs, expected 24"
+}
+foreach inst $memories {
+    set box [$inst getBBox]
+    foreach other $memories {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
+# ROWS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# PINS
+# Root ports on the south edge and mesh stops on the north edge, each over its own quarter;
+# snoop feeds, clk and rst_n at the north centre; the ring and the test pins on the short
+# edges, in the band between the SRAM rows.
+proc edge_range {edge from to} {
+    format "%s:%.3f-%.3f" $edge $from $to
+}
+
+proc port_names {pattern} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
+
+set centre [expr {$core_lx + $core_width / 2.0}]
+set inset 1.0
+for {set index 0} {$index < 4} {incr index} {
+    set from [expr {$core_lx + $index * $quarter + $inset}]
+    set to [expr {$core_lx + ($index + 1) * $quarter - $inset}]
+    set_io_pin_constraint -pin_names [port_names rp${index}_*] -region [edge_range bottom $from $to]
+    if {$index == 1} {
+        set to [expr {$centre - $centre_span / 2.0}]
+    }
+    if {$index == 2} {
+        set from [expr {$centre + $centre_span / 2.0}]
+    }
+    set_io_pin_constraint -pin_names [port_names ms${index}_*] -region [edge_range top $from $to]
+}
+set centre_pins [concat [port_names sn*] clk rst_n]
+set_io_pin_constraint -pin_names $centre_pins \
+    -region [edge_range top [expr {$centre - $centre_span / 2.0}] [expr {$centre + $centre_span / 2.0}]]
+
+set band_low [expr {$south_y + $memory_height + $macro_halo}]
+set band_high [expr {$north_y - $macro_halo}]
+set west_pins [concat [port_names rr_in_*] rr_rst_n rr_clk [port_names scan_in*] scan_en test_mode]
+set east_pins [concat [port_names rr_out_*] [port_names scan_out*]]
+set_io_pin_constraint -pin_names $west_pins -region [edge_range left $band_low $band_high]
+set_io_pin_constraint -pin_names $east_pins -region [edge_range right $band_low $band_high]
+place_pins -hor_layers $edge_layers_horizontal -ver_layers $edge_layers_vertical
+
+# SETTINGS FOR LATER STAGES
+set out [open $build/floorplan.txt w]
+puts $out [format "cell_area_um2 %.3f" $cell_area]
+puts $out [format "memory_area_um2 %.3f" $memory_area]
+puts $out [format "core_um %.3f %.3f %.3f %.3f" $core_lx $core_ly $core_ux $core_uy]
+puts $out [format "utilization %.4f" [expr {($cell_area + $memory_area) / ($core_width * $core_height)}]]
+close $out
+
+save_stage 2_floorplan

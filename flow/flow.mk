@@ -1,0 +1,139 @@
+# SETTINGS
+DESIGN := urchin_dca
+BUILD_DIR ?= build/$(DESIGN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+FLOW_SDC := constraints/func.sdc
+THREADS ?= 8
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x64.lib
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# DFFHQx4 has no scan twin, and the scan swap expects flops with QN.
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_*
+
+export DESIGN BUILD_DIR PLATFORM_DIR FLOW_SDC THREADS SLOW_LIBS FAST_LIBS DONT_USE_CELLS
+export DESIGN_TOP := $(DESIGN)
+export RTL_FILES
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SYNTH_LEFS := $(CELL_LEFS)
+export SYNTH_SDC := $(FLOW_SDC)
+export SYNTH_EFFORT
+export SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
+export SYNTH_REPORTS := $(BUILD_DIR)/reports/synth
+
+# CONTENT STAMPS
+# A stage runs again only when the bytes of its inputs or settings change. The stamp is
+# rewritten only then, so make sees a new date on it only then.
+define content_stamp
+@mkdir -p $(dir $(1))
+@( sha256sum $(2); echo '$(3)' ) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+# STAGES
+STAGES := 2_floorplan 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_place 8_clock 9_global_route 10_detail_route 11_finish
+2_floorplan_SCRIPT := flow/floorplan.tcl
+3_power_SCRIPT := flow/power.tcl
+4_scan_swap_SCRIPT := flow/scan_swap.tcl
+5_global_place_SCRIPT := flow/global_place.tcl
+6_scan_stitch_SCRIPT := flow/scan_stitch.tcl
+7_place_SCRIPT := flow/place.tcl
+8_clock_SCRIPT := flow/clock.tcl
+9_global_route_SCRIPT := flow/global_route.tcl
+10_detail_route_SCRIPT := flow/detail_route.tcl
+11_finish_SCRIPT := flow/finish.tcl
+2_floorplan_INPUT := $(BUILD_DIR)/1_synth.v
+3_power_INPUT := $(BUILD_DIR)/2_floorplan.odb
+4_scan_swap_INPUT := $(BUILD_DIR)/3_power.odb
+5_global_place_INPUT := $(BUILD_DIR)/4_scan_swap.odb
+6_scan_stitch_INPUT := $(BUILD_DIR)/5_global_place.odb
+7_place_INPUT := $(BUILD_DIR)/6_scan_stitch.odb
+8_clock_INPUT := $(BUILD_DIR)/7_place.odb
+9_global_route_INPUT := $(BUILD_DIR)/8_clock.odb
+10_detail_route_INPUT := $(BUILD_DIR)/9_global_route.odb
+11_finish_INPUT := $(BUILD_DIR)/10_detail_route.odb
+
+$(BUILD_DIR)/1_synth.stamp: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) FORCE
+	$(call content_stamp,$@,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC),$(SYNTH_LIBS) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	@mkdir -p $(BUILD_DIR)/logs
+	$(call synthesize,$(BUILD_DIR)/logs/1_synth.log)
+
+define stage_rules
+$(BUILD_DIR)/$(1).stamp: $($(1)_INPUT) $($(1)_SCRIPT) $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$$(call content_stamp,$$@,$($(1)_INPUT) $($(1)_SCRIPT) $(FLOW_COMMON) $(FLOW_SDC),$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS))
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
+	@mkdir -p $(BUILD_DIR)/logs
+	$$(call pnr_run,$($(1)_SCRIPT),$(BUILD_DIR)/logs/$(1).log)
+
+$(1): $(BUILD_DIR)/$(1).odb
+.PHONY: $(1)
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: 2_floorplan
+place: 7_place
+route: 10_detail_route
+finish: 11_finish
+
+.PHONY: synth floorplan place route finish FORCE
+FORCE:
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR)
+check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/7_place.odb
+	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DB=$(BUILD_DIR)/2_floorplan.odb $(PNR_SCRIPT) scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DB=$(BUILD_DIR)/7_place.odb $(PNR_SCRIPT) scripts/check_floorplan.tcl
+
+# The check must fail on a placed database with a mirrored SRAM, a root-port pin on the
+# wrong edge and a cut scan chain, and name all three.
+BAD_DB := $(BUILD_DIR)/cases/floorplan_bad.odb
+check-floorplan-case: $(BUILD_DIR)/7_place.odb
+	@mkdir -p $(dir $(BAD_DB))
+	$(CHECK_ENV) CHECK_DB=$(BUILD_DIR)/7_place.odb BAD_DB=$(BAD_DB) $(PNR_SCRIPT) tests/cases/floorplan_bad.tcl > $(BUILD_DIR)/cases/floorplan_bad.log 2>&1
+	@if $(CHECK_ENV) CHECK_STAGE=placed CHECK_DB=$(BAD_DB) $(PNR_SCRIPT) scripts/check_floorplan.tcl > $(BUILD_DIR)/cases/check.log 2>&1; then \
+	  echo "floorplan check passed a broken database"; exit 1; fi
+	@grep -q "MISS .* is MX, not upright" $(BUILD_DIR)/cases/check.log
+	@grep -q "MISS port rp0_valid is on the top edge" $(BUILD_DIR)/cases/check.log
+	@grep -q "MISS scan chain 3 does not reach" $(BUILD_DIR)/cases/check.log
+	@grep MISS $(BUILD_DIR)/cases/check.log
+	@echo "floorplan check case: 1 passed, 0 failed"
+
+.PHONY: check-floorplan check-floorplan-case
+
+# FIGURES
+define figure_script
+@$(CHECK_ENV) CHECK_DB=$(BUILD_DIR)/7_place.odb $(PNR_SCRIPT) $(1) > $(BUILD_DIR)/reports/$(2).txt 2>&1; \
+  status=$$?; grep -v '^read ' $(BUILD_DIR)/reports/$(2).txt; exit $$status
+endef
+
+figures: $(BUILD_DIR)/7_place.odb
+	$(call figure_script,scripts/utilization.tcl,utilization)
+	$(call figure_script,scripts/slvt_share.tcl,slvt_share)
+
+# EARLY SIGN-OFF
+PLACED_DEF := $(BUILD_DIR)/placed.def
+EARLY_OUT := $(BUILD_DIR)/signoff_early
+
+early: $(BUILD_DIR)/7_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_OUT)
+
+.PHONY: figures early

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 2_floorplan
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# RAILS
+define_pdn_grid -name rails -voltage_domains CORE
+add_pdn_stripe -grid rails -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid rails -layer M2 -width $rail_width -followpins
+add_pdn_connect -grid rails -layers {M1 M2}
+
+# MESH
+# M9 straps cross the rails and reach them by via stacks. M8 runs along the rails, so its ties
+# are narrow and lie halfway between two rails, clear of every stack. Kept in a grid of their
+# own, the straps do not make pdngen look for M8 connections to the rails.
+define_pdn_grid -name mesh -voltage_domains CORE -pins M9
+add_pdn_stripe -grid mesh -layer M8 -width $tie_width -pitch $tie_pitch -offset $tie_offset
+add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+add_pdn_connect -grid mesh -layers {M2 M9}
+# Closer cuts between the two mesh layers break the V8 spacing rule.
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMS
+# The SRAM supply pins are M4 bars across the whole macro, so the M9 straps that cross a macro
+# reach them by via stacks.
+define_pdn_grid -name memory -macro -cells $memory_master -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid memory -layers {M4 M9}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_power

@@ -1,0 +1,50 @@
+# DESIGN
+set design_top urchin_dca
+set memory_master fakeram_256x64
+set tap_master TAPCELL_ASAP7_75t_R
+set site_name asap7sc7p5t
+
+# FLOORPLAN
+set utilization 0.56
+set aspect 4.0                    ;# width over height
+set core_margin 2.16              ;# die edge to core, a whole number of rows and of M4 tracks
+set macro_grid_x 0.432            ;# sites, M3 and M5 tracks all repeat at this step
+set macro_grid_y 2.16             ;# rows and M4 tracks, so the SRAM pins sit on tracks
+set pin_channel 10.0              ;# routing room on the pin side of each SRAM
+set macro_halo 1.08               ;# rows kept clear of the other SRAM edges
+set row_min_width 7.2             ;# shorter row pieces could miss a mesh strap of one supply
+set centre_span 24.0              ;# north-edge centre for snoop pins, clk and rst_n
+set ring_bank_pattern {ring}      ;# SRAMs whose name matches belong to the ring table
+set edge_layers_vertical {M5 M7}
+set edge_layers_horizontal {M4 M6}
+
+# POWER GRID
+set tap_distance 25.0
+set rail_width 0.018
+set strap_width 1.2               ;# M9
+set strap_pitch 6.0               ;# one M9 strap of each supply every pitch
+set strap_offset 1.5
+set tie_width 0.08                ;# M8, narrow enough to sit between two rails
+set tie_pitch 4.32                ;# a whole number of rows
+set tie_offset 0.095              ;# centres the ties on a row
+
+# SCAN
+set scan_master SDFHx1_ASAP7_75t_R
+set scan_pattern {SDFH*_ASAP7_75t_*}   ;# scan flops after sizing and threshold swaps
+set plain_flop_pattern {DFFHQNx*_ASAP7_75t_*}
+set fabric_chains 16
+set ring_chain 16                 ;# chain index of the rr_clk domain
+set sync_first_stage_pattern {*stage1*}
+
+# PLACEMENT
+set place_density 0.66
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# CLOCK TREE
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set tap_spacing 60.0
+
+# ROUTING
+set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
