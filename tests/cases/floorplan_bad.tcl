@@ -1,0 +1,46 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# One SRAM mirrored
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient MX
+        break
+    }
+}
+
+# One root-port pin moved to the north edge
+set die [$block getDieArea]
+set bpin [lindex [[$block findBTerm rp0_valid] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [$box getDX]
+set height [$box getDY]
+odb::dbBox_destroy $box
+set x [expr {[$die xMin] + [$die getDX] / 8}]
+odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
+
+# Scan chain 3 cut at its first flop, behind any port buffer
+set net [[$block findBTerm "scan_in\[3\]"] getNet]
+set cut 0
+while {!$cut} {
+    set next ""
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            $iterm disconnect
+            set cut 1
+        } elseif {![$iterm isOutputSignal]} {
+            set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set net $next
+}
+
+write_db $::env(BAD_DB)
