@@ -93,16 +93,20 @@ module dca_learner (
     // RING TABLE BANKS
     wire  [63:0] fill_data = sweep_active ? 64'd0 : table_wdata;
     wire [511:0] bank_rdata;
+    wire   [7:0] table_here;
+    wire   [7:0] snoop0_here;
+    wire   [7:0] snoop1_here;
 
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : bank
-            wire       table_here = table_grant & (table_bank == b);
-            wire       snoop0_here = go0 & (bank0 == b);
-            wire       snoop1_here = go1 & (bank1 == b);
-            wire       enable = sweep_active | table_here | snoop0_here | snoop1_here;
-            wire       write = sweep_active | (table_here & table_write);
-            wire [7:0] row = table_here ? table_index[10:3] : (snoop0_here ? hash0[10:3] : (snoop1_here ? hash1[10:3] : sweep_row));
+            wire       enable = sweep_active | table_here[b] | snoop0_here[b] | snoop1_here[b];
+            wire       write = sweep_active | (table_here[b] & table_write);
+            wire [7:0] row = table_here[b] ? table_index[10:3] : (snoop0_here[b] ? hash0[10:3] : (snoop1_here[b] ? hash1[10:3] : sweep_row));
+
+            assign table_here[b] = table_grant & (table_bank == b);
+            assign snoop0_here[b] = go0 & (bank0 == b);
+            assign snoop1_here[b] = go1 & (bank1 == b);
 
             dca_sram u_ram (
                 .clk   (clk),
@@ -116,45 +120,55 @@ module dca_learner (
     endgenerate
 
     // READ STAGE
-    reg  [1:0] read_valid;
-    reg  [2:0] read_bank0;
-    reg  [2:0] read_bank1;
+    // Bank selects are registered one-hot, so that the read data meets only an
+    // AND-OR ahead of the page compare.
+    reg  [7:0] read_select0;
+    reg  [7:0] read_select1;
+    reg  [7:0] table_select;
     reg [39:0] read_page0;
     reg [39:0] read_page1;
     reg  [6:0] read_core0;
     reg  [6:0] read_core1;
-    reg  [2:0] table_read_bank;
 
     always @(posedge clk) begin
         if (rst) begin
-            read_valid <= 2'b00;
+            read_select0 <= 8'd0;
+            read_select1 <= 8'd0;
         end else begin
-            read_valid <= {go1, go0};
+            read_select0 <= snoop0_here;
+            read_select1 <= snoop1_here;
         end
     end
 
     always @(posedge clk) begin
-        read_bank0 <= bank0;
-        read_bank1 <= bank1;
+        table_select <= table_here;
         read_page0 <= pin_page0;
         read_page1 <= pin_page1;
         read_core0 <= pin_core0;
         read_core1 <= pin_core1;
     end
 
-    always @(posedge clk) begin
-        if (table_grant) begin
-            table_read_bank <= table_bank;
+    // {valid, handle, page} of each feed's entry, zero where no bank was read
+    reg [51:0] ring_entry0;
+    reg [51:0] ring_entry1;
+    reg [63:0] table_word;
+    integer    k;
+
+    always @(*) begin
+        ring_entry0 = 52'd0;
+        ring_entry1 = 52'd0;
+        table_word = 64'd0;
+        for (k = 0; k < 8; k = k + 1) begin
+            ring_entry0 = ring_entry0 | ({52{read_select0[k]}} & {bank_rdata[k*64 + 63], bank_rdata[k*64 +: 51]});
+            ring_entry1 = ring_entry1 | ({52{read_select1[k]}} & {bank_rdata[k*64 + 63], bank_rdata[k*64 +: 51]});
+            table_word = table_word | ({64{table_select[k]}} & bank_rdata[k*64 +: 64]);
         end
     end
 
-    // {valid, handle, page} of each feed's entry
-    wire [51:0] ring_entry0 = {bank_rdata[read_bank0*64 + 63], bank_rdata[read_bank0*64 +: 51]};
-    wire [51:0] ring_entry1 = {bank_rdata[read_bank1*64 + 63], bank_rdata[read_bank1*64 +: 51]};
-    wire        hit0 = read_valid[0] & ring_entry0[51] & (ring_entry0[39:0] == read_page0);
-    wire        hit1 = read_valid[1] & ring_entry1[51] & (ring_entry1[39:0] == read_page1);
+    wire hit0 = ring_entry0[51] & (ring_entry0[39:0] == read_page0);
+    wire hit1 = ring_entry1[51] & (ring_entry1[39:0] == read_page1);
 
-    assign table_rdata = bank_rdata[table_read_bank*64 +: 64];
+    assign table_rdata = table_word;
 
     // HIT STAGE
     reg  [1:0] hit_valid;
