@@ -27,7 +27,7 @@ module dca_port_front (
 
     // SLICE MAP
     output wire [6:0]   map_core,
-    input  wire [7:0]   map_entry,    // {push, slice}
+    input  wire [7:0]   map_entry,      // {push, slice}
 
     // TRACKER AND STOP
     output wire         stage3_load,
@@ -49,22 +49,20 @@ module dca_port_front (
 );
 
     localparam PAYLOAD = 622;  // addr, be, data
+    localparam SLOTS = 7;      // decision queue places
 
     // Pointers carry a wrap bit above the 3-bit entry index.
     reg  [3:0]           write_ptr;
-    reg  [3:0]           lookup_ptr;
     reg  [3:0]           launch_ptr;
-    wire [8*11-1:0]      entry_qh;
     wire [8*PAYLOAD-1:0] entry_payload;
 
     // PAYLOAD BUFFER
-    // An entry is loaded whenever the pointer selects it and ready is high;
+    // An entry is loaded whenever the pointer selects it and ready is high.
     // rp_valid only moves the pointer, which keeps the input budget off the gate enables.
     genvar e;
     generate
         for (e = 0; e < 8; e = e + 1) begin : g_entry
             wire               entry_clk;
-            reg  [10:0]        qh;
             reg  [PAYLOAD-1:0] payload;
 
             dca_clock_gate u_gate (
@@ -75,11 +73,9 @@ module dca_port_front (
             );
 
             always @(posedge entry_clk) begin
-                qh <= rp_qh;
                 payload <= {rp_addr, rp_be, rp_data};
             end
 
-            assign entry_qh[e*11 +: 11] = qh;
             assign entry_payload[e*PAYLOAD +: PAYLOAD] = payload;
         end
     endgenerate
@@ -105,73 +101,71 @@ module dca_port_front (
         end
     end
 
-    // LOOKUP ISSUE
-    // A lookup is issued only while fewer than four writes sit between the bank
-    // and the decision, so the stages before the decision never stall and the
-    // commit stays off the bank enables.
-    reg         stage1_valid;
-    reg  [10:0] stage1_qh;
-    reg         stage1_reuse;
-    reg         stage2_valid;
-    reg  [10:0] stage2_qh;
-    reg  [7:0]  stage2_entry;     // {enable, current}
-    reg  [1:0]  queue_count;
-    reg         last_valid;
-    reg  [10:0] last_qh;
-    reg  [7:0]  held_entry;
-    reg  [10:0] issue_qh;
-    integer     i;
-
-    always @(*) begin
-        issue_qh = 11'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            issue_qh = issue_qh | (entry_qh[i*11 +: 11] & {11{lookup_ptr[2:0] == i[2:0]}});
-        end
-    end
-
-    wire [2:0] in_flight = {2'd0, stage1_valid} + {2'd0, stage2_valid} + {2'd0, stage3_valid} + {1'b0, queue_count};
-    wire       issue = (lookup_ptr != write_ptr) & (in_flight < 3'd4);
-    wire       reuse = last_valid & (issue_qh == last_qh);
-
-    assign lookup_read = issue & ~reuse;
-    assign lookup_bank = issue_qh[1:0];
-    assign lookup_row = issue_qh[9:2];
+    // STAGE 0: HANDLE PIN REGISTER
+    reg        stage0_valid;
+    reg [10:0] stage0_qh;
 
     always @(posedge clk) begin
         if (rst) begin
-            lookup_ptr <= 4'd0;
+            stage0_valid <= 1'b0;
+        end else begin
+            stage0_valid <= rp_valid & rp_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        stage0_qh <= rp_qh;
+    end
+
+    // LOOKUP
+    // Every write samples its bank at the edge after its accept, so its target
+    // is the entry as it stood then, stall or not.
+    reg        last_valid;
+    reg [10:0] last_qh;
+    wire       reuse = last_valid & (stage0_qh == last_qh);
+
+    assign lookup_read = stage0_valid & ~reuse;
+    assign lookup_bank = stage0_qh[1:0];
+    assign lookup_row = stage0_qh[9:2];
+
+    always @(posedge clk) begin
+        if (rst) begin
             last_valid <= 1'b0;
-        end else if (issue) begin
-            lookup_ptr <= lookup_ptr + 4'd1;
+        end else if (stage0_valid) begin
             last_valid <= 1'b1;
         end
     end
 
     always @(posedge clk) begin
-        if (issue) begin
-            last_qh <= issue_qh;
+        if (stage0_valid) begin
+            last_qh <= stage0_qh;
         end
     end
 
     // STAGE 1: BANK READ
+    reg        stage1_valid;
+    reg [10:0] stage1_qh;
+    reg        stage1_reuse;
+
     always @(posedge clk) begin
         if (rst) begin
             stage1_valid <= 1'b0;
         end else begin
-            stage1_valid <= issue;
+            stage1_valid <= stage0_valid;
         end
     end
 
     always @(posedge clk) begin
-        stage1_qh <= issue_qh;
+        stage1_qh <= stage0_qh;
         stage1_reuse <= reuse;
     end
 
     assign word_bank = stage1_qh[1:0];
 
     // HELD REUSE ENTRY
-    // A learner write to the held row wins over the read of that row, which
-    // returned the word from before the write.
+    // A learner write to the held row wins over a read of that row at the
+    // last edge, which returned the word from before the write.
+    reg  [7:0]  held_entry;      // {enable, current}
     wire [31:0] read_half = stage1_qh[10] ? lookup_word[63:32] : lookup_word[31:0];
     wire [7:0]  read_entry = {read_half[31], read_half[6:0]};
     wire [31:0] learn_half = last_qh[10] ? learn_wdata[63:32] : learn_wdata[31:0];
@@ -186,6 +180,10 @@ module dca_port_front (
     end
 
     // STAGE 2: ENTRY REGISTER
+    reg        stage2_valid;
+    reg [10:0] stage2_qh;
+    reg [7:0]  stage2_entry;
+
     always @(posedge clk) begin
         if (rst) begin
             stage2_valid <= 1'b0;
@@ -206,36 +204,52 @@ module dca_port_front (
     assign map_core = stage2_entry[6:0];
 
     // DECISION QUEUE
-    // Writes that reach the decision while it is held wait here in order,
-    // with their targets, in at most three places (slot 0 in the low bits).
-    reg  [59:0] queue_word;
-    wire [59:0] queue_shifted = {queue_word[59:40], queue_word[59:20]};
-    wire        queue_ready = queue_count != 2'd0;
+    // Writes that reach the decision while it is held wait here in order with
+    // their targets. Seven places hold every write that the buffer can have
+    // behind the one at the decision.
+    reg  [19:0] queue_slot [0:SLOTS-1];   // {qh, target}
+    reg  [2:0]  queue_count;
+    reg  [2:0]  queue_head;
+    reg  [2:0]  queue_tail;
+    reg  [19:0] queue_front;
+    wire        queue_ready = queue_count != 3'd0;
     wire        head_free = ~stage3_valid | commit;
     wire        push = stage2_valid & (queue_ready | ~head_free);
     wire        pop = stage3_load & queue_ready;
-    wire [1:0]  push_slot = queue_count - {1'b0, pop};
-    wire [8:0]  next_target = queue_ready ? queue_word[8:0] : stage2_target;
-    integer     k;
+    wire [2:0]  head_next = (queue_head == SLOTS - 1) ? 3'd0 : queue_head + 3'd1;
+    wire [2:0]  tail_next = (queue_tail == SLOTS - 1) ? 3'd0 : queue_tail + 3'd1;
+    wire [8:0]  next_target = queue_ready ? queue_front[8:0] : stage2_target;
+    integer     i;
 
-    assign load_qh = queue_ready ? queue_word[19:9] : stage2_qh;
+    always @(*) begin
+        queue_front = 20'd0;
+        for (i = 0; i < SLOTS; i = i + 1) begin
+            queue_front = queue_front | (queue_slot[i] & {20{queue_head == i[2:0]}});
+        end
+    end
+
+    assign load_qh = queue_ready ? queue_front[19:9] : stage2_qh;
     assign stage3_load = (queue_ready | stage2_valid) & head_free;
 
     always @(posedge clk) begin
         if (rst) begin
-            queue_count <= 2'd0;
+            queue_count <= 3'd0;
+            queue_head <= 3'd0;
+            queue_tail <= 3'd0;
         end else begin
-            queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
+            queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+            if (pop) begin
+                queue_head <= head_next;
+            end
+            if (push) begin
+                queue_tail <= tail_next;
+            end
         end
     end
 
     always @(posedge clk) begin
-        for (k = 0; k < 3; k = k + 1) begin
-            if (push & (push_slot == k[1:0])) begin
-                queue_word[k*20 +: 20] <= {stage2_qh, stage2_target};
-            end else if (pop) begin
-                queue_word[k*20 +: 20] <= queue_shifted[k*20 +: 20];
-            end
+        if (push) begin
+            queue_slot[queue_tail] <= {stage2_qh, stage2_target};
         end
     end
 
@@ -286,7 +300,7 @@ module dca_port_front (
     );
 
     always @(posedge launch_clk) begin
-        launch_addr <= launch_payload[PAYLOAD-1 -: 46];
+        launch_addr <= launch_payload[621:576];
         launch_be <= launch_payload[575:512];
         launch_data <= launch_payload[511:0];
         launch_slice <= decision_slice;
