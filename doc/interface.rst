@@ -75,7 +75,10 @@ A request with ``hop`` equal to zero is consumed by this node. A request with
 a non-zero ``hop`` leaves with ``hop`` less one. Responses and errors pass
 unchanged. A response leaves with ``hop`` zero and the request's ``addr`` in
 the first cycle in which no packet is passing through. Every packet leaves two
-``rr_clk`` cycles after it enters.
+``rr_clk`` cycles after it enters. A request for this node that arrives while an
+earlier one is still outstanding breaks the one-request rule and is dropped
+without a response. The ``rr_out`` fields other than ``rr_out_valid`` are
+undefined while ``rr_out_valid`` is low.
 
 Registers
 ---------
@@ -98,8 +101,11 @@ address         name                    access  reset          fields
 0x1000-0x17FF   ``RING_TABLE[i]``       RW      0 (by sweep)   39:0 page, 50:40 queue handle, 63 valid
 ==============  ======================  ======  =============  ==============================================
 
-RC counters saturate at all ones, and any write to one clears it. Any other
-address gives an error response. ``RING_TABLE[i]`` is ring-table entry ``i``,
+RC counters saturate at all ones, and any write to one clears it; events in
+the cycle of the clear are lost. A write to ``STATUS`` is answered normally and
+changes nothing. Any other address gives an error response, which carries the
+request's data. With the learner disabled, hits already queued are processed
+but not written. ``RING_TABLE[i]`` is ring-table entry ``i``,
 which the learner finds for a page whose ring-page hash is ``i``. A ring-table
 access waits while the init sweep runs. The threshold is the confidence at
 which the candidate becomes the current core; with the learner disabled, hits
