@@ -54,6 +54,7 @@ STAGES := 2_floorplan 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_place 8
 6_scan_stitch_SCRIPT := flow/scan_stitch.tcl
 7_place_SCRIPT := flow/place.tcl
 8_clock_SCRIPT := flow/clock.tcl
+8_clock_SOURCES := flow/scan_reorder.tcl
 9_global_route_SCRIPT := flow/global_route.tcl
 10_detail_route_SCRIPT := flow/detail_route.tcl
 11_finish_SCRIPT := flow/finish.tcl
@@ -76,8 +77,8 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	$(call synthesize,$(BUILD_DIR)/logs/1_synth.log)
 
 define stage_rules
-$(BUILD_DIR)/$(1).stamp: $($(1)_INPUT) $($(1)_SCRIPT) $(FLOW_COMMON) $(FLOW_SDC) FORCE
-	$$(call content_stamp,$$@,$($(1)_INPUT) $($(1)_SCRIPT) $(FLOW_COMMON) $(FLOW_SDC),$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS))
+$(BUILD_DIR)/$(1).stamp: $($(1)_INPUT) $($(1)_SCRIPT) $($(1)_SOURCES) $(FLOW_COMMON) $(FLOW_SDC) FORCE
+	$$(call content_stamp,$$@,$($(1)_INPUT) $($(1)_SCRIPT) $($(1)_SOURCES) $(FLOW_COMMON) $(FLOW_SDC),$(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	@mkdir -p $(BUILD_DIR)/logs

@@ -14,7 +14,7 @@ set pin_channel 10.0              ;# routing room on the pin side of each SRAM
 set macro_halo 1.08               ;# rows kept clear of the other SRAM edges
 set row_min_width 7.2             ;# shorter row pieces could miss a mesh strap of one supply
 set centre_span 24.0              ;# north-edge centre for snoop pins, clk and rst_n
-set ring_bank_pattern {ring}      ;# SRAMs whose name matches belong to the ring table
+set ring_bank_pattern {learner}   ;# SRAMs whose name matches belong to the ring table
 set edge_layers_vertical {M5 M7}
 set edge_layers_horizontal {M4 M6}
 
@@ -45,6 +45,7 @@ set clock_layers M4-M7
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set tap_spacing 60.0
+set hold_margin 2                 ;# ps kept at the fast corner beyond the SDC's uncertainty
 
 # ROUTING
 set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

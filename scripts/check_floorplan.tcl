@@ -254,6 +254,7 @@ if {$stage eq "placed"} {
         } else {
             incr chained
             incr total $length
+            puts "scan chain $index: $length flops"
         }
     }
     set flops 0
