@@ -163,19 +163,28 @@ module dca_port_front (
     assign word_bank = stage1_qh[1:0];
 
     // HELD REUSE ENTRY
-    // A learner write to the held row wins over a read of that row at the
-    // last edge, which returned the word from before the write.
+    // A learner write to the held row is taken one edge after the bank takes
+    // it, which keeps the learner's bank choice off this register's inputs. A
+    // reuse at the edge of the write therefore gets the old entry, as a read
+    // of the bank at that edge would. A new read at the last edge replaces the
+    // held entry, since the held handle has then changed.
     reg  [7:0]  held_entry;      // {enable, current}
+    reg         learn_hit;
+    reg  [7:0]  learn_entry;
     wire [31:0] read_half = stage1_qh[10] ? lookup_word[63:32] : lookup_word[31:0];
     wire [7:0]  read_entry = {read_half[31], read_half[6:0]};
     wire [31:0] learn_half = last_qh[10] ? learn_wdata[63:32] : learn_wdata[31:0];
-    wire        learn_hit = learn_write & (learn_bank == last_qh[1:0]) & (learn_row == last_qh[9:2]);
 
     always @(posedge clk) begin
-        if (learn_hit) begin
-            held_entry <= {learn_half[31], learn_half[6:0]};
-        end else if (stage1_valid & ~stage1_reuse) begin
+        learn_hit <= learn_write & (learn_bank == last_qh[1:0]) & (learn_row == last_qh[9:2]);
+        learn_entry <= {learn_half[31], learn_half[6:0]};
+    end
+
+    always @(posedge clk) begin
+        if (stage1_valid & ~stage1_reuse) begin
             held_entry <= read_entry;
+        end else if (learn_hit) begin
+            held_entry <= learn_entry;
         end
     end
 
