@@ -256,8 +256,10 @@ module dca_port_front (
         end
     end
 
+    // The tail slot is always free while stage 2 holds a write, so the slot is
+    // written whether or not the write stays, and the commit only moves the tail.
     always @(posedge clk) begin
-        if (push) begin
+        if (stage2_valid) begin
             queue_slot[queue_tail] <= {stage2_qh, stage2_target};
         end
     end
