@@ -44,8 +44,8 @@ proc load_constraints {} {
 proc report_stage {name} {
     set reports $::build/reports
     file mkdir $reports
-    report_checks -path_delay max -scenes slow -group_path_count 20 -fields {fanout capacitance slew} > $reports/$name.setup.txt
-    report_checks -path_delay min -scenes fast -group_path_count 20 > $reports/$name.hold.txt
+    report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} > $reports/$name.setup.txt
+    report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack > $reports/$name.hold.txt
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     set tns [sta::total_negative_slack -max]

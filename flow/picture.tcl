@@ -4,12 +4,22 @@ foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef
-read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
+# The display controls need the GUI, so the supply straps, which would hide the cells, are
+# left out of a copy of the DEF instead.
+set source [open $::env(PICTURE_DEF)]
+set text [read $source]
+close $source
+set start [string first "\nSPECIALNETS" $text]
+set end [string first "END SPECIALNETS" $text]
+if {$start >= 0 && $end > $start} {
+    set text [string replace $text $start [expr {$end + [string length "END SPECIALNETS"]}] "\n"]
+}
+set copy [file rootname $::env(PICTURE_PNG)].def
+set target [open $copy w]
+puts -nonewline $target $text
+close $target
+
+read_def $copy
 save_image -width 2400 $::env(PICTURE_PNG)
+file delete $copy

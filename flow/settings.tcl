@@ -48,4 +48,9 @@ set tap_spacing 60.0
 set hold_margin 2                 ;# ps kept at the fast corner beyond the SDC's uncertainty
 
 # ROUTING
-set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set fill_masters {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt    ;# every flavour, as each row takes its neighbours'
+    }
+}
