@@ -19,8 +19,8 @@ set_design_rules -same_polarity
 # DESIGN
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 
-# The flow times shift paths too, so the test pins stay free here.
-set test_pins_free 1
+# The flow times shift paths too, so scan enable stays free here.
+set scan_enable_free 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT)
