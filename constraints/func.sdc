@@ -8,11 +8,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST PINS
-# Scan and test mode are held off in functional timing. The flow reads this file with
-# ::test_pins_free set, so that shift paths are timed and get hold repair too.
-if {![info exists ::test_pins_free] || !$::test_pins_free} {
+# Test mode is held off in functional timing, which cuts the synchronizer bypasses.
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable is held off too, except where the flow sets ::scan_enable_free, so that shift
+# paths are timed and get hold repair in the same session.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # DERATES

@@ -28,13 +28,13 @@ proc save_stage {name} {
 }
 
 # CONSTRAINTS
-# Both test pins stay free so that shift paths are timed in the same session.
+# Scan enable stays free so that shift paths are timed in the same session.
 proc load_constraints {} {
-    set ::test_pins_free 1
+    set ::scan_enable_free 1
     read_sdc $::env(FLOW_SDC)
-    # Scan enable and test mode are constant in every mode that sign-off times, so paths
-    # that start at them are left to no repair here.
-    set_false_path -from [get_ports {scan_en test_mode}]
+    # Scan enable is constant in every mode that sign-off times, so paths that start at it
+    # are left to no repair here.
+    set_false_path -from [get_ports scan_en]
     source $::platform/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
