@@ -18,15 +18,12 @@ add_pdn_stripe -grid rails -layer M2 -width $rail_width -followpins
 add_pdn_connect -grid rails -layers {M1 M2}
 
 # MESH
-# M9 straps cross the rails and reach them by via stacks. M8 runs along the rails, so its ties
-# are narrow and lie halfway between two rails, clear of every stack. Kept in a grid of their
-# own, the straps do not make pdngen look for M8 connections to the rails.
+# M9 straps cross the rails and reach them by via stacks. M8 runs along the rails, so a
+# strap there would cut the stacks of the other supply; it stays empty, and each M9 strap is
+# fed from the bumps above it.
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9
-add_pdn_stripe -grid mesh -layer M8 -width $tie_width -pitch $tie_pitch -offset $tie_offset
 add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid mesh -layers {M2 M9}
-# Closer cuts between the two mesh layers break the V8 spacing rule.
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMS
 # The SRAM supply pins are M4 bars across the whole macro, so the M9 straps that cross a macro

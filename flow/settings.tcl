@@ -24,9 +24,6 @@ set rail_width 0.018
 set strap_width 1.2               ;# M9
 set strap_pitch 6.0               ;# one M9 strap of each supply every pitch
 set strap_offset 1.5
-set tie_width 0.08                ;# M8, narrow enough to sit between two rails
-set tie_pitch 4.32                ;# a whole number of rows
-set tie_offset 0.095              ;# centres the ties on a row
 
 # SCAN
 set scan_master SDFHx1_ASAP7_75t_R
