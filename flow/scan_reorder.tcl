@@ -20,7 +20,7 @@ proc follow {net} {
             set master [[$inst getMaster] getName]
             if {[string match $::scan_pattern $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found flop $inst $current
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} { lappend queue $out }
             }

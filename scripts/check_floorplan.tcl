@@ -221,7 +221,7 @@ proc scan_loads {net} {
             set master [[$inst getMaster] getName]
             if {[string match $::scan_pattern $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found flop $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} { lappend queue $out }
             }
