@@ -54,6 +54,7 @@ module dca_port_front (
     // Pointers carry a wrap bit above the 3-bit entry index.
     reg  [3:0]           write_ptr;
     reg  [3:0]           launch_ptr;
+    reg                  ready;           // internal copy of rp_ready
     wire [8*PAYLOAD-1:0] entry_payload;
 
     // PAYLOAD BUFFER
@@ -67,7 +68,7 @@ module dca_port_front (
 
             dca_clock_gate u_gate (
                 .clk     (clk),
-                .en      (rp_ready & (write_ptr[2:0] == e)),
+                .en      (ready & (write_ptr[2:0] == e)),
                 .test_en (scan_en),
                 .gclk    (entry_clk)
             );
@@ -83,21 +84,26 @@ module dca_port_front (
     always @(posedge clk) begin
         if (rst) begin
             write_ptr <= 4'd0;
-        end else if (rp_valid & rp_ready) begin
+        end else if (rp_valid & ready) begin
             write_ptr <= write_ptr + 4'd1;
         end
     end
 
     // READY
     // Counts the possible accept at this edge as taken, so rp_valid never reaches ready.
+    // Ready is kept twice: the pin copy drives only the pin, for the output budget,
+    // and the other copy feeds the gates and pointers.
     wire [3:0] occupancy = write_ptr - launch_ptr;
-    wire [3:0] worst_occupancy = occupancy + {3'd0, rp_ready} - {3'd0, launch};
+    wire [3:0] worst_occupancy = occupancy + {3'd0, ready} - {3'd0, launch};
+    wire       ready_next = sweep_done & (worst_occupancy < 4'd8);
 
     always @(posedge clk) begin
         if (early_rst) begin
             rp_ready <= 1'b0;
+            ready <= 1'b0;
         end else begin
-            rp_ready <= sweep_done & (worst_occupancy < 4'd8);
+            rp_ready <= ready_next;
+            ready <= ready_next;
         end
     end
 
@@ -109,7 +115,7 @@ module dca_port_front (
         if (rst) begin
             stage0_valid <= 1'b0;
         end else begin
-            stage0_valid <= rp_valid & rp_ready;
+            stage0_valid <= rp_valid & ready;
         end
     end
 
