@@ -16,6 +16,7 @@ rtl/dca_ring_node.v
 rtl/dca_slice_map.v
 rtl/dca_sram.v
 rtl/dca_sync.v
+rtl/dca_tracker.v
 rtl/urchin_dca.v
 model/dca_ref.sv
 tb/urchin_dca_tb.sv

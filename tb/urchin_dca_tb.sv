@@ -180,6 +180,7 @@ module urchin_dca_tb;
   int            seed;
   longint        serial;
   bit            finished;
+  int            max_errors;
 
   localparam int S_RESET = 0;
   localparam int S_SWEEP = 1;
@@ -190,9 +191,10 @@ module urchin_dca_tb;
   longint  fall_edge;
   longint  rise_edge;
   longint  live_edge;
-  longint  accepted_before [PORTS];
+  bit      ready_driven [PORTS];
   bit      ready_before [PORTS];
   int      first_cycle_accepts [PORTS];
+  longint  ready_at_seven [2];
 
   // root-port drivers
   bit        port_busy [PORTS];
@@ -348,20 +350,26 @@ module urchin_dca_tb;
       end
     end
 
-    // ready of the previous edge, now that its frees are known
+    // Ready of the previous edge, now that its frees are known. Ready may
+    // count an accept that valid did not make, so with seven writes buffered
+    // either value is right.
     if (tick > 3 && fabric_state == S_LIVE && tick - 1 >= live_edge) begin
       for (int p = 0; p < PORTS; p++) begin
         longint occupancy;
-        bit expected;
-        occupancy = accepted_before[p] - sb.injected_total[p];
-        expected = occupancy <= BUFFER_ENTRIES - 1;
+        occupancy = sb.accepted_total[p] - sb.injected_total[p];
         if (occupancy > BUFFER_ENTRIES) begin
           fail($sformatf("port %0d holds %0d writes in an %0d-entry buffer", p, occupancy,
                          BUFFER_ENTRIES));
         end
-        if (ready_before[p] != expected) begin
-          fail($sformatf("rp%0d_ready was %0d at edge %0d with %0d writes buffered", p,
-                         ready_before[p], tick - 1, occupancy));
+        if (occupancy >= BUFFER_ENTRIES && ready_before[p]) begin
+          fail($sformatf("rp%0d_ready high at edge %0d with the buffer full", p, tick - 1));
+        end
+        if (occupancy <= BUFFER_ENTRIES - 2 && !ready_before[p]) begin
+          fail($sformatf("rp%0d_ready low at edge %0d with %0d of %0d entries used", p, tick - 1,
+                         occupancy, BUFFER_ENTRIES));
+        end
+        if (occupancy == BUFFER_ENTRIES - 1) begin
+          ready_at_seven[ready_before[p]]++;
         end
       end
     end
@@ -399,7 +407,6 @@ module urchin_dca_tb;
     end
 
     for (int p = 0; p < PORTS; p++) begin
-      accepted_before[p] = sb.accepted_total[p];
       ready_before[p] = rp_ready[p] === 1'b1;
     end
   endtask
@@ -416,9 +423,6 @@ module urchin_dca_tb;
   task automatic drive_reset(longint tick);
     if (fabric_state == S_RESET && tick == fall_edge + 3) begin
       sb.fabric_reset(tick);
-      for (int p = 0; p < PORTS; p++) begin
-        accepted_before[p] = 0;
-      end
     end
     if (reset_request && rst_n === 1'b1) begin
       rst_n = 1'b0;
@@ -515,9 +519,12 @@ module urchin_dca_tb;
 
   task automatic drive_ports(longint tick);
     for (int p = 0; p < PORTS; p++) begin
-      if (port_busy[p] && rp_ready[p] === 1'b1) begin
-        sb.accept(p, port_write[p], tick + 1);
-        if (fabric_state == S_LIVE && tick == live_edge) begin
+      // valid set at the last falling edge met that cycle's ready
+      if (port_busy[p] && ready_driven[p]) begin
+        if (fabric_state != S_RESET) begin
+          sb.accept(p, port_write[p], tick);
+        end
+        if (fabric_state == S_LIVE && tick == live_edge + 1) begin
           first_cycle_accepts[p]++;
         end
         port_busy[p] = 0;
@@ -535,6 +542,7 @@ module urchin_dca_tb;
           end
         end
       end
+      ready_driven[p] = rp_ready[p] === 1'b1;
       if (port_busy[p]) begin
         rp_valid[p] = 1'b1;
         rp_addr[p] = port_write[p].addr;
@@ -593,7 +601,7 @@ module urchin_dca_tb;
       drive_stops(cycle);
       drive_ports(cycle);
       drive_snoops(cycle);
-      if (sb.errors > 0) begin
+      if (sb.errors >= max_errors) begin
         finish_run();
       end
     end
@@ -614,6 +622,7 @@ module urchin_dca_tb;
   endclass
 
   ring_request ring_queue [$];
+  ring_request ring_intruders [$];
   ring_request ring_outstanding;
   bit          ring_reset_request;
   int          ring_through_percent;
@@ -660,6 +669,10 @@ module urchin_dca_tb;
         fail($sformatf("ring cycle %0d: bad answer op %0d hop %0d addr %h to a request for %h", r,
                        rr_out_op, rr_out_hop, rr_out_addr, ring_outstanding.addr));
       end else begin
+        if (rr_out_op == OP_ERROR && rr_out_data !== ring_outstanding.data) begin
+          fail($sformatf("ring cycle %0d: error answer for %h carries %h, not the request's %h", r,
+                         ring_outstanding.addr, rr_out_data, ring_outstanding.data));
+        end
         ring_outstanding.answer_op = rr_out_op;
         ring_outstanding.answer_data = rr_out_data;
         ring_outstanding.done_clk = cycle;
@@ -711,7 +724,18 @@ module urchin_dca_tb;
     hop = 4'(rng.next());
     addr = 16'(rng.next());
     data = rng.next();
-    if (ring_queue.size() > 0 && ring_outstanding == null &&
+    if (ring_intruders.size() > 0 && ring_outstanding != null && !ring_first_after_reset) begin
+      ring_request intruder;
+      intruder = ring_intruders.pop_front();
+      valid = 1;
+      consumed = 1;
+      op = intruder.op;
+      hop = 0;
+      addr = intruder.addr;
+      data = intruder.data;
+      intruder.sent_clk = cycle;
+      intruder.sent_rr = r;
+    end else if (ring_queue.size() > 0 && ring_outstanding == null &&
         (ring_first_after_reset || !rng.chance(ring_through_percent))) begin
       ring_outstanding = ring_queue.pop_front();
       valid = 1;
@@ -765,6 +789,8 @@ module urchin_dca_tb;
       return;
     end
     finished = 1;
+    $display("ready with seven writes buffered: high %0d cycles, low %0d cycles", ready_at_seven[1],
+             ready_at_seven[0]);
     if (sb.errors > 0) begin
       $display("BENCH FAIL: %0d error(s) in test %s", sb.errors, test_name);
     end else begin
@@ -1050,12 +1076,16 @@ module urchin_dca_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    max_errors = 1;
+    void'($value$plusargs("max_errors=%d", max_errors));
     rng = new(longint'(seed) * 7919 + longint'(test_name.len()));
     sb = new();
     serial = 1;
     retrain_scale = 0;
     be_mode = 0;
     watchdog_cycles = 200000;
+    ready_at_seven[0] = 0;
+    ready_at_seven[1] = 0;
 
     rst_n = 1'b0;
     rr_rst_n = 1'b0;
@@ -1093,7 +1123,7 @@ module urchin_dca_tb;
       round_robin_index[p] = 0;
       stream_idle_percent[p] = 0;
       stream_round_robin[p] = 0;
-      accepted_before[p] = 0;
+      ready_driven[p] = 0;
       ready_before[p] = 0;
       first_cycle_accepts[p] = 0;
       last_injection_edge[p] = -1;
@@ -1144,6 +1174,7 @@ module urchin_dca_tb;
       "regmap":       test_regmap();
       "learner":      test_learner();
       "model_check":  test_model_check();
+      "random":       test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle_traffic();

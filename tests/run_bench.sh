@@ -34,7 +34,9 @@ run_one() {
     # shellcheck disable=SC2086
     "$out/obj/urchin_dca_tb" $args +period_ns=$period_ns > "$log" 2>&1 || status=$?
     end=$(date +%s.%N)
-    if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    # Verilator's own report lines after $finish start with "- "
+    if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] &&
+        ! grep -q "BENCH FAIL" "$log"; then
         printf "PASS  %-28s %6.2f s\n" "$name" "$(echo "$end - $start" | bc)"
     else
         printf "FAIL  %-28s %6.2f s  %s\n" "$name" "$(echo "$end - $start" | bc)" \
@@ -47,8 +49,9 @@ export out period_ns
 start=$(date +%s.%N)
 grep -v '^\s*$' tb/runs.txt | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$out/summary.txt"
 end=$(date +%s.%N)
-total=$(awk '{s += $(NF-0 == "s" ? NF-1 : 3)} END {print s}' "$out/summary.txt" 2>/dev/null || true)
-printf "wall %.1f s with %d jobs\n" "$(echo "$end - $start" | bc)" "$jobs" | tee -a "$out/summary.txt"
+total=$(awk '{s += $3} END {printf "%.1f", s}' "$out/summary.txt")
+printf "runs %s s in all, wall %.1f s with %d jobs\n" "$total" "$(echo "$end - $start" | bc)" "$jobs" |
+    tee -a "$out/summary.txt"
 grep -h '^FIGURE' "$out"/logs/*.log || true
 
 ! grep -q '^FAIL' "$out/summary.txt"
