@@ -91,7 +91,9 @@ module dca_learner (
     assign snoop_drops = {drop0 & drop1, drop0 ^ drop1};
 
     // RING TABLE BANKS
-    wire  [63:0] fill_data = sweep_active ? 64'd0 : table_wdata;
+    // Unlisted bits of a ring-table entry are stored as zero, so they read back as zero
+    wire  [63:0] entry_wdata = {table_wdata[63], 12'd0, table_wdata[50:0]};
+    wire  [63:0] fill_data = sweep_active ? 64'd0 : entry_wdata;
     wire [511:0] bank_rdata;
     wire   [7:0] table_here;
     wire   [7:0] snoop0_here;
