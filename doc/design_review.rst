@@ -57,7 +57,9 @@ First review
      - A stall left the next write's SRAM word only on the macro output, which
        a learner access or an idle cycle then lost.
      - serious
-     - A skid register per port keeps a held read word.
+     - Nothing before the decision stalls. Every write reads its bank at
+       edge 1 and registers the entry at edge 2; writes behind a held decision
+       wait in a seven-place decision queue with their targets.
      - bench ``credits``: stop credit withheld while the learner updates the
        stalled port's bank
    * - 7
