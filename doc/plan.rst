@@ -144,7 +144,19 @@ pauses keeps its entry.
 The hit vector of a write is registered at edge 3 and held, with the write,
 for as long as stalls keep it before its decision. Every cycle each held vector
 sets the bit of an entry that is given to its handle at that edge, and clears
-the bit of an entry that is given to another handle.
+the bit of an entry that is given to another handle. A vector registered at an
+edge at which an entry is given already includes that change.
+
+Two choices are registered a cycle ahead from registered state, and the
+decision only confirms them:
+
+* The free choice is the next free entry in round-robin order after the
+  previous choice. It is confirmed when that entry is still free.
+* The victim choice is the next entry in round-robin order after the previous
+  choice that is valid, has neither drain nor reserved set and that no held
+  hit vector points to. When there is none, any valid entry with neither bit
+  set is chosen. It is confirmed when that entry is still valid and has
+  neither bit set.
 
 At its decision, a write of queue ``q`` with target ``t`` on port ``p`` is
 allowed when one of these holds:
@@ -154,12 +166,18 @@ allowed when one of these holds:
 2. It hits entry ``e``, ``e`` is not reserved, ``e`` is zero, and ``e.drain``
    is clear or ``e.owner`` is ``p``. Committing replaces ``e.target`` by ``t``
    and clears ``e.drain``.
-3. It hits no entry, and an entry is free. Committing gives the entry to ``q``
-   with target ``t``. At most one write allocates in a cycle; when several
-   ports miss, the one that allocates is chosen in round-robin order.
+3. It hits no entry, and the free choice is confirmed. Committing gives the
+   entry to ``q`` with target ``t``.
 4. It hits no entry, an entry ``e`` is reserved for ``p``, and ``e`` is zero.
    Committing gives ``e`` to ``q`` with target ``t`` and clears its drain and
    reserved bits.
+
+At most one write takes an entry by rule 3 or 4 in a cycle. When several
+ports could, the one that takes it is chosen in round-robin order, starting
+after the port that took the last one. A port with a reservation that is
+zero uses rule 4, and any other uses rule 3. Two ports whose writes of one new
+queue took an entry each in the same cycle would leave that handle in two
+entries, and a later migration would then pass an earlier write.
 
 Otherwise the write waits, and:
 
@@ -168,15 +186,21 @@ Otherwise the write waits, and:
   drain bit holds back later writes with the old target, so the count reaches
   zero within one ack round trip, and the owner then has the first commit.
   A write that finds another port's drain waits, and claims the drain as soon
-  as the owner has committed, so waiting ports take turns.
-* If it hits no entry, no entry is free and port ``p`` holds no reservation,
-  it reserves a victim: the next entry, in round-robin order, that is valid and
-  has neither drain nor reserved set. The victim gets drain and reserved with
-  owner ``p``. Writes that hit a reserved entry wait, so it drains, and when its
-  count is zero it is given to port ``p``'s queue. Writes of the victim's queue
-  then miss, and allocate or reserve in turn. A reservation is withdrawn when
-  port ``p`` commits by another rule, which clears the entry's reserved and
-  drain bits.
+  as the owner has committed, so waiting ports take turns. When several
+  ports claim one entry in a cycle, the lowest port becomes the owner.
+* If it hits no entry, the free choice is not confirmed and port ``p`` holds
+  no reservation, it reserves the victim choice when that is confirmed. At
+  most one port reserves in a cycle, the lowest. The victim gets drain and
+  reserved with owner ``p``. Writes that hit a reserved entry wait, so it
+  drains, and when its count is zero it is given to port ``p``'s queue.
+  Writes of the victim's queue then miss, and take an entry or reserve in
+  turn. A reservation is withdrawn when port ``p`` commits by another rule,
+  which clears the entry's reserved and drain bits.
+* A drain claim and a reservation of one entry in the same cycle resolve to
+  the claim, and the reservation waits for the next victim choice. A
+  reservation that took over the entry would otherwise give the drain to the
+  reserving port, and its withdrawal would then clear a drain that another
+  port still waits for.
 
 Definitions:
 
@@ -201,8 +225,15 @@ shows that it would pass.
 
 Counts update at the edge after the decision, by the commits registered at
 the decision and the acks registered at the pins, up to four of each in one
-cycle. An ack whose entry would go below zero is ignored and counted as a
-stray ack (interface document, status registers).
+cycle. Acks to one entry in one cycle are taken in ack port order. An ack that
+would take its entry below zero, or whose tag is not below
+``TRACKER_ENTRIES``, is ignored and counted as a stray ack (interface
+document, status registers).
+
+The rules above are model-checked in Murphi, with two ports, two entries,
+three queues and two targets. The models, their results and the cases that
+changed these rules are in the model-checking note (Urchin-DCA tracker model
+check).
 
 Learner
 ~~~~~~~

@@ -1,0 +1,281 @@
+Urchin-DCA tracker model check
+==============================
+
+The tracker keeps a queue's writes in order while the queue migrates between
+slices. A write with a new target waits until every earlier write of its queue
+has been acknowledged, and the decision that lets a write commit reads state
+that the previous cycle's commits and this cycle's acks have not yet reached.
+We checked both the ordering rule and this pipeline in Murphi before writing
+the tracker RTL. The two models are in ``model/`` and run with rumur outside
+CI:
+
+.. code-block:: sh
+
+   make model            # both models, fails on any error
+   make model-hazards    # each hazard rule switched off, each run must fail
+
+The generated C is compiled with ``gcc -O2 -mcx16`` and runs on 8 threads.
+Outputs and traces go to ``build/model/``.
+
+Message model
+-------------
+
+``model/tracker_messages.m`` follows one queue written from two root ports
+while the learner moves it between two slices. It contains:
+
+* the tracker entry of the queue (target, count, drain bit and owner), with
+  the commit rules of the plan (Tracker) taken as atomic decisions;
+* two targets, each slice behind its own stop, with two credits per stop;
+* the mesh from each stop to its slice, which delivers in order;
+* acks that return to the tracker in any order, and credits that return to
+  their stop;
+* a learner that can change the queue's target at any step.
+
+Each committed write carries a sequence number, and the slices must receive
+the numbers in commit order. A message that the receiving state does not
+expect is an error: an ack to an entry with nothing in flight, a credit
+returned to a stop that already has all its credits, and a write injected into
+a full stop. The invariants check that every write is counted until its ack,
+that no write is lost or duplicated, that credits are conserved, and that
+writes in flight share one slice. A rumur liveness property checks that from
+every state each waiting write can still commit, which rules out deadlock.
+
+The model leaves out allocation, more than one queue, the pipeline's timing
+and resets. With the rule that a write may retarget the entry only at zero
+removed, it fails in five steps (two writes of the queue in flight at two
+slices), so the checks do bite.
+
+Pipeline model
+--------------
+
+``model/tracker_pipeline.m`` fires one rule per clock cycle. Each rule takes
+the environment's choices for that cycle and then applies one clock edge to
+every table of the tracker. The environment chooses:
+
+* for each port, whether an allowed write wins its stop and commits;
+* for each port whose stage 3 empties, whether a new write (queue, target)
+  loads, with its hit vector searched against the entries and corrected for
+  an entry given at the same edge;
+* the acks of the cycle, at most one per entry.
+
+The state is what the RTL registers: per entry ``valid``, ``qh``, ``target``,
+the registered count, the commits not yet counted, ``drain``, ``reserved`` and
+``owner``. Per port it holds the write at the decision and its held hit
+vector. The free choice and the victim choice are registered a cycle ahead,
+and a round-robin pointer decides new-entry takes. The decision is a function
+of this state alone, as in the RTL, and the model caches it in the state
+(which adds no states). Ghost state records the writes in flight of each entry
+with their queue and target.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - model
+     - block
+   * - ports
+     - 2
+     - 4
+   * - entries
+     - 2
+     - 96
+   * - queues, targets
+     - 3, 2 (symmetric)
+     - 2,048, 512
+   * - count
+     - 0 to 4, near its maximum at 1
+     - 0 to 1,023, near its maximum at 1,016
+   * - acks per entry per cycle
+     - 1
+     - 4
+
+Near the maximum is derived the same way at both sizes (the count's maximum
+less twice the port count, plus one), so the model exercises the margin for
+uncounted commits as the block does.
+
+At every commit the model checks that the write does not pass an earlier
+write of its queue to another target, that it does not commit into another
+queue's entry, that an entry is given away only with nothing in flight, and
+that one queue is never in flight under two tags. Its invariants are:
+
+* at most one valid entry per handle;
+* every held hit vector equals a fresh search of the entries;
+* each count plus its uncounted commits equals the writes in flight;
+* at most one reservation per port, and a reserved entry has its drain set.
+
+Starvation is checked with a counter of the cycles that the write at one
+port's decision has waited. The counter may not pass 40. The environment is
+held to two fairness bounds, without which no wait is bounded: an allowed
+write loses its stop at most once, and an entry with writes in flight gets an
+ack at least every second cycle. Counting both ports at once made the state
+space too large for five minutes, so ``make model`` runs the pipeline model
+once for each port. With counts of 0 to 5 even the run without wait counters
+went past five minutes, so the count was cut to 0 to 4.
+
+The model leaves out:
+
+* more than two ports, so port order is checked only between two ports;
+* the stop rule of the crossbar, so both ports may commit in one cycle even
+  with one target (a superset of what the crossbar allows);
+* resets and stray acks;
+* acks later than the fairness bound, and waits of more than 40 cycles that
+  such acks would cause;
+* entry counts above two, so round robin over many entries is not covered.
+
+Results
+-------
+
+.. list-table:: Runs of ``make model``
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+   * - messages
+     - 28,800
+     - 127,584
+     - 0.1 s
+   * - pipeline, waits of port 0
+     - 751,701
+     - 11,626,711
+     - 92 s
+   * - pipeline, waits of port 1
+     - 835,101
+     - 13,059,663
+     - 103 s
+
+The three runs take 3.5 minutes together on 8 threads. With the wait bound
+lowered to 30 cycles both pipeline runs pass and explore the same states, so
+no reachable wait passes 30 cycles. The hazard runs of ``make model-hazards``
+fail as they must:
+
+.. list-table:: Runs with one rule switched off
+   :header-rows: 1
+
+   * - rule off
+     - result
+   * - victim reservation
+     - a write of a new queue starves (both ports), case 1
+   * - drain owner
+     - port 1 starves behind port 0, case 2
+   * - one take per cycle
+     - one handle in two entries after 3 s, case 3
+   * - drain claim wins over a reservation
+     - passes, because the victim preference covers case 4
+   * - victim preference
+     - passes, because the drain claim rule covers case 4
+
+What we decided
+---------------
+
+* An ack may arrive in any cycle after its commit, even before the count
+  includes the commit. The block cannot do this, but the model stays a
+  superset, and the count rule holds either way.
+* The free and victim choices are modelled as registered pointers, the way
+  the RTL builds them. The decision cycle has no room for a 96-entry priority
+  encoder, and the lag of the registered choices caused two of the cases
+  below, so leaving them out would have hidden those cases.
+* rumur's liveness property cannot show starvation, because it only asks
+  whether a good state is still reachable, and a fair scheduler can always
+  reach it. In the pipeline model its final pass also proved only about 700
+  constraints a second with 350,000 left. We check starvation with the wait
+  counter and the two fairness bounds instead.
+* Queues and targets are scalarsets, so rumur folds states that differ only
+  by their names. Idle fields (the handle of an invalid entry, the owner of an
+  entry with no drain, the write of an empty stage) are undefined so that they
+  do not split states.
+
+Cases found
+-----------
+
+Each case is written as a scenario at the block's ports that the top-level
+testbench can reproduce. The tracker's unit test (``tests/unit/tracker``)
+replays cases 1 and 2 as directed tests. Its random runs fail when the rule of
+case 3 is removed, and pass when either change of case 4 is removed.
+
+1. **Full tracker without a victim** (the plan's hazard, checked with
+   reservation switched off). Port 1 alternates writes of queues A and B to
+   one target, each acknowledged a cycle or two after injection, and port 0
+   holds one write of a new queue C. Each entry either has a commit not yet
+   counted or is the entry that port 1's waiting write points to, so no entry
+   is ever free and C waits for as long as port 1 runs. With the reservation
+   rule, C reserves a victim within a cycle of finding no free entry and takes
+   it when it drains.
+
+   At the ports: ports 1 to 3 stream writes over exactly ``TRACKER_ENTRIES``
+   queues, each queue with a fixed target, and the mesh returns each ack 30 to
+   40 cycles after injection. After 60 cycles port 0 sends writes to 30 new
+   queues. Each must be injected within about 150 cycles. The unit test sees at
+   most 30 cycles at 16 and at 96 entries, and 1,455 cycles (until the streams
+   stop) with the reservation removed.
+
+2. **Fixed port priority at zero** (the plan's hazard, checked with the owner
+   rule switched off). Port 0 streams queue Q to target X, and port 1 sends one
+   write of Q to target Y, which sets the drain bit. When the count reaches
+   zero both ports are allowed, port 0 is lower and commits to X again, and
+   port 1 waits for the next drain. This repeats without bound. With the owner
+   rule only port 1 may commit at zero.
+
+   At the ports: port 0 sends 300 writes of Q to X back to back. Twenty cycles
+   later port 1 sends one write of Q to Y. Port 1's write must be injected
+   within one ack round trip and a few cycles, and every later write of Q from
+   port 0 must go to Y's stop after it.
+
+3. **Two new entries for one queue in one cycle** (the plan as first written).
+   Rule 3 was limited to one allocation a cycle, but rule 4 was not. Port 0's
+   write of new queue C finds no free entry and reserves entry 0, held by
+   queue A. One cycle later entry 1 comes free, and port 1 loads a write of C.
+   In the cycle in which entry 0 reaches zero and the free choice names entry
+   1, port 0 takes entry 0 by rule 4 and port 1 takes entry 1 by rule 3, both
+   for C. The invariant of one entry per handle fails, and a later migration
+   of C could pass a write under the other tag. **Rule change:** at most one
+   write takes an entry by rule 3 or 4 in a cycle, in round-robin order.
+
+   At the ports: fill the tracker with acks held, send a write of a new queue
+   C on port 0 and let it reserve, then return the acks of the victim's queue
+   and of one other queue in the same cycle while port 1 sends a write of C.
+   Both writes of C must carry one tag.
+
+4. **Drain claim lost to a reservation in the same cycle.** Port 0 commits
+   queue Q to target X. In the next cycle port 1's waiting write of Q to Y
+   claims the drain of Q's entry, and in the same cycle port 0's write of a
+   new queue finds no confirmed free entry and reserves that entry as its
+   victim. The reservation overwrote the drain owner. A cycle later port 0 took
+   a free entry, withdrew its reservation, and the withdrawal cleared the drain
+   that port 1 was waiting for. Port 0 can repeat this with Q and new queues,
+   and port 1 waited past the bound. **Rule change:** a drain claim wins over a
+   reservation of the same entry in the same cycle, and the victim choice
+   prefers an entry that no held hit vector points to. The model passes with
+   either change alone (we ran each one switched off). We keep both because
+   each costs a few gates.
+
+5. **Victim excluded when pointed to** (a rule we tried and dropped). We first
+   required that no held hit vector point to the victim when the reservation
+   is made. The victim choice is registered a cycle ahead, so a port that
+   alternates writes of A and B points at whichever entry the choice named a
+   cycle earlier, and the choice is never confirmed. Port 1's write of new
+   queue C then waited without bound while port 0 alternated A and B at full
+   rate. The plan therefore only prefers such an entry when making the choice,
+   and confirms it on valid, drain and reserved alone.
+
+6. **A waiting write loses its entry.** Without the preference, another port's
+   victim could be the entry that a waiting write points to (for example one
+   near its maximum count). That write then had to reserve in turn, and the
+   wait grew past 20 cycles in the scaled model. It stays bounded, and the
+   preference avoids it whenever an entry exists that no write points to.
+
+Changes to the plan
+-------------------
+
+We changed the Tracker section of the plan as follows:
+
+* the free and victim choices are registered a cycle ahead and confirmed at
+  the decision, with the victim choice preferring entries that no held hit
+  vector points to (cases 5 and 6);
+* at most one write takes an entry by rule 3 or 4 in a cycle (case 3);
+* at most one port reserves in a cycle, and a drain claim wins over a
+  reservation of the same entry (case 4);
+* a hit vector registered at an edge includes the entry given at that edge;
+* acks to one entry in one cycle are taken in ack port order, and an ack with
+  a tag outside the tracker is a stray ack.
