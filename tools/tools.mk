@@ -9,6 +9,9 @@ define synthesize
 $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 endef
 
+# Router settings that are the router's own, read by every layout stage
+export PNR_HOOK := tools/pnr_hook.tcl
+
 # $(call pnr_run,script,log)
 define pnr_run
 $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
