@@ -69,7 +69,7 @@ estimate_parasitics -placement
 
 # TIMING AND HOLD REPAIR
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

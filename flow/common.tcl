@@ -27,6 +27,14 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
+# TOOL HOOK
+# The tool settings that are not OpenROAD's come from a hook outside the flow.
+proc load_hook {} {
+    if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+        source $::env(PNR_HOOK)
+    }
+}
+
 # CONSTRAINTS
 # Scan enable stays free so that shift paths are timed in the same session.
 proc load_constraints {} {
@@ -39,6 +47,8 @@ proc load_constraints {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use [get_lib_cells $::delay_cells]
+    load_hook
 }
 
 proc report_stage {name} {
@@ -54,4 +64,11 @@ proc report_stage {name} {
     set out [open $reports/$name.summary.txt w]
     puts $out $summary
     close $out
+}
+
+# Hold repair may use the delay cells that setup repair is kept from.
+proc repair_hold {} {
+    unset_dont_use [get_lib_cells $::delay_cells]
+    repair_timing -hold -hold_margin $::hold_margin
+    set_dont_use [get_lib_cells $::delay_cells]
 }

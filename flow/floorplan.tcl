@@ -110,13 +110,10 @@ foreach inst $memories {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # PINS
-# Root ports on the south edge and mesh stops on the north edge, each over its own quarter;
-# snoop feeds, clk and rst_n at the north centre; the ring and the test pins on the short
-# edges, in the band between the SRAM rows.
-proc edge_range {edge from to} {
-    format "%s:%.3f-%.3f" $edge $from $to
-}
-
+# Root ports on the south edge and mesh stops on the north edge, each spread over its own
+# quarter in name order; snoop feeds, clk and rst_n at the north centre with clk in the
+# middle; the ring and the test pins on the short edges, in the band between the SRAM rows.
+# Neighbouring pins alternate between the two layers of their edge.
 proc port_names {pattern} {
     set names {}
     foreach bterm [$::block getBTerms] {
@@ -124,7 +121,27 @@ proc port_names {pattern} {
             lappend names [$bterm getName]
         }
     }
-    return $names
+    lsort -dictionary $names
+}
+
+set die_ux [expr {$core_ux + $core_margin}]
+set die_uy [expr {$core_uy + $core_margin}]
+proc spread_pins {names edge from to} {
+    global die_ux die_uy edge_layers_vertical edge_layers_horizontal
+    set layers [expr {$edge in {top bottom} ? $edge_layers_vertical : $edge_layers_horizontal}]
+    set step [expr {($to - $from) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set along [expr {$from + ($index + 0.5) * $step}]
+        switch $edge {
+            bottom { set location [list $along 0] }
+            top { set location [list $along $die_uy] }
+            left { set location [list 0 $along] }
+            right { set location [list $die_ux $along] }
+        }
+        place_pin -pin_name $name -layer [lindex $layers [expr {$index % 2}]] -location $location -force_to_die_boundary
+        incr index
+    }
 }
 
 set centre [expr {$core_lx + $core_width / 2.0}]
@@ -132,26 +149,22 @@ set inset 1.0
 for {set index 0} {$index < 4} {incr index} {
     set from [expr {$core_lx + $index * $quarter + $inset}]
     set to [expr {$core_lx + ($index + 1) * $quarter - $inset}]
-    set_io_pin_constraint -pin_names [port_names rp${index}_*] -region [edge_range bottom $from $to]
+    spread_pins [port_names rp${index}_*] bottom $from $to
     if {$index == 1} {
-        set to [expr {$centre - $centre_span / 2.0}]
+        set to [expr {$centre - $centre_span / 2.0 - $inset}]
     }
     if {$index == 2} {
-        set from [expr {$centre + $centre_span / 2.0}]
+        set from [expr {$centre + $centre_span / 2.0 + $inset}]
     }
-    set_io_pin_constraint -pin_names [port_names ms${index}_*] -region [edge_range top $from $to]
+    spread_pins [port_names ms${index}_*] top $from $to
 }
-set centre_pins [concat [port_names sn*] clk rst_n]
-set_io_pin_constraint -pin_names $centre_pins \
-    -region [edge_range top [expr {$centre - $centre_span / 2.0}] [expr {$centre + $centre_span / 2.0}]]
+spread_pins [concat [port_names sn0_*] clk rst_n [port_names sn1_*]] top \
+    [expr {$centre - $centre_span / 2.0}] [expr {$centre + $centre_span / 2.0}]
 
 set band_low [expr {$south_y + $memory_height + $macro_halo}]
 set band_high [expr {$north_y - $macro_halo}]
-set west_pins [concat [port_names rr_in_*] rr_rst_n rr_clk [port_names scan_in*] scan_en test_mode]
-set east_pins [concat [port_names rr_out_*] [port_names scan_out*]]
-set_io_pin_constraint -pin_names $west_pins -region [edge_range left $band_low $band_high]
-set_io_pin_constraint -pin_names $east_pins -region [edge_range right $band_low $band_high]
-place_pins -hor_layers $edge_layers_horizontal -ver_layers $edge_layers_vertical
+spread_pins [concat [port_names rr_in_*] rr_rst_n rr_clk [port_names scan_in*] scan_en test_mode] left $band_low $band_high
+spread_pins [concat [port_names rr_out_*] [port_names scan_out*]] right $band_low $band_high
 
 # SETTINGS FOR LATER STAGES
 set out [open $build/floorplan.txt w]

@@ -43,7 +43,7 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(PNR_HOOK)
 
 # STAGES
 STAGES := 2_floorplan 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_place 8_clock 9_global_route 10_detail_route 11_finish

@@ -70,7 +70,7 @@ close $out
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

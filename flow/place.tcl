@@ -5,7 +5,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PORT BUFFERS AND DESIGN RULES
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+# Named cells, because the smallest usable buffer is a slow hold buffer. The output buffers
+# of each stop join its output registers' box.
+buffer_ports -inputs -buffer_cell $input_buffer
+buffer_ports -outputs -buffer_cell $output_buffer
+set block [ord::get_db_block]
+for {set stop 0} {$stop < 4} {incr stop} {
+    set group [$block findGroup "stop${stop}_outputs"]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || ![string match "ms${stop}_*" [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { $group addInst [$iterm getInst] }
+        }
+    }
+}
 repair_design
 
 # TIMING

@@ -34,6 +34,10 @@ set ring_chain 16                 ;# chain index of the rr_clk domain
 set sync_first_stage_pattern {*stage1*}
 
 # PLACEMENT
+set input_buffer BUFx2_ASAP7_75t_R
+set output_buffer BUFx4_ASAP7_75t_R
+set output_box_depth 12.0         ;# um of the stop output-register boxes below the ring-table row
+set delay_cells {HB*_ASAP7_75t_*}  ;# hold buffers, kept out of setup repair
 set place_density 0.66
 set signal_layers M2-M7
 set clock_layers M4-M7
