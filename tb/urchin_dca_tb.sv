@@ -230,6 +230,13 @@ module urchin_dca_tb;
   longint    injected_by_port_queue [int];
   longint    last_injection_edge [PORTS];
   longint    first_injection_edge [PORTS];
+  longint    wait_limit [PORTS];
+  longint    wait_max [PORTS];
+  bit        log_injections;
+  int        log_port [$];
+  int        log_qh [$];
+  int        log_stop [$];
+  longint    log_tick [$];
 
   // snoop drivers
   bit        snoop_queue_valid [FEEDS][$];
@@ -328,6 +335,29 @@ module urchin_dca_tb;
       injected_by_port_queue[port * QUEUES + int'(w.qh)] =
         injected_by_port_queue.exists(port * QUEUES + int'(w.qh)) ?
         injected_by_port_queue[port * QUEUES + int'(w.qh)] + 1 : 1;
+      // wait at the decision: from when the write could first have gone
+      begin
+        longint ready_tick;
+        longint waited;
+        ready_tick = w.accept_edge + LATENCY;
+        if (last_injection_edge[port] + 1 > ready_tick) begin
+          ready_tick = last_injection_edge[port] + 1;
+        end
+        waited = tick - ready_tick;
+        if (waited > wait_max[port]) begin
+          wait_max[port] = waited;
+        end
+        if (wait_limit[port] > 0 && waited > wait_limit[port]) begin
+          fail($sformatf("port %0d write %0d of queue %0d waited %0d cycles, bound %0d", port,
+                         w.serial, w.qh, waited, wait_limit[port]));
+        end
+      end
+      if (log_injections) begin
+        log_port.push_back(port);
+        log_qh.push_back(w.qh);
+        log_stop.push_back(m);
+        log_tick.push_back(tick);
+      end
       if (first_injection_edge[port] < 0) begin
         first_injection_edge[port] = tick;
       end
@@ -791,6 +821,7 @@ module urchin_dca_tb;
     finished = 1;
     $display("ready with seven writes buffered: high %0d cycles, low %0d cycles", ready_at_seven[1],
              ready_at_seven[0]);
+    $display("FIGURE cycles %0d", cycle);
     if (sb.errors > 0) begin
       $display("BENCH FAIL: %0d error(s) in test %s", sb.errors, test_name);
     end else begin
@@ -1103,6 +1134,7 @@ module urchin_dca_tb;
     ack_delay_low = 3;
     ack_delay_high = 30;
     ack_hold_all = 0;
+    log_injections = 0;
     next_ring_index = 5;
     ring_through_percent = 30;
     ring_first_after_reset = 0;
@@ -1128,6 +1160,8 @@ module urchin_dca_tb;
       first_cycle_accepts[p] = 0;
       last_injection_edge[p] = -1;
       first_injection_edge[p] = -1;
+      wait_limit[p] = 0;
+      wait_max[p] = 0;
       rp_valid[p] = 1'b0;
       rp_addr[p] = '0;
       rp_data[p] = '0;

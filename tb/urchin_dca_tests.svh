@@ -1304,6 +1304,263 @@
   endtask
 
   // MODEL-CHECK COUNTEREXAMPLES
+  // Each case of the tracker model check, replayed at the block's ports.
+
+  // Ports streaming over exactly as many queues as entries, so every entry
+  // stays busy
+  task automatic busy_tracker(ref bit used [int], input int queues, input int first_port,
+                              output queue_list pool, input bit round_robin = 0);
+    queue_list share [PORTS];
+    pool = fresh_queues(queues, used);
+    foreach (pool[i]) begin
+      share[first_port + i % (PORTS - first_port)].push_back(pool[i]);
+    end
+    for (int p = first_port; p < PORTS; p++) begin
+      stream(p, share[p], 1, 4, 0, -1, round_robin);
+    end
+  endtask
+
+  // Case 1: a full tracker must still give new queues an entry by a victim.
+  // The second pass holds acks long enough that no count falls to zero.
+  task automatic case_full_without_victim(bit harsh);
+    bit used [int];
+    queue_list pool;
+    queue_list fresh;
+    ack_delay_low = harsh ? 80 : 30;
+    ack_delay_high = harsh ? 100 : 40;
+    busy_tracker(used, TRACKER_ENTRIES, 1, pool, harsh);
+    wait_cycles(harsh ? 300 : 60);
+    fresh = fresh_queues(30, used);
+    wait_max[0] = 0;
+    wait_limit[0] = harsh ? ack_delay_high + 60 : 150;
+    foreach (fresh[i]) begin
+      send(0, fresh[i]);
+    end
+    wait_injected(0, 20000);
+    wait_limit[0] = 0;
+    $display("model case 1: longest wait of a new queue %0d cycles with acks after %0d to %0d",
+             wait_max[0], ack_delay_low, ack_delay_high);
+    settle_traffic();
+  endtask
+
+  // Case 2: the port that set the drain commits first at zero
+  task automatic case_port_priority();
+    bit [10:0] qh;
+    bit [10:0] other;
+    int        stop_x;
+    int        stop_y;
+    longint    port1_tick;
+    int        late_x;
+    dca_write  w;
+
+    set_learn_ctrl(1, 1);
+    ack_delay_low = 20;
+    ack_delay_high = 40;
+    qh = home_queue(0, 2);
+    other = qh ^ 11'h010;
+    bind_queue(qh);
+    train(qh, 7'd8);
+    stop_x = 0;
+    stop_y = 2;
+    sb.affinity.settle_cycles = 100000;
+
+    // Port 0 streams the queue to X and reads the bank every cycle, so its
+    // replica keeps X while port 1's write looks up Y.
+    stream(0, two_queues(qh, other), 1, 1, 0, 600, 1);
+    wait_cycles(30);
+    snoop(0, snoop_addr_for(qh), 7'd72);
+    wait_snoops();
+    wait_cycles(20);
+    log_injections = 1;
+    log_port.delete();
+    log_qh.delete();
+    log_stop.delete();
+    log_tick.delete();
+    wait_max[1] = 0;
+    wait_limit[1] = ack_delay_high + 40;
+    send(1, qh);
+    wait_injected(1, 2000);
+    wait_limit[1] = 0;
+
+    // after port 1's write, only writes already past their lookup keep X
+    port1_tick = -1;
+    late_x = 0;
+    foreach (log_port[i]) begin
+      if (log_port[i] == 1 && log_qh[i] == int'(qh)) begin
+        port1_tick = log_tick[i];
+        if (log_stop[i] != stop_y) begin
+          fail($sformatf("port 1's write went to stop %0d, not %0d", log_stop[i], stop_y));
+        end
+      end else if (port1_tick >= 0 && log_port[i] == 0 && log_qh[i] == int'(qh) &&
+                   log_stop[i] == stop_x) begin
+        late_x++;
+      end
+    end
+    if (port1_tick < 0) begin
+      fail("port 1's write of the moved queue was never seen");
+    end
+    wait_idle();
+    foreach (log_port[i]) begin
+      if (log_tick[i] > port1_tick && log_port[i] == 0 && log_qh[i] == int'(qh) &&
+          log_stop[i] == stop_x) begin
+        late_x++;
+      end
+    end
+    log_injections = 0;
+    $display("model case 2: port 1 waited %0d cycles, port 0 sent %0d writes to X after it",
+             wait_max[1], late_x);
+    if (late_x > 4) begin
+      fail($sformatf("port 0 sent %0d writes to the old stop after port 1's write", late_x));
+    end
+    sb.affinity.settle_cycles = 400;
+    settle_traffic();
+    set_learn_ctrl(1, 3);
+  endtask
+
+  // Case 3: one new queue never takes two entries in one cycle
+  task automatic case_two_takes();
+    bit used [int];
+    queue_list pool;
+    queue_list fresh;
+    bit [10:0] late;
+
+    pool = fresh_queues(TRACKER_ENTRIES, used);
+    foreach (pool[i]) begin
+      ack_hold_queue[int'(pool[i])] = 1;
+      send(2 + i % 2, pool[i]);
+    end
+    wait_injected(2);
+    wait_injected(3);
+    fresh = fresh_queues(1, used);
+    late = fresh[0];
+    ack_hold_queue[int'(late)] = 1;
+    send(0, late);
+    wait_cycles(20);
+    stream(1, one_queue(late), 1, 1, 30, 60);
+
+    // whichever queue holds the victim drains together with another
+    for (int k = 0; k + 1 < pool.size(); k += 2) begin
+      ack_hold_queue.delete(int'(pool[k]));
+      ack_hold_queue.delete(int'(pool[k + 1]));
+      wait_cycles(12);
+    end
+    wait_injected(0);
+    wait_injected(1);
+    wait_cycles(50);
+    settle_traffic();
+  endtask
+
+  // Case 4: a drain claim survives a reservation of the same entry
+  task automatic case_claim_and_reserve();
+    bit used [int];
+    queue_list pool;
+    bit [10:0] qh;
+
+    set_learn_ctrl(1, 1);
+    ack_delay_low = 30;
+    ack_delay_high = 40;
+    qh = home_queue(0, 1);
+    used[int'(qh)] = 1;
+    bind_queue(qh);
+    train(qh, 7'd8);
+    sb.affinity.settle_cycles = 100000;
+    busy_tracker(used, TRACKER_ENTRIES - 2, 2, pool);
+    wait_cycles(60);
+
+    // port 0 alternates the queue with new queues of its bank
+    for (int i = 0; i < 40; i++) begin
+      bit [10:0] fresh_qh;
+      send(0, qh);
+      fresh_qh = home_queue(rng.below(STOPS), 1);
+      while (used.exists(int'(fresh_qh))) fresh_qh = home_queue(rng.below(STOPS), 1);
+      used[int'(fresh_qh)] = 1;
+      send(0, fresh_qh);
+    end
+    wait_cycles(10);
+    snoop(0, snoop_addr_for(qh), 7'd100);
+    wait_snoops();
+    wait_cycles(10);
+    wait_max[1] = 0;
+    wait_limit[1] = 300;
+    send(1, qh, 6);
+    wait_injected(1, 5000);
+    wait_injected(0, 20000);
+    wait_limit[1] = 0;
+    $display("model case 4: port 1 waited at most %0d cycles", wait_max[1]);
+    sb.affinity.settle_cycles = 400;
+    settle_traffic();
+    set_learn_ctrl(1, 3);
+  endtask
+
+  // Case 5: a victim pointed to by an alternating port is still taken
+  task automatic case_pointed_victim(bit harsh);
+    bit used [int];
+    queue_list pool;
+    queue_list pair;
+    queue_list fresh;
+
+    ack_delay_low = harsh ? 80 : 30;
+    ack_delay_high = harsh ? 100 : 40;
+    busy_tracker(used, TRACKER_ENTRIES - 2, 2, pool, harsh);
+    pair = fresh_queues(2, used);
+    stream(0, pair, 1, 1, 0, -1, 1);
+    wait_cycles(harsh ? 300 : 60);
+    fresh = fresh_queues(3, used);
+    wait_max[1] = 0;
+    wait_limit[1] = ack_delay_high + 100;
+    foreach (fresh[i]) begin
+      send(1, fresh[i]);
+    end
+    wait_injected(1, 5000);
+    wait_limit[1] = 0;
+    $display("model case 5: a new queue beside an alternating port waited %0d cycles", wait_max[1]);
+    settle_traffic();
+  endtask
+
+  // Case 6: a write waiting near the count limit keeps its entry
+  task automatic case_waiting_keeps_entry();
+    bit used [int];
+    queue_list pool;
+    queue_list fresh;
+    bit [10:0] qh;
+    int waited;
+
+    qh = home_queue(0);
+    used[int'(qh)] = 1;
+    ack_hold_queue[int'(qh)] = 1;
+    stream(0, one_queue(qh), 1, 1, 0, 1040);
+    waited = 0;
+    while (sb.outstanding_queue(qh) < NEAR_MAX && waited < 3000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    ack_delay_low = 30;
+    ack_delay_high = 40;
+    busy_tracker(used, TRACKER_ENTRIES - 1, 2, pool);
+    wait_cycles(60);
+    fresh = fresh_queues(10, used);
+    wait_max[1] = 0;
+    wait_limit[1] = 200;
+    foreach (fresh[i]) begin
+      send(1, fresh[i]);
+    end
+    wait_injected(1, 5000);
+    wait_limit[1] = 0;
+    wait_max[0] = 0;
+    ack_hold_queue[int'(qh)] = 0;
+    wait_injected(0, 5000);
+    $display("model case 6: queue at its count limit resumed after %0d cycles", wait_max[0]);
+    settle_traffic();
+  endtask
+
   task automatic test_model_check();
-    test_random();
+    case_full_without_victim(0);
+    case_full_without_victim(1);
+    case_port_priority();
+    case_two_takes();
+    case_claim_and_reserve();
+    case_pointed_victim(0);
+    case_pointed_victim(1);
+    case_waiting_keeps_entry();
+    test_random(2, 1500);
   endtask
