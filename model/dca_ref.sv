@@ -317,19 +317,10 @@ package dca_ref_pkg;
         floor_index[port][qh] = version;
       end
     endfunction
-
-    // Expected target once every change has settled
-    function bit [8:0] settled_target(bit [10:0] qh);
-      bit [31:0] entry;
-      bit [6:0] core;
-      entry = latest(qh);
-      core = entry[6:0];
-      return target_of(qh, entry, map_value[core][map_value[core].size() - 1]);
-    endfunction
   endclass
 
   // REGISTERS
-  // Counters are exact while every event behind them is predictable; a test
+  // Counters are exact while every event behind them is predictable. A test
   // that makes one uncertain clears its exact flag and checks a range itself.
   class dca_registers;
     bit [7:0]   slice_map [CORES];
@@ -446,7 +437,6 @@ package dca_ref_pkg;
     longint       tag_injected [TRACKER_ENTRIES];
     longint       tag_acked [TRACKER_ENTRIES];
     longint       tag_last_edge [TRACKER_ENTRIES];
-    int           tag_same_edge [TRACKER_ENTRIES];
     longint       tag_ack_edges [TRACKER_ENTRIES][$];
     longint       tag_previous_edges [TRACKER_ENTRIES][$];
     int           queue_tag [QUEUES];
@@ -456,7 +446,6 @@ package dca_ref_pkg;
     // latency
     int           latency_max;
     bit           latency_exact;
-    longint       latency_limit;
 
     // learner
     bit           learner_live;
@@ -469,7 +458,6 @@ package dca_ref_pkg;
       now = 0;
       latency_max = 0;
       latency_exact = 0;
-      latency_limit = 3000;
       learn_auto = 1;
       clear(0);
     endfunction
@@ -499,7 +487,6 @@ package dca_ref_pkg;
         tag_injected[t] = 0;
         tag_acked[t] = 0;
         tag_last_edge[t] = -1;
-        tag_same_edge[t] = 0;
         tag_ack_edges[t].delete();
         tag_previous_edges[t].delete();
       end

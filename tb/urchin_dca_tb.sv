@@ -174,7 +174,7 @@ module urchin_dca_tb;
   );
 
   // BENCH STATE
-  dca_scoreboard sb;
+  dca_scoreboard scoreboard;
   dca_random     rng;
   string         test_name;
   int            seed;
@@ -255,7 +255,7 @@ module urchin_dca_tb;
 
   // SMALL HELPERS
   function automatic void fail(string text);
-    sb.error(text);
+    scoreboard.error(text);
   endfunction
 
   function automatic bit [45:0] random_addr();
@@ -307,8 +307,8 @@ module urchin_dca_tb;
   endfunction
 
   // FABRIC AGENT
-  // Everything on clk happens here at the falling edge: outputs show the
-  // state after the last rising edge, and inputs are set for the next one.
+  // Everything on clk happens here at the falling edge. The outputs then show
+  // the state after the last rising edge, and inputs are set for the next one.
   task automatic observe_stops(longint tick);
     dca_write w;
     int port;
@@ -327,7 +327,7 @@ module urchin_dca_tb;
         fail($sformatf("ms%0d_valid high during reset or sweep", m));
         continue;
       end
-      port = sb.inject(m, tick, ms_addr[m], ms_data[m], ms_be[m], ms_slice[m], ms_push[m],
+      port = scoreboard.inject(m, tick, ms_addr[m], ms_data[m], ms_be[m], ms_slice[m], ms_push[m],
                        ms_tag[m], w);
       if (port < 0) begin
         continue;
@@ -335,7 +335,7 @@ module urchin_dca_tb;
       injected_by_port_queue[port * QUEUES + int'(w.qh)] =
         injected_by_port_queue.exists(port * QUEUES + int'(w.qh)) ?
         injected_by_port_queue[port * QUEUES + int'(w.qh)] + 1 : 1;
-      // wait at the decision: from when the write could first have gone
+      // wait at the decision, from when the write could first have gone
       begin
         longint ready_tick;
         longint waited;
@@ -386,7 +386,7 @@ module urchin_dca_tb;
     if (tick > 3 && fabric_state == S_LIVE && tick - 1 >= live_edge) begin
       for (int p = 0; p < PORTS; p++) begin
         longint occupancy;
-        occupancy = sb.accepted_total[p] - sb.injected_total[p];
+        occupancy = scoreboard.accepted_total[p] - scoreboard.injected_total[p];
         if (occupancy > BUFFER_ENTRIES) begin
           fail($sformatf("port %0d holds %0d writes in an %0d-entry buffer", p, occupancy,
                          BUFFER_ENTRIES));
@@ -429,7 +429,7 @@ module urchin_dca_tb;
         end
         fabric_state = S_LIVE;
         live_edge = tick;
-        sb.learner_live = 1;
+        scoreboard.learner_live = 1;
       end else if (tick - rise_edge > SWEEP_CYCLES + 24) begin
         fail($sformatf("rpP_ready still low %0d cycles after reset", tick - rise_edge));
         rise_edge = tick;
@@ -452,13 +452,13 @@ module urchin_dca_tb;
 
   task automatic drive_reset(longint tick);
     if (fabric_state == S_RESET && tick == fall_edge + 3) begin
-      sb.fabric_reset(tick);
+      scoreboard.fabric_reset(tick);
     end
     if (reset_request && rst_n === 1'b1) begin
       rst_n = 1'b0;
       fall_edge = tick;
       fabric_state = S_RESET;
-      sb.learner_live = 0;
+      scoreboard.learner_live = 0;
       clear_stop_models();
     end else if (!reset_request && rst_n === 1'b0) begin
       if (tick < fall_edge + 4) begin
@@ -486,7 +486,7 @@ module urchin_dca_tb;
       ms_credit[m] = best >= 0;
       if (best >= 0) begin
         credit_due[m].delete(best);
-        sb.credit(m, tick + 1);
+        scoreboard.credit(m, tick + 1);
       end
     end
 
@@ -521,7 +521,7 @@ module urchin_dca_tb;
       tag = chosen[k] < 0 ? -1 - chosen[k] : ack_tag_list[chosen[k]];
       ms_ack_valid[ports[k]] = 1'b1;
       ms_ack_tag[ports[k]] = 7'(tag);
-      sb.ack(tag, tick + 1);
+      scoreboard.ack(tag, tick + 1);
     end
     for (int k = chosen.size() - 1; k >= 0; k--) begin
       if (chosen[k] >= 0) begin
@@ -552,7 +552,7 @@ module urchin_dca_tb;
       // valid set at the last falling edge met that cycle's ready
       if (port_busy[p] && ready_driven[p]) begin
         if (fabric_state != S_RESET) begin
-          sb.accept(p, port_write[p], tick);
+          scoreboard.accept(p, port_write[p], tick);
         end
         if (fabric_state == S_LIVE && tick == live_edge + 1) begin
           first_cycle_accepts[p]++;
@@ -616,12 +616,12 @@ module urchin_dca_tb;
       sn_addr[s] = addr[s];
       sn_core[s] = core[s];
     end
-    sb.snoops(valid[0], addr[0], core[0], valid[1], addr[1], core[1], tick + 1);
+    scoreboard.snoops(valid[0], addr[0], core[0], valid[1], addr[1], core[1], tick + 1);
   endtask
 
   always @(negedge clk) begin
     if (!finished) begin
-      sb.now = cycle;
+      scoreboard.now = cycle;
       if (fabric_state == S_RESET && cycle == fall_edge + 3) begin
         drive_reset(cycle);
       end
@@ -631,7 +631,7 @@ module urchin_dca_tb;
       drive_stops(cycle);
       drive_ports(cycle);
       drive_snoops(cycle);
-      if (sb.errors >= max_errors) begin
+      if (scoreboard.errors >= max_errors) begin
         finish_run();
       end
     end
@@ -666,7 +666,6 @@ module urchin_dca_tb;
   longint      ring_forwarded;
   longint      ring_responses;
   longint      ring_errors;
-  longint      ring_reset_edges;
 
   task automatic ring_observe(longint r);
     int slot;
@@ -734,12 +733,11 @@ module urchin_dca_tb;
     bit        consumed;
     int        slot;
 
-    // ring reset: synchronous, so it acts at the next rising edge
+    // the ring reset is synchronous and acts at the next rising edge
     if (ring_reset_request) begin
       rr_rst_n = 1'b0;
       ring_expect_valid[int'((r + 1) % 16)] = 0;
       ring_idle_required[int'((r + 1) % 16)] = 1;
-      ring_reset_edges++;
       if (ring_outstanding != null) begin
         ring_outstanding.abandoned = 1;
         ring_outstanding = null;
@@ -822,8 +820,8 @@ module urchin_dca_tb;
     $display("ready with seven writes buffered: high %0d cycles, low %0d cycles", ready_at_seven[1],
              ready_at_seven[0]);
     $display("FIGURE cycles %0d", cycle);
-    if (sb.errors > 0) begin
-      $display("BENCH FAIL: %0d error(s) in test %s", sb.errors, test_name);
+    if (scoreboard.errors > 0) begin
+      $display("BENCH FAIL: %0d error(s) in test %s", scoreboard.errors, test_name);
     end else begin
       $display("BENCH PASS");
     end
@@ -859,13 +857,6 @@ module urchin_dca_tb;
     wait_live();
   endtask
 
-  task automatic ring_reset(int low_cycles);
-    @(posedge rr_clk);
-    ring_reset_request = 1;
-    wait_ring_cycles(low_cycles);
-    ring_reset_request = 0;
-  endtask
-
   function automatic bit all_acked();
     return ack_tag_list.size() == 0;
   endfunction
@@ -883,12 +874,12 @@ module urchin_dca_tb;
   task automatic wait_idle(int limit = 20000);
     int waited;
     waited = 0;
-    while (!(ports_quiet() && sb.pending_total() == 0 && all_acked())) begin
+    while (!(ports_quiet() && scoreboard.pending_total() == 0 && all_acked())) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("traffic did not drain: %0d writes pending, %0d acks due",
-                       sb.pending_total(), ack_tag_list.size()));
+                       scoreboard.pending_total(), ack_tag_list.size()));
         finish_run();
       end
     end
@@ -898,7 +889,7 @@ module urchin_dca_tb;
   task automatic wait_injected(int port, int limit = 5000);
     int waited;
     waited = 0;
-    while (port_busy[port] || send_queue[port].size() > 0 || sb.pending[port].size() > 0) begin
+    while (port_busy[port] || send_queue[port].size() > 0 || scoreboard.pending[port].size() > 0) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin
@@ -992,9 +983,9 @@ module urchin_dca_tb;
       fail($sformatf("write to register %h answered with data %h for %h", addr, answer_data, data));
     end
     if (addr < 16'h0080) begin
-      sb.affinity.map_write(addr[6:0], data[7:0], sent_clk, done_clk);
+      scoreboard.affinity.map_write(addr[6:0], data[7:0], sent_clk, done_clk);
     end
-    sb.registers.write(addr, data);
+    scoreboard.registers.write(addr, data);
   endtask
 
   task automatic ring_read(bit [15:0] addr, output bit [63:0] value);
@@ -1011,8 +1002,8 @@ module urchin_dca_tb;
     bit [63:0] value;
     bit [63:0] expected;
     ring_read(addr, value);
-    expected = sb.registers.read_value(addr, 1'b1);
-    if (sb.registers.read_exact(addr) && value != expected) begin
+    expected = scoreboard.registers.read_value(addr, 1'b1);
+    if (scoreboard.registers.read_exact(addr) && value != expected) begin
       fail($sformatf("register %h read %h, expected %h", addr, value, expected));
     end
   endtask
@@ -1110,7 +1101,7 @@ module urchin_dca_tb;
     max_errors = 1;
     void'($value$plusargs("max_errors=%d", max_errors));
     rng = new(longint'(seed) * 7919 + longint'(test_name.len()));
-    sb = new();
+    scoreboard = new();
     serial = 1;
     retrain_scale = 0;
     be_mode = 0;
@@ -1142,7 +1133,6 @@ module urchin_dca_tb;
     ring_forwarded = 0;
     ring_responses = 0;
     ring_errors = 0;
-    ring_reset_edges = 0;
     for (int i = 0; i < 16; i++) begin
       ring_expect_valid[i] = 0;
       ring_idle_required[i] = 0;

@@ -92,9 +92,9 @@
     credit_delay_high = 6;
     ack_delay_low = 4;
     ack_delay_high = 40;
-    sb.registers.counter_exact[CNT_RETRAINS] = 0;
-    sb.registers.counter_exact[CNT_HIT_DROPS] = 0;
-    sb.registers.counter_exact[CNT_LEARN_WAITS] = 0;
+    scoreboard.registers.counter_exact[CNT_RETRAINS] = 0;
+    scoreboard.registers.counter_exact[CNT_HIT_DROPS] = 0;
+    scoreboard.registers.counter_exact[CNT_LEARN_WAITS] = 0;
     for (int p = 0; p < PORTS; p++) begin
       stream(p, queues[p], 1, 8, 0);
     end
@@ -105,11 +105,11 @@
     wait_cycles(600);
 
     // steady window
-    start_count = sb.injected_all;
+    start_count = scoreboard.injected_all;
     start_edge = cycle;
     start_ns = $realtime;
     wait_cycles(3000);
-    end_count = sb.injected_all;
+    end_count = scoreboard.injected_all;
     end_edge = cycle;
     end_ns = $realtime;
     per_cycle = real'(end_count - start_count) / real'(end_edge - start_edge);
@@ -125,8 +125,8 @@
     end
 
     settle_traffic();
-    counter_check(ADDR_RING_HITS, sb.registers.counter[CNT_RING_HITS]);
-    counter_check(ADDR_SNOOP_DROPS, sb.registers.counter[CNT_SNOOP_DROPS]);
+    counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
+    counter_check(ADDR_SNOOP_DROPS, scoreboard.registers.counter[CNT_SNOOP_DROPS]);
     counter_check(ADDR_STRAY_ACKS, 0);
     ring_read(ADDR_RETRAINS, value);
     if (value == 0) begin
@@ -134,7 +134,7 @@
     end
     ring_read(ADDR_HIT_DROPS, drops);
     $display("workload: %0d ring hits, %0d retrains, %0d hits dropped",
-             sb.registers.counter[CNT_RING_HITS], value, drops);
+             scoreboard.registers.counter[CNT_RING_HITS], value, drops);
   endtask
 
   // LATENCY
@@ -145,7 +145,7 @@
 
     credit_delay_low = 1;
     credit_delay_high = 4;
-    sb.latency_exact = 1;
+    scoreboard.latency_exact = 1;
 
     // single writes on an idle block
     for (int i = 0; i < 24; i++) begin
@@ -183,8 +183,8 @@
       stream(p, one_queue(own[p]), 1, 1, 40, 100);
     end
     wait_idle();
-    sb.latency_exact = 0;
-    $display("FIGURE latency_cycles %0d", sb.latency_max);
+    scoreboard.latency_exact = 0;
+    $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
   endtask
 
   // DISABLED QUEUES
@@ -195,7 +195,7 @@
 
     credit_delay_low = 1;
     credit_delay_high = 6;
-    sb.latency_exact = 1;
+    scoreboard.latency_exact = 1;
 
     // one queue at one write per cycle
     qh = home_queue(rng.below(STOPS));
@@ -226,16 +226,41 @@
         fail($sformatf("port %0d: 300 writes of disabled queue %0d took %0d cycles", p, own[p], span));
       end
     end
-    sb.latency_exact = 0;
+    scoreboard.latency_exact = 0;
 
-    // one queue on two ports shares its stop
+    // One queue on two ports shares its stop: the lower port goes first and
+    // the two alternate while both have writes.
     qh = home_queue(2);
+    send(3, qh);
+    wait_idle();
     first_injection_edge[1] = -1;
     first_injection_edge[3] = -1;
+    log_injections = 1;
+    log_port.delete();
+    log_qh.delete();
+    log_stop.delete();
+    log_tick.delete();
     send(1, qh, 200);
     send(3, qh, 200);
     wait_injected(1);
     wait_injected(3);
+    log_injections = 0;
+    begin
+      int sent [PORTS];
+      sent[1] = 0;
+      sent[3] = 0;
+      if (log_port.size() > 0 && log_port[0] != 1) begin
+        fail($sformatf("port %0d took the first grant from port 1 on one queue", log_port[0]));
+      end
+      foreach (log_port[i]) begin
+        if (i > 0 && log_port[i] == log_port[i - 1] && sent[1] < 200 && sent[3] < 200) begin
+          fail($sformatf("stop 2 granted port %0d twice in a row while the other port waited",
+                         log_port[i]));
+          break;
+        end
+        sent[log_port[i]]++;
+      end
+    end
     span = (last_injection_edge[1] > last_injection_edge[3] ? last_injection_edge[1] : last_injection_edge[3])
          - (first_injection_edge[1] < first_injection_edge[3] ? first_injection_edge[1] : first_injection_edge[3]) + 1;
     if (span > 402) begin
@@ -311,7 +336,7 @@
       other = qh ^ 11'h010;
       bind_queue(qh);
       train(qh, 7'(12 + order));
-      sb.affinity.settle_cycles = 100000;
+      scoreboard.affinity.settle_cycles = 100000;
       stream(busy_port, two_queues(qh, other), 1, 1, 0, -1, 1);
       wait_cycles(100);
       snoop(0, snoop_addr_for(qh), 7'(75 + order));
@@ -329,7 +354,7 @@
       end
       stop_streams();
       wait_idle();
-      sb.affinity.settle_cycles = 400;
+      scoreboard.affinity.settle_cycles = 400;
       wait_cycles(400);
       send(busy_port, qh, 4);
       send(mover, qh, 4);
@@ -402,7 +427,7 @@
     extra = fresh_queues(1, used);
     send(1, extra[0]);
     wait_cycles(300);
-    if (sb.pending[1].size() != 1) begin
+    if (scoreboard.pending[1].size() != 1) begin
       fail("a 97th queue was injected while every entry had writes in flight");
     end
     ack_hold_all = 0;
@@ -445,14 +470,14 @@
         break;
       end
     end
-    outstanding = sb.outstanding_queue(qh);
+    outstanding = scoreboard.outstanding_queue(qh);
     $display("full: queue %0d stopped at %0d writes in flight", qh, outstanding);
     if (outstanding < NEAR_MAX || outstanding > COUNT_MAX) begin
       fail($sformatf("queue stopped at %0d writes in flight, expected %0d to %0d", outstanding,
                      NEAR_MAX, COUNT_MAX));
     end
     wait_cycles(200);
-    if (sb.outstanding_queue(qh) != outstanding) begin
+    if (scoreboard.outstanding_queue(qh) != outstanding) begin
       fail("writes went on past the count limit");
     end
     ack_hold_queue[int'(qh)] = 0;
@@ -488,11 +513,11 @@
     // The paused queue resumes behind a stop without credits and holds its
     // hit vector while port 1 and 2 allocate 120 new queues.
     credit_hold[3] = 1;
-    base = sb.injected_on_stop[3];
+    base = scoreboard.injected_on_stop[3];
     send(0, filler, INITIAL_CREDITS);
     wait_cycles(60);
-    if (sb.injected_on_stop[3] - base != INITIAL_CREDITS) begin
-      fail($sformatf("stop 3 took %0d writes on %0d credits", sb.injected_on_stop[3] - base,
+    if (scoreboard.injected_on_stop[3] - base != INITIAL_CREDITS) begin
+      fail($sformatf("stop 3 took %0d writes on %0d credits", scoreboard.injected_on_stop[3] - base,
                      INITIAL_CREDITS));
     end
     ack_hold_queue[int'(paused)] = 1;
@@ -582,14 +607,14 @@
     send(0, flowing);
     wait_idle();
     credit_hold[1] = 1;
-    base = sb.injected_on_stop[1];
+    base = scoreboard.injected_on_stop[1];
     stream(1, one_queue(starved), 1, 1, 0, 200);
     stream(0, one_queue(flowing), 1, 1, 0, 400);
     wait_cycles(30);
     earlier = injected_of(0, flowing);
     wait_cycles(100);
-    if (sb.injected_on_stop[1] - base != INITIAL_CREDITS) begin
-      fail($sformatf("stop 1 took %0d writes on %0d credits", sb.injected_on_stop[1] - base,
+    if (scoreboard.injected_on_stop[1] - base != INITIAL_CREDITS) begin
+      fail($sformatf("stop 1 took %0d writes on %0d credits", scoreboard.injected_on_stop[1] - base,
                      INITIAL_CREDITS));
     end
     if (rp_ready[1] !== 1'b0) begin
@@ -808,6 +833,27 @@
       settle_traffic();
       counter_check(ADDR_STRAY_ACKS, 0);
     end
+
+    // With the synchronizers bypassed the block still resets and runs
+    ring_through_percent = 0;
+    wait_ring_cycles(4);
+    test_mode = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, pool, 1, 6, 10);
+    end
+    set_slice(9, 41, 1);
+    ring_check(16'd9);
+    wait_cycles(100);
+    fabric_reset(20);
+    wait_cycles(200);
+    ring_check(16'd9);
+    ring_check(ADDR_LEARN_CTRL);
+    settle_traffic();
+    wait_ring_cycles(4);
+    test_mode = 1'b0;
+    wait_ring_cycles(4);
+    ring_through_percent = 40;
+    ring_check(ADDR_STATUS);
   endtask
 
   // RING RESET
@@ -836,7 +882,7 @@
     for (int trial = 0; trial < 12; trial++) begin
       int core;
       core = 100 + trial;
-      old_value = sb.registers.slice_map[core];
+      old_value = scoreboard.registers.slice_map[core];
       new_value = 8'(rng.next());
       request = new();
       request.op = trial % 3 == 2 ? OP_READ : OP_WRITE;
@@ -847,7 +893,7 @@
         @(posedge rr_clk);
       end
       wait_ring_cycles(trial % 6);
-      earlier = sb.injected_all;
+      earlier = scoreboard.injected_all;
 
       @(posedge rr_clk);
       ring_reset_request = 1;
@@ -867,7 +913,7 @@
           @(posedge rr_clk);
         end
         if (!probe.done || probe.answer_op != OP_RESPONSE ||
-            probe.answer_data != sb.registers.read_value(ADDR_LEARN_CTRL, 1)) begin
+            probe.answer_data != scoreboard.registers.read_value(ADDR_LEARN_CTRL, 1)) begin
           fail($sformatf("request in the first cycle after a ring reset: done %0d op %0d data %h",
                          probe.done, probe.answer_op, probe.answer_data));
         end
@@ -877,20 +923,20 @@
       // the interrupted request either happened or did not
       if (request.done) begin
         if (request.op == OP_WRITE) begin
-          sb.registers.write(request.addr, request.data);
-          sb.affinity.map_write(7'(core), new_value, request.sent_clk, request.done_clk);
+          scoreboard.registers.write(request.addr, request.data);
+          scoreboard.affinity.map_write(7'(core), new_value, request.sent_clk, request.done_clk);
         end
       end else begin
         ring_read(16'(core), value);
         if (request.op == OP_WRITE && value[7:0] == new_value) begin
-          sb.registers.write(request.addr, request.data);
-          sb.affinity.map_write(7'(core), new_value, request.sent_clk, cycle);
+          scoreboard.registers.write(request.addr, request.data);
+          scoreboard.affinity.map_write(7'(core), new_value, request.sent_clk, cycle);
         end else if (value[7:0] != old_value) begin
           fail($sformatf("SLICE_MAP[%0d] read %h after an interrupted request, expected %h or %h",
                          core, value, old_value, new_value));
         end
       end
-      if (sb.injected_all == earlier) begin
+      if (scoreboard.injected_all == earlier) begin
         fail("fabric traffic stopped during a ring reset");
       end
     end
@@ -998,14 +1044,14 @@
     wait_cycles(3);
     stray_tag_list.push_back(90);
     wait_cycles(20);
-    if (sb.registers.counter[CNT_SNOOP_DROPS] != 5 || sb.registers.counter[CNT_STRAY_ACKS] != 2) begin
+    if (scoreboard.registers.counter[CNT_SNOOP_DROPS] != 5 || scoreboard.registers.counter[CNT_STRAY_ACKS] != 2) begin
       fail($sformatf("the counter stimulus gave %0d snoop drops and %0d stray acks, built for 5 and 2",
-                     sb.registers.counter[CNT_SNOOP_DROPS], sb.registers.counter[CNT_STRAY_ACKS]));
+                     scoreboard.registers.counter[CNT_SNOOP_DROPS], scoreboard.registers.counter[CNT_STRAY_ACKS]));
     end
     for (int a = 0; a < COUNTERS; a++) begin
       addr = ADDR_SNOOP_DROPS + 16'(a);
       if (addr == ADDR_RETRAINS) begin
-        retrains_check(sb.registers.counter[CNT_RETRAINS]);
+        retrains_check(scoreboard.registers.counter[CNT_RETRAINS]);
       end else begin
         ring_check(addr);
       end
@@ -1078,11 +1124,10 @@
     bit [63:0] value;
     longint    drops;
     longint    kept;
-    longint    retrains_then;
     longint    snoop_drops;
     int        bank;
 
-    sb.affinity.settle_cycles = 100;
+    scoreboard.affinity.settle_cycles = 100;
     set_slice(5, 5, 0);
     set_slice(6, 38, 1);
     set_slice(7, 71, 0);
@@ -1159,16 +1204,16 @@
     send(1, qh);
     send(1, pair);
     wait_idle();
-    counter_check(ADDR_SNOOP_DROPS, sb.registers.counter[CNT_SNOOP_DROPS]);
-    counter_check(ADDR_RING_HITS, sb.registers.counter[CNT_RING_HITS]);
-    retrains_check(sb.registers.counter[CNT_RETRAINS]);
+    counter_check(ADDR_SNOOP_DROPS, scoreboard.registers.counter[CNT_SNOOP_DROPS]);
+    counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
+    retrains_check(scoreboard.registers.counter[CNT_RETRAINS]);
     counter_check(ADDR_HIT_DROPS, 0);
     counter_check(ADDR_LEARN_WAITS, 0);
 
     // Software reads and writes of one ring bank each drop one snoop of a
     // feed that reads that bank every cycle.
     bank = 5;
-    snoop_drops = sb.registers.counter[CNT_SNOOP_DROPS];
+    snoop_drops = scoreboard.registers.counter[CNT_SNOOP_DROPS];
     snoop_bank_only[0] = bank;
     snoop_random_percent[0] = 100;
     wait_cycles(20);
@@ -1186,7 +1231,7 @@
     snoop_bank_only[0] = -1;
     wait_cycles(20);
     counter_check(ADDR_SNOOP_DROPS, snoop_drops + 6);
-    sb.registers.counter[CNT_SNOOP_DROPS] = snoop_drops + 6;
+    scoreboard.registers.counter[CNT_SNOOP_DROPS] = snoop_drops + 6;
 
     // A port reading one bank every cycle with new handles holds the
     // learner, so the hit queue fills and later hits are dropped.
@@ -1200,10 +1245,9 @@
       hits.push_back(hit);
       bind_queue(hit);
     end
-    retrains_then = sb.registers.counter[CNT_RETRAINS];
     stream(0, two_queues(busy_a, busy_b), 1, 1, 0, -1, 1);
     wait_cycles(50);
-    sb.learn_auto = 0;
+    scoreboard.learn_auto = 0;
     foreach (hits[i]) begin
       snoop(0, snoop_addr_for(hits[i]), 7'(20 + i));
       snoop_gap(0, 8);
@@ -1222,20 +1266,20 @@
     stop_streams();
     wait_idle();
     wait_cycles(200);
-    sb.learn_auto = 1;
+    scoreboard.learn_auto = 1;
     kept = hits.size() - drops;
     for (int i = 0; i < kept; i++) begin
-      void'(sb.affinity.learn(hits[i], 7'(20 + i), 4'd1, cycle - 150));
-      sb.registers.count(CNT_RETRAINS);
+      void'(scoreboard.affinity.learn(hits[i], 7'(20 + i), 4'd1, cycle - 150));
+      scoreboard.registers.count(CNT_RETRAINS);
     end
-    sb.registers.counter[CNT_HIT_DROPS] = drops;
+    scoreboard.registers.counter[CNT_HIT_DROPS] = drops;
     foreach (hits[i]) begin
       send(i % PORTS, hits[i]);
     end
     wait_idle();
-    retrains_check(sb.registers.counter[CNT_RETRAINS]);
-    counter_check(ADDR_RING_HITS, sb.registers.counter[CNT_RING_HITS]);
-    sb.affinity.settle_cycles = 400;
+    retrains_check(scoreboard.registers.counter[CNT_RETRAINS]);
+    counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
+    scoreboard.affinity.settle_cycles = 400;
   endtask
 
   // RANDOM MIXED TRAFFIC
@@ -1253,7 +1297,7 @@
       set_slice(cores[i], rng.below(CORES), rng.chance(30));
     end
     set_learn_ctrl(1, rng.range(1, 3));
-    pool = fresh_queues(120, used);
+    pool = fresh_queues(rng.range(40, 200), used);
     for (int i = 0; i < 16; i++) begin
       bound.push_back(pool[i]);
       bind_queue(pool[i]);
@@ -1271,7 +1315,7 @@
         queue_list mine;
         int first;
         int size;
-        size = rng.range(4, 40);
+        size = rng.range(1, pool.size() / 3);
         first = rng.below(pool.size() - size);
         for (int i = 0; i < size; i++) begin
           mine.push_back(pool[first + i]);
@@ -1296,11 +1340,11 @@
       end
       settle_traffic();
     end
-    counter_check(ADDR_RING_HITS, sb.registers.counter[CNT_RING_HITS]);
-    counter_check(ADDR_SNOOP_DROPS, sb.registers.counter[CNT_SNOOP_DROPS]);
+    counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
+    counter_check(ADDR_SNOOP_DROPS, scoreboard.registers.counter[CNT_SNOOP_DROPS]);
     counter_check(ADDR_HIT_DROPS, 0);
     counter_check(ADDR_STRAY_ACKS, 0);
-    retrains_check(sb.registers.counter[CNT_RETRAINS]);
+    retrains_check(scoreboard.registers.counter[CNT_RETRAINS]);
   endtask
 
   // MODEL-CHECK COUNTEREXAMPLES
@@ -1362,7 +1406,7 @@
     train(qh, 7'd8);
     stop_x = 0;
     stop_y = 2;
-    sb.affinity.settle_cycles = 100000;
+    scoreboard.affinity.settle_cycles = 100000;
 
     // Port 0 streams the queue to X and reads the bank every cycle, so its
     // replica keeps X while port 1's write looks up Y.
@@ -1412,7 +1456,7 @@
     if (late_x > 4) begin
       fail($sformatf("port 0 sent %0d writes to the old stop after port 1's write", late_x));
     end
-    sb.affinity.settle_cycles = 400;
+    scoreboard.affinity.settle_cycles = 400;
     settle_traffic();
     set_learn_ctrl(1, 3);
   endtask
@@ -1463,7 +1507,7 @@
     used[int'(qh)] = 1;
     bind_queue(qh);
     train(qh, 7'd8);
-    sb.affinity.settle_cycles = 100000;
+    scoreboard.affinity.settle_cycles = 100000;
     busy_tracker(used, TRACKER_ENTRIES - 2, 2, pool);
     wait_cycles(60);
 
@@ -1487,7 +1531,7 @@
     wait_injected(0, 20000);
     wait_limit[1] = 0;
     $display("model case 4: port 1 waited at most %0d cycles", wait_max[1]);
-    sb.affinity.settle_cycles = 400;
+    scoreboard.affinity.settle_cycles = 400;
     settle_traffic();
     set_learn_ctrl(1, 3);
   endtask
@@ -1530,7 +1574,7 @@
     ack_hold_queue[int'(qh)] = 1;
     stream(0, one_queue(qh), 1, 1, 0, 1040);
     waited = 0;
-    while (sb.outstanding_queue(qh) < NEAR_MAX && waited < 3000) begin
+    while (scoreboard.outstanding_queue(qh) < NEAR_MAX && waited < 3000) begin
       wait_cycles(10);
       waited += 10;
     end
@@ -1562,5 +1606,5 @@
     case_pointed_victim(0);
     case_pointed_victim(1);
     case_waiting_keeps_entry();
-    test_random(2, 1500);
+    test_random(4, 2000);
   endtask
