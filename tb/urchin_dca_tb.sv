@@ -312,8 +312,13 @@ module urchin_dca_tb;
   task automatic observe_stops(longint tick);
     dca_write w;
     int port;
+
+    // nothing is judged before the first reset has acted
+    if (tick <= 3) begin
+      return;
+    end
     for (int m = 0; m < STOPS; m++) begin
-      if ($isunknown(ms_valid[m]) && tick > 3) begin
+      if ($isunknown(ms_valid[m])) begin
         fail($sformatf("ms%0d_valid is unknown", m));
         continue;
       end
