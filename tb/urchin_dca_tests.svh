@@ -632,8 +632,8 @@
     credit_delay_low = 1;
     credit_delay_high = 6;
 
-    // The learner writes the bank of a port stalled at its decision while
-    // that bank's read word waits in the port's skid register.
+    // The learner writes the bank of a port whose writes wait behind a
+    // stalled decision, after they have read that bank.
     set_learn_ctrl(1, 1);
     for (int trial = 0; trial < 8; trial++) begin
       int bank;

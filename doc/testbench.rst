@@ -1,0 +1,164 @@
+Urchin-DCA testbench
+====================
+
+The top-level testbench ``urchin_dca_tb`` drives the block through its ports
+alone and checks every output in every cycle against a reference model. We
+wrote the model and the tests from the specification (Urchin-DCA
+specification) and the interface document (Urchin-DCA interface), and not from
+the RTL. The model is the package ``dca_ref_pkg`` in ``model/dca_ref.sv``, the
+agents are in ``tb/urchin_dca_tb.sv`` and the tests in
+``tb/urchin_dca_tests.svh``.
+
+Agents
+------
+
+* Four root-port drivers offer writes on valid and ready and hold each write
+  until it is accepted. While a port is idle its other inputs carry random
+  values. Every write carries its port and a serial number in its first data
+  bytes, so each injection names the write it belongs to.
+* Four mesh-stop models return a credit and an ack for every injection. The
+  credit comes back after 1 to 6 cycles unless a test changes that, and the
+  ack after a delay drawn per write, on a random ack port, so acks return out
+  of order. A test can withhold the credits of a stop or the acks of a queue.
+* Two snoop feeds send directed snoops, snoops of bound pages by one of two
+  cores, and snoops that miss the ring table.
+* A register-ring master keeps one request for this node outstanding. Between
+  requests it sends packets that pass through: requests with a non-zero hop
+  and responses or errors of other nodes.
+
+``clk`` takes its period from ``+period_ns``, and ``rr_clk`` runs at 4.0 ns
+from an unrelated phase. Inputs change and outputs are read at the falling
+edges. Every run starts with both resets asserted, and nothing is judged
+before reset has acted, so the runs also pass from random and all-ones starts.
+
+Checks in every cycle
+---------------------
+
+Edges are counted on ``clk`` from the edge at which a write is accepted. An
+ack or credit is dated by the edge at which the block's pins sample it.
+
+==================  ==========================================================
+output              check
+==================  ==========================================================
+``msM_valid``       Each injection is the oldest pending write of one port,
+                    with its address, data and byte enables, and no write is
+                    injected twice or lost. It comes at least 6 cycles after
+                    the accept, and exactly 6 where a test has no contention.
+``msM_slice``,      The slice and push bit follow the queue's affinity entry
+``msM_push``        and the slice map (``{1, 0, qhash(qh)}`` while disabled),
+                    and the stop is ``slice[6:5]``.
+credits             A stop never injects more than 16 writes plus the credits
+                    that the pins sampled at least 4 edges earlier.
+``msM_tag``         The tag is below 96. While a queue has writes in flight,
+                    its writes keep one tag and one target, and no other queue
+                    uses that tag. An entry changes queue or target only when
+                    the count that its decision read was zero, and a write with
+                    the old target never commits at a registered count of 1,016
+                    or more. No entry has more than 1,023 writes in flight.
+``rpP_ready``       Low from three edges after ``rst_n`` falls until the sweep
+                    ends, which takes at least 256 cycles, and high on all
+                    ports at the same edge. After that it is high while two or
+                    more buffer entries are free and low when none is.
+``rr_out_*``        Every packet that passes leaves two ``rr_clk`` cycles
+                    after it enters, a request with its hop less one. An answer
+                    carries hop zero and the request's address, and only
+                    comes for an outstanding request. An error carries the
+                    request's data. Nothing leaves while ``rr_rst_n`` is low.
+==================  ==========================================================
+
+Register reads are compared with the model's register map, and the counters
+with the events that the model predicts.
+
+Runs
+----
+
+Each run is one line of ``tb/runs.txt``. The review cases are those of the
+design review (Design review).
+
+================  ===========================================================  ==============
+run               what it covers                                               review case
+================  ===========================================================  ==============
+``workload``      four ports at one write per cycle, each to its own stop,     5
+                  96 queues, acks and credits streaming, snoops retraining
+                  queues between two cores of one slice; prints the
+                  throughput over a 3,000-cycle window
+``latency``       single writes, full-rate streams and writes with gaps
+                  without contention, each exactly 6 cycles; prints the
+                  largest latency
+``disabled``      one disabled queue at one write per cycle to
+                  ``qhash(qh)``, four such streams at once, one queue on two   1, C
+                  ports alternating at its stop
+``migrate``       a queue moved by the learner on one port and on two ports,   4, 9, B
+                  the drain owner against a port that keeps the old target,
+                  and a full-rate port beside a migration held by its acks
+``full``          96 queues in flight with a 97th waiting for a victim,        A
+                  three busy ports with new queues on the fourth, and a
+                  queue held at its count limit (1,016 to 1,023 in flight)
+``paused``        a paused queue resuming behind a stall while 120 new         3
+                  queues allocate, a waiting write that picks up an entry
+                  allocated meanwhile, two ports missing on one new handle
+``credits``       a stop without credits and ready falling at a full           6
+                  buffer, slow credits, the learner writing the bank of a
+                  port whose writes wait behind a stalled decision, random
+                  credit stalls
+``fabric_reset``  ``rst_n`` in mid-traffic with the ring running (error       7
+                  answers), a write in the first ready cycle, snoops of stale
+                  pages ignored, registers back at reset values, stray acks,
+                  short resets, and a reset with the synchronizers bypassed
+``ring_reset``    ``rr_rst_n`` at 12 points of a request with the fabric       8
+                  running, and a request or a passing packet in the first
+                  cycle after each
+``regmap``        every slice-map entry and register at reset and after
+                  writes with the unused bits set, ring-table entries,
+                  counter clears, ``STATUS`` writes, unmapped addresses, a
+                  second request while one is outstanding, forwarding at 80%
+                  of the ring's slots
+``learner``       current core 5 then 6 gives 6, thresholds 0, 1, 3 and 15,   2
+                  the learner disabled, both halves of one word, feed and
+                  software conflicts on a ring bank, hits dropped behind a
+                  port that holds the learner
+``model_check``   the six cases of the tracker model check (Urchin-DCA
+                  tracker model check, Cases found), then random traffic with
+                  more queues than entries
+================  ===========================================================  ==============
+
+Tolerances
+----------
+
+Some behaviour is left to the implementation, and the model accepts a range:
+
+* A retrain may reach a port's replica at any time after its snoop, but the
+  port never goes back to an older value, and every value is in place 400
+  cycles after its snoop (100 in the ``learner`` run). Runs that hold the
+  learner on purpose lift this bound.
+* A slice-map write takes effect somewhere between the request and its answer.
+* ``rpP_ready`` may be high or low with seven writes buffered, because it may
+  count an accept that valid did not make.
+* ``RETRAINS`` may count a changed word once or once per replica. The first
+  read fixes which, and later reads must agree.
+* The answer to a register write may carry the written data as sent or as
+  stored.
+
+Running
+-------
+
+``make bench`` builds the bench once with Verilator and runs every line of
+``tb/runs.txt``, four at a time, with ``+period_ns=0.74``. Logs are written to
+``build/tb/logs``. ``+seed=N`` changes the random choices of a run,
+``+max_errors=N`` lets it go on after the first error, and
+``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
+
+The twelve runs take about 3 s together. Tests that fail on the RTL as it
+stands are listed in ``tb/pending``.
+
+Limits
+------
+
+* Scan is not exercised: ``scan_en`` stays low and ``scan_out`` is not read.
+* Only a sample of the 2,048 ring-table entries is read back.
+* The counters' saturation at all ones is not reached.
+* Whether the stops are granted in exact round-robin order is checked only
+  for two ports sharing one stop.
+* The model does not follow hits lost from a full hit queue, so the runs keep
+  target-changing snoops sparse, and the ``learner`` run checks the drop count
+  within one entry of the queue's depth.
