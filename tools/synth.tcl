@@ -16,6 +16,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# UNITS
+# A report run keeps the named units as modules, only to count their cells.
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
+    set_keep_hierarchy $::env(SYNTH_UNITS)
+}
+
 # DESIGN
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 
