@@ -90,12 +90,20 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 synth: $(BUILD_DIR)/1_synth.v
+
+# Cells by unit, from a second synthesis that keeps the units as modules
+UNITS := dca_port_front dca_affinity_table dca_tracker dca_crossbar dca_control
+synth-units: $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(BUILD_DIR)/units
+	SYNTH_UNITS="$(UNITS)" SYNTH_NETLIST=$(BUILD_DIR)/units/synth.v SYNTH_REPORTS=$(BUILD_DIR)/units \
+	  $(call synthesize,$(BUILD_DIR)/units/synth.log)
+	@grep -A4 '^===' $(BUILD_DIR)/units/cells.txt | grep '===\| cells$$' | paste - - | tee $(BUILD_DIR)/reports/units.txt
 floorplan: 2_floorplan
 place: 7_place
 route: 10_detail_route
 finish: 11_finish
 
-.PHONY: synth floorplan place route finish FORCE
+.PHONY: synth synth-units floorplan place route finish FORCE
 FORCE:
 
 # FLOORPLAN AND SCAN CHECK

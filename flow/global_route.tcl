@@ -32,6 +32,7 @@ set out [open $build/reports/9_global_route.cuts.txt w]
 puts $out [format "%-8s %-6s %8s %8s %7s %10s" cut_um layer nets tracks use_pct overflowed]
 for {set eighth 1} {$eighth < 8} {incr eighth} {
     set x [expr {[$core xMin] + $eighth * [$core dx] / 8}]
+    set any {}
     foreach layer_name {M2 M4 M6} {
         set layer [$tech findLayer $layer_name]
         set crossing 0
@@ -42,6 +43,7 @@ for {set eighth 1} {$eighth < 8} {incr eighth} {
                 set box [$guide getBox]
                 if {[$box xMin] < $x && [$box xMax] > $x} {
                     incr crossing
+                    dict set any $net 1
                     break
                 }
             }
@@ -63,6 +65,7 @@ for {set eighth 1} {$eighth < 8} {incr eighth} {
         }
         puts $out [format "%-8.1f %-6s %8d %8d %7.1f %10d" $cut_um $layer_name $crossing $tracks [expr {100.0 * $crossing / $tracks}] $near]
     }
+    puts $out [format "%-8.1f %-6s %8d" $cut_um all [dict size $any]]
 }
 close $out
 
