@@ -93,10 +93,11 @@ edge   stage
 1      The affinity bank ``qh[1:0]`` samples row ``qh[9:2]``, unless the handle
        equals the previous lookup's handle on this port, in which case the
        entry held from that lookup is reused and the bank stays idle.
-2      The entry (half ``qh[10]``) is registered in the port's column. A skid
-       register keeps a read word whose stage is held by a stall.
+2      The entry (half ``qh[10]``) is registered in the port's column.
 3      Centre: the target (slice map read) and the tracker hit vector are
-       registered.
+       registered. When the decision stage is still busy, the write and its
+       target wait in the port's decision queue instead, and its hit vector is
+       registered when it leaves the queue.
 4      Decision. The write commits if it wins its stop, the stop has a credit
        and the tracker allows it. The commit, the entry and each entry's
        increments are registered.
@@ -106,10 +107,18 @@ edge   stage
        ``msM_valid`` rises for one cycle.
 =====  ======================================================================
 
-A write that does not commit at its decision stays there and holds every
-later write of its port in the stages behind it, so a port's writes commit in
-the order accepted. Without contention, ``msM_valid`` rises at edge 6, which is
-the latency bound of six cycles.
+A write that does not commit at its decision stays there, and later writes
+of its port wait behind it in the decision queue, so a port's writes commit in
+the order accepted. Nothing before the decision stalls: every write samples its
+bank at edge 1 and its entry is registered at edge 2, so no read word is ever
+left on a macro output, and a write's target is the entry as it stood at edge 1.
+The queue has seven places, which hold every write that the payload buffer can
+have behind the one at the decision. Without contention, ``msM_valid`` rises at
+edge 6, which is the latency bound of six cycles.
+
+A learner write reaches a port's held reuse entry one edge after the bank takes
+it, so a reuse at the same edge gets the old entry, as a bank read at that edge
+would.
 
 ``rpP_ready`` is a register. It is high when the payload buffer has room for
 one more write whatever happens in the current cycle: it is computed from the
