@@ -48,6 +48,7 @@ proc load_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_dont_use $::env(DONT_USE_CELLS)
     set_dont_use [get_lib_cells $::delay_cells]
+    set_dont_use [get_lib_cells $::layout_dont_use]
     load_hook
 }
 

@@ -151,7 +151,7 @@ early: $(BUILD_DIR)/7_place.odb
 LAYOUT_VIEWER := klayout
 PICTURE_TOOL := openroad
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/11_finish.odb flow/merge_gds.py
+$(BUILD_DIR)/11_finish.gds: $(BUILD_DIR)/11_finish.odb flow/merge_gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) MERGE_DEF=$(BUILD_DIR)/final.def MERGE_GDS=$@ DESIGN=$(DESIGN) \
 	  $(LAYOUT_VIEWER) -zz -r flow/merge_gds.py > $(BUILD_DIR)/logs/12_gds.log 2>&1
 
@@ -163,7 +163,7 @@ $(BUILD_DIR)/placed.png: $(BUILD_DIR)/7_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
 	  $(PICTURE_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD_DIR)/logs/7_picture.log 2>&1
 
-gds: $(BUILD_DIR)/final.gds
+gds: $(BUILD_DIR)/11_finish.gds
 picture: $(BUILD_DIR)/final.png
 
 .PHONY: gds picture

@@ -38,6 +38,9 @@ set input_buffer BUFx2_ASAP7_75t_R
 set output_buffer BUFx4_ASAP7_75t_R
 set output_box_depth 12.0         ;# um of the stop output-register boxes below the ring-table row
 set delay_cells {HB*_ASAP7_75t_*}  ;# hold buffers, kept out of setup repair
+# Repair may not choose SLVT cells. Left free, it took their share from 10% after synthesis
+# to 26% at placement, over the limit of 25%.
+set layout_dont_use {*_ASAP7_75t_SL}
 set place_density 0.66
 set signal_layers M2-M7
 set clock_layers M4-M7
