@@ -20,8 +20,12 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+set tree_options {}
+if {[info exists ::clock_tree_options]} {
+    set tree_options $::clock_tree_options
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 
 # Each SRAM clock pin joins the leaf net of the nearest ungated register.
 proc gated {net} {

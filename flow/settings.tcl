@@ -24,6 +24,7 @@ set rail_width 0.018
 set strap_width 1.2               ;# M9
 set strap_pitch 6.0               ;# one M9 strap of each supply every pitch
 set strap_offset 1.5
+set stack_columns 2               ;# cuts across each via of a stack down from M9
 
 # SCAN
 set scan_master SDFHx1_ASAP7_75t_R
