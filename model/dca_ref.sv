@@ -557,10 +557,7 @@ package dca_ref_pkg;
     endfunction
 
     function void ack(int tag, longint tick);
-      if (tag < 0 || tag >= TRACKER_ENTRIES) begin
-        return;
-      end
-      if (tag_injected[tag] - tag_acked[tag] <= 0) begin
+      if (tag >= TRACKER_ENTRIES || tag_injected[tag] - tag_acked[tag] <= 0) begin
         stray_sent++;
         registers.count(CNT_STRAY_ACKS);
         return;

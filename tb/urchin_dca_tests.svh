@@ -267,6 +267,48 @@
       fail($sformatf("400 writes of one disabled queue from two ports took %0d cycles", span));
     end
 
+    // Four ports on one stop, each with its own queue, share it in turn
+    for (int p = 0; p < PORTS; p++) begin
+      own[p] = home_queue(1);
+      send(p, own[p]);
+      wait_idle();
+    end
+    log_injections = 1;
+    log_port.delete();
+    log_qh.delete();
+    log_stop.delete();
+    log_tick.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, own[p], 100);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p);
+    end
+    log_injections = 0;
+    begin
+      int sent [PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        sent[p] = 0;
+      end
+      for (int i = 0; i + PORTS <= log_port.size(); i += PORTS) begin
+        bit seen [PORTS];
+        bit all_waiting;
+        all_waiting = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          seen[p] = 0;
+          all_waiting &= sent[p] + 1 < 100;
+        end
+        for (int k = 0; k < PORTS; k++) begin
+          seen[log_port[i + k]] = 1;
+          sent[log_port[i + k]]++;
+        end
+        if (all_waiting && !(seen[0] && seen[1] && seen[2] && seen[3])) begin
+          fail($sformatf("stop 1 did not take the four ports in turn at grant %0d", i));
+          break;
+        end
+      end
+    end
+
     // random byte enables and many queues
     be_mode = 1;
     for (int p = 0; p < PORTS; p++) begin
@@ -1043,9 +1085,20 @@
     stray_tag_list.push_back(3);
     wait_cycles(3);
     stray_tag_list.push_back(90);
+    wait_cycles(3);
+    stray_tag_list.push_back(TRACKER_ENTRIES + rng.below(128 - TRACKER_ENTRIES));
     wait_cycles(20);
-    if (scoreboard.registers.counter[CNT_SNOOP_DROPS] != 5 || scoreboard.registers.counter[CNT_STRAY_ACKS] != 2) begin
-      fail($sformatf("the counter stimulus gave %0d snoop drops and %0d stray acks, built for 5 and 2",
+
+    // two acks for one write in one cycle: one counts, one is stray
+    ack_hold_queue[int'(qh)] = 1;
+    send(2, qh);
+    wait_injected(2);
+    wait_cycles(40);
+    stray_tag_list.push_back(scoreboard.queue_tag[qh]);
+    ack_hold_queue.delete(int'(qh));
+    wait_cycles(20);
+    if (scoreboard.registers.counter[CNT_SNOOP_DROPS] != 5 || scoreboard.registers.counter[CNT_STRAY_ACKS] != 4) begin
+      fail($sformatf("the counter stimulus gave %0d snoop drops and %0d stray acks, built for 5 and 4",
                      scoreboard.registers.counter[CNT_SNOOP_DROPS], scoreboard.registers.counter[CNT_STRAY_ACKS]));
     end
     for (int a = 0; a < COUNTERS; a++) begin
