@@ -87,7 +87,8 @@ run               what it covers                                               r
                   largest latency
 ``disabled``      one disabled queue at one write per cycle to
                   ``qhash(qh)``, four such streams at once, one queue on two   1, C
-                  ports alternating at its stop
+                  ports alternating at its stop, four ports taking one stop
+                  in turn
 ``migrate``       a queue moved by the learner on one port and on two ports,   4, 9, B
                   the drain owner against a port that keeps the old target,
                   and a full-rate port beside a migration held by its acks
@@ -110,7 +111,8 @@ run               what it covers                                               r
                   cycle after each
 ``regmap``        every slice-map entry and register at reset and after
                   writes with the unused bits set, ring-table entries,
-                  counter clears, ``STATUS`` writes, unmapped addresses, a
+                  counter clears, stray acks (a tag beyond the tracker, two
+                  acks for one write), ``STATUS`` writes, unmapped addresses, a
                   second request while one is outstanding, forwarding at 80%
                   of the ring's slots
 ``learner``       current core 5 then 6 gives 6, thresholds 0, 1, 3 and 15,   2
@@ -148,7 +150,7 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The twelve runs take about 3 s together. Tests that fail on the RTL as it
+The twelve runs take about 4 s together. Tests that fail on the RTL as it
 stands are listed in ``tb/pending``.
 
 Limits
@@ -157,8 +159,8 @@ Limits
 * Scan is not exercised: ``scan_en`` stays low and ``scan_out`` is not read.
 * Only a sample of the 2,048 ring-table entries is read back.
 * The counters' saturation at all ones is not reached.
-* Whether the stops are granted in exact round-robin order is checked only
-  for two ports sharing one stop.
+* Exact round-robin order at a stop is checked only where two or four ports
+  stream to it alone, not under mixed traffic.
 * The model does not follow hits lost from a full hit queue, so the runs keep
   target-changing snoops sparse, and the ``learner`` run checks the drop count
   within one entry of the queue's depth.
