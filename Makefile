@@ -6,7 +6,7 @@ BUILD := build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test bench model signoff-fast signoff early clean
+.PHONY: all test bench model signoff-fast signoff early clean ci ci-signoff check-route check-route-case
 
 all: test
 
@@ -26,3 +26,20 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# CONTINUOUS INTEGRATION
+ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-case
+
+ci-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ROUTE_REPORTS := $(BUILD)/$(TOP)/reports
+check-route: route
+	python3 scripts/check_route.py $(ROUTE_REPORTS)/10_detail_route.summary.txt \
+	  $(ROUTE_REPORTS)/10_detail_route.drc.rpt signoff/pending
+
+# The route check must fail on a layout with a DRC marker and negative slack that nothing lists
+check-route-case:
+	@if python3 scripts/check_route.py tests/cases/route_bad/summary.txt tests/cases/route_bad/drc.rpt \
+	  tests/cases/route_bad/pending; then echo "route check passed a bad layout"; exit 1; fi
+	@echo "route check case: failed as it must"
