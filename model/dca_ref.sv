@@ -7,7 +7,7 @@ package dca_ref_pkg;
   localparam int QUEUES = 2048;
   localparam int CORES = 128;
   localparam int RING_ENTRIES = 2048;
-  localparam int TRACKER_ENTRIES = 96;
+  localparam int TRACKER_ENTRIES = 64;
   localparam int BUFFER_ENTRIES = 8;
   localparam int INITIAL_CREDITS = 16;
   localparam int COUNT_MAX = 1023;
@@ -570,7 +570,7 @@ package dca_ref_pkg;
       queue_outstanding[tag_qh[tag]]--;
     endfunction
 
-    // Returns the port, or -1 when nothing matches
+    // Returns the port, or -1 when nothing match_count
     function int inject(int stop, longint tick, bit [45:0] addr, bit [511:0] data,
                         bit [63:0] be, bit [6:0] slice, bit push, bit [6:0] tag,
                         output dca_write found);
@@ -578,6 +578,7 @@ package dca_ref_pkg;
       bit [8:0] targets [$];
       int versions [$];
       int choice;
+      int match_count;
       bit [8:0] target;
       longint latency;
       int qh;
@@ -628,8 +629,10 @@ package dca_ref_pkg;
       // target
       affinity.allowed_targets(port, found.qh, found.accept_edge, targets, versions);
       choice = -1;
+      match_count = 0;
       foreach (targets[i]) begin
         if (targets[i][7] == push && targets[i][6:0] == slice) begin
+          match_count++;
           if (choice < 0) begin
             choice = i;
           end else if (tag_used[tag] && tag_qh[tag] == found.qh && tag_target[tag] == targets[i]
@@ -649,7 +652,11 @@ package dca_ref_pkg;
         target = {1'b0, push, slice};
       end else begin
         target = targets[choice];
-        affinity.seen(port, found.qh, versions[choice]);
+        // A home target and an enabled one on the same slice look alike at the pins, so
+        // such a write does not show which version the port had read.
+        if (match_count == 1) begin
+          affinity.seen(port, found.qh, versions[choice]);
+        end
       end
       if (slice[6:5] != 2'(stop)) begin
         error($sformatf("slice %0d injected at stop %0d", slice, stop));

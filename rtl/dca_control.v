@@ -71,6 +71,8 @@ module dca_control (
     wire        retrain;
 
     // RING NODE
+    wire        ring_running;
+
     dca_ring_node u_ring_node (
         .rr_clk        (rr_clk),
         .rr_rst_n      (rr_rst_n),
@@ -86,6 +88,7 @@ module dca_control (
         .rr_out_hop    (rr_out_hop),
         .rr_out_addr   (rr_out_addr),
         .rr_out_data   (rr_out_data),
+        .ring_running  (ring_running),
         .fabric_reset  (rst),
         .request       (request),
         .request_addr  (request_addr),
@@ -102,7 +105,7 @@ module dca_control (
         .rst           (rst),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
-        .rr_rst_n      (rr_rst_n),
+        .rr_rst_n      (ring_running),
         .request       (request),
         .request_addr  (request_addr),
         .request_data  (request_data[8:0]),

@@ -6,7 +6,7 @@ module dca_crossbar (
     input  wire          scan_en,
 
     // DECISION
-    input  wire [3:0]    stage3_valid,
+    input  wire [3:0]    stage3_load,
     input  wire [7:0]    stage3_stop,
     input  wire [3:0]    allow,
     output wire [3:0]    commit,
@@ -39,8 +39,21 @@ module dca_crossbar (
 
     localparam LAUNCH = 637;  // addr, be, data, slice, push, tag
 
-    wire [15:0] grant;        // stop m, port p at [m*4+p]
+    wire [15:0] stop_commit;  // stop m, port p at [m*4+p]
     wire [15:0] granted;      // the same, registered at the decision
+    reg  [3:0]  requested;
+
+    // STOP REQUESTS
+    // A write requests its stop from the cycle after it loads, and afterwards while the tracker
+    // allowed it in the last cycle. Grants then come from registers alone, and the tracker's allow
+    // only gates the grant into a commit.
+    always @(posedge clk) begin
+        if (rst) begin
+            requested <= 4'd0;
+        end else begin
+            requested <= stage3_load | (allow & ~commit);
+        end
+    end
 
     // ACK PIN REGISTERS
     always @(posedge clk) begin
@@ -61,8 +74,8 @@ module dca_crossbar (
     generate
         for (m = 0; m < 4; m = m + 1) begin : g_stop
             wire [3:0]        request;
-            reg  [3:0]        upper_mask;     // ports after the last grant
-            reg  [4:0]        credits;
+            reg  [3:0]        upper_mask;     // ports after the last commit before grant_q
+            reg  [4:0]        credits;        // not yet less the commit in grant_q
             reg               credit_return;
             reg  [3:0]        grant_q;
             reg  [3:0]        select;
@@ -74,23 +87,30 @@ module dca_crossbar (
 
             // Round-robin request and grant
             for (p = 0; p < 4; p = p + 1) begin : g_request
-                assign request[p] = stage3_valid[p] & allow[p] & (stage3_stop[p*2 +: 2] == m);
+                assign request[p] = requested[p] & (stage3_stop[p*2 +: 2] == m);
             end
 
-            wire [3:0] upper = request & upper_mask;
+            // The mask and the credits take the last commit from grant_q, so the commit of
+            // this cycle only reaches grant_q.
+            wire       granted_last = grant_q != 4'd0;
+            wire [3:0] mask = granted_last ? ~(grant_q | (grant_q - 4'd1)) : upper_mask;
+            wire       credit_left = (credits != 5'd0) & ~((credits == 5'd1) & granted_last);
+
+            wire [3:0] upper = request & mask;
             wire [3:0] pool = (upper != 4'd0) ? upper : request;
             wire [3:0] first = pool & (~pool + 4'd1);
-            wire [3:0] winner = (credits != 5'd0) ? first : 4'd0;
+            wire [3:0] winner = credit_left ? first : 4'd0;
+            wire [3:0] taken = winner & allow;
 
-            assign grant[m*4 +: 4] = winner;
+            assign stop_commit[m*4 +: 4] = taken;
             assign granted[m*4 +: 4] = grant_q;
 
             // Reset leaves the mask empty, so the lowest port wins the first grant.
             always @(posedge clk) begin
                 if (rst) begin
                     upper_mask <= 4'd0;
-                end else if (winner != 4'd0) begin
-                    upper_mask <= ~(winner | (winner - 4'd1));
+                end else begin
+                    upper_mask <= mask;
                 end
             end
 
@@ -102,7 +122,7 @@ module dca_crossbar (
                     credits <= 5'd16;
                 end else begin
                     credit_return <= ms_credit[m];
-                    credits <= credits + {4'd0, credit_return} - {4'd0, winner != 4'd0};
+                    credits <= credits + {4'd0, credit_return} - {4'd0, granted_last};
                 end
             end
 
@@ -112,7 +132,7 @@ module dca_crossbar (
                     grant_q <= 4'd0;
                     select <= 4'd0;
                 end else begin
-                    grant_q <= winner;
+                    grant_q <= taken;
                     select <= grant_q;
                 end
             end
@@ -160,7 +180,7 @@ module dca_crossbar (
     // COMMITS BY PORT
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_port
-            assign commit[p] = grant[p] | grant[4+p] | grant[8+p] | grant[12+p];
+            assign commit[p] = stop_commit[p] | stop_commit[4+p] | stop_commit[8+p] | stop_commit[12+p];
             assign launch[p] = granted[p] | granted[4+p] | granted[8+p] | granted[12+p];
         end
     endgenerate

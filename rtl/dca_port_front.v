@@ -246,13 +246,17 @@ module dca_port_front (
     assign load_qh = queue_ready ? queue_front[19:9] : stage2_qh;
     assign stage3_load = (queue_ready | stage2_valid) & head_free;
 
+    // The commit arrives late in the cycle, so it only selects between the two counts.
+    wire [2:0]  count_freed = queue_count + {2'd0, stage2_valid & queue_ready} - {2'd0, queue_ready};
+    wire [2:0]  count_held = queue_count + {2'd0, stage2_valid};
+
     always @(posedge clk) begin
         if (rst) begin
             queue_count <= 3'd0;
             queue_head <= 3'd0;
             queue_tail <= 3'd0;
         end else begin
-            queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+            queue_count <= head_free ? count_freed : count_held;
             if (pop) begin
                 queue_head <= head_next;
             end

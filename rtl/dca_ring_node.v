@@ -18,6 +18,7 @@ module dca_ring_node (
     output reg  [63:0] rr_out_data,
 
     // HANDSHAKE TO THE FABRIC CLOCK
+    output reg         ring_running,   // rr_rst_n registered, for the fabric side
     input  wire        fabric_reset,   // clk domain
     output reg         request,
     output reg  [15:0] request_addr,
@@ -29,6 +30,13 @@ module dca_ring_node (
 );
 
     localparam [1:0] OP_WRITE = 2'd1;
+
+    // RESET COPY
+    // The fabric side takes the ring reset from this register, not from the pin, so the
+    // crossing starts at a flip-flop and the pin's 2.0 ns budget stays on rr_clk paths.
+    always @(posedge rr_clk) begin
+        ring_running <= rr_rst_n;
+    end
 
     // INPUT REGISTER
     reg        in_valid;

@@ -25,13 +25,13 @@ module dca_tracker #(
     reg  [ENTRIES*11-1:0]    entry_qh;
     reg  [ENTRIES*9-1:0]     entry_target;
     reg  [ENTRIES*10-1:0]    count;
-    reg  [ENTRIES*3-1:0]     pending;          // commits of the last decision, counted at the next edge
     reg  [ENTRIES-1:0]       zero_flag;
     reg  [ENTRIES-1:0]       near_flag;
     reg  [ENTRIES-1:0]       drain;
     reg  [ENTRIES-1:0]       reserved;
     reg  [ENTRIES*2-1:0]     owner;
     reg  [PORTS*ENTRIES-1:0] held;             // hit vector of the write at each decision
+    reg  [PORTS*ENTRIES-1:0] held_rules;       // a copy for the rule checks
 
     // CHOICES REGISTERED A CYCLE AHEAD
     reg                      free_ok;
@@ -41,130 +41,233 @@ module dca_tracker #(
     reg  [1:0]               take_last;
     reg  [4*7-1:0]           reservation_index;    // entry reserved by each port
 
+    // LAST DECISION
+    // The entries take the decision one edge after it is made, so the commit only reaches these registers.
+    reg  [PORTS-1:0]         decision_commit;
+    reg  [PORTS-1:0]         decision_take;        // rule 3 or 4
+    reg  [PORTS-1:0]         decision_keep;        // rule 4
+    reg  [PORTS-1:0]         decision_replace;     // rule 2
+    reg  [PORTS-1:0]         decision_claim;
+    reg  [PORTS-1:0]         decision_reserve;
+    reg  [PORTS*ENTRIES-1:0] decision_entry;       // one-hot entry of each port
+    reg  [43:0]              decision_qh;
+    reg  [35:0]              decision_target;
+
+    // STOP REQUESTS AS THE CROSSBAR HOLDS THEM
+    reg  [PORTS-1:0]         loaded_last;          // the write entered stage 3 at the last edge
+    reg  [PORTS-1:0]         allowed_last;         // the write was allowed in the last cycle and stayed
+
+    // PER-ENTRY VIEW OF THE LAST DECISION
+    wire [PORTS-1:0]         decision_change = decision_take | decision_replace | decision_claim | decision_reserve;
+    wire [ENTRIES-1:0]       committed;        // commits not yet counted
+    wire [ENTRIES-1:0]       changing;         // taken, retargeted, claimed or reserved at the next edge
+    wire [ENTRIES-1:0]       given;
+    wire [ENTRIES-1:0]       replaced;
+    wire [ENTRIES-1:0]       claimed;
+    wire [ENTRIES-1:0]       reserving;
+    wire [ENTRIES*3-1:0]     pending;          // number of uncounted commits
+    wire [ENTRIES*2-1:0]     claim_owner;
+    wire [ENTRIES*9-1:0]     new_target;
+
+    genvar e;
+    genvar b;
+    genvar p;
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : last
+            wire [PORTS-1:0] here = {decision_entry[3*ENTRIES + e], decision_entry[2*ENTRIES + e], decision_entry[ENTRIES + e], decision_entry[e]};
+            wire [PORTS-1:0] writers = decision_commit & here;
+            wire [PORTS-1:0] claimers = decision_claim & here;
+            wire [PORTS-1:0] setters = (decision_take | decision_replace) & here;
+
+            assign committed[e] = |writers;
+            assign changing[e]  = |(decision_change & here);
+            assign given[e]     = |(decision_take & here);
+            assign replaced[e]  = |(decision_replace & here);
+            assign claimed[e]   = |claimers;
+            assign reserving[e] = |(decision_reserve & here);
+            assign pending[e*3 +: 3]     = {2'b00, writers[0]} + {2'b00, writers[1]} + {2'b00, writers[2]} + {2'b00, writers[3]};
+            assign claim_owner[e*2 +: 2] = claimers[0] ? 2'd0 : (claimers[1] ? 2'd1 : (claimers[2] ? 2'd2 : 2'd3));
+
+            // every port that sets the target of one entry in a cycle has the same target
+            for (b = 0; b < 9; b = b + 1) begin : target_bit
+                assign new_target[e*9 + b] = |(setters & {decision_target[27 + b], decision_target[18 + b], decision_target[9 + b], decision_target[b]});
+            end
+        end
+    endgenerate
+
+    // one take per cycle, so one handle serves every entry
+    wire [1:0]  take_port = decision_take[0] ? 2'd0 : (decision_take[1] ? 2'd1 : (decision_take[2] ? 2'd2 : 2'd3));
+    wire [10:0] take_qh   = decision_qh[take_port*11 +: 11];
+    wire        take_any  = |decision_take;
+    wire [1:0]  take_order = take_any ? take_port : take_last;
+    wire [1:0]  reserve_port = decision_reserve[0] ? 2'd0 : (decision_reserve[1] ? 2'd1 : (decision_reserve[2] ? 2'd2 : 2'd3));
+
     // PER-ENTRY FLAGS
+    wire [ENTRIES-1:0]       blocked;          // claimed or reserved at the next edge
     wire [ENTRIES-1:0]       zero;
     wire [ENTRIES-1:0]       pointed;
+    wire [ENTRIES-1:0]       unused;           // free but for the held vectors
     wire [ENTRIES-1:0]       free;
     wire [ENTRIES-1:0]       eligible;
     wire [ENTRIES-1:0]       preferred;
+    wire [ENTRIES-1:0]       open_same;        // rule 1 passes on a target match
+    wire [ENTRIES-1:0]       open_claim;       // a write with another target may claim the drain
+    wire [PORTS*ENTRIES-1:0] open_zero;        // rule 2 passes for port p unless a commit is uncounted
     wire [PORTS*ENTRIES-1:0] owned;            // reserved for port p
 
     // BIT PLANES FOR ONE-HOT SELECTS
     // Plane b holds bit b of a field for every entry, so a one-hot select is an AND and a balanced OR.
     wire [9*ENTRIES-1:0]     target_plane;
-    wire [2*ENTRIES-1:0]     owner_plane;
     wire [7*ENTRIES-1:0]     index_plane;
-    wire [3*ENTRIES-1:0]     low_plane;        // count[1:0] plus uncounted commits
+    wire [2*ENTRIES-1:0]     low_plane;        // count[1:0]
     wire [ENTRIES-1:0]       count_small;      // count below four
 
-    genvar e;
-    genvar b;
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : planes
-            wire [2:0] low_sum = {1'b0, count[e*10 +: 2]} + pending[e*3 +: 3];
-
             for (b = 0; b < 9; b = b + 1) begin : target_bit
                 assign target_plane[b*ENTRIES + e] = entry_target[e*9 + b];
             end
             for (b = 0; b < 7; b = b + 1) begin : index_bit
                 assign index_plane[b*ENTRIES + e] = ((e >> b) & 1) == 1;
             end
-            for (b = 0; b < 3; b = b + 1) begin : low_bit
-                assign low_plane[b*ENTRIES + e] = low_sum[b];
+            for (b = 0; b < 2; b = b + 1) begin : low_bit
+                assign low_plane[b*ENTRIES + e] = count[e*10 + b];
             end
-            assign owner_plane[e]           = owner[e*2];
-            assign owner_plane[ENTRIES + e] = owner[e*2 + 1];
             assign count_small[e]           = count[e*10 + 2 +: 8] == 8'd0;
         end
 
+        // An entry that the last decision gives, claims or reserves is neither free nor a victim until the change is in.
         for (e = 0; e < ENTRIES; e = e + 1) begin : flags
-            assign zero[e]      = zero_flag[e] & ~(|pending[e*3 +: 3]);
+            assign blocked[e]   = claimed[e] | reserving[e];
+            assign zero[e]      = zero_flag[e] & ~committed[e];
             assign pointed[e]   = |(s3_valid & {held[3*ENTRIES + e], held[2*ENTRIES + e], held[ENTRIES + e], held[e]});
-            assign free[e]      = ~valid[e] | (zero[e] & ~drain[e] & ~reserved[e] & ~pointed[e]);
-            assign eligible[e]  = valid[e] & ~drain[e] & ~reserved[e];
+            assign unused[e]    = ~changing[e] & (~valid[e] | (zero[e] & ~drain[e] & ~reserved[e]));
+            assign free[e]      = unused[e] & ~pointed[e];
+            assign eligible[e]  = valid[e] & ~drain[e] & ~reserved[e] & ~given[e] & ~blocked[e];
             assign preferred[e] = eligible[e] & ~pointed[e];
+            assign open_same[e]  = ~reserved[e] & ~drain[e] & ~near_flag[e];
+            assign open_claim[e] = ~reserved[e] & ~drain[e];
             assign owned[e]             = reserved[e] & (owner[e*2 +: 2] == 2'd0);
             assign owned[ENTRIES + e]   = reserved[e] & (owner[e*2 +: 2] == 2'd1);
             assign owned[2*ENTRIES + e] = reserved[e] & (owner[e*2 +: 2] == 2'd2);
             assign owned[3*ENTRIES + e] = reserved[e] & (owner[e*2 +: 2] == 2'd3);
         end
-    endgenerate
 
-    // CONFIRM THE REGISTERED CHOICES
-    wire alloc_ok    = free_ok & |(free_choice & free);
-    wire victim_good = victim_ok & |(victim_choice & eligible);
-
-    wire [6:0] free_index;
-
-    generate
-        for (b = 0; b < 7; b = b + 1) begin : free_index_bit
-            assign free_index[b] = |(free_choice & index_plane[b*ENTRIES +: ENTRIES]);
+        for (p = 0; p < PORTS; p = p + 1) begin : open_port
+            for (e = 0; e < ENTRIES; e = e + 1) begin : open_entry
+                assign open_zero[p*ENTRIES + e] = ~reserved[e] & zero_flag[e] & (~drain[e] | (owner[e*2 +: 2] == p));
+            end
         end
     endgenerate
 
-    // HANDLE COMPARES BETWEEN PORTS
-    // Bit a*4+b of same_s3 is set when the stage-3 handles of ports a and b match, and of taker_s2 when
-    // port a's stage-3 handle equals port b's stage-2 handle.
-    wire [15:0] same_s3;
-    wire [15:0] taker_s2;
+    // CONFIRM THE REGISTERED CHOICES
+    // The choice is one-hot, so each flag is selected on its own and the late ones (the last decision,
+    // stage 3's valid bits) come in last. A held vector can only point to a valid entry.
+    wire [PORTS-1:0] choice_held;
+    wire [PORTS-1:0] choice_last;
+    wire [ENTRIES-1:0] choice_open;
+
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : choice_entry
+            assign choice_open[e] = ~valid[e] | (zero_flag[e] & ~drain[e] & ~reserved[e]);
+        end
+        for (p = 0; p < PORTS; p = p + 1) begin : choice_port
+            assign choice_held[p] = |(held[p*ENTRIES +: ENTRIES] & free_choice);
+            assign choice_last[p] = |(decision_entry[p*ENTRIES +: ENTRIES] & free_choice);
+        end
+    endgenerate
+
+    wire alloc_ok    = free_ok & |(free_choice & choice_open) & ~|((decision_commit | decision_change) & choice_last) & ~|(s3_valid & choice_held);
+    wire victim_good = victim_ok & |(victim_choice & eligible);
+
+    wire [6:0] free_index;
+    wire [6:0] given_index;
+
+    generate
+        for (b = 0; b < 7; b = b + 1) begin : free_index_bit
+            assign free_index[b]  = |(free_choice & index_plane[b*ENTRIES +: ENTRIES]);
+            assign given_index[b] = |(given & index_plane[b*ENTRIES +: ENTRIES]);
+        end
+    endgenerate
+
+    // HANDLE COMPARES
+    // Bit a*4+b of same_s3 is set when the stage-3 handles of ports a and b match, of last_same when
+    // port b's last decision was for port a's queue, and of settle when it gave or retargeted its entry.
+    // One entry holds a handle, so a compare of handles tells which entry the last decision changed.
+    wire [15:0]      same_s3;
+    wire [15:0]      last_same;
+    wire [15:0]      settle;
+    wire [15:0]      settle_target;
+    wire [PORTS-1:0] given_same_s3;    // handle of the entry given at the next edge
+    wire [PORTS-1:0] given_same_s2;
+    wire [PORTS-1:0] settling;
+    wire [PORTS-1:0] settled_match;    // and to this write's target
 
     genvar a;
     generate
         for (a = 0; a < PORTS; a = a + 1) begin : compare_a
             for (b = 0; b < PORTS; b = b + 1) begin : compare_b
-                assign same_s3[a*4 + b]  = s3_qh[a*11 +: 11] == s3_qh[b*11 +: 11];
-                assign taker_s2[a*4 + b] = s3_qh[a*11 +: 11] == s2_qh[b*11 +: 11];
+                assign same_s3[a*4 + b]       = s3_qh[a*11 +: 11] == s3_qh[b*11 +: 11];
+                assign last_same[a*4 + b]     = decision_qh[b*11 +: 11] == s3_qh[a*11 +: 11];
+                assign settle[a*4 + b]        = (decision_take[b] | decision_replace[b]) & last_same[a*4 + b];
+                assign settle_target[a*4 + b] = decision_target[b*9 +: 9] == s3_target[a*9 +: 9];
             end
+            assign given_same_s3[a] = take_any & (take_qh == s3_qh[a*11 +: 11]);
+            assign given_same_s2[a] = take_any & (take_qh == s2_qh[a*11 +: 11]);
+            assign settling[a]      = |settle[a*4 +: 4];
+            assign settled_match[a] = |(settle[a*4 +: 4] & settle_target[a*4 +: 4]);
         end
     endgenerate
 
     // PER-PORT VIEW OF THE HIT ENTRY
     wire [PORTS-1:0] hit;
     wire [PORTS-1:0] target_match;
-    wire [PORTS-1:0] hit_reserved;
-    wire [PORTS-1:0] hit_drain;
-    wire [PORTS-1:0] hit_zero;
+    wire [PORTS-1:0] hit_claim;
+    wire [PORTS-1:0] same_rule;
     wire [PORTS-1:0] own_rule;
+    wire [PORTS-1:0] forward;          // rule 1 on the entry as the last decision leaves it
     wire [PORTS-1:0] reservation;
     wire [PORTS-1:0] reservation_ready;
     wire [27:0]      hit_tag;
     wire [27:0]      reservation_tag;
 
-    genvar p;
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port
-            wire [ENTRIES-1:0] held_port  = held[p*ENTRIES +: ENTRIES];
+            wire [ENTRIES-1:0] held_port  = held_rules[p*ENTRIES +: ENTRIES];
+            wire [ENTRIES-1:0] held_other = held[p*ENTRIES +: ENTRIES];
             wire [ENTRIES-1:0] owned_port = owned[p*ENTRIES +: ENTRIES];
 
             wire [8:0] select_target;
-            wire [1:0] select_owner;
             wire [6:0] held_index;
-            wire       select_drain    = |(held_port & drain);
-            wire       select_reserved = |(held_port & reserved);
-            wire       select_zero     = |(held_port & zero);
-            wire       select_near     = |(held_port & near_flag);
+            wire       select_same    = |(held_port & open_same);
+            wire       select_zero    = |(held_port & open_zero[p*ENTRIES +: ENTRIES]);
+            wire       select_moving  = |(held_port & (given | reserving));
+            wire       select_reserve = |(held_port & reserving);
+            wire       select_claim   = |(held_other & open_claim);
+            wire       select_flag    = |(held_other & zero_flag);
+
+            // the last decision on the hit entry, found by handle
+            wire       held_counted   = |(decision_commit & last_same[p*4 +: 4]);
+            wire       held_claimed   = |(decision_claim & last_same[p*4 +: 4]);
+            wire       held_blocked   = held_claimed | select_reserve;
+            wire       held_changing  = settling[p] | held_claimed | select_moving;
+            wire       held_zero      = select_flag & ~held_counted;
 
             // one-hot selects, so no priority encoder sits on the decision path
             for (b = 0; b < 9; b = b + 1) begin : target_bit
                 assign select_target[b] = |(held_port & target_plane[b*ENTRIES +: ENTRIES]);
             end
-            for (b = 0; b < 2; b = b + 1) begin : owner_bit
-                assign select_owner[b] = |(held_port & owner_plane[b*ENTRIES +: ENTRIES]);
-            end
             for (b = 0; b < 7; b = b + 1) begin : index_bit
-                assign held_index[b] = |(held_port & index_plane[b*ENTRIES +: ENTRIES]);
+                assign held_index[b] = |(held_other & index_plane[b*ENTRIES +: ENTRIES]);
             end
-
-            wire rule_same   = ~select_drain & target_match[p] & ~select_near;
-            wire rule_retarget = select_zero & (~select_drain | (select_owner == p));
 
             assign hit[p]               = s3_valid[p] & |held_port;
             assign target_match[p]      = s3_target[p*9 +: 9] == select_target;
-            assign hit_reserved[p]      = select_reserved;
-            assign hit_drain[p]         = select_drain;
-            assign hit_zero[p]          = select_zero;
-            assign own_rule[p]          = hit[p] & ~select_reserved & (rule_same | rule_retarget);
-            assign reservation[p]       = |owned_port;
+            assign hit_claim[p]         = select_claim & ~held_zero & ~held_changing;
+            assign same_rule[p]         = target_match[p] & select_same;
+            assign own_rule[p]          = hit[p] & ~held_changing & (same_rule[p] | (select_zero & ~held_counted));
+            assign forward[p]           = s3_valid[p] & settled_match[p] & ~(hit[p] & held_blocked);
+            assign reservation[p]       = |owned_port | decision_reserve[p];
             assign reservation_ready[p] = |(owned_port & zero);
             assign hit_tag[p*7 +: 7]         = held_index;
             assign reservation_tag[p*7 +: 7] = reservation_index[p*7 +: 7];
@@ -172,99 +275,95 @@ module dca_tracker #(
     endgenerate
 
     // PORT ORDER ON ONE ENTRY
-    // The lowest allowed port sets the entry's target for the cycle, and a higher port with another target waits.
-    reg [PORTS-1:0] order_ok;
-    integer         j;
+    // Of two allowed writes of one queue with different targets, one that was allowed in the last cycle goes
+    // first, and otherwise the lower port. It sets the entry's target for the cycle and the other waits.
+    // Without the first rule a write that has just become allowed, and has no stop request yet, could lose
+    // its turn to a new write on a lower port every time.
+    wire [PORTS-1:0] own_any = own_rule | forward;
+    wire [15:0]      conflict;         // bit i*4+j: the writes of ports i and j keep each other out
+    wire [15:0]      ahead;            // bit i*4+j: port i goes before port j
+    reg  [PORTS-1:0] order_ok;
+    integer          x;
+    integer          y;
+
+    generate
+        for (a = 0; a < PORTS; a = a + 1) begin : order_a
+            for (b = 0; b < PORTS; b = b + 1) begin : order_b
+                if (a == b) begin : self
+                    assign conflict[a*4 + b] = 1'b0;
+                    assign ahead[a*4 + b]    = 1'b0;
+                end else begin : other
+                    assign conflict[a*4 + b] = same_s3[a*4 + b] & (s3_target[a*9 +: 9] != s3_target[b*9 +: 9]);
+                    assign ahead[a*4 + b]    = (allowed_last[a] & ~allowed_last[b]) | ((allowed_last[a] == allowed_last[b]) & (a < b));
+                end
+            end
+        end
+    endgenerate
 
     always @* begin
         order_ok = {PORTS{1'b1}};
-        for (j = 1; j < PORTS; j = j + 1) begin
-            if (own_rule[0] & same_s3[0*4 + j] & (s3_target[0 +: 9] != s3_target[j*9 +: 9])) begin
-                order_ok[j] = 1'b0;
-            end
-            if (j > 1 && own_rule[1] & same_s3[1*4 + j] & (s3_target[9 +: 9] != s3_target[j*9 +: 9])) begin
-                order_ok[j] = 1'b0;
-            end
-            if (j > 2 && own_rule[2] & same_s3[2*4 + j] & (s3_target[18 +: 9] != s3_target[j*9 +: 9])) begin
-                order_ok[j] = 1'b0;
+        for (y = 0; y < PORTS; y = y + 1) begin
+            for (x = 0; x < PORTS; x = x + 1) begin
+                if (own_any[x] & conflict[x*4 + y] & ahead[x*4 + y]) begin
+                    order_ok[y] = 1'b0;
+                end
             end
         end
     end
 
     // NEW ENTRY TAKES
     // At most one write takes an entry per cycle, by a free entry or its own reservation, in round-robin order.
-    wire [PORTS-1:0] take_candidate = s3_valid & ~hit & ({PORTS{alloc_ok}} | reservation_ready);
+    // A write of the queue that the last decision gave an entry never takes one: it commits into the given entry
+    // by rule 1 or waits until its hit vector has followed.
+    wire [PORTS-1:0] miss = s3_valid & ~hit & ~settling;
+    wire [PORTS-1:0] take_candidate = miss & ({PORTS{alloc_ok}} | reservation_ready);
     reg  [PORTS-1:0] take_winner;
     reg              take_found;
-    reg  [1:0]       take_port;
+    reg  [1:0]       take_next;
     integer          r;
 
     always @* begin
         take_winner = {PORTS{1'b0}};
         take_found  = 1'b0;
-        take_port   = take_last;
+        take_next   = take_order;
         for (r = 1; r <= PORTS; r = r + 1) begin
-            take_port = take_last + r[1:0];
-            if (!take_found && take_candidate[take_port]) begin
-                take_winner[take_port] = 1'b1;
+            take_next = take_order + r[1:0];
+            if (!take_found && take_candidate[take_next]) begin
+                take_winner[take_next] = 1'b1;
                 take_found             = 1'b1;
             end
         end
     end
 
-    assign allow = (hit & own_rule & order_ok) | (s3_valid & ~hit & take_winner);
+    assign allow = (own_any & order_ok) | take_winner;
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : tag_select
-            assign tag[p*7 +: 7] = hit[p] ? hit_tag[p*7 +: 7] : (reservation_ready[p] ? reservation_tag[p*7 +: 7] : free_index);
+            wire [6:0] miss_tag = reservation_ready[p] ? reservation_tag[p*7 +: 7] : free_index;
+
+            assign tag[p*7 +: 7] = hit[p] ? hit_tag[p*7 +: 7] : (settling[p] ? given_index : miss_tag);
         end
     endgenerate
-
-    // COMMIT EFFECTS
-    wire [PORTS-1:0]         take_commit = commit & ~hit;
-    wire [PORTS-1:0]         keep_reservation = take_commit & reservation_ready;
-    wire [PORTS*ENTRIES-1:0] used;
-
-    generate
-        for (p = 0; p < PORTS; p = p + 1) begin : used_entry
-            assign used[p*ENTRIES +: ENTRIES] = {ENTRIES{commit[p]}} & (hit[p] ? held[p*ENTRIES +: ENTRIES] : (reservation_ready[p] ? owned[p*ENTRIES +: ENTRIES] : free_choice));
-        end
-    endgenerate
-
-    // the held vectors of other ports follow the entry given at this edge
-    wire [PORTS-1:0] given_same_s3;
-    wire [PORTS-1:0] given_same_s2;
-
-    generate
-        for (p = 0; p < PORTS; p = p + 1) begin : given_handle
-            assign given_same_s3[p] = |(take_commit & {same_s3[3*4 + p], same_s3[2*4 + p], same_s3[1*4 + p], same_s3[0*4 + p]});
-            assign given_same_s2[p] = |(take_commit & {taker_s2[3*4 + p], taker_s2[2*4 + p], taker_s2[1*4 + p], taker_s2[0*4 + p]});
-        end
-    endgenerate
-
-    // one take per cycle, so one handle bus serves every entry
-    wire [1:0]  take_index = take_commit[0] ? 2'd0 : (take_commit[1] ? 2'd1 : (take_commit[2] ? 2'd2 : 2'd3));
-    wire [10:0] take_qh = s3_qh[take_index*11 +: 11];
 
     // WAITING WRITES: DRAIN CLAIMS AND VICTIM RESERVATION
-    // neither needs allow: no rule passes a write that claims a drain or wants a victim
-    wire [PORTS-1:0] claim = hit & ~target_match & ~hit_zero & ~hit_drain & ~hit_reserved;
-    wire [PORTS-1:0] want_victim = s3_valid & ~hit & ~reservation & {PORTS{~alloc_ok}};
-    wire [1:0]       victim_port = want_victim[0] ? 2'd0 : (want_victim[1] ? 2'd1 : (want_victim[2] ? 2'd2 : 2'd3));
-
-    wire [ENTRIES-1:0] claimed;
-    wire [ENTRIES*2-1:0] claim_owner;
+    // Neither needs allow: no rule passes a write that claims a drain or wants a victim. A write that is
+    // allowed but has no stop request yet commits in the next cycle at the earliest, so no other port claims
+    // or reserves its entry in between.
+    wire [PORTS-1:0] waking = allow & ~(loaded_last | allowed_last);
+    wire [PORTS-1:0] near_waking;
 
     generate
-        for (e = 0; e < ENTRIES; e = e + 1) begin : claims
-            wire [PORTS-1:0] claimers = claim & {held[3*ENTRIES + e], held[2*ENTRIES + e], held[ENTRIES + e], held[e]};
-            assign claimed[e] = |claimers;
-            assign claim_owner[e*2 +: 2] = claimers[0] ? 2'd0 : (claimers[1] ? 2'd1 : (claimers[2] ? 2'd2 : 2'd3));
+        for (p = 0; p < PORTS; p = p + 1) begin : waking_port
+            assign near_waking[p] = |(waking & same_s3[p*4 +: 4] & ~(4'b0001 << p));
         end
     endgenerate
 
+    wire [PORTS-1:0] claim = hit & ~target_match & hit_claim & ~near_waking;
+    wire [PORTS-1:0] want_victim = miss & ~reservation & {PORTS{~alloc_ok}};
+    wire [1:0]       victim_port = want_victim[0] ? 2'd0 : (want_victim[1] ? 2'd1 : (want_victim[2] ? 2'd2 : 2'd3));
+
     // a drain claim on the same entry wins, so the victim choice never takes over a claimed drain
-    wire [PORTS-1:0]   on_victim;
+    wire [PORTS-1:0] on_victim;
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : victim_held
@@ -272,15 +371,61 @@ module dca_tracker #(
         end
     endgenerate
 
-    wire               reserve_go = |want_victim & victim_good & ~|(claim & on_victim);
-    wire [6:0]         victim_index;
+    wire       reserve_go = |want_victim & victim_good & ~|(claim & on_victim) & ~|(waking & on_victim);
+    wire [6:0] victim_index;
 
     generate
         for (b = 0; b < 7; b = b + 1) begin : victim_index_bit
             assign victim_index[b] = |(victim_choice & index_plane[b*ENTRIES +: ENTRIES]);
         end
     endgenerate
-    wire [ENTRIES-1:0] reserve_here = {ENTRIES{reserve_go}} & victim_choice;
+
+    // REGISTER THE DECISION
+    // The entry of each port is chosen without the commit: the hit entry, the entry given to its queue, the
+    // own reservation, the free choice or, for a write that reserves, the victim choice.
+    generate
+        for (p = 0; p < PORTS; p = p + 1) begin : decision_select
+            wire [ENTRIES-1:0] miss_entry = reservation_ready[p] ? owned[p*ENTRIES +: ENTRIES] : (alloc_ok ? free_choice : victim_choice);
+            wire [ENTRIES-1:0] new_entry  = settling[p] ? given : miss_entry;
+
+            always @(posedge clk) begin
+                decision_entry[p*ENTRIES +: ENTRIES] <= hit[p] ? held[p*ENTRIES +: ENTRIES] : new_entry;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            decision_commit  <= {PORTS{1'b0}};
+            decision_take    <= {PORTS{1'b0}};
+            decision_keep    <= {PORTS{1'b0}};
+            decision_replace <= {PORTS{1'b0}};
+            decision_claim   <= {PORTS{1'b0}};
+            decision_reserve <= {PORTS{1'b0}};
+        end else begin
+            decision_commit  <= commit;
+            decision_take    <= commit & ~hit & ~forward;
+            decision_keep    <= commit & ~hit & ~forward & reservation_ready;
+            decision_replace <= commit & hit & ~forward & ~same_rule;
+            decision_claim   <= claim;
+            decision_reserve <= {PORTS{reserve_go}} & (4'b0001 << victim_port);
+        end
+    end
+
+    always @(posedge clk) begin
+        decision_qh     <= s3_qh;
+        decision_target <= s3_target;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            loaded_last  <= {PORTS{1'b0}};
+            allowed_last <= {PORTS{1'b0}};
+        end else begin
+            loaded_last  <= s3_load;
+            allowed_last <= allow & ~commit;
+        end
+    end
 
     // ACK DECODE AND STRAY ACKS
     wire [4*ENTRIES-1:0] ack_hit;
@@ -302,13 +447,20 @@ module dca_tracker #(
             wire [ENTRIES-1:0] hit_port = ack_hit[k*ENTRIES +: ENTRIES];
             wire               in_range = |hit_port;
             wire               select_small = |(hit_port & count_small);
-            wire [2:0]         select_low;
+            wire [1:0]         select_count;
+            wire [PORTS-1:0]   select_last;
             reg  [2:0]         rank;
             integer            i;
 
-            for (b = 0; b < 3; b = b + 1) begin : low_bit
-                assign select_low[b] = |(hit_port & low_plane[b*ENTRIES +: ENTRIES]);
+            // the entry is selected before the uncounted commits are added, which keeps the commit registers' fan-out small
+            for (b = 0; b < 2; b = b + 1) begin : low_bit
+                assign select_count[b] = |(hit_port & low_plane[b*ENTRIES +: ENTRIES]);
             end
+            for (b = 0; b < PORTS; b = b + 1) begin : last_port
+                assign select_last[b] = decision_commit[b] & |(hit_port & decision_entry[b*ENTRIES +: ENTRIES]);
+            end
+
+            wire [2:0] select_low = {1'b0, select_count} + {2'b00, select_last[0]} + {2'b00, select_last[1]} + {2'b00, select_last[2]} + {2'b00, select_last[3]};
 
             always @* begin
                 rank = 3'd1;
@@ -326,16 +478,12 @@ module dca_tracker #(
     assign stray_acks = {2'b00, stray[0]} + {2'b00, stray[1]} + {2'b00, stray[2]} + {2'b00, stray[3]};
 
     // ENTRY UPDATE
+    // Every change comes from the decision registers, one edge after the decision.
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : entry
-            wire [PORTS-1:0] writers  = {used[3*ENTRIES + e], used[2*ENTRIES + e], used[ENTRIES + e], used[e]};
             wire [PORTS-1:0] acks     = {ack_hit[3*ENTRIES + e], ack_hit[2*ENTRIES + e], ack_hit[ENTRIES + e], ack_hit[e]};
             wire [PORTS-1:0] owners   = {owned[3*ENTRIES + e], owned[2*ENTRIES + e], owned[ENTRIES + e], owned[e]};
-            wire             given    = |(writers & ~hit);
-            wire             replace  = |writers & (zero[e] | ~valid[e]);
-            wire             withdraw = |(owners & commit & ~keep_reservation);
-            wire [1:0]       first    = writers[0] ? 2'd0 : (writers[1] ? 2'd1 : (writers[2] ? 2'd2 : 2'd3));
-            wire [2:0]       commits  = {2'b00, writers[0]} + {2'b00, writers[1]} + {2'b00, writers[2]} + {2'b00, writers[3]};
+            wire             withdraw = |(owners & decision_commit & ~decision_keep);
             wire [2:0]       decrements = {2'b00, acks[0]} + {2'b00, acks[1]} + {2'b00, acks[2]} + {2'b00, acks[3]};
 
             // the change is at most four either way, so the upper seven bits only step by one
@@ -351,31 +499,29 @@ module dca_tracker #(
                 if (rst) begin
                     valid[e]              <= 1'b0;
                     count[e*10 +: 10]     <= 10'd0;
-                    pending[e*3 +: 3]     <= 3'd0;
                     zero_flag[e]          <= 1'b1;
                     near_flag[e]          <= 1'b0;
                     drain[e]              <= 1'b0;
                     reserved[e]           <= 1'b0;
                 end else begin
-                    valid[e]              <= valid[e] | given;
+                    valid[e]              <= valid[e] | given[e];
                     count[e*10 +: 10]     <= count_next;
-                    pending[e*3 +: 3]     <= commits;
                     zero_flag[e]          <= count_next == 10'd0;
                     near_flag[e]          <= count_next >= NEAR_MAX;
-                    drain[e]              <= reserve_here[e] | claimed[e] | (drain[e] & ~replace & ~withdraw);
-                    reserved[e]           <= reserve_here[e] | (reserved[e] & ~given & ~withdraw);
+                    drain[e]              <= reserving[e] | claimed[e] | (drain[e] & ~given[e] & ~replaced[e] & ~withdraw);
+                    reserved[e]           <= reserving[e] | (reserved[e] & ~given[e] & ~withdraw);
                 end
             end
 
             always @(posedge clk) begin
-                if (given) begin
+                if (given[e]) begin
                     entry_qh[e*11 +: 11] <= take_qh;
                 end
-                if (replace) begin
-                    entry_target[e*9 +: 9] <= s3_target[first*9 +: 9];
+                if (given[e] | replaced[e]) begin
+                    entry_target[e*9 +: 9] <= new_target[e*9 +: 9];
                 end
-                if (reserve_here[e]) begin
-                    owner[e*2 +: 2] <= victim_port;
+                if (reserving[e]) begin
+                    owner[e*2 +: 2] <= reserve_port;
                 end else if (claimed[e]) begin
                     owner[e*2 +: 2] <= claim_owner[e*2 +: 2];
                 end
@@ -384,13 +530,8 @@ module dca_tracker #(
     endgenerate
 
     // HELD HIT VECTORS
-    wire [ENTRIES-1:0] given_any;
-
+    // Each vector follows the entry given at this edge, so it always matches the registered entries.
     generate
-        for (e = 0; e < ENTRIES; e = e + 1) begin : given_entry
-            assign given_any[e] = |(take_commit & {used[3*ENTRIES + e], used[2*ENTRIES + e], used[ENTRIES + e], used[e]});
-        end
-
         for (p = 0; p < PORTS; p = p + 1) begin : held_update
             wire [ENTRIES-1:0] search;
 
@@ -398,16 +539,21 @@ module dca_tracker #(
                 assign search[e] = valid[e] & (entry_qh[e*11 +: 11] == s2_qh[p*11 +: 11]);
             end
 
-            wire [ENTRIES-1:0] loaded = (search & ~given_any) | (given_any & {ENTRIES{given_same_s2[p]}});
-            wire [ENTRIES-1:0] kept   = (held[p*ENTRIES +: ENTRIES] & ~given_any) | (given_any & {ENTRIES{given_same_s3[p]}});
+            wire [ENTRIES-1:0] loaded = (search & ~given) | (given & {ENTRIES{given_same_s2[p]}});
+            wire [ENTRIES-1:0] kept   = (held[p*ENTRIES +: ENTRIES] & ~given) | (given & {ENTRIES{given_same_s3[p]}});
 
+            // Two copies of one vector, so that each drives half of the selects. The rule checks
+            // are the longest path of the decision.
             always @(posedge clk) begin
                 if (rst) begin
-                    held[p*ENTRIES +: ENTRIES] <= {ENTRIES{1'b0}};
+                    held[p*ENTRIES +: ENTRIES]       <= {ENTRIES{1'b0}};
+                    held_rules[p*ENTRIES +: ENTRIES] <= {ENTRIES{1'b0}};
                 end else if (s3_load[p]) begin
-                    held[p*ENTRIES +: ENTRIES] <= loaded;
+                    held[p*ENTRIES +: ENTRIES]       <= loaded;
+                    held_rules[p*ENTRIES +: ENTRIES] <= loaded;
                 end else begin
-                    held[p*ENTRIES +: ENTRIES] <= kept;
+                    held[p*ENTRIES +: ENTRIES]       <= kept;
+                    held_rules[p*ENTRIES +: ENTRIES] <= kept;
                 end
             end
         end
@@ -484,9 +630,7 @@ module dca_tracker #(
             free_choice   <= free_next;
             victim_ok     <= victim_any;
             victim_choice <= victim_next;
-            if (|take_commit) begin
-                take_last <= take_index;
-            end
+            take_last     <= take_order;
         end
     end
 

@@ -1,6 +1,6 @@
 // Urchin-DCA top: four root ports, the tracker, the crossbar and the control block.
 module urchin_dca #(
-    parameter TRACKER_ENTRIES = 96
+    parameter TRACKER_ENTRIES = 64
 ) (
     input  wire          clk,
     input  wire          rst_n,
@@ -279,7 +279,7 @@ module urchin_dca #(
         .rst          (rst),
         .early_rst    (early_rst),
         .scan_en      (scan_en),
-        .stage3_valid (stage3_valid),
+        .stage3_load  (stage3_load),
         .stage3_stop  (stage3_stop),
         .allow        (allow),
         .commit       (commit),

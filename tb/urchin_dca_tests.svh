@@ -42,7 +42,8 @@
   endtask
 
   // WORKLOAD
-  // Each port streams 24 queues of its own stop. A third of them are trained
+  // Each port streams a quarter of the tracker's entries in queues of its own
+  // stop. A third of them are trained
   // to pairs of cores that share a slice, so the snoops retrain them all the
   // time without moving them.
   task automatic test_workload();
@@ -67,11 +68,11 @@
     set_learn_ctrl(1, 2);
 
     for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < TRACKER_ENTRIES / PORTS; i++) begin
         bit [10:0] qh;
         qh = {4'(rng.next()), 2'(p), 5'(i)};
         queues[p].push_back(qh);
-        if (i < 8) begin
+        if (i < TRACKER_ENTRIES / PORTS / 3) begin
           bind_queue(qh);
           snoop_pool_addr.push_back(snoop_addr_for(qh));
           snoop_pool_core_a.push_back(7'(32 * p + 2 * (i % 4)));
