@@ -634,10 +634,15 @@ module dca_tracker #(
         end
     end
 
-    always @(posedge clk) begin
-        if (reserve_go) begin
-            reservation_index[victim_port*7 +: 7] <= victim_index;
+    // one register per port, without a variable part-select, so every reader sees one structure
+    generate
+        for (p = 0; p < PORTS; p = p + 1) begin : reservation_entry
+            always @(posedge clk) begin
+                if (reserve_go && victim_port == p) begin
+                    reservation_index[p*7 +: 7] <= victim_index;
+                end
+            end
         end
-    end
+    endgenerate
 
 endmodule
