@@ -138,6 +138,11 @@ figures: $(BUILD_DIR)/7_place.odb
 	$(call figure_script,scripts/utilization.tcl,utilization)
 	$(call figure_script,scripts/slvt_share.tcl,slvt_share)
 
+# Clock arrival of the port registers against the mean, behind the tree
+port-skew: $(BUILD_DIR)/8_clock.odb
+	@CHECK_STAGE=8_clock $(PNR_SCRIPT) scripts/port_skew.tcl > $(BUILD_DIR)/reports/port_skew.txt 2>&1; \
+	  status=$$?; grep -v '^read \|INFO\|STA-11\|ODB-0' $(BUILD_DIR)/reports/port_skew.txt; exit $$status
+
 # EARLY SIGN-OFF
 PLACED_DEF := $(BUILD_DIR)/placed.def
 EARLY_OUT := $(BUILD_DIR)/signoff_early
@@ -145,7 +150,7 @@ EARLY_OUT := $(BUILD_DIR)/signoff_early
 early: $(BUILD_DIR)/7_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(EARLY_OUT)
 
-.PHONY: figures early
+.PHONY: figures port-skew early
 
 # GDS AND PICTURE
 LAYOUT_VIEWER := klayout

@@ -19,6 +19,7 @@ for {set stop 0} {$stop < 4} {incr stop} {
         }
     }
 }
+
 repair_design
 
 # TIMING

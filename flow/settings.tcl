@@ -37,7 +37,7 @@ set sync_first_stage_pattern {*stage1*}
 # PLACEMENT
 set input_buffer BUFx2_ASAP7_75t_R
 set output_buffer BUFx4_ASAP7_75t_R
-set output_box_depth 12.0         ;# um of the stop output-register boxes below the ring-table row
+set output_box_depth 12.0         ;# um, height of each stop's output-register box
 set delay_cells {HB*_ASAP7_75t_*}  ;# hold buffers, kept out of setup repair
 # Repair may not choose SLVT cells. Left free, it took their share from 10% after synthesis
 # to 26% at placement, over the limit of 25%.
