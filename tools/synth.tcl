@@ -29,7 +29,9 @@ read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 set scan_enable_free 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide equivalence and leave the netlist as it is.
+set stages [file rootname $::env(SYNTH_NETLIST)]_stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 # RESULTS
 file mkdir $::env(SYNTH_REPORTS)
