@@ -16,6 +16,7 @@ all: test
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/kit.mk
+-include tools/equiv.mk
 
 # SIGN-OFF
 signoff-fast:
