@@ -1,6 +1,6 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/tracker
-SIZES := 16 96
+SIZES := 16 48 96
 
 .PHONY: run clean
 

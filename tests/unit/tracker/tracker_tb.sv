@@ -147,7 +147,10 @@ module tracker_tb;
     endfunction
 
     // ONE CYCLE, DRIVEN AT THE FALLING EDGE
+    // As in the crossbar, a port requests its stop when a write loads and afterwards while the
+    // tracker allowed it in the last cycle, and only a requesting port is granted.
     reg  [3:0] grant;
+    reg  [3:0] requested = 4'd0;
     reg  [3:0] stop_used;
     integer    stop;
     integer    acks_now;
@@ -199,10 +202,10 @@ module tracker_tb;
             end
             stray_seen = stray_seen + int'(stray_acks);
 
-            // stop arbitration: a random grant among allowed writes, one per stop
+            // stop arbitration: a random grant among requesting, allowed writes, one per stop
             stop_used = 4'd0;
             for (p = 0; p < 4; p = p + 1) begin
-                grant[p] = stage3_valid[p] && allow[p] && (($urandom % 100) < grant_percent);
+                grant[p] = stage3_valid[p] && requested[p] && allow[p] && (($urandom % 100) < grant_percent);
                 stop     = int'(stage3_target[p][6:5]);
                 if (grant[p] && one_per_stop) begin
                     if (stop_used[stop]) begin
@@ -235,8 +238,10 @@ module tracker_tb;
 
             // stage 3 loads from stage 2
             for (p = 0; p < 4; p = p + 1) begin
+                requested[p] = allow[p] && !commit[p];
                 s3_load[p] = stage2_valid[p] && (!stage3_valid[p] || commit[p]);
                 if (s3_load[p]) begin
+                    requested[p]     = 1'b1;
                     stage3_valid[p]  = 1'b1;
                     stage3_qh[p]     = stage2_qh[p];
                     stage3_target[p] = stage2_target[p];
@@ -422,7 +427,14 @@ module tracker_tb;
             push(n % 3 + 1, 100 + n, 9'h043);
         end
         start_sources();
-        repeat (ENTRIES + 20) @(posedge clk);
+        m = 0;
+        while (!sources_idle() && m < ENTRIES * 4) begin
+            @(posedge clk);
+            m = m + 1;
+        end
+        if (!sources_idle()) begin
+            fail("the tracker did not fill");
+        end
         push(0, 900, 9'h044);
         start_sources();
         repeat (40) @(posedge clk);
