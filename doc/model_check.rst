@@ -52,20 +52,35 @@ Pipeline model
 the environment's choices for that cycle and then applies one clock edge to
 every table of the tracker. The environment chooses:
 
-* for each port, whether an allowed write wins its stop and commits;
+* for each port whose write is allowed and whose stop request is up, whether
+  it wins its stop and commits;
 * for each port whose stage 3 empties, whether a new write (queue, target)
   loads, with its hit vector searched against the entries and corrected for
   an entry given at the same edge;
 * the acks of the cycle, at most one per entry.
 
 The state is what the RTL registers: per entry ``valid``, ``qh``, ``target``,
-the registered count, the commits not yet counted, ``drain``, ``reserved`` and
-``owner``. Per port it holds the write at the decision and its held hit
-vector. The free choice and the victim choice are registered a cycle ahead,
-and a round-robin pointer decides new-entry takes. The decision is a function
-of this state alone, as in the RTL, and the model caches it in the state
-(which adds no states). Ghost state records the writes in flight of each entry
-with their queue and target.
+the registered count, ``drain``, ``reserved`` and ``owner``. Per port it holds
+the write at the decision, its held hit vector and its stop request, and the
+last decision: what the port's commit or wait does at the next edge (count, a
+retarget, a take of a free or of its reserved entry, a drain claim or a
+reservation), with its entry and, for takes and retargets, its queue and
+target. The entries apply the last decision at each edge, one edge after it
+was made, and the commits not yet counted are those of the last decision. The
+free choice and the victim choice are registered a cycle ahead, and a
+round-robin pointer decides new-entry takes. The decision is a function of
+this state alone, as in the RTL, and the model caches it in the state (which
+adds no states). Ghost state records the writes in flight of each entry with
+their queue and target.
+
+The model follows the RTL's rules for the lag of one edge (the plan, Tracker):
+the waits and the commit by rule 1 into a given or retargeted entry, the
+entries left out of the free and victim choices, the pending reservation, and
+the order and protection of a write that has just become allowed. The RTL
+finds some of these by handle where the model compares entries, which is the
+same while one entry holds a handle. A lockstep simulation of the RTL against
+a plain transcription of the model's rules showed no difference in the tracker
+unit test's traffic at 16, 48 and 96 entries.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -78,7 +93,7 @@ with their queue and target.
      - 4
    * - entries
      - 2
-     - 96
+     - 16 to 128 (64 by default)
    * - queues, targets
      - 3, 2 (symmetric)
      - 2,048, 512
@@ -88,6 +103,9 @@ with their queue and target.
    * - acks per entry per cycle
      - 1
      - 4
+   * - wait bound
+     - 60 cycles
+     - none
 
 Near the maximum is derived the same way at both sizes (the count's maximum
 less twice the port count, plus one), so the model exercises the margin for
@@ -95,28 +113,36 @@ uncounted commits as the block does.
 
 At every commit the model checks that the write does not pass an earlier
 write of its queue to another target, that it does not commit into another
-queue's entry, that an entry is given away only with nothing in flight, and
-that one queue is never in flight under two tags. Its invariants are:
+queue's entry, that an entry is given away only with nothing in flight, that
+one queue is never in flight under two tags and that one tag never carries two
+queues. Its invariants are:
 
-* at most one valid entry per handle;
-* every held hit vector equals a fresh search of the entries;
+* at most one valid entry per handle, and an entry is given only to a handle
+  that has none;
+* every held hit vector equals a fresh search of the registered entries;
 * each count plus its uncounted commits equals the writes in flight;
-* at most one reservation per port, and a reserved entry has its drain set.
+* the writes in flight of an entry belong to its queue, or to the queue that
+  the last decision gave it to;
+* at most one reservation per port, a port reserves only without one, and a
+  reserved entry has its drain set.
 
 Starvation is checked with a counter of the cycles that the write at one
-port's decision has waited. The counter may not pass 40. The environment is
+port's decision has waited. The counter may not pass 60. The environment is
 held to two fairness bounds, without which no wait is bounded: an allowed
-write loses its stop at most once, and an entry with writes in flight gets an
-ack at least every second cycle. Counting both ports at once made the state
-space too large for five minutes, so ``make model`` runs the pipeline model
-once for each port. With counts of 0 to 5 even the run without wait counters
-went past five minutes, so the count was cut to 0 to 4.
+write with its stop request up loses its stop at most once, and an entry with
+writes in flight gets an ack at least every second cycle. A write that has
+just become allowed has no request yet, so that cycle is not a lost stop.
+Counting both ports at once made the state space too large for five minutes,
+so ``make model`` runs the pipeline model once for each port. With counts of 0
+to 5 even the run without wait counters went past five minutes, so the count
+was cut to 0 to 4.
 
 The model leaves out:
 
 * more than two ports, so port order is checked only between two ports;
 * the stop rule of the crossbar, so both ports may commit in one cycle even
-  with one target (a superset of what the crossbar allows);
+  with one target (a superset of what the crossbar allows), and its round
+  robin, which the grant choice and the slip bound stand in for;
 * resets and stray acks;
 * acks later than the fairness bound, and waits of more than 40 cycles that
   such acks would cause;
@@ -137,18 +163,21 @@ Results
      - 127,584
      - 0.1 s
    * - pipeline, waits of port 0
-     - 751,701
-     - 11,626,711
-     - 92 s
+     - 1,298,005
+     - 14,470,889
+     - 182 s
    * - pipeline, waits of port 1
-     - 835,101
-     - 13,059,663
-     - 103 s
+     - 1,522,179
+     - 17,403,545
+     - 184 s
 
-The three runs take 3.5 minutes together on 8 threads. With the wait bound
-lowered to 30 cycles both pipeline runs pass and explore the same states, so
-no reachable wait passes 30 cycles. The hazard runs of ``make model-hazards``
-fail as they must:
+The runs use 8 threads. The port 1 run took 304 s in one ``make model`` on a
+machine shared with other jobs (a load of about 19), which is past the five
+minutes that we allow, and 184 s alone. Before the decision was
+registered the two pipeline runs had 751,701 and 835,101 states. With the wait
+bound at 40 cycles the port 1 run fails (case 8 below, with its fix in place),
+so waits now reach past 40 cycles, where before no reachable wait passed 30.
+The hazard runs of ``make model-hazards`` fail as they must:
 
 .. list-table:: Runs with one rule switched off
    :header-rows: 1
@@ -156,15 +185,19 @@ fail as they must:
    * - rule off
      - result
    * - victim reservation
-     - a write of a new queue starves (both ports), case 1
+     - a write of a new queue starves, case 1 (241 s)
    * - drain owner
-     - port 1 starves behind port 0, case 2
+     - port 1 starves behind port 0, case 2 (219 s)
    * - one take per cycle
-     - one handle in two entries after 3 s, case 3
+     - one queue in flight under two tags, case 3 (6 s)
+   * - the waits after a registered change
+     - one queue in flight under two tags (at once)
+   * - order and protection of a newly allowed write
+     - port 1 starves, case 8 (238 s)
    * - drain claim wins over a reservation
-     - passes, because the victim preference covers case 4
+     - passed before the decision was registered, not run again
    * - victim preference
-     - passes, because the drain claim rule covers case 4
+     - passed before the decision was registered, not run again
 
 What we decided
 ---------------
@@ -183,8 +216,21 @@ What we decided
   counter and the two fairness bounds instead.
 * Queues and targets are scalarsets, so rumur folds states that differ only
   by their names. Idle fields (the handle of an invalid entry, the owner of an
-  entry with no drain, the write of an empty stage) are undefined so that they
+  entry with no drain, the write of an empty stage, the entry, queue and
+  target of a last decision that does not use them) are undefined so that they
   do not split states.
+* The decision is registered and every entry change acts one edge later, like
+  the counts, so that the commit reaches no per-entry logic. Drain claims and
+  reservations are registered the same way, although they do not depend on
+  the commit, so that all changes of an entry act at one edge in one order.
+* After a give or a retarget, a write of the same queue with the same target
+  commits by rule 1 at once instead of waiting. Waiting cost two cycles (the
+  wait and the missing stop request), which broke the six-cycle latency for
+  the second write of a new queue in the top-level testbench, and an
+  ambiguous target there then failed the workload run.
+* A retargeted entry stays a possible victim. Leaving it out starved a write
+  (case 7), and a reservation and a retarget of one entry already combine
+  correctly, as they did before.
 
 Cases found
 -----------
@@ -265,6 +311,40 @@ case 3 is removed, and pass when either change of case 4 is removed.
    wait grew past 20 cycles in the scaled model. It stays bounded, and the
    preference avoids it whenever an entry exists that no write points to.
 
+7. **Victim confirmation without retargeted entries** (a rule we tried and
+   dropped). The first registered version left every entry with a registered
+   change out of the victim confirmation. Port 1 alternated writes of two
+   queues A and B whose targets changed each time, so every write retargeted
+   its entry at zero, and the ack came within a cycle. Each cycle one of the
+   two entries had a registered retarget, and the victim choice, registered a
+   cycle earlier, named that entry. Port 0's write of a new queue C never saw
+   a free entry or a confirmed victim and waited past 40 cycles. Only given,
+   claimed and reserved entries are now left out.
+
+   At the ports: fill the tracker, then stream from ports 1 to 3 writes of a
+   few queues whose affinity entries the learner moves on every few writes,
+   with the mesh returning each ack within a few cycles, while port 0 sends
+   writes of new queues. Each must be injected within about 150 cycles.
+
+8. **A write that has just become allowed loses its turn.** With registered
+   stop requests, a write that becomes allowed has no request in that cycle
+   and commits one cycle later at the earliest. Port 1 held a write of queue Q
+   to target Y. Whenever it became allowed, port 0 loaded a new write of Q to
+   the other target in the next cycle, which went first by port order or
+   claimed the drain first, and port 1 lost the cycle in which it had its
+   request. The lost cycle is not a lost stop, so the fairness bound never
+   applied, and port 1 waited past 40 cycles without end. **Rule change:**
+   of two allowed writes of one queue with different targets, one allowed in
+   the previous cycle goes first, and no other port claims or reserves the
+   entry of a write that is allowed and waits for its request. With this the
+   wait is bounded, but it passes 40 cycles (the model passes at 60), because
+   each window of a waiting write now costs a cycle more.
+
+   At the ports: port 0 sends writes of one queue Q whose affinity entry the
+   learner moves between two slices behind different stops on every write,
+   with the mesh returning acks within a cycle or two, while port 1 sends one
+   write of Q. Port 1's write must be injected within about 100 cycles.
+
 Changes to the plan
 -------------------
 
@@ -278,4 +358,11 @@ We changed the Tracker section of the plan as follows:
   reservation of the same entry (case 4);
 * a hit vector registered at an edge includes the entry given at that edge;
 * acks to one entry in one cycle are taken in ack port order, and an ack with
-  a tag outside the tracker is a stray ack.
+  a tag outside the tracker is a stray ack;
+* the decision is registered and the entries take it one edge later, with
+  the rules for the next decision listed in the plan (Tracker);
+* stop requests are registers, set at load and then following the last
+  cycle's allow;
+* a write allowed in the previous cycle goes first in port order and keeps its
+  entry free of other ports' claims and reservations until its request is up
+  (case 8).

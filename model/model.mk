@@ -7,7 +7,7 @@ MODEL_CFLAGS  := -O2 -mcx16
 MODEL_RUNS := tracker_messages tracker_pipeline_port0 tracker_pipeline_port1
 
 # SWITCHED-OFF RULES, EACH OF WHICH MUST FAIL
-MODEL_HAZARDS := reserve owner one_take
+MODEL_HAZARDS := reserve owner one_take lag precedence
 
 .PHONY: model model-hazards
 
@@ -35,6 +35,14 @@ $(MODEL_BUILD)/hazard_owner.m: model/tracker_pipeline.m
 $(MODEL_BUILD)/hazard_one_take.m: model/tracker_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed -E 's/^(  ONE_TAKE: )true;/\1false;/' $< > $@
+
+$(MODEL_BUILD)/hazard_lag.m: model/tracker_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -E 's/^(  LAG_GUARD: )true;/\1false;/' $< > $@
+
+$(MODEL_BUILD)/hazard_precedence.m: model/tracker_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -E 's/^(  PRECEDENCE: )true;/\1false;/; s/^(  WATCH: )[0-9]+;/\11;/' $< > $@
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$*.c $<
