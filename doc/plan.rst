@@ -98,11 +98,11 @@ edge   stage
        registered. When the decision stage is still busy, the write and its
        target wait in the port's decision queue instead, and its hit vector is
        registered when it leaves the queue.
-4      Decision. The write commits if it wins its stop, the stop has a credit
-       and the tracker allows it. The commit, the entry and each entry's
-       increments are registered.
-5      Tracker counts update. The port's launch register is loaded from the
-       buffer entry and the buffer entry is freed.
+4      Decision. The write commits if its stop request is up, it wins its
+       stop, the stop has a credit and the tracker allows it. The commit and
+       the tracker's decision are registered.
+5      The tracker's entries and counts take the decision. The port's launch
+       register is loaded from the buffer entry and the buffer entry is freed.
 6      The stop's output register is loaded through the centre select and
        ``msM_valid`` rises for one cycle.
 =====  ======================================================================
@@ -131,9 +131,13 @@ pointer selects it and ready is high; ``rpP_valid`` only moves the pointer.
 Stops and credits
 ~~~~~~~~~~~~~~~~~
 
-Each stop takes at most one write per cycle. Among the ports whose writes the
-tracker allows, each stop grants one in round-robin order, and only while its
-credit count is above zero. A grant takes one credit. Each cycle in which
+Each stop takes at most one write per cycle. Each port's stop request is a
+register. It is set when a write enters the decision stage, and afterwards it
+holds whether the tracker allowed the write in the previous cycle. Among the
+requesting ports, each stop grants one in round-robin order, and only while its
+credit count is above zero. The grant commits the write only if the tracker
+allows it in the same cycle, and only a commit takes a credit and moves the
+round-robin order. Each cycle in which
 ``msM_credit`` is high returns one credit; it is counted one cycle after the
 pin is sampled. After a fabric reset every stop has 16 credits. The block
 never injects without a credit.
@@ -220,17 +224,21 @@ Definitions:
 * ``e`` is free when it is not valid, or when it is zero, has neither drain nor
   reserved set, and no held hit vector points to it.
 
-Within one cycle, writes from several ports to one entry are resolved in port
-order. The lowest port that the rules allow sets the entry's target for that
-cycle, and a higher port is allowed only if its target equals that one and its
-own rule allows it. Two ports with one handle and one target can therefore
-commit to one entry in one cycle (they do only if they go to different
-stops, which one target never does, so in practice they commit in successive
-cycles). With different targets the lower port goes first.
+Within one cycle, writes from several ports to one entry are resolved in
+order: writes that were allowed in the previous cycle first, then by port. The
+first write that the rules allow sets the entry's target for that cycle, and a
+later one is allowed only if its target equals that one and its own rule
+allows it. Two ports with one handle and one target can therefore commit to
+one entry in one cycle (they do only if they go to different stops, which one
+target never does, so in practice they commit in successive cycles). With
+different targets the write allowed in the previous cycle goes first, and
+otherwise the lower port.
 
-A write that the tracker refuses makes no stop request, so it never takes a
-stop cycle from another port. Its request returns when registered state
-shows that it would pass.
+A write that the tracker refuses loses its stop request at the next edge, so
+it takes at most one stop cycle from another port. The request returns in the
+cycle after the tracker allows the write again, so a refused write commits two
+cycles after its refusal at the earliest. New-entry takes that contend run at
+about one every two cycles for the same reason.
 
 Counts update at the edge after the decision, by the commits registered at
 the decision and the acks registered at the pins, up to four of each in one
@@ -238,6 +246,36 @@ cycle. Acks to one entry in one cycle are taken in ack port order. An ack that
 would take its entry below zero, or whose tag is not below
 ``TRACKER_ENTRIES``, is ignored and counted as a stray ack (interface
 document, status registers).
+
+The decision is registered, and the entries take it at the next edge together
+with the counts: gives, retargets, drain claims, reservations, withdrawals and
+the held vectors' following of a given entry. The decision in the next cycle
+therefore sees the entries as they stood before the last decision, and the
+last decision in its registers. It keeps to these rules:
+
+* A write whose hit entry the last decision gives, retargets, claims or
+  reserves waits for one cycle and claims nothing. If the last decision gave
+  or retargeted the entry of the write's own queue, and to the write's target,
+  the write commits by rule 1 instead, unless the entry is also claimed or
+  reserved.
+* A write that hits no entry, and whose queue the last decision gave an entry,
+  neither takes an entry nor reserves one. It commits into the given entry by
+  rule 1 if its target is the given target, and otherwise waits one cycle,
+  after which its hit vector points to that entry.
+* An entry that the last decision gives, claims or reserves is neither free
+  nor confirmed as the victim.
+* A port whose last decision reserved a victim holds a reservation.
+* New-entry takes continue the round robin after the port of the last take.
+* While an allowed write waits for its stop request, no other port claims or
+  reserves its entry.
+
+The commit by rule 1 into a given or retargeted entry keeps a stream at one
+write per cycle through a new entry or a migration, and the latency at six
+cycles. The last rule and the order of writes allowed in the previous cycle
+keep the first commit for a write that has just become allowed. Without them a
+new write of the same queue on a lower port, or another port's drain claim,
+can take that cycle every time, and the model check found a write waiting
+without bound (model-checking note, case 8).
 
 The rules above are model-checked in Murphi, with two ports, two entries,
 three queues and two targets. The models, their results and the cases that
