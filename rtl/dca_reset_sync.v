@@ -7,21 +7,19 @@ module dca_reset_sync (
     output reg  rst
 );
 
-    reg stage1;
-    reg stage2;
+    wire released;
 
     // SYNCHRONIZER
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
-    end
+    // rst_n enters at the first stage's data pin only, so the raw reset reaches nothing but
+    // the synchronizer; test_mode bypasses it for scan.
+    dca_sync u_sync (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .d         (rst_n),
+        .q         (released)
+    );
 
-    assign early_rst = test_mode ? ~rst_n : ~stage2;
+    assign early_rst = ~released;
 
     // LOGIC RESET
     // The logic follows one edge behind, so ready and valid are already low
