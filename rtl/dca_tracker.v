@@ -45,7 +45,6 @@ module dca_tracker #(
     // The entries take the decision one edge after it is made, so the commit only reaches these registers.
     reg  [PORTS-1:0]         decision_commit;
     reg  [PORTS-1:0]         decision_take;        // rule 3 or 4
-    reg  [PORTS-1:0]         decision_keep;        // rule 4
     reg  [PORTS-1:0]         decision_replace;     // rule 2
     reg  [PORTS-1:0]         decision_claim;
     reg  [PORTS-1:0]         decision_reserve;
@@ -53,12 +52,23 @@ module dca_tracker #(
     reg  [43:0]              decision_qh;
     reg  [35:0]              decision_target;
 
+    // Copies of the decision for the entries, so that the compares of the next decision see a small load.
+    reg  [PORTS-1:0]         apply_commit;
+    reg  [PORTS-1:0]         apply_take;
+    reg  [PORTS-1:0]         apply_keep;           // rule 4
+    reg  [PORTS-1:0]         apply_replace;
+    reg  [PORTS-1:0]         apply_claim;
+    reg  [PORTS-1:0]         apply_reserve;
+    reg  [43:0]              apply_qh;
+    reg  [35:0]              apply_target;
+
     // STOP REQUESTS AS THE CROSSBAR HOLDS THEM
     reg  [PORTS-1:0]         loaded_last;          // the write entered stage 3 at the last edge
     reg  [PORTS-1:0]         allowed_last;         // the write was allowed in the last cycle and stayed
 
     // PER-ENTRY VIEW OF THE LAST DECISION
     wire [PORTS-1:0]         decision_change = decision_take | decision_replace | decision_claim | decision_reserve;
+    wire [PORTS-1:0]         apply_change = apply_take | apply_replace | apply_claim | apply_reserve;
     wire [ENTRIES-1:0]       committed;        // commits not yet counted
     wire [ENTRIES-1:0]       changing;         // taken, retargeted, claimed or reserved at the next edge
     wire [ENTRIES-1:0]       given;
@@ -75,32 +85,34 @@ module dca_tracker #(
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : last
             wire [PORTS-1:0] here = {decision_entry[3*ENTRIES + e], decision_entry[2*ENTRIES + e], decision_entry[ENTRIES + e], decision_entry[e]};
-            wire [PORTS-1:0] writers = decision_commit & here;
-            wire [PORTS-1:0] claimers = decision_claim & here;
-            wire [PORTS-1:0] setters = (decision_take | decision_replace) & here;
+            wire [PORTS-1:0] writers = apply_commit & here;
+            wire [PORTS-1:0] claimers = apply_claim & here;
+            wire [PORTS-1:0] setters = (apply_take | apply_replace) & here;
 
             assign committed[e] = |writers;
-            assign changing[e]  = |(decision_change & here);
-            assign given[e]     = |(decision_take & here);
-            assign replaced[e]  = |(decision_replace & here);
+            assign changing[e]  = |(apply_change & here);
+            assign given[e]     = |(apply_take & here);
+            assign replaced[e]  = |(apply_replace & here);
             assign claimed[e]   = |claimers;
-            assign reserving[e] = |(decision_reserve & here);
+            assign reserving[e] = |(apply_reserve & here);
             assign pending[e*3 +: 3]     = {2'b00, writers[0]} + {2'b00, writers[1]} + {2'b00, writers[2]} + {2'b00, writers[3]};
             assign claim_owner[e*2 +: 2] = claimers[0] ? 2'd0 : (claimers[1] ? 2'd1 : (claimers[2] ? 2'd2 : 2'd3));
 
             // every port that sets the target of one entry in a cycle has the same target
             for (b = 0; b < 9; b = b + 1) begin : target_bit
-                assign new_target[e*9 + b] = |(setters & {decision_target[27 + b], decision_target[18 + b], decision_target[9 + b], decision_target[b]});
+                assign new_target[e*9 + b] = |(setters & {apply_target[27 + b], apply_target[18 + b], apply_target[9 + b], apply_target[b]});
             end
         end
     endgenerate
 
     // one take per cycle, so one handle serves every entry
     wire [1:0]  take_port = decision_take[0] ? 2'd0 : (decision_take[1] ? 2'd1 : (decision_take[2] ? 2'd2 : 2'd3));
-    wire [10:0] take_qh   = decision_qh[take_port*11 +: 11];
     wire        take_any  = |decision_take;
     wire [1:0]  take_order = take_any ? take_port : take_last;
-    wire [1:0]  reserve_port = decision_reserve[0] ? 2'd0 : (decision_reserve[1] ? 2'd1 : (decision_reserve[2] ? 2'd2 : 2'd3));
+    wire [1:0]  apply_port = apply_take[0] ? 2'd0 : (apply_take[1] ? 2'd1 : (apply_take[2] ? 2'd2 : 2'd3));
+    wire [10:0] take_qh   = apply_qh[apply_port*11 +: 11];
+    wire        given_any = |apply_take;
+    wire [1:0]  reserve_port = apply_reserve[0] ? 2'd0 : (apply_reserve[1] ? 2'd1 : (apply_reserve[2] ? 2'd2 : 2'd3));
 
     // PER-ENTRY FLAGS
     wire [ENTRIES-1:0]       blocked;          // claimed or reserved at the next edge
@@ -212,8 +224,8 @@ module dca_tracker #(
                 assign settle[a*4 + b]        = (decision_take[b] | decision_replace[b]) & last_same[a*4 + b];
                 assign settle_target[a*4 + b] = decision_target[b*9 +: 9] == s3_target[a*9 +: 9];
             end
-            assign given_same_s3[a] = take_any & (take_qh == s3_qh[a*11 +: 11]);
-            assign given_same_s2[a] = take_any & (take_qh == s2_qh[a*11 +: 11]);
+            assign given_same_s3[a] = given_any & (take_qh == s3_qh[a*11 +: 11]);
+            assign given_same_s2[a] = given_any & (take_qh == s2_qh[a*11 +: 11]);
             assign settling[a]      = |settle[a*4 +: 4];
             assign settled_match[a] = |(settle[a*4 +: 4] & settle_target[a*4 +: 4]);
         end
@@ -398,23 +410,35 @@ module dca_tracker #(
         if (rst) begin
             decision_commit  <= {PORTS{1'b0}};
             decision_take    <= {PORTS{1'b0}};
-            decision_keep    <= {PORTS{1'b0}};
             decision_replace <= {PORTS{1'b0}};
             decision_claim   <= {PORTS{1'b0}};
             decision_reserve <= {PORTS{1'b0}};
+            apply_commit     <= {PORTS{1'b0}};
+            apply_take       <= {PORTS{1'b0}};
+            apply_keep       <= {PORTS{1'b0}};
+            apply_replace    <= {PORTS{1'b0}};
+            apply_claim      <= {PORTS{1'b0}};
+            apply_reserve    <= {PORTS{1'b0}};
         end else begin
             decision_commit  <= commit;
             decision_take    <= commit & ~hit & ~forward;
-            decision_keep    <= commit & ~hit & ~forward & reservation_ready;
             decision_replace <= commit & hit & ~forward & ~same_rule;
             decision_claim   <= claim;
             decision_reserve <= {PORTS{reserve_go}} & (4'b0001 << victim_port);
+            apply_commit     <= commit;
+            apply_take       <= commit & ~hit & ~forward;
+            apply_keep       <= commit & ~hit & ~forward & reservation_ready;
+            apply_replace    <= commit & hit & ~forward & ~same_rule;
+            apply_claim      <= claim;
+            apply_reserve    <= {PORTS{reserve_go}} & (4'b0001 << victim_port);
         end
     end
 
     always @(posedge clk) begin
         decision_qh     <= s3_qh;
         decision_target <= s3_target;
+        apply_qh        <= s3_qh;
+        apply_target    <= s3_target;
     end
 
     always @(posedge clk) begin
@@ -483,7 +507,7 @@ module dca_tracker #(
         for (e = 0; e < ENTRIES; e = e + 1) begin : entry
             wire [PORTS-1:0] acks     = {ack_hit[3*ENTRIES + e], ack_hit[2*ENTRIES + e], ack_hit[ENTRIES + e], ack_hit[e]};
             wire [PORTS-1:0] owners   = {owned[3*ENTRIES + e], owned[2*ENTRIES + e], owned[ENTRIES + e], owned[e]};
-            wire             withdraw = |(owners & decision_commit & ~decision_keep);
+            wire             withdraw = |(owners & apply_commit & ~apply_keep);
             wire [2:0]       decrements = {2'b00, acks[0]} + {2'b00, acks[1]} + {2'b00, acks[2]} + {2'b00, acks[3]};
 
             // the change is at most four either way, so the upper seven bits only step by one
