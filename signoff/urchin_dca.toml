@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/urchin_dca/1_synth.v"
-def = "build/urchin_dca/11_finish.def"
+def = "build/urchin_dca/final.def"
 gds = "build/urchin_dca/11_finish.gds"
 
 # MODES
@@ -33,3 +33,41 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous fabric reset, taken into clk by the reset synchronizer"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dca_event_counter"
+text = ["end else if (sum[32]) begin"]
+reason = "saturation needs 2^32 events, which no run of the bench can reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ring_node.request", "u_control.u_ring_node.ring_running"]
+reason = "the ring request and the registered ring reset enter clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config.acknowledge", "u_reset_sync.rst"]
+reason = "the acknowledge and the fabric reset enter rr_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring_node.request_addr", "u_control.u_ring_node.request_data", "u_control.u_ring_node.request_write"]
+reason = "loaded a cycle before the request rises and held until the reply has left, and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_config.reply_data", "u_control.u_config.reply_error"]
+reason = "held while the acknowledge is up, and read only after the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["sn0_addr[0]", "sn0_addr[1]", "sn0_addr[2]", "sn0_addr[3]", "sn0_addr[4]", "sn0_addr[5]", "sn1_addr[0]", "sn1_addr[1]", "sn1_addr[2]", "sn1_addr[3]", "sn1_addr[4]", "sn1_addr[5]"]
+reason = "the learner looks up the page, line address bits 45:6, so the line-in-page bits are not read"
+
+# POWER
+# Bump sites over the block, written by scripts/bump_sites.py from the final layout
+[power]
+sources.VDD = [["M9", 18.660, 14.620], ["M9", 66.660, 14.620], ["M9", 114.660, 14.620], ["M9", 168.660, 14.620], ["M9", 216.660, 14.620], ["M9", 264.660, 14.620], ["M9", 318.660, 14.620], ["M9", 366.660, 14.620], ["M9", 414.660, 14.620], ["M9", 468.660, 14.620], ["M9", 18.660, 64.620], ["M9", 66.660, 64.620], ["M9", 114.660, 64.620], ["M9", 168.660, 64.620], ["M9", 216.660, 64.620], ["M9", 264.660, 64.620], ["M9", 318.660, 64.620], ["M9", 366.660, 64.620], ["M9", 414.660, 64.620], ["M9", 468.660, 64.620], ["M9", 18.660, 114.620], ["M9", 66.660, 114.620], ["M9", 114.660, 114.620], ["M9", 168.660, 114.620], ["M9", 216.660, 114.620], ["M9", 264.660, 114.620], ["M9", 318.660, 114.620], ["M9", 366.660, 114.620], ["M9", 414.660, 114.620], ["M9", 468.660, 114.620]]
+sources.VSS = [["M9", 39.660, 39.620], ["M9", 93.660, 39.620], ["M9", 141.660, 39.620], ["M9", 189.660, 39.620], ["M9", 243.660, 39.620], ["M9", 291.660, 39.620], ["M9", 339.660, 39.620], ["M9", 393.660, 39.620], ["M9", 441.660, 39.620], ["M9", 39.660, 89.620], ["M9", 93.660, 89.620], ["M9", 141.660, 89.620], ["M9", 189.660, 89.620], ["M9", 243.660, 89.620], ["M9", 291.660, 89.620], ["M9", 339.660, 89.620], ["M9", 393.660, 89.620], ["M9", 441.660, 89.620]]
