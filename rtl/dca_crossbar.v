@@ -44,9 +44,9 @@ module dca_crossbar (
     reg  [3:0]  requested;
 
     // STOP REQUESTS
-    // A write requests its stop from the cycle after it loads, and afterwards while the tracker
-    // allowed it in the last cycle. Grants then come from registers alone, and the tracker's allow
-    // only gates the grant into a commit.
+    // A request is set at the edge at which a write loads and afterwards follows the tracker's
+    // allow of the last cycle. Grants then come from registers alone, and the allow only turns a
+    // grant into a commit.
     always @(posedge clk) begin
         if (rst) begin
             requested <= 4'd0;
