@@ -62,12 +62,16 @@ for {set index 0} {$index <= $ring_chain} {incr index} {
         error "scan chain $index does not reach its scan output"
     }
 
-    # The tail net feeds the scan output directly or through buffers and inverters; the load
-    # that leads there moves to the new last flop.
+    # The tail net feeds the scan output directly or through buffers and inverters. The pin
+    # that moves to the new last flop is the one nearest the tail whose path to the port
+    # feeds nothing else, because repair may have shared a buffer there with functional
+    # loads, and moving that buffer's input would rewire the logic.
     set port [$block findBTerm "scan_out\[$index\]"]
     set load $port
     set net [$port getNet]
     while {$net ne $tail} {
+        set fanout [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {$fanout > 1} break
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
