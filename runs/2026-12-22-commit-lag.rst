@@ -12,9 +12,12 @@ Synthesis of the current RTL gave 84,792 cells at 48 entries and 92,449 at 64,
 about 420 cells an entry. 52 entries would come nearest the planned 87,000
 cells, but at 52 the workload run fails one of the bench's ordering checks
 ("queue 416 changed target 123 to 023 with 4 writes unacknowledged"), whose
-cause is not yet found; the two targets share a slice, so it may be the bench's
-inference of an unobservable bit, or a real fault. We took 64, where every
-bench run passes, and list the 52-entry failure as open.
+cause was not known when we chose. We took 64, where every bench run passes.
+A later trace of the tracker at 52 entries showed that all ten commits of queue
+416 carried target 0x023 and none 0x123, so the failure is the bench's guess of
+the home bit, which the pins do not show (both targets give slice 0x23, no
+push). The bench still makes that guess; until it stops, 52 entries cannot be
+taken.
 
 Figures
 -------
