@@ -253,7 +253,7 @@ module urchin_dca_tb;
   bit [39:0] queue_page [int];
   int        next_ring_index;
 
-  // SMALL HELPERS
+  // SMALL UTILITIES
   function automatic void fail(string text);
     scoreboard.error(text);
   endfunction
