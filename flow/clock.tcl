@@ -27,7 +27,9 @@ if {[info exists ::clock_tree_options]} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 
-# Each SRAM clock pin joins the leaf net of the nearest ungated register.
+# Each SRAM clock pin joins the net one level above the nearest ungated register leaf, through
+# a buffer of its own beside the SRAM, so that it arrives with the registers; on a leaf itself
+# the wire and the buffer put it 140 ps behind them.
 proc gated {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -44,22 +46,36 @@ foreach inst [$block getInsts] {
     if {![string match $scan_pattern [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     if {[dict exists $leaves $net]} continue
-    if {[gated $net]} continue
-    dict set leaves $net [$inst getLocation]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {[string match ICG* [[$driver getMaster] getName]] || [gated $net]} continue
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    dict set leaves $net [list [$input getNet] {*}[$driver getLocation]]
 }
+set dbu [$block getDbUnitsPerMicron]
 foreach {inst root} $memory_clocks {
-    lassign [$inst getLocation] x y
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {[$box xMin] - round($macro_halo * $dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 1e18
     dict for {net place} $leaves {
-        lassign $place leaf_x leaf_y
+        lassign $place parent leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $parent
             set best_distance $distance
         }
     }
-    [$inst findITerm clk] connect $best
+    $pin connect $best
+    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name "memory_clock_[$inst getId]" -net_name "memory_clock_[$inst getId]"
 }
 report_clock_skew > $build/reports/8_clock.skew.txt
 source [file join [file dirname [info script]] scan_reorder.tcl]
