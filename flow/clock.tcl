@@ -12,20 +12,15 @@ estimate_parasitics -placement
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of the
 # registers. Their clock pins come off the clock now and join the register tree below.
 set block [ord::get_db_block]
-set memory_clocks {}
+set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $memory_master} continue
-    set pin [$inst findITerm clk]
-    lappend memory_clocks $inst [$pin getNet]
-    $pin disconnect
+    lappend memories $inst
+    [$inst findITerm clk] disconnect
 }
 
-set tree_options {}
-if {[info exists ::clock_tree_options]} {
-    set tree_options $::clock_tree_options
-}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Each SRAM clock pin joins the net one level above the nearest ungated register leaf, through
 # a buffer of its own beside the SRAM, so that it arrives with the registers; on a leaf itself
@@ -57,7 +52,7 @@ foreach inst [$block getInsts] {
     dict set leaves $net [list [$input getNet] {*}[$driver getLocation]]
 }
 set dbu [$block getDbUnitsPerMicron]
-foreach {inst root} $memory_clocks {
+foreach inst $memories {
     set pin [$inst findITerm clk]
     set box [$pin getBBox]
     set x [expr {[$box xMin] - round($macro_halo * $dbu)}]
