@@ -1,3 +1,7 @@
 # Setup repair goes by the worst end and gives up on the rest while a few paths are far out of
 # reach (RSZ-9960); this has it close every end that is within reach.
 set_opt_config -close_reachable 1
+
+# CI runs the whole flow within three hours, so while the route does not close, detailed
+# routing stops after an hour and leaves its markers for the route check.
+set ::detail_route_options {-droute_time_limit 3600}
