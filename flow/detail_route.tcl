@@ -5,7 +5,11 @@ load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/10_detail_route.drc.rpt -verbose 1
+set route_options {}
+if {[info exists ::detail_route_options]} {
+    set route_options $::detail_route_options
+}
+detailed_route -output_drc $build/reports/10_detail_route.drc.rpt -verbose 1 {*}$route_options
 
 # ANTENNAS
 # ASAP7 has no antenna rules, so this finds nothing unless the kit gains some.
