@@ -15,7 +15,7 @@ set end [string first "END SPECIALNETS" $text]
 if {$start >= 0 && $end > $start} {
     set text [string replace $text $start [expr {$end + [string length "END SPECIALNETS"]}] "\n"]
 }
-set copy [file rootname $::env(PICTURE_PNG)].def
+set copy [file rootname $::env(PICTURE_PNG)]_picture.def
 set target [open $copy w]
 puts -nonewline $target $text
 close $target
