@@ -51,7 +51,6 @@ set clock_layers M4-M7
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set memory_clock_buffer BUFx4_ASAP7_75t_R
-set tap_spacing 60.0
 set hold_margin 2                 ;# ps kept at the fast corner beyond the SDC's uncertainty
 
 # ROUTING
