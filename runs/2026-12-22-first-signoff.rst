@@ -4,7 +4,10 @@ First sign-off run
 ``signoff run`` on the routed layout of run commit-lag (RTL 175c760), with every
 group but the DRC and LVS decks, coverage and mutants (which ran separately on
 the same RTL). The layout was known to be far from closed; the run was made to
-list every remaining fault.
+list every remaining fault. We stopped it at 67 minutes, our time limit for
+the run, before the routing, clocks, sdc, constrained, exceptions and goals
+checks had reported; those are not judged here (the early run on the placed
+layout passed sdc, constrained and exceptions).
 
 Verdict lines
 -------------
