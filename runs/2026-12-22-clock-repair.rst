@@ -56,7 +56,10 @@ global route         540.1     582.0     888.9     1,082.8
 ===================  ========  ========  ========  ========
 
 Hold then fails by up to 320 ps, on a scan link between two payload
-registers. The hold buffers that the earlier routed run (commit-lag) needed
+registers. The flow's own global-route stage on the same tree (overflow of
+35,067 tracks at the first route) added 21,741 hold buffers in its repair and
+ended at -858.5 ps setup, -2,842,449 ps TNS and -543.0 ps hold on the
+global-route estimates. The hold buffers that the earlier routed run (commit-lag) needed
 after global routing come mostly from these detoured clock nets. Before
 routing, the tree puts 98% of the registers within 31 ps of each other, though
 a few gated ones, as above, come 70 ps early. The tree cannot be judged apart
