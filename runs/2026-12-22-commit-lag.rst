@@ -76,3 +76,19 @@ chain we read from the logs:
 The next run must first bring the gated and ungated sinks under each tap
 together (the plan's clock structure), and judge the result at global routing
 before detailed routing starts.
+
+A second reading
+----------------
+
+A later run of the current flow on RTL c1f6c79 (runs/, clock repair) reached
+-2.3 ps at placement and -43.4 ps after the tree, with 98% of registers
+arriving within 31 ps of each other before routing, yet global routing still
+overflowed by 35,067 tracks and fell to -858.5 ps. On routing estimates the
+clock arrivals spread to 540 to 1,083 ps against 444 to 508 ps on placement
+estimates, so congestion detours of the clock nets, not only the gated and
+ungated balance, drive the hold buffers. The crossbar cuts carry 4,400 to 5,000
+nets (M4 at about 90%), nearly twice the plan's 2,560 at the centre, because
+launch words cross the strip from ports spread along it. Holding the stop
+selects at the centre or each port's payload in its own column made overflow
+worse. We take this as a floorplan and architecture question for the next
+round, not a flow setting.
