@@ -24,25 +24,19 @@ $(MODEL_BUILD)/tracker_pipeline_port%.m: model/tracker_pipeline.m
 	mkdir -p $(MODEL_BUILD)
 	sed -E 's/^(  WATCH: )[0-9]+;/\1$*;/' $< > $@
 
-$(MODEL_BUILD)/hazard_reserve.m: model/tracker_pipeline.m
-	mkdir -p $(MODEL_BUILD)
-	sed -E 's/^(  RESERVE: )true;/\1false;/' $< > $@
+# Each hazard run switches one rule of the pipeline model off; the owner and precedence
+# hazards show only in port 1's waits.
+HAZARD_RULE_reserve    := RESERVE
+HAZARD_RULE_owner      := OWNER_RULE
+HAZARD_RULE_one_take   := ONE_TAKE
+HAZARD_RULE_lag        := LAG_GUARD
+HAZARD_RULE_precedence := PRECEDENCE
+HAZARD_WATCH_owner      := ; s/^(  WATCH: )[0-9]+;/\11;/
+HAZARD_WATCH_precedence := ; s/^(  WATCH: )[0-9]+;/\11;/
 
-$(MODEL_BUILD)/hazard_owner.m: model/tracker_pipeline.m
+$(MODEL_BUILD)/hazard_%.m: model/tracker_pipeline.m
 	mkdir -p $(MODEL_BUILD)
-	sed -E 's/^(  OWNER_RULE: )true;/\1false;/; s/^(  WATCH: )[0-9]+;/\11;/' $< > $@
-
-$(MODEL_BUILD)/hazard_one_take.m: model/tracker_pipeline.m
-	mkdir -p $(MODEL_BUILD)
-	sed -E 's/^(  ONE_TAKE: )true;/\1false;/' $< > $@
-
-$(MODEL_BUILD)/hazard_lag.m: model/tracker_pipeline.m
-	mkdir -p $(MODEL_BUILD)
-	sed -E 's/^(  LAG_GUARD: )true;/\1false;/' $< > $@
-
-$(MODEL_BUILD)/hazard_precedence.m: model/tracker_pipeline.m
-	mkdir -p $(MODEL_BUILD)
-	sed -E 's/^(  PRECEDENCE: )true;/\1false;/; s/^(  WATCH: )[0-9]+;/\11;/' $< > $@
+	sed -E 's/^(  $(HAZARD_RULE_$*): )true;/\1false;/$(HAZARD_WATCH_$*)' $< > $@
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.m
 	rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$*.c $<
