@@ -25,5 +25,6 @@ tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) --version
 	@$(EQUIV_TOOL) --version
+	@$(SIM_TOOL) --version
 
 .PHONY: tool-versions
