@@ -60,5 +60,39 @@ Test
 
 Scan has 17 chains: 16 on ``clk`` and chain 16 on ``rr_clk``. The scan
 flip-flops have only an inverted output, so each chain inverts at every flop.
-``test_mode`` bypasses the synchronizers. The scan shift simulation that would
-prove each chain end to end is not written yet.
+``test_mode`` bypasses the synchronizers.
+
+``make scan-sim`` shifts a random stream through every chain of a stitched
+netlist, with ``test_mode`` and ``scan_en`` held high and both clocks at
+100 MHz, for the longest chain plus 200 cycles. Each scan output must carry the
+stream delayed by exactly the chain's length, in the polarity of the chain's
+path, and no unknown bit once the chain has been flushed. The lengths come from
+the clock domains of the scan flip-flops and the stitch rule: the ``clk`` flops
+are cut into 16 bands of equal count with the last band taking the rest, and
+every ``rr_clk`` flop is in chain 16. The placed netlist of commit 1eafda4 gives
+these chains, all of which shift as expected:
+
+==========  =======  ===========
+chain       length   polarity
+==========  =======  ===========
+0 to 14     1,966    as shifted
+15          1,954    as shifted
+16          265      inverted
+==========  =======  ===========
+
+``make four-state-sim`` holds ``rst_n`` and ``rr_rst_n`` low for 32 ``clk``
+cycles with both clocks running and the other inputs at zero, releases them
+and runs 600 ``clk`` cycles, which takes the init sweep to its end. At every
+rising edge of either clock after its reset is released, ``rpP_ready``,
+``msM_valid`` and ``rr_out_valid`` must be 0 or 1. ``scan_out`` is left out,
+because in functional mode the netlist drives it from the last flop of each
+chain, which holds data and has no reset. ``msM_push``, ``msM_tag``,
+``rr_out_op`` and ``rr_out_hop`` are checked only while their valid is high,
+because they are undefined otherwise. Note that ``rr_out_op`` carries an
+unknown error bit until the first response, in the RTL as well. With idle
+inputs no valid rises, so those fields go unchecked in this run. Every
+``rpP_ready`` must also be high at the end of the run. The check runs on the RTL
+and on the netlist, and both pass.
+
+Both checks run the netlist at zero delay from unknown register contents, with
+the kit's cell models (LVT and SLVT cells take the RVT models).
