@@ -9,3 +9,5 @@ commit-lag,175c760,64,detailed route,-1130.3,-5604233.7,-34.2,,1104501,92449,307
 clock-repair,c1f6c79,64,placement,-2.3,-5.4,1.4,,,93041,30852,56.0
 clock-repair,c1f6c79,64,clock tree,-43.4,-6071.2,2.0,,,93041,30852,56.0
 clock-repair,c1f6c79,64,global route,-858.5,-2842449.3,-543.0,35067,,93041,30852,56.0
+placement-columns,1eafda4,64,placement,-2.3,-5.4,1.4,,,93041,30852,56.0
+placement-columns (column trial),1eafda4,64,placement,-430.2,-250982.9,1.2,,,93041,30852,56.0
