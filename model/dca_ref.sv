@@ -430,10 +430,11 @@ package dca_ref_pkg;
     longint       credits_counted [STOPS];
     longint       credit_edges [STOPS][$];
 
-    // tracker entries as seen from the pins
+    // Tracker entries as seen from the pins. The home bit of a target never
+    // leaves the block, so an entry is followed by its push bit and slice.
     bit           tag_used [TRACKER_ENTRIES];
     bit [10:0]    tag_qh [TRACKER_ENTRIES];
-    bit [8:0]     tag_target [TRACKER_ENTRIES];
+    bit [7:0]     tag_place [TRACKER_ENTRIES];
     longint       tag_injected [TRACKER_ENTRIES];
     longint       tag_acked [TRACKER_ENTRIES];
     longint       tag_last_edge [TRACKER_ENTRIES];
@@ -483,7 +484,7 @@ package dca_ref_pkg;
       for (int t = 0; t < TRACKER_ENTRIES; t++) begin
         tag_used[t] = 0;
         tag_qh[t] = '0;
-        tag_target[t] = '0;
+        tag_place[t] = '0;
         tag_injected[t] = 0;
         tag_acked[t] = 0;
         tag_last_edge[t] = -1;
@@ -570,7 +571,7 @@ package dca_ref_pkg;
       queue_outstanding[tag_qh[tag]]--;
     endfunction
 
-    // Returns the port, or -1 when nothing match_count
+    // Returns the port, or -1 when no port's oldest write matches
     function int inject(int stop, longint tick, bit [45:0] addr, bit [511:0] data,
                         bit [63:0] be, bit [6:0] slice, bit push, bit [6:0] tag,
                         output dca_write found);
@@ -578,8 +579,7 @@ package dca_ref_pkg;
       bit [8:0] targets [$];
       int versions [$];
       int choice;
-      int match_count;
-      bit [8:0] target;
+      bit [7:0] place;
       longint latency;
       int qh;
 
@@ -629,16 +629,9 @@ package dca_ref_pkg;
       // target
       affinity.allowed_targets(port, found.qh, found.accept_edge, targets, versions);
       choice = -1;
-      match_count = 0;
       foreach (targets[i]) begin
-        if (targets[i][7] == push && targets[i][6:0] == slice) begin
-          match_count++;
-          if (choice < 0) begin
-            choice = i;
-          end else if (tag_used[tag] && tag_qh[tag] == found.qh && tag_target[tag] == targets[i]
-                       && targets[choice] != tag_target[tag]) begin
-            choice = i;
-          end
+        if (choice < 0 && targets[i][7] == push && targets[i][6:0] == slice) begin
+          choice = i;
         end
       end
       if (choice < 0) begin
@@ -649,15 +642,12 @@ package dca_ref_pkg;
         end
         error($sformatf("port %0d queue %0d write %0d went to slice %0d push %0d, allowed push/slice:%s",
                         port, found.qh, found.serial, slice, push, allowed));
-        target = {1'b0, push, slice};
       end else begin
-        target = targets[choice];
-        // A home target and an enabled one on the same slice look alike at the pins, so
-        // such a write does not show which version the port had read.
-        if (match_count == 1) begin
-          affinity.seen(port, found.qh, versions[choice]);
-        end
+        // A home target and an enabled one on the same slice look alike at the
+        // pins. The port has read at least the oldest version that matches.
+        affinity.seen(port, found.qh, versions[choice]);
       end
+      place = {push, slice};
       if (slice[6:5] != 2'(stop)) begin
         error($sformatf("slice %0d injected at stop %0d", slice, stop));
       end
@@ -685,19 +675,19 @@ package dca_ref_pkg;
         if (tag_qh[tag] != found.qh) begin
           error($sformatf("entry %0d holds writes of queue %0d in flight and took queue %0d",
                           tag, tag_qh[tag], found.qh));
-        end else if (tag_target[tag] != target) begin
-          error($sformatf("queue %0d changed target %h to %h with %0d writes unacknowledged",
-                          found.qh, tag_target[tag], target, tag_injected[tag] - tag_acked[tag]));
+        end else if (tag_place[tag] != place) begin
+          error($sformatf("queue %0d moved from push/slice %h to %h with %0d writes unacknowledged",
+                          found.qh, tag_place[tag], place, tag_injected[tag] - tag_acked[tag]));
         end
       end
       if (queue_tag[qh] >= 0 && queue_tag[qh] != tag && queue_outstanding[qh] > 0) begin
         error($sformatf("queue %0d moved from entry %0d to %0d with %0d writes unacknowledged",
                         qh, queue_tag[qh], tag, queue_outstanding[qh]));
       end
-      if (tag_used[tag] && (tag_qh[tag] != found.qh || tag_target[tag] != target)) begin
+      if (tag_used[tag] && (tag_qh[tag] != found.qh || tag_place[tag] != place)) begin
         if (decision_count(tag, tick) != 0) begin
-          error($sformatf("entry %0d changed (queue %0d->%0d, target %h->%h) at a count of %0d",
-                          tag, tag_qh[tag], found.qh, tag_target[tag], target,
+          error($sformatf("entry %0d changed (queue %0d->%0d, push/slice %h->%h) at a count of %0d",
+                          tag, tag_qh[tag], found.qh, tag_place[tag], place,
                           decision_count(tag, tick)));
         end
       end
@@ -707,7 +697,7 @@ package dca_ref_pkg;
                           decision_count(queue_tag[qh], tick)));
         end
       end
-      if (tag_used[tag] && tag_qh[tag] == found.qh && tag_target[tag] == target &&
+      if (tag_used[tag] && tag_qh[tag] == found.qh && tag_place[tag] == place &&
           registered_count(tag, tick) >= NEAR_MAX) begin
         error($sformatf("entry %0d committed at a registered count of %0d", tag,
                         registered_count(tag, tick)));
@@ -719,7 +709,7 @@ package dca_ref_pkg;
       end
       tag_used[tag] = 1;
       tag_qh[tag] = found.qh;
-      tag_target[tag] = target;
+      tag_place[tag] = place;
       tag_injected[tag]++;
       tag_previous_edges[tag].push_back(tick);
       while (tag_previous_edges[tag].size() > 0 && tag_previous_edges[tag][0] < tick - 8) begin
