@@ -47,10 +47,20 @@ hold at FF                   1.4 ps        1.2 ps
 ===========================  ============  =============
 
 Timing fell by far, so the trial was not taken into the flow; the script is
-kept apart from the main line. The cuts, the failing paths and the congestion
-of the trial were not read, so we don't yet know whether the loss comes from
-the columns' widths, the centre column's density (39,136 cells in 96 um) or
-gates given to the wrong unit.
+kept apart from the main line. Two kinds of path fail in the trial's placement
+report. Ring-table reads at the east end reach the learner's hit registers,
+which the trial held in the centre column with the rest of the control::
+
+    u_control.u_learner.bank[7].u_ram.u_ram  ->  u_control.u_learner.hit_valid[0]   -425.18
+
+The other is the tracker's 28-level reservation logic, which repair left with
+weak cells (xp2 and xp25) in the crowded centre column (39,136 cells in 96 um)::
+
+    u_tracker.held_rules[69]  ->  u_tracker.reservation_index[2]   -430.22
+
+The next trial should give the learner's registers the column of their ring-table
+bank, and widen the centre column or let its logic spread. The trial's cuts and
+congestion were not read.
 
 Not done
 --------
