@@ -12,7 +12,11 @@ set macro_grid_x 0.432            ;# sites, M3 and M5 tracks all repeat at this 
 set macro_grid_y 2.16             ;# rows and M4 tracks, so the SRAM pins sit on tracks
 set pin_channel 10.0              ;# routing room on the pin side of each SRAM
 set macro_halo 1.08               ;# rows kept clear of the other SRAM edges
-set row_min_width 7.2             ;# shorter row pieces could miss a mesh strap of one supply
+# Rows are kept only where they are at least this wide. Shorter pieces could miss a mesh strap
+# of one supply, and the pieces between SRAMs (their pin channels and the gaps between
+# clusters, all under 20 um) are routing room: cells there reach the rest only over the SRAMs,
+# where M6 is the one horizontal layer, and the first global route overflowed there.
+set row_min_width 30.0
 set centre_span 24.0              ;# north-edge centre for snoop pins, clk and rst_n
 set ring_bank_pattern {learner}   ;# SRAMs whose name matches belong to the ring table
 set edge_layers_vertical {M5 M7}
