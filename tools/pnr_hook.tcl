@@ -5,3 +5,9 @@ set_opt_config -close_reachable 1
 # CI runs the whole flow within three hours, so while the route does not close, detailed
 # routing stops after an hour and leaves its markers for the route check.
 set ::detail_route_options {-droute_time_limit 3600}
+
+# Each payload entry's clock gate feeds a word that the placer spreads over the whole buffer, so
+# its branch spans about 100 um; on global routes those branches arrived 100 ps late and hold
+# failed on 12,000 scan and data inputs. Copies of a gate near each group of its flops keep
+# the gated branches short.
+set ::clock_tree_options {-clone_clock_gates}
