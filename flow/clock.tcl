@@ -19,8 +19,12 @@ foreach inst [$block getInsts] {
     [$inst findITerm clk] disconnect
 }
 
+set tree_options {}
+if {[info exists ::clock_tree_options]} {
+    set tree_options $::clock_tree_options
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 
 # Each SRAM clock pin joins the net one level above the nearest ungated register leaf, through
 # a buffer of its own beside the SRAM, so that it arrives with the registers; on a leaf itself
