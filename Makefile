@@ -24,14 +24,20 @@ all: test
 signoff-fast:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
 
+# The whole sign-off, then the project's own checks on the final layout; each runs even when an
+# earlier one fails, and the target fails if any did.
 signoff:
-	signoff run signoff/$(TOP).toml
+	@status=0; signoff run signoff/$(TOP).toml --record || status=1; \
+	$(MAKE) --no-print-directory scan-sim four-state-sim SIM_DB=$(BUILD_DIR)/11_finish.odb || status=1; \
+	$(MAKE) --no-print-directory port-skew figures || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-case
+ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-case \
+  scan-sim scan-sim-case four-state-sim four-state-sim-case
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
