@@ -12,10 +12,30 @@ estimate_parasitics -placement
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of the
 # registers. Their clock pins come off the clock now and join the register tree below.
 set block [ord::get_db_block]
+# The clock port behind a clock net, through buffers, inverters and gates
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 set memories {}
+set memory_clock {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $memory_master} continue
     lappend memories $inst
+    dict set memory_clock $inst [clock_root [[$inst findITerm clk] getNet]]
     [$inst findITerm clk] disconnect
 }
 
@@ -53,7 +73,7 @@ foreach inst [$block getInsts] {
     if {[string match ICG* [[$driver getMaster] getName]] || [gated $net]} continue
     set input [$driver findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-    dict set leaves $net [list [$input getNet] {*}[$driver getLocation]]
+    dict set leaves $net [list [$input getNet] [clock_root [$input getNet]] {*}[$driver getLocation]]
 }
 set dbu [$block getDbUnitsPerMicron]
 foreach inst $memories {
@@ -64,12 +84,17 @@ foreach inst $memories {
     set best ""
     set best_distance 1e18
     dict for {net place} $leaves {
-        lassign $place parent leaf_x leaf_y
+        lassign $place parent root leaf_x leaf_y
+        # Only a leaf of the SRAM's own clock; the ring's tree also ends near the west SRAMs.
+        if {$root ne [dict get $memory_clock $inst]} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
             set best $parent
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        error "no leaf of [dict get $memory_clock $inst] for [$inst getName]"
     }
     $pin connect $best
     insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins "[$inst getName]/clk"] \
