@@ -21,7 +21,7 @@ Sizes
 =====================  =======  ==============================================
 name                   value    meaning
 =====================  =======  ==============================================
-``TRACKER_ENTRIES``    64       tracker entries, the sizing parameter (16 to 128)
+``TRACKER_ENTRIES``    52       tracker entries, the sizing parameter (16 to 128)
 ports                  4        root ports and mesh stops
 payload buffer         8        entries per root port
 credits                16       initial credits of each mesh stop

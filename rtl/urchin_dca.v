@@ -1,6 +1,6 @@
 // Urchin-DCA top: four root ports, the tracker, the crossbar and the control block.
 module urchin_dca #(
-    parameter TRACKER_ENTRIES = 64
+    parameter TRACKER_ENTRIES = 52
 ) (
     input  wire          clk,
     input  wire          rst_n,
