@@ -372,3 +372,82 @@ their load enables through an integrated clock gate whose test enable is
 ``scan_en``. Scan flip-flops are swapped in after the floorplan and stitched by
 location into 16 chains in the ``clk`` domain and one (chain 16) in the
 ``rr_clk`` domain, with shift at 100 MHz.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline comes from the synthesized netlist: its cell area and the SRAMs'
+at 56% utilization, in a 4:1 strip, rounded to whole rows (0.27 um) and sites
+(0.054 um). At 52 tracker entries synthesis gives 87,539 cells:
+
+=============================  ==================================================
+figure                         value
+=============================  ==================================================
+standard cells                 13,740.6 um2
+SRAMs                          24 x 16.72 x 42.0 um = 16,853.8 um2
+core at 56%                    54,633 um2: 467.316 x 116.910 um, 433 rows
+die                            core and a 2.16 um margin on each side
+=============================  ==================================================
+
+SRAM rows
+~~~~~~~~~
+
+All SRAMs stand upright (R0), their pins on the west edge. Each has a 10 um
+pin channel on its west side and a 1.08 um halo on the others.
+
+* South row, from y = 2.16 um: each root port's four affinity banks in a
+  cluster of 4 x (10 + 16.72) = 106.9 um, centred in the port's quarter
+  (116.8 um), so the clusters are 9.9 um apart.
+* North row, against the north edge: the eight ring-table banks in two
+  clusters of four, above port 0's and port 3's clusters.
+* The band between the rows is 29.3 um high. North of it the core is free
+  between the two ring-table clusters, about 250 um wide.
+
+No rows are kept in row pieces under 30 um, which are the pin channels and
+the gaps between clusters: cells there reach the rest of the block only over
+the SRAMs, where M6 is the only horizontal layer (runs, cells out of the SRAM
+rows). The cells therefore fill 76% of the rows that remain.
+
+Pins
+~~~~
+
+Each root port's 635 pins are spread in name order over its quarter of the
+south edge, 0.18 um apart and alternating between M5 and M7, which cross the
+SRAMs. Each stop's 647 pins lie over its quarter of the north edge in the same
+way; stops 1 and 2 leave 24 um at the centre, where the snoop feeds, ``clk``
+and ``rst_n`` sit. The ring, ``rr_clk``, ``rr_rst_n`` and the scan inputs lie
+on the west edge within the band, and the ring and scan outputs on the east
+edge. Each stop's output registers are held in a box 12 um deep under its own
+pins, or under the ring-table row where that row covers the edge.
+
+Horizontal tracks at a cut
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The payloads cross the strip on M2, M4 and M6. The SRAMs block M1 to M4, so
+the tracks that a vertical cut offers depend on where it falls:
+
+==========================================  =====  =====  =====  =====
+cut                                         M2     M4     M6     all
+==========================================  =====  =====  =====  =====
+through both SRAM rows (quarters 0 and 3)   813    610    1,826  3,249
+through the south row only (quarters 1, 2)  2,050  1,538  1,826  5,414
+==========================================  =====  =====  =====  =====
+
+M2 also carries the cells' own short connections. The plan's estimate was one
+payload bus per port and per stop at an off-centre cut (about 1,280 wires) and
+four at the centre (about 2,560). The placed design at 64 entries crossed the
+cuts with 2,674 to 4,023 nets (runs, cells out of the SRAM rows), and its detailed routing
+does not converge: the overflow is on the horizontal layers of the centre half
+of the strip. This is open.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+The period is 740 ps less 22 ps of setup uncertainty and a 5% derate. Port
+budgets count from the registers' mean clock arrival and are listed in the
+integration notes (port budgets). The SRAM's 218 ps clock to output becomes
+240 ps with the 10% derate on its typical-only view, so every read is
+registered next to its bank.
