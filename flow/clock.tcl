@@ -34,6 +34,7 @@ set memories {}
 set memory_clock {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $memory_master} continue
+    if {$memory_clock_join eq "tree"} continue
     lappend memories $inst
     dict set memory_clock $inst [clock_root [[$inst findITerm clk] getNet]]
     [$inst findITerm clk] disconnect

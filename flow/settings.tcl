@@ -55,6 +55,11 @@ set clock_layers M4-M7
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set memory_clock_buffer BUFx4_ASAP7_75t_R
+# The SRAMs are sinks of the register tree ("tree"), or join it one level above the nearest
+# register leaf of their clock through a buffer of their own ("leaf_parent"). With the rows
+# gone from the pin channels that buffer lands up to 190 um from the net it joins, and the
+# ring-table reads missed by 142 ps; as sinks, the tree's setup slack at SS is -10.5 ps.
+set memory_clock_join tree
 set hold_margin 2                 ;# ps kept at the fast corner beyond the SDC's uncertainty
 
 # ROUTING
