@@ -37,7 +37,7 @@ clean:
 
 # CONTINUOUS INTEGRATION
 ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-case \
-  scan-sim scan-sim-case four-state-sim four-state-sim-case
+  scan-sim scan-sim-case four-state-sim four-state-sim-case port-skew port-skew-case
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci

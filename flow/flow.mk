@@ -143,6 +143,19 @@ port-skew: $(BUILD_DIR)/8_clock.odb
 	@CHECK_STAGE=8_clock $(PNR_SCRIPT) scripts/port_skew.tcl > $(BUILD_DIR)/reports/port_skew.txt 2>&1; \
 	  status=$$?; grep -v '^read \|INFO\|STA-11\|ODB-0' $(BUILD_DIR)/reports/port_skew.txt; exit $$status
 
+# The check must fail on a tree in which one port register's clock is delayed
+port-skew-case: $(BUILD_DIR)/8_clock.odb
+	@mkdir -p $(BUILD_DIR)/cases
+	@$(PNR_SCRIPT) tests/cases/port_skew_bad.tcl > $(BUILD_DIR)/cases/port_skew_bad.log 2>&1 || \
+	  { tail -5 $(BUILD_DIR)/cases/port_skew_bad.log; exit 1; }
+	@if CHECK_STAGE=cases/port_skew_bad $(PNR_SCRIPT) scripts/port_skew.tcl > $(BUILD_DIR)/cases/port_skew.log 2>&1; then \
+	  echo "port skew check passed a delayed port register"; exit 1; fi
+	@grep -q "port-register spread .* is over" $(BUILD_DIR)/cases/port_skew.log
+	@grep "spread" $(BUILD_DIR)/cases/port_skew.log
+	@echo "port skew case: 1 passed, 0 failed"
+
+.PHONY: port-skew-case
+
 # EARLY SIGN-OFF
 PLACED_DEF := $(BUILD_DIR)/placed.def
 EARLY_OUT := $(BUILD_DIR)/signoff_early

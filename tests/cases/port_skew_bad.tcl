@@ -1,0 +1,21 @@
+# A copy of the clock-tree database in which one root-port register (behind rp1_data[0]) takes its clock through
+# four extra delay cells, some 60 ps late at the slow corner. The port-skew check must fail on it.
+source [file join [file dirname [info script]] .. .. flow common.tcl]
+load_stage 8_clock
+set block [ord::get_db_block]
+# The register that takes rp1_data[0] through the input buffer
+set victim NULL
+foreach iterm [[[$block findBTerm {rp1_data[0]}] getNet] getITerms] {
+    set buffer [$iterm getInst]
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D"} { set victim [$load getInst] }
+    }
+}
+if {$victim eq "NULL"} { error "no register behind rp1_data\[0\]" }
+set pin "[$victim getName]/CLK"
+for {set stage 0} {$stage < 4} {incr stage} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [get_pins $pin] \
+        -buffer_name "skew_case_$stage" -net_name "skew_case_$stage"
+}
+puts "delayed the clock of [$victim getName]"
+write_db $::build/cases/port_skew_bad.odb
