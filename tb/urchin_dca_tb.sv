@@ -188,6 +188,7 @@ module urchin_dca_tb;
 
   int      fabric_state;
   bit      reset_request;
+  int      reset_low_min;    // fewest cycles rst_n is held low
   longint  fall_edge;
   longint  rise_edge;
   longint  live_edge;
@@ -456,8 +457,12 @@ module urchin_dca_tb;
   endtask
 
   task automatic drive_reset(longint tick);
+    // a pulse shorter than three cycles has ended by now
     if (fabric_state == S_RESET && tick == fall_edge + 3) begin
       scoreboard.fabric_reset(tick);
+      if (rst_n === 1'b1) begin
+        fabric_state = S_SWEEP;
+      end
     end
     if (reset_request && rst_n === 1'b1) begin
       rst_n = 1'b0;
@@ -466,12 +471,14 @@ module urchin_dca_tb;
       scoreboard.learner_live = 0;
       clear_stop_models();
     end else if (!reset_request && rst_n === 1'b0) begin
-      if (tick < fall_edge + 4) begin
+      if (tick < fall_edge + reset_low_min) begin
         return;
       end
       rst_n = 1'b1;
       rise_edge = tick;
-      fabric_state = S_SWEEP;
+      if (tick >= fall_edge + 3) begin
+        fabric_state = S_SWEEP;
+      end
     end
   endtask
 
@@ -1117,6 +1124,7 @@ module urchin_dca_tb;
     rst_n = 1'b0;
     rr_rst_n = 1'b0;
     reset_request = 1;
+    reset_low_min = 4;
     ring_reset_request = 1;
     fabric_state = S_RESET;
     fall_edge = 0;

@@ -748,6 +748,7 @@
     longint    reset_start;
     int        errors_seen;
     bit [63:0] used_tag;
+    queue_list half_trained;
 
     // configuration that the reset must undo
     set_slice(3, 99, 1);
@@ -897,6 +898,24 @@
     wait_ring_cycles(4);
     ring_through_percent = 40;
     ring_check(ADDR_STATUS);
+
+    // A reset of two cycles, while the learner holds a word with a
+    // candidate, leaves no retrain behind it
+    set_learn_ctrl(1, 3);
+    half_trained = fresh_queues(1, used);
+    bind_queue(half_trained[0]);
+    train(half_trained[0], 7'd21);
+    train(half_trained[0], 7'd22);
+    reset_low_min = 2;
+    fabric_reset(2);
+    reset_low_min = 4;
+    wait_cycles(40);
+    for (int a = 0; a < COUNTERS; a++) begin
+      ring_check(ADDR_SNOOP_DROPS + 16'(a));
+    end
+    ring_check(ADDR_LEARN_CTRL);
+    send(2, half_trained[0], 2);
+    wait_idle();
   endtask
 
   // RING RESET
