@@ -27,6 +27,15 @@
     return list;
   endfunction
 
+  // The learner waits at most once a cycle, so LEARN_WAITS never passes the
+  // cycles since the fabric reset
+  function automatic void waits_bound(bit [63:0] value);
+    if (value > 64'(cycle - rise_edge)) begin
+      fail($sformatf("LEARN_WAITS read %0d, %0d cycles after the fabric reset", value,
+                     cycle - rise_edge));
+    end
+  endfunction
+
   // One write or a few, drained before the learner works again
   task automatic probe(int port, bit [10:0] qh, int count = 1);
     send(port, qh, count);
@@ -395,6 +404,7 @@
       if (value == 0) begin
         fail("the learner never waited for a busy bank");
       end
+      waits_bound(value);
       stop_streams();
       wait_idle();
       scoreboard.affinity.settle_cycles = 400;
@@ -1333,6 +1343,7 @@
     if (value == 0) begin
       fail("LEARN_WAITS stayed zero while a port held the learner's bank");
     end
+    waits_bound(value);
     if (drops < hits.size() - 6 || drops > hits.size() - 4) begin
       fail($sformatf("%0d of %0d hits dropped behind a four-entry hit queue", drops, hits.size()));
     end
