@@ -1024,6 +1024,67 @@
     ring_check(ADDR_RING_HITS);
   endtask
 
+  // COUNTER HIGH BITS
+  // Feed 0 reads a trained queue's page every cycle with its current core,
+  // while feed 1 reads the same ring bank and every ack port carries a stray
+  // ack, until the counters pass bit 14. The hits change no entry, so the
+  // ones dropped from the hit queue leave the model right.
+  localparam int HIGH_EVENTS = 16500;
+
+  task automatic counters_high();
+    bit [10:0] qh;
+    bit [63:0] value;
+    int        bank;
+    longint    hits;
+    longint    start;
+
+    set_learn_ctrl(1, 3);
+    qh = home_queue(2);
+    bind_queue(qh);
+    train(qh, 7'd30);
+    bank = int'(rhash(queue_page[qh]) % 8);
+    for (int a = 0; a < COUNTERS; a++) begin
+      ring_write(ADDR_SNOOP_DROPS + 16'(a), '0);
+    end
+    scoreboard.registers.counter_exact[CNT_HIT_DROPS] = 0;
+    start = cycle;
+    for (int i = 0; i < HIGH_EVENTS; i++) begin
+      snoop(0, snoop_addr_for(qh), 7'd30);
+      snoop(1, miss_addr(bank), 7'(i));
+    end
+    for (int i = 0; i < HIGH_EVENTS / STOPS + 1; i++) begin
+      for (int m = 0; m < STOPS; m++) begin
+        stray_tag_list.push_back(TRACKER_ENTRIES + rng.below(128 - TRACKER_ENTRIES));
+      end
+      wait_cycles(1);
+    end
+    wait_snoops();
+    wait_cycles(20);
+
+    hits = scoreboard.registers.counter[CNT_RING_HITS];
+    if (hits < HIGH_EVENTS || scoreboard.registers.counter[CNT_SNOOP_DROPS] < HIGH_EVENTS ||
+        scoreboard.registers.counter[CNT_STRAY_ACKS] < HIGH_EVENTS) begin
+      fail($sformatf("counter stimulus gave %0d hits, %0d snoop drops and %0d stray acks, built for %0d each",
+                     hits, scoreboard.registers.counter[CNT_SNOOP_DROPS],
+                     scoreboard.registers.counter[CNT_STRAY_ACKS], HIGH_EVENTS));
+    end
+    ring_check(ADDR_SNOOP_DROPS);
+    ring_check(ADDR_RING_HITS);
+    ring_check(ADDR_STRAY_ACKS);
+    ring_check(ADDR_RETRAINS);
+    ring_read(ADDR_HIT_DROPS, value);
+    if (value < 64'(hits / 2) || value > 64'(hits)) begin
+      fail($sformatf("HIT_DROPS read %0d for %0d hits at one a cycle", value, hits));
+    end
+    ring_read(ADDR_LEARN_WAITS, value);
+    if (value > 64'(cycle - start)) begin
+      fail($sformatf("LEARN_WAITS read %0d, %0d cycles after its clear", value, cycle - start));
+    end
+    for (int a = 0; a < COUNTERS; a++) begin
+      ring_write(ADDR_SNOOP_DROPS + 16'(a), '0);
+    end
+  endtask
+
   // REGISTER MAP
   task automatic test_regmap();
     bit [63:0] value;
@@ -1195,6 +1256,8 @@
     ring_through_percent = 30;
     $display("regmap: %0d packets forwarded, %0d responses, %0d errors", ring_forwarded,
              ring_responses, ring_errors);
+
+    counters_high();
   endtask
 
   // LEARNER
