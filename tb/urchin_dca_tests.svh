@@ -1260,6 +1260,45 @@
     counters_high();
   endtask
 
+  // REPLICA ROWS
+  // Two queues whose rows differ in one address bit, or that share a word,
+  // keep their own entries in every bank of every port's replica.
+  task automatic replica_rows(ref bit used [int]);
+    queue_list pairs;
+    bit [10:0] first;
+    bit [10:0] second;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < 9; k++) begin
+        do begin
+          first = home_queue(rng.below(STOPS), bank);
+          second = first ^ (k < 8 ? 11'(4 << k) : 11'h400);
+        end while (used.exists(int'(first)) || used.exists(int'(second)));
+        used[int'(first)] = 1;
+        used[int'(second)] = 1;
+        pairs.push_back(first);
+        pairs.push_back(second);
+      end
+    end
+    foreach (pairs[i]) begin
+      bind_queue(pairs[i]);
+    end
+
+    // each queue to a core of its own, so each has its own slice
+    foreach (pairs[i]) begin
+      snoop(0, snoop_addr_for(pairs[i]), 7'(40 + i));
+      snoop_gap(0, 11);
+    end
+    wait_snoops();
+    wait_cycles(150);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (pairs[i]) begin
+        send(p, pairs[i]);
+      end
+    end
+    wait_idle();
+  endtask
+
   // LEARNER
   task automatic test_learner();
     bit [10:0] qh;
@@ -1272,6 +1311,7 @@
     longint    kept;
     longint    snoop_drops;
     int        bank;
+    bit        used [int];
 
     scoreboard.affinity.settle_cycles = 100;
     set_slice(5, 5, 0);
@@ -1424,6 +1464,17 @@
       send(i % PORTS, hits[i]);
     end
     wait_idle();
+    retrains_check(scoreboard.registers.counter[CNT_RETRAINS]);
+    counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
+
+    used[int'(qh)] = 1;
+    used[int'(pair)] = 1;
+    used[int'(busy_a)] = 1;
+    used[int'(busy_b)] = 1;
+    foreach (hits[i]) begin
+      used[int'(hits[i])] = 1;
+    end
+    replica_rows(used);
     retrains_check(scoreboard.registers.counter[CNT_RETRAINS]);
     counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
     scoreboard.affinity.settle_cycles = 400;
