@@ -345,22 +345,25 @@
     ack_delay_low = 20;
     ack_delay_high = 60;
 
-    // one port, enabled across stops and back
-    qh = home_queue(0, 0);
-    bind_queue(qh);
-    train(qh, 7'd10);
-    stream(0, one_queue(qh), 1, 1);
-    wait_cycles(200);
-    cores = '{7'd70, 7'd40, 7'd10, 7'd100};
-    foreach (cores[i]) begin
-      earlier[0] = injected_of(0, qh);
-      snoop(i % 2, snoop_addr_for(qh), cores[i]);
-      wait_snoops();
-      wait_cycles(300);
-      expect_progress(0, qh, earlier[0], 100, "one-port migration");
+    // One port, enabled across stops and back. A port that streams one
+    // queue reuses its entry and leaves the bank to the learner.
+    for (int port = 0; port < PORTS; port++) begin
+      qh = home_queue(0, port);
+      bind_queue(qh);
+      train(qh, 7'd10);
+      stream(port, one_queue(qh), 1, 1);
+      wait_cycles(200);
+      cores = '{7'd70, 7'd40, 7'd10, 7'd100};
+      foreach (cores[i]) begin
+        earlier[port] = injected_of(port, qh);
+        snoop(i % 2, snoop_addr_for(qh), cores[i]);
+        wait_snoops();
+        wait_cycles(300);
+        expect_progress(port, qh, earlier[port], 100, "one-port migration");
+      end
+      stop_streams();
+      wait_idle();
     end
-    stop_streams();
-    wait_idle();
 
     // home target to an enabled one while streaming
     qh = home_queue(3, 1);
