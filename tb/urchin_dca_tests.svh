@@ -50,6 +50,81 @@
     end
   endtask
 
+  // TRACKER STEERING
+  // A new queue takes a free entry. While every other entry holds a write
+  // whose ack is held, the entry left free is the one it takes. The queue of
+  // an entry is the one that the pins last showed with its tag.
+
+  // Gives every entry a queue of its own
+  task automatic fill_tracker(ref bit used [int]);
+    queue_list list;
+    bit        taken [int];
+
+    list = fresh_queues(TRACKER_ENTRIES, used);
+    foreach (list[i]) begin
+      ack_hold_queue[int'(list[i])] = 1;
+      send(i % PORTS, list[i]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p);
+    end
+    foreach (list[i]) begin
+      taken[scoreboard.queue_tag[list[i]]] = 1;
+    end
+    if (taken.size() != TRACKER_ENTRIES) begin
+      fail($sformatf("%0d new queues with their acks held took %0d entries", TRACKER_ENTRIES,
+                     taken.size()));
+    end
+    ack_hold_queue.delete();
+    wait_idle();
+  endtask
+
+  // Every entry but one holds a write of its queue until the acks are let go
+  task automatic hold_all_but(int entry);
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      if (e != entry) begin
+        ack_hold_queue[int'(scoreboard.tag_qh[e])] = 1;
+        send(e % PORTS, scoreboard.tag_qh[e]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p);
+    end
+  endtask
+
+  task automatic wait_queue_idle(bit [10:0] qh, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (scoreboard.outstanding_queue(qh) != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("queue %0d still has %0d writes in flight", qh,
+                       scoreboard.outstanding_queue(qh)));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Lets the ack of one entry's write go, so that entry is free again
+  task automatic free_entry(int entry);
+    bit [10:0] qh;
+    qh = scoreboard.tag_qh[entry];
+    ack_hold_queue.delete(int'(qh));
+    wait_queue_idle(qh);
+  endtask
+
+  // The first writes of a new queue, which must take entry
+  task automatic take_entry(int entry, int port, bit [10:0] qh, int count = 1);
+    send(port, qh, count);
+    wait_injected(port);
+    if (scoreboard.queue_tag[qh] != entry) begin
+      fail($sformatf("queue %0d took entry %0d, the only free one was %0d", qh,
+                     scoreboard.queue_tag[qh], entry));
+    end
+  endtask
+
   // WORKLOAD
   // Each port streams a quarter of the tracker's entries in queues of its own
   // stop. A third of them are trained
@@ -471,6 +546,7 @@
     bit [10:0] qh;
     longint last;
     longint outstanding;
+    longint strays;
     int waited;
 
     // 96 queues in flight with their acks held
@@ -539,6 +615,27 @@
     ack_hold_queue[int'(qh)] = 0;
     wait_idle(5000);
     counter_check(ADDR_STRAY_ACKS, 0);
+
+    // A stray ack to every entry at a count of zero is counted and leaves
+    // the entry as it was
+    fill_tracker(used);
+    strays = scoreboard.registers.counter[CNT_STRAY_ACKS];
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      stray_tag_list.push_back(e);
+      if (e % STOPS == STOPS - 1) begin
+        wait_cycles(1);
+      end
+    end
+    wait_cycles(10);
+    if (scoreboard.registers.counter[CNT_STRAY_ACKS] - strays != TRACKER_ENTRIES) begin
+      fail($sformatf("%0d stray acks sent to %0d entries",
+                     scoreboard.registers.counter[CNT_STRAY_ACKS] - strays, TRACKER_ENTRIES));
+    end
+    counter_check(ADDR_STRAY_ACKS, scoreboard.registers.counter[CNT_STRAY_ACKS]);
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      send(e % PORTS, scoreboard.tag_qh[e], 2);
+    end
+    wait_idle(3000);
   endtask
 
   // PAUSED QUEUES AND HELD HIT VECTORS
