@@ -544,6 +544,7 @@
     queue_list extra;
     queue_list busy [PORTS];
     bit [10:0] qh;
+    bit [10:0] top [PORTS];
     longint last;
     longint outstanding;
     longint strays;
@@ -636,6 +637,30 @@
       send(e % PORTS, scoreboard.tag_qh[e], 2);
     end
     wait_idle(3000);
+
+    // Every port takes every entry for a new queue whose target has every
+    // slice bit set, and streams into it from the first write on. A fresh
+    // queue takes the entry last, so the four handles have none afterwards.
+    for (int p = 0; p < PORTS; p++) begin
+      do begin
+        top[p] = 11'(rng.next());
+        top[p][6:0] = 7'h7F ^ {3'b000, top[p][10:7]};
+      end while (used.exists(int'(top[p])));
+      used[int'(top[p])] = 1;
+    end
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      hold_all_but(e);
+      scoreboard.latency_exact = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        take_entry(e, p, top[p], 4);
+        wait_queue_idle(top[p]);
+      end
+      scoreboard.latency_exact = 0;
+      extra = fresh_queues(1, used);
+      take_entry(e, e % PORTS, extra[0]);
+      ack_hold_queue.delete();
+      wait_idle();
+    end
   endtask
 
   // PAUSED QUEUES AND HELD HIT VECTORS
