@@ -238,6 +238,7 @@ module urchin_dca_tb;
   int        log_qh [$];
   int        log_stop [$];
   longint    log_tick [$];
+  longint    log_accept [$];
 
   // snoop drivers
   bit        snoop_queue_valid [FEEDS][$];
@@ -257,6 +258,14 @@ module urchin_dca_tb;
   // SMALL UTILITIES
   function automatic void fail(string text);
     scoreboard.error(text);
+  endfunction
+
+  function automatic void clear_log();
+    log_port.delete();
+    log_qh.delete();
+    log_stop.delete();
+    log_tick.delete();
+    log_accept.delete();
   endfunction
 
   function automatic bit [45:0] random_addr();
@@ -363,6 +372,7 @@ module urchin_dca_tb;
         log_qh.push_back(w.qh);
         log_stop.push_back(m);
         log_tick.push_back(tick);
+        log_accept.push_back(w.accept_edge);
       end
       if (first_injection_edge[port] < 0) begin
         first_injection_edge[port] = tick;

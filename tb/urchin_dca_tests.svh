@@ -321,10 +321,7 @@
     first_injection_edge[1] = -1;
     first_injection_edge[3] = -1;
     log_injections = 1;
-    log_port.delete();
-    log_qh.delete();
-    log_stop.delete();
-    log_tick.delete();
+    clear_log();
     send(1, qh, 200);
     send(3, qh, 200);
     wait_injected(1);
@@ -359,10 +356,7 @@
       wait_idle();
     end
     log_injections = 1;
-    log_port.delete();
-    log_qh.delete();
-    log_stop.delete();
-    log_tick.delete();
+    clear_log();
     for (int p = 0; p < PORTS; p++) begin
       send(p, own[p], 100);
     end
@@ -1739,10 +1733,7 @@
     wait_snoops();
     wait_cycles(20);
     log_injections = 1;
-    log_port.delete();
-    log_qh.delete();
-    log_stop.delete();
-    log_tick.delete();
+    clear_log();
     wait_max[1] = 0;
     wait_limit[1] = ack_delay_high + 40;
     send(1, qh);
@@ -1920,6 +1911,119 @@
     settle_traffic();
   endtask
 
+  // Claims on every entry. A queue on the entry is streamed with its old
+  // target by a port that reads the queue's bank every cycle, so the
+  // learner can't move that port's replica. Another port writes the new
+  // target once and claims the drain. From the cycle after the claim no
+  // write with the old target commits, and the claiming write commits first
+  // at zero.
+  task automatic drain_trial(int entry, int old_port, int new_port, ref bit used [int]);
+    queue_list fresh;
+    bit [10:0] qh;
+    bit [10:0] other;
+    int        idle [$];
+    bit [6:0]  from_core;
+    longint    claim_accept;
+    longint    claim_tick;
+    bit        met;
+
+    do begin
+      fresh = fresh_queues(1, used);
+      qh = fresh[0];
+      other = qh ^ 11'h010;
+    end while (used.exists(int'(other)));
+    used[int'(other)] = 1;
+    from_core = 7'(120 + 2 * (entry % 2));
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != old_port && p != new_port) begin
+        idle.push_back(p);
+      end
+    end
+    bind_queue(qh);
+    train(qh, from_core, 0, 30);
+
+    // the queue on entry, the other queue on the next one, and the idle
+    // ports' last writes of the queue
+    hold_all_but(entry);
+    ack_hold_queue[int'(qh)] = 1;
+    take_entry(entry, idle[0], qh);
+    free_entry((entry + 1) % TRACKER_ENTRIES);
+    take_entry((entry + 1) % TRACKER_ENTRIES, old_port, other);
+    ack_hold_queue.delete(int'(qh));
+    send(idle[1], qh);
+    wait_injected(idle[1]);
+
+    stream(old_port, two_queues(qh, other), 1, 1, 0, -1, 1);
+    wait_cycles(50);
+    snoop(0, snoop_addr_for(qh), from_core + 7'd1);
+    wait_snoops();
+    wait_cycles(30);
+
+    // The new write is accepted with the old port's write of the other
+    // queue, so that port's next write of the queue reaches its decision in
+    // the cycle after the claim.
+    while (stream_queues[old_port][round_robin_index[old_port] % 2] != other) begin
+      @(posedge clk);
+    end
+    clear_log();
+    log_injections = 1;
+    wait_limit[new_port] = ack_delay_high + 30;
+    send(new_port, qh);
+    wait_injected(new_port, 1000);
+    wait_limit[new_port] = 0;
+    stop_streams();
+    wait_injected(old_port, 2000);
+    log_injections = 0;
+
+    claim_tick = -1;
+    foreach (log_port[i]) begin
+      if (log_port[i] == new_port && log_qh[i] == int'(qh)) begin
+        claim_accept = log_accept[i];
+        claim_tick = log_tick[i];
+      end
+    end
+    met = 0;
+    foreach (log_port[i]) begin
+      if (claim_tick >= 0 && log_port[i] == old_port && log_qh[i] == int'(qh)) begin
+        if (log_accept[i] == claim_accept + 1) begin
+          met = 1;
+        end
+        if (log_tick[i] >= claim_accept + 7 && log_tick[i] < claim_tick) begin
+          fail($sformatf("entry %0d: port %0d wrote the old target at edge %0d, after port %0d's write accepted at edge %0d claimed the drain",
+                         entry, old_port, log_tick[i], new_port, claim_accept));
+        end
+      end
+    end
+    if (!met) begin
+      fail($sformatf("entry %0d: no write of port %0d met the cycle after port %0d's claim", entry,
+                     old_port, new_port));
+    end
+    ack_hold_queue.delete();
+    wait_idle();
+  endtask
+
+  task automatic drain_every_entry();
+    bit used [int];
+
+    set_learn_ctrl(1, 1);
+    set_slice(120, 3, 0);
+    set_slice(121, 70, 0);
+    set_slice(122, 40, 1);
+    set_slice(123, 100, 0);
+    ack_delay_low = 20;
+    ack_delay_high = 40;
+    scoreboard.affinity.settle_cycles = 100000;
+    fill_tracker(used);
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      drain_trial(e, e % PORTS, (e % PORTS) ^ 1, used);
+      drain_trial(e, e % PORTS, (e + 2) % PORTS, used);
+    end
+    scoreboard.affinity.settle_cycles = 400;
+    ack_delay_low = 3;
+    ack_delay_high = 30;
+    set_learn_ctrl(1, 3);
+  endtask
+
   task automatic test_model_check();
     case_full_without_victim(0);
     case_full_without_victim(1);
@@ -1930,4 +2034,5 @@
     case_pointed_victim(1);
     case_waiting_keeps_entry();
     test_random(4, 2000);
+    drain_every_entry();
   endtask
