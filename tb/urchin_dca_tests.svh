@@ -401,6 +401,74 @@
     be_mode = 0;
   endtask
 
+  // Two ports write one queue at the same edge while its entry is zero. The
+  // learner has moved the queue in one port's replica, and the other port
+  // reads the queue's bank every cycle up to its write, so its replica still
+  // holds the old target. The lower port goes first.
+  task automatic same_edge_targets(int low, int high, int stale, bit [10:0] qh, int trial,
+                                   ref bit used [int]);
+    int        moved;
+    int        third;
+    queue_list fillers;
+    bit [10:0] own;
+    bit [6:0]  from_core;
+    longint    accept [PORTS];
+    longint    tick [PORTS];
+
+    moved = stale == low ? high : low;
+    third = 0;
+    while (third == low || third == high) third++;
+    fillers = fresh_queues(0, used);
+    while (fillers.size() < 2) begin
+      bit [10:0] filler;
+      filler = home_queue(1, int'(qh[1:0]));
+      if (!used.exists(int'(filler))) begin
+        used[int'(filler)] = 1;
+        fillers.push_back(filler);
+      end
+    end
+    do own = home_queue(3, (int'(qh[1:0]) + 1) % 4); while (used.exists(int'(own)));
+    used[int'(own)] = 1;
+    from_core = 7'(20 + trial);
+    bind_queue(qh);
+    train(qh, from_core, 0, 30);
+
+    send(third, qh);
+    send(stale, fillers[0]);
+    send(stale, fillers[1]);
+    send(moved, own);
+    wait_idle();
+
+    for (int i = 0; i < 40; i++) begin
+      send(stale, fillers[i % 2]);
+      send(moved, own);
+    end
+    send(stale, qh);
+    send(moved, qh);
+    wait_cycles(8);
+    snoop(0, snoop_addr_for(qh), from_core + 7'd64);
+    clear_log();
+    log_injections = 1;
+    wait_injected(stale);
+    wait_injected(moved);
+    log_injections = 0;
+
+    foreach (log_port[i]) begin
+      if (log_qh[i] == int'(qh)) begin
+        accept[log_port[i]] = log_accept[i];
+        tick[log_port[i]] = log_tick[i];
+      end
+    end
+    if (accept[low] != accept[high]) begin
+      fail($sformatf("ports %0d and %0d wrote queue %0d at edges %0d and %0d, not at one edge", low,
+                     high, qh, accept[low], accept[high]));
+    end else if (tick[low] >= tick[high]) begin
+      fail($sformatf("queue %0d: port %0d injected at edge %0d, not after port %0d at edge %0d", qh,
+                     high, tick[high], low, tick[low]));
+    end
+    wait_idle();
+  endtask
+
   // MIGRATION
   task automatic test_migrate();
     bit [10:0] qh;
@@ -528,6 +596,24 @@
     expect_progress(0, qh, earlier[0], 50, "migration after its acks");
     stop_streams();
     wait_idle();
+
+    // one queue on two ports with two targets at one edge, both handle
+    // polarities on every pair of ports
+    begin
+      bit used [int];
+      int trial;
+      trial = 0;
+      for (int low = 0; low < PORTS; low++) begin
+        for (int high = low + 1; high < PORTS; high++) begin
+          do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
+          used[int'(qh)] = 1;
+          used[int'(qh ^ 11'h7FC)] = 1;
+          same_edge_targets(low, high, low, qh, trial, used);
+          same_edge_targets(low, high, high, qh ^ 11'h7FC, trial + 1, used);
+          trial += 2;
+        end
+      end
+    end
     set_learn_ctrl(1, 3);
   endtask
 
