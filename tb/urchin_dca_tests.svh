@@ -469,6 +469,80 @@
     wait_idle();
   endtask
 
+  // A write that the tracker allowed in the last cycle goes before a new
+  // write of its queue with another target on a lower port. The waiting port
+  // reads the queue's bank every cycle up to its write, so it keeps the old
+  // target, and that target's stop has no credit, so its write stays allowed
+  // at the decision while the lower port's write arrives.
+  task automatic allowed_write_first(int waiting, int late, bit [10:0] qh, int trial,
+                                     ref bit used [int]);
+    int        third;
+    queue_list fillers;
+    bit [10:0] spender;
+    bit [6:0]  from_core;
+    int        stop;
+    longint    tick [PORTS];
+
+    third = 0;
+    while (third == waiting || third == late) third++;
+    while (fillers.size() < 2) begin
+      bit [10:0] filler;
+      filler = home_queue(0, int'(qh[1:0]));
+      if (!used.exists(int'(filler))) begin
+        used[int'(filler)] = 1;
+        fillers.push_back(filler);
+      end
+    end
+    from_core = 7'(32 + trial);
+    stop = 1;
+    do spender = home_queue(stop); while (used.exists(int'(spender)));
+    used[int'(spender)] = 1;
+    bind_queue(qh);
+    train(qh, from_core, 0, 30);
+    send(third, qh);
+    send(waiting, fillers[0]);
+    send(waiting, fillers[1]);
+    send(third, spender);
+    wait_idle();
+
+    // the old target's stop spends its credits
+    credit_hold[stop] = 1;
+    send(third, spender, INITIAL_CREDITS);
+    wait_injected(third);
+
+    for (int i = 0; i < 40; i++) begin
+      send(waiting, fillers[i % 2]);
+    end
+    send(waiting, qh);
+    tick[waiting] = -1;
+    tick[late] = -1;
+    wait_cycles(8);
+    snoop(0, snoop_addr_for(qh), from_core + 7'd64);
+    wait_cycles(60);
+    clear_log();
+    log_injections = 1;
+    send(late, qh);
+    wait_cycles(30);
+    credit_hold[stop] = 0;
+    wait_injected(waiting);
+    wait_injected(late);
+    log_injections = 0;
+
+    foreach (log_port[i]) begin
+      if (log_qh[i] == int'(qh)) begin
+        tick[log_port[i]] = log_tick[i];
+      end
+    end
+    if (tick[waiting] < 0 || tick[late] < 0) begin
+      fail($sformatf("queue %0d: the writes of ports %0d and %0d were not both seen", qh, waiting,
+                     late));
+    end else if (tick[late] <= tick[waiting]) begin
+      fail($sformatf("queue %0d: port %0d's new write went at edge %0d, before port %0d's allowed write at edge %0d",
+                     qh, late, tick[late], waiting, tick[waiting]));
+    end
+    wait_idle();
+  endtask
+
   // MIGRATION
   task automatic test_migrate();
     bit [10:0] qh;
@@ -610,6 +684,19 @@
           used[int'(qh ^ 11'h7FC)] = 1;
           same_edge_targets(low, high, low, qh, trial, used);
           same_edge_targets(low, high, high, qh ^ 11'h7FC, trial + 1, used);
+          trial += 2;
+        end
+      end
+
+      // a write allowed in the last cycle against a lower port's new write
+      trial = 0;
+      for (int waiting = 1; waiting < PORTS; waiting++) begin
+        for (int late = 0; late < waiting; late++) begin
+          do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
+          used[int'(qh)] = 1;
+          used[int'(qh ^ 11'h7FC)] = 1;
+          allowed_write_first(waiting, late, qh, trial, used);
+          allowed_write_first(waiting, late, qh ^ 11'h7FC, trial + 1, used);
           trial += 2;
         end
       end
