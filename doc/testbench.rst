@@ -26,6 +26,11 @@ Agents
   requests it sends packets that pass through: requests with a non-zero hop
   and responses or errors of other nodes.
 
+Some tests place a new queue on a chosen tracker entry. Every entry is
+first given a queue of its own. Then each other entry gets one write of its
+queue whose ack is held, so the chosen entry is the only free one, and the
+tag of the new queue's first injection must name it.
+
 ``clk`` takes its period from ``+period_ns``, and ``rr_clk`` runs at 4.0 ns
 from an unrelated phase. Inputs change and outputs are read at the falling
 edges. Every run starts with both resets asserted, and nothing is judged
@@ -89,12 +94,18 @@ run               what it covers                                               r
                   ``qhash(qh)``, four such streams at once, one queue on two   1, C
                   ports alternating at its stop, four ports taking one stop
                   in turn
-``migrate``       a queue moved by the learner on one port and on two ports,   4, 9, B
-                  the drain owner against a port that keeps the old target,
-                  and a full-rate port beside a migration held by its acks
-``full``          96 queues in flight with a 97th waiting for a victim,        A
-                  three busy ports with new queues on the fourth, and a
-                  queue held at its count limit (1,016 to 1,023 in flight)
+``migrate``       a queue moved by the learner on each port alone and on two   4, 9, B
+                  ports, the drain owner against a port that keeps the old
+                  target, a full-rate port beside a migration held by its
+                  acks, one queue written at one edge by two ports with two
+                  targets while its entry is zero, and a write held by its
+                  stop's credits against a lower port's new write, on every
+                  pair of ports
+``full``          every entry in flight with one more queue waiting for a      A
+                  victim, three busy ports with new queues on the fourth, a
+                  queue held at its count limit (1,016 to 1,023 in flight),
+                  a stray ack to every entry at zero, and every port taking
+                  every entry for a queue whose slice bits are all set
 ``paused``        a paused queue resuming behind a stall while 120 new         3
                   queues allocate, a waiting write that picks up an entry
                   allocated meanwhile, two ports missing on one new handle
@@ -105,7 +116,9 @@ run               what it covers                                               r
 ``fabric_reset``  ``rst_n`` in mid-traffic with the ring running (error       7
                   answers), a write in the first ready cycle, snoops of stale
                   pages ignored, registers back at reset values, stray acks,
-                  short resets, and a reset with the synchronizers bypassed
+                  short resets, a reset with the synchronizers bypassed,
+                  and a two-cycle reset while the learner holds a
+                  half-trained word
 ``ring_reset``    ``rr_rst_n`` at 12 points of a request with the fabric       8
                   running, and a request or a passing packet in the first
                   cycle after each
@@ -114,14 +127,16 @@ run               what it covers                                               r
                   counter clears, stray acks (a tag beyond the tracker, two
                   acks for one write), ``STATUS`` writes, unmapped addresses, a
                   second request while one is outstanding, forwarding at 80%
-                  of the ring's slots
+                  of the ring's slots, and the counters driven past bit 14
 ``learner``       current core 5 then 6 gives 6, thresholds 0, 1, 3 and 15,   2
                   the learner disabled, both halves of one word, feed and
                   software conflicts on a ring bank, hits dropped behind a
-                  port that holds the learner
+                  port that holds the learner, and pairs of queues whose
+                  rows differ in one address bit, in every bank
 ``model_check``   the six cases of the tracker model check (Urchin-DCA
-                  tracker model check, Cases found), then random traffic with
-                  more queues than entries
+                  tracker model check, Cases found), random traffic with
+                  more queues than entries, and a drain claim on every
+                  tracker entry against a port that keeps the old target
 ================  ===========================================================  ==============
 
 Tolerances
@@ -140,6 +155,9 @@ Some behaviour is left to the implementation, and the model accepts a range:
   read fixes which, and later reads must agree.
 * The answer to a register write may carry the written data as sent or as
   stored.
+* ``HIT_DROPS`` in the ``regmap`` counter test may lie anywhere between half
+  the hits and all of them, and ``LEARN_WAITS`` anywhere up to the cycles
+  since the fabric reset.
 
 Running
 -------
@@ -158,7 +176,15 @@ Limits
 
 * Scan is not exercised: ``scan_en`` stays low and ``scan_out`` is not read.
 * Only a sample of the 2,048 ring-table entries is read back.
-* The counters' saturation at all ones is not reached.
+* The counters reach bit 14 at most (``regmap``). Their upper bits and the
+  saturation at all ones are not reached.
+* ``rst_n`` is held low for two cycles at the least. The specification gives
+  no shortest reset, and after a one-cycle pulse the RTL raises ``rpP_ready``
+  for one cycle at the start of the sweep.
+* Which entry a reservation takes is not checked. The bench can't make one
+  valid entry the only victim, so the round-robin order of the victim choice
+  and its preference for entries that no held hit vector points to are not
+  seen at the pins.
 * Exact round-robin order at a stop is checked only where two or four ports
   stream to it alone, not under mixed traffic.
 * The model does not follow hits lost from a full hit queue, so the runs keep
