@@ -27,6 +27,15 @@
     return list;
   endfunction
 
+  // The learner waits at most once a cycle, so LEARN_WAITS never passes the
+  // cycles since the fabric reset
+  function automatic void waits_bound(bit [63:0] value);
+    if (value > 64'(cycle - rise_edge)) begin
+      fail($sformatf("LEARN_WAITS read %0d, %0d cycles after the fabric reset", value,
+                     cycle - rise_edge));
+    end
+  endfunction
+
   // One write or a few, drained before the learner works again
   task automatic probe(int port, bit [10:0] qh, int count = 1);
     send(port, qh, count);
@@ -38,6 +47,81 @@
     if (injected_of(port, qh) - earlier < at_least) begin
       fail($sformatf("%s: port %0d queue %0d injected %0d writes, expected at least %0d", what,
                      port, qh, injected_of(port, qh) - earlier, at_least));
+    end
+  endtask
+
+  // TRACKER STEERING
+  // A new queue takes a free entry. While every other entry holds a write
+  // whose ack is held, the entry left free is the one it takes. The queue of
+  // an entry is the one that the pins last showed with its tag.
+
+  // Gives every entry a queue of its own
+  task automatic fill_tracker(ref bit used [int]);
+    queue_list list;
+    bit        taken [int];
+
+    list = fresh_queues(TRACKER_ENTRIES, used);
+    foreach (list[i]) begin
+      ack_hold_queue[int'(list[i])] = 1;
+      send(i % PORTS, list[i]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p);
+    end
+    foreach (list[i]) begin
+      taken[scoreboard.queue_tag[list[i]]] = 1;
+    end
+    if (taken.size() != TRACKER_ENTRIES) begin
+      fail($sformatf("%0d new queues with their acks held took %0d entries", TRACKER_ENTRIES,
+                     taken.size()));
+    end
+    ack_hold_queue.delete();
+    wait_idle();
+  endtask
+
+  // Every entry but one holds a write of its queue until the acks are let go
+  task automatic hold_all_but(int entry);
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      if (e != entry) begin
+        ack_hold_queue[int'(scoreboard.tag_qh[e])] = 1;
+        send(e % PORTS, scoreboard.tag_qh[e]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p);
+    end
+  endtask
+
+  task automatic wait_queue_idle(bit [10:0] qh, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (scoreboard.outstanding_queue(qh) != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("queue %0d still has %0d writes in flight", qh,
+                       scoreboard.outstanding_queue(qh)));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Lets the ack of one entry's write go, so that entry is free again
+  task automatic free_entry(int entry);
+    bit [10:0] qh;
+    qh = scoreboard.tag_qh[entry];
+    ack_hold_queue.delete(int'(qh));
+    wait_queue_idle(qh);
+  endtask
+
+  // The first writes of a new queue, which must take entry
+  task automatic take_entry(int entry, int port, bit [10:0] qh, int count = 1);
+    send(port, qh, count);
+    wait_injected(port);
+    if (scoreboard.queue_tag[qh] != entry) begin
+      fail($sformatf("queue %0d took entry %0d, the only free one was %0d", qh,
+                     scoreboard.queue_tag[qh], entry));
     end
   endtask
 
@@ -237,10 +321,7 @@
     first_injection_edge[1] = -1;
     first_injection_edge[3] = -1;
     log_injections = 1;
-    log_port.delete();
-    log_qh.delete();
-    log_stop.delete();
-    log_tick.delete();
+    clear_log();
     send(1, qh, 200);
     send(3, qh, 200);
     wait_injected(1);
@@ -275,10 +356,7 @@
       wait_idle();
     end
     log_injections = 1;
-    log_port.delete();
-    log_qh.delete();
-    log_stop.delete();
-    log_tick.delete();
+    clear_log();
     for (int p = 0; p < PORTS; p++) begin
       send(p, own[p], 100);
     end
@@ -323,6 +401,148 @@
     be_mode = 0;
   endtask
 
+  // Two ports write one queue at the same edge while its entry is zero. The
+  // learner has moved the queue in one port's replica, and the other port
+  // reads the queue's bank every cycle up to its write, so its replica still
+  // holds the old target. The lower port goes first.
+  task automatic same_edge_targets(int low, int high, int stale, bit [10:0] qh, int trial,
+                                   ref bit used [int]);
+    int        moved;
+    int        third;
+    queue_list fillers;
+    bit [10:0] own;
+    bit [6:0]  from_core;
+    longint    accept [PORTS];
+    longint    tick [PORTS];
+
+    moved = stale == low ? high : low;
+    third = 0;
+    while (third == low || third == high) third++;
+    fillers = fresh_queues(0, used);
+    while (fillers.size() < 2) begin
+      bit [10:0] filler;
+      filler = home_queue(1, int'(qh[1:0]));
+      if (!used.exists(int'(filler))) begin
+        used[int'(filler)] = 1;
+        fillers.push_back(filler);
+      end
+    end
+    do own = home_queue(3, (int'(qh[1:0]) + 1) % 4); while (used.exists(int'(own)));
+    used[int'(own)] = 1;
+    from_core = 7'(20 + trial);
+    bind_queue(qh);
+    train(qh, from_core, 0, 30);
+
+    send(third, qh);
+    send(stale, fillers[0]);
+    send(stale, fillers[1]);
+    send(moved, own);
+    wait_idle();
+
+    for (int i = 0; i < 40; i++) begin
+      send(stale, fillers[i % 2]);
+      send(moved, own);
+    end
+    send(stale, qh);
+    send(moved, qh);
+    wait_cycles(8);
+    snoop(0, snoop_addr_for(qh), from_core + 7'd64);
+    clear_log();
+    log_injections = 1;
+    wait_injected(stale);
+    wait_injected(moved);
+    log_injections = 0;
+
+    foreach (log_port[i]) begin
+      if (log_qh[i] == int'(qh)) begin
+        accept[log_port[i]] = log_accept[i];
+        tick[log_port[i]] = log_tick[i];
+      end
+    end
+    if (accept[low] != accept[high]) begin
+      fail($sformatf("ports %0d and %0d wrote queue %0d at edges %0d and %0d, not at one edge", low,
+                     high, qh, accept[low], accept[high]));
+    end else if (tick[low] >= tick[high]) begin
+      fail($sformatf("queue %0d: port %0d injected at edge %0d, not after port %0d at edge %0d", qh,
+                     high, tick[high], low, tick[low]));
+    end
+    wait_idle();
+  endtask
+
+  // A write that the tracker allowed in the last cycle goes before a new
+  // write of its queue with another target on a lower port. The waiting port
+  // reads the queue's bank every cycle up to its write, so it keeps the old
+  // target, and that target's stop has no credit, so its write stays allowed
+  // at the decision while the lower port's write arrives.
+  task automatic allowed_write_first(int waiting, int late, bit [10:0] qh, int trial,
+                                     ref bit used [int]);
+    int        third;
+    queue_list fillers;
+    bit [10:0] spender;
+    bit [6:0]  from_core;
+    int        stop;
+    longint    tick [PORTS];
+
+    third = 0;
+    while (third == waiting || third == late) third++;
+    while (fillers.size() < 2) begin
+      bit [10:0] filler;
+      filler = home_queue(0, int'(qh[1:0]));
+      if (!used.exists(int'(filler))) begin
+        used[int'(filler)] = 1;
+        fillers.push_back(filler);
+      end
+    end
+    from_core = 7'(32 + trial);
+    stop = 1;
+    do spender = home_queue(stop); while (used.exists(int'(spender)));
+    used[int'(spender)] = 1;
+    bind_queue(qh);
+    train(qh, from_core, 0, 30);
+    send(third, qh);
+    send(waiting, fillers[0]);
+    send(waiting, fillers[1]);
+    send(third, spender);
+    wait_idle();
+
+    // the old target's stop spends its credits
+    credit_hold[stop] = 1;
+    send(third, spender, INITIAL_CREDITS);
+    wait_injected(third);
+
+    for (int i = 0; i < 40; i++) begin
+      send(waiting, fillers[i % 2]);
+    end
+    send(waiting, qh);
+    tick[waiting] = -1;
+    tick[late] = -1;
+    wait_cycles(8);
+    snoop(0, snoop_addr_for(qh), from_core + 7'd64);
+    wait_cycles(60);
+    clear_log();
+    log_injections = 1;
+    send(late, qh);
+    wait_cycles(30);
+    credit_hold[stop] = 0;
+    wait_injected(waiting);
+    wait_injected(late);
+    log_injections = 0;
+
+    foreach (log_port[i]) begin
+      if (log_qh[i] == int'(qh)) begin
+        tick[log_port[i]] = log_tick[i];
+      end
+    end
+    if (tick[waiting] < 0 || tick[late] < 0) begin
+      fail($sformatf("queue %0d: the writes of ports %0d and %0d were not both seen", qh, waiting,
+                     late));
+    end else if (tick[late] <= tick[waiting]) begin
+      fail($sformatf("queue %0d: port %0d's new write went at edge %0d, before port %0d's allowed write at edge %0d",
+                     qh, late, tick[late], waiting, tick[waiting]));
+    end
+    wait_idle();
+  endtask
+
   // MIGRATION
   task automatic test_migrate();
     bit [10:0] qh;
@@ -336,22 +556,25 @@
     ack_delay_low = 20;
     ack_delay_high = 60;
 
-    // one port, enabled across stops and back
-    qh = home_queue(0, 0);
-    bind_queue(qh);
-    train(qh, 7'd10);
-    stream(0, one_queue(qh), 1, 1);
-    wait_cycles(200);
-    cores = '{7'd70, 7'd40, 7'd10, 7'd100};
-    foreach (cores[i]) begin
-      earlier[0] = injected_of(0, qh);
-      snoop(i % 2, snoop_addr_for(qh), cores[i]);
-      wait_snoops();
-      wait_cycles(300);
-      expect_progress(0, qh, earlier[0], 100, "one-port migration");
+    // One port, enabled across stops and back. A port that streams one
+    // queue reuses its entry and leaves the bank to the learner.
+    for (int port = 0; port < PORTS; port++) begin
+      qh = home_queue(0, port);
+      bind_queue(qh);
+      train(qh, 7'd10);
+      stream(port, one_queue(qh), 1, 1);
+      wait_cycles(200);
+      cores = '{7'd70, 7'd40, 7'd10, 7'd100};
+      foreach (cores[i]) begin
+        earlier[port] = injected_of(port, qh);
+        snoop(i % 2, snoop_addr_for(qh), cores[i]);
+        wait_snoops();
+        wait_cycles(300);
+        expect_progress(port, qh, earlier[port], 100, "one-port migration");
+      end
+      stop_streams();
+      wait_idle();
     end
-    stop_streams();
-    wait_idle();
 
     // home target to an enabled one while streaming
     qh = home_queue(3, 1);
@@ -395,6 +618,7 @@
       if (value == 0) begin
         fail("the learner never waited for a busy bank");
       end
+      waits_bound(value);
       stop_streams();
       wait_idle();
       scoreboard.affinity.settle_cycles = 400;
@@ -446,6 +670,37 @@
     expect_progress(0, qh, earlier[0], 50, "migration after its acks");
     stop_streams();
     wait_idle();
+
+    // one queue on two ports with two targets at one edge, both handle
+    // polarities on every pair of ports
+    begin
+      bit used [int];
+      int trial;
+      trial = 0;
+      for (int low = 0; low < PORTS; low++) begin
+        for (int high = low + 1; high < PORTS; high++) begin
+          do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
+          used[int'(qh)] = 1;
+          used[int'(qh ^ 11'h7FC)] = 1;
+          same_edge_targets(low, high, low, qh, trial, used);
+          same_edge_targets(low, high, high, qh ^ 11'h7FC, trial + 1, used);
+          trial += 2;
+        end
+      end
+
+      // a write allowed in the last cycle against a lower port's new write
+      trial = 0;
+      for (int waiting = 1; waiting < PORTS; waiting++) begin
+        for (int late = 0; late < waiting; late++) begin
+          do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
+          used[int'(qh)] = 1;
+          used[int'(qh ^ 11'h7FC)] = 1;
+          allowed_write_first(waiting, late, qh, trial, used);
+          allowed_write_first(waiting, late, qh ^ 11'h7FC, trial + 1, used);
+          trial += 2;
+        end
+      end
+    end
     set_learn_ctrl(1, 3);
   endtask
 
@@ -456,8 +711,10 @@
     queue_list extra;
     queue_list busy [PORTS];
     bit [10:0] qh;
+    bit [10:0] top [PORTS];
     longint last;
     longint outstanding;
+    longint strays;
     int waited;
 
     // 96 queues in flight with their acks held
@@ -526,6 +783,51 @@
     ack_hold_queue[int'(qh)] = 0;
     wait_idle(5000);
     counter_check(ADDR_STRAY_ACKS, 0);
+
+    // A stray ack to every entry at a count of zero is counted and leaves
+    // the entry as it was
+    fill_tracker(used);
+    strays = scoreboard.registers.counter[CNT_STRAY_ACKS];
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      stray_tag_list.push_back(e);
+      if (e % STOPS == STOPS - 1) begin
+        wait_cycles(1);
+      end
+    end
+    wait_cycles(10);
+    if (scoreboard.registers.counter[CNT_STRAY_ACKS] - strays != TRACKER_ENTRIES) begin
+      fail($sformatf("%0d stray acks sent to %0d entries",
+                     scoreboard.registers.counter[CNT_STRAY_ACKS] - strays, TRACKER_ENTRIES));
+    end
+    counter_check(ADDR_STRAY_ACKS, scoreboard.registers.counter[CNT_STRAY_ACKS]);
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      send(e % PORTS, scoreboard.tag_qh[e], 2);
+    end
+    wait_idle(3000);
+
+    // Every port takes every entry for a new queue whose target has every
+    // slice bit set, and streams into it from the first write on. A fresh
+    // queue takes the entry last, so the four handles have none afterwards.
+    for (int p = 0; p < PORTS; p++) begin
+      do begin
+        top[p] = 11'(rng.next());
+        top[p][6:0] = 7'h7F ^ {3'b000, top[p][10:7]};
+      end while (used.exists(int'(top[p])));
+      used[int'(top[p])] = 1;
+    end
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      hold_all_but(e);
+      scoreboard.latency_exact = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        take_entry(e, p, top[p], 4);
+        wait_queue_idle(top[p]);
+      end
+      scoreboard.latency_exact = 0;
+      extra = fresh_queues(1, used);
+      take_entry(e, e % PORTS, extra[0]);
+      ack_hold_queue.delete();
+      wait_idle();
+    end
   endtask
 
   // PAUSED QUEUES AND HELD HIT VECTORS
@@ -748,6 +1050,7 @@
     longint    reset_start;
     int        errors_seen;
     bit [63:0] used_tag;
+    queue_list half_trained;
 
     // configuration that the reset must undo
     set_slice(3, 99, 1);
@@ -897,6 +1200,24 @@
     wait_ring_cycles(4);
     ring_through_percent = 40;
     ring_check(ADDR_STATUS);
+
+    // A reset of two cycles, while the learner holds a word with a
+    // candidate, leaves no retrain behind it
+    set_learn_ctrl(1, 3);
+    half_trained = fresh_queues(1, used);
+    bind_queue(half_trained[0]);
+    train(half_trained[0], 7'd21);
+    train(half_trained[0], 7'd22);
+    reset_low_min = 2;
+    fabric_reset(2);
+    reset_low_min = 4;
+    wait_cycles(40);
+    for (int a = 0; a < COUNTERS; a++) begin
+      ring_check(ADDR_SNOOP_DROPS + 16'(a));
+    end
+    ring_check(ADDR_LEARN_CTRL);
+    send(2, half_trained[0], 2);
+    wait_idle();
   endtask
 
   // RING RESET
@@ -993,6 +1314,67 @@
     settle_traffic();
     ring_check(ADDR_SNOOP_DROPS);
     ring_check(ADDR_RING_HITS);
+  endtask
+
+  // COUNTER HIGH BITS
+  // Feed 0 reads a trained queue's page every cycle with its current core,
+  // while feed 1 reads the same ring bank and every ack port carries a stray
+  // ack, until the counters pass bit 14. The hits change no entry, so the
+  // ones dropped from the hit queue leave the model right.
+  localparam int HIGH_EVENTS = 16500;
+
+  task automatic counters_high();
+    bit [10:0] qh;
+    bit [63:0] value;
+    int        bank;
+    longint    hits;
+    longint    start;
+
+    set_learn_ctrl(1, 3);
+    qh = home_queue(2);
+    bind_queue(qh);
+    train(qh, 7'd30);
+    bank = int'(rhash(queue_page[qh]) % 8);
+    for (int a = 0; a < COUNTERS; a++) begin
+      ring_write(ADDR_SNOOP_DROPS + 16'(a), '0);
+    end
+    scoreboard.registers.counter_exact[CNT_HIT_DROPS] = 0;
+    start = cycle;
+    for (int i = 0; i < HIGH_EVENTS; i++) begin
+      snoop(0, snoop_addr_for(qh), 7'd30);
+      snoop(1, miss_addr(bank), 7'(i));
+    end
+    for (int i = 0; i < HIGH_EVENTS / STOPS + 1; i++) begin
+      for (int m = 0; m < STOPS; m++) begin
+        stray_tag_list.push_back(TRACKER_ENTRIES + rng.below(128 - TRACKER_ENTRIES));
+      end
+      wait_cycles(1);
+    end
+    wait_snoops();
+    wait_cycles(20);
+
+    hits = scoreboard.registers.counter[CNT_RING_HITS];
+    if (hits < HIGH_EVENTS || scoreboard.registers.counter[CNT_SNOOP_DROPS] < HIGH_EVENTS ||
+        scoreboard.registers.counter[CNT_STRAY_ACKS] < HIGH_EVENTS) begin
+      fail($sformatf("counter stimulus gave %0d hits, %0d snoop drops and %0d stray acks, built for %0d each",
+                     hits, scoreboard.registers.counter[CNT_SNOOP_DROPS],
+                     scoreboard.registers.counter[CNT_STRAY_ACKS], HIGH_EVENTS));
+    end
+    ring_check(ADDR_SNOOP_DROPS);
+    ring_check(ADDR_RING_HITS);
+    ring_check(ADDR_STRAY_ACKS);
+    ring_check(ADDR_RETRAINS);
+    ring_read(ADDR_HIT_DROPS, value);
+    if (value < 64'(hits / 2) || value > 64'(hits)) begin
+      fail($sformatf("HIT_DROPS read %0d for %0d hits at one a cycle", value, hits));
+    end
+    ring_read(ADDR_LEARN_WAITS, value);
+    if (value > 64'(cycle - start)) begin
+      fail($sformatf("LEARN_WAITS read %0d, %0d cycles after its clear", value, cycle - start));
+    end
+    for (int a = 0; a < COUNTERS; a++) begin
+      ring_write(ADDR_SNOOP_DROPS + 16'(a), '0);
+    end
   endtask
 
   // REGISTER MAP
@@ -1166,6 +1548,47 @@
     ring_through_percent = 30;
     $display("regmap: %0d packets forwarded, %0d responses, %0d errors", ring_forwarded,
              ring_responses, ring_errors);
+
+    counters_high();
+  endtask
+
+  // REPLICA ROWS
+  // Two queues whose rows differ in one address bit, or that share a word,
+  // keep their own entries in every bank of every port's replica.
+  task automatic replica_rows(ref bit used [int]);
+    queue_list pairs;
+    bit [10:0] first;
+    bit [10:0] second;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int k = 0; k < 9; k++) begin
+        do begin
+          first = home_queue(rng.below(STOPS), bank);
+          second = first ^ (k < 8 ? 11'(4 << k) : 11'h400);
+        end while (used.exists(int'(first)) || used.exists(int'(second)));
+        used[int'(first)] = 1;
+        used[int'(second)] = 1;
+        pairs.push_back(first);
+        pairs.push_back(second);
+      end
+    end
+    foreach (pairs[i]) begin
+      bind_queue(pairs[i]);
+    end
+
+    // each queue to a core of its own, so each has its own slice
+    foreach (pairs[i]) begin
+      snoop(0, snoop_addr_for(pairs[i]), 7'(40 + i));
+      snoop_gap(0, 11);
+    end
+    wait_snoops();
+    wait_cycles(150);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (pairs[i]) begin
+        send(p, pairs[i]);
+      end
+    end
+    wait_idle();
   endtask
 
   // LEARNER
@@ -1180,6 +1603,7 @@
     longint    kept;
     longint    snoop_drops;
     int        bank;
+    bit        used [int];
 
     scoreboard.affinity.settle_cycles = 100;
     set_slice(5, 5, 0);
@@ -1314,6 +1738,7 @@
     if (value == 0) begin
       fail("LEARN_WAITS stayed zero while a port held the learner's bank");
     end
+    waits_bound(value);
     if (drops < hits.size() - 6 || drops > hits.size() - 4) begin
       fail($sformatf("%0d of %0d hits dropped behind a four-entry hit queue", drops, hits.size()));
     end
@@ -1331,6 +1756,17 @@
       send(i % PORTS, hits[i]);
     end
     wait_idle();
+    retrains_check(scoreboard.registers.counter[CNT_RETRAINS]);
+    counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
+
+    used[int'(qh)] = 1;
+    used[int'(pair)] = 1;
+    used[int'(busy_a)] = 1;
+    used[int'(busy_b)] = 1;
+    foreach (hits[i]) begin
+      used[int'(hits[i])] = 1;
+    end
+    replica_rows(used);
     retrains_check(scoreboard.registers.counter[CNT_RETRAINS]);
     counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
     scoreboard.affinity.settle_cycles = 400;
@@ -1470,10 +1906,7 @@
     wait_snoops();
     wait_cycles(20);
     log_injections = 1;
-    log_port.delete();
-    log_qh.delete();
-    log_stop.delete();
-    log_tick.delete();
+    clear_log();
     wait_max[1] = 0;
     wait_limit[1] = ack_delay_high + 40;
     send(1, qh);
@@ -1651,6 +2084,119 @@
     settle_traffic();
   endtask
 
+  // Claims on every entry. A queue on the entry is streamed with its old
+  // target by a port that reads the queue's bank every cycle, so the
+  // learner can't move that port's replica. Another port writes the new
+  // target once and claims the drain. From the cycle after the claim no
+  // write with the old target commits, and the claiming write commits first
+  // at zero.
+  task automatic drain_trial(int entry, int old_port, int new_port, ref bit used [int]);
+    queue_list fresh;
+    bit [10:0] qh;
+    bit [10:0] other;
+    int        idle [$];
+    bit [6:0]  from_core;
+    longint    claim_accept;
+    longint    claim_tick;
+    bit        met;
+
+    do begin
+      fresh = fresh_queues(1, used);
+      qh = fresh[0];
+      other = qh ^ 11'h010;
+    end while (used.exists(int'(other)));
+    used[int'(other)] = 1;
+    from_core = 7'(120 + 2 * (entry % 2));
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != old_port && p != new_port) begin
+        idle.push_back(p);
+      end
+    end
+    bind_queue(qh);
+    train(qh, from_core, 0, 30);
+
+    // the queue on entry, the other queue on the next one, and the idle
+    // ports' last writes of the queue
+    hold_all_but(entry);
+    ack_hold_queue[int'(qh)] = 1;
+    take_entry(entry, idle[0], qh);
+    free_entry((entry + 1) % TRACKER_ENTRIES);
+    take_entry((entry + 1) % TRACKER_ENTRIES, old_port, other);
+    ack_hold_queue.delete(int'(qh));
+    send(idle[1], qh);
+    wait_injected(idle[1]);
+
+    stream(old_port, two_queues(qh, other), 1, 1, 0, -1, 1);
+    wait_cycles(50);
+    snoop(0, snoop_addr_for(qh), from_core + 7'd1);
+    wait_snoops();
+    wait_cycles(30);
+
+    // The new write is accepted with the old port's write of the other
+    // queue, so that port's next write of the queue reaches its decision in
+    // the cycle after the claim.
+    while (stream_queues[old_port][round_robin_index[old_port] % 2] != other) begin
+      @(posedge clk);
+    end
+    clear_log();
+    log_injections = 1;
+    wait_limit[new_port] = ack_delay_high + 30;
+    send(new_port, qh);
+    wait_injected(new_port, 1000);
+    wait_limit[new_port] = 0;
+    stop_streams();
+    wait_injected(old_port, 2000);
+    log_injections = 0;
+
+    claim_tick = -1;
+    foreach (log_port[i]) begin
+      if (log_port[i] == new_port && log_qh[i] == int'(qh)) begin
+        claim_accept = log_accept[i];
+        claim_tick = log_tick[i];
+      end
+    end
+    met = 0;
+    foreach (log_port[i]) begin
+      if (claim_tick >= 0 && log_port[i] == old_port && log_qh[i] == int'(qh)) begin
+        if (log_accept[i] == claim_accept + 1) begin
+          met = 1;
+        end
+        if (log_tick[i] >= claim_accept + 7 && log_tick[i] < claim_tick) begin
+          fail($sformatf("entry %0d: port %0d wrote the old target at edge %0d, after port %0d's write accepted at edge %0d claimed the drain",
+                         entry, old_port, log_tick[i], new_port, claim_accept));
+        end
+      end
+    end
+    if (!met) begin
+      fail($sformatf("entry %0d: no write of port %0d met the cycle after port %0d's claim", entry,
+                     old_port, new_port));
+    end
+    ack_hold_queue.delete();
+    wait_idle();
+  endtask
+
+  task automatic drain_every_entry();
+    bit used [int];
+
+    set_learn_ctrl(1, 1);
+    set_slice(120, 3, 0);
+    set_slice(121, 70, 0);
+    set_slice(122, 40, 1);
+    set_slice(123, 100, 0);
+    ack_delay_low = 20;
+    ack_delay_high = 40;
+    scoreboard.affinity.settle_cycles = 100000;
+    fill_tracker(used);
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      drain_trial(e, e % PORTS, (e % PORTS) ^ 1, used);
+      drain_trial(e, e % PORTS, (e + 2) % PORTS, used);
+    end
+    scoreboard.affinity.settle_cycles = 400;
+    ack_delay_low = 3;
+    ack_delay_high = 30;
+    set_learn_ctrl(1, 3);
+  endtask
+
   task automatic test_model_check();
     case_full_without_victim(0);
     case_full_without_victim(1);
@@ -1661,4 +2207,5 @@
     case_pointed_victim(1);
     case_waiting_keeps_entry();
     test_random(4, 2000);
+    drain_every_entry();
   endtask
