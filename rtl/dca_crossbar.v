@@ -159,8 +159,9 @@ module dca_crossbar (
                 out_word <= next_word;
             end
 
+            // Held low through the logic reset too, while the stop requests are cleared.
             always @(posedge clk) begin
-                if (early_rst) begin
+                if (early_rst | rst) begin
                     out_valid <= 1'b0;
                 end else begin
                     out_valid <= select != 4'd0;

@@ -97,8 +97,10 @@ module dca_port_front (
     wire [3:0] worst_occupancy = occupancy + {3'd0, ready} - {3'd0, launch};
     wire       ready_next = sweep_done & (worst_occupancy < 4'd8);
 
+    // Held low through the logic reset too: after a one-cycle fabric reset, sweep_done is
+    // cleared only at the logic reset's edge, and ready would rise for one cycle before it.
     always @(posedge clk) begin
-        if (early_rst) begin
+        if (early_rst | rst) begin
             rp_ready <= 1'b0;
             ready <= 1'b0;
         end else begin
