@@ -11,3 +11,11 @@ clock-repair,c1f6c79,64,clock tree,-43.4,-6071.2,2.0,,,93041,30852,56.0
 clock-repair,c1f6c79,64,global route,-858.5,-2842449.3,-543.0,35067,,93041,30852,56.0
 placement-columns,1eafda4,64,placement,-2.3,-5.4,1.4,,,93041,30852,56.0
 placement-columns (column trial),1eafda4,64,placement,-430.2,-250982.9,1.2,,,93041,30852,56.0
+pin-channels (rows in channels),a27752c,64,placement,-2.3,-5.4,1.4,22017,,93041,30852,56.0
+pin-channels,b493fee,64,placement,-36.8,-132.4,1.2,4875,,93041,30852,56.0
+pin-channels (one row in two),b493fee,64,placement,-6.7,-6.7,1.1,26408,,93041,30852,56.0
+pin-channels (end-port regions),b493fee,64,placement,-54.1,-1423.4,0.9,63160,,93041,30852,56.0
+pin-channels (strap pitch 12 um),b493fee,64,placement,-132.2,-865.7,1.3,1948,,93041,30852,56.0
+pin-channels,56e9cd1,64,clock tree,-38.7,-1748.7,1.8,16698,,93041,30852,56.0
+pin-channels,56e9cd1,64,global route,-731.6,-2497513.1,-321.2,21392,,93041,30852,56.0
+pin-channels,56e9cd1,64,detailed route,-694.3,-2315987.0,-138.2,,1209463,93041,30852,56.0
