@@ -37,7 +37,7 @@ clean:
 
 # CONTINUOUS INTEGRATION
 ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-case \
-  scan-sim scan-sim-case four-state-sim four-state-sim-case port-skew port-skew-case
+  scan-sim scan-sim-case four-state-sim four-state-sim-case check-port-skew port-skew-case
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
@@ -46,6 +46,14 @@ ROUTE_REPORTS := $(BUILD)/$(TOP)/reports
 check-route: route
 	python3 scripts/check_route.py $(ROUTE_REPORTS)/10_detail_route.summary.txt \
 	  $(ROUTE_REPORTS)/10_detail_route.drc.rpt signoff/pending
+
+# The port skew must be within its limit, or listed under port_skew in signoff/pending
+check-port-skew:
+	@if $(MAKE) --no-print-directory port-skew; then :; \
+	elif grep -q '^port_skew ' signoff/pending; then echo "listed  port_skew"; \
+	else echo "MISS    port_skew, not in signoff/pending"; exit 1; fi
+
+.PHONY: check-port-skew
 
 # The route check must fail on a layout with a DRC marker and negative slack that nothing lists
 check-route-case:
