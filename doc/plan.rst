@@ -381,14 +381,14 @@ Outline
 
 The outline comes from the synthesized netlist: its cell area and the SRAMs'
 at 56% utilization, in a 4:1 strip, rounded to whole rows (0.27 um) and sites
-(0.054 um). At 52 tracker entries synthesis gives 87,539 cells:
+(0.054 um). At 52 tracker entries synthesis gives 87,236 cells (RTL 06d137e):
 
 =============================  ==================================================
 figure                         value
 =============================  ==================================================
-standard cells                 13,740.6 um2
+standard cells                 13,721.6 um2
 SRAMs                          24 x 16.72 x 42.0 um = 16,853.8 um2
-core at 56%                    54,633 um2: 467.316 x 116.910 um, 433 rows
+core at 56%                    54,596 um2: 466.992 x 116.910 um, 433 rows
 die                            core and a 2.16 um margin on each side
 =============================  ==================================================
 

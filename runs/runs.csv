@@ -19,3 +19,13 @@ pin-channels (strap pitch 12 um),b493fee,64,placement,-132.2,-865.7,1.3,1948,,93
 pin-channels,56e9cd1,64,clock tree,-38.7,-1748.7,1.8,16698,,93041,30852,56.0
 pin-channels,56e9cd1,64,global route,-731.6,-2497513.1,-321.2,21392,,93041,30852,56.0
 pin-channels,56e9cd1,64,detailed route,-694.3,-2315987.0,-138.2,,1209463,93041,30852,56.0
+fifty-two-entries (SRAM clocks joined above a leaf),cf9bc71,52,clock tree,-142.2,-28114.7,1.7,,,87539,30594,56.0
+fifty-two-entries,cf9bc71,52,placement,-6.2,-6.2,0.8,,,87539,30594,56.0
+fifty-two-entries,cf9bc71,52,clock tree,-10.5,-207.8,-2.0,,,87539,30594,56.0
+fifty-two-entries,cf9bc71,52,global route,-754.8,-2807956.2,-160.7,26714,,87539,30594,56.0
+fifty-two-entries,cf9bc71,52,detailed route,-765.1,-2699480.6,-67.5,,1241183,87539,30594,56.0
+fifty-two-entries (strap pitch 12 um),cf9bc71,52,clock tree,-2.1,-2.1,0.9,12442,,87539,30594,56.0
+fifty-two-entries,06d137e,52,placement,-46.0,-166.1,1.1,,,87236,30575,56.0
+fifty-two-entries,06d137e,52,clock tree,-22.3,-340.9,-0.7,,,87236,30575,56.0
+fifty-two-entries,06d137e,52,global route,-653.3,-1615916.7,-468.0,14654,,87236,30575,56.0
+fifty-two-entries,06d137e,52,detailed route,-625.3,-1689269.9,-178.9,,946395,87236,30575,56.0
