@@ -87,7 +87,9 @@ First review
      - serious
      - The stop selects sit in the centre column and the ring-table clusters
        at the strip's ends.
-     - first global route: overflow at each cut (runs/)
+     - first global route: nets and overflow at each cut (run records, cells
+       out of the SRAM rows and fifty-two entries); the cuts carry 3,300 to
+       4,600 nets and the route does not converge (open)
    * - 11
      - Decision and count update in one cycle was about 23 levels, 25 ps over.
      - serious
@@ -99,7 +101,8 @@ First review
        of skew at the ports.
      - serious
      - Balanced tree below each tap; port skew checked after the tree.
-     - clock-tree run, port skew at every corner (runs/)
+     - port skew check behind the tree, in CI: +41.9 ps at SS at 06d137e,
+       over the limit (open)
    * - 13
      - The outline was sized from the post-repair area, giving 51% starting
        utilization.
