@@ -188,7 +188,9 @@ module urchin_dca_tb;
 
   int      fabric_state;
   bit      reset_request;
-  int      reset_low_min;    // fewest cycles rst_n is held low
+  bit      pulse_request;
+  real     pulse_lead_ns;    // pulse falls this long before a rising edge
+  real     pulse_trail_ns;   // and rises this long after it
   longint  fall_edge;
   longint  rise_edge;
   longint  live_edge;
@@ -338,7 +340,7 @@ module urchin_dca_tb;
       if ($isunknown({ms_addr[m], ms_data[m], ms_be[m], ms_slice[m], ms_push[m], ms_tag[m]})) begin
         fail($sformatf("stop %0d injected unknown fields", m));
       end
-      if (fabric_state != S_LIVE && tick > fall_edge + 2) begin
+      if (fabric_state != S_LIVE && tick >= fall_edge + reset_lag()) begin
         fail($sformatf("ms%0d_valid high during reset or sweep", m));
         continue;
       end
@@ -420,7 +422,7 @@ module urchin_dca_tb;
       end
     end
 
-    if ((fabric_state == S_RESET && tick >= fall_edge + 3) || fabric_state == S_SWEEP) begin
+    if ((fabric_state == S_RESET && tick >= fall_edge + reset_lag()) || fabric_state == S_SWEEP) begin
       for (int p = 0; p < PORTS; p++) begin
         if (rp_ready[p] === 1'b1 && fabric_state == S_RESET) begin
           fail($sformatf("rp%0d_ready high during reset", p));
@@ -466,6 +468,27 @@ module urchin_dca_tb;
     ack_qh_list.delete();
   endtask
 
+  // Edges from the fall of rst_n until ready and valid must be low: two
+  // synchronizer stages and the output register, or the register alone in test mode
+  function automatic int reset_lag();
+    return test_mode === 1'b1 ? 1 : 3;
+  endfunction
+
+  task automatic enter_reset(longint tick);
+    fall_edge = tick;
+    fabric_state = S_RESET;
+    scoreboard.learner_live = 0;
+    clear_stop_models();
+  endtask
+
+  // A pulse between two falling edges, seen by the rising edge alone
+  task automatic drive_pulse(real lead_ns, real trail_ns);
+    #(clk_period_ns / 2.0 - lead_ns);
+    rst_n = 1'b0;
+    #(lead_ns + trail_ns);
+    rst_n = 1'b1;
+  endtask
+
   task automatic drive_reset(longint tick);
     // a pulse shorter than three cycles has ended by now
     if (fabric_state == S_RESET && tick == fall_edge + 3) begin
@@ -474,16 +497,17 @@ module urchin_dca_tb;
         fabric_state = S_SWEEP;
       end
     end
-    if (reset_request && rst_n === 1'b1) begin
+    if (pulse_request && rst_n === 1'b1) begin
+      pulse_request = 0;
+      enter_reset(tick);
+      rise_edge = tick + 1;
+      fork
+        drive_pulse(pulse_lead_ns, pulse_trail_ns);
+      join_none
+    end else if (reset_request && rst_n === 1'b1) begin
       rst_n = 1'b0;
-      fall_edge = tick;
-      fabric_state = S_RESET;
-      scoreboard.learner_live = 0;
-      clear_stop_models();
+      enter_reset(tick);
     end else if (!reset_request && rst_n === 1'b0) begin
-      if (tick < fall_edge + reset_low_min) begin
-        return;
-      end
       rst_n = 1'b1;
       rise_edge = tick;
       if (tick >= fall_edge + 3) begin
@@ -573,7 +597,9 @@ module urchin_dca_tb;
     for (int p = 0; p < PORTS; p++) begin
       // valid set at the last falling edge met that cycle's ready
       if (port_busy[p] && ready_driven[p]) begin
-        if (fabric_state != S_RESET) begin
+        // An accept up to three edges after rst_n falls meets the logic reset
+        // at the next edge and is lost, even when a short pulse has ended.
+        if (fabric_state != S_RESET && tick > fall_edge + 3) begin
           scoreboard.accept(p, port_write[p], tick);
         end
         if (fabric_state == S_LIVE && tick == live_edge + 1) begin
@@ -1134,7 +1160,7 @@ module urchin_dca_tb;
     rst_n = 1'b0;
     rr_rst_n = 1'b0;
     reset_request = 1;
-    reset_low_min = 4;
+    pulse_request = 0;
     ring_reset_request = 1;
     fabric_state = S_RESET;
     fall_edge = 0;

@@ -1208,9 +1208,7 @@
     bind_queue(half_trained[0]);
     train(half_trained[0], 7'd21);
     train(half_trained[0], 7'd22);
-    reset_low_min = 2;
     fabric_reset(2);
-    reset_low_min = 4;
     wait_cycles(40);
     for (int a = 0; a < COUNTERS; a++) begin
       ring_check(ADDR_SNOOP_DROPS + 16'(a));
