@@ -1194,7 +1194,8 @@
     wait_cycles(200);
     ring_check(16'd9);
     ring_check(ADDR_LEARN_CTRL);
-    settle_traffic();
+    short_reset(0, 1, pool);
+    short_reset(2, 0, pool);
     wait_ring_cycles(4);
     test_mode = 1'b0;
     wait_ring_cycles(4);
@@ -1216,6 +1217,58 @@
     ring_check(ADDR_LEARN_CTRL);
     send(2, half_trained[0], 2);
     wait_idle();
+
+    // One-cycle resets and pulses under a cycle, in traffic and idle
+    for (int trial = 0; trial < 10; trial++) begin
+      short_reset(trial % 5, trial >= 5, pool);
+    end
+    counter_check(ADDR_STRAY_ACKS, 0);
+  endtask
+
+  // A one-cycle reset (shape 0) or a pulse around one rising edge, then a
+  // write on every port at the first ready edge
+  task automatic short_reset(int shape, bit busy, queue_list pool);
+    real lead_ns [5] = '{0.0, 0.30, 0.02, 0.36, 0.01};
+    real trail_ns [5] = '{0.0, 0.30, 0.02, 0.01, 0.36};
+
+    wait_cycles(1);
+    if (busy) begin
+      for (int p = 0; p < PORTS; p++) begin
+        stream(p, pool, 1, 6, 5);
+      end
+      wait_cycles(100 + rng.below(40));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      first_cycle_accepts[p] = 0;
+    end
+
+    if (shape == 0) begin
+      reset_request = 1;
+      wait_cycles(1);
+      reset_request = 0;
+    end else begin
+      pulse_lead_ns = lead_ns[shape];
+      pulse_trail_ns = trail_ns[shape];
+      pulse_request = 1;
+      wait_cycles(1);
+    end
+    stop_streams();
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_busy[p]) begin
+        send(p, home_queue(p));
+      end
+    end
+
+    wait_live();
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_cycle_accepts[p] != 1) begin
+        fail($sformatf("port %0d took no write at the first ready edge after a %s reset", p,
+                       shape == 0 ? "one-cycle" : "sub-cycle"));
+      end
+    end
+    settle_traffic();
   endtask
 
   // RING RESET
