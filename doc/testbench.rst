@@ -33,8 +33,10 @@ tag of the new queue's first injection must name it.
 
 ``clk`` takes its period from ``+period_ns``, and ``rr_clk`` runs at 4.0 ns
 from an unrelated phase. Inputs change and outputs are read at the falling
-edges. Every run starts with both resets asserted, and nothing is judged
-before reset has acted, so the runs also pass from random and all-ones starts.
+edges. The one exception is ``rst_n``, which a test can also pulse low around
+a single rising edge, from a few picoseconds up to just under one cycle. Every
+run starts with both resets asserted, and nothing is judged before reset has
+acted, so the runs also pass from random and all-ones starts.
 
 Checks in every cycle
 ---------------------
@@ -49,6 +51,8 @@ output              check
                     with its address, data and byte enables, and no write is
                     injected twice or lost. It comes at least 6 cycles after
                     the accept, and exactly 6 where a test has no contention.
+                    No stop injects from three edges after ``rst_n`` falls
+                    (one edge in test mode) until ready rises after the sweep.
 ``msM_slice``,      The slice and push bit follow the queue's affinity entry
 ``msM_push``        and the slice map (``{1, 0, qhash(qh)}`` while disabled),
                     and the stop is ``slice[6:5]``.
@@ -60,10 +64,11 @@ credits             A stop never injects more than 16 writes plus the credits
                     the count that its decision read was zero, and a write with
                     the old target never commits at a registered count of 1,016
                     or more. No entry has more than 1,023 writes in flight.
-``rpP_ready``       Low from three edges after ``rst_n`` falls until the sweep
-                    ends, which takes at least 256 cycles, and high on all
-                    ports at the same edge. After that it is high while two or
-                    more buffer entries are free and low when none is.
+``rpP_ready``       Low from three edges after ``rst_n`` falls (one edge in
+                    test mode) until the sweep ends, which takes at least 256
+                    cycles after ``rst_n`` rises, and high on all ports at the
+                    same edge. After that it is high while two or more buffer
+                    entries are free and low when none is.
 ``rr_out_*``        Every packet that passes leaves two ``rr_clk`` cycles
                     after it enters, a request with its hop less one. An answer
                     carries hop zero and the request's address, and only
@@ -73,6 +78,10 @@ credits             A stop never injects more than 16 writes plus the credits
 
 Register reads are compared with the model's register map, and the counters
 with the events that the model predicts.
+
+A write accepted at an edge up to three edges after ``rst_n`` falls is counted
+as lost, even when a short pulse has already ended, because the logic reset
+acts at the following edge.
 
 Runs
 ----
@@ -113,22 +122,26 @@ run               what it covers                                               r
                   buffer, slow credits, the learner writing the bank of a
                   port whose writes wait behind a stalled decision, random
                   credit stalls
-``fabric_reset``  ``rst_n`` in mid-traffic with the ring running (error       7
+``fabric_reset``  ``rst_n`` in mid-traffic with the ring running (error        7
                   answers), a write in the first ready cycle, snoops of stale
                   pages ignored, registers back at reset values, stray acks,
                   short resets, a reset with the synchronizers bypassed,
-                  and a two-cycle reset while the learner holds a
-                  half-trained word
+                  a two-cycle reset while the learner holds a
+                  half-trained word, and resets of one cycle and pulses
+                  of 20 to 720 ps around one rising edge, in traffic and
+                  idle, with and without the synchronizers, each followed
+                  by a write on every port at the first ready edge
 ``ring_reset``    ``rr_rst_n`` at 12 points of a request with the fabric       8
                   running, and a request or a passing packet in the first
                   cycle after each
 ``regmap``        every slice-map entry and register at reset and after
                   writes with the unused bits set, ring-table entries,
                   counter clears, stray acks (a tag beyond the tracker, two
-                  acks for one write), ``STATUS`` writes, unmapped addresses, a
-                  second request while one is outstanding, forwarding at 80%
-                  of the ring's slots, and the counters driven past bit 14
-``learner``       current core 5 then 6 gives 6, thresholds 0, 1, 3 and 15,   2
+                  acks for one write), ``STATUS`` writes, unmapped
+                  addresses, a second request while one is outstanding,
+                  forwarding at 80% of the ring's slots, and the counters
+                  driven past bit 14
+``learner``       current core 5 then 6 gives 6, thresholds 0, 1, 3 and 15,    2
                   the learner disabled, both halves of one word, feed and
                   software conflicts on a ring bank, hits dropped behind a
                   port that holds the learner, and pairs of queues whose
@@ -178,9 +191,10 @@ Limits
 * Only a sample of the 2,048 ring-table entries is read back.
 * The counters reach bit 14 at most (``regmap``). Their upper bits and the
   saturation at all ones are not reached.
-* ``rst_n`` is held low for two cycles at the least. The specification gives
-  no shortest reset, and after a one-cycle pulse the RTL raises ``rpP_ready``
-  for one cycle at the start of the sweep.
+* A pulse of ``rst_n`` that no rising edge of ``clk`` samples is not driven.
+  The specification gives no shortest reset, and whether such a pulse resets
+  the block depends on the synchronizer, so the bench has no single outcome
+  to expect.
 * Which entry a reservation takes is not checked. The bench can't make one
   valid entry the only victim, so the round-robin order of the victim choice
   and its preference for entries that no held hit vector points to are not
