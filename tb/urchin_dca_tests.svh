@@ -828,6 +828,63 @@
       ack_hold_queue.delete();
       wait_idle();
     end
+
+    // Every entry must come round as the victim of some reservation
+    victims_all_round(used);
+  endtask
+
+  // With every entry in flight a new queue reserves the victim choice, which
+  // moves on every cycle. A write of each entry's queue then finds the victim
+  // by being the only one that waits. The reservations start at random phases
+  // of the round robin, so within 800 of them every entry must be seen.
+  task automatic victims_all_round(ref bit used [int]);
+    bit        seen [int];
+    queue_list fresh;
+    int        trials;
+    int        port;
+    int        stuck_port;
+    bit [10:0] stuck_qh;
+
+    for (trials = 0; trials < 800 && seen.size() < TRACKER_ENTRIES; trials++) begin
+      hold_all_but(-1);
+      wait_cycles(rng.below(2 * TRACKER_ENTRIES));
+      port = trials % PORTS;
+      fresh = fresh_queues(1, used);
+      ack_hold_queue[int'(fresh[0])] = 1;
+      send(port, fresh[0]);
+      wait_cycles(20);
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        send((port + 1 + e % (PORTS - 1)) % PORTS, scoreboard.tag_qh[e]);
+      end
+      wait_cycles(TRACKER_ENTRIES / (PORTS - 1) + 40);
+
+      stuck_port = -1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != port && scoreboard.pending[p].size() > 0) begin
+          if (stuck_port >= 0) begin
+            fail("writes of two entries wait behind one reservation");
+          end
+          stuck_port = p;
+          stuck_qh = scoreboard.pending[p][0].qh;
+        end
+      end
+      if (stuck_port < 0) begin
+        fail("no write waited for a reserved entry while every entry was in flight");
+        break;
+      end
+      seen[scoreboard.queue_tag[stuck_qh]] = 1;
+      ack_hold_queue.delete();
+      wait_idle();
+    end
+    $display("full: %0d entries seen as victims in %0d reservations", seen.size(), trials);
+    if (seen.size() < TRACKER_ENTRIES) begin
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        if (!seen.exists(e)) begin
+          fail($sformatf("entry %0d was never the victim in %0d reservations", e, trials));
+          break;
+        end
+      end
+    end
   endtask
 
   // PAUSED QUEUES AND HELD HIT VECTORS
