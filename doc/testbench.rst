@@ -31,6 +31,11 @@ first given a queue of its own. Then each other entry gets one write of its
 queue whose ack is held, so the chosen entry is the only free one, and the
 tag of the new queue's first injection must name it.
 
+The victim of a reservation is found after the fact. Every entry holds a write
+whose ack is held, a new queue reserves, and then one write of each entry's
+queue is sent on the other three ports. Only the write that hits the reserved
+entry waits, and its queue names the victim.
+
 ``clk`` takes its period from ``+period_ns``, and ``rr_clk`` runs at 4.0 ns
 from an unrelated phase. Inputs change and outputs are read at the falling
 edges. The one exception is ``rst_n``, which a test can also pulse low around
@@ -113,8 +118,10 @@ run               what it covers                                               r
 ``full``          every entry in flight with one more queue waiting for a      A
                   victim, three busy ports with new queues on the fourth, a
                   queue held at its count limit (1,016 to 1,023 in flight),
-                  a stray ack to every entry at zero, and every port taking
-                  every entry for a queue whose slice bits are all set
+                  a stray ack to every entry at zero, every port taking
+                  every entry for a queue whose slice bits are all set,
+                  and reservations from random phases until every entry
+                  has been the victim (at most 800)
 ``paused``        a paused queue resuming behind a stall while 120 new         3
                   queues allocate, a waiting write that picks up an entry
                   allocated meanwhile, two ports missing on one new handle
@@ -195,10 +202,10 @@ Limits
   The specification gives no shortest reset, and whether such a pulse resets
   the block depends on the synchronizer, so the bench has no single outcome
   to expect.
-* Which entry a reservation takes is not checked. The bench can't make one
-  valid entry the only victim, so the round-robin order of the victim choice
-  and its preference for entries that no held hit vector points to are not
-  seen at the pins.
+* Which entry a reservation takes is not predicted. The bench can't make one
+  valid entry the only victim, so it checks only that every entry comes round
+  as the victim. The exact round-robin order of the victim choice, and its
+  preference for entries that no held hit vector points to, are not checked.
 * Exact round-robin order at a stop is checked only where two or four ports
   stream to it alone, not under mixed traffic.
 * The model does not follow hits lost from a full hit queue, so the runs keep
