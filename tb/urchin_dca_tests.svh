@@ -828,6 +828,63 @@
       ack_hold_queue.delete();
       wait_idle();
     end
+
+    // Every entry must come round as the victim of some reservation
+    victims_all_round(used);
+  endtask
+
+  // With every entry in flight a new queue reserves the victim choice, which
+  // moves on every cycle. A write of each entry's queue then finds the victim
+  // by being the only one that waits. The reservations start at random phases
+  // of the round robin, so within 800 of them every entry must be seen.
+  task automatic victims_all_round(ref bit used [int]);
+    bit        seen [int];
+    queue_list fresh;
+    int        trials;
+    int        port;
+    int        stuck_port;
+    bit [10:0] stuck_qh;
+
+    for (trials = 0; trials < 800 && seen.size() < TRACKER_ENTRIES; trials++) begin
+      hold_all_but(-1);
+      wait_cycles(rng.below(2 * TRACKER_ENTRIES));
+      port = trials % PORTS;
+      fresh = fresh_queues(1, used);
+      ack_hold_queue[int'(fresh[0])] = 1;
+      send(port, fresh[0]);
+      wait_cycles(20);
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        send((port + 1 + e % (PORTS - 1)) % PORTS, scoreboard.tag_qh[e]);
+      end
+      wait_cycles(TRACKER_ENTRIES / (PORTS - 1) + 40);
+
+      stuck_port = -1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != port && scoreboard.pending[p].size() > 0) begin
+          if (stuck_port >= 0) begin
+            fail("writes of two entries wait behind one reservation");
+          end
+          stuck_port = p;
+          stuck_qh = scoreboard.pending[p][0].qh;
+        end
+      end
+      if (stuck_port < 0) begin
+        fail("no write waited for a reserved entry while every entry was in flight");
+        break;
+      end
+      seen[scoreboard.queue_tag[stuck_qh]] = 1;
+      ack_hold_queue.delete();
+      wait_idle();
+    end
+    $display("full: %0d entries seen as victims in %0d reservations", seen.size(), trials);
+    if (seen.size() < TRACKER_ENTRIES) begin
+      for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+        if (!seen.exists(e)) begin
+          fail($sformatf("entry %0d was never the victim in %0d reservations", e, trials));
+          break;
+        end
+      end
+    end
   endtask
 
   // PAUSED QUEUES AND HELD HIT VECTORS
@@ -1194,7 +1251,8 @@
     wait_cycles(200);
     ring_check(16'd9);
     ring_check(ADDR_LEARN_CTRL);
-    settle_traffic();
+    short_reset(0, 1, pool);
+    short_reset(2, 0, pool);
     wait_ring_cycles(4);
     test_mode = 1'b0;
     wait_ring_cycles(4);
@@ -1208,9 +1266,7 @@
     bind_queue(half_trained[0]);
     train(half_trained[0], 7'd21);
     train(half_trained[0], 7'd22);
-    reset_low_min = 2;
     fabric_reset(2);
-    reset_low_min = 4;
     wait_cycles(40);
     for (int a = 0; a < COUNTERS; a++) begin
       ring_check(ADDR_SNOOP_DROPS + 16'(a));
@@ -1218,6 +1274,58 @@
     ring_check(ADDR_LEARN_CTRL);
     send(2, half_trained[0], 2);
     wait_idle();
+
+    // One-cycle resets and pulses under a cycle, in traffic and idle
+    for (int trial = 0; trial < 10; trial++) begin
+      short_reset(trial % 5, trial >= 5, pool);
+    end
+    counter_check(ADDR_STRAY_ACKS, 0);
+  endtask
+
+  // A one-cycle reset (shape 0) or a pulse around one rising edge, then a
+  // write on every port at the first ready edge
+  task automatic short_reset(int shape, bit busy, queue_list pool);
+    real lead_ns [5] = '{0.0, 0.30, 0.02, 0.36, 0.01};
+    real trail_ns [5] = '{0.0, 0.30, 0.02, 0.01, 0.36};
+
+    wait_cycles(1);
+    if (busy) begin
+      for (int p = 0; p < PORTS; p++) begin
+        stream(p, pool, 1, 6, 5);
+      end
+      wait_cycles(100 + rng.below(40));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      first_cycle_accepts[p] = 0;
+    end
+
+    if (shape == 0) begin
+      reset_request = 1;
+      wait_cycles(1);
+      reset_request = 0;
+    end else begin
+      pulse_lead_ns = lead_ns[shape];
+      pulse_trail_ns = trail_ns[shape];
+      pulse_request = 1;
+      wait_cycles(1);
+    end
+    stop_streams();
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!port_busy[p]) begin
+        send(p, home_queue(p));
+      end
+    end
+
+    wait_live();
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_cycle_accepts[p] != 1) begin
+        fail($sformatf("port %0d took no write at the first ready edge after a %s reset", p,
+                       shape == 0 ? "one-cycle" : "sub-cycle"));
+      end
+    end
+    settle_traffic();
   endtask
 
   // RING RESET
