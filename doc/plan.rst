@@ -343,7 +343,9 @@ Resets
 
 ``rst_n`` (fabric)
   Asserted asynchronously and taken into ``clk`` through a two-flop
-  synchronizer. ``rpP_ready`` and ``msM_valid`` are cleared one edge before
+  synchronizer. It must be held low across at least one rising edge of
+  ``clk``; a shorter pulse that no edge samples may be missed. A reset of one
+  cycle acts in full. ``rpP_ready`` and ``msM_valid`` are cleared one edge before
   the rest of the ``clk`` logic enters reset, so no transfer completes at an
   edge where reset acts, and no port accepts a transfer while the logic behind
   it is in reset. A fabric reset empties the buffers and the tracker, restores

@@ -188,8 +188,9 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The twelve runs take about 4 s together. Tests that fail on the RTL as it
-stands are listed in ``tb/pending``.
+The twelve runs take about 4 s together. No test fails on the RTL as it
+stands; a test that did would stay in and be listed among the open items of
+the sign-off configuration.
 
 Limits
 ------

@@ -18,7 +18,8 @@ entries    synthesized cells   source
 64         93,041              synthesis of 1eafda4 (run clock-repair)
 =========  ==================  ========================================
 
-At 52 entries the bench passes all 16 runs (345.95 GB/s, latency 6 cycles),
+At 52 entries the bench passes (16 of 16 sign-off bench items, the twelve
+runs among them; 345.95 GB/s, latency 6 cycles),
 now that the reference model follows the push bit and slice that the pins
 show. The outline shrinks with the netlist to a core of 467.316 x 116.910 um
 (433 rows) at 56.0%. The fix of a later commit (06d137e, ready and stop valid
