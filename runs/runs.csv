@@ -29,3 +29,4 @@ fifty-two-entries,06d137e,52,placement,-46.0,-166.1,1.1,,,87236,30575,56.0
 fifty-two-entries,06d137e,52,clock tree,-22.3,-340.9,-0.7,,,87236,30575,56.0
 fifty-two-entries,06d137e,52,global route,-653.3,-1615916.7,-468.0,14654,,87236,30575,56.0
 fifty-two-entries,06d137e,52,detailed route,-625.3,-1689269.9,-178.9,,946395,87236,30575,56.0
+kit-update-cost (patched extraction rules),06d137e,52,routed timing,-423.6,-791541.9,-169.4,,946395,87236,30575,56.0
