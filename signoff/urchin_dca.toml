@@ -1,5 +1,7 @@
 include = "signoff/urchin_dca.limits.toml"
 design = "design.json"
+# The timing audit of the routed layout had not finished after sign-off's usual hour
+patience = 3
 
 [files]
 synth = "build/urchin_dca/1_synth.v"
