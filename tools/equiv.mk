@@ -65,10 +65,10 @@ EQUIV_INPUTS = $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_HINTS)/ladder
 # unless signoff/pending lists the routed netlist's proof as open (key equiv_proof).
 equiv: $(EQUIV_INPUTS)
 	@$(call equiv_job,net.v,proof); \
-	if [ $$status -ne 0 ]; then echo "equivalence: no proof (exit $$status), see $(EQUIV_DIR)/proof.out"; \
-	  if [ $$status -eq 2 ] && grep -q '^equiv_proof ' signoff/pending; then echo "listed  equiv_proof"; exit 0; fi; \
-	  exit 1; fi
-	@echo "equivalence: $(EQUIV_NETLIST) equals the RTL"
+	if [ $$status -eq 0 ]; then echo "equivalence: $(EQUIV_NETLIST) equals the RTL"; exit 0; fi; \
+	echo "equivalence: no proof (exit $$status), see $(EQUIV_DIR)/proof.out"; \
+	if [ $$status -eq 2 ] && grep -q '^equiv_proof ' $(CURDIR)/signoff/pending; then echo "listed  equiv_proof"; exit 0; fi; \
+	exit 1
 
 # The placed netlist must be proved, with no listing
 equiv-placed: $(BUILD_DIR)/7_place.v
