@@ -9,8 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# The tree builder would give the SRAMs a tree of their own, clocked well ahead of the
-# registers. Their clock pins come off the clock now and join the register tree below.
+# With memory_clock_join leaf_parent the SRAM clock pins come off the clock now and join the
+# register tree below, since the tree builder would give them a tree of their own; with tree
+# they stay on and the builder takes them as sinks.
 set block [ord::get_db_block]
 # The clock port behind a clock net, through buffers, inverters and gates
 proc clock_root {net} {
@@ -61,8 +62,9 @@ proc gated {net} {
     return 0
 }
 
+# Leaves are looked for only when there are SRAMs to join.
 set leaves {}
-foreach inst [$block getInsts] {
+foreach inst [expr {[llength $memories] ? [$block getInsts] : {}}] {
     if {![string match $scan_pattern [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     if {[dict exists $leaves $net]} continue
