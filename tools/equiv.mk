@@ -62,22 +62,20 @@ endef
 EQUIV_INPUTS = $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_HINTS)/ladder.txt
 
 # Only exit 0 is a proof. Exit 2 (no answer) can hide a real fault, so it fails as well,
-# unless signoff/pending lists the routed netlist's proof as open (key equiv_proof).
+# unless signoff/pending lists the proof as open under EQUIV_PENDING_KEY (the routed
+# netlist's, equiv_proof); an empty key allows no listing.
+EQUIV_PENDING_KEY ?= equiv_proof
 equiv: $(EQUIV_INPUTS)
 	@$(call equiv_job,net.v,proof); \
 	if [ $$status -eq 0 ]; then echo "equivalence: $(EQUIV_NETLIST) equals the RTL"; exit 0; fi; \
 	echo "equivalence: no proof (exit $$status), see $(EQUIV_DIR)/proof.out"; \
-	if [ $$status -eq 2 ] && grep -q '^equiv_proof ' $(CURDIR)/signoff/pending; then echo "listed  equiv_proof"; exit 0; fi; \
+	if [ $$status -eq 2 ] && [ -n "$(EQUIV_PENDING_KEY)" ] && \
+	  grep -q '^$(EQUIV_PENDING_KEY) ' $(CURDIR)/signoff/pending; then echo "listed  $(EQUIV_PENDING_KEY)"; exit 0; fi; \
 	exit 1
 
 # The placed netlist must be proved, with no listing
 equiv-placed: $(BUILD_DIR)/7_place.v
-	@$(MAKE) --no-print-directory equiv-strict EQUIV_NETLIST=$(BUILD_DIR)/7_place.v
-
-equiv-strict: $(EQUIV_INPUTS)
-	@$(call equiv_job,net.v,proof); \
-	if [ $$status -ne 0 ]; then echo "equivalence: no proof (exit $$status), see $(EQUIV_DIR)/proof.out"; exit 1; fi
-	@echo "equivalence: $(EQUIV_NETLIST) equals the RTL"
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/7_place.v EQUIV_PENDING_KEY=
 
 # The case runs on the placed netlist, which the checker proves
 equiv-placed-case: $(BUILD_DIR)/7_place.v
@@ -92,4 +90,4 @@ equiv-case: $(EQUIV_INPUTS)
 	@echo "equivalence case: the flipped driver of $(EQUIV_CASE_PORT) was found"
 	@echo "equivalence case: 1 passed, 0 failed"
 
-.PHONY: equiv equiv-case equiv-placed equiv-strict equiv-placed-case
+.PHONY: equiv equiv-case equiv-placed equiv-placed-case
