@@ -1,5 +1,6 @@
-# A copy of the clock-tree database in which one root-port register (behind rp1_data[0]) takes its clock through
-# four extra delay cells, some 60 ps late at the slow corner. The port-skew check must fail on it.
+# A copy of the clock-tree database in which one root-port register (behind rp1_data[0]) takes
+# its clock through four extra delay cells, some 300 ps late at the slow corner. The port-skew
+# check must fail on it.
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 load_stage 8_clock
 set block [ord::get_db_block]
