@@ -285,8 +285,10 @@ check).
 Learner
 ~~~~~~~
 
-Each snoop is registered at the pins. Its page selects a ring-table bank and
-row by the ring-page hash, and the bank is read at the next edge. When both
+Each snoop is registered at the pins, together with the ring-page hash of its
+page, which is computed ahead of that register because the two ring-table
+clusters stand at the ends of the strip. The hash selects a ring-table bank and
+row, and the bank is read at the next edge. When both
 feeds address one bank in one cycle, feed 1's snoop is dropped; when software
 accesses that bank in that cycle, the snoop is dropped. Both are counted as
 snoop drops.

@@ -55,6 +55,8 @@ module dca_learner (
     reg [39:0] pin_page1;
     reg  [6:0] pin_core0;
     reg  [6:0] pin_core1;
+    reg [10:0] hash0;
+    reg [10:0] hash1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -72,8 +74,13 @@ module dca_learner (
     end
 
     // RING-PAGE HASH
-    wire [10:0] hash0 = pin_page0[10:0] ^ pin_page0[21:11] ^ pin_page0[32:22] ^ {4'd0, pin_page0[39:33]};
-    wire [10:0] hash1 = pin_page1[10:0] ^ pin_page1[21:11] ^ pin_page1[32:22] ^ {4'd0, pin_page1[39:33]};
+    // Taken from the pins ahead of the register: the banks sit at both ends of the strip,
+    // and the bank select and row need the whole cycle to reach them.
+    always @(posedge clk) begin
+        hash0 <= sn0_addr[16:6] ^ sn0_addr[27:17] ^ sn0_addr[38:28] ^ {4'd0, sn0_addr[45:39]};
+        hash1 <= sn1_addr[16:6] ^ sn1_addr[27:17] ^ sn1_addr[38:28] ^ {4'd0, sn1_addr[45:39]};
+    end
+
     wire  [2:0] bank0 = hash0[2:0];
     wire  [2:0] bank1 = hash1[2:0];
 
