@@ -16,7 +16,23 @@ module dca_sync #(
         stage2 <= stage1;
     end
 
-    // Scan shifts through the bypass, so the chain never ends on a first stage
-    assign q = test_mode ? d : stage2;
+    // TEST BYPASS
+    // Scan shifts through the bypass, so the chain never ends on a first stage. The select is
+    // a kit cell because synthesis built a plain mux as an AOI222 whose redundant third term
+    // read d and stage 2 outside test mode, so that d reached the logic past the flops.
+    wire normal_mode = ~test_mode;
+
+    genvar index;
+    generate
+        for (index = 0; index < WIDTH; index = index + 1) begin : g_bit
+            AO22x1_ASAP7_75t_R u_bypass (
+                .A1 (test_mode),
+                .A2 (d[index]),
+                .B1 (normal_mode),
+                .B2 (stage2[index]),
+                .Y  (q[index])
+            );
+        end
+    endgenerate
 
 endmodule

@@ -1,4 +1,5 @@
 model/fakeram_256x64.v
+tb/cells/AO22x1_ASAP7_75t_R.v
 tb/cells/ICGx1_ASAP7_75t_R.v
 rtl/dca_affinity_table.v
 rtl/dca_affinity_update.v
