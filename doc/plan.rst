@@ -285,10 +285,12 @@ check).
 Learner
 ~~~~~~~
 
-Each snoop is registered at the pins, together with the ring-page hash of its
-page, which is computed ahead of that register because the two ring-table
-clusters stand at the ends of the strip. The hash selects a ring-table bank and
-row, and the bank is read at the next edge. When both
+Each snoop is registered at the pins. Its page selects a ring-table bank and
+row by the ring-page hash, and the bank is read at the next edge. The hash is
+computed ahead of the pin register, because the two ring-table clusters stand
+at the ends of the strip: each cluster has its own copy of the snoop's valid
+bit and hash, set only when the snoop's bank is in that cluster, and its own
+bank arbitration beside it. When both
 feeds address one bank in one cycle, feed 1's snoop is dropped; when software
 accesses that bank in that cycle, the snoop is dropped. Both are counted as
 snoop drops.

@@ -50,21 +50,10 @@ module dca_learner (
 );
 
     // SNOOP PIN REGISTERS
-    reg  [1:0] pin_valid;
     reg [39:0] pin_page0;
     reg [39:0] pin_page1;
     reg  [6:0] pin_core0;
     reg  [6:0] pin_core1;
-    reg [10:0] hash0;
-    reg [10:0] hash1;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            pin_valid <= 2'b00;
-        end else begin
-            pin_valid <= {sn1_valid, sn0_valid};
-        end
-    end
 
     always @(posedge clk) begin
         pin_page0 <= sn0_addr[45:6];
@@ -74,57 +63,88 @@ module dca_learner (
     end
 
     // RING-PAGE HASH
-    // Taken from the pins ahead of the register: the banks sit at both ends of the strip,
-    // and the bank select and row need the whole cycle to reach them.
-    always @(posedge clk) begin
-        hash0 <= sn0_addr[16:6] ^ sn0_addr[27:17] ^ sn0_addr[38:28] ^ {4'd0, sn0_addr[45:39]};
-        hash1 <= sn1_addr[16:6] ^ sn1_addr[27:17] ^ sn1_addr[38:28] ^ {4'd0, sn1_addr[45:39]};
-    end
-
-    wire  [2:0] bank0 = hash0[2:0];
-    wire  [2:0] bank1 = hash1[2:0];
+    wire [10:0] pin_hash0 = sn0_addr[16:6] ^ sn0_addr[27:17] ^ sn0_addr[38:28] ^ {4'd0, sn0_addr[45:39]};
+    wire [10:0] pin_hash1 = sn1_addr[16:6] ^ sn1_addr[27:17] ^ sn1_addr[38:28] ^ {4'd0, sn1_addr[45:39]};
 
     // BANK ARBITRATION
     // Software goes first, then feed 0. Snoops and software wait for the sweep.
+    // The ring-table banks stand in two clusters at the ends of the strip, banks 0 to 3 and
+    // 4 to 7. Each cluster has its own snoop registers, taken ahead of the pins' register
+    // edge and holding a snoop only when its bank is in that cluster, so that the two copies
+    // differ and synthesis keeps both. Each copy's arbitration and bank selects then sit by
+    // its cluster, and the long wire from the pins is on the input side, which has no logic.
     wire [2:0] table_bank = table_index[2:0];
-    wire       look0 = pin_valid[0] & sweep_done;
-    wire       look1 = pin_valid[1] & sweep_done;
-    wire       drop0 = look0 & table_grant & (bank0 == table_bank);
-    wire       drop1 = look1 & ((look0 & (bank1 == bank0)) | (table_grant & (bank1 == table_bank)));
-    wire       go0 = look0 & ~drop0;
-    wire       go1 = look1 & ~drop1;
+    wire [1:0] side_drop0;
+    wire [1:0] side_drop1;
+    wire [511:0] bank_rdata;
+    wire   [7:0] table_here;
+    wire   [7:0] snoop0_here;
+    wire   [7:0] snoop1_here;
 
     assign table_grant = table_request & sweep_done;
+
+    // Exactly one side can drop each feed's snoop
+    wire drop0 = |side_drop0;
+    wire drop1 = |side_drop1;
+
     assign snoop_drops = {drop0 & drop1, drop0 ^ drop1};
 
     // RING TABLE BANKS
     // Unlisted bits of a ring-table entry are stored as zero, so they read back as zero
     wire  [63:0] entry_wdata = {table_wdata[63], 12'd0, table_wdata[50:0]};
     wire  [63:0] fill_data = sweep_active ? 64'd0 : entry_wdata;
-    wire [511:0] bank_rdata;
-    wire   [7:0] table_here;
-    wire   [7:0] snoop0_here;
-    wire   [7:0] snoop1_here;
 
+    genvar side;
     genvar b;
     generate
-        for (b = 0; b < 8; b = b + 1) begin : bank
-            wire       enable = sweep_active | table_here[b] | snoop0_here[b] | snoop1_here[b];
-            wire       write = sweep_active | (table_here[b] & table_write);
-            wire [7:0] row = table_here[b] ? table_index[10:3] : (snoop0_here[b] ? hash0[10:3] : (snoop1_here[b] ? hash1[10:3] : sweep_row));
+        for (side = 0; side < 2; side = side + 1) begin : g_side
+            wire       here0 = pin_hash0[2] == side;
+            wire       here1 = pin_hash1[2] == side;
+            reg  [1:0] valid;
+            reg [10:0] hash0;
+            reg [10:0] hash1;
 
-            assign table_here[b] = table_grant & (table_bank == b);
-            assign snoop0_here[b] = go0 & (bank0 == b);
-            assign snoop1_here[b] = go1 & (bank1 == b);
+            always @(posedge clk) begin
+                if (rst) begin
+                    valid <= 2'b00;
+                end else begin
+                    valid <= {sn1_valid & here1, sn0_valid & here0};
+                end
+            end
 
-            dca_sram u_ram (
-                .clk   (clk),
-                .ce    (enable),
-                .we    (write),
-                .addr  (row),
-                .wdata (fill_data),
-                .rdata (bank_rdata[b*64 +: 64])
-            );
+            always @(posedge clk) begin
+                hash0 <= pin_hash0 & {11{here0}};
+                hash1 <= pin_hash1 & {11{here1}};
+            end
+
+            wire look0 = valid[0] & sweep_done;
+            wire look1 = valid[1] & sweep_done;
+            wire drop0 = look0 & table_grant & (hash0[2:0] == table_bank);
+            wire drop1 = look1 & ((look0 & (hash1[2:0] == hash0[2:0])) | (table_grant & (hash1[2:0] == table_bank)));
+            wire go0 = look0 & ~drop0;
+            wire go1 = look1 & ~drop1;
+
+            assign side_drop0[side] = drop0;
+            assign side_drop1[side] = drop1;
+
+            for (b = 4 * side; b < 4 * side + 4; b = b + 1) begin : bank
+                wire       enable = sweep_active | table_here[b] | snoop0_here[b] | snoop1_here[b];
+                wire       write = sweep_active | (table_here[b] & table_write);
+                wire [7:0] row = table_here[b] ? table_index[10:3] : (snoop0_here[b] ? hash0[10:3] : (snoop1_here[b] ? hash1[10:3] : sweep_row));
+
+                assign table_here[b] = table_grant & (table_bank == b);
+                assign snoop0_here[b] = go0 & (hash0[2:0] == b);
+                assign snoop1_here[b] = go1 & (hash1[2:0] == b);
+
+                dca_sram u_ram (
+                    .clk   (clk),
+                    .ce    (enable),
+                    .we    (write),
+                    .addr  (row),
+                    .wdata (fill_data),
+                    .rdata (bank_rdata[b*64 +: 64])
+                );
+            end
         end
     endgenerate
 
