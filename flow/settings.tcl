@@ -5,10 +5,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set site_name asap7sc7p5t
 
 # FLOORPLAN
-# The specification starts the floorplan at 56%. There the first global route behind the tree
-# overflowed by 14,654 tracks, and detailed routing never converged; at 50% the placed design
-# routes globally without overflow.
-set utilization 0.50
+set utilization 0.56
 set aspect 4.0                    ;# width over height
 set core_margin 2.16              ;# die edge to core, a whole number of rows and of M4 tracks
 set macro_grid_x 0.432            ;# sites, M3 and M5 tracks all repeat at this step
