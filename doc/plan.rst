@@ -386,23 +386,17 @@ Outline
 ~~~~~~~
 
 The outline comes from the synthesized netlist: its cell area and the SRAMs'
-at 50% utilization, in a 4:1 strip, rounded to whole rows (0.27 um) and sites
-(0.054 um). At 52 tracker entries synthesis gives 87,406 cells (RTL 465449c):
+at 56% utilization, in a 4:1 strip, rounded to whole rows (0.27 um) and sites
+(0.054 um). At 52 tracker entries synthesis gives 87,236 cells (RTL 06d137e):
 
 =============================  ==================================================
 figure                         value
 =============================  ==================================================
-standard cells                 13,783.8 um2
+standard cells                 13,721.6 um2
 SRAMs                          24 x 16.72 x 42.0 um = 16,853.8 um2
-core at 50%                    61,275 um2: 495.504 x 123.660 um, 458 rows
+core at 56%                    54,596 um2: 466.992 x 116.910 um, 433 rows
 die                            core and a 2.16 um margin on each side
 =============================  ==================================================
-
-The starting utilization is 56%, and the floorplan started there (core
-466.992 x 116.910 um). At 56% the placed design's global route overflowed by
-4,340 tracks, 42% of the die asked for more than detailed routing can fill,
-and no routed run converged. At 50% the placed design routes globally with no
-overflow, so the outline is taken at 50% (runs, half utilization).
 
 SRAM rows
 ~~~~~~~~~
@@ -412,11 +406,11 @@ pin channel on its west side and a 1.08 um halo on the others.
 
 * South row, from y = 2.16 um: each root port's four affinity banks in a
   cluster of 4 x (10 + 16.72) = 106.9 um, centred in the port's quarter
-  (123.9 um), so the clusters are 17.0 um apart.
+  (116.8 um), so the clusters are 9.9 um apart.
 * North row, against the north edge: the eight ring-table banks in two
   clusters of four, above port 0's and port 3's clusters.
-* The band between the rows is 35.8 um high. North of it the core is free
-  between the two ring-table clusters, about 265 um wide.
+* The band between the rows is 29.3 um high. North of it the core is free
+  between the two ring-table clusters, about 250 um wide.
 
 No rows are kept in row pieces under 30 um, which are the pin channels and
 the gaps between clusters: cells there reach the rest of the block only over
@@ -444,15 +438,16 @@ the tracks that a vertical cut offers depend on where it falls:
 ==========================================  =====  =====  =====  =====
 cut                                         M2     M4     M6     all
 ==========================================  =====  =====  =====  =====
-through both SRAM rows (quarters 0 and 3)   993    745    1,932  3,670
-through the south row only (quarters 1, 2)  2,238  1,679  1,932  5,849
+through both SRAM rows (quarters 0 and 3)   813    610    1,826  3,249
+through the south row only (quarters 1, 2)  2,050  1,538  1,826  5,414
 ==========================================  =====  =====  =====  =====
 
 M2 also carries the cells' own short connections. The plan's estimate was one
 payload bus per port and per stop at an off-centre cut (about 1,280 wires) and
-four at the centre (about 2,560). Behind the clock tree the design at RTL
-465449c crosses the seven eighth-cuts with 1,615 to 4,176 nets, with no
-overflowed gcell near any cut (runs, half utilization).
+four at the centre (about 2,560). The placed design at 64 entries crossed the
+cuts with 2,674 to 4,023 nets (runs, cells out of the SRAM rows), and its detailed routing
+does not converge: the overflow is on the horizontal layers of the centre half
+of the strip. This is open.
 
 Stage budgets
 ~~~~~~~~~~~~~
