@@ -29,6 +29,13 @@ repair_timing -setup
 # LEGAL PLACEMENT
 detailed_placement
 improve_placement
+
+# Legalizing can carry a cell far from where repair sized it: at 56% one learner bank select
+# went from +27 ps to -136 ps behind a small inverter that now drove 26 fF. A second repair on
+# the legal placement mends such cells.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

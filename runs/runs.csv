@@ -30,3 +30,13 @@ fifty-two-entries,06d137e,52,clock tree,-22.3,-340.9,-0.7,,,87236,30575,56.0
 fifty-two-entries,06d137e,52,global route,-653.3,-1615916.7,-468.0,14654,,87236,30575,56.0
 fifty-two-entries,06d137e,52,detailed route,-625.3,-1689269.9,-178.9,,946395,87236,30575,56.0
 kit-update-cost (patched extraction rules),06d137e,52,routed timing,-423.6,-791541.9,-169.4,,946395,87236,30575,56.0
+half-utilization (placed design routed once),2312a05,52,placement,-33.5,-89.9,0.9,4340,,87964,30632,56.0
+half-utilization (placed design routed once),06d137e,52,placement,-82.6,-176.2,1.2,0,,87236,30575,50.0
+half-utilization (placed design routed once),06d137e,52,placement,-27.2,-94.6,0.9,113,,87236,30575,45.0
+half-utilization,2312a05,52,placement,-40.7,-166.5,1.7,,,87964,30632,50.0
+half-utilization,2312a05,52,clock tree,-10.9,-104.8,0.7,,,87964,30632,50.0
+half-utilization (first route behind the tree only),2312a05,52,global route,,,,168,,87964,30632,50.0
+half-utilization,c8807e6,52,placement,6.9,0.0,1.5,,,87406,30638,50.0
+half-utilization,c8807e6,52,clock tree,1.5,0.0,0.7,,,87406,30638,50.0
+half-utilization,c8807e6,52,global route,-881.7,-1876969.2,-97.2,120,,87406,30638,50.0
+half-utilization,c8807e6,52,detailed route,-928.4,-1857519.6,-75.7,,761330,87406,30638,50.0
