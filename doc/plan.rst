@@ -387,14 +387,14 @@ Outline
 
 The outline comes from the synthesized netlist: its cell area and the SRAMs'
 at 56% utilization, in a 4:1 strip, rounded to whole rows (0.27 um) and sites
-(0.054 um). At 52 tracker entries synthesis gives 87,236 cells (RTL 06d137e):
+(0.054 um). At 52 tracker entries synthesis gives 87,406 cells (RTL acc6b14):
 
 =============================  ==================================================
 figure                         value
 =============================  ==================================================
-standard cells                 13,721.6 um2
+standard cells                 13,783.8 um2
 SRAMs                          24 x 16.72 x 42.0 um = 16,853.8 um2
-core at 56%                    54,596 um2: 466.992 x 116.910 um, 433 rows
+core at 56%                    54,710 um2: 467.964 x 116.910 um, 433 rows
 die                            core and a 2.16 um margin on each side
 =============================  ==================================================
 
@@ -444,10 +444,12 @@ through the south row only (quarters 1, 2)  2,050  1,538  1,826  5,414
 
 M2 also carries the cells' own short connections. The plan's estimate was one
 payload bus per port and per stop at an off-centre cut (about 1,280 wires) and
-four at the centre (about 2,560). The placed design at 64 entries crossed the
-cuts with 2,674 to 4,023 nets (runs, cells out of the SRAM rows), and its detailed routing
-does not converge: the overflow is on the horizontal layers of the centre half
-of the strip. This is open.
+four at the centre (about 2,560). Behind the clock tree the layout of acc6b14
+crosses the seven eighth-cuts with 1,478 to 4,641 nets, and its detailed
+routing does not converge: 48% of the die asks for more than the router can
+fill, most of it in the band and the north centre, where the four stop selects
+meet (runs, half utilization). A trial at 50% utilization removed the global
+overflow but did not converge either. This is open.
 
 Stage budgets
 ~~~~~~~~~~~~~

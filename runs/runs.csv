@@ -40,3 +40,10 @@ half-utilization,c8807e6,52,placement,6.9,0.0,1.5,,,87406,30638,50.0
 half-utilization,c8807e6,52,clock tree,1.5,0.0,0.7,,,87406,30638,50.0
 half-utilization,c8807e6,52,global route,-881.7,-1876969.2,-97.2,120,,87406,30638,50.0
 half-utilization,c8807e6,52,detailed route,-928.4,-1857519.6,-75.7,,761330,87406,30638,50.0
+half-utilization,acc6b14,52,placement,39.0,0.0,1.0,,,87406,30638,56.0
+half-utilization,acc6b14,52,clock tree,16.7,0.0,1.1,,,87406,30638,56.0
+half-utilization,acc6b14,52,global route,-954.8,-3160148.2,-76.2,22280,,87406,30638,56.0
+half-utilization,acc6b14,52,detailed route,-937.0,-2848294.3,-52.8,,1446991,87406,30638,56.0
+half-utilization (estimates from extraction rules),acc6b14,52,placement,11.8,0.0,0.7,,,87406,30638,56.0
+half-utilization (estimates from extraction rules),acc6b14,52,global route,-777.6,-2102568.6,-108.0,15274,,87406,30638,56.0
+half-utilization (estimates from extraction rules),acc6b14,52,detailed route,-777.6,-2101207.5,-109.3,,1523421,87406,30638,56.0
