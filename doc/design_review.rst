@@ -101,8 +101,8 @@ First review
        of skew at the ports.
      - serious
      - Balanced tree below each tap; port skew checked after the tree.
-     - port skew check behind the tree, in CI: +41.9 ps at SS at 06d137e,
-       over the limit (open)
+     - port skew check behind the tree, in CI: +21.0 ps at SS at acc6b14
+       (limit 37 ps, placement parasitics)
    * - 13
      - The outline was sized from the post-repair area, giving 51% starting
        utilization.

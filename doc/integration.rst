@@ -9,8 +9,8 @@ open.
 Placement and pins
 ------------------
 
-* The outline is a 4:1 strip, core 466.992 by 116.910 um at 56% starting
-  utilization (commit 06d137e). It is not frozen until RTL freeze.
+* The outline is a 4:1 strip, core 467.964 by 116.910 um at 56% starting
+  utilization (commit acc6b14). It is not frozen until RTL freeze.
 * Root-port pins lie on the south edge, ports 0 to 3 from west to east, each
   over its own quarter. Mesh-stop pins lie on the north edge in the same order.
   Snoop pins and ``clk`` sit at the north edge's centre.
