@@ -4,13 +4,22 @@
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 load_stage 8_clock
 set block [ord::get_db_block]
-# The register that takes rp1_data[0] through the input buffer
+# The first register that takes rp1_data[0], through the input buffer and any buffers that
+# repair added behind it
 set victim NULL
-foreach iterm [[[$block findBTerm {rp1_data[0]}] getNet] getITerms] {
-    set buffer [$iterm getInst]
-    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "D"} { set victim [$load getInst] }
+set nets [list [[$block findBTerm {rp1_data[0]}] getNet]]
+for {set depth 0} {$depth < 6 && $victim eq "NULL" && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "D"} { set victim $inst }
+            if {[regexp {^(BUF|HB)} $master]} { lappend next [[$inst findITerm Y] getNet] }
+        }
     }
+    set nets $next
 }
 if {$victim eq "NULL"} { error "no register behind rp1_data\[0\]" }
 set pin "[$victim getName]/CLK"
