@@ -156,6 +156,17 @@ The same RTL and flow with estimates taken from the extraction rules (a router
 setting) placed at +11.8 ps and ended detailed routing at -777.6 ps and
 -109.3 ps of hold with 1,523,421 markers; it was not taken.
 
+Equivalence of the routed netlist
+---------------------------------
+
+The checker gives no answer on the routed netlist of acc6b14 ("no relation
+between the registers was found", 5,423 registers without partner), also with
+the resets named, and the same on the clock stage's netlist, while it proves
+the placed one. The clock stage run again on the placed database without
+copies of the clock gates (183 gates in the netlist instead of 266) gives a
+netlist that it proves equal in 27 s. The copies stay for now, because they
+were put in against hold on global routes.
+
 What was not run
 ----------------
 
