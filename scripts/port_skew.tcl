@@ -8,30 +8,7 @@ estimate_parasitics -placement
 # Registers that take an input port, or drive an output port, through buffers and inverters
 # alone.
 set block [ord::get_db_block]
-proc through_buffers {net direction} {
-    set found {}
-    set queue [list $net]
-    set seen {}
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        if {$current eq "NULL" || [dict exists $seen $current]} continue
-        dict set seen $current 1
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set output [$iterm isOutputSignal]
-            if {$direction eq "in" && !$output || $direction eq "out" && $output} {
-                if {[string match $::scan_pattern $master]} {
-                    lappend found $inst
-                } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-                    set pin [expr {$direction eq "in" ? "Y" : "A"}]
-                    lappend queue [[$inst findITerm $pin] getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
+source [file join [file dirname [info script]] port_registers.tcl]
 
 set port_flops {}
 foreach bterm [$block getBTerms] {
