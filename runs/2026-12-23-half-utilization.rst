@@ -167,6 +167,36 @@ copies of the clock gates (183 gates in the netlist instead of 266) gives a
 netlist that it proves equal in 27 s. The copies stay for now, because they
 were put in against hold on global routes.
 
+Sign-off
+--------
+
+``signoff run`` on the layout of acc6b14, every group but the DRC and LVS
+decks, the mutants and the timing audit (``-j 6``, 41 minutes), ended with
+these lines::
+
+    PASS  crossings    7 of 7 items passed, 321 s
+    PASS  equiv        6 of 6 items passed, 353 s
+    PASS  gatesim      24 of 24 items passed, 1067 s
+    PASS  power        4 of 4 items passed, 1106 s
+    OPEN  electrical   1 of 13 items passed, 1203 s
+    OPEN  slack        25 of 36 items passed, 1216 s
+            fail setup/func/SS: -0.77845 ns (at least 0), g_port[3].u_table.learn_word_bank[0]$_DFF_P_/QN to u_control.u_learner.u_update.word_high[1]$_DFF_P_/D; 15037 of 64231 endpoints miss
+    OPEN  ir           0 of 2 items passed, 1299 s
+            fail drop/VDD: 22.145 % (at most 2.5), 155 mV at g_port[3].u_table.g_bank[2].u_bank.u_ram
+            fail drop/VSS: 33.978 % (at most 2.5), 238 mV at g_port[3].u_table.g_bank[3].u_bank.u_ram
+    OPEN  routing      4 of 48 items passed, 2440 s
+    SIGNOFF PARTIAL urchin_dca (not signed off): 17 passed; open: routing, ir, slack, electrical
+
+The timing audit on the routed layout of c8807e6 (108 minutes) ended with
+these; each FAIL is the stale pending row alone, which was then removed::
+
+    FAIL  exceptions   3 of 4 items passed, 6498 s
+    FAIL  constrained  19 of 20 items passed, 6500 s
+    OPEN  clocks       11 of 16 items passed, 6500 s
+            fail port_skew/func/SS/clk: 0.11135 ns (at most 0.037), g_port[1].u_front.g_entry[5].payload[52]$_DFF_P_/CLK at 0.5498, mean 0.4385
+            fail slew/func/TT: 65.881 ps (at most 60), g_port[1].u_front.g_entry[0].payload[449]$_DFF_P_/CLK
+    FAIL  sdc          23 of 24 items passed, 6506 s
+
 What was not run
 ----------------
 
