@@ -153,3 +153,32 @@ Second reading
      - A disabled queue's slice is the hash of its handle, tracked as its
        target.
      - bench ``disabled``
+
+Floorplan change
+----------------
+
+The change below alters the plan's floorplan after the first routed layouts,
+and was held to the same questions: area and pin counts against the
+floorplan, and the tracks at each cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D
+     - With each affinity cluster centred in its port's quarter and 10 um pin
+       channels, the four clusters filled 428 of the strip's 468 um, so the
+       centre column that every payload crosses had SRAMs below it but for a
+       9.9 um gap. The cells filled 76% of the remaining rows, and detailed
+       routing stopped after one pass with over 500,000 markers.
+     - serious
+     - Pin channels of 4 um, the clusters packed two against each short edge,
+       leaving a 136 um centre column with no SRAM above or below it; output
+       boxes 4 um deep, placement density 0.55.
+     - floorplan check in CI (cluster spans, empty centre column); run
+       centre-column (runs/)

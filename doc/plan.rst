@@ -401,21 +401,36 @@ die                            core and a 2.16 um margin on each side
 SRAM rows
 ~~~~~~~~~
 
-All SRAMs stand upright (R0), their pins on the west edge. Each has a 10 um
-pin channel on its west side and a 1.08 um halo on the others.
+All SRAMs stand upright (R0), their pins on the west edge. Each has a 4 um
+pin channel on its west side and a 1.08 um halo on the others, so a cluster
+of four banks is 4 x (4 + 16.72) = 82.9 um wide.
 
-* South row, from y = 2.16 um: each root port's four affinity banks in a
-  cluster of 4 x (10 + 16.72) = 106.9 um, centred in the port's quarter
-  (116.8 um), so the clusters are 9.9 um apart.
+* South row, from y = 2.16 um: each root port's four affinity banks in one
+  cluster. Ports 0 and 1 are packed from the west edge and ports 2 and 3 from
+  the east edge, so each cluster lies at or beside its port's quarter of the
+  pins, and the centre column between x = 167.9 and 304.4 um (136 um) has no
+  SRAM above or below it.
 * North row, against the north edge: the eight ring-table banks in two
-  clusters of four, above port 0's and port 3's clusters.
+  clusters of four, at the two ends of the strip above ports 0 and 3.
 * The band between the rows is 29.3 um high. North of it the core is free
-  between the two ring-table clusters, about 250 um wide.
+  between the two ring-table clusters, and the centre column is free over the
+  whole height.
 
-No rows are kept in row pieces under 30 um, which are the pin channels and
-the gaps between clusters: cells there reach the rest of the block only over
-the SRAMs, where M6 is the only horizontal layer (runs, cells out of the SRAM
-rows). The cells therefore fill 76% of the rows that remain.
+No rows are kept in row pieces under 30 um, which are the pin channels: cells
+there reach the rest of the block only over the SRAMs, where M6 is the only
+horizontal layer (runs, cells out of the SRAM rows). The cells fill 48% of the
+rows that remain.
+
+Each stop's output registers are held in a box 4 um deep under its own pins,
+or under the ring-table row where that row covers the edge. Placement counts
+such a box as a fence, so a deeper box takes its rows from the other cells: at
+12 um the four boxes held 1,054 um2 of cells in 5,400 um2 of rows.
+
+The first floorplan centred each cluster in its port's quarter with 10 um
+channels. The clusters then filled 428 of the 468 um, the centre column was a
+9.9 um gap, and the cells filled 76% of the rows. Detailed routing stopped
+after its first pass with over 500,000 markers, most of them in the band
+around the centre, where every payload crosses (runs, centre column).
 
 Pins
 ~~~~
@@ -426,8 +441,7 @@ SRAMs. Each stop's 647 pins lie over its quarter of the north edge in the same
 way; stops 1 and 2 leave 24 um at the centre, where the snoop feeds, ``clk``
 and ``rst_n`` sit. The ring, ``rr_clk``, ``rr_rst_n`` and the scan inputs lie
 on the west edge within the band, and the ring and scan outputs on the east
-edge. Each stop's output registers are held in a box 12 um deep under its own
-pins, or under the ring-table row where that row covers the edge.
+edge.
 
 Horizontal tracks at a cut
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,12 +449,13 @@ Horizontal tracks at a cut
 The payloads cross the strip on M2, M4 and M6. The SRAMs block M1 to M4, so
 the tracks that a vertical cut offers depend on where it falls:
 
-==========================================  =====  =====  =====  =====
-cut                                         M2     M4     M6     all
-==========================================  =====  =====  =====  =====
-through both SRAM rows (quarters 0 and 3)   813    610    1,826  3,249
-through the south row only (quarters 1, 2)  2,050  1,538  1,826  5,414
-==========================================  =====  =====  =====  =====
+======================================================  =====  =====  =====  =====
+cut                                                     M2     M4     M6     all
+======================================================  =====  =====  =====  =====
+through both SRAM rows (x under 85 or over 387 um)      813    610    1,826  3,249
+through the south row only (x 85 to 168, 304 to 387)    2,050  1,538  1,826  5,414
+centre column (x 168 to 304 um)                         2,997  2,435  1,826  7,258
+======================================================  =====  =====  =====  =====
 
 M2 also carries the cells' own short connections. The plan's estimate was one
 payload bus per port and per stop at an off-centre cut (about 1,280 wires) and

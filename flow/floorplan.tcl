@@ -47,13 +47,9 @@ initialize_floorplan -site $site_name \
 source $platform/openRoad/make_tracks.tcl
 
 # SRAMS
-# Affinity banks go under their root port's quarter of the south edge, ring-table banks in two
-# clusters at the ends of the north edge. Port and bank are the first and last numbers of an
+# Affinity banks go in one cluster for each root port along the south edge, ring-table banks in
+# two clusters at the ends of the north edge. Port and bank are the first and last numbers of an
 # affinity bank's instance name, and the bank the last number of a ring-table bank's.
-proc snap {value step} {
-    expr {round($value / $step) * $step}
-}
-
 set memory_width [expr {[[[lindex $memories 0] getMaster] getWidth] / double($dbu)}]
 set memory_height [expr {[[[lindex $memories 0] getMaster] getHeight] / double($dbu)}]
 set quarter [expr {$core_width / 4.0}]
@@ -85,8 +81,14 @@ foreach inst $memories {
     if {$quarter_index > 3 || $slot > 3} {
         error "cannot place $name: quarter $quarter_index, slot $slot"
     }
-    set cluster_x [expr {$core_lx + $quarter_index * $quarter + ($quarter - $cluster_width) / 2.0}]
-    set x [snap [expr {$cluster_x + $slot * $bank_step + $pin_channel}] $macro_grid_x]
+    # The clusters are packed against the short edges, two at each end, so that the
+    # centre column has no SRAM above or below it.
+    if {$quarter_index < 2} {
+        set cluster_x [expr {$core_lx + $quarter_index * $cluster_width}]
+    } else {
+        set cluster_x [expr {$core_ux - (4 - $quarter_index) * $cluster_width}]
+    }
+    set x [expr {floor(($cluster_x + $slot * $bank_step + $pin_channel) / $macro_grid_x) * $macro_grid_x}]
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM

@@ -112,8 +112,9 @@ check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/7_place.odb
 	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DB=$(BUILD_DIR)/2_floorplan.odb $(PNR_SCRIPT) scripts/check_floorplan.tcl
 	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DB=$(BUILD_DIR)/7_place.odb $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
-# The check must fail on a placed database with a mirrored SRAM, a root-port pin on the
-# wrong edge and a cut scan chain, and name all three.
+# The check must fail on a placed database with a mirrored SRAM, an SRAM in the centre
+# column, a root-port pin on the
+# wrong edge and a cut scan chain, and name all four.
 BAD_DB := $(BUILD_DIR)/cases/floorplan_bad.odb
 check-floorplan-case: $(BUILD_DIR)/7_place.odb
 	@mkdir -p $(dir $(BAD_DB))
@@ -121,6 +122,7 @@ check-floorplan-case: $(BUILD_DIR)/7_place.odb
 	@if $(CHECK_ENV) CHECK_STAGE=placed CHECK_DB=$(BAD_DB) $(PNR_SCRIPT) scripts/check_floorplan.tcl > $(BUILD_DIR)/cases/check.log 2>&1; then \
 	  echo "floorplan check passed a broken database"; exit 1; fi
 	@grep -q "MISS .* is MX, not upright" $(BUILD_DIR)/cases/check.log
+	@grep -q "MISS .* stands in the centre column" $(BUILD_DIR)/cases/check.log
 	@grep -q "MISS port rp0_valid is on the top edge" $(BUILD_DIR)/cases/check.log
 	@grep -q "MISS scan chain 3 does not reach" $(BUILD_DIR)/cases/check.log
 	@grep MISS $(BUILD_DIR)/cases/check.log

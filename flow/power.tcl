@@ -26,13 +26,13 @@ add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $strap_pitch -off
 # The stacks are kept to two cuts across. Left to the strap's full width they put a 1.2 um pad
 # on every layer at every rail, which took 40% of the vertical tracks and cut the horizontal
 # ones under each strap.
-add_pdn_connect -grid mesh -layers {M2 M9} -max_columns $stack_columns
+add_pdn_connect -grid mesh -layers {M2 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch
 
 # SRAMS
 # The SRAM supply pins are M4 bars across the whole macro, so the M9 straps that cross a macro
 # reach them by via stacks.
 define_pdn_grid -name memory -macro -cells $memory_master -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid memory -layers {M4 M9} -max_columns $stack_columns
+add_pdn_connect -grid memory -layers {M4 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch
 
 pdngen
 check_power_grid -net VDD

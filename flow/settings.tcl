@@ -10,7 +10,7 @@ set aspect 4.0                    ;# width over height
 set core_margin 2.16              ;# die edge to core, a whole number of rows and of M4 tracks
 set macro_grid_x 0.432            ;# sites, M3 and M5 tracks all repeat at this step
 set macro_grid_y 2.16             ;# rows and M4 tracks, so the SRAM pins sit on tracks
-set pin_channel 10.0              ;# routing room on the pin side of each SRAM
+set pin_channel 4.0               ;# routing room on the pin side of each SRAM
 set macro_halo 1.08               ;# rows kept clear of the other SRAM edges
 # Rows are kept only where they are at least this wide. Shorter pieces could miss a mesh strap
 # of one supply, and the pieces between SRAMs (their pin channels and the gaps between
@@ -29,6 +29,9 @@ set strap_width 1.2               ;# M9
 set strap_pitch 6.0               ;# one M9 strap of each supply every pitch
 set strap_offset 1.5
 set stack_columns 2               ;# cuts across each via of a stack down from M9
+# The grid's default cut pitch put V6 cuts 34 nm apart in every stack, where the deck asks
+# for 45 nm (V6.S.1-2-3); this pitch clears every cut layer's spacing.
+set stack_cut_pitch 0.12
 
 # SCAN
 set scan_master SDFHx1_ASAP7_75t_R
@@ -41,13 +44,13 @@ set sync_first_stage_pattern {*stage1*}
 # PLACEMENT
 set input_buffer BUFx2_ASAP7_75t_R
 set output_buffer BUFx4_ASAP7_75t_R
-set output_box_depth 12.0         ;# um, height of each stop's output-register box
+set output_box_depth 4.0          ;# um, height of each stop's output-register box
 set delay_cells {HB*_ASAP7_75t_*}  ;# hold buffers, kept out of setup repair
 # Repair may not choose SLVT cells. Left free, it took their share from 10% after synthesis
 # to 26% at placement, over the limit of 25%. Nor may it size down to xp33 cells, which it
 # left driving port wires at 400 ps slews, and which the late kit update bans.
 set layout_dont_use {*_ASAP7_75t_SL *xp33_ASAP7_75t_*}
-set place_density 0.66
+set place_density 0.55
 set signal_layers M2-M7
 set clock_layers M4-M7
 

@@ -60,6 +60,11 @@ if {$stage eq "floorplan"} {
 }
 
 # SRAMS
+set memory_width [um [[[lindex $memories 0] getMaster] getWidth]]
+set cluster_width [expr {4 * ($pin_channel + $memory_width)}]
+set column_lx [expr {$core_lx + 2 * $cluster_width}]
+set column_ux [expr {$core_ux - 2 * $cluster_width}]
+puts [format "centre column %.2f to %.2f um" $column_lx $column_ux]
 if {[llength $memories] != 24} {
     miss "[llength $memories] SRAMs, expected 24"
 }
@@ -84,9 +89,17 @@ foreach inst $memories {
         set expected [lindex $numbers 0]
         set row south
     }
-    set in_quarter [expr {int(($lx - $core_lx) / $quarter)}]
-    if {$in_quarter != $expected} {
-        miss "$name lies in quarter $in_quarter, expected $expected"
+    # Clusters 0 and 1 are packed from the west edge, 2 and 3 from the east edge.
+    if {$expected < 2} {
+        set from [expr {$core_lx + $expected * $cluster_width}]
+    } else {
+        set from [expr {$core_ux - (4 - $expected) * $cluster_width}]
+    }
+    if {$lx < $from - 0.5 || $ux > $from + $cluster_width + 0.5} {
+        miss [format "%s lies at x %.2f to %.2f um, outside cluster %d (%.2f to %.2f um)" $name $lx $ux $expected $from [expr {$from + $cluster_width}]]
+    }
+    if {$ux > $column_lx && $lx < $column_ux} {
+        miss [format "%s stands in the centre column (%.2f to %.2f um)" $name $column_lx $column_ux]
     }
     if {$row eq "south" && $ly - $core_ly > $macro_grid_y} {
         miss "$name is not on the south edge of the core"

@@ -16,6 +16,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Another SRAM moved into the centre column
+set moved 0
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "R0" && !$moved} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [[$inst getBBox] yMin]
+        set moved 1
+    }
+}
+
 # One root-port pin moved to the north edge
 set die [$block getDieArea]
 set bpin [lindex [[$block findBTerm rp0_valid] getBPins] 0]
