@@ -9,8 +9,9 @@ open.
 Placement and pins
 ------------------
 
-* The outline is a 4:1 strip, core 467.964 by 116.910 um at 56% starting
-  utilization (commit acc6b14). It is not frozen until RTL freeze.
+* The outline is a 4:1 strip, die 472.284 by 121.230 um and core 467.964 by
+  116.910 um at 56% starting utilization, fixed at RTL freeze (RTL of commit
+  465449c).
 * Root-port pins lie on the south edge, ports 0 to 3 from west to east, each
   over its own quarter. Mesh-stop pins lie on the north edge in the same order.
   Snoop pins and ``clk`` sit at the north edge's centre.

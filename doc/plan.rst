@@ -398,6 +398,23 @@ core at 56%                    54,710 um2: 467.964 x 116.910 um, 433 rows
 die                            core and a 2.16 um margin on each side
 =============================  ==================================================
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 465449c (52 tracker entries, 87,406 synthesized
+cells), which fixes the outline below. The die is 472.284 x 121.230 um, and the
+core 467.964 x 116.910 um from (2.16, 2.16), 433 rows of 0.27 um. From here on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
+
+The first routed layouts miss setup by about 550 ps. The worst paths have few
+gates and long wires: the crossbar transport from a launch register to a stop's
+output register (four gates over up to 400 um), the init sweep's count to all
+24 SRAMs, and the affinity banks' read words to the learner's update
+registers. They met at placement (+18.6 ps at SS), so they are left to the
+layout (repeaters and the launch registers' clock branches on global routes)
+and do not call for a change of the RTL.
+
 SRAM rows
 ~~~~~~~~~
 
