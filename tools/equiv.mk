@@ -1,5 +1,5 @@
 # EQUIVALENCE
-EQUIV_NETLIST ?= $(BUILD_DIR)/10_detail_route.v
+EQUIV_NETLIST ?= $(BUILD_DIR)/7_place.v
 EQUIV_DIR = $(BUILD_DIR)/equiv
 EQUIV_HINTS = $(BUILD_DIR)/1_synth_stages
 EQUIV_BUDGET_S ?= 1200
@@ -61,21 +61,67 @@ endef
 
 EQUIV_INPUTS = $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_HINTS)/ladder.txt
 
-# Only exit 0 is a proof. Exit 2 (no answer) can hide a real fault, so it fails as well,
-# unless signoff/pending lists the proof as open under EQUIV_PENDING_KEY (the routed
-# netlist's, equiv_proof); an empty key allows no listing.
-EQUIV_PENDING_KEY ?= equiv_proof
-equiv: $(EQUIV_INPUTS)
+# Only exit 0 is a proof. Exit 2 (no answer) can hide a real fault, so it fails as well.
+equiv-one: $(EQUIV_INPUTS)
 	@$(call equiv_job,net.v,proof); \
 	if [ $$status -eq 0 ]; then echo "equivalence: $(EQUIV_NETLIST) equals the RTL"; exit 0; fi; \
-	echo "equivalence: no proof (exit $$status), see $(EQUIV_DIR)/proof.out"; \
-	if [ $$status -eq 2 ] && [ -n "$(EQUIV_PENDING_KEY)" ] && \
-	  grep -q '^$(EQUIV_PENDING_KEY) ' $(CURDIR)/signoff/pending; then echo "listed  $(EQUIV_PENDING_KEY)"; exit 0; fi; \
-	exit 1
+	echo "equivalence: no proof (exit $$status), see $(EQUIV_DIR)/proof.out"; exit 1
 
-# The placed netlist must be proved, with no listing
+# ROUTED NETLIST AGAINST THE PLACED ONE
+# Against the RTL the checker gives no answer once the clock tree has copied clock gates
+# (5,423 registers without partner on acc6b14). The routed netlist is therefore proved
+# equal to the placed netlist register by register, with copies of a clock gate taken as
+# that gate, and the placed netlist equal to the RTL; the two proofs together prove the
+# routed netlist.
+PAIR_DIR = $(BUILD_DIR)/equiv_pair
+PAIR_NETLIST ?= $(BUILD_DIR)/10_detail_route.v
+
+$(PAIR_DIR)/in/placed.v: $(BUILD_DIR)/7_place.v scripts/strip_ports.py
+	@mkdir -p $(dir $@)
+	python3 scripts/strip_ports.py $< $@ $(EQUIV_REMOVED_PORTS)
+
+# Copied at every call, because PAIR_NETLIST can name another netlist from one call to the next.
+$(PAIR_DIR)/in/routed.v: $(PAIR_NETLIST) scripts/strip_ports.py FORCE
+	@mkdir -p $(dir $@)
+	python3 scripts/strip_ports.py $< $@ $(EQUIV_REMOVED_PORTS)
+
+$(PAIR_DIR)/in/boxes.v:
+	@mkdir -p $(dir $@)
+	touch $@
+
+# $(call pair_job,candidate in in/,job name) leaves the exit code in status.
+define pair_job
+work=$$(readlink -f $(PAIR_DIR)); \
+sed -e "s#@NETLIST@#$(1)#" -e "s#@TOP@#$(DESIGN)#" -e "s#@LIBS@#$(EQUIV_LIB_LIST)#" -e "s#@THREADS@#$(THREADS)#" \
+  -e "s#@BUDGET@#$(EQUIV_BUDGET_S)#" -e "s#@NAME@#$(2)#" tools/equiv_pair.yaml > $$work/$(2).yaml; \
+cd $$work && $(EQUIV_TOOL) --config $(2).yaml > $(2).out 2>&1; status=$$?; \
+grep -h 'Verdict' $(2).out || tail -5 $(2).out
+endef
+
+PAIR_INPUTS = $(PAIR_DIR)/in/placed.v $(PAIR_DIR)/in/routed.v $(PAIR_DIR)/in/boxes.v
+
+equiv-pair: $(PAIR_INPUTS)
+	@$(call pair_job,routed.v,pair); \
+	if [ $$status -eq 0 ]; then echo "equivalence: $(PAIR_NETLIST) equals the placed netlist"; exit 0; fi; \
+	echo "equivalence: no proof (exit $$status), see $(PAIR_DIR)/pair.out"; exit 1
+
+# The routed netlist is proved in two steps, and both must pass.
+equiv: equiv-placed equiv-pair
+
+# The pair case flips the driver of one output in a copy of the routed netlist. The checker
+# names the output that differs but ends without a verdict (exit 2), since the flipped cone
+# also rests on copied clock gates, so any exit but 0 with that output named passes the case.
+equiv-pair-case: $(PAIR_INPUTS)
+	python3 tests/cases/equiv_flip.py $(PAIR_DIR)/in/routed.v $(PAIR_DIR)/in/flipped.v $(EQUIV_CASE_PORT)
+	@$(call pair_job,flipped.v,case); \
+	if [ $$status -eq 0 ] || ! grep -qE "(difference for PO: $(EQUIV_CASE_PORT) |points that differ[^:]*: $(EQUIV_CASE_PORT)$$)" case.out; then \
+	  echo "equivalence pair case: exit $$status, a difference at $(EQUIV_CASE_PORT) was expected"; exit 1; fi
+	@echo "equivalence pair case: the flipped driver of $(EQUIV_CASE_PORT) was found"
+	@echo "equivalence pair case: 1 passed, 0 failed"
+
+# The placed netlist against the RTL
 equiv-placed: $(BUILD_DIR)/7_place.v
-	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/7_place.v EQUIV_PENDING_KEY=
+	@$(MAKE) --no-print-directory equiv-one EQUIV_NETLIST=$(BUILD_DIR)/7_place.v
 
 # The case runs on the placed netlist, which the checker proves
 equiv-placed-case: $(BUILD_DIR)/7_place.v
@@ -90,4 +136,4 @@ equiv-case: $(EQUIV_INPUTS)
 	@echo "equivalence case: the flipped driver of $(EQUIV_CASE_PORT) was found"
 	@echo "equivalence case: 1 passed, 0 failed"
 
-.PHONY: equiv equiv-case equiv-placed equiv-placed-case
+.PHONY: equiv equiv-one equiv-pair equiv-pair-case equiv-case equiv-placed equiv-placed-case
