@@ -36,7 +36,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed equiv-placed-case \
+ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed-case equiv-pair-case \
   scan-sim scan-sim-case four-state-sim four-state-sim-case check-port-skew port-skew-case
 
 ci-signoff:
