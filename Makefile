@@ -50,8 +50,7 @@ check-route: route
 # The port skew must be within its limit, or listed under port_skew in signoff/pending
 check-port-skew:
 	@if $(MAKE) --no-print-directory port-skew; then :; \
-	elif grep -q '^port_skew ' signoff/pending; then echo "listed  port_skew"; \
-	else echo "MISS    port_skew, not in signoff/pending"; exit 1; fi
+	else python3 scripts/pending.py port_skew; fi
 
 .PHONY: check-port-skew
 

@@ -3,30 +3,24 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import pending  # noqa: E402
+
 # Fails on router DRC markers or negative setup or hold slack after detailed routing, unless
 # signoff/pending lists the miss under the project's own key (a key without a colon).
 KEYS = {"drc": "route_drc", "setup": "route_setup_slack", "hold": "route_hold_slack"}
 
 
-def pending_keys(path):
-    keys = set()
-    for line in pathlib.Path(path).read_text().splitlines():
-        fields = line.split()
-        if fields and not fields[0].startswith("#"):
-            keys.add(fields[0])
-    return keys
-
-
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: check_route.py SUMMARY DRC_REPORT PENDING")
-    summary, drc_report, pending = sys.argv[1:]
+    summary, drc_report, pending_path = sys.argv[1:]
     text = pathlib.Path(summary).read_text()
     figures = dict(re.findall(r"(wns_ps|hold_ps) (-?[0-9.]+)", text))
     if "wns_ps" not in figures or "hold_ps" not in figures:
         sys.exit("check_route.py: no wns_ps or hold_ps in %s" % summary)
     markers = pathlib.Path(drc_report).read_text().count("violation type:")
-    listed = pending_keys(pending) if pathlib.Path(pending).exists() else set()
+    listed = pending.keys(pending_path) if pathlib.Path(pending_path).exists() else set()
     misses = []
     if markers:
         misses.append(("drc", "%d router DRC markers" % markers))
@@ -39,7 +33,7 @@ def main():
         if KEYS[kind] in listed:
             print("listed  %s: %s" % (KEYS[kind], what))
         else:
-            print("MISS    %s: %s, not in %s" % (KEYS[kind], what, pending))
+            print("MISS    %s: %s, not in %s" % (KEYS[kind], what, pending_path))
             failed = True
     if not misses:
         print("routed: no DRC markers, setup %s ps, hold %s ps" % (figures["wns_ps"], figures["hold_ps"]))
