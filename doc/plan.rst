@@ -476,12 +476,12 @@ centre column (x 168 to 304 um)                         2,997  2,435  1,826  7,2
 
 M2 also carries the cells' own short connections. The plan's estimate was one
 payload bus per port and per stop at an off-centre cut (about 1,280 wires) and
-four at the centre (about 2,560). Behind the clock tree the layout of acc6b14
-crosses the seven eighth-cuts with 1,478 to 4,641 nets, and its detailed
-routing does not converge: 48% of the die asks for more than the router can
-fill, most of it in the band and the north centre, where the four stop selects
-meet (runs, half utilization). A trial at 50% utilization removed the global
-overflow but did not converge either. This is open.
+four at the centre (about 2,560). Behind the clock tree the layout of 16a60f3
+crosses the seven eighth-cuts with 1,690 to 4,760 nets, and its first global
+route overflows by 207 tracks. Detailed routing works through eleven rounds
+and stops at 93,794 markers, most of them in two strips at the centre column's
+edges, where wires between the column and the ends change to the layers that
+cross the SRAM rows (runs, centre column). This is open.
 
 Stage budgets
 ~~~~~~~~~~~~~

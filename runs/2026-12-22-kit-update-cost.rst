@@ -24,3 +24,22 @@ replace; most are xp33 gates of the AOI and OAI families.
 This layout's routing has not converged (946,395 router markers), so its
 wires are longer than a clean route's and the figures only bound the cost.
 The ECO itself has not been started.
+
+On the layout of 16a60f3
+------------------------
+
+The same measurement on the final layout of 16a60f3 (run centre-column), whose
+router stopped at 93,794 markers, took 17 minutes on 4 threads
+(``make eco-measure ROUTED_DEF=build/urchin_dca/final.def``):
+
+==============  ============  =============  ===========  ===========
+rules           setup WNS SS  setup TNS SS   hold WNS FF  hold TNS FF
+==============  ============  =============  ===========  ===========
+installed       -372.80 ps    -596,120.6 ps  -3.67 ps     -7.69 ps
+patched         -380.00 ps    -721,695.2 ps  -2.89 ps     -5.41 ps
+change          -7.20 ps      -125,574.6 ps  +0.78 ps     +2.28 ps
+==============  ============  =============  ===========  ===========
+
+Net capacitance rises by 5.62% (548,827 to 579,689 fF), and the layout holds
+20,122 banned instances. The route still has markers, so these figures too
+only bound the cost.

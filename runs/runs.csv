@@ -47,3 +47,14 @@ half-utilization,acc6b14,52,detailed route,-937.0,-2848294.3,-52.8,,1446991,8740
 half-utilization (estimates from extraction rules),acc6b14,52,placement,11.8,0.0,0.7,,,87406,30638,56.0
 half-utilization (estimates from extraction rules),acc6b14,52,global route,-777.6,-2102568.6,-108.0,15274,,87406,30638,56.0
 half-utilization (estimates from extraction rules),acc6b14,52,detailed route,-777.6,-2101207.5,-109.3,,1523421,87406,30638,56.0
+centre-column (placement routed at once),acc6b14,52,detailed route,,,,12006,579080,87406,30638,56.0
+centre-column (clock stage routed at once without the grid's stacks),acc6b14,52,detailed route,,,,247,587449,87406,30638,56.0
+centre-column (output boxes 4 um; placement routed at once),acc6b14,52,detailed route,,,,7018,561945,87406,30638,56.0
+centre-column (port fences on payload entries; placement routed at once),acc6b14,52,detailed route,,,,101679,1018329,87406,30638,56.0
+centre-column (clusters at the ends; 6 um channels; placement routed at once),acc6b14,52,detailed route,,,,867,63528,87406,30638,56.0
+centre-column (clusters at the ends; 4 um channels; placement routed at once; stopped),acc6b14,52,detailed route,,,,102,9243,87406,30638,56.0
+centre-column (clusters at the ends; 4 um channels; density 0.55; placement routed at once; stopped),acc6b14,52,detailed route,,,,111,16527,87406,30638,56.0
+centre-column,16a60f3,52,placement,18.6,0.0,1.0,,,87406,30638,56.0
+centre-column,16a60f3,52,clock tree,0.6,0.0,6.3,,,87406,30638,56.0
+centre-column,16a60f3,52,global route,-551.4,-955464.8,-10.0,207,,87406,30638,56.0
+centre-column,16a60f3,52,detailed route,-562.3,-1036836.6,-0.9,,93794,87406,30638,56.0

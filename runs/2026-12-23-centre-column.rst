@@ -1,0 +1,143 @@
+Centre column
+=============
+
+At the floorplan of acc6b14 the detailed router rested after its first pass
+with over a million markers, whatever the global route looked like. This run
+record covers what the router was short of, the floorplan that fixed it
+(16a60f3), and the first full layout on that floorplan. Every trial below
+routed a placement or clock-stage database with the flow's own router
+settings, at four threads.
+
+The router does not follow the global overflow
+----------------------------------------------
+
+==============================================  ==========  ================
+database of acc6b14, routed again               overflow    markers, passes
+==============================================  ==========  ================
+placement, as it was                            12,006      579,080, 1
+clock stage, as it was                          (22,280)    734,280, 1
+clock stage, stacks M3 to M8 taken out          247         587,449, 1
+==============================================  ==========  ================
+
+With the grid's stacks removed the global route is nearly clean, yet the
+router still rests after one pass (DRT-9984: "121761 nets met in far more
+places than rounds can part"). Its markers lie in the central 260 um of the
+strip, up to 6,100 in a 10 x 10 um bin, and the ends are nearly clean although
+their cells are packed at 99%. In the centre 40% of the markers involve the
+repeater chains behind the stop selects (the last AND-OR of each bit on its
+way to the stop's output register), 16% the root ports' data, 8% the
+ring-table read words, all of them wires that cross the strip.
+
+Two findings on the floorplan:
+
+* Placement counts a stop's output box as a fence. The four boxes, 12 um deep
+  under the stops' pins, took 5,400 um2 of rows for 1,054 um2 of cells, and
+  left the other cells 76.4% of the rows. With 4 um boxes that fell to 64.8%
+  and the global overflow to 7,018, but the router still rested after one pass
+  (561,945 markers).
+* The clusters, centred in their quarters with 10 um pin channels, filled 428
+  of the 468 um of the south row, so the centre had SRAMs below it but for a
+  9.9 um gap. The design's own plan asks for a centre column with no SRAM
+  above or below it.
+
+Holding each root port's payload entries (and launch registers) in its own
+quarter of the band made things worse: the global overflow rose to 101,679
+(211,028) and the router left 1,018,329 markers.
+
+Clusters packed against the short edges
+---------------------------------------
+
+Ports 0 and 1 are packed from the west edge and ports 2 and 3 from the east
+edge, which leaves a centre column free over the whole height. Placements of
+the same netlist, routed at once:
+
+=============================  ========  ==========  ============================
+pin channel, density           rows %    overflow    markers by pass
+=============================  ========  ==========  ============================
+8 um, 0.66                     (n/a)     6,912       616,061 / 475,951 / 311,443 /
+                                                     228,749 / 182,993 (stopped)
+6 um, 0.66 (column 104 um)     50.9      867         529,942 / 278,730 / 141,490 /
+                                                     ... / 61,238, rested at 63,528
+4 um, 0.66 (column 136 um)     47.7      102         454,328 / 148,705 / 17,364 /
+                                                     11,860 / 9,243 (stopped)
+4 um, 0.55                     47.7      111         414,790 / 95,771 / 16,527
+                                                     (stopped)
+=============================  ========  ==========  ============================
+
+"Rows %" is the placer's own figure for the movable cells over the rows that
+they may fill. The 4 um channel with density 0.55 was taken (16a60f3), with
+4 um output boxes. The floorplan check now holds each SRAM to its cluster's
+span and the centre column empty, and its bad case moves an SRAM into the
+column.
+
+Layout of 16a60f3
+-----------------
+
+=================  ========  =============  =======  ==========  ============
+stage              WNS ps    TNS ps         hold ps  overflow    DRC markers
+=================  ========  =============  =======  ==========  ============
+placement          +18.6     0              +1.0
+clock tree         +0.6      0              +6.3
+global route       -551.4    -955,465       -10.0    207
+detailed route     -562.3    -1,036,837     -0.9                 93,794
+=================  ========  =============  =======  ==========  ============
+
+The first global route behind the tree overflows by 207 tracks (22,280 at
+acc6b14). The router now works through eleven rounds (987,678, 556,252,
+380,631 ... 92,800) and rests at 93,794, because the count falls too slowly
+(DRT-9984). The markers no longer fill the centre: they lie in two strips
+across the whole height at the column's edges (x 150 to 175 um and 280 to
+320 um), where wires between the column and the ends change to the layers
+that cross the SRAM rows. Detailed routing took 12 minutes.
+
+The clock stage inserted 6,435 hold buffers and the global-route stage 9,879
+more (16,314 in the final layout), besides 2,640 buffers for slew. The
+global-route stage's setup repair was taken back because it cost hold slack
+(RSZ-9930, -285.7 ps reached). The worst paths have few gates and long wires:
+the init sweep's count to every SRAM (-551 ps), a launch register to a stop's
+output register (-493 ps: four gates, then INVx2 repeaters driving 20 to 45
+fF each, and a launch clock 104 ps later than the capture clock), and the
+affinity banks' read words to the learner's update registers.
+
+Trials on the clock-stage database of 16a60f3 that were not taken:
+
+==================================================  ===========================
+trial                                               global route
+==================================================  ===========================
+no copies of the clock gates (equivalence)          -615.9 ps, TNS -2,908,666,
+                                                    hold -115.7 ps
+tree evened out on global routes                    hold -139.6 -> -175.8 ps
+hold repair before setup repair                     -488.2 ps, hold -32.0 ps
+==================================================  ===========================
+
+M8 straps for the static drop
+-----------------------------
+
+Straps of 0.2 um centred on rails of their own supply, and 0.1 um straps
+between the rails, were tried again on this floorplan. Both cut rails off the
+grid (108 and 109 pieces of each supply, PSM-0069), because the stacks' M8
+pads of the other supply overlap them. The grid stays without M8.
+
+Sign-off decks on acc6b14
+-------------------------
+
+The DRC and LVS decks ran for the first time, on the layout of acc6b14
+(``--only drc,lvs``, 43 minutes)::
+
+    OPEN  lvs          6 of 7 items passed, 315 s
+            fail shorts: 346 shorts: _000002_ to _000003_ to _000005_ to _000006_, ...
+    OPEN  drc          3 of 12 items passed, 2599 s
+            fail rule/V6.S.1-2-3: 25005 of 'Min. spacing between V6 : 45nm' ... (in the
+            grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+            note: the deck ran on 125 of the die's 624 windows; --seed draws others
+
+The other eight failing rules (M2 to M7 spacing, V4 and V5) follow from the
+unconverged route. The grid's stacks now use a 0.12 um cut pitch (V6 cuts 88
+nm apart).
+
+What was not run
+----------------
+
+The trials above were judged by the router alone; none of them was signed
+off. The 8 um and 4 um floorplans were stopped after a few passes, once their
+trend was clear.
