@@ -18,15 +18,25 @@ add_pdn_stripe -grid rails -layer M2 -width $rail_width -followpins
 add_pdn_connect -grid rails -layers {M1 M2}
 
 # MESH
-# M9 straps cross the rails and reach them by via stacks. M8 runs along the rails, so a
-# strap there would cut the stacks of the other supply; it stays empty, and each M9 strap is
-# fed from the bumps above it.
+# M9 straps cross the rails and reach them by via stacks.
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9
 add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 # The stacks are kept to two cuts across. Left to the strap's full width they put a 1.2 um pad
 # on every layer at every rail, which took 40% of the vertical tracks and cut the horizontal
 # ones under each strap.
 add_pdn_connect -grid mesh -layers {M2 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch
+
+# LATERAL M8
+# Only the M9 straps under a bump are fed, so thin M8 straps join them across the strip. They
+# form a grid of their own: in the mesh grid they stopped the stacks to the rails beneath
+# them, which were then cut off. The grid leaves them out over the SRAM rows.
+set block [ord::get_db_block]
+set site [[lindex [$block getRows] 0] getSite]
+set rail_pitch [expr {2.0 * [$site getHeight] / [$block getDbUnitsPerMicron]}]
+define_pdn_grid -name lateral -voltage_domains CORE
+add_pdn_stripe -grid lateral -layer M8 -width $lateral_width -pitch $lateral_pitch \
+    -offset [expr {$rail_pitch / 2.0 - $lateral_width / 2.0}] -spacing [expr {$rail_pitch / 2.0 - $lateral_width}]
+add_pdn_connect -grid lateral -layers {M8 M9}
 
 # SRAMS
 # The SRAM supply pins are M4 bars across the whole macro, so the M9 straps that cross a macro
