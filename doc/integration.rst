@@ -19,7 +19,8 @@ Placement and pins
   edge; ring outputs and the scan outputs are on the east edge, so blocks chain
   along the ring without crossing.
 * Signals use M1 to M7. Power is on M9 straps, fed from the bumps above the
-  block; the grid has no M8 straps (flow settings, power grid).
+  block, with thin M8 straps between them across the band and the centre
+  column (flow settings, power grid).
 
 Clocks and resets
 -----------------

@@ -113,10 +113,52 @@ hold repair before setup repair                     -488.2 ps, hold -32.0 ps
 M8 straps for the static drop
 -----------------------------
 
-Straps of 0.2 um centred on rails of their own supply, and 0.1 um straps
-between the rails, were tried again on this floorplan. Both cut rails off the
-grid (108 and 109 pieces of each supply, PSM-0069), because the stacks' M8
-pads of the other supply overlap them. The grid stays without M8.
+Straps of 0.2 um and of 0.1 um were tried again on this floorplan, in the
+grid of the M9 straps. Both cut rails off (108 and 109 pieces, PSM-0069): the
+grid then stops the stacks to the rails beneath a strap of its own. The same
+0.2 um straps, 1.08 um apart, in a grid of their own left every shape
+connected; the grid leaves them out over the SRAM rows, so they run across the
+band, the centre column and the north centre. A layout with them (16a60f3
+otherwise, 6 threads) was signed off in the ir group alone (17 minutes)::
+
+    OPEN  ir           0 of 2 items passed, 992 s
+            fail drop/VDD: 11.544 % (at most 2.5), 80.8 mV at _093706_ (44.847, 74.25)
+            fail drop/VSS: 37.033 % (at most 2.5), 259 mV at output33900 (469.233, 74.52)
+
+against 21.2% and 43.3% without them. The worst VSS point lies at the east
+edge, 28 um beyond the last VSS bump column. The straps were taken (f04255c).
+
+Layout of f04255c
+-----------------
+
+f04255c adds the M8 straps and sets the stacks' cut pitch to 0.1 um (below).
+The M8 straps take no signal tracks, but the pitch changes the stacks' pads on
+M2 to M7, and the route came out differently:
+
+=================  ========  =============  =======  ============
+stage              WNS ps    TNS ps         hold ps  DRC markers
+=================  ========  =============  =======  ============
+placement          +20.8     0              +1.0
+clock tree         +0.2      0              +3.6
+global route       -472.6    -779,293       -152.3
+detailed route     -499.3    -895,568       -55.1    131,324
+=================  ========  =============  =======  ============
+
+The first global route behind the tree overflows by 225 tracks. Hold repair on
+global routes reached its buffer limit (RSZ-0508) and left
+-152.3 ps; the final layout holds 12,033 hold buffers against 16,314 in
+16a60f3. The router rested after thirteen rounds (116,465 at best).
+
+Equivalence
+-----------
+
+The checker gives no answer on the routed netlist against the RTL once the
+clock tree has copied clock gates. The routed netlist against the placed
+netlist, registers paired by name and copied gates allowed, is proved in
+seconds (acc6b14, 16a60f3, f04255c), and the placed netlist against the RTL in
+about a minute, which together prove the routed netlist (``make equiv``).
+Without the copies the global-route stage of 16a60f3 ended at -615.9 ps and
+-115.7 ps of hold, against -551.4 and -10.0 ps with them.
 
 Sign-off decks on acc6b14
 -------------------------
@@ -132,8 +174,31 @@ The DRC and LVS decks ran for the first time, on the layout of acc6b14
             note: the deck ran on 125 of the die's 624 windows; --seed draws others
 
 The other eight failing rules (M2 to M7 spacing, V4 and V5) follow from the
-unconverged route. The grid's stacks now use a 0.12 um cut pitch (V6 cuts 88
-nm apart).
+unconverged route. 16a60f3 set the stacks' cut pitch to 0.12 um (V6 cuts 88 nm
+apart). Its own sign-off then found V6.S down to 362 markers but 13,648 of a
+new rule, M5.W.3 (an M5 edge of an even multiple of 24 nm), at the stacks,
+whose M5 pads the pitch made 144 nm wide. f04255c sets 0.1 um: pads of 124 nm,
+V6 cuts 68 nm and V8 cuts 60 nm apart (V8 asks for 57).
+
+Sign-off of 16a60f3
+-------------------
+
+The whole sign-off (``signoff run --record``, 4 cores, 130 minutes) ended::
+
+    OPEN  slack        27 of 36 items passed, 1882 s
+            fail setup/func/SS: -0.42556 ns (at least 0), g_port[3].u_table.g_bank[0].u_bank.u_ram/rd_out[1] to u_control.u_learner.u_update.word_low[1]$_DFF_P_/D; 14238 of 64213 endpoints miss
+            fail hold/func/FF: -0.013272 ns (at least 0), ...; 28 of 64207 endpoints miss
+    OPEN  ir           0 of 2 items passed, 2110 s
+    OPEN  drc          3 of 13 items passed, 3603 s
+    PASS  mutants      2 of 2 items passed, 3851 s
+    OPEN  clocks       13 of 16 items passed, 7080 s
+            fail port_skew/func/SS/clk: 0.095791 ns (at most 0.037), ...; 881 of 22704 port registers over
+    OPEN  routing      4 of 44 items passed, 7765 s
+    SIGNOFF OPEN urchin_dca (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+Against acc6b14 setup at SS went from -778 to -426 ps, hold from -53 to -13 ps,
+the LEF-rule violations from 292,307 to 83,345 and the slew misses at SS from
+1,468 to 350; LVS shorts rose from 346 to 1,960.
 
 What was not run
 ----------------

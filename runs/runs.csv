@@ -58,3 +58,7 @@ centre-column,16a60f3,52,placement,18.6,0.0,1.0,,,87406,30638,56.0
 centre-column,16a60f3,52,clock tree,0.6,0.0,6.3,,,87406,30638,56.0
 centre-column,16a60f3,52,global route,-551.4,-955464.8,-10.0,207,,87406,30638,56.0
 centre-column,16a60f3,52,detailed route,-562.3,-1036836.6,-0.9,,93794,87406,30638,56.0
+centre-column,f04255c,52,placement,20.8,0.0,1.0,,,87406,30638,56.0
+centre-column,f04255c,52,clock tree,0.2,0.0,3.6,,,87406,30638,56.0
+centre-column,f04255c,52,global route,-472.6,-779292.7,-152.3,225,,87406,30638,56.0
+centre-column,f04255c,52,detailed route,-499.3,-895568.0,-55.1,,131324,87406,30638,56.0
