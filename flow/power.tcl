@@ -30,14 +30,15 @@ add_pdn_connect -grid mesh -layers {M2 M9} -max_columns $stack_columns -cut_pitc
 # Only the M9 straps under a bump are fed, so thin M8 straps join them across the strip. They
 # form a grid of their own: in the mesh grid they stopped the stacks to the rails beneath
 # them, which were then cut off. The grid leaves them out over the SRAM rows. Each strap is
-# centred on a rail of its own supply, so the stacks' M8 pads lie inside it: half on and half
-# off a strap, they left edges shorter than M8's 40 nm (M8.L.1).
+# centred on a rail of its own supply, so the stacks' M8 pads lie inside it. The grid lays
+# VSS first, so the first strap sits on the second rail; on the first, each strap lay over
+# the other supply's rails and shorted VDD to VSS through the stacks' pads.
 set block [ord::get_db_block]
 set site [[lindex [$block getRows] 0] getSite]
 set rail_pitch [expr {2.0 * [$site getHeight] / [$block getDbUnitsPerMicron]}]
 define_pdn_grid -name lateral -voltage_domains CORE
 add_pdn_stripe -grid lateral -layer M8 -width $lateral_width -pitch $lateral_pitch \
-    -offset [expr {$rail_pitch / 2.0}] -spacing [expr {$rail_pitch / 2.0 - $lateral_width}]
+    -offset $rail_pitch -spacing [expr {$rail_pitch / 2.0 - $lateral_width}]
 add_pdn_connect -grid lateral -layers {M8 M9}
 
 # SRAMS
