@@ -200,9 +200,51 @@ Against acc6b14 setup at SS went from -778 to -426 ps, hold from -53 to -13 ps,
 the LEF-rule violations from 292,307 to 83,345 and the slew misses at SS from
 1,468 to 350; LVS shorts rose from 346 to 1,960.
 
+Sign-off of the grid changes
+----------------------------
+
+On f04255c, in the groups that the grid bears on (8 cores; the clocks audit was
+stopped after 70 minutes)::
+
+    PASS  grid         7 of 7 items passed, 97 s
+    OPEN  lvs          6 of 7 items passed, 908 s
+            fail shorts: 1906 shorts: VDD to VSS, _000523_ to _000638_ to _000646_ to _000696_, ...
+    OPEN  electrical   7 of 13 items passed, 1122 s
+    FAIL  slack        26 of 37 items passed, 1125 s
+            fail pending/output_setup/func/SS: nothing fails under the pending row urchin_dca:slack:output_setup/func/SS: remove the row
+            fail setup/func/SS: -0.45477 ns (at least 0), rp0_data[455] to g_port[0].u_front.g_entry[3].payload[455]$_DFF_P_/D; 10404 of 64197 endpoints miss
+            fail hold/func/FF: -0.061351 ns (at least 0), rp2_data[308] to g_port[2].u_front.g_entry[7].payload[308]$_DFF_P_/D; 2122 of 64191 endpoints miss
+    OPEN  ir           0 of 2 items passed, 1147 s
+    OPEN  drc          3 of 14 items passed, 1235 s
+            fail rule/M8.L.1: 6516 of 'Minimum feature length of M8 : 40nm' ...
+    OPEN  routing      4 of 44 items passed, 1958 s
+
+The slack verdict is FAIL only because the row for the output setup, which
+fails on 16a60f3, was stale here; the row is gone. The M8.L.1 markers lay
+where the stacks' pads stood half on a strap. 44ea8d8 centred the straps on
+rails, and its sign-off (``--only ir,drc,grid,lvs``, 21 minutes) ended::
+
+    PASS  grid         7 of 7 items passed, 101 s
+    OPEN  lvs          6 of 7 items passed, 334 s
+            fail shorts: 1906 shorts: VDD to VSS, ...
+    OPEN  ir           0 of 2 items passed, 762 s
+            fail drop/VDD: 11.826 % (at most 2.5), 82.8 mV at u_control.u_learner.g_side[0].bank[1].u_ram.u_ram (35.144, 96.768)
+            fail drop/VSS: 39.577 % (at most 2.5), 277 mV at output33898 (469.557, 74.52)
+    OPEN  drc          3 of 13 items passed, 1131 s
+
+The VDD to VSS short is the grid's: a scan of the supply shapes in the final
+DEF of 44ea8d8 found 30,201 M8 shapes of one supply over the other, each strap
+lying on a rail of the other supply, since the grid lays VSS first. On
+16a60f3, without M8, there is no such short. ecb8ff5 moves the straps one rail
+pitch up; its power stage leaves no overlap on M7 to M9 and every shape
+connected. Its layout has not been signed off. 44ea8d8 has the routes of
+f04255c (131,324 router markers, -499.3 ps in the flow), since the straps take
+no signal tracks.
+
 What was not run
 ----------------
 
 The trials above were judged by the router alone; none of them was signed
-off. The 8 um and 4 um floorplans were stopped after a few passes, once their
+off. The timing audit (clocks, sdc, constrained, exceptions) ran on 16a60f3
+only. The layout of ecb8ff5 was not signed off. The 8 um and 4 um floorplans were stopped after a few passes, once their
 trend was clear.

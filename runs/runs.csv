@@ -62,3 +62,4 @@ centre-column,f04255c,52,placement,20.8,0.0,1.0,,,87406,30638,56.0
 centre-column,f04255c,52,clock tree,0.2,0.0,3.6,,,87406,30638,56.0
 centre-column,f04255c,52,global route,-472.6,-779292.7,-152.3,225,,87406,30638,56.0
 centre-column,f04255c,52,detailed route,-499.3,-895568.0,-55.1,,131324,87406,30638,56.0
+centre-column,44ea8d8,52,detailed route,-499.3,-895490.1,-55.1,,131324,87406,30638,56.0
