@@ -101,8 +101,9 @@ First review
        of skew at the ports.
      - serious
      - Balanced tree below each tap; port skew checked after the tree.
-     - port skew check behind the tree, in CI: +21.0 ps at SS at acc6b14
-       (limit 37 ps, placement parasitics)
+     - port skew check behind the tree, in CI: +22.8 ps at SS at 16a60f3
+       (limit 37 ps, placement parasitics); sign-off clocks on the routed
+       layout of 16a60f3: +95.8 ps (open)
    * - 13
      - The outline was sized from the post-repair area, giving 51% starting
        utilization.

@@ -387,7 +387,7 @@ Outline
 
 The outline comes from the synthesized netlist: its cell area and the SRAMs'
 at 56% utilization, in a 4:1 strip, rounded to whole rows (0.27 um) and sites
-(0.054 um). At 52 tracker entries synthesis gives 87,406 cells (RTL acc6b14):
+(0.054 um). At 52 tracker entries synthesis gives 87,406 cells (RTL 465449c):
 
 =============================  ==================================================
 figure                         value
