@@ -238,8 +238,10 @@ lying on a rail of the other supply, since the grid lays VSS first. On
 16a60f3, without M8, there is no such short. ecb8ff5 moves the straps one rail
 pitch up; its power stage leaves no overlap on M7 to M9 and every shape
 connected. Its layout has not been signed off. 44ea8d8 has the routes of
-f04255c (131,324 router markers, -499.3 ps in the flow), since the straps take
-no signal tracks.
+f04255c (131,324 router markers, -499.3 ps in the flow), but ecb8ff5 routed
+differently: global route -381.4 ps and -171.5 ps of hold, detailed route
+-409.9 ps and -78.4 ps, 157,643 markers after twelve rounds; port skew behind
+the tree +24.0 ps.
 
 What was not run
 ----------------

@@ -63,3 +63,5 @@ centre-column,f04255c,52,clock tree,0.2,0.0,3.6,,,87406,30638,56.0
 centre-column,f04255c,52,global route,-472.6,-779292.7,-152.3,225,,87406,30638,56.0
 centre-column,f04255c,52,detailed route,-499.3,-895568.0,-55.1,,131324,87406,30638,56.0
 centre-column,44ea8d8,52,detailed route,-499.3,-895490.1,-55.1,,131324,87406,30638,56.0
+centre-column,ecb8ff5,52,global route,-381.4,-711882.3,-171.5,,,87406,30638,56.0
+centre-column,ecb8ff5,52,detailed route,-409.9,-866008.2,-78.4,,157643,87406,30638,56.0
