@@ -31,8 +31,8 @@ add_pdn_connect -grid mesh -layers {M2 M9} -max_columns $stack_columns -cut_pitc
 # form a grid of their own: in the mesh grid they stopped the stacks to the rails beneath
 # them, which were then cut off. The grid leaves them out over the SRAM rows. Each strap is
 # centred on a rail of its own supply, so the stacks' M8 pads lie inside it. The grid lays
-# VSS first, so the first strap sits on the second rail; on the first, each strap lay over
-# the other supply's rails and shorted VDD to VSS through the stacks' pads.
+# VSS first and the bottom rail is VSS, so the offset is one whole rail pitch; at half a pitch
+# each strap lay over the other supply's rails and shorted VDD to VSS through the pads.
 set block [ord::get_db_block]
 set site [[lindex [$block getRows] 0] getSite]
 set rail_pitch [expr {2.0 * [$site getHeight] / [$block getDbUnitsPerMicron]}]

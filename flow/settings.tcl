@@ -33,8 +33,8 @@ set stack_columns 2               ;# cuts across each via of a stack down from M
 # for 45 nm (V6.S.1-2-3). At 0.12 um the M5 pads came out 144 nm wide, an even multiple of
 # M5's width, which the deck bars (M5.W.3); 0.1 um clears both and V8's 57 nm.
 set stack_cut_pitch 0.1
-set lateral_width 0.2             ;# M8, two rails of each supply apart
-set lateral_pitch 1.08
+set lateral_width 0.2             ;# M8
+set lateral_pitch 1.08            ;# every second rail of each supply
 
 # SCAN
 set scan_master SDFHx1_ASAP7_75t_R
