@@ -20,7 +20,10 @@ add_pdn_connect -grid rails -layers {M1 M2}
 # MESH
 # M9 straps cross the rails and reach them by via stacks.
 define_pdn_grid -name mesh -voltage_domains CORE -pins M9
-add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+# The straps reach the die edge. Ending at the core edge, straps as wide as these lost the
+# stacks to the outermost rails, which were then cut off.
+add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+    -extend_to_boundary
 # The stacks are kept to two cuts across. Left to the strap's full width they put a 1.2 um pad
 # on every layer at every rail, which took 40% of the vertical tracks and cut the horizontal
 # ones under each strap.
@@ -43,8 +46,9 @@ add_pdn_connect -grid lateral -layers {M8 M9}
 
 # SRAMS
 # The SRAM supply pins are M4 bars across the whole macro, so the M9 straps that cross a macro
-# reach them by via stacks.
-define_pdn_grid -name memory -macro -cells $memory_master -voltage_domains CORE -halo $macro_halo
+# reach them by via stacks. With the rows' halo here, the rail along each SRAM row's edge got
+# no stacks under it and fed its cells along 80 um of M2 (277 mV of drop on VSS).
+define_pdn_grid -name memory -macro -cells $memory_master -voltage_domains CORE -halo $memory_halo
 add_pdn_connect -grid memory -layers {M4 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch
 
 pdngen

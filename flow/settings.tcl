@@ -25,7 +25,9 @@ set edge_layers_horizontal {M4 M6}
 # POWER GRID
 set tap_distance 25.0
 set rail_width 0.018
-set strap_width 1.2               ;# M9
+# M9 straps of 1 um and more need 1 um of spacing over long runs, so 2 um is the widest on a
+# 3 um step between the supplies.
+set strap_width 2.0               ;# M9
 set strap_pitch 6.0               ;# one M9 strap of each supply every pitch
 set strap_offset 1.5
 set stack_columns 2               ;# cuts across each via of a stack down from M9
@@ -33,8 +35,9 @@ set stack_columns 2               ;# cuts across each via of a stack down from M
 # for 45 nm (V6.S.1-2-3). At 0.12 um the M5 pads came out 144 nm wide, an even multiple of
 # M5's width, which the deck bars (M5.W.3); 0.1 um clears both and V8's 57 nm.
 set stack_cut_pitch 0.1
+set memory_halo 0.0               ;# core grid kept off the SRAMs by this much
 set lateral_width 0.2             ;# M8
-set lateral_pitch 1.08            ;# every second rail of each supply
+set lateral_pitch 0.54            ;# every rail of each supply
 
 # SCAN
 set scan_master SDFHx1_ASAP7_75t_R
