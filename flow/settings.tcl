@@ -34,8 +34,6 @@ set stack_columns 2               ;# cuts across each via of a stack down from M
 # The grid's default cut pitch put V6 cuts 34 nm apart in every stack, where the deck asks
 # for 45 nm (V6.S.1-2-3). At 0.12 um the M5 pads came out 144 nm wide, an even multiple of
 # M5's width, which the deck bars (M5.W.3); 0.1 um clears both and V8's 57 nm.
-# The M8 straps' vias to M9 take it too; at the default pitch the router's check found
-# 165,000 V8 spacing faults among them.
 set stack_cut_pitch 0.1
 set memory_halo 0.0               ;# core grid kept off the SRAMs by this much
 set lateral_width 0.2             ;# M8

@@ -65,3 +65,7 @@ centre-column,f04255c,52,detailed route,-499.3,-895568.0,-55.1,,131324,87406,306
 centre-column,44ea8d8,52,detailed route,-499.3,-895490.1,-55.1,,131324,87406,30638,56.0
 centre-column,ecb8ff5,52,global route,-381.4,-711882.3,-171.5,,,87406,30638,56.0
 centre-column,ecb8ff5,52,detailed route,-409.9,-866008.2,-78.4,,157643,87406,30638,56.0
+grid-drop,21cfaf1,52,placement,22.8,0.0,0.8,,,87406,30638,56.0
+grid-drop,21cfaf1,52,clock tree,2.8,0.0,6.3,,,87406,30638,56.0
+grid-drop,21cfaf1,52,global route,-394.1,-740078.0,-12.3,,,87406,30638,56.0
+grid-drop,21cfaf1,52,detailed route,-483.3,-953099.9,-9.8,,292388,87406,30638,56.0
