@@ -21,5 +21,13 @@ puts -nonewline $target $text
 close $target
 
 read_def $copy
+
+# The M9 straps are also the supply pins, and reach the die edge.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    foreach port [[$block findNet $name] getBTerms] {
+        foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+    }
+}
 save_image -width 2400 $::env(PICTURE_PNG)
 file delete $copy

@@ -69,3 +69,7 @@ grid-drop,21cfaf1,52,placement,22.8,0.0,0.8,,,87406,30638,56.0
 grid-drop,21cfaf1,52,clock tree,2.8,0.0,6.3,,,87406,30638,56.0
 grid-drop,21cfaf1,52,global route,-394.1,-740078.0,-12.3,,,87406,30638,56.0
 grid-drop,21cfaf1,52,detailed route,-483.3,-953099.9,-9.8,,292388,87406,30638,56.0
+grid-drop,16ff8ce,52,placement,22.8,0.0,0.8,,,87406,30638,56.0
+grid-drop,16ff8ce,52,clock tree,2.8,0.0,6.3,,,87406,30638,56.0
+grid-drop,16ff8ce,52,global route,-394.1,-740078.0,-12.3,,,87406,30638,56.0
+grid-drop,16ff8ce,52,detailed route,-483.3,-953099.9,-9.8,,128312,87406,30638,56.0
