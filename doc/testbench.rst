@@ -120,8 +120,9 @@ run               what it covers                                               r
                   queue held at its count limit (1,016 to 1,023 in flight),
                   a stray ack to every entry at zero, every port taking
                   every entry for a queue whose slice bits are all set,
-                  and reservations from random phases until every entry
-                  has been the victim (at most 800)
+                  reservations from random phases until every entry has
+                  been the victim (at most 800), and the victim order
+                  past an entry that a waiting write holds
 ``paused``        a paused queue resuming behind a stall while 120 new         3
                   queues allocate, a waiting write that picks up an entry
                   allocated meanwhile, two ports missing on one new handle
@@ -203,10 +204,14 @@ Limits
   The specification gives no shortest reset, and whether such a pulse resets
   the block depends on the synchronizer, so the bench has no single outcome
   to expect.
-* Which entry a reservation takes is not predicted. The bench can't make one
-  valid entry the only victim, so it checks only that every entry comes round
-  as the victim. The exact round-robin order of the victim choice, and its
-  preference for entries that no held hit vector points to, are not checked.
+* The victim of a single reservation is not predicted, because the victim
+  choice moves every cycle from a phase that the pins do not show. The order
+  is checked relative to a first reservation instead. Entry 31 is held out of
+  the preferred entries by a write of its queue that waits at its decision for
+  a credit, and a second reservation k cycles after the first must take the
+  entry k steps further on in the round robin over the other preferred
+  entries. The fallback to an entry that a held hit vector points to is not
+  checked.
 * Exact round-robin order at a stop is checked only where two or four ports
   stream to it alone, not under mixed traffic.
 * The model does not follow hits lost from a full hit queue, so the runs keep

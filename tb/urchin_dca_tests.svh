@@ -831,6 +831,11 @@
 
     // Every entry must come round as the victim of some reservation
     victims_all_round(used);
+
+    // Exact victim order past an entry that is not preferred
+    for (int trial = 0; trial < 2; trial++) begin
+      victim_order(trial, used);
+    end
   endtask
 
   // With every entry in flight a new queue reserves the victim choice, which
@@ -885,6 +890,119 @@
         end
       end
     end
+  endtask
+
+  // The entry reached from entry from after the given number of steps of the
+  // victim round robin, which passes over the entries in left_out
+  function automatic int victim_step(int from, int steps, bit left_out [int]);
+    int entry;
+    entry = from;
+    for (int s = 0; s < steps; s++) begin
+      do entry = (entry + 1) % TRACKER_ENTRIES; while (left_out.exists(entry));
+    end
+    return entry;
+  endfunction
+
+  // VICTIM ORDER
+  // A write of entry 31's queue waits for a credit at its decision, so its
+  // held hit vector keeps 31 out of the preferred entries and the choice goes
+  // from 30 straight to 32. Two reservations whose writes are accepted k
+  // cycles apart must find victims k steps apart in that round robin.
+  task automatic victim_order(int trial, ref bit used [int]);
+    int        skipped;
+    bit [10:0] skipped_qh;
+    int        stop;
+    queue_list fresh;
+    longint    accepted [2];
+    int        steps;
+    int        low;
+    int        high;
+    int        victim [2];
+    int        expected;
+    bit        left_out [int];
+    int        waited;
+
+    skipped = 31;
+    hold_all_but(-1);
+    wait_cycles(10);
+
+    // the skipped entry's stop spends its credits, then one more write waits
+    skipped_qh = scoreboard.tag_qh[skipped];
+    stop = int'(scoreboard.tag_place[skipped][6:5]);
+    credit_hold[stop] = 1;
+    send(0, skipped_qh, INITIAL_CREDITS);
+    wait_injected(0);
+    send(0, skipped_qh);
+    wait_cycles(30);
+    if (scoreboard.pending[0].size() != 1) begin
+      fail($sformatf("victim order: %0d writes of entry %0d wait on port 0 with no credit, expected 1",
+                     scoreboard.pending[0].size(), skipped));
+    end
+
+    // two new queues reserve
+    fresh = fresh_queues(2, used);
+    send(1, fresh[0]);
+    wait_cycles(60 + 13 * trial);
+    send(2, fresh[1]);
+    wait_cycles(30);
+    if (scoreboard.pending[1].size() != 1 || scoreboard.pending[2].size() != 1) begin
+      fail("victim order: the new queues did not wait for their reservations");
+      credit_hold[stop] = 0;
+      ack_hold_queue.delete();
+      wait_idle();
+      return;
+    end
+    accepted[0] = scoreboard.pending[1][0].accept_edge;
+    accepted[1] = scoreboard.pending[2][0].accept_edge;
+    steps = int'(accepted[1] - accepted[0]);
+
+    // Probe every entry upwards on port 0 and downwards on port 3. Each port
+    // stops at the first reserved entry it meets.
+    credit_hold[stop] = 0;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      send(0, scoreboard.tag_qh[e]);
+      send(3, scoreboard.tag_qh[TRACKER_ENTRIES - 1 - e]);
+    end
+    wait_cycles(TRACKER_ENTRIES + 60);
+    if (scoreboard.pending[0].size() == 0 || scoreboard.pending[3].size() == 0) begin
+      fail("victim order: a probe passed every entry while two were reserved");
+      ack_hold_queue.delete();
+      wait_idle();
+      return;
+    end
+    low = scoreboard.queue_tag[scoreboard.pending[0][0].qh];
+    high = scoreboard.queue_tag[scoreboard.pending[3][0].qh];
+
+    // The lower victim drains alone, so the port that reserved it takes it
+    ack_hold_queue.delete(int'(scoreboard.tag_qh[low]));
+    waited = 0;
+    while (scoreboard.queue_tag[fresh[0]] < 0 && scoreboard.queue_tag[fresh[1]] < 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (scoreboard.queue_tag[fresh[0]] == low) begin
+      victim[0] = low;
+      victim[1] = high;
+    end else if (scoreboard.queue_tag[fresh[1]] == low) begin
+      victim[0] = high;
+      victim[1] = low;
+    end else begin
+      fail($sformatf("victim order: neither new queue took entry %0d when it drained", low));
+      victim[0] = -1;
+    end
+
+    if (victim[0] >= 0) begin
+      left_out[skipped] = 1;
+      left_out[victim[0]] = 1;
+      expected = victim_step(victim[0], steps, left_out);
+      $display("full: victims %0d and %0d, %0d cycles apart", victim[0], victim[1], steps);
+      if (victim[1] != expected) begin
+        fail($sformatf("victim order: second victim %0d, %0d steps after victim %0d with entry %0d held, expected %0d",
+                       victim[1], steps, victim[0], skipped, expected));
+      end
+    end
+    ack_hold_queue.delete();
+    wait_idle();
   endtask
 
   // PAUSED QUEUES AND HELD HIT VECTORS
