@@ -7,7 +7,7 @@ THREADS ?= 8
 export THREADS
 
 .PHONY: all test bench model signoff-fast signoff early clean ci ci-signoff check-route check-route-case
-.PHONY: scan-sim scan-sim-case four-state-sim four-state-sim-case
+.PHONY: scan-sim scan-sim-case four-state-sim four-state-sim-case formal
 
 all: test
 
@@ -31,6 +31,10 @@ signoff:
 	$(MAKE) --no-print-directory scan-sim four-state-sim SIM_DB=$(BUILD_DIR)/11_finish.odb || status=1; \
 	$(MAKE) --no-print-directory port-skew figures || status=1; \
 	exit $$status
+
+# Proofs that a change of the RTL leaves every output as it was
+formal:
+	$(MAKE) -C tests/formal
 
 clean:
 	rm -rf $(BUILD)/*

@@ -193,6 +193,23 @@ The twelve runs take about 4 s together. No test fails on the RTL as it
 stands; a test that did would stay in and be listed among the open items of
 the sign-off configuration.
 
+Proofs
+------
+
+Some changes that the mutation check draws alter no output, and no test can
+catch them. We prove these with Yosys (``make formal``, files in
+``tests/formal``).
+
+* ``sweep_bit4`` compares the init sweep with a copy whose count takes its next
+  value with bit 4 inverted in every cycle. Temporal induction (length 2)
+  shows that both copies give the same active and done signals in every
+  cycle, and that while the sweep runs the copy's row is the original row with
+  bit 4 flipped on even rows. That map is its own inverse, so both sweeps
+  write zero to all 256 rows in the same 256 cycles. The row differs only in
+  its order and on the address pins of idle banks after the sweep. Every bank
+  write during the sweep has the sweep's address and zero data, and no bank is
+  read for a port, the learner or the ring until the sweep is done.
+
 Limits
 ------
 
