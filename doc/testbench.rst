@@ -209,6 +209,16 @@ catch them. We prove these with Yosys (``make formal``, files in
   its order and on the address pins of idle banks after the sweep. Every bank
   write during the sweep has the sweep's address and zero data, and no bank is
   read for a port, the learner or the ring until the sweep is done.
+* ``tracker_claim`` shows by k-induction (SymbiYosys with z3, depth 2) that a
+  reserved tracker entry always has its drain bit set, so the term
+  ``~reserved[e]`` in ``open_claim`` changes nothing. The checks sit in a copy
+  of the tracker that the make rule writes, and add invariants that make the
+  claim inductive: one valid entry per handle, a held vector that is exactly
+  the entry holding its stage-3 handle, one-hot choices, and no retarget,
+  claim or reservation applied to a reserved entry. The environment is
+  assumed to commit only allowed writes and to change a stage-3 handle only at
+  a load. The proof runs at 16 entries, the smallest legal size, in about a
+  minute. It is not run at the 52 entries of the block.
 
 Limits
 ------
