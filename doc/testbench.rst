@@ -217,8 +217,9 @@ catch them. We prove these with Yosys (``make formal``, files in
   the entry holding its stage-3 handle, one-hot choices, and no retarget,
   claim or reservation applied to a reserved entry. The environment is
   assumed to commit only allowed writes and to change a stage-3 handle only at
-  a load. The proof runs at 16 entries, the smallest legal size, in about a
-  minute. It is not run at the 52 entries of the block.
+  a load. ``make formal`` runs it at 16 entries, the smallest legal size, in
+  about a minute. The same files with ``ENTRIES`` set to 52, the size of the
+  block, also pass, in 29 minutes.
 
 Limits
 ------
