@@ -221,6 +221,11 @@ catch them. We prove these with Yosys (``make formal``, files in
   about a minute. The same files with ``ENTRIES`` set to 52, the size of the
   block, also pass, in 29 minutes.
 
+Each proof was seen to fail once on a bad input, by hand: ``sweep_bit4`` with
+bit 5 inverted in place of bit 4, and ``tracker_claim`` with the drain bit no
+longer set when an entry is reserved. ``make formal`` runs outside CI, as the
+Murphi models do.
+
 Limits
 ------
 
