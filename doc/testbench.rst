@@ -120,8 +120,9 @@ run               what it covers                                               r
                   queue held at its count limit (1,016 to 1,023 in flight),
                   a stray ack to every entry at zero, every port taking
                   every entry for a queue whose slice bits are all set,
-                  and reservations from random phases until every entry
-                  has been the victim (at most 800)
+                  reservations from random phases until every entry has
+                  been the victim (at most 800), and the victim order
+                  past an entry that a waiting write holds
 ``paused``        a paused queue resuming behind a stall while 120 new         3
                   queues allocate, a waiting write that picks up an entry
                   allocated meanwhile, two ports missing on one new handle
@@ -192,6 +193,39 @@ The twelve runs take about 4 s together. No test fails on the RTL as it
 stands; a test that did would stay in and be listed among the open items of
 the sign-off configuration.
 
+Proofs
+------
+
+Some changes that the mutation check draws alter no output, and no test can
+catch them. We prove these with Yosys (``make formal``, files in
+``tests/formal``).
+
+* ``sweep_bit4`` compares the init sweep with a copy whose count takes its next
+  value with bit 4 inverted in every cycle. Temporal induction (length 2)
+  shows that both copies give the same active and done signals in every
+  cycle, and that while the sweep runs the copy's row is the original row with
+  bit 4 flipped on even rows. That map is its own inverse, so both sweeps
+  write zero to all 256 rows in the same 256 cycles. The row differs only in
+  its order and on the address pins of idle banks after the sweep. Every bank
+  write during the sweep has the sweep's address and zero data, and no bank is
+  read for a port, the learner or the ring until the sweep is done.
+* ``tracker_claim`` shows by k-induction (SymbiYosys with z3, depth 2) that a
+  reserved tracker entry always has its drain bit set, so the term
+  ``~reserved[e]`` in ``open_claim`` changes nothing. The checks sit in a copy
+  of the tracker that the make rule writes, and add invariants that make the
+  claim inductive: one valid entry per handle, a held vector that is exactly
+  the entry holding its stage-3 handle, one-hot choices, and no retarget,
+  claim or reservation applied to a reserved entry. The environment is
+  assumed to commit only allowed writes and to change a stage-3 handle only at
+  a load. ``make formal`` runs it at 16 entries, the smallest legal size, in
+  about a minute. The same files with ``ENTRIES`` set to 52, the size of the
+  block, also pass, in 29 minutes.
+
+Each proof was seen to fail once on a bad input, by hand: ``sweep_bit4`` with
+bit 5 inverted in place of bit 4, and ``tracker_claim`` with the drain bit no
+longer set when an entry is reserved. ``make formal`` runs outside CI, as the
+Murphi models do.
+
 Limits
 ------
 
@@ -203,10 +237,14 @@ Limits
   The specification gives no shortest reset, and whether such a pulse resets
   the block depends on the synchronizer, so the bench has no single outcome
   to expect.
-* Which entry a reservation takes is not predicted. The bench can't make one
-  valid entry the only victim, so it checks only that every entry comes round
-  as the victim. The exact round-robin order of the victim choice, and its
-  preference for entries that no held hit vector points to, are not checked.
+* The victim of a single reservation is not predicted, because the victim
+  choice moves every cycle from a phase that the pins do not show. The order
+  is checked relative to a first reservation instead. Entry 31 is held out of
+  the preferred entries by a write of its queue that waits at its decision for
+  a credit, and a second reservation k cycles after the first must take the
+  entry k steps further on in the round robin over the other preferred
+  entries. The fallback to an entry that a held hit vector points to is not
+  checked.
 * Exact round-robin order at a stop is checked only where two or four ports
   stream to it alone, not under mixed traffic.
 * The model does not follow hits lost from a full hit queue, so the runs keep
