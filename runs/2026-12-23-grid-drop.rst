@@ -131,5 +131,7 @@ port skew at SS                      +95.8 ps        +72.2 ps
 power                                225.2 mW        230.3 mW
 ===================================  ==============  ==============
 
-No LVS short joins the supplies. The V8 faults of the deck are the 964 router
+The report names five of the 2,105 shorts, all between signal nets, and not
+the rest. A scan of the power stage's DEF found no shape of one supply over
+the other on M1 to M9 or V2 to V4. The V8 faults of the deck are the 964 router
 markers at the SRAMs' edges above.
