@@ -91,3 +91,9 @@ min = 345.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: die 472.284 x 121.230 um from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 57250.0
+max = 57260.0
