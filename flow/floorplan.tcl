@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the synthesized cells and the SRAMs at the target utilization, in a 4:1 strip.
+# The outline is the specification's, fixed at the RTL freeze: a core of core_rows rows of
+# core_sites sites, in a die that leaves core_margin on every side. It no longer follows the
+# netlist, so a change after the freeze (the ECO) keeps it; the utilization is only reported.
 set cell_area 0.0
 set memory_area 0.0
 set memories {}
@@ -29,13 +31,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $memory_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
-puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, %d rows of %d sites" \
-    $cell_area $memory_area $core_width $core_height $rows $sites]
+set fill [expr {($cell_area + $memory_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, %d rows of %d sites, %.1f%% filled" \
+    $cell_area $memory_area $core_width $core_height $rows $sites [expr {100.0 * $fill}]]
+if {$fill > $max_start_utilization} {
+    error [format "the synthesized cells and SRAMs fill %.1f%% of the fixed core, over %.0f%%" \
+        [expr {100.0 * $fill}] [expr {100.0 * $max_start_utilization}]]
+}
 
 set core_lx $core_margin
 set core_ly $core_margin

@@ -5,8 +5,11 @@ set tap_master TAPCELL_ASAP7_75t_R
 set site_name asap7sc7p5t
 
 # FLOORPLAN
-set utilization 0.56
-set aspect 4.0                    ;# width over height
+# The outline fixed at the RTL freeze: 56% filled by the frozen netlist in a 4:1 strip, a die
+# of 472.284 x 121.230 um. 433 rows of 0.27 um and 8,666 sites of 0.054 um.
+set core_rows 433
+set core_sites 8666
+set max_start_utilization 0.60    ;# the floorplan stops if synthesis fills more than this
 set core_margin 2.16              ;# die edge to core, a whole number of rows and of M4 tracks
 set macro_grid_x 0.432            ;# sites, M3 and M5 tracks all repeat at this step
 set macro_grid_y 2.16             ;# rows and M4 tracks, so the SRAM pins sit on tracks

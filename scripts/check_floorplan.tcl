@@ -41,7 +41,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# UTILIZATION
+# OUTLINE
+# The core is the fixed outline of the specification, and the die leaves core_margin round it.
+set site_width 0.054
+set row_height 0.27
+set want_width [expr {$core_sites * $site_width}]
+set want_height [expr {$core_rows * $row_height}]
+set die [$block getDieArea]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height [um [$die getDX]] [um [$die getDY]]]
+if {abs($core_width - $want_width) > 0.001 || abs($core_height - $want_height) > 0.001} {
+    miss [format "core %.3f x %.3f um, the fixed outline is %.3f x %.3f um" $core_width $core_height $want_width $want_height]
+}
+if {abs($core_lx - $core_margin) > 0.001 || abs($core_ly - $core_margin) > 0.001 || \
+    abs([um [$die xMax]] - $core_ux - $core_margin) > 0.001 || abs([um [$die yMax]] - $core_uy - $core_margin) > 0.001} {
+    miss "the die does not leave $core_margin um round the core"
+}
 if {$stage eq "floorplan"} {
     set area 0.0
     foreach inst [concat $memories $cells] {
@@ -50,12 +64,8 @@ if {$stage eq "floorplan"} {
     }
     set used [expr {$area / ($core_width * $core_height)}]
     puts [format "utilization at the floorplan %.2f%%" [expr {100 * $used}]]
-    if {abs($used - $utilization) > 0.01} {
-        miss [format "utilization %.2f%%, target %.0f%% within 1 point" [expr {100 * $used}] [expr {100 * $utilization}]]
-    }
-    set ratio [expr {$core_width / $core_height}]
-    if {abs($ratio - $aspect) > 0.1} {
-        miss [format "core aspect %.2f, target %.1f" $ratio $aspect]
+    if {$used > $max_start_utilization} {
+        miss [format "utilization %.2f%% at the floorplan, over %.0f%%" [expr {100 * $used}] [expr {100 * $max_start_utilization}]]
     }
 }
 
