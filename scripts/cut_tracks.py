@@ -147,28 +147,40 @@ def quarter(index):
 PORT_REGION = {0: quarter(0), 1: (quarter(1)[0], CENTRE_X[0]), 2: (CENTRE_X[1], quarter(2)[1]), 3: quarter(3)}
 PAYLOAD = 622          # address, byte enables, data
 LAUNCH = 637           # with slice, push and tag
+WEST_SRAM = 6.2        # west pin edge of the westmost SRAM of each row
+EAST_SRAM = 453.4      # and of the eastmost
 
 
 def planned_load():
-    nets = {}
+    """Nets of the data flow by group, each a list of (count, from_x, to_x)."""
+    nets = defaultdict(list)
     centre = CENTRE_X
-    for port in range(4):
-        nets[f"port {port} payload to launch"] = bus(PAYLOAD, PORT_REGION[port], centre)
-    for stop in range(4):
-        nets[f"stop {stop} select to output"] = bus(LAUNCH, centre, quarter(stop))
     middle = sum(centre) / 2
-    control = []
+    # Control goes to compact units at the middle of the centre column, so it is counted at
+    # the cuts on its way and not at the centre line itself.
+    # Payload: each port's entry select to its launch register, each stop's select to its
+    # output registers, bit by bit in name order, the crossbar spread over the centre column.
     for port in range(4):
-        mid = sum(PORT_REGION[port]) / 2
-        control.append((40, mid, middle))            # lookup, slice map, decision, launch
-        control.append((144, mid, middle))           # affinity update: read, write, row, busy
+        nets["payload"] += bus(PAYLOAD, PORT_REGION[port], centre)
     for stop in range(4):
-        control.append((11, sum(quarter(stop)) / 2, middle))   # acks, credit, valid, gate
-    control.append((10, CORE_X[0] + 40, CORE_X[1] - 40))        # init sweep to all SRAMs
-    control.append((2 * 52 + 64 + 76, CORE_X[0] + 40, middle))  # ring table west, both feeds
-    control.append((2 * 52 + 64 + 76, middle, CORE_X[1] - 40))  # ring table east
-    control.append((40, CORE_X[0] + 100, middle))               # ring node and config
-    nets["control"] = control
+        nets["payload"] += bus(LAUNCH, centre, quarter(stop))
+    for port in range(4):
+        region = sum(PORT_REGION[port]) / 2
+        cluster = CORE_X[0] + 41.4 + (port * 82.9 if port < 2 else 302.2 + (port - 2) * 82.9)
+        nets["port control"].append((22, region, middle))      # stage 2 valid, handle, entry; launch
+        nets["affinity"].append((70, cluster, middle))         # read, write, read word, busy
+    nets["affinity"].append((74, WEST_SRAM, EAST_SRAM))                # write word, row, bank
+    for stop in range(4):
+        pins = sum(quarter(stop)) / 2
+        nets["stop control"].append((10, pins, middle))        # acks, credit, valid
+    nets["init sweep and resets"].append((9 + 4, WEST_SRAM, EAST_SRAM))
+    for cluster in (CORE_X[0] + 41.4, CORE_X[1] - 41.4):
+        nets["ring table"].append((24, middle, cluster))       # snoop valid and hash
+        nets["ring table"].append((168, cluster, middle))      # entries and table word
+    nets["ring table"].append((64, WEST_SRAM, EAST_SRAM))                     # index, write, data
+    # the ring node sits just west of the middle, so its outputs cross the centre line
+    nets["register ring"].append((87, CORE_X[0], middle - 1.0))
+    nets["register ring"].append((87, middle - 1.0, CORE_X[1]))
     return nets
 
 
@@ -194,19 +206,24 @@ def main():
             no_sram = free_tracks(positions, sram, layer)
             free = free_tracks(positions, sram + stacks, layer)
             cut_free[(eighth, layer)] = free
+            cut_free[(eighth, layer, "sram")] = no_sram
             print(f"{x:7.1f} {layer:5s} {len(positions):7d} {no_sram:7d} {free:6d}")
 
     # PLANNED LOAD AT THE CUTS
     print()
-    print(f"{'cut_um':>7s} {'payload':>8s} {'control':>8s} {'load':>6s} {'M4+M6':>6s} {'share':>6s}")
+    groups = list(nets)
+    print(f"{'cut_um':>7s} " + " ".join(f"{group[:12]:>12s}" for group in groups)
+          + f" {'load':>6s} {'M4+M6':>6s} {'share':>6s} {'quarter':>7s} {'share':>6s}")
     for eighth in range(1, 8):
         x = CORE_X[0] + eighth * WIDTH / 8
-        payload = sum(count for name, spans in nets.items() if name != "control"
-                      for count, a, b in spans if min(a, b) < x < max(a, b))
-        control = sum(count for count, a, b in nets["control"] if min(a, b) < x < max(a, b))
+        counts = [sum(count for count, a, b in nets[group] if min(a, b) < x < max(a, b)) for group in groups]
         room = cut_free[(eighth, "M4")] + cut_free[(eighth, "M6")]
-        load = payload + control
-        print(f"{x:7.1f} {payload:8d} {control:8d} {load:6d} {room:6d} {100.0 * load / room:5.1f}%")
+        # with stacks at every fourth rail crossing, a quarter of the tracks they take now
+        thin = sum(cut_free[(eighth, layer, "sram")] - (cut_free[(eighth, layer, "sram")] - cut_free[(eighth, layer)]) / 4
+                   for layer in ("M4", "M6"))
+        load = sum(counts)
+        print(f"{x:7.1f} " + " ".join(f"{count:12d}" for count in counts)
+              + f" {load:6d} {room:6d} {100.0 * load / room:5.1f}% {thin:7.0f} {100.0 * load / thin:5.1f}%")
 
     # VERTICAL TRACKS ACROSS THE HEIGHT, BY QUARTER
     print()

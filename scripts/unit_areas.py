@@ -21,8 +21,9 @@ CENTRE_X = (167.920, 304.364)
 BAND_Y = (45.240, 74.520)
 RING_WEST_X = 86.120      # east edge of the west ring-table cluster's halo
 RING_EAST_X = 386.164
-BOX_Y = 70.520            # stop 0 and 3 output boxes, under the ring-table row
-NORTH_Y = 115.070         # stop 1 and 2 output boxes, under the pins
+BOX_DEPTH = 5.400         # output-register boxes, 20 rows
+BOX_Y = BAND_Y[1] - BOX_DEPTH    # stop 0 and 3 boxes, under the ring-table row
+NORTH_Y = CORE_Y[1] - BOX_DEPTH  # stop 1 and 2 boxes, under the pins
 
 
 def quarter(index):
@@ -35,22 +36,23 @@ def quarter(index):
 # column from the band up, and the centre column's south part next to it.
 REGIONS = {
     "port 0": [((CORE_X[0], quarter(0)[1]), (BAND_Y[0], BOX_Y)),
-               ((RING_WEST_X + 10.0, quarter(0)[1]), (BAND_Y[1], NORTH_Y))],
+               ((RING_WEST_X + 4.0, quarter(0)[1]), (BAND_Y[1], NORTH_Y))],
     "port 1": [((quarter(1)[0], CENTRE_X[0]), (BAND_Y[0], NORTH_Y)),
                ((CENTRE_X[0], CENTRE_X[0] + 37.0), (CORE_Y[0], BAND_Y[0]))],
     "port 2": [((CENTRE_X[1], quarter(2)[1]), (BAND_Y[0], NORTH_Y)),
                ((CENTRE_X[1] - 37.0, CENTRE_X[1]), (CORE_Y[0], BAND_Y[0]))],
     "port 3": [((quarter(3)[0], CORE_X[1]), (BAND_Y[0], BOX_Y)),
-               ((quarter(3)[0], RING_EAST_X - 10.0), (BAND_Y[1], NORTH_Y))],
+               ((quarter(3)[0], RING_EAST_X - 4.0), (BAND_Y[1], NORTH_Y))],
     "centre": [(CENTRE_X, (BAND_Y[0], NORTH_Y)),
-               ((CENTRE_X[0] + 37.0, CENTRE_X[1] - 37.0), (CORE_Y[0], BAND_Y[0]))],
-    # the flow's output-register boxes, 4 um deep under each stop's pins or the ring-table row
-    "stop 0 box": [((4.656, 118.056), (BOX_Y, BOX_Y + 4.0))],
+               ((CENTRE_X[0] + 37.0, CENTRE_X[1] - 37.0), (CORE_Y[0], BAND_Y[0])),
+               ((223.080, 250.464), (NORTH_Y, CORE_Y[1]))],
+    # the x ranges of the flow's output-register boxes, under each stop's own pins
+    "stop 0 box": [((4.656, 118.056), (BOX_Y, BAND_Y[1]))],
     "stop 1 box": [((121.488, 223.080), (NORTH_Y, CORE_Y[1]))],
     "stop 2 box": [((250.464, 352.056), (NORTH_Y, CORE_Y[1]))],
-    "stop 3 box": [((355.632, 469.032), (BOX_Y, BOX_Y + 4.0))],
-    "ring west": [((RING_WEST_X, RING_WEST_X + 10.0), (BAND_Y[1], NORTH_Y))],
-    "ring east": [((RING_EAST_X - 10.0, RING_EAST_X), (BAND_Y[1], NORTH_Y))],
+    "stop 3 box": [((355.632, 469.032), (BOX_Y, BAND_Y[1]))],
+    "ring west": [((RING_WEST_X, RING_WEST_X + 4.0), (BAND_Y[1], NORTH_Y))],
+    "ring east": [((RING_EAST_X - 4.0, RING_EAST_X), (BAND_Y[1], NORTH_Y))],
 }
 
 # UNITS
@@ -79,7 +81,7 @@ UNITS += [
     ("tracker", "centre", r"u_tracker\.", None),
     ("slice map", "centre", r"u_control\.u_config\.u_slice_map\.", None),
     ("config registers", "centre", r"u_control\.u_config\.", None),
-    ("ring node", "ring west", r"u_control\.u_ring_node\.", None),
+    ("ring node", "centre", r"u_control\.u_ring_node\.", None),
     ("hit queue", "centre", r"u_control\.u_learner\.u_hit_queue\.", None),
     ("affinity update", "centre", r"u_control\.u_learner\.u_update\.", None),
     ("learner west side", "ring west", r"u_control\.u_learner\.g_side\[0\]\.", None),
