@@ -32,17 +32,23 @@ def quarter(index):
 
 # REGIONS
 # Boxes of (x range, y range). Ports 0 and 3 take the band over their own SRAM cluster and the
-# rows north of it beside the ring table; ports 1 and 2 take their quarter outside the centre
-# column from the band up, and the centre column's south part next to it.
+# rows north of it beside the ring table, and reach REACH um into the next quarter there,
+# since their own quarter holds too few rows once the flops are scan flops. Ports 1 and 2 take
+# the rest of their quarter outside the centre column and the column's south corner beside it.
+REACH = 13.6
+WEST_SPLIT = quarter(0)[1] + REACH
+EAST_SPLIT = quarter(3)[0] - REACH
 REGIONS = {
     "port 0": [((CORE_X[0], quarter(0)[1]), (BAND_Y[0], BOX_Y)),
-               ((RING_WEST_X + 4.0, quarter(0)[1]), (BAND_Y[1], NORTH_Y))],
-    "port 1": [((quarter(1)[0], CENTRE_X[0]), (BAND_Y[0], NORTH_Y)),
+               ((RING_WEST_X + 4.0, WEST_SPLIT), (BAND_Y[1], NORTH_Y))],
+    "port 1": [((quarter(1)[0], WEST_SPLIT), (BAND_Y[0], BAND_Y[1])),
+               ((WEST_SPLIT, CENTRE_X[0]), (BAND_Y[0], NORTH_Y)),
                ((CENTRE_X[0], CENTRE_X[0] + 37.0), (CORE_Y[0], BAND_Y[0]))],
-    "port 2": [((CENTRE_X[1], quarter(2)[1]), (BAND_Y[0], NORTH_Y)),
+    "port 2": [((EAST_SPLIT, quarter(3)[0]), (BAND_Y[0], BAND_Y[1])),
+               ((CENTRE_X[1], EAST_SPLIT), (BAND_Y[0], NORTH_Y)),
                ((CENTRE_X[1] - 37.0, CENTRE_X[1]), (CORE_Y[0], BAND_Y[0]))],
     "port 3": [((quarter(3)[0], CORE_X[1]), (BAND_Y[0], BOX_Y)),
-               ((quarter(3)[0], RING_EAST_X - 4.0), (BAND_Y[1], NORTH_Y))],
+               ((EAST_SPLIT, RING_EAST_X - 4.0), (BAND_Y[1], NORTH_Y))],
     "centre": [(CENTRE_X, (BAND_Y[0], NORTH_Y)),
                ((CENTRE_X[0] + 37.0, CENTRE_X[1] - 37.0), (CORE_Y[0], BAND_Y[0])),
                ((223.080, 250.464), (NORTH_Y, CORE_Y[1]))],
@@ -105,6 +111,7 @@ CLOCK_PINS = {"CLK", "clk"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
 GATE = re.compile(r"^ICG")
 MEMORY = re.compile(r"^fakeram")
+FLOP = re.compile(r"^DFF")
 
 
 def read_lefs(paths):
@@ -262,6 +269,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="placed", help="placed DEF for medians and row areas")
     parser.add_argument("--density", type=float, default=0.55, help="placement density of a region")
+    parser.add_argument("--scan-master", default="SDFHx1_ASAP7_75t_R", help="flop after the scan swap")
     args = parser.parse_args()
 
     sizes, outputs = read_lefs(args.lef)
@@ -280,6 +288,7 @@ def main():
     # TOTALS BY UNIT
     cells = defaultdict(int)
     area = defaultdict(float)
+    scan_area = defaultdict(float)
     flops = defaultdict(int)
     gates = defaultdict(int)
     for name, (master, _) in instances.items():
@@ -292,6 +301,7 @@ def main():
             gates[unit] += 1
         elif SEQUENTIAL.match(master):
             flops[unit] += 1
+        scan_area[unit] += sizes[args.scan_master] if FLOP.match(master) else sizes[master]
 
     places, rows = read_def(args.placed) if args.placed else ({}, [])
     xs = defaultdict(list)
@@ -308,22 +318,24 @@ def main():
     # UNIT TABLE
     print(f"netlist {args.netlist}: {sum(cells.values())} cells, {sum(area.values()):.1f} um2, "
           f"{sum(flops.values())} flops, {sum(gates.values())} clock gates")
-    header = f"{'unit':28s} {'cells':>7s} {'area_um2':>9s} {'flops':>6s} {'gates':>5s} {'region':11s}"
+    header = f"{'unit':28s} {'cells':>7s} {'area_um2':>9s} {'scan_um2':>9s} {'flops':>6s} {'gates':>5s} {'region':11s}"
     if places:
         header += f" {'placed_x':>8s} {'placed_y':>8s} {'in_region':>9s}"
     print(header)
     names = sorted(cells, key=lambda unit: (unit not in UNIT_REGION, unit))
     for unit in names:
-        line = f"{unit:28s} {cells[unit]:7d} {area[unit]:9.1f} {flops[unit]:6d} {gates[unit]:5d} {UNIT_REGION.get(unit, '-'):11s}"
+        line = (f"{unit:28s} {cells[unit]:7d} {area[unit]:9.1f} {scan_area[unit]:9.1f} {flops[unit]:6d} {gates[unit]:5d}"
+                f" {UNIT_REGION.get(unit, '-'):11s}")
         if places and xs[unit]:
             line += f" {statistics.median(xs[unit]):8.1f} {statistics.median(ys[unit]):8.1f} {100.0 * held[unit] / len(xs[unit]):8.0f}%"
         print(line)
 
     # REGION TABLE
-    # Free is what the region keeps at the placement density for repair and hold buffers. The
-    # placed columns are every component of the placed DEF inside the region.
+    # Fill and free count the flops as scan flops. Free is what the region keeps at the
+    # placement density for repeaters, repair and hold buffers. The placed columns are every
+    # component of the placed DEF inside the region.
     print()
-    header = f"{'region':11s} {'cells':>7s} {'area_um2':>9s}"
+    header = f"{'region':11s} {'cells':>7s} {'scan_um2':>9s}"
     if rows:
         header += f" {'rows_um2':>9s} {'fill':>6s} {'free_um2':>9s} {'placed':>7s} {'placed_um2':>10s}"
     print(header)
@@ -339,7 +351,7 @@ def main():
     for region, boxes in REGIONS.items():
         units = [unit for unit in cells if UNIT_REGION.get(unit) == region]
         region_cells = sum(cells[unit] for unit in units)
-        region_area = sum(area[unit] for unit in units)
+        region_area = sum(scan_area[unit] for unit in units)
         line = f"{region:11s} {region_cells:7d} {region_area:9.1f}"
         if rows:
             room = row_area(rows, boxes)
@@ -354,8 +366,10 @@ def main():
     if rows:
         total_rows = sum(length * 0.27 for _, _, length in rows)
         synthesized = sum(area.values())
-        print(f"\nrows {total_rows:.1f} um2; synthesized cells {synthesized:.1f} um2 ({100.0 * synthesized / total_rows:.1f}% of the rows); "
-              f"room at density {args.density}: {total_rows * args.density - synthesized:.1f} um2")
+        scanned = sum(scan_area.values())
+        print(f"\nrows {total_rows:.1f} um2; synthesized cells {synthesized:.1f} um2 ({100.0 * synthesized / total_rows:.1f}% of the rows), "
+              f"{scanned:.1f} um2 with scan flops ({100.0 * scanned / total_rows:.1f}%); "
+              f"room at density {args.density}: {total_rows * args.density - scanned:.1f} um2")
         added = defaultdict(lambda: [0, 0.0])
         for name, (master, _, _) in places.items():
             if name in instances or master not in sizes or MEMORY.match(master):
