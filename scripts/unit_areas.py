@@ -21,7 +21,7 @@ CENTRE_X = (167.920, 304.364)
 BAND_Y = (45.240, 74.520)
 RING_WEST_X = 86.120      # east edge of the west ring-table cluster's halo
 RING_EAST_X = 386.164
-BOX_DEPTH = 5.400         # output-register boxes, 20 rows
+BOX_DEPTH = 6.480         # output-register boxes, 24 rows, with the output buffers
 BOX_Y = BAND_Y[1] - BOX_DEPTH    # stop 0 and 3 boxes, under the ring-table row
 NORTH_Y = CORE_Y[1] - BOX_DEPTH  # stop 1 and 2 boxes, under the pins
 
