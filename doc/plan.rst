@@ -385,9 +385,13 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline comes from the synthesized netlist: its cell area and the SRAMs'
-at 56% utilization, in a 4:1 strip, rounded to whole rows (0.27 um) and sites
-(0.054 um). At 52 tracker entries synthesis gives 87,406 cells (RTL 465449c):
+The outline is fixed at the RTL freeze: 433 rows of 8,666 sites, a core of
+467.964 x 116.910 um from (2.16, 2.16) and a die of 472.284 x 121.230 um
+(``core_rows`` and ``core_sites`` in the flow settings since c9f3d09). It was
+derived once from the frozen netlist, its cell area and the SRAMs' at 56%
+utilization in a 4:1 strip, rounded to whole rows (0.27 um) and sites
+(0.054 um), and a later netlist no longer moves it. At 52 tracker entries
+synthesis gave 87,406 cells (RTL 465449c):
 
 =============================  ==================================================
 figure                         value
@@ -402,18 +406,22 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 465449c (52 tracker entries, 87,406 synthesized
-cells), which fixes the outline below. The die is 472.284 x 121.230 um, and the
-core 467.964 x 116.910 um from (2.16, 2.16), 433 rows of 0.27 um. From here on
-an RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+cells), which fixed the outline above. From here on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
-The first routed layouts miss setup by about 550 ps. The worst paths have few
-gates and long wires: the crossbar transport from a launch register to a stop's
-output register (four gates over up to 400 um), the init sweep's count to all
-24 SRAMs, and the affinity banks' read words to the learner's update
-registers. They met at placement (+18.6 ps at SS), so they are left to the
-layout (repeaters and the launch registers' clock branches on global routes)
-and do not call for a change of the RTL.
+The layout of 16ff8ce meets setup at placement (+22.8 ps at SS) and behind the
+clock tree (+2.8 ps), falls to -394 ps on global routes and signs off at
+-487 ps; main's build at c9f3d09 gives the same figures for the three stages.
+The worst paths have few gates and long wires: the crossbar transport from a
+launch register to a stop's output register, the init sweep's count to all 24
+SRAMs, and the learner's reads of SRAMs at the far ends of the strip.
+At the lengths of the placement regions below and with the repeater rule, the
+crossbar transport and the init sweep fit one cycle with room (stage budgets),
+so they are left to the layout. The learner's two long SRAM reads do not keep
+the planning margin: the ring-table reads into the hit registers and the
+affinity read words into the update registers. They call for a change of the
+RTL, a registered copy of each cluster's read data beside the cluster, which
+adds one cycle to the learner and none to a write.
 
 SRAM rows
 ~~~~~~~~~
@@ -438,8 +446,9 @@ there reach the rest of the block only over the SRAMs, where M6 is the only
 horizontal layer (runs, cells out of the SRAM rows). The cells fill 48% of the
 rows that remain.
 
-Each stop's output registers are held in a box 4 um deep under its own pins,
-or under the ring-table row where that row covers the edge. Placement counts
+In the flow each stop's output registers are held in a box 4 um deep under its
+own pins, or under the ring-table row where that row covers the edge (24 rows
+in the placement regions below). Placement counts
 such a box as a fence, so a deeper box takes its rows from the other cells: at
 12 um the four boxes held 1,054 um2 of cells in 5,400 um2 of rows.
 
@@ -460,28 +469,210 @@ and ``rst_n`` sit. The ring, ``rr_clk``, ``rr_rst_n`` and the scan inputs lie
 on the west edge within the band, and the ring and scan outputs on the east
 edge.
 
-Horizontal tracks at a cut
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Placement regions
+~~~~~~~~~~~~~~~~~
 
-The payloads cross the strip on M2, M4 and M6. The SRAMs block M1 to M4, so
-the tracks that a vertical cut offers depend on where it falls:
+Every payload takes two stages across the strip: from its port's entries to
+the port's launch register at the centre, and from there through a stop select
+to the stop's output registers. Each unit is therefore held in a region on
+that path. The figures in this part come from main's build at c9f3d09 (the flow
+of 16ff8ce with the outline fixed) and ``make unit-areas``, which counts the
+synthesized netlist by unit and reads the placed DEF of the same build.
+Registers, clock gates and SRAMs keep the RTL hierarchy in their names; the
+script gives every other cell to the unit whose registers it reaches first
+through the logic, so a port's entry select is the logic ahead of its launch
+registers, and a stop's select the logic ahead of its output registers.
 
-======================================================  =====  =====  =====  =====
-cut                                                     M2     M4     M6     all
-======================================================  =====  =====  =====  =====
-through both SRAM rows (x under 85 or over 387 um)      813    610    1,826  3,249
-through the south row only (x 85 to 168, 304 to 387)    2,050  1,538  1,826  5,414
-centre column (x 168 to 304 um)                         2,997  2,435  1,826  7,258
-======================================================  =====  =====  =====  =====
+==============================  =======  ========  ======  =====  ============
+unit (port 0 or stop 0)         cells    um2       flops   gates  region
+==============================  =======  ========  ======  =====  ============
+port entries                    5,041    1,460.1   4,986   8      port p
+port entry select               3,147    287.3     0       0      port p
+port lookup                     241      34.5      75      0      port p
+port SRAM inputs                23       1.9       2       0      port p
+port launch registers           651      186.3     636     1      centre
+port decision queue             1,487    164.1     185     0      centre
+stop select                     1,295    124.3     0       0      centre
+stop output registers           1,277    217.3     638     1      stop m box
+arbiters (four stops)           320      41.4      76      0      centre
+ack pin registers               40       9.9       32      0      centre
+tracker                         24,081   2,572.8   2,896   0      centre
+slice map                       1,357    346.8     1,024   128    centre
+config registers                3,681    364.2     280     7      centre
+ring node (``rr_clk``)          685      102.9     265     1      centre
+learner hit stage               1,095    143.5     250     0      centre
+hit queue                       230      35.7      79      4      centre
+affinity update                 1,043    110.2     93      3      centre
+learner side, west cluster      100      11.5      24      0      ring side
+reset and init sweep            59       6.9       12      0      centre
+shared and unassigned           1,005    87.4      0       0      none
+total                           87,382   13,783.8  31,143  183
+==============================  =======  ========  ======  =====  ============
 
-M2 also carries the cells' own short connections. The plan's estimate was one
-payload bus per port and per stop at an off-centre cut (about 1,280 wires) and
-four at the centre (about 2,560). Behind the clock tree the layout of 16a60f3
-crosses the seven eighth-cuts with 1,690 to 4,760 nets, and its first global
-route overflows by 207 tracks. Detailed routing works through eleven rounds
-and stops at 93,794 markers, most of them in two strips at the centre column's
-edges, where wires between the column and the ends change to the layers that
-cross the SRAM rows (runs, centre column). This is open.
+The other ports and stops are within 1% of these, except the decision queues
+(1,355 to 1,487 cells) and the launch registers of ports 2 and 3, which also
+take 634 inverters each (214.1 um2) that feed all four stop selects. The
+shared cells are logic first reached from several units at once, and the
+unassigned ones drive output pins or nothing; they are left free. On the
+placed layout the units sit far from their path: port 0's entries have their
+median at x = 173.0 um against pins from 3.2 to 118.2 um, port 2's lie 13%
+inside their region, and the launch registers 16% to 27% inside the centre.
+
+The regions below hold 86,377 of the 87,382 cells. Fill counts every flop as a
+scan flop (``SDFHx1``, 1.35 um wide against 1.08 um), which adds 2,270 um2, and
+free is what each region keeps at the placement density of 0.55 for repeaters,
+repair and hold buffers:
+
+===========  ==============================================  ======  ========  =====  =====
+region       boxes, x and y (um)                             cells   rows      fill   free
+\            \                                               \       (um2)     \      (um2)
+===========  ==============================================  ======  ========  =====  =====
+port 0       2.2-119.2 x 45.2-68.0, 90.1-132.8 x 74.5-112.6  8,452   4,276.3   50.3%  199.2
+port 1       119.2-132.8 x 45.2-74.5, 132.8-167.9 x          8,454   4,302.2   50.0%  213.1
+             45.2-112.6, 167.9-204.9 x 2.2-45.2
+port 2       mirror of port 1 about x = 236.1                8,451   4,349.4   49.5%  238.9
+port 3       mirror of port 0 about x = 236.1                8,452   4,276.3   50.3%  199.0
+centre       167.9-304.4 x 45.2-112.6, 204.9-267.4 x         47,266  12,031.3  52.1%  345.2
+             2.2-45.2, 223.1-250.5 x 112.6-119.1
+stop 0 box   4.7-118.1 x 68.0-74.5                           1,277   734.8     35.9%  140.3
+stop 1 box   121.5-223.1 x 112.6-119.1                       1,277   658.3     40.1%  98.2
+stop 2 box   250.5-352.1 x 112.6-119.1                       1,277   658.3     40.1%  98.3
+stop 3 box   355.6-469.0 x 68.0-74.5                         1,277   734.8     35.9%  140.3
+ring sides   86.1-90.1 and 382.2-386.2 x 74.5-112.6          100     152.3     8.7%   70.5
+===========  ==============================================  ======  ========  =====  =====
+
+The whole layout has 33,138.3 um2 of rows. The synthesized cells fill 41.6% of
+them and 48.4% once the flops are scan flops, which leaves 2,172.6 um2 at the
+placement density, 1,813 um2 of it inside the regions. The payload repeaters
+of the repeater rule (about 8,800 ``BUFx6f``, 1,280 um2), the clock buffers
+(2,424 now, about 360 um2) and hold buffers at 3% (about 3,500, 200 um2) take
+most of it. The placement of main's build added 23,152 repair buffers
+(1,766 um2) and 2,761 resized copies; if repair grows beyond the room again, the
+placement density has to go to 0.60 (1,657 um2 more) rather than the regions
+to spill.
+
+Where the numbers differ from the first intent:
+
+* Port 0's quarter keeps 4,885 um2 of rows beside its SRAM cluster and the
+  ring table. Its stop's box and the learner side take 887 um2 of them, and
+  the scan-swapped port (2,153 um2) would fill 57% of the 3,759 um2 left.
+  Ports 0 and 3 therefore reach 13.6 um into the next quarter north of the
+  band. Ports 1 and 2 overlap the centre column by 68 um, so they take their
+  quarter outside the column and the column's south corner beside it.
+* The ring-table clusters stand at the two ends of the strip. Only each
+  cluster's own snoop registers, arbitration and bank selects (100 cells) sit
+  beside it. The hit stage and the hit queue are one unit that reads both
+  clusters, so they go in the centre, 250 um from the farthest bank of
+  either. Beside one cluster the other's read would run 450 um.
+* The affinity update is one word register that takes any replica's word, so
+  it cannot sit beside each cluster. It goes in the centre's south part,
+  250 um from the farthest bank.
+* The ring node goes in the centre. Its inputs are on the west edge and its
+  outputs on the east edge, so the ring crosses the strip wherever the node
+  is; in the centre it adds 87 nets to each cut, at the west end it would add
+  the 148 nets of its handshake to the config registers as well.
+* The output boxes are 24 rows (6.48 um) deep, against 4 um in the flow: the
+  flow puts each stop's 647 output buffers in its box too, and at 4 um the
+  placed boxes of stops 1 and 2 in main's build were 85% full.
+
+Wire plan
+~~~~~~~~~
+
+The payloads cross the strip on the horizontal layers M2, M4 and M6. The SRAMs
+block M1 to M4. The supply grid's stacks run from M2 to M9 at every crossing of
+an M9 strap (2 um on a 6 um pitch, one strap of each supply every 3 um) with a
+rail of its own supply, two cuts across, and over the SRAMs from their M4
+supply bars. In the rows each strap has a stack every 0.54 um of height, at
+the rails of its supply. The pads are 0.024 um high on M4 and 0.054 um on M6,
+so each keeps one or two M4 tracks and two or three M6 tracks from passing the
+strap.
+``make cut-tracks`` counts, at each of the seven eighth cuts, the horizontal
+tracks that keep their spacing to every SRAM and every pad within a 6 um
+window, which a wire crossing the cut must pass (DEF of the supply grid,
+main's build at c9f3d09):
+
+========  =======================  =====  =====  =====  =====  =====  =====
+cut (um)  where                    M2            M4            M6
+--------  -----------------------  ------------  ------------  ------------
+\         \                        SRAMs  free   SRAMs  free   SRAMs  free
+========  =======================  =====  =====  =====  =====  =====  =====
+60.7      both SRAM rows           852    743    684    475    1,827  1,131
+119.2     south row only           1,942  1,668  1,560  1,037  1,827  966
+177.6     centre column            3,032  2,598  2,436  1,604  1,827  812
+236.1     centre column            3,032  2,598  2,436  1,604  1,827  812
+294.6     centre column            3,032  2,598  2,436  1,604  1,827  812
+353.1     south row only           1,942  1,668  1,560  1,037  1,827  966
+411.6     both SRAM rows           852    743    684    475    1,827  1,131
+========  =======================  =====  =====  =====  =====  =====  =====
+
+"SRAMs" is the tracks less the SRAMs; "free" is less the stacks as well (on M2
+the rails). In the rows the stacks take 34% of M4 and 56% of M6 at a cut, and
+38% of M6 at a cut through both SRAM rows.
+
+The planned load follows the data flow, with widths from the interface
+document (Urchin-DCA interface) and the RTL: 622 payload bits from each port's
+entry select to its launch register and 637 from each stop select to its
+output registers, bit by bit in name order with the crossbar spread over the
+centre column; per port 22 nets of lookup and launch control and 70 of the
+learner's reads and writes to its cluster, with 74 write-word, row and bank
+nets shared by all four; 10 per stop for acks, credit and valid; 13 for the
+init sweep and resets along the strip; per ring-table cluster 168 read nets to
+the centre and 24 snoop nets from it, with 64 shared for software access; and
+87 for the register ring. Control ends at compact units at the middle of the
+column, so it counts on its way and not at the centre line itself.
+
+========  =======  =======  =====  ============  =====  ============  =====
+cut (um)  payload  control  load   M4+M6 now     share  stacks at     share
+                                                        every 4th
+                                                        rail
+========  =======  =======  =====  ============  =====  ============  =====
+60.7      630      532      1,162  1,606         72%    2,285         51%
+119.2     1,259    532      1,791  2,003         89%    3,041         59%
+177.6     2,199    624      2,823  2,416         117%   3,801         74%
+236.1     2,516    238      2,754  2,416         114%   3,801         72%
+294.6     2,199    624      2,823  2,416         117%   3,801         74%
+353.1     1,259    532      1,791  2,003         89%    3,041         59%
+411.6     629      500      1,129  1,606         70%    2,285         49%
+========  =======  =======  =====  ============  =====  ============  =====
+
+The layout of main's build crosses the same cuts with 1,702 to 4,830
+global-routed nets on M2, M4 and M6 (global-route cut report), against 1,129
+to 2,823 planned.
+
+The load at the centre is fixed by the data flow, not by the placement: two
+ports' payloads go east and two stops' west across the middle whatever the
+crossbar's shape, about 2,550 nets. With the stacks at every rail no cut
+keeps under the aim of 60% on M4 and M6, and the three cuts in the centre
+column are over 100%. We therefore ask two things of the layout:
+
+* The supply grid keeps its stacks off three rails in four in the rows (or
+  keeps their M4 and M6 pads off the signal tracks), which brings the four
+  outer cuts to 49% to 59%. The static drop that this costs is for the power
+  grid's own figures to show.
+* In the centre column, where no wire changes layer for an SRAM, M2 carries
+  the crossbar's short segments. With the thinned stacks, 540 nets (21% of
+  its 2,598 free tracks) bring M4 and M6 to 60% at the cuts at 177.6 and
+  294.6 um, and 470 at the centre line.
+
+Between regions, payload and long control stay on M4 and M6 in the band and
+the rows north of it, and change layer only inside a region. Only the share
+that those rows cannot take runs on M6 over the south SRAM row. The vertical
+layers carry the port and stop buses across each quarter's height:
+
+========  ============  ============  ============
+quarter   M3 free       M5 free       M7 free
+========  ============  ============  ============
+0         631 of 3,250  2,243         1,675
+1         1,977         2,238         1,673
+2         2,078         2,246         1,680
+3         518           2,231         1,663
+========  ============  ============  ============
+
+M3 is blocked over the SRAMs, so only its tracks clear of both rows cross a
+quarter's height. M5 and M7 lose 8% of their 2,437 and 1,828 tracks to the
+stacks. Each port's 635 pins and each stop's 647 alternate between M5 and M7,
+so a quarter carries about 640 nets on each layer for its two buses: 29% of
+M5 and 38% of M7.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -490,4 +681,173 @@ The period is 740 ps less 22 ps of setup uncertainty and a 5% derate. Port
 budgets count from the registers' mean clock arrival and are listed in the
 integration notes (port budgets). The SRAM's 218 ps clock to output becomes
 240 ps with the 10% derate on its typical-only view, so every read is
-registered next to its bank.
+registered next to its bank. With a scan flop's setup of about 35 ps at SS
+(clock-stage reports of main's build), a stage keeps
+683 - 1.05 x (launch + logic + wire) ps of slack, or 683 - 240 - 1.05 x
+(logic + wire) from an SRAM, and 668 - 1.05 x (launch + logic + wire) into an
+SRAM (50 ps setup). We plan every stage with 60 ps of slack in hand: 30 ps of
+clock skew between regions (clock plan) and about 10% of the wire delay for
+detours on global routes.
+
+``make repeater-chain`` builds chains of eight repeaters at equal spacing
+between two flops, estimates their wires with the kit's per-layer RC
+(the platform's values, M4 20.3 ohm/um and 0.189 fF/um, M6 11.9 ohm/um and
+0.176 fF/um) on placement parasitics, and times them at SS without derates.
+Delay per 100 um and the worst transition over the middle stages:
+
+==========  ===================  ===================  ===================  ===================
+cell        M4 at 75 um          M4 at 100 um         M6 at 100 um         M6 at 150 um
+==========  ===================  ===================  ===================  ===================
+BUFx4       117.0 ps, 74 ps      108.2 ps, 103 ps     96.4 ps, 86 ps       87.2 ps, 134 ps
+BUFx6f      79.8 ps, 58 ps       76.2 ps, 83 ps       65.0 ps, 65 ps       60.5 ps, 106 ps
+BUFx8       92.8 ps, 52 ps       86.0 ps, 75 ps       73.0 ps, 57 ps       65.6 ps, 93 ps
+BUFx12f     69.7 ps, 48 ps       66.8 ps, 72 ps       53.6 ps, 50 ps       50.5 ps, 86 ps
+INVx4       87.5 ps, 97 ps       90.7 ps, 141 ps      74.4 ps, 113 ps      77.1 ps, 167 ps
+INVx8       67.3 ps, 82 ps       67.1 ps, 109 ps      54.2 ps, 89 ps       55.5 ps, 136 ps
+==========  ===================  ===================  ===================  ===================
+
+The launch flop's clock to output with 25 um of wire is 105 to 123 ps. We use
+100 ps for a scan flop (84 to 96 ps into light loads in the clock-stage
+reports) and 70 ps for the init sweep's ``x4`` counter flop (its clock-stage
+report). The repeater rule follows:
+
+* Repeaters are ``BUFx6f_ASAP7_75t_R``, every 100 um on M6 and M7 and every
+  75 um on M4 and M5 (65 and 80 ps per 100 um, transitions of 65 and 58 ps).
+  The trunks of wide fan-out trees (the stop and entry selects, the init
+  sweep) take ``BUFx12f`` every 100 um on M6 (53.6 ps per 100 um, 50 ps).
+* No wire runs longer than 100 um on M6 and M7, 75 um on M4 and M5 or 50 um on
+  M2 and M3 without a repeater, and a gate under ``x1`` drives no wire over
+  10 um: the first repeater stands beside it.
+* Repair keeps data transitions under 80 ps and clock transitions under
+  60 ps. The failing routed paths of main's build pass through ``OAI221xp5``
+  gates and ``INVx2``/``BUFx2`` chains at 150 to 260 ps.
+
+M5 and M7 were not run; their RC (19.3 and 12.5 ohm/um) is close to M4's and
+M6's, and they take the same spacing.
+
+With lengths from the regions (Manhattan, to the farthest bit):
+
+===================================  ======  ======  ======  =========  ============
+path                                 length  launch  logic   wire       slack at SS
+                                     (um)    (ps)    (ps)    M6 / M4    M6 / M4
+===================================  ======  ======  ======  =========  ============
+entry to launch, ports 0 and 3       240     100     265 e   156 / 192  +136 / +98
+entry to launch, ports 1 and 2       210     100     265 e   137 / 168  +156 / +123
+launch to output, stops 0 and 3      230     100     235 r   150 / 184  +174 / +138
+launch to output, stops 1 and 2      150     100     235 r   98 / 120   +229 / +205
+affinity bank to lookup register     125     SRAM    160 e   - / 100    +170 (M4)
+init sweep to the 24 SRAMs           270     70      190 e   176 / 216  +211 / +168
+learner write word to 16 SRAMs       250     100     110 e   163 / 200  +277 / +237
+ring table to hit registers          250     SRAM    232 r   163 / 200  +29 / -11
+affinity words to update registers   250     SRAM    200 e   163 / 200  +62 / +23
+===================================  ======  ======  ======  =========  ============
+
+Logic marked r comes from the placed paths of main's build (clock-stage
+report) with the weak repeaters taken out: the stop select's fan-out is 165 ps
+over the centre column, with 70 ps estimated for the AND-OR after it, and the
+ring-table read's AND-OR and page compare take 202 ps, with 30 ps for the first
+repeater at the SRAM output. Logic marked e is estimated from the gates of the
+RTL's structure; the entry select's launch-pointer tree spans the port region
+as the stop select's spans the column.
+
+The payload stages and the init sweep keep 98 ps or more. The ring-table read
+into the hit registers keeps 29 ps on M6 and misses on M4, and the affinity
+words keep 62 ps on M6 and 23 ps on M4; neither keeps the 60 ps in hand, and
+both run at the strip's width whatever the placement. They call for the RTL
+change of the freeze paragraph: each ring-table cluster registers its AND-OR
+of the read entries (2 x 52 bits and the 64-bit software word) beside the
+cluster, and each affinity table registers its learner read word beside its
+cluster, with the compare and the capture one cycle later.
+
+Clock plan
+~~~~~~~~~~
+
+``clk`` has 30,902 sinks (30,878 flops and the 24 SRAMs) and ``rr_clk`` 265.
+The RTL's 183 integrated clock gates (``dca_clock_gate``) gate 26,515 flops,
+86% of them:
+
+=================================  =====  ===========  ===============
+gates                              count  flops each   region
+=================================  =====  ===========  ===============
+payload entry                      32     622          port p
+launch register                    4      637          centre
+stop output register               4      637          stop m box
+slice map entry                    128    8            centre
+counters, reply, update, queue     14     18 to 64     centre
+ring request (``rr_clk``)          1      81           centre
+=================================  =====  ===========  ===============
+
+The tree of main's build has 8 levels and 2,394 buffers, 1,996 of them
+leaves, with sink clusters of 24 within 40 um (clock stage log). Its entry
+gates sit high in the tree: their clock pins arrive at 143 ps against 437 ps
+at the port's ready register, so each gate's enable loses about 294 ps to the
+skew (clock-stage skew report).
+
+* The 40 wide gates are copied, one copy per leaf cluster of at most 24 of
+  their flops, about 1,040 copies in place of as many leaf buffers (ICGx1
+  0.262 um2 against 0.102 um2, 170 um2 more). Every sink is then 8 levels from
+  the root, gated or not, and each copy's clock pin is one leaf stage (about
+  35 ps) ahead of its flops. A gate's enable fans out to its copies within
+  one region; the output gates' enables come 230 um from the stop selects and
+  keep over 300 ps.
+* The 143 narrow gates stand at level 7 beside their flops, with all of a
+  gate's flops on one leaf.
+* The trunk runs from the ``clk`` pin at the north centre to the four quarter
+  centres and on to the eighths in branches of equal length, and each region
+  has its own leaves. Ungated leaf buffers are sized so that their delay
+  matches a gate copy's clock to output, so gated and ungated leaves differ by
+  at most 30 ps within a region, and regions by at most 30 ps.
+* The SRAMs stay sinks of the register tree, on the leaves of their own
+  cluster.
+* Trunk and branches down to the leaf buffers run on M5 to M7 under a rule of
+  double spacing (48 nm on M5, 64 nm on M6 and M7). Of the 398 nets above the
+  leaves, at a mean span of 60 um (estimated), about 50 cross a cut, about
+  100 M6 tracks with the rule, inside what the wire plan leaves free. Leaf
+  nets, under 40 um, keep the default rule on M3 to M5.
+* Scan chains are stitched within regions: three chains over each port's
+  region and its stop's box (5,701 flops, about 1,900 a chain) and four over
+  the centre and the learner sides (8,074 flops, about 2,018 a chain), with
+  chain 16 on ``rr_clk`` (265). Each chain visits its flops leaf by leaf. The
+  longest chain goes from 1,966 to about 2,018 flops, and the chain lengths in
+  the integration notes (test) change with the stitch rule.
+
+The aims are hold buffers under 3% of the cells (about 3,500; the
+global-routed database of main's build has 17,805 of 139,814 cells, 12.7%),
+and the port registers' clock arrivals within the specification's 37 ps of
+their mean on extracted parasitics (5% of the period; 16ff8ce's routed layout
+has 72.2 ps). The sign-off limits hold no skew entry, so the figure is the
+port-skew check's.
+
+Global-route capacity
+~~~~~~~~~~~~~~~~~~~~~
+
+The global route of main's build ends with M4 64.3% and M6 61.3% used and 260
+gcell edges short, while the detailed router of 16ff8ce rests at 128,312
+markers after twelve rounds. The global router's capacity is higher than what the detailed router
+can use, and the flow's global-route stage sets no layer adjustment. The
+shares of tracks that a wire crossing a region cannot use give the
+adjustments:
+
+=====  ===========================================================  ==========
+layer  source                                                       adjustment
+=====  ===========================================================  ==========
+M2     pin access: 467,752 pin connections over 122,734 um of rows  0.15
+       (3.8 per um, placed database of main's build), estimated at
+       0.2 um of one of the 6 signal tracks per access; the rails
+       are shapes that the router sees
+M3     stacks 7% of the tracks outside the SRAMs (cut-tracks), the  0.15
+       vertical hop of pin access estimated as much again
+M4     stacks 34% in the rows (1,604 of 2,436 at a centre cut)      0.34
+M5     stacks 8% (2,238 of 2,437 in quarter 1)                      0.08
+M6     stacks 56% in the rows (812 of 1,827); 33% over the SRAM     0.55, 0.33
+       rows (1,131 of 1,827 at a cut through both rows, less the    over SRAMs
+       band's share), as a region adjustment
+M7     stacks 8.5% (1,673 of 1,828)                                 0.09
+=====  ===========================================================  ==========
+
+With the stacks at every fourth rail, M4 and M6 drop to 0.09 and 0.14. The
+router already takes off some of the stacks' tracks in its resource table
+(routing-resources report of the global-route stage), so the flow sets the
+difference between these shares and what that table removes, compared layer
+by layer on the first run. The clock rule's reserve (about 100 tracks at a
+cut) comes from the same figures.
