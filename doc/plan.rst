@@ -487,10 +487,10 @@ registers, and a stop's select the logic ahead of its output registers.
 unit (port 0 or stop 0)         cells    um2       flops   gates  region
 ==============================  =======  ========  ======  =====  ============
 port entries                    5,041    1,460.1   4,986   8      port p
-port entry select               3,147    287.3     0       0      port p
+port entry select               3,146    287.2     0       0      port p
 port lookup                     241      34.5      75      0      port p
 port SRAM inputs                23       1.9       2       0      port p
-port launch registers           651      186.3     636     1      centre
+port launch registers           652      186.4     636     1      centre
 port decision queue             1,487    164.1     185     0      centre
 stop select                     1,295    124.3     0       0      centre
 stop output registers           1,277    217.3     638     1      stop m box
@@ -511,7 +511,7 @@ total                           87,382   13,783.8  31,143  183
 
 The other ports and stops are within 1% of these, except the decision queues
 (1,355 to 1,487 cells) and the launch registers of ports 2 and 3, which also
-take 634 inverters each (214.1 um2) that feed all four stop selects. The
+take 634 inverters each (214.2 um2) that feed all four stop selects. The
 shared cells are logic first reached from several units at once, and the
 unassigned ones drive output pins or nothing; they are left free. On the
 placed layout the units sit far from their path: port 0's entries have their
@@ -527,12 +527,12 @@ repair and hold buffers:
 region       boxes, x and y (um)                             cells   rows      fill   free
 \            \                                               \       (um2)     \      (um2)
 ===========  ==============================================  ======  ========  =====  =====
-port 0       2.2-119.2 x 45.2-68.0, 90.1-132.8 x 74.5-112.6  8,452   4,276.3   50.3%  199.2
-port 1       119.2-132.8 x 45.2-74.5, 132.8-167.9 x          8,454   4,302.2   50.0%  213.1
+port 0       2.2-119.2 x 45.2-68.0, 90.1-132.8 x 74.5-112.6  8,451   4,276.3   50.3%  199.3
+port 1       119.2-132.8 x 45.2-74.5, 132.8-167.9 x          8,453   4,302.2   50.0%  213.1
              45.2-112.6, 167.9-204.9 x 2.2-45.2
-port 2       mirror of port 1 about x = 236.1                8,451   4,349.4   49.5%  238.9
-port 3       mirror of port 0 about x = 236.1                8,452   4,276.3   50.3%  199.0
-centre       167.9-304.4 x 45.2-112.6, 204.9-267.4 x         47,266  12,031.3  52.1%  345.2
+port 2       mirror of port 1 about x = 236.1                8,450   4,349.4   49.5%  239.0
+port 3       mirror of port 0 about x = 236.1                8,451   4,276.3   50.3%  199.1
+centre       167.9-304.4 x 45.2-112.6, 204.9-267.4 x         47,270  12,031.3  52.1%  344.9
              2.2-45.2, 223.1-250.5 x 112.6-119.1
 stop 0 box   4.7-118.1 x 68.0-74.5                           1,277   734.8     35.9%  140.3
 stop 1 box   121.5-223.1 x 112.6-119.1                       1,277   658.3     40.1%  98.2

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Routing tracks at the eighth cuts and across each quarter, less the SRAMs and the supply
-stacks, against the nets that the data flow puts across them."""
 import argparse
 import bisect
 import re

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Cell area and flops of each placement unit, and the fill of each placement region.
-
-Registers, clock gates and SRAMs keep the RTL hierarchy in their names. Synthesis names the
-other cells by number, so each of them goes to the unit whose register, clock gate or SRAM
-inputs it reaches first, walking back through the logic. With a placed DEF, the median place
-of each unit's synthesized cells and the share of them inside its region are added.
-"""
 import argparse
 import gzip
 import re
@@ -69,8 +62,8 @@ for p in range(4):
     front = rf"g_port\[{p}\]\.u_front\."
     UNITS += [
         (f"port {p} entries", f"port {p}", front + r"(g_entry\[|write_ptr|launch_ptr|ready|rp_ready)", None),
-        (f"port {p} launch registers", "centre", front + r"(launch_(addr|be|data)\[|u_launch_gate)", f"port {p} entry select"),
-        (f"port {p} launch registers", "centre", front + r"launch_(slice|push|tag)\[", None),
+        (f"port {p} launch registers", "centre", front + r"launch_(addr|be|data)\[", f"port {p} entry select"),
+        (f"port {p} launch registers", "centre", front + r"(launch_(slice|push|tag)\[|u_launch_gate)", None),
         (f"port {p} decision queue", "centre", front + r"(queue_|stage3_|decision_)", None),
         (f"port {p} lookup", f"port {p}", front, None),
         (f"port {p} affinity banks", f"port {p}", rf"g_port\[{p}\]\.u_table\.", None),
@@ -161,8 +154,10 @@ def classify(name):
     return None, None
 
 
+# Registers, clock gates and SRAMs keep the RTL hierarchy in their names. Synthesis numbers the
+# other cells, so each goes to the unit whose register, clock gate or SRAM inputs it reaches
+# first, walking back through the logic.
 def assign_units(instances, outputs):
-    """Unit of every instance: sequential ones by name, the others by the first seed reached."""
     driver = {}
     for name, (master, nets) in instances.items():
         for pin, net in nets.items():
