@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import re
+import sys
 from collections import defaultdict
 
 HORIZONTAL = ("M2", "M4", "M6")
@@ -14,6 +15,7 @@ SRAM_SIZE = (16.72, 42.0)
 # a wire that crosses a cut passes one strap of each supply within a strap pitch
 WINDOW = 6.0
 
+DIE = (472.284, 121.230)
 CORE_X = (2.160, 470.124)
 CORE_Y = (2.160, 119.070)
 WIDTH = CORE_X[1] - CORE_X[0]
@@ -27,6 +29,7 @@ def read_def(path):
     vias = {}
     shapes = defaultdict(list)   # layer: (x0, y0, x1, y1)
     memories = []
+    die = None
     section = None
     via_name = None
     point = re.compile(r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)")
@@ -37,6 +40,9 @@ def read_def(path):
                 continue
             if words[0] == "UNITS":
                 scale = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(v) / scale for v in re.findall(r"-?\d+", line)]
+                die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
             elif words[0] == "TRACKS":
                 tracks[(words[-2], words[1])].append((int(words[2]) / scale, int(words[4]), int(words[6]) / scale))
             elif words[0] in ("VIAS", "COMPONENTS", "SPECIALNETS"):
@@ -81,7 +87,7 @@ def read_def(path):
                         shapes[layer].append((min(xa, xb), ya - half, max(xa, xb), ya + half))
                     else:
                         shapes[layer].append((xa - half, min(ya, yb), xa + half, max(ya, yb)))
-    return tracks, shapes, memories
+    return tracks, shapes, memories, die
 
 
 def rule_via(words, scale):
@@ -186,7 +192,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     args = parser.parse_args()
-    tracks, shapes, memories = read_def(args.def_file)
+    tracks, shapes, memories, die = read_def(args.def_file)
+    # The cuts and regions are the fixed outline's; a DEF of another outline, or one without
+    # the supply grid, would give figures that look right and are not.
+    if die is None or abs(die[0] - DIE[0]) > 0.001 or abs(die[1] - DIE[1]) > 0.001:
+        sys.exit(f"{args.def_file}: die {die}, not the fixed outline {DIE}")
+    if len(memories) != 24:
+        sys.exit(f"{args.def_file}: {len(memories)} SRAMs, expected 24")
+    missing = [layer for layer in HORIZONTAL + VERTICAL if not shapes[layer]]
+    if missing:
+        sys.exit(f"{args.def_file}: no supply shapes on {' '.join(missing)}; give the DEF of the supply grid")
     nets = planned_load()
 
     # HORIZONTAL TRACKS AT THE CUTS
