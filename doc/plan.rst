@@ -681,8 +681,9 @@ The period is 740 ps less 22 ps of setup uncertainty and a 5% derate. Port
 budgets count from the registers' mean clock arrival and are listed in the
 integration notes (port budgets). The SRAM's 218 ps clock to output becomes
 240 ps with the 10% derate on its typical-only view, so every read is
-registered next to its bank. With a scan flop's setup of about 35 ps at SS
-(clock-stage reports of main's build), a stage keeps
+registered next to its bank. With a scan flop's setup of about 35 ps at SS for
+transitions under 80 ps (18 to 53 ps in the clock-stage reports of main's
+build), a stage keeps
 683 - 1.05 x (launch + logic + wire) ps of slack, or 683 - 240 - 1.05 x
 (logic + wire) from an SRAM, and 668 - 1.05 x (launch + logic + wire) into an
 SRAM (50 ps setup). We plan every stage with 60 ps of slack in hand: 30 ps of
@@ -693,7 +694,8 @@ detours on global routes.
 between two flops, estimates their wires with the kit's per-layer RC
 (the platform's values, M4 20.3 ohm/um and 0.189 fF/um, M6 11.9 ohm/um and
 0.176 fF/um) on placement parasitics, and times them at SS without derates.
-Delay per 100 um and the worst transition over the middle stages:
+It depends on the kit alone. Delay per 100 um and the worst transition over
+the middle stages:
 
 ==========  ===================  ===================  ===================  ===================
 cell        M4 at 75 um          M4 at 100 um         M6 at 100 um         M6 at 150 um

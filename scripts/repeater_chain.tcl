@@ -12,7 +12,7 @@ foreach lib $::env(SLOW_LIBS) {
 }
 
 # CHAINS
-# Each chain is a launch flop, stages repeaters at an equal spacing along one row, and a capture
+# Each chain is a launch flop, eight repeaters at an equal spacing along one row and a capture
 # flop one more spacing on. The middle stages give the steady delay and slew.
 set cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R INVx4_ASAP7_75t_R INVx8_ASAP7_75t_R}
 set spacings {25 50 75 100 150 200}
