@@ -493,7 +493,8 @@ port SRAM inputs                23       1.9       2       0      port p
 port launch registers           652      186.4     636     1      centre
 port decision queue             1,487    164.1     185     0      centre
 stop select                     1,295    124.3     0       0      centre
-stop output registers           1,277    217.3     638     1      stop m box
+stop output registers, pin      1,277    217.3     638     1      stop m box
+inverters
 arbiters (four stops)           320      41.4      76      0      centre
 ack pin registers               40       9.9       32      0      centre
 tracker                         24,081   2,572.8   2,896   0      centre
@@ -506,7 +507,7 @@ affinity update                 1,043    110.2     93      3      centre
 learner side, west cluster      100      11.5      24      0      ring side
 reset and init sweep            59       6.9       12      0      centre
 shared and unassigned           1,005    87.4      0       0      none
-total                           87,382   13,783.8  31,143  183
+all units                       87,382   13,783.8  31,143  183
 ==============================  =======  ========  ======  =====  ============
 
 The other ports and stops are within 1% of these, except the decision queues
@@ -561,9 +562,9 @@ Where the numbers differ from the first intent:
   quarter outside the column and the column's south corner beside it.
 * The ring-table clusters stand at the two ends of the strip. Only each
   cluster's own snoop registers, arbitration and bank selects (100 cells) sit
-  beside it. The hit stage and the hit queue are one unit that reads both
-  clusters, so they go in the centre, 250 um from the farthest bank of
-  either. Beside one cluster the other's read would run 450 um.
+  beside it. The hit stage reads both clusters, so it goes in the centre with
+  the hit queue behind it, 250 um from the farthest bank of either. Beside
+  one cluster the other's read would run about 450 um.
 * The affinity update is one word register that takes any replica's word, so
   it cannot sit beside each cluster. It goes in the centre's south part,
   250 um from the farthest bank.
@@ -637,7 +638,11 @@ cut (um)  payload  control  load   M4+M6 now     share  stacks at     share
 
 The layout of main's build crosses the same cuts with 1,702 to 4,830
 global-routed nets on M2, M4 and M6 (global-route cut report), against 1,129
-to 2,823 planned.
+to 2,823 planned. The layout of 16a60f3 crossed them with 1,690 to 4,760 nets,
+its first global route overflowed by 207 tracks, and detailed routing stopped
+after eleven rounds at 93,794 markers, most of them in two strips at the
+centre column's edges, where wires between the column and the ends change to
+the layers that cross the SRAM rows (runs, centre column).
 
 The load at the centre is fixed by the data flow, not by the placement: two
 ports' payloads go east and two stops' west across the middle whatever the
