@@ -652,8 +652,10 @@ column are over 100%. We therefore ask two things of the layout:
 
 * The supply grid keeps its stacks off three rails in four in the rows (or
   keeps their M4 and M6 pads off the signal tracks), which brings the four
-  outer cuts to 49% to 59%. The static drop that this costs is for the power
-  grid's own figures to show.
+  outer cuts to 49% to 59%. The static drop is already over the
+  specification's 2.5% (4.77% on VDD and 8.52% on VSS on 16ff8ce, Urchin-DCA,
+  Status), so fewer stacks need wider or more M8 and M9 metal to hold it;
+  that trade is for the power grid's own figures.
 * In the centre column, where no wire changes layer for an SRAM, M2 carries
   the crossbar's short segments. With the thinned stacks, 540 nets (21% of
   its 2,598 free tracks) bring M4 and M6 to 60% at the cuts at 177.6 and
