@@ -13,7 +13,7 @@ package dca_ref_pkg;
   localparam int COUNT_MAX = 1023;
   localparam int NEAR_MAX = 1016;
   localparam int LATENCY = 6;
-  localparam int SWEEP_CYCLES = 256;
+  localparam int SWEEP_CYCLES = 257;
 
   // REGISTER MAP
   localparam bit [15:0] ADDR_SLICE_MAP = 16'h0000;

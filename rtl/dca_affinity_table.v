@@ -26,16 +26,27 @@ module dca_affinity_table (
     wire [63:0] rdata [0:3];
     reg  [1:0]  learn_word_bank;
 
+    // SWEEP REGISTERS
+    // The sweep's count is registered beside the banks, so the wire from the
+    // counter ends in a register and only this short hop reaches the macros.
+    reg         sweep_write;
+    reg  [7:0]  sweep_address;
+
+    always @(posedge clk) begin
+        sweep_write <= sweep_active;
+        sweep_address <= sweep_row;
+    end
+
     // BANKS
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             wire        lookup_here = lookup_read & (lookup_bank == b);
             wire        learn_here = (learn_read | learn_write) & (learn_bank == b);
-            wire        ce = sweep_active | lookup_here | learn_here;
-            wire        we = sweep_active | (learn_write & (learn_bank == b));
-            wire [7:0]  addr = sweep_active ? sweep_row : (lookup_here ? lookup_row : learn_row);
-            wire [63:0] wdata = sweep_active ? 64'd0 : learn_wdata;
+            wire        ce = sweep_write | lookup_here | learn_here;
+            wire        we = sweep_write | (learn_write & (learn_bank == b));
+            wire [7:0]  addr = sweep_write ? sweep_address : (lookup_here ? lookup_row : learn_row);
+            wire [63:0] wdata = sweep_write ? 64'd0 : learn_wdata;
 
             dca_sram u_bank (
                 .clk   (clk),

@@ -4,7 +4,7 @@ module dca_init_sweep (
     input  wire       rst,
     output wire       sweep_active,
     output wire [7:0] sweep_row,
-    output wire       sweep_done
+    output reg        sweep_done
 );
 
     reg [8:0] count;  // bit 8 set after row 255
@@ -19,6 +19,15 @@ module dca_init_sweep (
 
     assign sweep_active = ~count[8];
     assign sweep_row = count[7:0];
-    assign sweep_done = count[8];
+
+    // Each SRAM cluster registers the row before its banks, so the last row is
+    // written one edge after the count passes it. Done follows by that edge.
+    always @(posedge clk) begin
+        if (rst) begin
+            sweep_done <= 1'b0;
+        end else begin
+            sweep_done <= count[8];
+        end
+    end
 
 endmodule

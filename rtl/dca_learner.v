@@ -92,7 +92,6 @@ module dca_learner (
     // RING TABLE BANKS
     // Unlisted bits of a ring-table entry are stored as zero, so they read back as zero
     wire  [63:0] entry_wdata = {table_wdata[63], 12'd0, table_wdata[50:0]};
-    wire  [63:0] fill_data = sweep_active ? 64'd0 : entry_wdata;
 
     genvar side;
     genvar b;
@@ -117,8 +116,22 @@ module dca_learner (
                 hash1 <= pin_hash1 & {11{here1}};
             end
 
-            wire look0 = valid[0] & sweep_done;
-            wire look1 = valid[1] & sweep_done;
+            // SWEEP REGISTERS
+            // The sweep's count is registered by the cluster, so the wire from the counter
+            // ends in a register. Snoops wait for this copy, which never overlaps a sweep write.
+            reg        sweep_write;
+            reg  [7:0] sweep_address;
+
+            always @(posedge clk) begin
+                sweep_write <= sweep_active;
+                sweep_address <= sweep_row;
+            end
+
+            wire [63:0] fill_data = sweep_write ? 64'd0 : entry_wdata;
+
+            // ARBITRATION
+            wire look0 = valid[0] & ~sweep_write;
+            wire look1 = valid[1] & ~sweep_write;
             wire drop0 = look0 & table_grant & (hash0[2:0] == table_bank);
             wire drop1 = look1 & ((look0 & (hash1[2:0] == hash0[2:0])) | (table_grant & (hash1[2:0] == table_bank)));
             wire go0 = look0 & ~drop0;
@@ -128,9 +141,9 @@ module dca_learner (
             assign side_drop1[side] = drop1;
 
             for (b = 4 * side; b < 4 * side + 4; b = b + 1) begin : bank
-                wire       enable = sweep_active | table_here[b] | snoop0_here[b] | snoop1_here[b];
-                wire       write = sweep_active | (table_here[b] & table_write);
-                wire [7:0] row = table_here[b] ? table_index[10:3] : (snoop0_here[b] ? hash0[10:3] : (snoop1_here[b] ? hash1[10:3] : sweep_row));
+                wire       enable = sweep_write | table_here[b] | snoop0_here[b] | snoop1_here[b];
+                wire       write = sweep_write | (table_here[b] & table_write);
+                wire [7:0] row = table_here[b] ? table_index[10:3] : (snoop0_here[b] ? hash0[10:3] : (snoop1_here[b] ? hash1[10:3] : sweep_address));
 
                 assign table_here[b] = table_grant & (table_bank == b);
                 assign snoop0_here[b] = go0 & (hash0[2:0] == b);
