@@ -296,8 +296,12 @@ accesses that bank in that cycle, the snoop is dropped. Both are counted as
 snoop drops.
 
 A ring-table entry hits when it is valid and its page equals the snoop's page.
-A hit ``(q, C)`` enters the hit queue; a hit that finds the queue full is
-dropped and counted.
+The compare is made beside the cluster that was read, against the cluster's
+own copy of the snoop's page, and registered there at the edge after the read.
+The read word stays in its cluster: the page goes out from the pin register
+and the hit and its handle come back, each from register to register. The
+learner registers the hit at the next edge, and a hit ``(q, C)`` then enters
+the hit queue; a hit that finds the queue full is dropped and counted.
 
 The learner takes one hit at a time. It reads ``q``'s word from a replica whose
 bank ``q[1:0]`` is idle in that cycle, computes the new entry by the rule below,

@@ -91,7 +91,11 @@ module dca_learner (
 
     // RING TABLE BANKS
     // Unlisted bits of a ring-table entry are stored as zero, so they read back as zero
-    wire  [63:0] entry_wdata = {table_wdata[63], 12'd0, table_wdata[50:0]};
+    wire [63:0] entry_wdata = {table_wdata[63], 12'd0, table_wdata[50:0]};
+    wire  [1:0] side_hit0;
+    wire  [1:0] side_hit1;
+    wire [21:0] side_handle0;
+    wire [21:0] side_handle1;
 
     genvar side;
     genvar b;
@@ -158,61 +162,107 @@ module dca_learner (
                     .rdata (bank_rdata[b*64 +: 64])
                 );
             end
+
+            // READ STAGE
+            // Bank selects are registered one-hot, so that the read data meets only an
+            // AND-OR ahead of the page compare. The snoop's page is copied to the cluster
+            // alongside its bank read.
+            reg  [3:0] read_select0;
+            reg  [3:0] read_select1;
+            reg [39:0] read_page0;
+            reg [39:0] read_page1;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    read_select0 <= 4'd0;
+                    read_select1 <= 4'd0;
+                end else begin
+                    read_select0 <= snoop0_here[4*side +: 4];
+                    read_select1 <= snoop1_here[4*side +: 4];
+                end
+            end
+
+            always @(posedge clk) begin
+                read_page0 <= pin_page0;
+                read_page1 <= pin_page1;
+            end
+
+            // {valid, handle, page} of each feed's entry, zero where no bank was read
+            reg [51:0] entry0;
+            reg [51:0] entry1;
+            integer    k;
+
+            always @(*) begin
+                entry0 = 52'd0;
+                entry1 = 52'd0;
+                for (k = 0; k < 4; k = k + 1) begin
+                    entry0 = entry0 | ({52{read_select0[k]}} & {bank_rdata[(4*side+k)*64 + 63], bank_rdata[(4*side+k)*64 +: 51]});
+                    entry1 = entry1 | ({52{read_select1[k]}} & {bank_rdata[(4*side+k)*64 + 63], bank_rdata[(4*side+k)*64 +: 51]});
+                end
+            end
+
+            // CLUSTER HIT
+            // The compare is registered by the cluster, so only the hit and its
+            // handle cross the strip to the learner.
+            reg  [1:0] hit;
+            reg [10:0] handle0;
+            reg [10:0] handle1;
+            wire       match0 = entry0[51] & (entry0[39:0] == read_page0);
+            wire       match1 = entry1[51] & (entry1[39:0] == read_page1);
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    hit <= 2'b00;
+                end else begin
+                    hit <= {match1, match0};
+                end
+            end
+
+            always @(posedge clk) begin
+                handle0 <= entry0[50:40];
+                handle1 <= entry1[50:40];
+            end
+
+            assign side_hit0[side] = hit[0];
+            assign side_hit1[side] = hit[1];
+            assign side_handle0[side*11 +: 11] = handle0;
+            assign side_handle1[side*11 +: 11] = handle1;
         end
     endgenerate
 
-    // READ STAGE
-    // Bank selects are registered one-hot, so that the read data meets only an
-    // AND-OR ahead of the page compare.
-    reg  [7:0] read_select0;
-    reg  [7:0] read_select1;
+    // SOFTWARE READ
     reg  [7:0] table_select;
-    reg [39:0] read_page0;
-    reg [39:0] read_page1;
-    reg  [6:0] read_core0;
-    reg  [6:0] read_core1;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            read_select0 <= 8'd0;
-            read_select1 <= 8'd0;
-        end else begin
-            read_select0 <= snoop0_here;
-            read_select1 <= snoop1_here;
-        end
-    end
+    reg [63:0] table_word;
+    integer    j;
 
     always @(posedge clk) begin
         table_select <= table_here;
-        read_page0 <= pin_page0;
-        read_page1 <= pin_page1;
-        read_core0 <= pin_core0;
-        read_core1 <= pin_core1;
     end
 
-    // {valid, handle, page} of each feed's entry, zero where no bank was read
-    reg [51:0] ring_entry0;
-    reg [51:0] ring_entry1;
-    reg [63:0] table_word;
-    integer    k;
-
     always @(*) begin
-        ring_entry0 = 52'd0;
-        ring_entry1 = 52'd0;
         table_word = 64'd0;
-        for (k = 0; k < 8; k = k + 1) begin
-            ring_entry0 = ring_entry0 | ({52{read_select0[k]}} & {bank_rdata[k*64 + 63], bank_rdata[k*64 +: 51]});
-            ring_entry1 = ring_entry1 | ({52{read_select1[k]}} & {bank_rdata[k*64 + 63], bank_rdata[k*64 +: 51]});
-            table_word = table_word | ({64{table_select[k]}} & bank_rdata[k*64 +: 64]);
+        for (j = 0; j < 8; j = j + 1) begin
+            table_word = table_word | ({64{table_select[j]}} & bank_rdata[j*64 +: 64]);
         end
     end
 
-    wire hit0 = ring_entry0[51] & (ring_entry0[39:0] == read_page0);
-    wire hit1 = ring_entry1[51] & (ring_entry1[39:0] == read_page1);
-
     assign table_rdata = table_word;
 
+    // CORE STAGES
+    reg [6:0] read_core0;
+    reg [6:0] read_core1;
+    reg [6:0] match_core0;
+    reg [6:0] match_core1;
+
+    always @(posedge clk) begin
+        read_core0 <= pin_core0;
+        read_core1 <= pin_core1;
+        match_core0 <= read_core0;
+        match_core1 <= read_core1;
+    end
+
     // HIT STAGE
+    // Each snoop reads one bank, so at most one cluster hits for each feed.
     reg  [1:0] hit_valid;
     reg [10:0] hit_handle0;
     reg [10:0] hit_handle1;
@@ -223,15 +273,15 @@ module dca_learner (
         if (rst) begin
             hit_valid <= 2'b00;
         end else begin
-            hit_valid <= {hit1, hit0};
+            hit_valid <= {|side_hit1, |side_hit0};
         end
     end
 
     always @(posedge clk) begin
-        hit_handle0 <= ring_entry0[50:40];
-        hit_handle1 <= ring_entry1[50:40];
-        hit_core0 <= read_core0;
-        hit_core1 <= read_core1;
+        hit_handle0 <= side_hit0[1] ? side_handle0[21:11] : side_handle0[10:0];
+        hit_handle1 <= side_hit1[1] ? side_handle1[21:11] : side_handle1[10:0];
+        hit_core0 <= match_core0;
+        hit_core1 <= match_core1;
     end
 
     assign ring_hits = {hit_valid[0] & hit_valid[1], hit_valid[0] ^ hit_valid[1]};
