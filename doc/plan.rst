@@ -306,11 +306,19 @@ the hit queue; a hit that finds the queue full is dropped and counted.
 The learner takes one hit at a time. It reads ``q``'s word from a replica whose
 bank ``q[1:0]`` is idle in that cycle, computes the new entry by the rule below,
 and, if the entry changed, writes the word into all four replicas, each in a
-cycle in which that port leaves the bank idle. A port's held reuse entry for
-``q`` is updated with its replica. The next hit is taken only when all four
-writes are done, so the other half of the word can't change in between. The
-learner never takes a bank cycle from a port; each cycle in which it waits for
-an idle bank is counted.
+cycle in which that port leaves the bank idle. The word read is registered
+beside that replica's banks at the edge after the read and in the learner at
+the next edge, and the new entry is computed in the cycle after that. A port's
+held reuse entry for ``q`` is updated with its replica. The next hit is taken
+only when all four writes are done, so no replica write falls between a read
+and the use of its word, and the other half of the word can't change in
+between. The learner never takes a bank cycle from a port; each cycle in which
+it waits for an idle bank is counted.
+
+A hit is queued only while the learner is enabled, and the enable is sampled
+again when its new entry is computed. A word computed while the learner is
+enabled is written into all four replicas even if the learner is disabled
+before the writes are done, so the replicas never differ.
 
 The rule, with ``C`` the snooping core and the threshold from ``LEARN_CTRL``:
 

@@ -1,6 +1,7 @@
 // One root port's replica of the affinity table in four SRAM banks.
 module dca_affinity_table (
     input  wire        clk,
+    input  wire        scan_en,
 
     // INIT SWEEP
     input  wire        sweep_active,
@@ -19,12 +20,13 @@ module dca_affinity_table (
     input  wire [1:0]  learn_bank,
     input  wire [7:0]  learn_row,
     input  wire [63:0] learn_wdata,
-    output wire [63:0] learn_rdata,
+    output reg  [63:0] learn_rdata,   // word of the read two edges back
     output wire [3:0]  bank_busy
 );
 
     wire [63:0] rdata [0:3];
     reg  [1:0]  learn_word_bank;
+    reg         learn_word_read;
 
     // SWEEP REGISTERS
     // The sweep's count is registered beside the banks, so the wire from the
@@ -61,12 +63,26 @@ module dca_affinity_table (
         end
     endgenerate
 
-    // READ DATA
+    assign lookup_word = rdata[word_bank];
+
+    // LEARNER READ WORD
+    // The word is registered here before it crosses the strip to the learner.
+    wire word_clock;
+
     always @(posedge clk) begin
         learn_word_bank <= learn_bank;
+        learn_word_read <= learn_read;
     end
 
-    assign lookup_word = rdata[word_bank];
-    assign learn_rdata = rdata[learn_word_bank];
+    dca_clock_gate u_word_gate (
+        .clk     (clk),
+        .en      (learn_word_read),
+        .test_en (scan_en),
+        .gclk    (word_clock)
+    );
+
+    always @(posedge word_clock) begin
+        learn_rdata <= rdata[learn_word_bank];
+    end
 
 endmodule

@@ -29,6 +29,7 @@ module dca_affinity_update (
 );
 
     reg        reading;
+    reg        fetching;
     reg        capturing;
     reg        computing;
     reg  [3:0] write_pending;
@@ -39,7 +40,7 @@ module dca_affinity_update (
     reg [31:0] word_high;
 
     // CURRENT HIT
-    wire idle = ~reading & ~capturing & ~computing & ~(|write_pending);
+    wire idle = ~reading & ~fetching & ~capturing & ~computing & ~(|write_pending);
     wire hit_clock;
 
     assign hit_take = hit_ready & idle;
@@ -79,8 +80,11 @@ module dca_affinity_update (
     assign aff_wr = write_pending & port_free;
     assign learn_wait = (reading & ~(|port_free)) | (|(write_pending & port_busy));
 
+    // The replica read is held until its word, registered beside the banks, is captured.
     always @(posedge clk) begin
-        read_port <= aff_rd;
+        if (reading) begin
+            read_port <= aff_rd;
+        end
     end
 
     // UPDATE RULE
@@ -150,12 +154,14 @@ module dca_affinity_update (
     always @(posedge clk) begin
         if (rst) begin
             reading <= 1'b0;
+            fetching <= 1'b0;
             capturing <= 1'b0;
             computing <= 1'b0;
             write_pending <= 4'd0;
         end else begin
             reading <= hit_take | (reading & ~(|port_free));
-            capturing <= reading & (|port_free);
+            fetching <= reading & (|port_free);
+            capturing <= fetching;
             computing <= capturing;
             write_pending <= (computing & changed) ? 4'b1111 : (write_pending & port_busy);
         end

@@ -221,6 +221,7 @@ module urchin_dca #(
 
             dca_affinity_table u_table (
                 .clk          (clk),
+                .scan_en      (scan_en),
                 .sweep_active (sweep_active),
                 .sweep_row    (sweep_row),
                 .lookup_read  (lookup_read),
