@@ -301,7 +301,9 @@ own copy of the snoop's page, and registered there at the edge after the read.
 The read word stays in its cluster: the page goes out from the pin register
 and the hit and its handle come back, each from register to register. The
 learner registers the hit at the next edge, and a hit ``(q, C)`` then enters
-the hit queue; a hit that finds the queue full is dropped and counted.
+the hit queue; a hit that finds the queue full is dropped and counted. A
+software read of the ring table is registered beside its cluster in the same
+way, and the reply takes the word one edge later.
 
 The learner takes one hit at a time. It reads ``q``'s word from a replica whose
 bank ``q[1:0]`` is idle in that cycle, computes the new entry by the rule below,

@@ -65,9 +65,12 @@ module dca_config (
     // HANDSHAKE
     // The fabric side keeps running through a fabric reset and answers with an
     // error, so a request caught by the reset still completes all four phases.
+    // A ring-table read word is registered by its cluster, so the reply takes it
+    // one edge after the bank read (table_fetch), and the register one edge later.
     reg  table_wait;
+    reg  table_fetch;
     reg  table_read;
-    wire start = request_seen & ~acknowledge & ~table_wait & ~table_read;
+    wire start = request_seen & ~acknowledge & ~table_wait & ~table_fetch & ~table_read;
     wire start_table = start & table_hit;
     wire register_access = start & ~table_hit;
     wire table_done = (table_wait & rst) | (table_grant & request_write);
@@ -79,11 +82,13 @@ module dca_config (
         if (!ring_running) begin
             acknowledge <= 1'b0;
             table_wait <= 1'b0;
+            table_fetch <= 1'b0;
             table_read <= 1'b0;
         end else begin
             acknowledge <= finish | (acknowledge & request_seen);
             table_wait <= start_table | (table_wait & ~rst & ~table_grant);
-            table_read <= table_grant & ~request_write;
+            table_fetch <= table_grant & ~request_write;
+            table_read <= table_fetch;
         end
     end
 

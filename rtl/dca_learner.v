@@ -96,6 +96,7 @@ module dca_learner (
     wire  [1:0] side_hit1;
     wire [21:0] side_handle0;
     wire [21:0] side_handle1;
+    wire [127:0] side_table_word;
 
     genvar side;
     genvar b;
@@ -223,6 +224,38 @@ module dca_learner (
                 handle1 <= entry1[50:40];
             end
 
+            // SOFTWARE READ
+            // The word is registered here too, so every sink of the banks' read data lies
+            // beside them.
+            reg  [3:0] table_select;
+            reg [63:0] table_word;
+            reg [63:0] table_read_word;
+            wire       table_clock;
+            integer    m;
+
+            always @(posedge clk) begin
+                table_select <= table_here[4*side +: 4];
+            end
+
+            always @(*) begin
+                table_read_word = 64'd0;
+                for (m = 0; m < 4; m = m + 1) begin
+                    table_read_word = table_read_word | ({64{table_select[m]}} & bank_rdata[(4*side+m)*64 +: 64]);
+                end
+            end
+
+            dca_clock_gate u_table_gate (
+                .clk     (clk),
+                .en      (|table_select),
+                .test_en (scan_en),
+                .gclk    (table_clock)
+            );
+
+            always @(posedge table_clock) begin
+                table_word <= table_read_word;
+            end
+
+            assign side_table_word[side*64 +: 64] = table_word;
             assign side_hit0[side] = hit[0];
             assign side_hit1[side] = hit[1];
             assign side_handle0[side*11 +: 11] = handle0;
@@ -231,22 +264,8 @@ module dca_learner (
     endgenerate
 
     // SOFTWARE READ
-    reg  [7:0] table_select;
-    reg [63:0] table_word;
-    integer    j;
-
-    always @(posedge clk) begin
-        table_select <= table_here;
-    end
-
-    always @(*) begin
-        table_word = 64'd0;
-        for (j = 0; j < 8; j = j + 1) begin
-            table_word = table_word | ({64{table_select[j]}} & bank_rdata[j*64 +: 64]);
-        end
-    end
-
-    assign table_rdata = table_word;
+    // The request's address is held until the reply has left, so its bank bit picks the cluster.
+    assign table_rdata = table_index[2] ? side_table_word[127:64] : side_table_word[63:0];
 
     // CORE STAGES
     reg [6:0] read_core0;
