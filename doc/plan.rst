@@ -296,17 +296,31 @@ accesses that bank in that cycle, the snoop is dropped. Both are counted as
 snoop drops.
 
 A ring-table entry hits when it is valid and its page equals the snoop's page.
-A hit ``(q, C)`` enters the hit queue; a hit that finds the queue full is
-dropped and counted.
+The compare is made beside the cluster that was read, against the cluster's
+own copy of the snoop's page, and registered there at the edge after the read.
+The read word stays in its cluster: the page goes out from the pin register
+and the hit and its handle come back, each from register to register. The
+learner registers the hit at the next edge, and a hit ``(q, C)`` then enters
+the hit queue; a hit that finds the queue full is dropped and counted. A
+software read of the ring table is registered beside its cluster in the same
+way, and the reply takes the word one edge later.
 
 The learner takes one hit at a time. It reads ``q``'s word from a replica whose
 bank ``q[1:0]`` is idle in that cycle, computes the new entry by the rule below,
 and, if the entry changed, writes the word into all four replicas, each in a
-cycle in which that port leaves the bank idle. A port's held reuse entry for
-``q`` is updated with its replica. The next hit is taken only when all four
-writes are done, so the other half of the word can't change in between. The
-learner never takes a bank cycle from a port; each cycle in which it waits for
-an idle bank is counted.
+cycle in which that port leaves the bank idle. The word read is registered
+beside that replica's banks at the edge after the read and in the learner at
+the next edge, and the new entry is computed in the cycle after that. A port's
+held reuse entry for ``q`` is updated with its replica. The next hit is taken
+only when all four writes are done, so no replica write falls between a read
+and the use of its word, and the other half of the word can't change in
+between. The learner never takes a bank cycle from a port; each cycle in which
+it waits for an idle bank is counted.
+
+A hit is queued only while the learner is enabled, and the enable is sampled
+again when its new entry is computed. A word computed while the learner is
+enabled is written into all four replicas even if the learner is disabled
+before the writes are done, so the replicas never differ.
 
 The rule, with ``C`` the snooping core and the threshold from ``LEARN_CTRL``:
 
@@ -325,8 +339,12 @@ Init sweep
 ~~~~~~~~~~
 
 After a fabric reset, an init sweep writes zero to every row of all 24 SRAMs in
-256 cycles. ``rpP_ready`` stays low, snoops are ignored and ring-table
-accesses wait until it ends. Software then rewrites the ring table.
+257 cycles. A counter gives the row, and each of the six SRAM clusters
+registers it beside its banks, so row ``r`` is written at edge ``r + 2``
+counted from the last edge of the reset, and the last row at edge 257. The
+sweep is done from that edge, and ``rpP_ready`` rises at edge 258.
+``rpP_ready`` stays low, snoops are ignored and ring-table accesses
+wait until the sweep is done. Software then rewrites the ring table.
 
 Register ring
 ~~~~~~~~~~~~~

@@ -91,8 +91,12 @@ module dca_learner (
 
     // RING TABLE BANKS
     // Unlisted bits of a ring-table entry are stored as zero, so they read back as zero
-    wire  [63:0] entry_wdata = {table_wdata[63], 12'd0, table_wdata[50:0]};
-    wire  [63:0] fill_data = sweep_active ? 64'd0 : entry_wdata;
+    wire [63:0] entry_wdata = {table_wdata[63], 12'd0, table_wdata[50:0]};
+    wire  [1:0] side_hit0;
+    wire  [1:0] side_hit1;
+    wire [21:0] side_handle0;
+    wire [21:0] side_handle1;
+    wire [127:0] side_table_word;
 
     genvar side;
     genvar b;
@@ -117,8 +121,22 @@ module dca_learner (
                 hash1 <= pin_hash1 & {11{here1}};
             end
 
-            wire look0 = valid[0] & sweep_done;
-            wire look1 = valid[1] & sweep_done;
+            // SWEEP REGISTERS
+            // The sweep's count is registered by the cluster, so the wire from the counter
+            // ends in a register. Snoops wait for this copy, which never overlaps a sweep write.
+            reg        sweep_write;
+            reg  [7:0] sweep_address;
+
+            always @(posedge clk) begin
+                sweep_write <= sweep_active;
+                sweep_address <= sweep_row;
+            end
+
+            wire [63:0] fill_data = sweep_write ? 64'd0 : entry_wdata;
+
+            // ARBITRATION
+            wire look0 = valid[0] & ~sweep_write;
+            wire look1 = valid[1] & ~sweep_write;
             wire drop0 = look0 & table_grant & (hash0[2:0] == table_bank);
             wire drop1 = look1 & ((look0 & (hash1[2:0] == hash0[2:0])) | (table_grant & (hash1[2:0] == table_bank)));
             wire go0 = look0 & ~drop0;
@@ -128,9 +146,9 @@ module dca_learner (
             assign side_drop1[side] = drop1;
 
             for (b = 4 * side; b < 4 * side + 4; b = b + 1) begin : bank
-                wire       enable = sweep_active | table_here[b] | snoop0_here[b] | snoop1_here[b];
-                wire       write = sweep_active | (table_here[b] & table_write);
-                wire [7:0] row = table_here[b] ? table_index[10:3] : (snoop0_here[b] ? hash0[10:3] : (snoop1_here[b] ? hash1[10:3] : sweep_row));
+                wire       enable = sweep_write | table_here[b] | snoop0_here[b] | snoop1_here[b];
+                wire       write = sweep_write | (table_here[b] & table_write);
+                wire [7:0] row = table_here[b] ? table_index[10:3] : (snoop0_here[b] ? hash0[10:3] : (snoop1_here[b] ? hash1[10:3] : sweep_address));
 
                 assign table_here[b] = table_grant & (table_bank == b);
                 assign snoop0_here[b] = go0 & (hash0[2:0] == b);
@@ -145,61 +163,125 @@ module dca_learner (
                     .rdata (bank_rdata[b*64 +: 64])
                 );
             end
+
+            // READ STAGE
+            // Bank selects are registered one-hot, so that the read data meets only an
+            // AND-OR ahead of the page compare. The snoop's page is copied to the cluster
+            // alongside its bank read.
+            reg  [3:0] read_select0;
+            reg  [3:0] read_select1;
+            reg [39:0] read_page0;
+            reg [39:0] read_page1;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    read_select0 <= 4'd0;
+                    read_select1 <= 4'd0;
+                end else begin
+                    read_select0 <= snoop0_here[4*side +: 4];
+                    read_select1 <= snoop1_here[4*side +: 4];
+                end
+            end
+
+            always @(posedge clk) begin
+                read_page0 <= pin_page0;
+                read_page1 <= pin_page1;
+            end
+
+            // {valid, handle, page} of each feed's entry, zero where no bank was read
+            reg [51:0] entry0;
+            reg [51:0] entry1;
+            integer    k;
+
+            always @(*) begin
+                entry0 = 52'd0;
+                entry1 = 52'd0;
+                for (k = 0; k < 4; k = k + 1) begin
+                    entry0 = entry0 | ({52{read_select0[k]}} & {bank_rdata[(4*side+k)*64 + 63], bank_rdata[(4*side+k)*64 +: 51]});
+                    entry1 = entry1 | ({52{read_select1[k]}} & {bank_rdata[(4*side+k)*64 + 63], bank_rdata[(4*side+k)*64 +: 51]});
+                end
+            end
+
+            // CLUSTER HIT
+            // The compare is registered by the cluster, so only the hit and its
+            // handle cross the strip to the learner.
+            reg  [1:0] hit;
+            reg [10:0] handle0;
+            reg [10:0] handle1;
+            wire       match0 = entry0[51] & (entry0[39:0] == read_page0);
+            wire       match1 = entry1[51] & (entry1[39:0] == read_page1);
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    hit <= 2'b00;
+                end else begin
+                    hit <= {match1, match0};
+                end
+            end
+
+            always @(posedge clk) begin
+                handle0 <= entry0[50:40];
+                handle1 <= entry1[50:40];
+            end
+
+            // SOFTWARE READ
+            // The word is registered here too, so every sink of the banks' read data lies
+            // beside them.
+            reg  [3:0] table_select;
+            reg [63:0] table_word;
+            reg [63:0] table_read_word;
+            wire       table_clock;
+            integer    m;
+
+            always @(posedge clk) begin
+                table_select <= table_here[4*side +: 4];
+            end
+
+            always @(*) begin
+                table_read_word = 64'd0;
+                for (m = 0; m < 4; m = m + 1) begin
+                    table_read_word = table_read_word | ({64{table_select[m]}} & bank_rdata[(4*side+m)*64 +: 64]);
+                end
+            end
+
+            dca_clock_gate u_table_gate (
+                .clk     (clk),
+                .en      (|table_select),
+                .test_en (scan_en),
+                .gclk    (table_clock)
+            );
+
+            always @(posedge table_clock) begin
+                table_word <= table_read_word;
+            end
+
+            assign side_table_word[side*64 +: 64] = table_word;
+            assign side_hit0[side] = hit[0];
+            assign side_hit1[side] = hit[1];
+            assign side_handle0[side*11 +: 11] = handle0;
+            assign side_handle1[side*11 +: 11] = handle1;
         end
     endgenerate
 
-    // READ STAGE
-    // Bank selects are registered one-hot, so that the read data meets only an
-    // AND-OR ahead of the page compare.
-    reg  [7:0] read_select0;
-    reg  [7:0] read_select1;
-    reg  [7:0] table_select;
-    reg [39:0] read_page0;
-    reg [39:0] read_page1;
-    reg  [6:0] read_core0;
-    reg  [6:0] read_core1;
+    // SOFTWARE READ
+    // The request's address is held until the reply has left, so its bank bit picks the cluster.
+    assign table_rdata = table_index[2] ? side_table_word[127:64] : side_table_word[63:0];
+
+    // CORE STAGES
+    reg [6:0] read_core0;
+    reg [6:0] read_core1;
+    reg [6:0] match_core0;
+    reg [6:0] match_core1;
 
     always @(posedge clk) begin
-        if (rst) begin
-            read_select0 <= 8'd0;
-            read_select1 <= 8'd0;
-        end else begin
-            read_select0 <= snoop0_here;
-            read_select1 <= snoop1_here;
-        end
-    end
-
-    always @(posedge clk) begin
-        table_select <= table_here;
-        read_page0 <= pin_page0;
-        read_page1 <= pin_page1;
         read_core0 <= pin_core0;
         read_core1 <= pin_core1;
+        match_core0 <= read_core0;
+        match_core1 <= read_core1;
     end
-
-    // {valid, handle, page} of each feed's entry, zero where no bank was read
-    reg [51:0] ring_entry0;
-    reg [51:0] ring_entry1;
-    reg [63:0] table_word;
-    integer    k;
-
-    always @(*) begin
-        ring_entry0 = 52'd0;
-        ring_entry1 = 52'd0;
-        table_word = 64'd0;
-        for (k = 0; k < 8; k = k + 1) begin
-            ring_entry0 = ring_entry0 | ({52{read_select0[k]}} & {bank_rdata[k*64 + 63], bank_rdata[k*64 +: 51]});
-            ring_entry1 = ring_entry1 | ({52{read_select1[k]}} & {bank_rdata[k*64 + 63], bank_rdata[k*64 +: 51]});
-            table_word = table_word | ({64{table_select[k]}} & bank_rdata[k*64 +: 64]);
-        end
-    end
-
-    wire hit0 = ring_entry0[51] & (ring_entry0[39:0] == read_page0);
-    wire hit1 = ring_entry1[51] & (ring_entry1[39:0] == read_page1);
-
-    assign table_rdata = table_word;
 
     // HIT STAGE
+    // Each snoop reads one bank, so at most one cluster hits for each feed.
     reg  [1:0] hit_valid;
     reg [10:0] hit_handle0;
     reg [10:0] hit_handle1;
@@ -210,15 +292,15 @@ module dca_learner (
         if (rst) begin
             hit_valid <= 2'b00;
         end else begin
-            hit_valid <= {hit1, hit0};
+            hit_valid <= {|side_hit1, |side_hit0};
         end
     end
 
     always @(posedge clk) begin
-        hit_handle0 <= ring_entry0[50:40];
-        hit_handle1 <= ring_entry1[50:40];
-        hit_core0 <= read_core0;
-        hit_core1 <= read_core1;
+        hit_handle0 <= side_hit0[1] ? side_handle0[21:11] : side_handle0[10:0];
+        hit_handle1 <= side_hit1[1] ? side_handle1[21:11] : side_handle1[10:0];
+        hit_core0 <= match_core0;
+        hit_core1 <= match_core1;
     end
 
     assign ring_hits = {hit_valid[0] & hit_valid[1], hit_valid[0] ^ hit_valid[1]};
