@@ -42,9 +42,12 @@ set rail_pitch [expr {2.0 * [$site getHeight] / [$block getDbUnitsPerMicron]}]
 define_pdn_grid -name lateral -voltage_domains CORE
 add_pdn_stripe -grid lateral -layer M8 -width $lateral_width -pitch $lateral_pitch \
     -offset $rail_pitch -spacing [expr {$rail_pitch / 2.0 - $lateral_width}]
-# One row of cuts in each via: the stacks already put V8 cuts at every crossing of a strap with
-# its own supply's rail, and a second array there stood 10 to 30 nm from theirs.
-add_pdn_connect -grid lateral -layers {M8 M9} -cut_pitch $stack_cut_pitch -max_rows 1
+# Each via is the stacks' own array of cuts, one row of two. The stacks already put V8 cuts at
+# every crossing of a strap with a rail of its supply. Where the strap crosses an SRAM's edge,
+# the M8 strap runs on to the SRAM while the rail stops 1.08 um short of it, so the two
+# crossings have different centres, and a wider array stood 20 to 40 nm from the stack's.
+add_pdn_connect -grid lateral -layers {M8 M9} -cut_pitch $stack_cut_pitch -max_rows 1 \
+    -max_columns $stack_columns
 
 # SRAMS
 # The SRAM supply pins are M4 bars across the whole macro, so the M9 straps that cross a macro
