@@ -17,6 +17,7 @@ all: test
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/kit.mk
+-include scripts/grid.mk
 -include tools/equiv.mk
 -include tools/sim.mk
 
@@ -40,7 +41,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed-case equiv-pair-case \
+ci: ci-signoff check-grid check-grid-case route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed-case equiv-pair-case \
   scan-sim scan-sim-case four-state-sim four-state-sim-case check-port-skew port-skew-case
 
 ci-signoff:
