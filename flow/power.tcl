@@ -23,7 +23,7 @@ define_pdn_grid -name mesh -voltage_domains CORE -pins M9
 # The straps reach the die edge. Ending at the core edge, straps as wide as these lost the
 # stacks to the outermost rails, which were then cut off.
 add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
-    -extend_to_boundary
+    -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -extend_to_boundary
 # The stacks are kept to two cuts across. Left to the strap's full width they put a 1.2 um pad
 # on every layer at every rail, which took 40% of the vertical tracks and cut the horizontal
 # ones under each strap.

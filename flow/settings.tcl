@@ -28,10 +28,12 @@ set edge_layers_horizontal {M4 M6}
 # POWER GRID
 set tap_distance 25.0
 set rail_width 0.018
-# M9 straps of 1 um and more need 1 um of spacing over long runs, so 2 um is the widest on a
-# 3 um step between the supplies.
-set strap_width 2.0               ;# M9
-set strap_pitch 6.0               ;# one M9 strap of each supply every pitch
+# Each M9 strap stacks down to every rail of its supply, and each stack puts a pad on M4 and
+# M6: at one strap of each supply every 6 um they took 34% of the M4 and 56% of the M6 tracks
+# in the rows, which the global router does not see. At 12 um the stacks take half that, and
+# straps of 4 um (1 um of spacing is what wide M9 needs) keep as much M9 as before.
+set strap_width 4.0               ;# M9
+set strap_pitch 12.0              ;# one M9 strap of each supply every pitch
 set strap_offset 1.5
 set stack_columns 2               ;# cuts across each via of a stack down from M9
 # The grid's default cut pitch put V6 cuts 34 nm apart in every stack, where the deck asks
