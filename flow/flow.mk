@@ -140,6 +140,12 @@ figures: $(BUILD_DIR)/7_place.odb
 	$(call figure_script,scripts/utilization.tcl,utilization)
 	$(call figure_script,scripts/slvt_share.tcl,slvt_share)
 
+# Median and spread of x for each unit's registers
+unit-spread: $(BUILD_DIR)/7_place.odb
+	$(call figure_script,scripts/unit_spread.tcl,unit_spread)
+
+.PHONY: unit-spread
+
 # Clock arrival of the port registers against the mean, behind the tree
 port-skew: $(BUILD_DIR)/8_clock.odb
 	@CHECK_STAGE=8_clock $(PNR_SCRIPT) scripts/port_skew.tcl > $(BUILD_DIR)/reports/port_skew.txt 2>&1; \
