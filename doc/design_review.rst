@@ -183,3 +183,190 @@ floorplan, and the tracks at each cut.
        boxes 4 um deep, placement density 0.55.
      - floorplan check in CI (cluster spans, empty centre column); run
        centre-column (runs/)
+
+Closure review
+--------------
+
+The routed layouts from 16a60f3 to 16ff8ce were read against the plan after
+six layouts had missed routing, timing and the static drop. Findings 1, 2
+and 9 change the architecture. Rows marked open are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The placement does not follow the data flow: port 0's entries spread
+       from 8 to 386 um (median 173 um) against pins at 3 to 118 um, and the
+       eighth cuts carried 1,702 to 4,830 nets against about 1,300 and 2,550
+       planned.
+     - serious
+     - Placement regions by unit, derived in the plan. Three trials put every
+       unit on its path but missed the free placement's global route by 300
+       to 500 ps with two orders of magnitude more overflow. Open.
+     - ``make unit-spread``; run unit-regions
+   * - E2
+     - The plan had no capacity figures. Counted on the supply grid, the
+       stacks take 34% of the M4 and 56% of the M6 tracks at a cut in the
+       rows, which the global router's resource table leaves in (0.4%).
+     - serious
+     - Wire plan in the plan (tracks less SRAMs and stacks, planned loads,
+       shares). The grid's straps went to 12 um, which halves the stacks'
+       pads but not the tracks that a straight wire across the strip loses.
+       The centre cuts stay over the 60% aim. Open.
+     - ``make cut-tracks``; run strap-pitch
+   * - E3
+     - Global routing is judged at the stock capacity, so its overflow (425
+       gcell edges) foretold nothing of the detailed router's 128,312
+       markers.
+     - serious
+     - Adjustments derived in the plan (global-route capacity). At those
+       adjustments the global route of ac50d8b is short on thousands of gcell
+       edges, so they are not set in the flow until the layout can meet them.
+       Open.
+     - run strap-pitch (probe at the plan's adjustments)
+   * - E4
+     - Timing falls about 400 ps from the clock tree to the global route;
+       the worst paths' repeaters (INVx2) drive 20 to 45 fF.
+     - serious
+     - Repeater rule in the plan (``make repeater-chain``). Repair held to
+       150 ps and 100 um inserted 40,821 buffers and made the free placement
+       5.7 ns late, and was dropped. Open.
+     - run unit-regions (trial D)
+   * - E5
+     - Hold padding is 14 to 19% of the cells; clock gates sit high in the
+       tree, 294 ps ahead of their flops.
+     - moderate
+     - Clock plan in the plan (gate copies at one depth, trunk rule, chains
+       by region). Not built. Open.
+     - plan, clock plan
+   * - E6
+     - The supplies are fed unevenly: 30 VDD and 18 VSS bump sites; the
+       worst VSS point lies 28 um beyond the last VSS column.
+     - serious
+     - Bump map with equal sites for both supplies reaching both ends.
+       Open (see README).
+     - sign-off ir
+   * - E7
+     - The grid is not DRC-clean by itself: 964 V8 router markers and 64
+       V8.S.1-2 and 128 V8.W.1 of the deck where M9 straps cross an SRAM's
+       edge, from M8-to-M9 via arrays wider than the stacks'.
+     - moderate
+     - The lateral M8-to-M9 vias take the stacks' own two-cut array. The
+       router's checker on the grid alone now finds none and stays in CI.
+     - ``make check-grid`` and ``check-grid-case`` in CI
+   * - E8
+     - The outline followed the netlist, so any RTL change moved it.
+     - moderate
+     - The floorplan takes the frozen core (433 rows of 8,666 sites); the
+       floorplan check compares core and die with it.
+     - ``make check-floorplan`` in CI; locked die-area goal
+   * - E9
+     - Long control paths that no floorplan shortens: the init sweep's count
+       to 24 SRAMs (-551 ps at the global route of 16a60f3), the ring-table
+       read words into the learner's hit registers and the affinity words
+       into its update registers (-425 ps).
+     - serious
+     - Registers at each SRAM cluster for the sweep's row and write enable,
+       the ring-table compare and hit, the learner's affinity read word and
+       the software read word; one more learner stage; the sweep takes 257
+       cycles.
+     - bench, all twelve runs; ``make formal``
+   * - E10
+     - The README called the locked cell count a misstatement; it is a
+       ceiling at twice the requirements' estimate, and plans no size.
+     - minor
+     - The README says the block is sized to the requirements' 87,000 cells.
+     - README
+
+Review of the revised plan
+--------------------------
+
+The plan revised for findings E1, E2 and E9 was read against the
+requirements alone by a reviewer who had no part in it, with these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The wire plan's relief, stacks on one rail in four, leaves three rails
+       in four with no supply path; even pads kept off the signal tracks keep
+       the centre cut at 77% of M4 and M6.
+     - serious
+     - The grid keeps a stack on every rail and takes half as many straps;
+       the plan now states the centre cut as over the aim and open.
+     - ``make cut-tracks``; run strap-pitch
+   * - F2
+     - The north edge holds 2,698 pins, which need 485.5 um at the 0.18 um
+       the plan states, more than the 468 um core.
+     - serious (text)
+     - The flow spreads each stop's pins over its own span (0.163 um for
+       stops 1 and 2, alternating M5 and M7, so 0.33 um on one layer); the
+       plan states the pitch as placed.
+     - floorplan check (pins on their edge and span)
+   * - F3
+     - The regions leave 1,813 um2 free against 2,010 um2 of planned
+       repeaters, clock and hold buffers, and the tables leave out the 592
+       flops that the RTL change adds.
+     - moderate
+     - Regions are open (E1); the tables are to be counted again on the
+       changed RTL.
+     - not covered
+   * - F4
+     - The plan's reset list does not name the lookup's reuse state, so a
+       handle reused across a fabric reset could take a stale entry.
+     - moderate
+     - The RTL clears ``last_valid`` on the fabric reset; the plan now lists
+       it. No bench run sends the same handle before and after a reset.
+     - not covered by a test (listed)
+   * - F5
+     - The stage budgets leave out 5% OCV on about 375 ps of unshared clock
+       path (about 37 ps) and use 35 ps of setup where reports show 53 ps;
+       entry to launch for ports 0 and 3 on M4 then misses by 17 ps.
+     - moderate
+     - Stage budgets to be recomputed with clock OCV. Open.
+     - not covered
+   * - F6
+     - The freeze paragraph and the stage table still treat the init sweep as
+       one cycle from count to SRAMs, while the Init sweep section registers
+       it at each cluster (257 against 256 cycles).
+     - moderate
+     - The plan states the cluster registers in both places.
+     - bench (ready window); ``make formal``
+   * - F7
+     - The Learner section compares beside the cluster and returns the hit;
+       the stage budgets register the raw words and compare a cycle later.
+     - minor
+     - The plan keeps the Learner section's version, which the RTL builds.
+     - bench ``learner``
+   * - F8
+     - Clock gates of 18 to 81 flops cannot keep all flops on one 24-sink
+       leaf.
+     - minor
+     - Clock plan not built (E5). Open.
+     - not covered
+   * - F9
+     - Replicas differ while the learner's writes are pending, and the
+       interface has no row for a software ring-table write meeting a snoop
+       already past its read.
+     - minor
+     - Open in the interface document.
+     - not covered
+   * - F10
+     - Figures that disagree: 3,759 against 3,998 um2, 2,424 against 2,394
+       clock buffers, 532 against 500 control nets at mirror cuts, 4,302
+       against 4,345 um2, 636 against 637 launch flops.
+     - minor
+     - Open.
+     - not covered

@@ -370,9 +370,10 @@ Resets
   cycle acts in full. ``rpP_ready`` and ``msM_valid`` are cleared one edge before
   the rest of the ``clk`` logic enters reset, so no transfer completes at an
   edge where reset acts, and no port accepts a transfer while the logic behind
-  it is in reset. A fabric reset empties the buffers and the tracker, restores
-  the credits, the slice map, ``LEARN_CTRL`` and the counters to their reset
-  values, and starts the init sweep. Writes accepted before it are lost. The
+  it is in reset. A fabric reset empties the buffers and the tracker, forgets
+  each port's last looked-up handle (the next write reads its bank again),
+  restores the credits, the slice map, ``LEARN_CTRL`` and the counters to
+  their reset values, and starts the init sweep. Writes accepted before it are lost. The
   mesh stops share the fabric reset, so the acks and credits of writes injected
   before it are never returned; an ack that arrives anyway is a stray ack.
   The register ring keeps running, and the node answers every request for the
@@ -434,11 +435,13 @@ The worst paths have few gates and long wires: the crossbar transport from a
 launch register to a stop's output register, the init sweep's count to all 24
 SRAMs, and the learner's reads of SRAMs at the far ends of the strip.
 At the lengths of the placement regions below and with the repeater rule, the
-crossbar transport and the init sweep fit one cycle with room (stage budgets),
-so they are left to the layout. The learner's two long SRAM reads do not keep
-the planning margin: the ring-table reads into the hit registers and the
-affinity read words into the update registers. They call for a change of the
-RTL, a registered copy of each cluster's read data beside the cluster, which
+crossbar transport fits one cycle with room (stage budgets), so it is left to
+the layout. The init sweep's count reached all 24 SRAMs in one cycle (-551 ps
+at the global route of 16a60f3), and the learner's two long SRAM reads do not
+keep the planning margin: the ring-table reads into the hit registers and the
+affinity read words into the update registers. The RTL therefore registers the
+sweep's row and write enable at each of the six SRAM clusters (the sweep takes
+257 cycles), and each cluster's read data beside the cluster (Learner), which
 adds one cycle to the learner and none to a write.
 
 SRAM rows
@@ -479,11 +482,12 @@ around the centre, where every payload crosses (runs, centre column).
 Pins
 ~~~~
 
-Each root port's 635 pins are spread in name order over its quarter of the
-south edge, 0.18 um apart and alternating between M5 and M7, which cross the
-SRAMs. Each stop's 647 pins lie over its quarter of the north edge in the same
-way; stops 1 and 2 leave 24 um at the centre, where the snoop feeds, ``clk``
-and ``rst_n`` sit. The ring, ``rr_clk``, ``rr_rst_n`` and the scan inputs lie
+Each root port's 635 pins are spread evenly in name order over its quarter of
+the south edge, less 1 um at each end (0.181 um apart), alternating between M5
+and M7, which cross the SRAMs. Each stop's 647 pins lie over its quarter of the
+north edge in the same way (0.178 um apart); stops 1 and 2 leave 24 um at the
+centre, where the snoop feeds, ``clk`` and ``rst_n`` sit, so their pins are
+0.161 um apart, 0.32 um on each layer. The ring, ``rr_clk``, ``rr_rst_n`` and the scan inputs lie
 on the west edge within the band, and the ring and scan outputs on the east
 edge.
 
@@ -493,7 +497,10 @@ Placement regions
 Every payload takes two stages across the strip: from its port's entries to
 the port's launch register at the centre, and from there through a stop select
 to the stop's output registers. Each unit is therefore held in a region on
-that path. The figures in this part come from main's build at c9f3d09 (the flow
+that path. The flow does not hold these regions yet. Three trials that held them
+missed the free placement's global route by 300 to 500 ps, with far more
+overflow (runs, unit regions), so the layout keeps the free placement with the
+stop output boxes, and the regions are open. The figures in this part come from main's build at c9f3d09 (the flow
 of 16ff8ce with the outline fixed) and ``make unit-areas``, which counts the
 synthesized netlist by unit and reads the placed DEF of the same build.
 Registers, clock gates and SRAMs keep the RTL hierarchy in their names; the
@@ -599,9 +606,11 @@ Wire plan
 
 The payloads cross the strip on the horizontal layers M2, M4 and M6. The SRAMs
 block M1 to M4. The supply grid's stacks run from M2 to M9 at every crossing of
-an M9 strap (2 um on a 6 um pitch, one strap of each supply every 3 um) with a
-rail of its own supply, two cuts across, and over the SRAMs from their M4
-supply bars. In the rows each strap has a stack every 0.54 um of height, at
+an M9 strap with a rail of its own supply, two cuts across, and over the SRAMs
+from their M4 supply bars. The counts below are those of the grid of
+16ff8ce, with 2 um straps on a 6 um pitch (one strap of each supply every
+3 um); the grid now has 4 um straps on a 12 um pitch (see below). In the rows
+each strap has a stack every 0.54 um of height, at
 the rails of its supply. The pads are 0.024 um high on M4 and 0.054 um on M6,
 so each keeps one or two M4 tracks and two or three M6 tracks from passing the
 strap.
@@ -668,12 +677,17 @@ crossbar's shape, about 2,550 nets. With the stacks at every rail no cut
 keeps under the aim of 60% on M4 and M6, and the three cuts in the centre
 column are over 100%. We therefore ask two things of the layout:
 
-* The supply grid keeps its stacks off three rails in four in the rows (or
-  keeps their M4 and M6 pads off the signal tracks), which brings the four
-  outer cuts to 49% to 59%. The static drop is already over the
-  specification's 2.5% (4.77% on VDD and 8.52% on VSS on 16ff8ce, Urchin-DCA,
-  Status), so fewer stacks need wider or more M8 and M9 metal to hold it;
-  that trade is for the power grid's own figures.
+* The supply grid keeps fewer stacks in the rows. A rail reaches the grid only
+  through its stacks, so a stack must stay on every rail, and the last
+  column of the table (one rail in four) is not reachable that way. The grid
+  now has one strap of each supply every 12 um instead of 6 (4 um wide, so the
+  M9 metal is as before), which halves the pads; a wire running straight
+  across the strip still meets a pad on the same tracks at every strap of a
+  supply, so the "free" counts stand, and the router gains room to change
+  track between straps. Pads on one rail in eight need an M3 and M4 strap
+  level between the rails and the stacks; in a trial the grid generator then
+  removed the SRAMs' own stacks (PDN-0195) and cut all 24 off, so this stays
+  open.
 * In the centre column, where no wire changes layer for an SRAM, M2 carries
   the crossbar's short segments. With the thinned stacks, 540 nets (21% of
   its 2,598 free tracks) bring M4 and M6 to 60% at the cuts at 177.6 and
@@ -763,7 +777,7 @@ entry to launch, ports 1 and 2       210     100     265 e   137 / 168  +156 / +
 launch to output, stops 0 and 3      230     100     235 r   150 / 184  +174 / +138
 launch to output, stops 1 and 2      150     100     235 r   98 / 120   +229 / +205
 affinity bank to lookup register     125     SRAM    160 e   - / 100    +170 (M4)
-init sweep to the 24 SRAMs           270     70      190 e   176 / 216  +211 / +168
+init sweep to a cluster register     270     70      60 e    176 / 216  +351 / +311
 learner write word to 16 SRAMs       250     100     110 e   163 / 200  +277 / +237
 ring table to hit registers          250     SRAM    232 r   163 / 200  +29 / -11
 affinity words to update registers   250     SRAM    200 e   163 / 200  +62 / +23
@@ -781,10 +795,11 @@ The payload stages and the init sweep keep 98 ps or more. The ring-table read
 into the hit registers keeps 29 ps on M6 and misses on M4, and the affinity
 words keep 62 ps on M6 and 23 ps on M4; neither keeps the 60 ps in hand, and
 both run at the strip's width whatever the placement. They call for the RTL
-change of the freeze paragraph: each ring-table cluster registers its AND-OR
-of the read entries (2 x 52 bits and the 64-bit software word) beside the
-cluster, and each affinity table registers its learner read word beside its
-cluster, with the compare and the capture one cycle later.
+change of the freeze paragraph: each ring-table cluster compares the read
+entries with its own copy of the snoop's page and registers the hit and handle
+beside the cluster, and registers the 64-bit software word there; each
+affinity table registers its learner read word beside its cluster, and the
+learner captures it one cycle later (Learner).
 
 Clock plan
 ~~~~~~~~~~
@@ -872,7 +887,7 @@ M6     stacks 56% in the rows (812 of 1,827); 33% over the SRAM     0.55, 0.33
 M7     stacks 8.5% (1,673 of 1,828)                                 0.09
 =====  ===========================================================  ==========
 
-With the stacks at every fourth rail, M4 and M6 drop to 0.09 and 0.14. The
+With stacks on one rail in four, M4 and M6 would drop to 0.09 and 0.14. The
 router already takes off some of the stacks' tracks in its resource table
 (routing-resources report of the global-route stage), so the flow sets the
 difference between these shares and what that table removes, compared layer
