@@ -33,9 +33,18 @@ module sweep_bit4 (
         count <= count_next ^ 9'd16;
     end
 
+    reg        changed_done;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            changed_done <= 1'b0;
+        end else begin
+            changed_done <= count[8];
+        end
+    end
+
     wire       changed_active = ~count[8];
     wire [7:0] changed_row = count[7:0];
-    wire       changed_done = count[8];
 
     // CHECKS
     // The copy's row is the original row with bit 4 flipped on even rows, which maps the
@@ -50,7 +59,7 @@ module sweep_bit4 (
         if (checked) begin
             assert (changed_active == active);
             assert (changed_done == done);
-            if (!done) begin
+            if (active) begin
                 assert (changed_row == (row ^ {3'b000, ~row[0], 4'b0000}));
             end else begin
                 assert (row == 8'd0);
