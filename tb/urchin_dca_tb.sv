@@ -441,15 +441,16 @@ module urchin_dca_tb;
         if (!all_high) begin
           fail("root ports left the sweep at different edges");
         end
-        if (tick - rise_edge < SWEEP_CYCLES) begin
-          fail($sformatf("rpP_ready rose %0d cycles after reset, before a %0d-cycle sweep",
-                         tick - rise_edge, SWEEP_CYCLES));
+        if (tick != ready_edge()) begin
+          fail($sformatf("rpP_ready rose at edge %0d, expected %0d after a %0d-cycle sweep",
+                         tick, ready_edge(), SWEEP_CYCLES));
         end
         fabric_state = S_LIVE;
         live_edge = tick;
         scoreboard.learner_live = 1;
-      end else if (tick - rise_edge > SWEEP_CYCLES + 24) begin
-        fail($sformatf("rpP_ready still low %0d cycles after reset", tick - rise_edge));
+      end else if (tick >= ready_edge()) begin
+        fail($sformatf("rpP_ready still low at edge %0d, expected high from edge %0d", tick,
+                       ready_edge()));
         rise_edge = tick;
       end
     end
@@ -472,6 +473,12 @@ module urchin_dca_tb;
   // synchronizer stages and the output register, or the register alone in test mode
   function automatic int reset_lag();
     return test_mode === 1'b1 ? 1 : 3;
+  endfunction
+
+  // The sweep counts from the last edge of the logic reset, and ready rises
+  // one edge after its last write
+  function automatic longint ready_edge();
+    return rise_edge + reset_lag() + SWEEP_CYCLES + 1;
   endfunction
 
   task automatic enter_reset(longint tick);
