@@ -70,10 +70,13 @@ credits             A stop never injects more than 16 writes plus the credits
                     the old target never commits at a registered count of 1,016
                     or more. No entry has more than 1,023 writes in flight.
 ``rpP_ready``       Low from three edges after ``rst_n`` falls (one edge in
-                    test mode) until the sweep ends, which takes at least 256
-                    cycles after ``rst_n`` rises, and high on all ports at the
-                    same edge. After that it is high while two or more buffer
-                    entries are free and low when none is.
+                    test mode) until the sweep ends, and high on all ports at
+                    exactly the 261st edge after the last edge that samples
+                    ``rst_n`` low (the 259th in test mode). That is edge 258
+                    counted from the last edge of the logic reset, one edge
+                    after the sweep writes its last row. After that it is
+                    high while two or more buffer entries are free and low
+                    when none is.
 ``rr_out_*``        Every packet that passes leaves two ``rr_clk`` cycles
                     after it enters, a request with its hop less one. An answer
                     carries hop zero and the request's address, and only
@@ -189,9 +192,11 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The twelve runs take about 4 s together. No test fails on the RTL as it
+The twelve runs take about 7 s together. No test fails on the RTL as it
 stands; a test that did would stay in and be listed among the open items of
-the sign-off configuration.
+the sign-off configuration. The check of the edge at which ready rises was
+seen to fail, by hand, on a copy of the sweep whose done rises one edge early
+(``latency`` and ``fabric_reset``).
 
 Proofs
 ------
@@ -201,14 +206,18 @@ catch them. We prove these with Yosys (``make formal``, files in
 ``tests/formal``).
 
 * ``sweep_bit4`` compares the init sweep with a copy whose count takes its next
-  value with bit 4 inverted in every cycle. Temporal induction (length 2)
-  shows that both copies give the same active and done signals in every
-  cycle, and that while the sweep runs the copy's row is the original row with
+  value with bit 4 inverted in every cycle. The copy registers done from the
+  top bit of its count, as the RTL does. Temporal induction (length 2) shows
+  that both copies give the same active and done signals in every cycle, and
+  that while the sweep is active the copy's row is the original row with
   bit 4 flipped on even rows. That map is its own inverse, so both sweeps
-  write zero to all 256 rows in the same 256 cycles. The row differs only in
+  write zero to all 256 rows in the same 256 cycles. Each SRAM cluster
+  registers active and the row before its banks, so both write at the same
+  edges (2 to 257 after the last edge of the reset). The row differs only in
   its order and on the address pins of idle banks after the sweep. Every bank
   write during the sweep has the sweep's address and zero data, and no bank is
-  read for a port, the learner or the ring until the sweep is done.
+  read for a port, the learner or the ring until done rises with the last
+  write.
 * ``tracker_claim`` shows by k-induction (SymbiYosys with z3, depth 2) that a
   reserved tracker entry always has its drain bit set, so the term
   ``~reserved[e]`` in ``open_claim`` changes nothing. The checks sit in a copy
@@ -218,13 +227,14 @@ catch them. We prove these with Yosys (``make formal``, files in
   claim or reservation applied to a reserved entry. The environment is
   assumed to commit only allowed writes and to change a stage-3 handle only at
   a load. ``make formal`` runs it at 16 entries, the smallest legal size, in
-  about a minute. The same files with ``ENTRIES`` set to 52, the size of the
-  block, also pass, in 29 minutes.
+  two to three minutes. The same files with ``ENTRIES`` set to 52, the size of
+  the block, also pass, in 29 minutes.
 
-Each proof was seen to fail once on a bad input, by hand: ``sweep_bit4`` with
-bit 5 inverted in place of bit 4, and ``tracker_claim`` with the drain bit no
-longer set when an entry is reserved. ``make formal`` runs outside CI, as the
-Murphi models do.
+``make -C tests/formal cases`` runs each proof on a bad input and passes only
+if the proof fails: ``sweep_bit4`` with bit 5 inverted in place of bit 4 and
+with the copy's done one edge early, and ``tracker_claim`` with the drain bit
+no longer set when an entry is reserved. ``make formal`` and the cases run
+outside CI, as the Murphi models do.
 
 Limits
 ------
