@@ -192,7 +192,7 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The twelve runs take about 7 s together. No test fails on the RTL as it
+The twelve runs take 7 to 9 s together. No test fails on the RTL as it
 stands; a test that did would stay in and be listed among the open items of
 the sign-off configuration. The check of the edge at which ready rises was
 seen to fail, by hand, on a copy of the sweep whose done rises one edge early
