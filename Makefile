@@ -19,6 +19,7 @@ all: test
 -include scripts/kit.mk
 -include tools/equiv.mk
 -include tools/sim.mk
+-include flow/handoff.mk
 
 # SIGN-OFF
 signoff-fast:
@@ -41,7 +42,8 @@ clean:
 
 # CONTINUOUS INTEGRATION
 ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed-case equiv-pair-case \
-  scan-sim scan-sim-case four-state-sim four-state-sim-case check-port-skew port-skew-case
+  scan-sim scan-sim-case four-state-sim four-state-sim-case check-port-skew port-skew-case \
+  check-ring-map check-ring-map-case
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
