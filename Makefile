@@ -43,7 +43,7 @@ clean:
 # CONTINUOUS INTEGRATION
 ci: ci-signoff route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed-case equiv-pair-case \
   scan-sim scan-sim-case four-state-sim four-state-sim-case check-port-skew port-skew-case \
-  check-ring-map check-ring-map-case
+  check-ring-map check-ring-map-case check-abstract-case
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci

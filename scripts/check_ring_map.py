@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# Compares the ring map written from the RTL with the register table of the interface
-# document. Every register, address range, access, reset value and field boundary must agree.
-# The document may split one RTL field into named parts, which must then tile it exactly.
 import json
 import re
 import sys
@@ -53,7 +50,6 @@ def literal_text(text):
 
 def doc_register(line, cells):
     address, name, access, reset, fields = cells
-    problems = []
     span = re.fullmatch(r"0x([0-9A-Fa-f]+)(?:-0x([0-9A-Fa-f]+))?", address)
     label = re.fullmatch(r"(\w+)(?:\[(\w+)\])?", literal_text(name))
     if span is None or label is None:
@@ -147,6 +143,7 @@ def compare(rtl, document):
     return misses
 
 
+# The document may split one RTL field into named parts, which must then tile it exactly
 def tiling(where, parts, fields):
     problems = []
     covered = {}

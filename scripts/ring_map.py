@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# Writes the register ring's map from the RTL: addresses from the decode in dca_config, fields
-# from the read word and the write data, access from what a write does, reset values from the
-# reset branches, and the logic that each register feeds or counts.
 import argparse
 import csv
 import json
@@ -501,7 +498,7 @@ def driven_reset(body, port):
 
 def table_entries(modules, path, config, stem, first, last):
     # Entries in another block's memory, reached through a request and grant
-    start = find(r"\bwire\s+(\w+)\s*=\s*start\s*&\s*%s_hit\s*;" % stem, config, stem + " start")
+    find(r"\bwire\s+(\w+)\s*=\s*start\s*&\s*%s_hit\s*;" % stem, config, stem + " start")
     find(r"\bif\s*\(\s*%s_read\s*\)\s*begin\s*reply_data\s*<=\s*(\w+)" % stem, config, stem + " read data")
     parent, instance = path[-1]
     ports = instances(modules[parent])[instance][1]
