@@ -61,7 +61,7 @@ handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scrip
 	@$(call handoff_step,$(HANDOFF)/$(1),gds,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) MERGE_DEF=$(2)/final.def MERGE_GDS=$(HANDOFF)/$(1)/work/merged.gds DESIGN=$(DESIGN) \
 	    $(LAYOUT_VIEWER) -zz -r flow/merge_gds.py > $(HANDOFF)/$(1)/logs/gds.log 2>&1 && \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_GDS_IN=$(HANDOFF)/$(1)/work/merged.gds SRAM_GDS_OUT=$(HANDOFF)/$(1)/$(DESIGN).gds \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_GDS_IN=$(HANDOFF)/$(1)/work/merged.gds SRAM_GDS_OUT=$(HANDOFF)/$(1)/$(DESIGN).gds DESIGN=$(DESIGN) \
 	    SRAM_LEF=$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LAYOUT_VIEWER) -zz -r flow/handoff/sram_layout.py \
 	    >> $(HANDOFF)/$(1)/logs/gds.log 2>&1 && rm $(HANDOFF)/$(1)/work/merged.gds)
 
@@ -100,7 +100,8 @@ handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scrip
 	    HANDOFF_MODE=$(mode) HANDOFF_LEFS="$(call handoff_lefs,$(5))" HANDOFF_LIBS="$(call handoff_libs,$(corner),$(4))" \
 	    HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$(corner).spef HANDOFF_SDC=constraints/$(mode).sdc \
 	    $(call pnr_run,flow/handoff/timing.tcl,$(HANDOFF)/$(1)/logs/timing_$(mode)_$(corner).log));))
-	@cat $(HANDOFF)/$(1)/timing/*_summary.txt > $(HANDOFF)/$(1)/timing_summary.txt
+	@cat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/timing/$(mode)_$(corner)_summary.txt)) \
+	  > $(HANDOFF)/$(1)/timing_summary.txt
 
 	@# STATIC DROP
 	@$(call handoff_step,$(HANDOFF)/$(1),drop,\

@@ -4,6 +4,8 @@ import re
 import sys
 
 WORST_POINTS = 10
+# Fill, decap and tap cells draw no current and crowd the list, so they are left out of it
+PHYSICAL = re.compile(r"(FILLER|PHY|TAP)_")
 
 
 def rail_figures(log):
@@ -22,6 +24,8 @@ def worst_points(path, supply, rail):
         for row in csv.DictReader(handle):
             voltage = float(row["Voltage"])
             drop = supply - voltage if rail == "VDD" else voltage
+            if PHYSICAL.match(row["Instance"]):
+                continue
             points.append((drop, row["Instance"], row["Terminal"], row["Layer"],
                            float(row["X location"]), float(row["Y location"])))
     if not points:
@@ -43,7 +47,7 @@ def main():
         worst = float(rail_text["Worstcase IR drop"].split()[0])
         average = float(rail_text["Average IR drop"].split()[0])
         points, count = worst_points("%s/%s_voltage.csv" % (folder, rail), supply, rail)
-        lines.append("%s: worst drop %.1f mV (%.2f%% of %.2f V), average %.1f mV, total power %s, %d points"
+        lines.append("%s: worst drop %.1f mV (%.2f%% of %.2f V), average %.1f mV, total power %s, %d cells"
                      % (rail, worst * 1000, 100 * worst / supply, supply, average * 1000,
                         rail_text["Total power"], count))
         lines.append("  %-9s %-48s %-6s %-5s %10s %10s" % ("drop mV", "instance", "pin", "layer", "x um", "y um"))

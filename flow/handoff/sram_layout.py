@@ -11,6 +11,7 @@ platform = os.environ["PLATFORM_DIR"]
 source = os.environ["SRAM_GDS_IN"]
 target = os.environ["SRAM_GDS_OUT"]
 lef_path = os.environ["SRAM_LEF"]
+top_name = os.environ["DESIGN"]
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -48,5 +49,14 @@ for macro in abstract.each_cell():
 
 if filled == 0:
     sys.exit("no cell of %s is in %s" % (lef_path, source))
+
+# The merge reads whole cell libraries, so the cells that the block does not use are left as
+# further top cells. Only the block stays on top.
+if layout.cell(top_name) is None:
+    sys.exit("no cell %s in %s" % (top_name, source))
+unused = [cell.cell_index() for cell in layout.top_cells() if cell.name != top_name]
+for index in unused:
+    layout.prune_cell(index, -1)
+print("left out %d unused library cells" % len(unused))
 layout.write(target)
 print("wrote %s" % target)
