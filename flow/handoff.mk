@@ -7,7 +7,11 @@ HANDOFF_SOURCE_DIR ?= $(BUILD_DIR)
 HANDOFF_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
 HANDOFF_LEF_DIR ?= $(PLATFORM_DIR)/lef
+HANDOFF_DB_FILE ?= 11_finish.odb
+HANDOFF_DEF_FILE ?= final.def
 HANDOFF_ECO_SOURCE ?= $(BUILD)/eco
+HANDOFF_ECO_DB_FILE ?= eco.odb
+HANDOFF_ECO_DEF_FILE ?= eco.def
 HANDOFF_ECO_RULES ?= $(KIT_ECO)/rcx_patterns.rules
 HANDOFF_ECO_LIB_DIR ?= $(KIT_ECO)/lib
 HANDOFF_ECO_LEF_DIR ?= $(KIT_ECO)/lef
@@ -38,18 +42,18 @@ if ! ( $(3) ); then echo "handoff: $(2) failed in $(1), see $(1)/logs"; exit 1; 
 echo "$(2) $$$$(( $$$$(date +%s) - start ))" >> $(1)/times.txt
 endef
 
-# $(call handoff_views,name,database folder,rules file,Liberty folder,LEF folder)
+# $(call handoff_views,name,database folder,rules file,Liberty folder,LEF folder,database,DEF)
 define handoff_views
 HANDOFF_OUT_$(1) := $(HANDOFF)/$(1)
 
 # A database of this checkout's own flow is built first
 handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scripts/ring_map.py \
-  $(filter $(BUILD_DIR)/%,$(2)/11_finish.odb)
-	@for file in $(2)/11_finish.odb $(2)/final.def $(3) $(4) $(5); do \
+  $(filter $(BUILD_DIR)/%,$(2)/$(6))
+	@for file in $(2)/$(6) $(2)/$(7) $(3) $(4) $(5); do \
 	  if [ ! -e $$$$file ]; then echo "handoff-$(1): $$$$file is missing"; exit 1; fi; done
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/logs $(HANDOFF)/$(1)/work $(HANDOFF)/$(1)/timing $(HANDOFF)/$(1)/drop
 	@echo "database $(abspath $(2)), rules $(3), Liberty $(4), LEF $(5)" > $(HANDOFF)/$(1)/source.txt
-	@cd $(2) && ls -l --time-style=+%FT%T 11_finish.odb final.def >> $(abspath $(HANDOFF)/$(1))/source.txt
+	@cd $(2) && ls -l --time-style=+%FT%T $(6) $(7) >> $(abspath $(HANDOFF)/$(1))/source.txt
 
 	@# CONSTRAINTS AND RING MAP
 	@$(call handoff_step,$(HANDOFF)/$(1),sdc,cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/$(1)/ && \
@@ -59,7 +63,7 @@ handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scrip
 
 	@# GDS
 	@$(call handoff_step,$(HANDOFF)/$(1),gds,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) MERGE_DEF=$(2)/final.def MERGE_GDS=$(HANDOFF)/$(1)/work/merged.gds DESIGN=$(DESIGN) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MERGE_DEF=$(2)/$(7) MERGE_GDS=$(HANDOFF)/$(1)/work/merged.gds DESIGN=$(DESIGN) \
 	    $(LAYOUT_VIEWER) -zz -r flow/merge_gds.py > $(HANDOFF)/$(1)/logs/gds.log 2>&1 && \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_GDS_IN=$(HANDOFF)/$(1)/work/merged.gds SRAM_GDS_OUT=$(HANDOFF)/$(1)/$(DESIGN).gds DESIGN=$(DESIGN) \
 	    SRAM_LEF=$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(LAYOUT_VIEWER) -zz -r flow/handoff/sram_layout.py \
@@ -67,7 +71,7 @@ handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scrip
 
 	@# ABSTRACT AND NETLISTS
 	@$(call handoff_step,$(HANDOFF)/$(1),lef_verilog,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/11_finish.odb \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/$(6) \
 	    HANDOFF_LEFS="$(call handoff_lefs,$(5))" $(call pnr_run,flow/handoff/abstract.tcl,$(HANDOFF)/$(1)/logs/abstract.log) && \
 	  python3 flow/handoff/abstract_lef.py $(HANDOFF)/$(1)/work/abstract_raw.lef $(HANDOFF)/$(1)/$(DESIGN).lef \
 	    $(HANDOFF_OBS_LAYERS) >> $(HANDOFF)/$(1)/logs/abstract.log && \
@@ -78,7 +82,7 @@ handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scrip
 
 	@# PARASITICS
 	@$(call handoff_step,$(HANDOFF)/$(1),spef,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DEF=$(2)/final.def HANDOFF_RULES=$(3) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DEF=$(2)/$(7) HANDOFF_RULES=$(3) \
 	    HANDOFF_LEFS="$(call handoff_lefs,$(5))" $(HANDOFF_EXTRACTOR) flow/handoff/extract.tcl \
 	    > $(HANDOFF)/$(1)/logs/extract.log 2>&1 && \
 	  for corner in $(HANDOFF_CORNERS); do ln -f $(HANDOFF)/$(1)/$(DESIGN).spef $(HANDOFF)/$(1)/$(DESIGN)_$$$$corner.spef; done && \
@@ -86,7 +90,7 @@ handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scrip
 
 	@# TIMING MODELS
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,$(HANDOFF)/$(1),lib_$(corner),\
-	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/11_finish.odb HANDOFF_CORNER=$(corner) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/$(6) HANDOFF_CORNER=$(corner) \
 	    HANDOFF_LEFS="$(call handoff_lefs,$(5))" HANDOFF_LIBS="$(call handoff_libs,$(corner),$(4))" \
 	    HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$(corner).spef HANDOFF_SDC=$(HANDOFF)/$(1)/work/model.sdc \
 	    $(call pnr_run,flow/handoff/model.tcl,$(HANDOFF)/$(1)/logs/model_$(corner).log));)
@@ -96,7 +100,7 @@ handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scrip
 
 	@# TIMING REPORTS
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,$(HANDOFF)/$(1),timing_$(mode)_$(corner),\
-	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/11_finish.odb HANDOFF_CORNER=$(corner) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/$(6) HANDOFF_CORNER=$(corner) \
 	    HANDOFF_MODE=$(mode) HANDOFF_LEFS="$(call handoff_lefs,$(5))" HANDOFF_LIBS="$(call handoff_libs,$(corner),$(4))" \
 	    HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$(corner).spef HANDOFF_SDC=constraints/$(mode).sdc \
 	    $(call pnr_run,flow/handoff/timing.tcl,$(HANDOFF)/$(1)/logs/timing_$(mode)_$(corner).log));))
@@ -109,7 +113,7 @@ handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scrip
 	    $(HANDOFF)/$(1)/drop/VDD.vsrc > $(HANDOFF)/$(1)/logs/drop.log && \
 	  python3 flow/handoff/bump_sources.py $(HANDOFF_CONFIG) VSS 0.0 $(HANDOFF_BUMP_SIZE) \
 	    $(HANDOFF)/$(1)/drop/VSS.vsrc >> $(HANDOFF)/$(1)/logs/drop.log && \
-	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/11_finish.odb HANDOFF_RULES=$(3) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=$(2)/$(6) HANDOFF_RULES=$(3) \
 	    HANDOFF_SETRC=$(dir $(3))setRC.tcl HANDOFF_VDD=$(HANDOFF_VDD) HANDOFF_SDC=constraints/func.sdc \
 	    HANDOFF_LEFS="$(call handoff_lefs,$(5))" HANDOFF_LIBS="$(call handoff_libs,$(HANDOFF_DROP_CORNER),$(4))" \
 	    HANDOFF_SPEF=$(HANDOFF)/$(1)/$(DESIGN)_$(HANDOFF_DROP_CORNER).spef \
@@ -125,8 +129,8 @@ handoff-$(1): $(HANDOFF_CONFIG) constraints/func.sdc constraints/shift.sdc scrip
 .PHONY: handoff-$(1)
 endef
 
-$(eval $(call handoff_views,frozen,$(HANDOFF_SOURCE_DIR),$(HANDOFF_RULES),$(HANDOFF_LIB_DIR),$(HANDOFF_LEF_DIR)))
-$(eval $(call handoff_views,eco,$(HANDOFF_ECO_SOURCE),$(HANDOFF_ECO_RULES),$(HANDOFF_ECO_LIB_DIR),$(HANDOFF_ECO_LEF_DIR)))
+$(eval $(call handoff_views,frozen,$(HANDOFF_SOURCE_DIR),$(HANDOFF_RULES),$(HANDOFF_LIB_DIR),$(HANDOFF_LEF_DIR),$(HANDOFF_DB_FILE),$(HANDOFF_DEF_FILE)))
+$(eval $(call handoff_views,eco,$(HANDOFF_ECO_SOURCE),$(HANDOFF_ECO_RULES),$(HANDOFF_ECO_LIB_DIR),$(HANDOFF_ECO_LEF_DIR),$(HANDOFF_ECO_DB_FILE),$(HANDOFF_ECO_DEF_FILE)))
 
 # The ECO views need the patched kit, which make kit-eco writes
 handoff-eco: $(KIT_ECO)/banned_cells.txt
