@@ -98,3 +98,118 @@ and on the netlist, and both pass.
 
 Both checks run the netlist at zero delay from unknown register contents, with
 the kit's cell models (LVT and SLVT cells take the RVT models).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of two layouts, each into a folder of its
+own: ``build/handoff/frozen/`` from the frozen routed database and
+``build/handoff/eco/`` from the ECO stage's database on the patched kit. One
+recipe makes both. Its arguments are the database folder, the extraction rules,
+the Liberty folder and the LEF folder, and the output folder is named after the
+call (``make handoff-frozen`` and ``make handoff-eco`` run one call each).
+
+=======================  =====================================  ==================================================
+call                     database folder                        rules, Liberty and LEF
+=======================  =====================================  ==================================================
+``handoff-frozen``       ``HANDOFF_SOURCE_DIR``, by default     the kit as installed
+                         this checkout's ``build/urchin_dca/``
+``handoff-eco``          ``HANDOFF_ECO_SOURCE``, by default     ``build/kit_eco/`` (``make kit-eco``): the patched
+                         ``build/eco/``                         rules, Liberty and cell LEF
+=======================  =====================================  ==================================================
+
+The frozen folder must hold the router's ``11_finish.odb`` and ``final.def``,
+and the ECO folder the ECO stage's ``eco.odb`` and ``eco.def``. The file names
+are variables too (``HANDOFF_DB_FILE``, ``HANDOFF_DEF_FILE``,
+``HANDOFF_ECO_DB_FILE`` and ``HANDOFF_ECO_DEF_FILE``), as are the ECO call's
+rules, Liberty and LEF folders (``HANDOFF_ECO_RULES``, ``HANDOFF_ECO_LIB_DIR``
+and ``HANDOFF_ECO_LEF_DIR``). The SRAM's views and the technology LEF always
+come from the installed kit. No view is committed.
+
+Every folder holds the same views:
+
+==============================  ===================================================================
+file                            contents and source
+==============================  ===================================================================
+``urchin_dca.gds``              the final DEF streamed with the cells' layouts by the flow's own
+                                merge script. The kit has no drawn SRAM, so each SRAM cell holds
+                                the pins (drawing and pin layers, with labels) and the outline of
+                                the macro's LEF. The LEF's obstructions are not drawn, and the
+                                block is the only top cell.
+``urchin_dca.lef``              the router's abstract of the routed database. Signal pins are on
+                                M4 to M7 at the edges, ``VDD`` and ``VSS`` are pins on the M9
+                                straps, and obstructions cover M1 to M8. M8 is obstructed as well,
+                                because the block's own M8 straps lie there. The implant layers and
+                                the M9 band over the supply pins are taken out of the obstructions.
+``urchin_dca_SS.lib``,          timing models, one session per corner, from the functional SDC
+``_TT.lib``, ``_FF.lib``        without its ``set_driving_cell`` line and on the extracted
+                                parasitics. Each arc includes the clock's insertion delay inside the
+                                block. Path exceptions with ``-through`` or ``-to`` are left out of
+                                the model, so it may be tighter than the block.
+``urchin_dca.v``                netlist without physical cells (fill, decap and tap cells left out)
+``urchin_dca_physical.v``       netlist with every cell and the supply connections
+``urchin_dca_SS.spef``,         parasitics extracted from the final DEF with the call's rules. The
+``_TT.spef``, ``_FF.spef``      rules hold one process corner, so the three files are the same
+                                extraction, and the corners differ only in their Liberty.
+``func.sdc``, ``shift.sdc``     the two modes' constraints as signed off (they source sign-off's
+                                helper for the mean clock arrival)
+``timing/``                     setup and hold paths of each mode at SS, TT and FF on the SPEF, and
+                                for each interface its external delays and worst slack
+                                (``MODE_CORNER_ports.txt``)
+``timing_summary.txt``          WNS, TNS and failing endpoints of every mode, corner and check
+``models.txt``                  clock to output of a few outputs in each timing model
+``drop_report.txt``, ``drop/``  static drop of each rail with its ten worst points, the voltage of
+                                every node, and the power that the analysis used
+``ring_map.rst``, ``.json``,    the register ring's map, written from the RTL (below)
+``.csv``
+``times_table.txt``             the time each view took to build
+==============================  ===================================================================
+
+The timing reports and the drop report are the flow's own figures. The
+figures that count are sign-off's (its slack and ir groups): only those are
+signed off, and the README gives the latest.
+
+The parasitics are extracted outside the router, because the router refuses to
+extract a layout that holds shorts. The timing models, reports and the drop
+analysis then run in the router on the extracted SPEF.
+
+The drop analysis runs at TT with the functional SDC. Each bump site of the
+sign-off configuration is a 2 um square source on M9 (``HANDOFF_BUMP_SIZE``),
+at 0.7 V for ``VDD`` and 0 V for ``VSS``. The kit gives M8 and M9 no
+resistance, so both take the resistance of the extraction rules. The currents
+come from the default switching activity and the SRAM's Liberty, not from
+sign-off's workload, so the figures differ from sign-off's.
+
+The register ring's map lists every register that the ring reaches, with its
+address, fields, access, reset value and what it feeds or counts.
+``scripts/ring_map.py`` reads all of it from the RTL: the address decode of the
+configuration block, the read word and write data, the reset branches, and the
+connections up to the logic that reads each register. ``make check-ring-map``
+compares the map with the register table of the interface document
+(Registers), including every field boundary, and runs in CI. Where the document
+splits an RTL field into named parts (slice and push, page and handle), the
+parts must tile the field exactly. Register names are the RTL's own in
+capitals, except two decodes whose names are shorter (``control`` is
+``LEARN_CTRL``, ``table`` is ``RING_TABLE``).
+
+What integration supplies
+-------------------------
+
+* The bump map. The block is fed from bumps on its M9 straps, at the sites
+  listed in the sign-off configuration's power sources
+  (``signoff/urchin_dca.toml``, ``[power]``) and described in the
+  specification (Power), which is being revised. Each bump must land on its
+  site's strap.
+* The clocks. ``clk`` and ``rr_clk`` arrive at their pins as in Clocks and
+  resets above. The timing models already hold the insertion delay inside the
+  block, so the top balances the block's clock pins against its own registers
+  with the models' figures.
+* The resets, as in Clocks and resets above.
+* The port budgets. The top must meet the external delays of the port budgets
+  above, with inputs driven like ``BUFx4_ASAP7_75t_R`` and outputs loaded with
+  5 fF. The timing models leave the driver out, so the top's own driver is
+  timed in its place.
+* The drop budget. The block's drop is judged from ideal sources at its bump
+  sites against the specification's limit of 2.5% per rail, so the drop of the
+  package and of the top's grid ahead of the bumps comes on top of it and must
+  be budgeted by integration.
