@@ -141,7 +141,7 @@ file                            contents and source
                                 straps, and obstructions cover M1 to M8. M8 is obstructed as well,
                                 because the block's own M8 straps lie there. The implant layers and
                                 the M9 band over the supply pins are taken out of the obstructions.
-``urchin_dca_SS.lib``,          timing models, one session per corner, from the functional SDC
+``urchin_dca_SS.lib``,          timing models, one tool run per corner, from the functional SDC
 ``_TT.lib``, ``_FF.lib``        without its ``set_driving_cell`` line and on the extracted
                                 parasitics. Each arc includes the clock's insertion delay inside the
                                 block. Path exceptions with ``-through`` or ``-to`` are left out of

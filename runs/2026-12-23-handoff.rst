@@ -14,7 +14,7 @@ cells that the patched Liberty no longer has::
       HANDOFF_ECO_DEF_FILE=final.def HANDOFF_ECO_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
       HANDOFF_ECO_LEF_DIR=$(PLATFORM_DIR)/lef
 
-The views were written by the hand-off recipe as committed at 4126728. In the
+The views were written by the hand-off recipe as committed at 6a7932f. In the
 tables below, "frozen" is the installed rules and "patched rules" is the ECO
 call of this trial. None of these figures is sign-off's. Sign-off's figures
 for the routed layout are in the README (16ff8ce), and only those count.
@@ -56,7 +56,7 @@ The port budgets at SS in the functional mode, frozen (``timing/func_SS_ports.tx
 
 At FF the root-port inputs read -23.1 ps setup and -4.4 ps hold.
 
-The timing models, one session a corner, give clock to output (early / late,
+The timing models, one tool run a corner, give clock to output (early / late,
 at the tables' first slew and load)::
 
     clock to       SS                 TT                 FF
