@@ -14,28 +14,37 @@ cells that the patched Liberty no longer has::
       HANDOFF_ECO_DEF_FILE=final.def HANDOFF_ECO_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
       HANDOFF_ECO_LEF_DIR=$(PLATFORM_DIR)/lef
 
+The ECO stage's database then appeared, made by the ECO script of the eco
+branch at 9bd928b (not yet merged) from the same frozen database, and the ECO
+call ran on it with the patched rules, Liberty and LEF of ``make kit-eco``::
+
+    make handoff-eco THREADS=2 HANDOFF_ECO_SOURCE=<ECO build of 9bd928b>
+
 The views were written by the hand-off recipe as committed at 6a7932f. In the
-tables below, "frozen" is the installed rules and "patched rules" is the ECO
-call of this trial. None of these figures is sign-off's. Sign-off's figures
-for the routed layout are in the README (16ff8ce), and only those count.
+tables below, "frozen" is the frozen database with the installed rules,
+"patched rules" the trial call and "ECO" the ECO database. None of these
+figures is sign-off's. Sign-off's figures for the routed layout are in the
+README (16ff8ce), and only those count.
 
 Timing on the extracted parasitics
 ----------------------------------
 
-=====================  ==================  ==================
-mode, corner, check    frozen              patched rules
-=====================  ==================  ==================
-func SS setup          -456.4 ps (10,820)  -469.1 ps (12,106)
-func TT setup          -107.8 ps (261)     -109.9 ps (292)
-func FF setup          -23.1 ps (7)        -24.4 ps (9)
-func FF hold           -10.8 ps (12)       -10.2 ps (9)
-func TT hold           -5.4 ps (1)         -4.4 ps (1)
-shift SS setup         -121.5 ps (21)      -146.9 ps (22)
-=====================  ==================  ==================
+=====================  ==================  ==================  ==================
+mode, corner, check    frozen              patched rules       ECO
+=====================  ==================  ==================  ==================
+func SS setup          -456.4 ps (10,820)  -469.1 ps (12,106)  -299.2 ps (12,873)
+func TT setup          -107.8 ps (261)     -109.9 ps (292)     -80.9 ps (227)
+func FF setup          -23.1 ps (7)        -24.4 ps (9)        +31.4 ps
+func FF hold           -10.8 ps (12)       -10.2 ps (9)        -11.2 ps (9)
+func TT hold           -5.4 ps (1)         -4.4 ps (1)         -4.2 ps (1)
+shift SS setup         -121.5 ps (21)      -146.9 ps (22)      -177.4 ps (22)
+=====================  ==================  ==================  ==================
 
 Failing endpoints in parentheses. Hold at SS and setup of the shift mode at TT
 and FF pass in both. The patched rules cost 12.7 ps of setup at SS in the
-functional mode and 25.4 ps in the shift mode. The worst setup path at SS runs from a root port's launch
+functional mode and 25.4 ps in the shift mode. On the ECO database the worst
+setup path at SS is a root-port input (``rp0_data[496]`` into a payload
+register), while more endpoints fail than on the frozen one. The worst setup path at SS runs from a root port's launch
 register to a stop's output register::
 
     Startpoint: g_port[0].u_front.launch_data[72]$_DFF_P_
@@ -69,12 +78,12 @@ Static drop
 At TT, with the default switching activity, the SRAMs' Liberty power and the
 bump sites of the sign-off configuration as 2 um sources:
 
-=====  ===========================  ===========================
-rail   frozen                       patched rules
-=====  ===========================  ===========================
-VDD    24.0 mV (3.43%), 313 mW      24.8 mV (3.54%), 320 mW
-VSS    37.5 mV (5.36%), 313 mW      37.9 mV (5.41%), 320 mW
-=====  ===========================  ===========================
+=====  ========================  ========================  ========================
+rail   frozen                    patched rules             ECO
+=====  ========================  ========================  ========================
+VDD    24.0 mV (3.43%), 313 mW   24.8 mV (3.54%), 320 mW   25.7 mV (3.67%), 325 mW
+VSS    37.5 mV (5.36%), 313 mW   37.9 mV (5.41%), 320 mW   38.0 mV (5.43%), 325 mW
+=====  ========================  ========================  ========================
 
 The worst VDD points lie in the centre column at y = 58.05 um (repeaters such
 as rebuffer62814 at x = 237.4 um), the worst VSS points at the west end of
@@ -85,28 +94,31 @@ figure that counts.
 Build times
 -----------
 
-=================  ======  ==============
-view               frozen  patched rules
-=================  ======  ==============
-GDS                181 s   187 s
-LEF and netlists   8 s     10 s
-SPEF               440 s   378 s
-timing models      116 s   92 s
-timing reports     89 s    64 s
-static drop        25 s    21 s
-SDC and ring map   6 s     14 s
-total              865 s   766 s
-=================  ======  ==============
+=================  ======  ==============  ======
+view               frozen  patched rules   ECO
+=================  ======  ==============  ======
+GDS                181 s   187 s           214 s
+LEF and netlists   8 s     10 s            12 s
+SPEF               440 s   378 s           542 s
+timing models      116 s   92 s            130 s
+timing reports     89 s    64 s            90 s
+static drop        25 s    21 s            26 s
+SDC and ring map   6 s     14 s            8 s
+total              865 s   766 s           1,022 s
+=================  ======  ==============  ======
 
-Two threads. The whole command took 27.2 minutes (1,631 s for both calls).
-Extraction, in OpenROAD on the final DEF, is about half of each call.
+Two threads. The frozen and trial calls took 27.2 minutes together (1,631 s),
+and the ECO call 17.0 minutes. Extraction, in OpenROAD on the final DEF, is
+about half of each call. A ``make handoff`` of the frozen and ECO databases
+thus takes about 31 minutes on two threads.
 
 What failed or went unchecked
 -----------------------------
 
-* The ECO stage's own database was not ready, so no view of it was built.
-  The patched-rules call above differs from the frozen one in the extraction
-  only.
+* The ECO database is a work in progress of a branch that is not merged, and
+  its router left markers as the frozen one did. Its views show that the
+  recipe runs on it with the patched kit, nothing more. The patched-rules
+  call differs from the frozen one in the extraction only.
 * The LEF abstract keeps obstructions on M8, where the block's M8 straps lie,
   beyond the M1 to M7 that were asked for. It was read back and compared with
   the database's 5,452 ports and outline (no miss).
