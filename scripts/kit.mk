@@ -12,8 +12,8 @@ $(KIT_ECO)/banned_cells.txt: scripts/kit_update.py
 	python3 scripts/kit_update.py --kit $(KIT_DIR) --out $(KIT_ECO)
 
 # BANNED CELL CHECK
-# The clean case must pass and the case with one banned cell must fail with exit code 1,
-# naming exactly that instance.
+# The clean case must pass, and the cases with one banned cell, a DEF and a netlist, must fail
+# with exit code 1, naming exactly that instance.
 check-banned-selftest: $(KIT_ECO)/banned_cells.txt
 	python3 scripts/check_banned.py --banned $< tests/cases/banned_none.def
 	@status=0; \
@@ -22,8 +22,14 @@ check-banned-selftest: $(KIT_ECO)/banned_cells.txt
 	if [ $$status -ne 1 ]; then echo "check-banned-selftest: expected exit code 1, got $$status"; exit 1; fi; \
 	if ! grep -qx 'u_ack/count_hold OAI21xp33_ASAP7_75t_SL' $(KIT_ECO)/selftest.log || \
 	   [ $$(grep -vc '^banned instances:' $(KIT_ECO)/selftest.log) -ne 1 ]; then \
-		echo "check-banned-selftest: wrong instances listed"; exit 1; fi; \
-	echo "check-banned-selftest: banned cell found as expected"
+		echo "check-banned-selftest: wrong instances listed"; exit 1; fi
+	@status=0; \
+	python3 scripts/check_banned.py --banned $< tests/cases/banned_one.v > $(KIT_ECO)/selftest_netlist.log || status=$$?; \
+	cat $(KIT_ECO)/selftest_netlist.log; \
+	if [ $$status -ne 1 ] || ! grep -qx 'u_ack/count_hold OAI21xp33_ASAP7_75t_SL' $(KIT_ECO)/selftest_netlist.log || \
+	   [ $$(grep -vc '^banned instances:' $(KIT_ECO)/selftest_netlist.log) -ne 1 ]; then \
+		echo "check-banned-selftest: the netlist case was not found alone (exit $$status)"; exit 1; fi; \
+	echo "check-banned-selftest: banned cell found as expected in the DEF and the netlist"
 
 # ECO COST ON A ROUTED DATABASE
 ROUTED_DEF ?=
