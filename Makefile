@@ -17,6 +17,7 @@ all: test
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/kit.mk
+-include eco/eco.mk
 -include tools/equiv.mk
 -include tools/sim.mk
 
