@@ -137,3 +137,32 @@ equiv-case: $(EQUIV_INPUTS)
 	@echo "equivalence case: 1 passed, 0 failed"
 
 .PHONY: equiv equiv-one equiv-pair equiv-pair-case equiv-case equiv-placed equiv-placed-case
+
+# ECO NETLIST
+# The ECO netlist is proved in the same two steps, against the placed netlist of the frozen
+# build, which is itself proved against the RTL. The frozen build is only read: -o keeps the
+# sub-make from rebuilding the files of BUILD_DIR that the generic rules name.
+ECO_EQUIV = $(ECO_DIR)/equiv
+ECO_PLACED = $(ECO_EQUIV)/7_place.v
+
+$(ECO_PLACED): $(ECO_DIR)/eco.stamp flow/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$(FROZEN_DIR)/7_place.odb NETLIST_FILE=$@ $(PNR_SCRIPT) flow/write_netlist.tcl > $(ECO_EQUIV)/7_place.log 2>&1
+
+eco-equiv: $(ECO_PLACED) $(ECO_DIR)/eco.odb
+	@status=0; \
+	$(MAKE) --no-print-directory equiv-one EQUIV_NETLIST=$(ECO_PLACED) EQUIV_DIR=$(ECO_EQUIV)/placed \
+	  EQUIV_HINTS=$(FROZEN_DIR)/1_synth_stages -o $(BUILD_DIR)/1_synth.v || status=1; \
+	mkdir -p $(ECO_EQUIV)/pair/in; \
+	python3 scripts/strip_ports.py $(ECO_PLACED) $(ECO_EQUIV)/pair/in/placed.v $(EQUIV_REMOVED_PORTS) || status=1; \
+	$(MAKE) --no-print-directory equiv-pair PAIR_NETLIST=$(ECO_DIR)/eco.v PAIR_DIR=$(ECO_EQUIV)/pair \
+	  -o $(BUILD_DIR)/7_place.v || status=1; \
+	exit $$status
+
+# The pair case flips the driver of rp0_ready in a copy of the ECO netlist.
+eco-equiv-case: $(ECO_DIR)/eco.odb
+	@test -f $(ECO_EQUIV)/pair/in/placed.v || { echo "eco-equiv-case: run eco-equiv first"; exit 1; }
+	@$(MAKE) --no-print-directory equiv-pair-case PAIR_NETLIST=$(ECO_DIR)/eco.v PAIR_DIR=$(ECO_EQUIV)/pair \
+	  -o $(BUILD_DIR)/7_place.v
+
+.PHONY: eco-equiv eco-equiv-case
