@@ -25,12 +25,15 @@ all: test
 signoff-fast:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
 
-# The whole sign-off, then the project's own checks on the final layout; each runs even when an
-# earlier one fails, and the target fails if any did.
+# The whole sign-off, then the project's own checks on the final layout, and the same for the ECO
+# of the late kit release; each runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) --no-print-directory scan-sim four-state-sim SIM_DB=$(BUILD_DIR)/11_finish.odb || status=1; \
 	$(MAKE) --no-print-directory port-skew figures || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/$(TOP)_eco.toml --record || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Proofs that a change of the RTL leaves every output as it was

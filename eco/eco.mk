@@ -50,13 +50,13 @@ eco-replacements-case: $(KIT_ECO)/banned_cells.txt
 	echo "replacement case: 1 passed, 0 failed"
 
 # BANNED CELLS
-# The ECO netlist and DEF must hold no banned instance, or urchin_dca_eco:banned_cells must stand
+# The ECO netlist and DEF must hold no banned instance, or urchin_dca_eco_banned_cells must stand
 # in signoff/pending.
 check-banned-eco: $(ECO_DIR)/eco.odb $(KIT_ECO)/banned_cells.txt
 	@status=0; for layout in $(ECO_DIR)/eco.v $(ECO_DIR)/eco.def; do \
 	  python3 scripts/check_banned.py --banned $(KIT_ECO)/banned_cells.txt $$layout > $(ECO_DIR)/banned.log || status=1; \
 	  echo "$$layout: $$(tail -1 $(ECO_DIR)/banned.log)"; done; \
-	if [ $$status -ne 0 ]; then python3 scripts/pending.py urchin_dca_eco:banned_cells; fi
+	if [ $$status -ne 0 ]; then python3 scripts/pending.py urchin_dca_eco_banned_cells; fi
 
 # FROZEN OUTLINE, PINS AND SRAMS
 check-frozen: $(ECO_DIR)/eco.odb

@@ -1,0 +1,101 @@
+include = "signoff/urchin_dca.limits.toml"
+design = "design.json"
+# The timing audit of the routed layout had not finished after sign-off's usual hour
+patience = 3
+
+# The ECO's database; synthesis is the frozen build's, since the ECO changes no function.
+[files]
+synth = "build/eco/frozen/1_synth.v"
+def = "build/eco/eco.def"
+gds = "build/eco/eco.gds"
+
+# PATCHED KIT
+# The cell views without the banned masters, so that a banned instance cannot be read
+[platform]
+lef = ["$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef", "build/kit_eco/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit_eco/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit_eco/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+lib = ["build/kit_eco/lib/asap7sc7p5t_*_SS_nldm_*"]
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["build/kit_eco/lib/asap7sc7p5t_*_TT_nldm_*"]
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["build/kit_eco/lib/asap7sc7p5t_*_FF_nldm_*"]
+rcx = "build/kit_eco/rcx_patterns.rules"
+
+# FROZEN DATABASE
+[frozen]
+start = "build/eco/frozen/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous fabric reset, taken into clk by the reset synchronizer"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dca_event_counter"
+text = ["end else if (sum[32]) begin"]
+reason = "saturation needs 2^32 events, which no run of the bench can reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ring_node.request", "u_control.u_ring_node.ring_running"]
+reason = "the ring request and the registered ring reset enter clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_config.acknowledge", "u_reset_sync.rst"]
+reason = "the acknowledge and the fabric reset enter rr_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring_node.request_addr", "u_control.u_ring_node.request_data", "u_control.u_ring_node.request_write"]
+reason = "loaded a cycle before the request rises and held until the reply has left, and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_config.reply_data", "u_control.u_config.reply_error"]
+reason = "held while the acknowledge is up, and read only after the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["sn0_addr[0]", "sn0_addr[1]", "sn0_addr[2]", "sn0_addr[3]", "sn0_addr[4]", "sn0_addr[5]", "sn1_addr[0]", "sn1_addr[1]", "sn1_addr[2]", "sn1_addr[3]", "sn1_addr[4]", "sn1_addr[5]"]
+reason = "the learner looks up the page, line address bits 45:6, so the line-in-page bits are not read"
+
+# POWER
+# Bump sites over the block, written by scripts/bump_sites.py from the final layout
+[power]
+sources.VDD = [["M9", 18.660, 14.620], ["M9", 66.660, 14.620], ["M9", 114.660, 14.620], ["M9", 168.660, 14.620], ["M9", 216.660, 14.620], ["M9", 264.660, 14.620], ["M9", 318.660, 14.620], ["M9", 366.660, 14.620], ["M9", 414.660, 14.620], ["M9", 468.660, 14.620], ["M9", 18.660, 64.620], ["M9", 66.660, 64.620], ["M9", 114.660, 64.620], ["M9", 168.660, 64.620], ["M9", 216.660, 64.620], ["M9", 264.660, 64.620], ["M9", 318.660, 64.620], ["M9", 366.660, 64.620], ["M9", 414.660, 64.620], ["M9", 468.660, 64.620], ["M9", 18.660, 114.620], ["M9", 66.660, 114.620], ["M9", 114.660, 114.620], ["M9", 168.660, 114.620], ["M9", 216.660, 114.620], ["M9", 264.660, 114.620], ["M9", 318.660, 114.620], ["M9", 366.660, 114.620], ["M9", 414.660, 114.620], ["M9", 468.660, 114.620]]
+sources.VSS = [["M9", 39.660, 39.620], ["M9", 93.660, 39.620], ["M9", 141.660, 39.620], ["M9", 189.660, 39.620], ["M9", 243.660, 39.620], ["M9", 291.660, 39.620], ["M9", 339.660, 39.620], ["M9", 393.660, 39.620], ["M9", 441.660, 39.620], ["M9", 39.660, 89.620], ["M9", 93.660, 89.620], ["M9", 141.660, 89.620], ["M9", 189.660, 89.620], ["M9", 243.660, 89.620], ["M9", 291.660, 89.620], ["M9", 339.660, 89.620], ["M9", 393.660, 89.620], ["M9", 441.660, 89.620]]
