@@ -90,8 +90,8 @@ proc cell_list {} {
     return $cells
 }
 
-# Only the named instances move. The rest are locked for the legalizer and placed again after.
-proc legalize {free} {
+# Locked cells keep their places through repair and legalization, and are placed again after.
+proc lock_cells {free} {
     set locked {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
@@ -99,10 +99,20 @@ proc legalize {free} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    return $locked
+}
+
+proc unlock_cells {locked} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+
+# Only the named instances move.
+proc legalize {free} {
+    set locked [lock_cells $free]
+    detailed_placement
+    unlock_cells $locked
     check_placement
 }
 
@@ -247,11 +257,15 @@ set before_repair [list [sta::worst_slack -max] [sta::total_negative_slack -max]
 set before [pin_signatures]
 set cells_before [cell_list]
 
+# Repair left free moved some 17,000 cells of the frozen placement to make room for hold buffers,
+# so every cell that it does not add is locked while it runs. Setup is not repaired here: on the
+# global routes of the frozen layout it ran 16 minutes and was taken back, since it cost hold.
+set locked [lock_cells {}]
 repair_design
-repair_timing -setup
 unset_dont_use [get_lib_cells $delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $delay_cells]
+unlock_cells $locked
 
 global_route -start_incremental
 set repaired {}
