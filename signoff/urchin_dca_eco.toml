@@ -99,3 +99,13 @@ reason = "the learner looks up the page, line address bits 45:6, so the line-in-
 [power]
 sources.VDD = [["M9", 18.660, 14.620], ["M9", 66.660, 14.620], ["M9", 114.660, 14.620], ["M9", 168.660, 14.620], ["M9", 216.660, 14.620], ["M9", 264.660, 14.620], ["M9", 318.660, 14.620], ["M9", 366.660, 14.620], ["M9", 414.660, 14.620], ["M9", 468.660, 14.620], ["M9", 18.660, 64.620], ["M9", 66.660, 64.620], ["M9", 114.660, 64.620], ["M9", 168.660, 64.620], ["M9", 216.660, 64.620], ["M9", 264.660, 64.620], ["M9", 318.660, 64.620], ["M9", 366.660, 64.620], ["M9", 414.660, 64.620], ["M9", 468.660, 64.620], ["M9", 18.660, 114.620], ["M9", 66.660, 114.620], ["M9", 114.660, 114.620], ["M9", 168.660, 114.620], ["M9", 216.660, 114.620], ["M9", 264.660, 114.620], ["M9", 318.660, 114.620], ["M9", 366.660, 114.620], ["M9", 414.660, 114.620], ["M9", 468.660, 114.620]]
 sources.VSS = [["M9", 39.660, 39.620], ["M9", 93.660, 39.620], ["M9", 141.660, 39.620], ["M9", 189.660, 39.620], ["M9", 243.660, 39.620], ["M9", 291.660, 39.620], ["M9", 339.660, 39.620], ["M9", 393.660, 39.620], ["M9", 441.660, 39.620], ["M9", 39.660, 89.620], ["M9", 93.660, 89.620], ["M9", 141.660, 89.620], ["M9", 189.660, 89.620], ["M9", 243.660, 89.620], ["M9", 291.660, 89.620], ["M9", 339.660, 89.620], ["M9", 393.660, 89.620], ["M9", 441.660, 89.620]]
+
+# ECO FIGURES
+# Recorded only, from the frozen check's counts against the frozen DEF
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+
+[[goal]]
+figure = "eco_rerouted_nets"
+value = "nets_rerouted"
