@@ -324,10 +324,12 @@ def driver_of(modules, path, port):
 
 # RESET VALUES
 def reset_block(body, what):
-    match = find(r"if\s*\(\s*rst\s*\)\s*begin(.*?)end", body, "reset branch of " + what)
+    # Every reset branch of the module, as a module can hold several registers with resets
+    find(r"if\s*\(\s*rst\s*\)\s*begin(.*?)end", body, "reset branch of " + what)
     values = {}
-    for signal, value in re.findall(r"(\w+)\s*<=\s*([^;]+);", match.group(1)):
-        values[signal] = value.strip()
+    for branch in re.findall(r"if\s*\(\s*rst\s*\)\s*begin(.*?)end", body, re.S):
+        for signal, value in re.findall(r"(\w+)\s*<=\s*([^;]+);", branch):
+            values.setdefault(signal, value.strip())
     return values
 
 
@@ -488,9 +490,11 @@ def counters(modules, path, config, stem, addresses, word, children):
 
 
 def driven_reset(body, port):
-    # The value of an output at reset, where it is a bit of a register with a constant reset
-    match = find(r"assign\s+%s\s*=\s*(\w+)\[(\d+)\]\s*;" % re.escape(port), body, "assign of " + port)
+    # The value of an output at reset: a register with a constant reset, or a bit of one
     resets = reset_block(body, port)
+    if port in resets and not re.search(r"\bassign\s+%s\b" % re.escape(port), body):
+        return reset_number(resets[port], port) & 1
+    match = find(r"assign\s+%s\s*=\s*(\w+)\[(\d+)\]\s*;" % re.escape(port), body, "assign of " + port)
     if match.group(1) not in resets:
         raise RtlError("%s has no reset value" % match.group(1))
     return (reset_number(resets[match.group(1)], match.group(1)) >> int(match.group(2))) & 1
