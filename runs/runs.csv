@@ -73,3 +73,14 @@ grid-drop,16ff8ce,52,placement,22.8,0.0,0.8,,,87406,30638,56.0
 grid-drop,16ff8ce,52,clock tree,2.8,0.0,6.3,,,87406,30638,56.0
 grid-drop,16ff8ce,52,global route,-394.1,-740078.0,-12.3,,,87406,30638,56.0
 grid-drop,16ff8ce,52,detailed route,-483.3,-953099.9,-9.8,,128312,87406,30638,56.0
+unit-regions-A,c9f3d09,52,placement,-141.2,-44813.9,1.1,,,87406,30638,56.0
+unit-regions-A,c9f3d09,52,clock tree,-203.3,-73628.9,2.0,,,87406,30638,56.0
+unit-regions-A,c9f3d09,52,global route,-738.2,-1018851.9,-22.6,,,87406,30638,56.0
+unit-regions-B,c9f3d09,52,placement,-80.0,-2750.9,2.2,,,87406,30638,56.0
+unit-regions-B,c9f3d09,52,clock tree,-138.3,-9173.1,3.0,,,87406,30638,56.0
+unit-regions-E,c9f3d09,52,placement,-5.6,-5.6,0.8,,,87406,30638,56.0
+unit-regions-E,c9f3d09,52,clock tree,-34.9,-2105.4,3.1,65178,,87406,30638,56.0
+strap-pitch,9c1aa03,52,placement,23.3,0.0,0.9,,,88896,30852,56.4
+strap-pitch,9c1aa03,52,clock tree,0.5,0.0,4.6,,,88896,30852,56.4
+strap-pitch,9c1aa03,52,global route,-334.9,-490094.6,1.5,226,,88896,30852,56.4
+strap-pitch,9c1aa03,52,detailed route,-367.1,-456850.4,-14.5,,73203,88896,30852,56.4
