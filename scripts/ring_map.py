@@ -280,9 +280,26 @@ def consumers(modules, module, signal, prefix, seen=None):
 
 
 def parent_signal(modules, path, port):
-    # The net in the parent module that an output port of the last instance drives
+    # The net in the parent module that a port of the last instance connects to
     parent, instance = path[-1]
-    return instances(modules[parent])[instance][1][port]
+    ports = instances(modules[parent])[instance][1]
+    if port not in ports:
+        raise RtlError("%s is not a port of %s" % (port, instance))
+    return ports[port]
+
+
+def copied_input(body, signal):
+    # The input port that a signal copies, through registers that only delay it
+    seen = set()
+    while not re.search(r"\binput\b[^;,)]*\b%s\b" % re.escape(signal), body):
+        if signal in seen:
+            raise RtlError("%s is a loop of registers" % signal)
+        seen.add(signal)
+        loads = set(value.strip() for value in re.findall(r"\b%s\s*<=\s*([^;]+);" % re.escape(signal), body))
+        if len(loads) != 1 or not re.fullmatch(r"\w+", next(iter(loads))):
+            raise RtlError("%s is neither an input nor a register copy of one" % signal)
+        signal = loads.pop()
+    return signal
 
 
 def follow_up(modules, path, port):
@@ -329,7 +346,9 @@ def reset_block(body, what):
     values = {}
     for branch in re.findall(r"if\s*\(\s*rst\s*\)\s*begin(.*?)end", body, re.S):
         for signal, value in re.findall(r"(\w+)\s*<=\s*([^;]+);", branch):
-            values.setdefault(signal, value.strip())
+            if values.get(signal, value.strip()) != value.strip():
+                raise RtlError("%s has two reset values in %s" % (signal, what))
+            values[signal] = value.strip()
     return values
 
 
@@ -535,7 +554,7 @@ def table_entries(modules, path, config, stem, first, last):
     fill = find(r"\bwire\s+\[63:0\]\s+\w+\s*=\s*(\w+)\s*\?\s*(\d+'[hbd]\w+)\s*:\s*%s\s*;" % stored.group(1), body,
                 stem + " fill")
     owner_path = path[:-1] + [(parent, owner[0])]
-    filler, _, _ = driver_of(modules, owner_path, fill.group(1))
+    filler, _, _ = driver_of(modules, owner_path, copied_input(body, fill.group(1)))
     reset = "0x%X (by %s)" % (reset_number(fill.group(2), "fill"), ".".join(filler))
     rams = re.findall(r"\b(\w+)\s+(u_\w+)\s*\(", body)
     banks = sorted(scoped(body, name) for master_name, name in rams if master_name in modules and "sram" in master_name)
