@@ -6,6 +6,18 @@ and the mesh agent row. These notes give what chip integration needs beyond the
 interface document. The block is not signed off yet; the README lists what is
 open.
 
+Frozen database
+---------------
+
+The frozen database is the build of commit ac50d8b: ``make`` on a clean
+checkout of it, or of any later commit that leaves rtl/, constraints/, tools/
+and the flow's stage scripts and settings as they are, rebuilds the same
+routed database into ``build/urchin_dca/``. Its own sign-off configuration is
+``signoff/urchin_dca.toml``. The late kit update is taken as an ECO on that
+database (``make eco``, kit-update notes), with the configuration
+``signoff/urchin_dca_eco.toml``. Neither database is signed off; the README
+lists what is open.
+
 Placement and pins
 ------------------
 
@@ -18,9 +30,10 @@ Placement and pins
 * Ring inputs, ``rr_clk``, ``rr_rst_n`` and the scan inputs are on the west
   edge; ring outputs and the scan outputs are on the east edge, so blocks chain
   along the ring without crossing.
-* Signals use M1 to M7. Power is on M9 straps, fed from the bumps above the
-  block, with thin M8 straps between them across the band and the centre
-  column (flow settings, power grid).
+* Signals use M1 to M7. Power is on M9 straps 4 um wide, one of each supply
+  every 12 um, fed from the bumps above the block, with thin M8 straps on
+  every rail between them across the band and the centre column (flow
+  settings, power grid).
 
 Clocks and resets
 -----------------
@@ -195,11 +208,14 @@ capitals, except two decodes whose names are shorter (``control`` is
 What integration supplies
 -------------------------
 
-* The bump map. The block is fed from bumps on its M9 straps, at the sites
-  listed in the sign-off configuration's power sources
-  (``signoff/urchin_dca.toml``, ``[power]``) and described in the
-  specification (Power), which is being revised. Each bump must land on its
-  site's strap.
+* The bump map. The block is fed from 24 bumps of each supply on its M9
+  straps, in a checkerboard of 4 rows by 12 columns over the die (cells of
+  39.4 by 30.3 um), the supply changing from cell to cell, so that each
+  supply has a bump at both ends of the strip in alternate rows. Each bump
+  lands on the strap of its supply nearest its cell's centre.
+  ``scripts/bump_sites.py`` writes the sites from the final DEF, and the
+  sign-off configuration's power sources (``signoff/urchin_dca.toml``,
+  ``[power]``) list them.
 * The clocks. ``clk`` and ``rr_clk`` arrive at their pins as in Clocks and
   resets above. The timing models already hold the insertion delay inside the
   block, so the top balances the block's clock pins against its own registers
