@@ -2,12 +2,17 @@
 import re
 import sys
 
-# Bumps sit on a 50 um grid over the block, one per supply every 50 um along the straps, with
-# the two supplies' rows staggered by half a pitch. Each bump feeds the nearest strap of its net.
-PITCH = 50.0
+# Bumps stand in a checkerboard of ROWS by COLUMNS cells over the die, one at the centre of each
+# cell, the supply changing from cell to cell. An even column count gives both supplies the same
+# number of bumps, and each supply has a bump at both ends of the strip, in alternate rows.
+# Each bump feeds the nearest M9 strap of its net at the cell's height.
+ROWS = 6
+COLUMNS = 24
+
 
 def straps(def_path):
     found = {}
+    die = None
     net = None
     scale = 1000.0
     in_special = False
@@ -15,6 +20,9 @@ def straps(def_path):
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 scale = float(line.split()[3])
+            area = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if area:
+                die = [int(value) / scale for value in area.groups()]
             if line.startswith("SPECIALNETS"):
                 in_special = True
                 continue
@@ -30,30 +38,37 @@ def straps(def_path):
                 x0, y0, x1, y1 = (int(value) / scale for value in shape.groups()[1:])
                 if x0 == x1:
                     found.setdefault(net, []).append((x0, min(y0, y1), max(y0, y1)))
-    return found
+    return die, found
+
+
+def sites(die, found):
+    left, bottom, right, top = die
+    width = (right - left) / COLUMNS
+    height = (top - bottom) / ROWS
+    placed = {"VDD": [], "VSS": []}
+    for row in range(ROWS):
+        y = bottom + (row + 0.5) * height
+        for column in range(COLUMNS):
+            x = left + (column + 0.5) * width
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            covering = [strap for strap in found[net] if strap[1] <= y <= strap[2]]
+            if not covering:
+                sys.exit("bump_sites.py: no %s strap at y = %.3f" % (net, y))
+            strap = min(covering, key=lambda s: abs(s[0] - x))
+            placed[net].append((strap[0], y))
+    return placed
+
 
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: bump_sites.py LAYOUT.def")
-    found = straps(sys.argv[1])
+    die, found = straps(sys.argv[1])
+    if die is None:
+        sys.exit("bump_sites.py: no DIEAREA in %s" % sys.argv[1])
     if not found.get("VDD") or not found.get("VSS"):
         sys.exit("bump_sites.py: no vertical M9 straps of VDD and VSS found")
-    left = min(x for net in found.values() for x, _, _ in net)
-    right = max(x for net in found.values() for x, _, _ in net)
-    bottom = min(y for net in found.values() for _, y, _ in net)
-    top = max(y for net in found.values() for _, _, y in net)
-    print("[power.sources]")
-    for row, net in enumerate(("VDD", "VSS")):
-        points = []
-        y = bottom + PITCH / 4 + row * PITCH / 2
-        while y < top:
-            x = left + PITCH / 4 + row * PITCH / 2
-            while x < right:
-                strap = min(found[net], key=lambda s: abs(s[0] - x))
-                if strap[1] <= y <= strap[2]:
-                    points.append('["M9", %.3f, %.3f]' % (strap[0], y))
-                x += PITCH
-            y += PITCH
-        print("%s = [%s]" % (net, ", ".join(points)))
+    for net, points in sites(die, found).items():
+        print("sources.%s = [%s]" % (net, ", ".join('["M9", %.3f, %.3f]' % point for point in points)))
+
 
 main()

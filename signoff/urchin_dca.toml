@@ -69,7 +69,8 @@ names = ["sn0_addr[0]", "sn0_addr[1]", "sn0_addr[2]", "sn0_addr[3]", "sn0_addr[4
 reason = "the learner looks up the page, line address bits 45:6, so the line-in-page bits are not read"
 
 # POWER
-# Bump sites over the block, written by scripts/bump_sites.py from the final layout
+# Bump sites, written by scripts/bump_sites.py from the power stage's DEF: a checkerboard of
+# 6 by 24 cells over the die, 72 bumps of each supply
 [power]
-sources.VDD = [["M9", 18.660, 14.620], ["M9", 66.660, 14.620], ["M9", 114.660, 14.620], ["M9", 168.660, 14.620], ["M9", 216.660, 14.620], ["M9", 264.660, 14.620], ["M9", 318.660, 14.620], ["M9", 366.660, 14.620], ["M9", 414.660, 14.620], ["M9", 468.660, 14.620], ["M9", 18.660, 64.620], ["M9", 66.660, 64.620], ["M9", 114.660, 64.620], ["M9", 168.660, 64.620], ["M9", 216.660, 64.620], ["M9", 264.660, 64.620], ["M9", 318.660, 64.620], ["M9", 366.660, 64.620], ["M9", 414.660, 64.620], ["M9", 468.660, 64.620], ["M9", 18.660, 114.620], ["M9", 66.660, 114.620], ["M9", 114.660, 114.620], ["M9", 168.660, 114.620], ["M9", 216.660, 114.620], ["M9", 264.660, 114.620], ["M9", 318.660, 114.620], ["M9", 366.660, 114.620], ["M9", 414.660, 114.620], ["M9", 468.660, 114.620]]
-sources.VSS = [["M9", 39.660, 39.620], ["M9", 93.660, 39.620], ["M9", 141.660, 39.620], ["M9", 189.660, 39.620], ["M9", 243.660, 39.620], ["M9", 291.660, 39.620], ["M9", 339.660, 39.620], ["M9", 393.660, 39.620], ["M9", 441.660, 39.620], ["M9", 39.660, 89.620], ["M9", 93.660, 89.620], ["M9", 141.660, 89.620], ["M9", 189.660, 89.620], ["M9", 243.660, 89.620], ["M9", 291.660, 89.620], ["M9", 339.660, 89.620], ["M9", 393.660, 89.620], ["M9", 441.660, 89.620]]
+sources.VDD = [["M9", 12.660, 10.103], ["M9", 48.660, 10.103], ["M9", 90.660, 10.103], ["M9", 126.660, 10.103], ["M9", 168.660, 10.103], ["M9", 204.660, 10.103], ["M9", 246.660, 10.103], ["M9", 282.660, 10.103], ["M9", 324.660, 10.103], ["M9", 366.660, 10.103], ["M9", 402.660, 10.103], ["M9", 444.660, 10.103], ["M9", 30.660, 30.308], ["M9", 66.660, 30.308], ["M9", 108.660, 30.308], ["M9", 144.660, 30.308], ["M9", 186.660, 30.308], ["M9", 228.660, 30.308], ["M9", 264.660, 30.308], ["M9", 306.660, 30.308], ["M9", 342.660, 30.308], ["M9", 384.660, 30.308], ["M9", 420.660, 30.308], ["M9", 462.660, 30.308], ["M9", 12.660, 50.513], ["M9", 48.660, 50.513], ["M9", 90.660, 50.513], ["M9", 126.660, 50.513], ["M9", 168.660, 50.513], ["M9", 204.660, 50.513], ["M9", 246.660, 50.513], ["M9", 282.660, 50.513], ["M9", 324.660, 50.513], ["M9", 366.660, 50.513], ["M9", 402.660, 50.513], ["M9", 444.660, 50.513], ["M9", 30.660, 70.718], ["M9", 66.660, 70.718], ["M9", 108.660, 70.718], ["M9", 144.660, 70.718], ["M9", 186.660, 70.718], ["M9", 228.660, 70.718], ["M9", 264.660, 70.718], ["M9", 306.660, 70.718], ["M9", 342.660, 70.718], ["M9", 384.660, 70.718], ["M9", 420.660, 70.718], ["M9", 462.660, 70.718], ["M9", 12.660, 90.923], ["M9", 48.660, 90.923], ["M9", 90.660, 90.923], ["M9", 126.660, 90.923], ["M9", 168.660, 90.923], ["M9", 204.660, 90.923], ["M9", 246.660, 90.923], ["M9", 282.660, 90.923], ["M9", 324.660, 90.923], ["M9", 366.660, 90.923], ["M9", 402.660, 90.923], ["M9", 444.660, 90.923], ["M9", 30.660, 111.128], ["M9", 66.660, 111.128], ["M9", 108.660, 111.128], ["M9", 144.660, 111.128], ["M9", 186.660, 111.128], ["M9", 228.660, 111.128], ["M9", 264.660, 111.128], ["M9", 306.660, 111.128], ["M9", 342.660, 111.128], ["M9", 384.660, 111.128], ["M9", 420.660, 111.128], ["M9", 462.660, 111.128]]
+sources.VSS = [["M9", 27.660, 10.103], ["M9", 69.660, 10.103], ["M9", 105.660, 10.103], ["M9", 147.660, 10.103], ["M9", 189.660, 10.103], ["M9", 225.660, 10.103], ["M9", 267.660, 10.103], ["M9", 303.660, 10.103], ["M9", 345.660, 10.103], ["M9", 381.660, 10.103], ["M9", 423.660, 10.103], ["M9", 459.660, 10.103], ["M9", 9.660, 30.308], ["M9", 51.660, 30.308], ["M9", 87.660, 30.308], ["M9", 129.660, 30.308], ["M9", 165.660, 30.308], ["M9", 207.660, 30.308], ["M9", 243.660, 30.308], ["M9", 285.660, 30.308], ["M9", 327.660, 30.308], ["M9", 363.660, 30.308], ["M9", 405.660, 30.308], ["M9", 441.660, 30.308], ["M9", 27.660, 50.513], ["M9", 69.660, 50.513], ["M9", 105.660, 50.513], ["M9", 147.660, 50.513], ["M9", 189.660, 50.513], ["M9", 225.660, 50.513], ["M9", 267.660, 50.513], ["M9", 303.660, 50.513], ["M9", 345.660, 50.513], ["M9", 381.660, 50.513], ["M9", 423.660, 50.513], ["M9", 459.660, 50.513], ["M9", 9.660, 70.718], ["M9", 51.660, 70.718], ["M9", 87.660, 70.718], ["M9", 129.660, 70.718], ["M9", 165.660, 70.718], ["M9", 207.660, 70.718], ["M9", 243.660, 70.718], ["M9", 285.660, 70.718], ["M9", 327.660, 70.718], ["M9", 363.660, 70.718], ["M9", 405.660, 70.718], ["M9", 441.660, 70.718], ["M9", 27.660, 90.923], ["M9", 69.660, 90.923], ["M9", 105.660, 90.923], ["M9", 147.660, 90.923], ["M9", 189.660, 90.923], ["M9", 225.660, 90.923], ["M9", 267.660, 90.923], ["M9", 303.660, 90.923], ["M9", 345.660, 90.923], ["M9", 381.660, 90.923], ["M9", 423.660, 90.923], ["M9", 459.660, 90.923], ["M9", 9.660, 111.128], ["M9", 51.660, 111.128], ["M9", 87.660, 111.128], ["M9", 129.660, 111.128], ["M9", 165.660, 111.128], ["M9", 207.660, 111.128], ["M9", 243.660, 111.128], ["M9", 285.660, 111.128], ["M9", 327.660, 111.128], ["M9", 363.660, 111.128], ["M9", 405.660, 111.128], ["M9", 441.660, 111.128]]
