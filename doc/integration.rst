@@ -22,6 +22,32 @@ Placement and pins
   block, with thin M8 straps between them across the band and the centre
   column (flow settings, power grid).
 
+Bump map
+~~~~~~~~
+
+The block takes both supplies from bumps over it, on its M9 straps, and has
+no supply pins at its edges. The package must provide:
+
+==================  ==========================================================
+item                requirement
+==================  ==========================================================
+bumps               72 VDD and 72 VSS
+arrangement         a checkerboard of 6 rows by 24 columns over the die, the
+                    supply changing from each cell to the next; the lower-left
+                    cell is VDD
+cell                19.678 um along the strip, 20.205 um across it
+layer               M9, the block's top metal
+position            each bump at its cell's centre height, on the M9 strap of
+                    its supply nearest the cell's centre (VDD straps at
+                    x = 6.66 + 6k um, VSS straps at x = 3.66 + 6k um)
+==================  ==========================================================
+
+Each supply then has a bump at the west end of every second row and at the
+east end of the others. The list of sites is in the power section of the
+sign-off configuration (signoff/urchin_dca.toml). With this map the static drop
+is 2.33% on VDD and 2.25% on VSS, within the specification's 2.5%. A sparser
+map does not meet it: 45 bumps of each supply gave 3.26% and 3.44%.
+
 Clocks and resets
 -----------------
 

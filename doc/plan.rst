@@ -491,3 +491,35 @@ budgets count from the registers' mean clock arrival and are listed in the
 integration notes (port budgets). The SRAM's 218 ps clock to output becomes
 240 ps with the 10% derate on its typical-only view, so every read is
 registered next to its bank.
+
+Power grid
+~~~~~~~~~~
+
+The block draws about 330 mA from each supply at 0.7 V (230 mW in sign-off's
+power figure), and each of the 24 SRAMs 5.8 mW of that. The specification's
+2.5% per rail is 17.5 mV.
+
+* M1 and M2 rails, 18 nm, along every row.
+* M9 straps 2.0 um wide, one of each supply every 6 um, 3 um apart, run to the
+  die edge. M9 wider than 1 um needs 1 um of spacing, so 2.0 um is the widest
+  strap at that step. Straps that ended at the core edge lost the stacks to
+  the outermost rails.
+* Via stacks from M2 to M9 where a strap crosses a rail of its supply, two cuts
+  across at a 0.1 um cut pitch. Stacks as wide as the strap took 40% of the
+  vertical tracks.
+* M8 straps, 0.2 um, over every rail of their supply outside the SRAMs, join
+  the M9 straps across the strip. Their vias to M9 are the stacks' own array
+  of two cuts, so that the two arrays coincide. A wider array clashed with the
+  stacks' cuts where a strap crosses an SRAM's edge.
+* The SRAMs' supply pins are M4 bars across the macro. Each M9 strap that
+  crosses an SRAM reaches every bar of its supply by a stack of two cuts.
+
+The grid is fed from bumps on the M9 straps, a checkerboard of 6 rows by 24
+columns over the die with the supply changing from cell to cell, which gives
+72 bumps of each supply and a bump of each supply at both ends of the strip.
+The drop follows the current per bump. With the grid above, sign-off's drop on
+the routed layout was 4.10% (VDD) and 7.27% (VSS) with 30 and 18 bumps, 3.26%
+and 3.44% with 45 of each, and 2.33% and 2.25% with 72 of each (98d51a1; runs,
+grid clean). M8 straps over the SRAM bars with stacks along their length gave
+more drop at the SRAMs in the same runs and were not taken. The integration
+notes give the bump map that the package must provide (bump map).
