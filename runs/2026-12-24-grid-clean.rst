@@ -55,6 +55,9 @@ deck, V8.S.1-2 (125 windows)                  98                0
 deck, V8.W.1 (125 windows)                    196               0
 ============================================  ================  =============
 
+The deck also passed 3d8cc12's grid on two other draws of 125 windows each
+(``--seed 2`` and ``--seed 3``).
+
 ``make check-grid-case`` adds one V8 cut 40 nm beside a cut of the grid and
 must see the check fail on it. Both targets take seconds and run in CI.
 
@@ -120,8 +123,8 @@ Not done
 * No reroute. The fix changes only V8 cuts between M8 and M9, which no signal
   wire uses, so the routes of main stay valid, but no routed layout of
   98d51a1 exists.
-* The deck checked 125 of 624 windows of the grid alone, the default draw. No
-  other seed was run, and the whole sign-off was not run.
+* The deck checked three draws of 125 windows of the 624 on the grid alone,
+  not the whole die. The whole sign-off was not run.
 * The 6 x 24 map asks for a bump every 19.7 um along the strip and 20.2 um
   across it. The package has not been checked against that.
 * The trial's 56 mV at two SRAMs was not traced to its source in the drop
