@@ -35,6 +35,33 @@ Placement and pins
   every rail between them across the band and the centre column (flow
   settings, power grid).
 
+Bump map
+~~~~~~~~
+
+The block takes both supplies from bumps over it, on its M9 straps, and has
+no supply pins at its edges. The package must provide:
+
+==================  ==========================================================
+item                requirement
+==================  ==========================================================
+bumps               24 VDD and 24 VSS
+arrangement         a checkerboard of 4 rows by 12 columns over the die, the
+                    supply changing from each cell to the next; the lower-left
+                    cell is VDD
+cell                39.357 um along the strip, 30.308 um across it
+layer               M9, the block's top metal
+position            each bump at its cell's centre height, on the M9 strap of
+                    its supply nearest the cell's centre (straps of one supply
+                    every 12 um)
+==================  ==========================================================
+
+Each supply then has a bump at the west end of every second row and at the
+east end of the others. The list of sites is in the power section of the
+sign-off configuration (signoff/urchin_dca.toml). On the grid of 6 um straps,
+72 bumps of each supply (a 6 by 24 checkerboard) gave 2.33% on VDD and 2.25%
+on VSS, 45 of each 3.26% and 3.44% (runs, grid clean); the README gives the
+drop of the frozen layout with this map.
+
 Clocks and resets
 -----------------
 
@@ -208,14 +235,7 @@ capitals, except two decodes whose names are shorter (``control`` is
 What integration supplies
 -------------------------
 
-* The bump map. The block is fed from 24 bumps of each supply on its M9
-  straps, in a checkerboard of 4 rows by 12 columns over the die (cells of
-  39.4 by 30.3 um), the supply changing from cell to cell, so that each
-  supply has a bump at both ends of the strip in alternate rows. Each bump
-  lands on the strap of its supply nearest its cell's centre.
-  ``scripts/bump_sites.py`` writes the sites from the final DEF, and the
-  sign-off configuration's power sources (``signoff/urchin_dca.toml``,
-  ``[power]``) list them.
+* The bump map above (Bump map).
 * The clocks. ``clk`` and ``rr_clk`` arrive at their pins as in Clocks and
   resets above. The timing models already hold the insertion delay inside the
   block, so the top balances the block's clock pins against its own registers
