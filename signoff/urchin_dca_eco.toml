@@ -10,10 +10,9 @@ def = "build/eco/eco.def"
 gds = "build/eco/eco.gds"
 
 # PATCHED KIT
-# The cell views without the banned masters, so that a banned instance cannot be read
-[platform]
-lef = ["$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef", "build/kit_eco/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit_eco/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit_eco/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
-
+# The cell LEF stays the kit's, because sign-off reads the frozen start with it and that start
+# holds the banned masters (ODB-0092 with the patched LEF). make check-banned-eco holds the ECO
+# to none, and the patched Liberty has no timing for them.
 [[corner]]
 name = "SS"
 lib = ["build/kit_eco/lib/asap7sc7p5t_*_SS_nldm_*"]
@@ -33,6 +32,8 @@ rcx = "build/kit_eco/rcx_patterns.rules"
 [frozen]
 start = "build/eco/frozen/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = []
+reason = "the ECO swaps or decomposes every banned cell, legalizes the new and resized cells and adds repair buffers, so the netlist, logic and placement are not kept; nothing that is kept needs an exception"
 
 # MODES
 [[mode]]
