@@ -111,22 +111,21 @@ Every threshold has the same 35 cells, so 105 masters are banned:
 The patched LEF makes a DEF with a banned instance fail to read (ODB-0421).
 OpenSTA only warns about the missing Liberty cell and links it as a black box,
 so the Liberty copy alone does not stop a run. For that reason,
-``scripts/check_banned.py`` lists every banned instance in a DEF and exits
-with 1 when it finds one. ``make check-banned-selftest`` runs it on two
-hand-written cases. The case ``tests/cases/banned_none.def`` must pass.
-``tests/cases/banned_one.def`` holds one ``OAI21xp33_ASAP7_75t_SL`` next to
-its legal ``xp5`` twin, and the check must fail on it and name exactly that
-instance.
+``scripts/check_banned.py`` lists every banned instance in a DEF or a
+structural netlist and exits with 1 when it finds one. ``make
+check-banned-selftest`` runs it on three hand-written cases. The case
+``tests/cases/banned_none.def`` must pass. ``tests/cases/banned_one.def`` holds
+one ``OAI21xp33_ASAP7_75t_SL`` next to its legal ``xp5`` twin, and
+``tests/cases/banned_one.v`` holds the same cell in a netlist. The check must
+fail on both and name exactly that instance.
 
 Replacements in the ECO
 -----------------------
 
 Twelve xp33 cells have a legal drive of the same function. Every other banned
 cell is replaced by a small group of legal gates. A replacement keeps the
-threshold of the cell that it replaces. We checked every row once against the
-cells' Liberty functions with an exhaustive truth table. That check is not
-kept in the repository. Widths are in um and are the same in all three
-thresholds.
+threshold of the cell that it replaces. Widths are in um and are the same in
+all three thresholds.
 
 ===============  ================================  ======  =====
 banned           replacement                       before  after
@@ -185,11 +184,89 @@ Some connections need care:
   A ^ B once, ``XNOR2xp5`` of that and CI gives SN, and ``AOI22xp5`` of
   (A, B) and (CI, A ^ B) gives CON.
 
+The ECO reads the table from ``eco/replacements.txt``, one cell a line with
+its pins. ``make eco-replacements`` proves every group against the Liberty
+functions of the installed kit (the banned cell) and of the patched copy (the
+group), with an exhaustive truth table, in all three thresholds, and checks
+that every banned master has a group and that each net inside a group has one
+driver. It passes all 105. ``make eco-replacements-case`` wires the full
+adder's ``AOI22xp5`` to A in place of A ^ B, and the proof must fail on
+exactly the three ``FAx1`` groups.
+
 Most of the xp5 and xp67 replacements fall under the stock platform's
 ``*xp*_ASAP7*`` dont-use pattern. The ECO must therefore place them by name,
 because repair will not pick them. A decomposition grows by up to 0.81 um
 (``AOI311xp33``), which is why the implementation plan (ECO readiness) keeps
 room in the placement.
+
+The ECO
+-------
+
+``make eco`` takes the frozen routed database of ``FROZEN_DIR`` (by default
+the build of the same checkout) and writes ``build/eco/``. It reads the frozen
+build and never rebuilds it, so the frozen database can be another commit's.
+The ECO starts from ``11_finish.odb`` rather than ``10_detail_route.odb``,
+because that is the database whose DEF and GDS were signed off. Its fill has
+to come out before any cell can move and goes back at the end, which the
+finish stage would do anyway. The frozen ``final.def`` and synthesized
+netlist are copied to ``build/eco/frozen/`` as the reference of the ECO's
+sign-off.
+
+``eco/eco.tcl`` runs in the router with the patched LEF and Liberty, the
+SRAM's views and the patched ``setRC.tcl``. Its steps are these:
+
+#. The fill and decap cells are removed, and global routing is built again
+   for the incremental rounds.
+#. Every banned instance is replaced by its group from the table. A group of
+   one cell with the same pins swaps the master in place, and any other group
+   takes the old cell's place and nets, with new nets inside. A cell whose
+   output the banned cell left open is not built.
+#. The new and resized cells are legalized while every other cell is locked.
+   The wires of each net whose pins changed in instance, shape or place are
+   removed, and global routing runs incrementally.
+#. Slew and capacitance are repaired, and then hold, on global-route
+   parasitics with the patched estimates. Every cell that repair does not add
+   stays locked, because repair otherwise moved some 17,000 cells of the
+   frozen placement to make room for hold buffers. The added cells are
+   legalized and routed globally in a second incremental round.
+#. The detailed router routes the changed nets and repairs what it can within
+   its time limit. Fill and supply connections are added again.
+#. The database, DEF and netlists are written, and timing is reported on the
+   patched extraction rules (on global routes where extraction refuses the
+   layout).
+
+Setup is not repaired. On the global routes of the frozen layout, setup
+repair ran for 16 minutes and was then taken back because it cost hold, as
+it is in the flow's own global-route stage.
+
+``build/eco/reports/eco_changes.txt`` lists the replaced cells by old and new
+master, the cells that repair added, resized, removed or moved, and the count
+of rerouted nets.
+
+The ECO has its own checks:
+
+==========================  ====================================================
+target                      check
+==========================  ====================================================
+``check-banned-eco``        no banned instance in the ECO netlist and DEF
+``check-frozen``            die area, rows, every pin and the place and
+                            orientation of every SRAM equal to the frozen DEF
+``check-frozen-case``       must fail on a copy with one SRAM moved, one
+                            mirrored and one pin moved
+``eco-equiv``               the frozen build's placed netlist equal to the RTL,
+                            and the ECO netlist equal to it register by register
+``eco-checks``              scan shift, four-state, port skew, SLVT share and
+                            utilization on the ECO, with the two checks above
+==========================  ====================================================
+
+The ECO's sign-off configuration (``signoff/urchin_dca_eco.toml``) includes
+the same locked limits. It takes the patched Liberty and extraction rules at
+SS, TT and FF, and a frozen table that holds ports, pins, pin order, outline
+and clock tree to the frozen DEF. The cell LEF stays the kit's, because
+sign-off reads the frozen DEF with the same LEF and the patched one refuses its
+banned masters (ODB-0092).
+Its two goals without bounds record the changed cells and rerouted nets that
+the frozen check counts.
 
 Measurement
 -----------
@@ -225,7 +302,7 @@ hundredth of a picosecond.
 Trial on the stock gcd design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Urchin-DCA database is not routed yet. We therefore tried the script on
+Before the Urchin-DCA database was routed, we tried the script on
 the open flow's gcd design for ASAP7, routed in ``build/kit_test/``. That
 design is built for the fast corner at 310 ps, so its slack at SS is far
 negative, and only the changes mean anything.
@@ -244,12 +321,42 @@ The banned instances are 26 ``HAxp5_ASAP7_75t_R`` and 6 ``FAx1_ASAP7_75t_R``
 from the flow's adder mapping. The extraction with the installed rules gives
 the same total capacitance as the flow's own final SPEF.
 
+On the frozen layout of c9f3d09
+-------------------------------
+
+The ECO of commit 9bd928b ran on the routed database of commit c9f3d09
+(``make eco FROZEN_DIR=...``, 51 minutes on 4 threads), whose router rests at
+128,312 markers (run kit-eco). It replaced the 20,801 banned instances of that
+layout, 19,332 of them by a stronger drive in place and 1,469 by groups. Repair
+then added 1,564 buffers for slew and capacitance and 3,075 hold buffers. The
+wires of 35,042 nets were removed and routed again, and the router rested at
+128,063 markers. The ECO's netlist and DEF hold no banned instance, its
+outline, pins and SRAMs equal the frozen DEF's, and its netlist is proved
+equal to the RTL in two steps (``make eco-equiv``).
+
+``make eco-measure`` on the frozen ``final.def`` and on the ECO's ``eco.def``
+(installed Liberty, functional mode):
+
+==========  =========  ============  =============  ===========  ===========  ========
+layout      rules      setup WNS SS  setup TNS SS   hold WNS FF  hold TNS FF  banned
+==========  =========  ============  =============  ===========  ===========  ========
+frozen      installed  -455.47 ps    -533,049.8 ps  -10.74 ps    -39.91 ps    20,801
+frozen      patched    -468.20 ps    -609,711.0 ps  -10.13 ps    -32.10 ps    20,801
+ECO         installed  -274.00 ps    -592,338.2 ps  -11.42 ps    -39.78 ps    0
+ECO         patched    -279.29 ps    -682,201.5 ps  -11.19 ps    -33.96 ps    0
+==========  =========  ============  =============  ===========  ===========  ========
+
+On the frozen layout the patched rules cost 12.7 ps of setup WNS at SS and
+raise net capacitance by 5.68%. The ECO's layout on the patched rules misses
+setup by 279.3 ps, 188.9 ps less than the frozen layout, because the stronger
+drives and the repair buffers take the place of the weak xp33 cells on long
+wires. Hold at FF stays near -11 ps in all four. Neither route has converged,
+so the figures bound the cost rather than measure it.
+
 Still open
 ----------
 
-* ``eco-measure`` must be run on the first routed Urchin-DCA database. Its
-  report then gives the setup and hold cost against the margins in the
-  implementation plan (ECO readiness).
-* The ECO script that swaps the banned instances is not written yet. Neither
-  is its sign-off configuration, which takes the patched rules as each
-  corner's ``rcx`` and the patched LEF and Liberty in place of the kit's.
+* The ECO cannot sign off while the frozen route does not converge. Its
+  routing, DRC, LVS, drop and setup stay open with those of the frozen layout.
+* Setup is not repaired by the ECO, and the patched rules cost setup slack at
+  SS on top of the frozen layout's miss.
