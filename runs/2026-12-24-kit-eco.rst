@@ -91,5 +91,6 @@ Not run or open
   and the ECO netlist equal to it register by register. The placed netlist
   came from a rebuild of the same synthesized netlist at 23:13 UTC, because
   the placed database behind the frozen route had been overwritten by then.
-  The flipped-port case of the ECO netlist (``make eco-equiv-case``) was not
-  run.
+  The case (``make eco-equiv-case``) flipped the driver of ``rp0_ready`` in a
+  copy of the ECO netlist, and the checker named that port (exit 2, as the
+  pair case of the flow does).
