@@ -98,8 +98,8 @@ reason = "the learner looks up the page, line address bits 45:6, so the line-in-
 # POWER
 # Bump sites over the block, written by scripts/bump_sites.py from the final layout
 [power]
-sources.VDD = [["M9", 18.660, 14.620], ["M9", 66.660, 14.620], ["M9", 114.660, 14.620], ["M9", 168.660, 14.620], ["M9", 216.660, 14.620], ["M9", 264.660, 14.620], ["M9", 318.660, 14.620], ["M9", 366.660, 14.620], ["M9", 414.660, 14.620], ["M9", 468.660, 14.620], ["M9", 18.660, 64.620], ["M9", 66.660, 64.620], ["M9", 114.660, 64.620], ["M9", 168.660, 64.620], ["M9", 216.660, 64.620], ["M9", 264.660, 64.620], ["M9", 318.660, 64.620], ["M9", 366.660, 64.620], ["M9", 414.660, 64.620], ["M9", 468.660, 64.620], ["M9", 18.660, 114.620], ["M9", 66.660, 114.620], ["M9", 114.660, 114.620], ["M9", 168.660, 114.620], ["M9", 216.660, 114.620], ["M9", 264.660, 114.620], ["M9", 318.660, 114.620], ["M9", 366.660, 114.620], ["M9", 414.660, 114.620], ["M9", 468.660, 114.620]]
-sources.VSS = [["M9", 39.660, 39.620], ["M9", 93.660, 39.620], ["M9", 141.660, 39.620], ["M9", 189.660, 39.620], ["M9", 243.660, 39.620], ["M9", 291.660, 39.620], ["M9", 339.660, 39.620], ["M9", 393.660, 39.620], ["M9", 441.660, 39.620], ["M9", 39.660, 89.620], ["M9", 93.660, 89.620], ["M9", 141.660, 89.620], ["M9", 189.660, 89.620], ["M9", 243.660, 89.620], ["M9", 291.660, 89.620], ["M9", 339.660, 89.620], ["M9", 393.660, 89.620], ["M9", 441.660, 89.620]]
+sources.VDD = [["M9", 21.660, 15.154], ["M9", 93.660, 15.154], ["M9", 177.660, 15.154], ["M9", 261.660, 15.154], ["M9", 333.660, 15.154], ["M9", 417.660, 15.154], ["M9", 57.660, 45.461], ["M9", 141.660, 45.461], ["M9", 213.660, 45.461], ["M9", 297.660, 45.461], ["M9", 369.660, 45.461], ["M9", 453.660, 45.461], ["M9", 21.660, 75.769], ["M9", 93.660, 75.769], ["M9", 177.660, 75.769], ["M9", 261.660, 75.769], ["M9", 333.660, 75.769], ["M9", 417.660, 75.769], ["M9", 57.660, 106.076], ["M9", 141.660, 106.076], ["M9", 213.660, 106.076], ["M9", 297.660, 106.076], ["M9", 369.660, 106.076], ["M9", 453.660, 106.076]]
+sources.VSS = [["M9", 63.660, 15.154], ["M9", 135.660, 15.154], ["M9", 219.660, 15.154], ["M9", 291.660, 15.154], ["M9", 375.660, 15.154], ["M9", 447.660, 15.154], ["M9", 15.660, 45.461], ["M9", 99.660, 45.461], ["M9", 171.660, 45.461], ["M9", 255.660, 45.461], ["M9", 339.660, 45.461], ["M9", 411.660, 45.461], ["M9", 63.660, 75.769], ["M9", 135.660, 75.769], ["M9", 219.660, 75.769], ["M9", 291.660, 75.769], ["M9", 375.660, 75.769], ["M9", 447.660, 75.769], ["M9", 15.660, 106.076], ["M9", 99.660, 106.076], ["M9", 171.660, 106.076], ["M9", 255.660, 106.076], ["M9", 339.660, 106.076], ["M9", 411.660, 106.076]]
 
 # ECO FIGURES
 # Recorded only, from the frozen check's counts against the frozen DEF
