@@ -94,3 +94,61 @@ Not run or open
   The case (``make eco-equiv-case``) flipped the driver of ``rp0_ready`` in a
   copy of the ECO netlist, and the checker named that port (exit 2, as the
   pair case of the flow does).
+
+ECO of the frozen database
+--------------------------
+
+The frozen database then became the build of ac50d8b (run strap-pitch), and
+``make eco`` ran on it unchanged, at 4 threads in 56 minutes:
+
+::
+
+    changed cells: 20655 banned replaced; by repair 4766 added, 0 resized, 0 removed and 0 moved
+    rerouted nets: 34960 (26271 at the replacement, 8823 at the repair)
+    before repair on global routes: setup WNS -403.8 ps, TNS -655696.2 ps, hold WNS -23.6 ps
+
+The router rested at 66,992 markers (73,203 on the frozen layout). The
+project's checks on it (``make eco-checks``) pass: 17 chains shift, four-state
+20 of 20, port skew 20.3 ps, utilization 69.63%, SLVT 1.3%, no banned instance
+in 140,999 cells of the netlist and 270,870 components of the DEF, and the
+frozen check finds no miss (5,452 pins, 24 SRAMs). ``make eco-equiv`` proved
+the frozen placed netlist equal to the RTL and the ECO netlist equal to it.
+
+The cost of the release on the frozen layout (``make eco-measure`` with its
+own extraction, setup at SS and hold at FF on the installed Liberty):
+
+===========  ============  ============  ===========  ===========
+rules        setup WNS SS  setup TNS SS  hold WNS FF  hold TNS FF
+===========  ============  ============  ===========  ===========
+installed    -214.94 ps    -180,126 ps   -6.48 ps     -25.75 ps
+patched      -220.68 ps    -213,276 ps   -5.36 ps     -19.03 ps
+===========  ============  ============  ===========  ===========
+
+The raised capacitance costs 5.7 ps of setup WNS on the frozen layout (net
+capacitance 5.63% higher); 20,655 instances stand on banned masters.
+
+Sign-off on the ECO database (``signoff run signoff/urchin_dca_eco.toml
+--only lock,size,frozen,placement,structure,grid,macros,parasitics,corners,slack,electrical,clocks,power,ir``):
+
+::
+
+    FAIL  size         1 of 2 items passed
+            fail mapped: 85 cell types with no Liberty and no [[macro]] entry: A2O1A1Ixp33_ASAP7_75t_L, ...
+    PASS  frozen       5 of 5 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 47 pins over; worst load_slew35551/A 0.4124 ns (at most 0.32)
+    FAIL  slack        30 of 36 items passed
+            fail setup/func/SS: -0.21517 ns (at least 0), u_crossbar.ack_tag[13]$_DFF_P_/QN to u_tracker.zero_flag[48]$_DFF_P_/D
+            fail hold/func/FF: -0.009595 ns (at least 0), 11 of 65406 endpoints miss
+
+The size check read the frozen synthesized netlist, whose banned masters the
+patched Liberty no longer holds; the configuration now names the ECO netlist
+as its synthesis, as the ECO's netlist is the design from here on. On the
+patched rules the ECO database is 42 ps better at SS than the frozen one on
+the installed rules (-215 against -257 ps), because the xp33 cells on long
+wires are gone and repair buffered the nets over their limits.
+
+Not run on the ECO database: DRC, LVS, routing, bench, coverage, mutants,
+equivalence and the audit groups of sign-off, and ``signoff run --release``
+on either configuration (a whole run takes over two hours, and both databases
+have open items, so the release bars cannot pass).

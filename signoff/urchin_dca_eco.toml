@@ -3,9 +3,10 @@ design = "design.json"
 # The timing audit of the routed layout had not finished after sign-off's usual hour
 patience = 3
 
-# The ECO's database; synthesis is the frozen build's, since the ECO changes no function.
+# The ECO's database. Its netlist stands for synthesis: the frozen synthesized netlist holds
+# the banned masters, which the patched Liberty no longer maps.
 [files]
-synth = "build/eco/frozen/1_synth.v"
+synth = "build/eco/eco.v"
 def = "build/eco/eco.def"
 gds = "build/eco/eco.gds"
 
