@@ -353,6 +353,20 @@ drives and the repair buffers take the place of the weak xp33 cells on long
 wires. Hold at FF stays near -11 ps in all four. Neither route has converged,
 so the figures bound the cost rather than measure it.
 
+On the frozen layout of ac50d8b
+-------------------------------
+
+The frozen database is now the build of ac50d8b (12 um straps, cluster
+registers; integration notes, frozen database). The same ECO script ran on
+it in 56 minutes: 20,655 banned instances replaced, 4,766 buffers added by
+repair, 34,960 nets rerouted, the router resting at 66,992 markers against
+the frozen 73,203. No banned instance remains, the frozen check and both
+equivalence steps pass. On the frozen ``final.def`` the patched rules cost
+5.7 ps of setup WNS at SS (-214.9 to -220.7 ps in ``make eco-measure``'s own
+extraction) and raise net capacitance by 5.63%. Sign-off on the ECO database,
+run in part, gives setup -215 ps at SS on the patched rules against -257 ps
+for the frozen layout on the installed ones (run kit-eco).
+
 Still open
 ----------
 
