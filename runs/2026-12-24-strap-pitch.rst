@@ -64,3 +64,27 @@ detailed routing can fill, up to 148% near (307.8, 44.5) um, and setup
 
 Not run: the change alone on the RTL of 465449c to detailed routing; the
 static drop of the grid before sign-off.
+
+Sign-off of the frozen database
+-------------------------------
+
+``signoff run signoff/urchin_dca.toml --record`` ran on this build (ac50d8b)
+for 184 minutes and was stopped in its timing audit, with the clocks group,
+the gate-level simulation and the audit groups not finished, so it has no
+verdict and wrote no record. The groups that ended:
+
+::
+
+    PASS  lock, size, design, placement, structure, grid, macros, bench, crossings,
+          equiv, coverage, rtl, mutants, parasitics, corners, power
+    OPEN  lvs          6 of 7 items passed   fail shorts: 1858 shorts
+    OPEN  drc          3 of 12 items passed  (M4.S.2 3925, M5.S.2 1093, M6.S.2 743, V5 463, V4 307, V6 265, M7 104, M2/M3 corner 15/6)
+    OPEN  electrical   1 of 13 items passed  fail slew/func/SS: 291 pins over; worst 0.7191 ns (at most 0.32)
+    FAIL  slack        26 of 37 items passed fail setup/func/SS: -0.25733 ns, 6213 of 65412 endpoints miss
+                                             fail hold/func/SS: -0.015872 ns, 15 endpoints
+          (and: nothing fails under the pending row for scan_out[2], which is now removed)
+    OPEN  ir           0 of 2 items passed   fail drop/VDD: 4.4079 %, fail drop/VSS: 5.3871 %
+    OPEN  routing      4 of 44 items passed
+
+The partial sign-off of the ECO database was stopped at the same time, with
+its clocks and ir groups not finished.
