@@ -62,6 +62,18 @@ def macros(text, path, master):
     return found
 
 
+def compare(frozen, layout, kind, differs):
+    misses = []
+    for name in sorted(set(frozen) | set(layout)):
+        if name not in layout:
+            misses.append(f"{kind} {name} is missing")
+        elif name not in frozen:
+            misses.append(f"{kind} {name} is not in the frozen layout")
+        elif layout[name] != frozen[name]:
+            misses.append(differs(name, layout[name], frozen[name]))
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare outline, pins and SRAM places of a DEF with the frozen DEF.")
     parser.add_argument("frozen", type=Path)
@@ -91,24 +103,13 @@ def main():
             misses.append(f"{key} differs from the frozen layout")
 
     # PINS
-    for name in sorted(set(frozen[1]) | set(layout[1])):
-        if name not in layout[1]:
-            misses.append(f"pin {name} is missing")
-        elif name not in frozen[1]:
-            misses.append(f"pin {name} is not in the frozen layout")
-        elif layout[1][name] != frozen[1][name]:
-            misses.append(f"pin {name} differs: {layout[1][name]}")
+    misses += compare(frozen[1], layout[1], "pin",
+                      lambda name, now, was: f"pin {name} differs: {now}")
 
     # SRAMS
-    for name in sorted(set(frozen[2]) | set(layout[2])):
-        if name not in layout[2]:
-            misses.append(f"{args.macro} {name} is missing")
-        elif name not in frozen[2]:
-            misses.append(f"{args.macro} {name} is not in the frozen layout")
-        elif layout[2][name] != frozen[2][name]:
-            x, y, orient = layout[2][name]
-            was_x, was_y, was_orient = frozen[2][name]
-            misses.append(f"{name} at ({x} {y}) {orient}, frozen at ({was_x} {was_y}) {was_orient}")
+    misses += compare(frozen[2], layout[2], args.macro,
+                      lambda name, now, was: f"{name} at ({now[0]} {now[1]}) {now[2]}, "
+                                             f"frozen at ({was[0]} {was[1]}) {was[2]}")
 
     for miss in misses:
         print(f"MISS {miss}")
