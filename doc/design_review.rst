@@ -368,5 +368,16 @@ requirements alone by a reviewer who had no part in it, with these results.
        clock buffers, 532 against 500 control nets at mirror cuts, 4,302
        against 4,345 um2, 636 against 637 launch flops.
      - minor
-     - Open.
-     - not covered
+     - Each pair taken back to its source. 3,998 um2 is right (4,885 less
+       887), so the port would fill 54%. Neither clock-buffer figure matches
+       a kept build, and both places now give the frozen build's tree (2,399
+       buffers on ``clk`` and 30 on ``rr_clk`` in the clock-stage log, 2,430
+       of 442 um2 in its database). The mirror cuts carry 500 control nets:
+       the port and stop control starts on those cuts, and rounding had
+       counted it at the west one only. 4,302.2 and 4,349.4 um2 are both
+       right, because the south rows between the port 1 and port 2 clusters
+       are not centred, and 4,345 cannot be traced. 637 is right (RTL). The
+       unit count had put ``launch_push`` with the lookup.
+     - ``make cut-tracks`` on the grid of c9f3d09 (629 and 500 at both mirror
+       cuts); ``make unit-areas`` on the netlist of c9f3d09 (637 launch
+       flops)

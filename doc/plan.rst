@@ -513,9 +513,9 @@ unit (port 0 or stop 0)         cells    um2       flops   gates  region
 ==============================  =======  ========  ======  =====  ============
 port entries                    5,041    1,460.1   4,986   8      port p
 port entry select               3,146    287.2     0       0      port p
-port lookup                     241      34.5      75      0      port p
+port lookup                     239      34.1      74      0      port p
 port SRAM inputs                23       1.9       2       0      port p
-port launch registers           652      186.4     636     1      centre
+port launch registers           654      186.8     637     1      centre
 port decision queue             1,487    164.1     185     0      centre
 stop select                     1,295    124.3     0       0      centre
 stop output registers, pin      1,277    217.3     638     1      stop m box
@@ -553,12 +553,12 @@ repair and hold buffers:
 region       boxes, x and y (um)                             cells   rows      fill   free
 \            \                                               \       (um2)     \      (um2)
 ===========  ==============================================  ======  ========  =====  =====
-port 0       2.2-119.2 x 45.2-68.0, 90.1-132.8 x 74.5-112.6  8,451   4,276.3   50.3%  199.3
-port 1       119.2-132.8 x 45.2-74.5, 132.8-167.9 x          8,453   4,302.2   50.0%  213.1
+port 0       2.2-119.2 x 45.2-68.0, 90.1-132.8 x 74.5-112.6  8,449   4,276.3   50.3%  199.7
+port 1       119.2-132.8 x 45.2-74.5, 132.8-167.9 x          8,451   4,302.2   50.0%  213.5
              45.2-112.6, 167.9-204.9 x 2.2-45.2
-port 2       mirror of port 1 about x = 236.1                8,450   4,349.4   49.5%  239.0
-port 3       mirror of port 0 about x = 236.1                8,451   4,276.3   50.3%  199.1
-centre       167.9-304.4 x 45.2-112.6, 204.9-267.4 x         47,270  12,031.3  52.1%  344.9
+port 2       mirror of port 1 about x = 236.1                8,447   4,349.4   49.5%  239.4
+port 3       mirror of port 0 about x = 236.1                8,448   4,276.3   50.3%  199.6
+centre       167.9-304.4 x 45.2-112.6, 204.9-267.4 x         47,280  12,031.3  52.1%  343.2
              2.2-45.2, 223.1-250.5 x 112.6-119.1
 stop 0 box   4.7-118.1 x 68.0-74.5                           1,277   734.8     35.9%  140.3
 stop 1 box   121.5-223.1 x 112.6-119.1                       1,277   658.3     40.1%  98.2
@@ -567,11 +567,15 @@ stop 3 box   355.6-469.0 x 68.0-74.5                         1,277   734.8     3
 ring sides   86.1-90.1 and 382.2-386.2 x 74.5-112.6          100     152.3     8.7%   70.5
 ===========  ==============================================  ======  ========  =====  =====
 
+The regions of ports 1 and 2 are mirrors, but their rows are not. The south
+rows between their SRAM clusters run from 169.0 to 306.9 um, so port 1's box in
+the centre column's south corner has 47 um2 fewer rows than port 2's.
+
 The whole layout has 33,138.3 um2 of rows. The synthesized cells fill 41.6% of
 them and 48.4% once the flops are scan flops, which leaves 2,172.6 um2 at the
 placement density, 1,813 um2 of it inside the regions. The payload repeaters
 of the repeater rule (about 8,800 ``BUFx6f``, 1,280 um2), the clock buffers
-(2,424 now, about 360 um2) and hold buffers at 3% (about 3,500, 200 um2) take
+(2,430 in the clock-tree database of the frozen build, 442 um2) and hold buffers at 3% (about 3,500, 200 um2) take
 most of it. The placement of main's build added 23,152 repair buffers
 (1,766 um2) and 2,761 resized copies; if repair grows beyond the room again, the
 placement density has to go to 0.60 (1,657 um2 more) rather than the regions
@@ -581,7 +585,7 @@ Where the numbers differ from the first intent:
 
 * Port 0's quarter keeps 4,885 um2 of rows beside its SRAM cluster and the
   ring table. Its stop's box and the learner side take 887 um2 of them, and
-  the scan-swapped port (2,153 um2) would fill 57% of the 3,759 um2 left.
+  the scan-swapped port (2,153 um2) would fill 54% of the 3,998 um2 left.
   Ports 0 and 3 therefore reach 13.6 um into the next quarter north of the
   band. Ports 1 and 2 overlap the centre column by 68 um, so they take their
   quarter outside the column and the column's south corner beside it.
@@ -654,7 +658,7 @@ cut (um)  payload  control  load   M4+M6 now     share  stacks at     share
                                                         every 4th
                                                         rail
 ========  =======  =======  =====  ============  =====  ============  =====
-60.7      630      532      1,162  1,606         72%    2,285         51%
+60.7      629      500      1,129  1,606         70%    2,285         49%
 119.2     1,259    532      1,791  2,003         89%    3,041         59%
 177.6     2,199    624      2,823  2,416         117%   3,801         74%
 236.1     2,516    238      2,754  2,416         114%   3,801         72%
@@ -819,11 +823,11 @@ counters, reply, update, queue     14     18 to 64     centre
 ring request (``rr_clk``)          1      81           centre
 =================================  =====  ===========  ===============
 
-The tree of main's build has 8 levels and 2,394 buffers, 1,996 of them
-leaves, with sink clusters of 24 within 40 um (clock stage log). Its entry
-gates sit high in the tree: their clock pins arrive at 143 ps against 437 ps
-at the port's ready register, so each gate's enable loses about 294 ps to the
-skew (clock-stage skew report).
+The tree of the frozen build (ac50d8b) has 9 levels and 2,399 buffers on
+``clk``, 2,004 of them leaves of at most 24 sinks, and 30 on ``rr_clk``
+(clock-stage log). Its entry gates sit high in the tree: their clock pins
+arrive at 163 ps against 452 ps at the port's ready register, so each gate's
+enable loses about 289 ps to the skew (clock-stage skew report).
 
 * The 40 wide gates are copied, one copy per leaf cluster of at most 24 of
   their flops, about 1,040 copies in place of as many leaf buffers (ICGx1

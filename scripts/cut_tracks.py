@@ -229,7 +229,10 @@ def main():
           + f" {'load':>6s} {'M4+M6':>6s} {'share':>6s} {'quarter':>7s} {'share':>6s}")
     for eighth in range(1, 8):
         x = CORE_X[0] + eighth * WIDTH / 8
-        counts = [sum(count for count, a, b in nets[group] if min(a, b) < x < max(a, b)) for group in groups]
+        # A span that ends on a cut does not cross it. The port and stop control starts at the
+        # quarter centres, which are the 60.7 and 411.6 um cuts, and rounding counted it at one.
+        counts = [sum(count for count, a, b in nets[group] if min(a, b) + 1e-6 < x < max(a, b) - 1e-6)
+                  for group in groups]
         room = cut_free[(eighth, "M4")] + cut_free[(eighth, "M6")]
         # with stacks at every fourth rail crossing, a quarter of the tracks they take now
         thin = sum(cut_free[(eighth, layer, "sram")] - (cut_free[(eighth, layer, "sram")] - cut_free[(eighth, layer)]) / 4

@@ -63,7 +63,7 @@ for p in range(4):
     UNITS += [
         (f"port {p} entries", f"port {p}", front + r"(g_entry\[|write_ptr|launch_ptr|ready|rp_ready)", None),
         (f"port {p} launch registers", "centre", front + r"launch_(addr|be|data)\[", f"port {p} entry select"),
-        (f"port {p} launch registers", "centre", front + r"(launch_(slice|push|tag)\[|u_launch_gate)", None),
+        (f"port {p} launch registers", "centre", front + r"(launch_(slice|tag)\[|launch_push\$|u_launch_gate)", None),
         (f"port {p} decision queue", "centre", front + r"(queue_|stage3_|decision_)", None),
         (f"port {p} lookup", f"port {p}", front, None),
         (f"port {p} affinity banks", f"port {p}", rf"g_port\[{p}\]\.u_table\.", None),
