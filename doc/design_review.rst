@@ -320,9 +320,16 @@ requirements alone by a reviewer who had no part in it, with these results.
        repeaters, clock and hold buffers, and the tables leave out the 592
        flops that the RTL change adds.
      - moderate
-     - Regions are open (E1); the tables are to be counted again on the
-       changed RTL.
-     - not covered
+     - The unit, region and clock-gate tables are counted again on the RTL of
+       ac50d8b (587 flops more than c9f3d09) and say that the regions are
+       the plan's, not built (E1). At 0.55 the regions keep 1,569 um2 against
+       2,142 um2 of planned repeaters, clock tree, gate copies and hold
+       buffers, 573 um2 short. Each ring side is 55 um2 over before anything
+       is added and needs 6.7 um of width instead of 4 um. At 0.60 the
+       regions keep 3,185 um2, but the ring sides stay short. Open with the
+       regions.
+     - ``make unit-areas`` on the synthesized netlist of ac50d8b and its
+       placed DEF; plan, placement regions
    * - F4
      - The plan's reset list does not name the lookup's reuse state, so a
        handle reused across a fabric reset could take a stale entry.

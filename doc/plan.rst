@@ -497,106 +497,141 @@ Placement regions
 Every payload takes two stages across the strip: from its port's entries to
 the port's launch register at the centre, and from there through a stop select
 to the stop's output registers. Each unit is therefore held in a region on
-that path. The flow does not hold these regions yet. Three trials that held them
-missed the free placement's global route by 300 to 500 ps, with far more
-overflow (runs, unit regions), so the layout keeps the free placement with the
-stop output boxes, and the regions are open. The figures in this part come from main's build at c9f3d09 (the flow
-of 16ff8ce with the outline fixed) and ``make unit-areas``, which counts the
-synthesized netlist by unit and reads the placed DEF of the same build.
-Registers, clock gates and SRAMs keep the RTL hierarchy in their names; the
-script gives every other cell to the unit whose registers it reaches first
-through the logic, so a port's entry select is the logic ahead of its launch
-registers, and a stop's select the logic ahead of its output registers.
+that path. The regions below are the plan's and are not built in the flow.
+Three trials that held them missed the free placement's global route by 300 to
+500 ps, with far more overflow (runs, unit regions), so the layout keeps the
+free placement with the stop output boxes, and the regions are open.
+
+The figures in this part are counted by ``make unit-areas`` on the RTL of the
+frozen build (ac50d8b, 88,896 cells with the SRAMs), which includes the
+cluster registers of the RTL freeze, and on that build's placed DEF. The
+script counts the synthesized netlist by unit. Registers, clock gates and
+SRAMs keep the RTL hierarchy in their names, and the script gives every other
+cell to the unit whose registers it reaches first through the logic, so a
+port's entry select is the logic ahead of its launch registers, and a stop's
+select the logic ahead of its output registers.
 
 ==============================  =======  ========  ======  =====  ============
 unit (port 0 or stop 0)         cells    um2       flops   gates  region
 ==============================  =======  ========  ======  =====  ============
-port entries                    5,041    1,460.1   4,986   8      port p
-port entry select               3,146    287.2     0       0      port p
-port lookup                     239      34.1      74      0      port p
-port SRAM inputs                23       1.9       2       0      port p
+port entries                    5,041    1,459.9   4,986   8      port p
+port entry select               3,144    287.6     0       0      port p
+port lookup                     238      34.1      74      0      port p
+port SRAM inputs, learner       301      39.5      76      1      port p
+read word
 port launch registers           654      186.8     637     1      centre
-port decision queue             1,487    164.1     185     0      centre
-stop select                     1,295    124.3     0       0      centre
-stop output registers, pin      1,277    217.3     638     1      stop m box
+port decision queue             1,485    163.9     185     0      centre
+stop select                     1,289    123.4     0       0      centre
+stop output registers, pin      1,277    214.2     638     1      stop m box
 inverters
-arbiters (four stops)           320      41.4      76      0      centre
-ack pin registers               40       9.9       32      0      centre
-tracker                         24,081   2,572.8   2,896   0      centre
-slice map                       1,357    346.8     1,024   128    centre
-config registers                3,681    364.2     280     7      centre
-ring node (``rr_clk``)          685      102.9     265     1      centre
-learner hit stage               1,095    143.5     250     0      centre
-hit queue                       230      35.7      79      4      centre
-affinity update                 1,043    110.2     93      3      centre
-learner side, west cluster      100      11.5      24      0      ring side
-reset and init sweep            59       6.9       12      0      centre
-shared and unassigned           1,005    87.4      0       0      none
-all units                       87,382   13,783.8  31,143  183
+arbiters (four stops)           314      41.0      76      0      centre
+ack pin registers               40       10.0      32      0      centre
+tracker                         24,140   2,577.6   2,896   0      centre
+slice map                       1,341    347.3     1,024   128    centre
+config registers                3,473    343.4     281     7      centre
+ring node (``rr_clk``)          683      102.8     265     1      centre
+learner hit stage               308      54.2      160     0      centre
+hit queue                       228      35.6      79      4      centre
+affinity update                 469      61.3      94      3      centre
+learner side, west cluster      967      123.3     213     1      ring side
+reset and init sweep            55       7.3       13      0      centre
+shared and unassigned           1,236    99.5      0       0      none
+all units                       88,872   13,997.8  31,730  189
 ==============================  =======  ========  ======  =====  ============
 
-The other ports and stops are within 1% of these, except the decision queues
-(1,355 to 1,487 cells) and the launch registers of ports 2 and 3, which also
-take 634 inverters each (214.2 um2) that feed all four stop selects. The
-shared cells are logic first reached from several units at once, and the
-unassigned ones drive output pins or nothing; they are left free. On the
-placed layout the units sit far from their path: port 0's entries have their
-median at x = 173.0 um against pins from 3.2 to 118.2 um, port 2's lie 13%
-inside their region, and the launch registers 16% to 27% inside the centre.
+The RTL freeze's cluster registers added 587 flops to the 31,143 of the
+netlist of c9f3d09: 296 at the four port clusters for the learner's read word
+(76 flops each against 2), 378 at the two ring-table clusters for the page
+compare, hit and software word (213 each against 24), 3 elsewhere, and 90
+fewer in the hit stage. The other ports and stops are within 2% of the rows
+above, except the decision queues (1,355 to 1,485 cells) and the launch
+registers of ports 2 and 3 (1,290 cells, 214.6 um2), which also take the
+inverters that feed all four stop selects. The shared cells are logic first
+reached from several units at once, and the unassigned ones drive output pins
+or nothing. They are left free. On the frozen build's free placement the units
+sit far from their path: port 0's entries have their median at x = 148.2 um
+against pins from 3.2 to 118.2 um, 11% of port 2's lie inside their region,
+and 20% to 31% of the launch registers inside the centre.
 
-The regions below hold 86,377 of the 87,382 cells. Fill counts every flop as a
-scan flop (``SDFHx1``, 1.35 um wide against 1.08 um), which adds 2,270 um2, and
-free is what each region keeps at the placement density of 0.55 for repeaters,
-repair and hold buffers:
+The regions would hold 87,636 of the 88,872 cells. Fill counts every flop as a
+scan flop (``SDFHx1``, 1.35 um wide against 1.08 um), which adds 2,313 um2, and
+free is what each region keeps at the placement density of 0.55:
 
-===========  ==============================================  ======  ========  =====  =====
+===========  ==============================================  ======  ========  =====  ======
 region       boxes, x and y (um)                             cells   rows      fill   free
 \            \                                               \       (um2)     \      (um2)
-===========  ==============================================  ======  ========  =====  =====
-port 0       2.2-119.2 x 45.2-68.0, 90.1-132.8 x 74.5-112.6  8,449   4,276.3   50.3%  199.7
-port 1       119.2-132.8 x 45.2-74.5, 132.8-167.9 x          8,451   4,302.2   50.0%  213.5
+===========  ==============================================  ======  ========  =====  ======
+port 0       2.2-119.2 x 45.2-68.0, 90.1-132.8 x 74.5-112.6  8,724   4,276.3   51.3%  156.5
+port 1       119.2-132.8 x 45.2-74.5, 132.8-167.9 x          8,731   4,302.2   51.0%  170.6
              45.2-112.6, 167.9-204.9 x 2.2-45.2
-port 2       mirror of port 1 about x = 236.1                8,447   4,349.4   49.5%  239.4
-port 3       mirror of port 0 about x = 236.1                8,448   4,276.3   50.3%  199.6
-centre       167.9-304.4 x 45.2-112.6, 204.9-267.4 x         47,280  12,031.3  52.1%  343.2
+port 2       mirror of port 1 about x = 236.1                8,733   4,349.4   50.5%  195.5
+port 3       mirror of port 0 about x = 236.1                8,722   4,276.3   51.3%  156.5
+centre       167.9-304.4 x 45.2-112.6, 204.9-267.4 x         45,679  12,031.3  50.8%  510.7
              2.2-45.2, 223.1-250.5 x 112.6-119.1
-stop 0 box   4.7-118.1 x 68.0-74.5                           1,277   734.8     35.9%  140.3
-stop 1 box   121.5-223.1 x 112.6-119.1                       1,277   658.3     40.1%  98.2
-stop 2 box   250.5-352.1 x 112.6-119.1                       1,277   658.3     40.1%  98.3
-stop 3 box   355.6-469.0 x 68.0-74.5                         1,277   734.8     35.9%  140.3
-ring sides   86.1-90.1 and 382.2-386.2 x 74.5-112.6          100     152.3     8.7%   70.5
-===========  ==============================================  ======  ========  =====  =====
+stop 0 box   4.7-118.1 x 68.0-74.5                           1,277   734.8     35.5%  143.4
+stop 1 box   121.5-223.1 x 112.6-119.1                       1,277   658.3     39.6%  101.4
+stop 2 box   250.5-352.1 x 112.6-119.1                       1,277   658.3     39.6%  101.4
+stop 3 box   355.6-469.0 x 68.0-74.5                         1,277   734.8     35.5%  143.4
+ring west    86.1-90.1 x 74.5-112.6                          967     152.3     91.2%  -55.1
+ring east    382.2-386.2 x 74.5-112.6                        972     152.3     91.6%  -55.7
+===========  ==============================================  ======  ========  =====  ======
 
 The regions of ports 1 and 2 are mirrors, but their rows are not. The south
 rows between their SRAM clusters run from 169.0 to 306.9 um, so port 1's box in
 the centre column's south corner has 47 um2 fewer rows than port 2's.
 
-The whole layout has 33,138.3 um2 of rows. The synthesized cells fill 41.6% of
-them and 48.4% once the flops are scan flops, which leaves 2,172.6 um2 at the
-placement density, 1,813 um2 of it inside the regions. The payload repeaters
-of the repeater rule (about 8,800 ``BUFx6f``, 1,280 um2), the clock buffers
-(2,430 in the clock-tree database of the frozen build, 442 um2) and hold buffers at 3% (about 3,500, 200 um2) take
-most of it. The placement of main's build added 23,152 repair buffers
-(1,766 um2) and 2,761 resized copies; if repair grows beyond the room again, the
-placement density has to go to 0.60 (1,657 um2 more) rather than the regions
-to spill.
+The whole layout has 33,138.3 um2 of rows. The synthesized cells fill 42.2% of
+them and 49.2% once the flops are scan flops, which leaves 1,915.7 um2 at the
+placement density, 1,568.6 um2 of it inside the regions (1,679.4 um2 in the
+regions with room, less the 110.8 um2 by which the ring sides are over). The
+plan adds these cells:
+
+========================================  ============  ======
+cells                                     count         um2
+========================================  ============  ======
+payload repeaters (``BUFx6f``)            about 8,800   1,280
+clock tree, as in the frozen build        2,430         442
+clock-gate copies, over the leaf buffers  about 1,040   170
+they replace
+hold buffers at 3% of the cells           about 3,500   250
+total                                                   2,142
+========================================  ============  ======
+
+The clock tree is the clock-stage database of the frozen build, and a hold
+buffer is taken at that database's mean of 0.071 um2. At 0.55 the regions are
+573 um2 short of the total and the whole layout 226 um2. Both ring sides are
+short before anything is added: the learner's cluster stage (967 and 972 cells)
+fills 91% of their rows. Each needs 6.7 um of width instead of 4 um to stay at
+0.55, which takes about 100 um2 of rows from the north box of port 0 or 3 and
+leaves those ports about 100 um2 free.
+
+At a placement density of 0.60 the regions gain 1,616 um2 and keep 3,185 um2,
+which holds the planned cells with about 1,040 um2 to spare for repair, but the
+ring sides stay about 48 um2 short each at 4 um. The flow's port buffers come on top:
+the frozen placement has 2,660 output buffers (about 75 um2 a stop, inside each
+box's free area) and 2,232 input buffers (about 37 um2 a port). Its placement
+also added 23,272 repair buffers (1,792 um2) and 2,559 resized copies, more
+than the room left after the planned cells at either density. If repair needs
+that much again, the placement density has to rise rather than the regions
+spill.
 
 Where the numbers differ from the first intent:
 
 * Port 0's quarter keeps 4,885 um2 of rows beside its SRAM cluster and the
   ring table. Its stop's box and the learner side take 887 um2 of them, and
-  the scan-swapped port (2,153 um2) would fill 54% of the 3,998 um2 left.
-  Ports 0 and 3 therefore reach 13.6 um into the next quarter north of the
-  band. Ports 1 and 2 overlap the centre column by 68 um, so they take their
-  quarter outside the column and the column's south corner beside it.
-* The ring-table clusters stand at the two ends of the strip. Only each
-  cluster's own snoop registers, arbitration and bank selects (100 cells) sit
-  beside it. The hit stage reads both clusters, so it goes in the centre with
-  the hit queue behind it, 250 um from the farthest bank of either. Beside
-  one cluster the other's read would run about 450 um.
-* The affinity update is one word register that takes any replica's word, so
-  it cannot sit beside each cluster. It goes in the centre's south part,
-  250 um from the farthest bank.
+  the scan-swapped port (2,196 um2) would fill 55% of the 3,998 um2 left,
+  which is the whole placement density. Ports 0 and 3 therefore reach 13.6 um
+  into the next quarter north of the band. Ports 1 and 2 overlap the centre
+  column by 68 um, so they take their quarter outside the column and the
+  column's south corner beside it.
+* The ring-table clusters stand at the two ends of the strip. Each cluster's
+  own snoop registers, arbitration, bank selects, page compare and read-word
+  registers (967 cells) sit beside it. The hit stage takes the registered hit
+  and handle of both clusters, so it goes in the centre with the hit queue
+  behind it, 250 um from either side.
+* The affinity update takes the read word that each port's cluster registers
+  beside its banks, so it cannot sit beside one cluster. It goes in the
+  centre's south part, 250 um from the farthest cluster.
 * The ring node goes in the centre. Its inputs are on the west edge and its
   outputs on the east edge, so the ring crosses the strip wherever the node
   is; in the centre it adds 87 nets to each cut, at the west end it would add
@@ -808,9 +843,9 @@ learner captures it one cycle later (Learner).
 Clock plan
 ~~~~~~~~~~
 
-``clk`` has 30,902 sinks (30,878 flops and the 24 SRAMs) and ``rr_clk`` 265.
-The RTL's 183 integrated clock gates (``dca_clock_gate``) gate 26,515 flops,
-86% of them:
+``clk`` has 31,489 sinks (31,465 flops and the 24 SRAMs) and ``rr_clk`` 265
+(synthesis of ac50d8b). The RTL's 189 integrated clock gates
+(``dca_clock_gate``) gate 26,899 flops, 85% of them:
 
 =================================  =====  ===========  ===============
 gates                              count  flops each   region
@@ -820,6 +855,7 @@ launch register                    4      637          centre
 stop output register               4      637          stop m box
 slice map entry                    128    8            centre
 counters, reply, update, queue     14     18 to 64     centre
+cluster read words                 6      64           port p, ring side
 ring request (``rr_clk``)          1      81           centre
 =================================  =====  ===========  ===============
 
@@ -836,7 +872,7 @@ enable loses about 289 ps to the skew (clock-stage skew report).
   35 ps) ahead of its flops. A gate's enable fans out to its copies within
   one region; the output gates' enables come 230 um from the stop selects and
   keep over 300 ps.
-* The 143 narrow gates stand at level 7 beside their flops, with all of a
+* The 149 narrow gates stand at level 7 beside their flops, with all of a
   gate's flops on one leaf.
 * The trunk runs from the ``clk`` pin at the north centre to the four quarter
   centres and on to the eighths in branches of equal length, and each region
@@ -851,10 +887,10 @@ enable loses about 289 ps to the skew (clock-stage skew report).
   100 M6 tracks with the rule, inside what the wire plan leaves free. Leaf
   nets, under 40 um, keep the default rule on M3 to M5.
 * Scan chains are stitched within regions: three chains over each port's
-  region and its stop's box (5,701 flops, about 1,900 a chain) and four over
-  the centre and the learner sides (8,074 flops, about 2,018 a chain), with
+  region and its stop's box (5,774 flops, about 1,925 a chain) and four over
+  the centre and the learner sides (8,369 flops, about 2,092 a chain), with
   chain 16 on ``rr_clk`` (265). Each chain visits its flops leaf by leaf. The
-  longest chain goes from 1,966 to about 2,018 flops, and the chain lengths in
+  longest chain goes from 1,966 to about 2,092 flops, and the chain lengths in
   the integration notes (test) change with the stitch rule.
 
 The aims are hold buffers under 3% of the cells (about 3,500; the
