@@ -342,8 +342,15 @@ requirements alone by a reviewer who had no part in it, with these results.
        path (about 37 ps) and use 35 ps of setup where reports show 53 ps;
        entry to launch for ports 0 and 3 on M4 then misses by 17 ps.
      - moderate
-     - Stage budgets to be recomputed with clock OCV. Open.
-     - not covered
+     - The budget now takes the 5% derate on about 360 ps of unshared clock
+       path (36 ps) and 54 ps of setup, from the frozen build's clock-stage
+       log and setup reports, so a stage into a flop keeps 628 - 1.05 x
+       (launch + logic + wire). Entry to launch for ports 0 and 3 keeps 81 ps
+       on M6 and 43 ps on M4, so that payload must cross on M6. The
+       ring-table read into its cluster's hit register keeps exactly 60 ps
+       on M4. Every other stage after the RTL freeze keeps 60 ps on either
+       layer. Open: the M6 rule for ports 0 and 3 is written, not built.
+     - plan, stage budgets (formula and table)
    * - F6
      - The freeze paragraph and the stage table still treat the init sweep as
        one cycle from count to SRAMs, while the Init sweep section registers

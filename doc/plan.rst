@@ -755,18 +755,28 @@ M5 and 38% of M7.
 Stage budgets
 ~~~~~~~~~~~~~
 
-The period is 740 ps less 22 ps of setup uncertainty and a 5% derate. Port
-budgets count from the registers' mean clock arrival and are listed in the
-integration notes (port budgets). The SRAM's 218 ps clock to output becomes
-240 ps with the 10% derate on its typical-only view, so every read is
-registered next to its bank. With a scan flop's setup of about 35 ps at SS for
-transitions under 80 ps (18 to 53 ps in the clock-stage reports of main's
-build), a stage keeps
-683 - 1.05 x (launch + logic + wire) ps of slack, or 683 - 240 - 1.05 x
-(logic + wire) from an SRAM, and 668 - 1.05 x (launch + logic + wire) into an
-SRAM (50 ps setup). We plan every stage with 60 ps of slack in hand: 30 ps of
-clock skew between regions (clock plan) and about 10% of the wire delay for
-detours on global routes.
+The period is 740 ps less 22 ps of setup uncertainty, the capturing flop's
+setup and a 5% derate. Port budgets count from the registers' mean clock
+arrival and are listed in the integration notes (port budgets). The SRAM's
+218 ps clock to output becomes 240 ps with the 10% derate on its typical-only
+view, so every read is registered next to its bank.
+
+The derate acts on the clock paths as well as on the data. The launching
+clock path is taken 5% late and the capturing one 5% early, except where the
+two share the tree. The tree of the frozen build (ac50d8b) has a latency of
+402.5 to 440.0 ps at SS (clock-stage log), and paths between the tracker and
+the ports get 8.2 ps of reconvergence credit in its clock-stage setup report,
+which at 10 points of spread means 82 ps of shared trunk. About 360 ps of each
+clock path is therefore unshared, and the derate takes 0.10 x 360 = 36 ps
+from every stage. The same reports give a scan flop's setup at SS as 17.5 to
+42.8 ps behind the clock tree and up to 53.9 ps at placement, for data
+transitions under 80 ps, so we budget 54 ps.
+
+A stage then keeps 628 - 1.05 x (launch + logic + wire) ps of slack, 388 -
+1.05 x (logic + wire) from an SRAM, and 632 - 1.05 x (launch + logic + wire)
+into an SRAM (50 ps setup). We plan every stage with 60 ps of slack in hand:
+30 ps of clock skew between regions (clock plan) and about 10% of the wire
+delay for detours on global routes.
 
 ``make repeater-chain`` builds chains of eight repeaters at equal spacing
 between two flops, estimates their wires with the kit's per-layer RC
@@ -807,20 +817,27 @@ M6's, and they take the same spacing.
 
 With lengths from the regions (Manhattan, to the farthest bit):
 
-===================================  ======  ======  ======  =========  ============
-path                                 length  launch  logic   wire       slack at SS
-                                     (um)    (ps)    (ps)    M6 / M4    M6 / M4
-===================================  ======  ======  ======  =========  ============
-entry to launch, ports 0 and 3       240     100     265 e   156 / 192  +136 / +98
-entry to launch, ports 1 and 2       210     100     265 e   137 / 168  +156 / +123
-launch to output, stops 0 and 3      230     100     235 r   150 / 184  +174 / +138
-launch to output, stops 1 and 2      150     100     235 r   98 / 120   +229 / +205
-affinity bank to lookup register     125     SRAM    160 e   - / 100    +170 (M4)
-init sweep to a cluster register     270     70      60 e    176 / 216  +351 / +311
-learner write word to 16 SRAMs       250     100     110 e   163 / 200  +277 / +237
-ring table to hit registers          250     SRAM    232 r   163 / 200  +29 / -11
-affinity words to update registers   250     SRAM    200 e   163 / 200  +62 / +23
-===================================  ======  ======  ======  =========  ============
+=====================================  ======  ======  ======  =========  ============
+path                                   length  launch  logic   wire       slack at SS
+                                       (um)    (ps)    (ps)    M6 / M4    M6 / M4
+=====================================  ======  ======  ======  =========  ============
+entry to launch, ports 0 and 3         240     100     265 e   156 / 192  +81 / +43
+entry to launch, ports 1 and 2         210     100     265 e   137 / 168  +101 / +68
+launch to output, stops 0 and 3        230     100     235 r   150 / 184  +119 / +83
+launch to output, stops 1 and 2        150     100     235 r   98 / 120   +173 / +150
+affinity bank to lookup register       125     SRAM    160 e   - / 100    +115 (M4)
+init sweep to a cluster register       270     70      60 e    176 / 216  +307 / +265
+learner write word to 16 SRAMs         250     100     110 e   163 / 200  +240 / +202
+ring table to its cluster's hit        100 e   SRAM    232 r   65 / 80    +76 / +60
+register
+affinity bank to its cluster's read    100 e   SRAM    160 e   65 / 80    +152 / +136
+word register
+cluster registers to the learner       250     100     60 e    163 / 200  +289 / +250
+ring table to hit registers, before    250     SRAM    232 r   163 / 200  -27 / -66
+the freeze
+affinity words to update registers,    250     SRAM    200 e   163 / 200  +7 / -32
+before the freeze
+=====================================  ======  ======  ======  =========  ============
 
 Logic marked r comes from the placed paths of main's build (clock-stage
 report) with the weak repeaters taken out: the stop select's fan-out is 165 ps
@@ -830,15 +847,23 @@ repeater at the SRAM output. Logic marked e is estimated from the gates of the
 RTL's structure; the entry select's launch-pointer tree spans the port region
 as the stop select's spans the column.
 
-The payload stages and the init sweep keep 98 ps or more. The ring-table read
-into the hit registers keeps 29 ps on M6 and misses on M4, and the affinity
-words keep 62 ps on M6 and 23 ps on M4; neither keeps the 60 ps in hand, and
-both run at the strip's width whatever the placement. They call for the RTL
-change of the freeze paragraph: each ring-table cluster compares the read
-entries with its own copy of the snoop's page and registers the hit and handle
-beside the cluster, and registers the 64-bit software word there; each
-affinity table registers its learner read word beside its cluster, and the
-learner captures it one cycle later (Learner).
+Against the former budget, which took 35 ps of setup and no derate on the
+clock, every stage into a flop keeps 55 ps less and every stage into an SRAM
+36 ps less. The crossbar stages, entry to launch from ports 1 and 2, the
+lookup, the init sweep, the learner's write word and the learner's stages from
+the clusters keep the 60 ps in hand on M6 and on M4. Entry to launch from
+ports 0 and 3 keeps 81 ps on M6 but 43 ps on M4, 17 ps short, so their payload
+must cross on M6. The ring-table read into its cluster's hit register keeps
+76 ps on M6 and exactly 60 ps on M4. Cluster lengths are estimated at 100 um
+from the farthest bank.
+
+The last two rows are the learner's reads as they stood before the RTL freeze.
+They run at the strip's width whatever the placement, and they miss (-27 ps and
++7 ps on M6). They are why the RTL registers the read beside the cluster: each
+ring-table cluster compares the read entries with its own copy of the snoop's
+page and registers the hit and handle there, together with the 64-bit software
+word, and each affinity table registers its learner read word beside its
+cluster, which the learner captures one cycle later (Learner).
 
 Clock plan
 ~~~~~~~~~~
