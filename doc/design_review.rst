@@ -375,8 +375,16 @@ requirements alone by a reviewer who had no part in it, with these results.
        interface has no row for a software ring-table write meeting a snoop
        already past its read.
      - minor
-     - Open in the interface document.
-     - not covered
+     - The interface's table of requests that meet has both rows, read from
+       the RTL. A pending replica waits for an idle cycle of its port's bank,
+       and that port's lookups get the old entry until then. A snoop read
+       before a ring-table write keeps the old entry, and its hit can retrain
+       the old queue after the write is answered. Software has no register
+       that shows when that is done, even with the learner disabled, because
+       a computed word is still written. Order is unaffected, but the affinity
+       of a queue whose page was removed can change without notice. Left to
+       an RTL change (a learner-idle status bit). Open.
+     - interface, requests that meet; no bench run drives either case
    * - F10
      - Figures that disagree: 3,759 against 3,998 um2, 2,424 against 2,394
        clock buffers, 532 against 500 control nets at mirror cuts, 4,302

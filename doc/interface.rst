@@ -132,10 +132,29 @@ ack and commit on one entry in one cycle           both count; the count changes
 ack to an entry whose count is zero                ignored, counted in ``STRAY_ACKS``
 learner update and a port holding the entry        the held entry is updated with its replica; a
                                                    write already past its lookup keeps the old target
+learner write pending on some replicas             each replica takes the word in the first cycle
+                                                   in which its port leaves the bank idle (a reuse
+                                                   leaves it idle). Until then that port's lookups
+                                                   get the old entry, so one queue's writes on two
+                                                   ports can carry different targets, and the
+                                                   tracker orders them as in a migration. The
+                                                   learner takes no other hit meanwhile.
+software ring-table write after a snoop's read     the snoop keeps the entry it read. A hit on it
+                                                   is queued with the old handle and can retrain
+                                                   that queue after the write is answered. A snoop
+                                                   that reads the bank after the write sees the new
+                                                   entry.
 ring request during a fabric reset                 error response
 ring packets during a ring reset                   dropped; no response for a request in progress
 writes offered during a fabric reset or sweep      not accepted (``rpP_ready`` low)
 =================================================  ==================================================
+
+Software can't see when a hit of a rewritten ring-table entry has been used.
+Clearing the learner enable in ``LEARN_CTRL`` before the write keeps later hits
+out of the hit queue and keeps queued ones from being written, but a word
+already computed is still written into all four replicas, and no register
+shows when that is done. The order of writes is not affected, only the
+affinity entry of the old queue.
 
 No port accepts a transfer while the logic behind it is in reset: ``rpP_ready``
 is low from one edge before the fabric logic enters reset until the init sweep

@@ -320,7 +320,9 @@ it waits for an idle bank is counted.
 A hit is queued only while the learner is enabled, and the enable is sampled
 again when its new entry is computed. A word computed while the learner is
 enabled is written into all four replicas even if the learner is disabled
-before the writes are done, so the replicas never differ.
+before the writes are done, so the replicas never stay apart. While the writes
+wait, the ports' lookups can see different words (interface, requests that
+meet).
 
 The rule, with ``C`` the snooping core and the threshold from ``LEARN_CTRL``:
 
