@@ -320,9 +320,16 @@ requirements alone by a reviewer who had no part in it, with these results.
        repeaters, clock and hold buffers, and the tables leave out the 592
        flops that the RTL change adds.
      - moderate
-     - Regions are open (E1); the tables are to be counted again on the
-       changed RTL.
-     - not covered
+     - The unit, region and clock-gate tables are counted again on the RTL of
+       ac50d8b (587 flops more than c9f3d09) and say that the regions are
+       the plan's, not built (E1). At 0.55 the regions keep 1,569 um2 against
+       2,142 um2 of planned repeaters, clock tree, gate copies and hold
+       buffers, 573 um2 short. Each ring side is 55 um2 over before anything
+       is added and needs 6.7 um of width instead of 4 um. At 0.60 the
+       regions keep 3,185 um2, but the ring sides stay short. Open with the
+       regions.
+     - ``make unit-areas`` on the synthesized netlist of ac50d8b and its
+       placed DEF; plan, placement regions
    * - F4
      - The plan's reset list does not name the lookup's reuse state, so a
        handle reused across a fabric reset could take a stale entry.
@@ -335,8 +342,15 @@ requirements alone by a reviewer who had no part in it, with these results.
        path (about 37 ps) and use 35 ps of setup where reports show 53 ps;
        entry to launch for ports 0 and 3 on M4 then misses by 17 ps.
      - moderate
-     - Stage budgets to be recomputed with clock OCV. Open.
-     - not covered
+     - The budget now takes the 5% derate on about 360 ps of unshared clock
+       path (36 ps) and 54 ps of setup, from the frozen build's clock-stage
+       log and setup reports, so a stage into a flop keeps 628 - 1.05 x
+       (launch + logic + wire). Entry to launch for ports 0 and 3 keeps 81 ps
+       on M6 and 43 ps on M4, so that payload must cross on M6. The
+       ring-table read into its cluster's hit register keeps exactly 60 ps
+       on M4. Every other stage after the RTL freeze keeps 60 ps on either
+       layer. Open: the M6 rule for ports 0 and 3 is written, not built.
+     - plan, stage budgets (formula and table)
    * - F6
      - The freeze paragraph and the stage table still treat the init sweep as
        one cycle from count to SRAMs, while the Init sweep section registers
@@ -361,12 +375,31 @@ requirements alone by a reviewer who had no part in it, with these results.
        interface has no row for a software ring-table write meeting a snoop
        already past its read.
      - minor
-     - Open in the interface document.
-     - not covered
+     - The interface's table of requests that meet has both rows, read from
+       the RTL. A pending replica waits for an idle cycle of its port's bank,
+       and that port's lookups get the old entry until then. A snoop read
+       before a ring-table write keeps the old entry, and its hit can retrain
+       the old queue after the write is answered. Software has no register
+       that shows when that is done, even with the learner disabled, because
+       a computed word is still written. Order is unaffected, but the affinity
+       of a queue whose page was removed can change without notice. Left to
+       an RTL change (a learner-idle status bit). Open.
+     - interface, requests that meet; no bench run drives either case
    * - F10
      - Figures that disagree: 3,759 against 3,998 um2, 2,424 against 2,394
        clock buffers, 532 against 500 control nets at mirror cuts, 4,302
        against 4,345 um2, 636 against 637 launch flops.
      - minor
-     - Open.
-     - not covered
+     - Each pair taken back to its source. 3,998 um2 is right (4,885 less
+       887), so the port would fill 54%. Neither clock-buffer figure matches
+       a kept build, and both places now give the frozen build's tree (2,399
+       buffers on ``clk`` and 30 on ``rr_clk`` in the clock-stage log, 2,430
+       of 442 um2 in its database). The mirror cuts carry 500 control nets:
+       the port and stop control starts on those cuts, and rounding had
+       counted it at the west one only. 4,302.2 and 4,349.4 um2 are both
+       right, because the south rows between the port 1 and port 2 clusters
+       are not centred, and 4,345 cannot be traced. 637 is right (RTL). The
+       unit count had put ``launch_push`` with the lookup.
+     - ``make cut-tracks`` on the grid of c9f3d09 (629 and 500 at both mirror
+       cuts); ``make unit-areas`` on the netlist of c9f3d09 (637 launch
+       flops)
