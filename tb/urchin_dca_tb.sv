@@ -239,6 +239,8 @@ module urchin_dca_tb;
   int        log_port [$];
   int        log_qh [$];
   int        log_stop [$];
+  bit [7:0]  log_place [$];   // push and slice
+  int        log_tag [$];
   longint    log_tick [$];
   longint    log_accept [$];
 
@@ -266,6 +268,8 @@ module urchin_dca_tb;
     log_port.delete();
     log_qh.delete();
     log_stop.delete();
+    log_place.delete();
+    log_tag.delete();
     log_tick.delete();
     log_accept.delete();
   endfunction
@@ -373,6 +377,8 @@ module urchin_dca_tb;
         log_port.push_back(port);
         log_qh.push_back(w.qh);
         log_stop.push_back(m);
+        log_place.push_back({ms_push[m], ms_slice[m]});
+        log_tag.push_back(int'(ms_tag[m]));
         log_tick.push_back(tick);
         log_accept.push_back(w.accept_edge);
       end
