@@ -1398,6 +1398,222 @@
       short_reset(trial % 5, trial >= 5, pool);
     end
     counter_check(ADDR_STRAY_ACKS, 0);
+
+    // the same handles before and after a reset
+    same_handle_reset(0, 12, used);
+    same_handle_reset(1, 1, used);
+  endtask
+
+  task automatic register_expect(bit [15:0] addr, bit [63:0] expected, string what);
+    bit [63:0] value;
+    ring_read(addr, value);
+    if (value != expected) begin
+      fail($sformatf("%s: register %h read %h, expected %h", what, addr, value, expected));
+    end
+  endtask
+
+  // Every logged injection of qh went to place on its own stop, with one tag
+  function automatic void expect_places(bit [10:0] qh, bit [7:0] place, int count, string what);
+    int seen;
+    int tag;
+    seen = 0;
+    tag = -1;
+    foreach (log_qh[i]) begin
+      if (log_qh[i] != int'(qh)) begin
+        continue;
+      end
+      seen++;
+      if (log_place[i] != place || log_stop[i] != int'(place[6:5])) begin
+        fail($sformatf("%s: port %0d write of queue %0d went to push %0d slice %0d at stop %0d, expected push %0d slice %0d at stop %0d",
+                       what, log_port[i], qh, log_place[i][7], log_place[i][6:0], log_stop[i],
+                       place[7], place[6:0], place[6:5]));
+      end
+      if (tag >= 0 && log_tag[i] != tag) begin
+        fail($sformatf("%s: queue %0d took tags %0d and %0d with no other queue writing",
+                       what, qh, tag, log_tag[i]));
+      end
+      tag = log_tag[i];
+    end
+    if (seen != count) begin
+      fail($sformatf("%s: %0d writes of queue %0d injected, expected %0d", what, seen, qh, count));
+    end
+  endfunction
+
+  // The first logged injection of port took exactly the pipeline latency
+  function automatic void expect_first_latency(int port, string what);
+    foreach (log_port[i]) begin
+      if (log_port[i] == port) begin
+        if (log_tick[i] - log_accept[i] != LATENCY) begin
+          fail($sformatf("%s: port %0d write injected %0d cycles after its accept, expected %0d",
+                         what, port, log_tick[i] - log_accept[i], LATENCY));
+        end
+        return;
+      end
+    end
+    fail($sformatf("%s: port %0d injected nothing", what, port));
+  endfunction
+
+  // SAME HANDLES ACROSS A FABRIC RESET
+  // The busy queue has writes in flight on its entry, and a second port waits
+  // behind that entry's drain with a newer target. The idle queue's entry has
+  // a count of zero. Both queues were trained, and the first write after the
+  // reset on ports 0 to 2 has the handle that port looked up last. A port
+  // that kept its last word, or a tracker that kept an entry or a count,
+  // would send the write away from the home slice or hold it for acks that
+  // never come. Stale acks are sent during the sweep and after the new writes
+  // have drained, both times to an entry at zero.
+  task automatic same_handle_reset(int trial, int low_cycles, ref bit used [int]);
+    bit [10:0] busy_queue;
+    bit [10:0] idle_queue;
+    bit [6:0]  busy_core;    // stop 2
+    bit [6:0]  busy_slice;   // stop 3, busy_core's slice before the reset
+    bit [6:0]  moved_core;   // stop 3
+    bit [6:0]  idle_core;    // stop 2
+    int        busy_index;
+    int        idle_index;
+    bit [45:0] stale_snoop;
+    int        stale_tag;
+    longint    stale_count;
+    int        stale_sent;
+    bit [7:0]  busy_home;
+    bit [7:0]  idle_home;
+    queue_list queues;
+
+    queues = fresh_queues(1, used, 0);
+    busy_queue = queues[0];
+    queues = fresh_queues(1, used, 1);
+    idle_queue = queues[0];
+    busy_core = 7'(70 + trial);
+    busy_slice = 7'(110 + trial);
+    moved_core = 7'(100 + trial);
+    idle_core = 7'(90 + trial);
+    busy_index = 200 + 2 * trial;
+    idle_index = busy_index + 1;
+    busy_home = {1'b0, qhash(busy_queue)};
+    idle_home = {1'b0, qhash(idle_queue)};
+
+    // trained targets away from the home stops
+    set_learn_ctrl(1, 1);
+    set_slice(busy_core, busy_slice, 1);
+    bind_queue(busy_queue, busy_index);
+    bind_queue(idle_queue, idle_index);
+    stale_snoop = snoop_addr_for(busy_queue);
+    train(busy_queue, busy_core, 0, 10);
+    train(idle_queue, idle_core, 0, 400);
+
+    // busy queue in flight on port 0, idle queue acknowledged on port 1
+    clear_log();
+    log_injections = 1;
+    ack_hold_queue[int'(busy_queue)] = 1;
+    send(0, busy_queue, 6);
+    send(1, idle_queue, 4);
+    wait_injected(0);
+    wait_injected(1);
+    wait_queue_idle(idle_queue);
+    log_injections = 0;
+    expect_places(busy_queue, {1'b1, busy_slice}, 6, "busy queue before the reset");
+    expect_places(idle_queue, {1'b0, idle_core}, 4, "idle queue before the reset");
+
+    // A new target on port 2 claims the drain and waits for acks
+    train(busy_queue, moved_core, 1, 400);
+    send(2, busy_queue, 2);
+    wait_cycles(60);
+    if (port_busy[2] || scoreboard.pending[2].size() != 2) begin
+      fail($sformatf("port 2 holds %0d writes of queue %0d behind the drain, expected 2",
+                     scoreboard.pending[2].size(), busy_queue));
+    end
+    stale_tag = scoreboard.queue_tag[busy_queue];
+    stale_count = scoreboard.outstanding_queue(busy_queue);
+    if (stale_tag < 0 || stale_count != 6) begin
+      fail($sformatf("queue %0d has %0d writes in flight on entry %0d before the reset, expected 6",
+                     busy_queue, stale_count, stale_tag));
+    end
+
+    // reset, with stale acks and the busy queue's next write during the sweep
+    first_cycle_accepts[0] = 0;
+    reset_request = 1;
+    wait_cycles(low_cycles);
+    reset_request = 0;
+    ack_hold_queue.delete(int'(busy_queue));
+    while (fabric_state != S_SWEEP) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    stale_sent = 0;
+    for (int i = 0; i < 3; i++) begin
+      stray_tag_list.push_back(stale_tag);
+      stale_sent++;
+      wait_cycles(2);
+    end
+    clear_log();
+    log_injections = 1;
+    send(0, busy_queue);
+    wait_live();
+    wait_injected(0);
+    if (first_cycle_accepts[0] != 1) begin
+      fail("port 0 did not take the busy queue's write at the first ready edge");
+    end
+    expect_first_latency(0, "busy queue after the reset");
+    send(1, idle_queue);
+    wait_injected(1);
+    expect_first_latency(1, "idle queue after the reset");
+
+    // both queues on their old ports and on others
+    send(2, busy_queue, 3);
+    send(3, busy_queue, 3);
+    send(0, busy_queue, 3);
+    send(3, idle_queue, 3);
+    send(2, idle_queue, 3);
+    send(1, idle_queue, 3);
+    wait_idle(2000);
+    log_injections = 0;
+    expect_places(busy_queue, busy_home, 10, "busy queue after the reset");
+    expect_places(idle_queue, idle_home, 10, "idle queue after the reset");
+    counter_check(ADDR_STRAY_ACKS, stale_sent);
+
+    // the rest of the stale acks, with every entry at zero
+    for (int i = 3; i < stale_count; i++) begin
+      stray_tag_list.push_back(stale_tag);
+      stale_sent++;
+      wait_cycles(2);
+    end
+    wait_cycles(8);
+    counter_check(ADDR_STRAY_ACKS, stale_count);
+    register_expect(ADDR_SLICE_MAP + 16'(busy_core), {57'h0, busy_core}, "slice map after the reset");
+    register_expect(ADDR_LEARN_CTRL, 64'(LEARN_CTRL_RESET), "learner after the reset");
+    register_expect(ADDR_RING_TABLE + 16'(busy_index), 64'h0, "ring table after the reset");
+
+    // a snoop of the swept page changes nothing
+    snoop(0, stale_snoop, moved_core);
+    wait_snoops();
+    wait_cycles(400);
+    clear_log();
+    log_injections = 1;
+    send(0, busy_queue, 2);
+    send(3, busy_queue, 2);
+    wait_idle(2000);
+    log_injections = 0;
+    expect_places(busy_queue, busy_home, 4, "busy queue after a stale snoop");
+    counter_check(ADDR_RING_HITS, 0);
+
+    // Retrained after the reset, both move at once, which needs a count of zero
+    bind_queue(busy_queue, busy_index);
+    bind_queue(idle_queue, idle_index);
+    train(busy_queue, busy_core, 0, 10);
+    train(idle_queue, idle_core, 0, 400);
+    clear_log();
+    log_injections = 1;
+    send(0, busy_queue, 3);
+    send(2, busy_queue, 3);
+    send(1, idle_queue, 3);
+    send(3, idle_queue, 3);
+    wait_idle(2000);
+    log_injections = 0;
+    expect_places(busy_queue, {1'b0, busy_core}, 6, "busy queue retrained after the reset");
+    expect_places(idle_queue, {1'b0, idle_core}, 6, "idle queue retrained after the reset");
+    counter_check(ADDR_RING_HITS, 2);
+    retrains_check(2);
+    counter_check(ADDR_STRAY_ACKS, stale_count);
   endtask
 
   // A one-cycle reset (shape 0) or a pulse around one rising edge, then a
