@@ -141,7 +141,18 @@ run               what it covers                                               r
                   half-trained word, and resets of one cycle and pulses
                   of 20 to 720 ps around one rising edge, in traffic and
                   idle, with and without the synchronizers, each followed
-                  by a write on every port at the first ready edge
+                  by a write on every port at the first ready edge. Two
+                  trained queues are sent again after a reset of 12 cycles
+                  and after one of a single cycle. One has six writes in
+                  flight and a second port waiting at its drain, the other
+                  an idle entry. After the reset every write, on its old
+                  port or another, goes to the queue's home slice with one
+                  tag, the first at the first ready edge in exactly 6
+                  cycles. The six stale acks, half during the sweep and
+                  half after, all count in ``STRAY_ACKS`` and no new ack
+                  does. A snoop of the swept page is ignored, and a
+                  retrain then moves both queues, which needs their counts
+                  at zero
 ``ring_reset``    ``rr_rst_n`` at 12 points of a request with the fabric       8
                   running, and a request or a passing packet in the first
                   cycle after each
@@ -192,11 +203,14 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The twelve runs take 7 to 9 s together. No test fails on the RTL as it
-stands; a test that did would stay in and be listed among the open items of
-the sign-off configuration. The check of the edge at which ready rises was
-seen to fail, by hand, on a copy of the sweep whose done rises one edge early
-(``latency`` and ``fabric_reset``).
+The twelve runs took 9.4 s together, 3.4 s of wall time with four jobs
+(``make bench`` on be5bdea). No test fails on the RTL as it stands; a test
+that did would stay in and be listed among the open items of the sign-off
+configuration. The check of the edge at which ready rises was seen to fail, by
+hand, on a copy of the sweep whose done rises one edge early (``latency`` and
+``fabric_reset``). Each check of the same-handle sequence in ``fabric_reset``
+was seen to fail once, on a copy of the bench with its expected values
+changed.
 
 Proofs
 ------
