@@ -335,8 +335,11 @@ requirements alone by a reviewer who had no part in it, with these results.
        handle reused across a fabric reset could take a stale entry.
      - moderate
      - The RTL clears ``last_valid`` on the fabric reset; the plan now lists
-       it. No bench run sends the same handle before and after a reset.
-     - not covered by a test (listed)
+       it. The bench sends a busy and an idle queue's handle again after
+       resets of 12 cycles and of one, on their own and other ports. An ack
+       that arrives while ``rst_n`` is low has no stated outcome, so no run
+       sends one.
+     - bench ``fabric_reset``
    * - F5
      - The stage budgets leave out 5% OCV on about 375 ps of unshared clock
        path (about 37 ps) and use 35 ps of setup where reports show 53 ps;
