@@ -144,7 +144,11 @@ figures: $(BUILD_DIR)/7_place.odb
 unit-spread: $(BUILD_DIR)/7_place.odb
 	$(call figure_script,scripts/unit_spread.tcl,unit_spread)
 
-.PHONY: unit-spread
+# Cell area against the free area, in bins over the die
+cell-density: $(BUILD_DIR)/7_place.odb
+	$(call figure_script,scripts/cell_density.tcl,cell_density)
+
+.PHONY: unit-spread cell-density
 
 # Clock arrival of the port registers against the mean, behind the tree
 port-skew: $(BUILD_DIR)/8_clock.odb
