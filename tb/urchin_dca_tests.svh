@@ -2033,6 +2033,343 @@
     wait_idle();
   endtask
 
+  // LOGGED INJECTIONS BY PORT
+  // Index of the nth logged injection of qh on port, or -1
+  function automatic int logged_index(int port, bit [10:0] qh, int nth = 0);
+    int seen;
+    seen = 0;
+    foreach (log_port[i]) begin
+      if (log_port[i] == port && log_qh[i] == int'(qh)) begin
+        if (seen == nth) begin
+          return i;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_logged(int port, bit [10:0] qh, int nth = 0, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (logged_index(port, qh, nth) < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d injected no write %0d of queue %0d in %0d cycles", port, nth, qh,
+                       limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void expect_logged(int port, bit [10:0] qh, int nth, bit [7:0] place,
+                                        string what);
+    int i;
+    i = logged_index(port, qh, nth);
+    if (i < 0) begin
+      fail($sformatf("%s: port %0d injected no write %0d of queue %0d", what, port, nth, qh));
+    end else if (log_place[i] != place) begin
+      fail($sformatf("%s: port %0d write %0d of queue %0d went to push %0d slice %0d, expected push %0d slice %0d",
+                     what, port, nth, qh, log_place[i][7], log_place[i][6:0], place[7],
+                     place[6:0]));
+    end
+  endfunction
+
+  // A port that takes a write at every edge, each with another handle than
+  // the last, reads its bank at every edge. Both counts are taken just after
+  // a rising edge of clk, since a ring access returns on one of rr_clk.
+  task automatic expect_every_edge(int port, longint accepted, longint since, string what);
+    @(posedge clk);
+    if (scoreboard.accepted_total[port] - accepted != cycle - since) begin
+      fail($sformatf("%s: port %0d took %0d writes in %0d cycles, so its bank was idle", what, port,
+                     scoreboard.accepted_total[port] - accepted, cycle - since));
+    end
+  endtask
+
+  task automatic ring_read_window(bit [15:0] addr, output bit [63:0] value,
+                                  output longint sent_clk, output longint done_clk);
+    bit [1:0] answer_op;
+    ring_access(OP_READ, addr, '0, answer_op, value, sent_clk, done_clk);
+    if (answer_op != OP_RESPONSE) begin
+      fail($sformatf("read of register %h answered with op %0d", addr, answer_op));
+    end
+  endtask
+
+  // LEARNER WRITE PENDING ON ONE REPLICA
+  // Port 1 reads the queue's bank at every edge, so the learner's word for
+  // the queue reaches the other three replicas only. Port 1 keeps the old
+  // target and port 0 takes the new one, and the tracker holds port 0's write
+  // until port 1's is acknowledged. A second hit waits behind the pending
+  // word. One idle edge on port 1 lets the word in.
+  task automatic pending_replica(ref bit used [int], input bit by_reuse);
+    bit [10:0] qh;
+    bit [10:0] other;
+    queue_list fillers;
+    int        bank;
+    longint    retrains;
+    longint    accepted;
+    longint    since;
+    longint    release_edge;
+    longint    sent [2];
+    longint    done [2];
+    bit [63:0] waits [2];
+    bit [63:0] value;
+    bit [7:0]  place_a;
+    bit [7:0]  place_b;
+    bit [7:0]  place_x;
+    bit [7:0]  place_y;
+    int        i;
+
+    // the queue from core 12 (stop 1) to 13 (stop 0), the other from 14 (stop 2) to 15 (stop 3)
+    set_learn_ctrl(1, 1);
+    set_slice(12, 44, 0);
+    set_slice(13, 10, 0);
+    set_slice(14, 80, 0);
+    set_slice(15, 110, 1);
+    place_a = {1'b0, 7'd44};
+    place_b = {1'b0, 7'd10};
+    place_x = {1'b0, 7'd80};
+    place_y = {1'b1, 7'd110};
+
+    bank = rng.below(4);
+    do qh = home_queue(rng.below(STOPS), bank); while (used.exists(int'(qh)));
+    used[int'(qh)] = 1;
+    do other = home_queue(rng.below(STOPS), (bank + 1) % 4); while (used.exists(int'(other)));
+    used[int'(other)] = 1;
+    while (fillers.size() < 2) begin
+      bit [10:0] filler;
+      filler = home_queue(1, bank);
+      if (!used.exists(int'(filler))) begin
+        used[int'(filler)] = 1;
+        fillers.push_back(filler);
+      end
+    end
+    bind_queue(qh);
+    bind_queue(other);
+    train(qh, 7'd12);
+    train(other, 7'd14);
+    send(0, qh);
+    send(2, other);
+    send(1, fillers[0]);
+    send(1, fillers[1]);
+    wait_idle();
+    retrains = scoreboard.registers.counter[CNT_RETRAINS];
+
+    // port 1 reads bank q[1:0] at every edge from here on
+    scoreboard.affinity.settle_cycles = 100000;
+    stream(1, fillers, 1, 1, 0, -1, 1);
+    wait_cycles(20);
+    accepted = scoreboard.accepted_total[1];
+    since = cycle;
+    clear_log();
+    log_injections = 1;
+    snoop(0, snoop_addr_for(qh), 7'd13);
+    wait_snoops();
+    wait_cycles(30);
+
+    // the old target on port 1, then the new one on port 0
+    ack_hold_queue[int'(qh)] = 1;
+    send(1, qh);
+    wait_logged(1, qh);
+    send(0, qh);
+    snoop(0, snoop_addr_for(other), 7'd15);
+    wait_snoops();
+    wait_cycles(30);
+    send(2, other);
+    wait_logged(2, other);
+    expect_logged(1, qh, 0, place_a, "replica pending on port 1");
+    expect_logged(2, other, 0, place_x, "hit behind a pending word");
+
+    // counted once for the word, or once for each of the three replicas written
+    ring_read(ADDR_RETRAINS, value);
+    if (value != 64'(retrains * retrain_scale + (retrain_scale == 4 ? 3 : 1))) begin
+      fail($sformatf("RETRAINS read %0d with one word pending on one replica, expected %0d", value,
+                     retrains * retrain_scale + (retrain_scale == 4 ? 3 : 1)));
+    end
+    ring_read_window(ADDR_LEARN_WAITS, waits[0], sent[0], done[0]);
+    wait_cycles(40);
+    ring_read_window(ADDR_LEARN_WAITS, waits[1], sent[1], done[1]);
+    waits_bound(waits[1]);
+    if (waits[1] - waits[0] < 64'(sent[1] - done[0]) || waits[1] - waits[0] > 64'(done[1] - sent[0])) begin
+      fail($sformatf("LEARN_WAITS rose by %0d between reads %0d to %0d cycles apart, with the learner waiting throughout",
+                     waits[1] - waits[0], sent[1] - done[0], done[1] - sent[0]));
+    end
+    if (logged_index(0, qh) >= 0) begin
+      fail($sformatf("queue %0d: port 0's new target went at edge %0d with port 1's write unacknowledged",
+                     qh, log_tick[logged_index(0, qh)]));
+    end
+
+    // the new target goes once the old one is acknowledged
+    release_edge = cycle;
+    ack_hold_queue.delete(int'(qh));
+    wait_logged(0, qh);
+    expect_logged(0, qh, 0, place_b, "replica written on port 0");
+    i = logged_index(0, qh);
+    if (log_tick[i] <= release_edge) begin
+      fail($sformatf("queue %0d: port 0's write went at edge %0d, before the old target's ack was let go at edge %0d",
+                     qh, log_tick[i], release_edge));
+    end
+    expect_every_edge(1, accepted, since, "replica pending");
+
+    // One idle edge on port 1 takes the word, and the second hit follows.
+    // The edge is a pause of one cycle, or a reuse of the last handle, which
+    // leaves port 1 taking a write at every edge.
+    if (by_reuse) begin
+      send(1, fillers[0], 2);
+      send(1, qh);
+    end else begin
+      stream_left[1] = 0;
+      while (port_busy[1] || send_queue[1].size() > 0) begin
+        @(posedge clk);
+      end
+      send(1, qh);
+      stream(1, fillers, 1, 1, 0, -1, 1);
+      wait_cycles(1);
+      accepted = scoreboard.accepted_total[1];
+      since = cycle;
+    end
+    wait_logged(1, qh, 1);
+    expect_logged(1, qh, 1, place_b, by_reuse ? "replica written at a reuse" :
+                  "replica written in one idle cycle");
+    wait_cycles(40);
+    send(2, other);
+    wait_logged(2, other, 1);
+    expect_logged(2, other, 1, place_y, "hit taken after the pending word");
+    ring_read(ADDR_LEARN_WAITS, waits[0]);
+    wait_cycles(40);
+    counter_check(ADDR_LEARN_WAITS, waits[0]);
+    expect_every_edge(1, accepted, since, by_reuse ? "across the reuse" : "after the pause");
+    stop_streams();
+    log_injections = 0;
+    wait_idle();
+    retrains_check(retrains + 2);
+    counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
+    scoreboard.affinity.settle_cycles = 100;
+  endtask
+
+  // RING-TABLE WRITE AFTER A SNOOP'S READ
+  // Every port reads the queue's bank at every edge, so the learner holds a
+  // hit on the entry that software clears meanwhile. The hit keeps the old
+  // handle and retrains the queue once the ports let the bank go.
+  task automatic ring_write_after_snoop(ref bit used [int]);
+    bit [10:0] qh;
+    queue_list fillers [PORTS];
+    int        bank;
+    int        index;
+    bit [39:0] page;
+    longint    retrains;
+    longint    hits;
+    longint    drops;
+    longint    accepted [PORTS];
+    longint    since;
+    ring_request table_write;
+    bit [63:0] value;
+    bit [7:0]  place_a;
+    bit [7:0]  place_b;
+
+    place_a = {1'b0, 7'd44};
+    place_b = {1'b0, 7'd10};
+    bank = rng.below(4);
+    do qh = home_queue(rng.below(STOPS), bank); while (used.exists(int'(qh)));
+    used[int'(qh)] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      while (fillers[p].size() < 2) begin
+        bit [10:0] filler;
+        filler = home_queue(p, bank);
+        if (!used.exists(int'(filler))) begin
+          used[int'(filler)] = 1;
+          fillers[p].push_back(filler);
+        end
+      end
+    end
+    bind_queue(qh);
+    page = queue_page[qh];
+    index = int'(rhash(page));
+    train(qh, 7'd12);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, fillers[p][0]);
+      send(p, fillers[p][1]);
+    end
+    send(1, qh);
+    wait_idle();
+    retrains = scoreboard.registers.counter[CNT_RETRAINS];
+    hits = scoreboard.registers.counter[CNT_RING_HITS];
+    drops = scoreboard.registers.counter[CNT_SNOOP_DROPS];
+
+    // all four replicas read bank q[1:0] at every edge
+    scoreboard.affinity.settle_cycles = 100000;
+    for (int p = 0; p < PORTS; p++) begin
+      stream(p, fillers[p], 1, 1, 0, -1, 1);
+    end
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      accepted[p] = scoreboard.accepted_total[p];
+    end
+    since = cycle;
+    clear_log();
+    log_injections = 1;
+
+    // The snoop goes in the cycle in which the write enters the ring, and
+    // reads its bank long before the write crosses into clk.
+    table_write = new();
+    table_write.op = OP_WRITE;
+    table_write.addr = ADDR_RING_TABLE + 16'(index);
+    table_write.data = {1'b0, 12'h0, qh, page};
+    ring_queue.push_back(table_write);
+    while (ring_outstanding != table_write) begin
+      @(posedge clk);
+    end
+    snoop(0, {page, 6'(rng.next())}, 7'd13);
+    while (!table_write.done && !table_write.abandoned) begin
+      @(posedge clk);
+    end
+    if (!table_write.done || table_write.answer_op != OP_RESPONSE) begin
+      fail($sformatf("write to register %h not answered", table_write.addr));
+    end
+    scoreboard.registers.write(table_write.addr, table_write.data);
+
+    register_expect(ADDR_RING_TABLE + 16'(index), {1'b0, 12'h0, qh, page}, "ring entry cleared");
+    counter_check(ADDR_RING_HITS, hits + 1);
+    counter_check(ADDR_SNOOP_DROPS, drops);
+    ring_read(ADDR_RETRAINS, value);
+    if (value != 64'(retrains * retrain_scale)) begin
+      fail($sformatf("RETRAINS read %0d with the hit's bank busy on every port, expected %0d", value,
+                     retrains * retrain_scale));
+    end
+    send(1, qh);
+    wait_logged(1, qh);
+    expect_logged(1, qh, 0, place_a, "hit held behind busy ports");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_every_edge(p, accepted[p], since, "ring-table write after a snoop");
+    end
+
+    // released, the held hit retrains the queue with its old handle
+    stop_streams();
+    wait_idle();
+    wait_cycles(20);
+    retrains_check(retrains + 1);
+    send(0, qh);
+    send(3, qh);
+    wait_logged(0, qh);
+    wait_logged(3, qh);
+    expect_logged(0, qh, 0, place_b, "held hit after the release");
+    expect_logged(3, qh, 0, place_b, "held hit after the release");
+
+    // a snoop of the cleared page misses
+    snoop(0, {page, 6'(rng.next())}, 7'd14);
+    wait_snoops();
+    wait_cycles(100);
+    counter_check(ADDR_RING_HITS, hits + 1);
+    retrains_check(retrains + 1);
+    send(2, qh);
+    wait_logged(2, qh);
+    expect_logged(2, qh, 0, place_b, "snoop of a cleared entry");
+    log_injections = 0;
+    wait_idle();
+    scoreboard.affinity.settle_cycles = 100;
+  endtask
+
   // LEARNER
   task automatic test_learner();
     bit [10:0] qh;
@@ -2211,6 +2548,10 @@
     replica_rows(used);
     retrains_check(scoreboard.registers.counter[CNT_RETRAINS]);
     counter_check(ADDR_RING_HITS, scoreboard.registers.counter[CNT_RING_HITS]);
+
+    pending_replica(used, 0);
+    pending_replica(used, 1);
+    ring_write_after_snoop(used);
     scoreboard.affinity.settle_cycles = 400;
   endtask
 
