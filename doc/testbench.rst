@@ -167,7 +167,16 @@ run               what it covers                                               r
                   the learner disabled, both halves of one word, feed and
                   software conflicts on a ring bank, hits dropped behind a
                   port that holds the learner, and pairs of queues whose
-                  rows differ in one address bit, in every bank
+                  rows differ in one address bit, in every bank. Port 1
+                  reads a queue's bank at every edge while the learner
+                  moves the queue. Its write keeps the old target, port 0's
+                  write with the new one waits for that write's ack, a
+                  second hit waits, and one idle edge on port 1 (a pause or
+                  a reuse) lets the word in. All four ports hold the learner
+                  off a bank while software clears a ring-table entry that a
+                  snoop has just read. The hit is counted and retrains the
+                  queue with the old handle once the ports stop, and a
+                  later snoop of the page misses
 ``model_check``   the six cases of the tracker model check (Urchin-DCA
                   tracker model check, Cases found), random traffic with
                   more queues than entries, and a drain claim on every
@@ -187,7 +196,8 @@ Some behaviour is left to the implementation, and the model accepts a range:
 * ``rpP_ready`` may be high or low with seven writes buffered, because it may
   count an accept that valid did not make.
 * ``RETRAINS`` may count a changed word once or once per replica. The first
-  read fixes which, and later reads must agree.
+  read fixes which, and later reads must agree. While a word still waits for
+  one replica, a count per replica stands at three for that word.
 * The answer to a register write may carry the written data as sent or as
   stored.
 * ``HIT_DROPS`` in the ``regmap`` counter test may lie anywhere between half
@@ -203,14 +213,16 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The twelve runs took 9.4 s together, 3.4 s of wall time with four jobs
-(``make bench`` on be5bdea). No test fails on the RTL as it stands; a test
+The twelve runs took 10.0 s together, 3.1 s of wall time with four jobs
+(``make bench`` on fc78541), and ``learner`` passes on that build with
+``+seed=1`` to ``+seed=12``. No test fails on the RTL as it stands; a test
 that did would stay in and be listed among the open items of the sign-off
 configuration. The check of the edge at which ready rises was seen to fail, by
 hand, on a copy of the sweep whose done rises one edge early (``latency`` and
-``fabric_reset``). Each check of the same-handle sequence in ``fabric_reset``
-was seen to fail once, on a copy of the bench with its expected values
-changed.
+``fabric_reset``). Each check of the same-handle sequence in ``fabric_reset``,
+and of the pending replica and the ring-table write after a snoop in
+``learner``, was seen to fail once, on a copy of the bench with its expected
+values changed.
 
 Proofs
 ------
