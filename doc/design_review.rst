@@ -387,7 +387,9 @@ requirements alone by a reviewer who had no part in it, with these results.
        a computed word is still written. Order is unaffected, but the affinity
        of a queue whose page was removed can change without notice. Left to
        an RTL change (a learner-idle status bit). Open.
-     - interface, requests that meet; no bench run drives either case
+     - interface, requests that meet; bench ``learner`` drives both rows
+       (the disabled-learner case of the paragraph under the table is not
+       driven)
    * - F10
      - Figures that disagree: 3,759 against 3,998 um2, 2,424 against 2,394
        clock buffers, 532 against 500 control nets at mirror cuts, 4,302
