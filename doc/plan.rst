@@ -983,6 +983,13 @@ power figure), and each of the 24 SRAMs 5.8 mW of that. The specification's
   stacks' cuts where a strap crosses an SRAM's edge.
 * The SRAMs' supply pins are M4 bars across the macro. Each M9 strap that
   crosses an SRAM reaches every bar of its supply by a stack of two cuts.
+* Along the SRAM rows, where the lateral straps stop and half the bumps
+  stand, an M8 strap of 0.2 um lies on every SRAM supply bar and runs across
+  its cluster of banks, channels included. It overlaps the stacks' M8 pads
+  over its bar, so it joins every M9 strap of its supply that crosses the
+  cluster, and an SRAM under a strap without a bump is fed from the bumps of
+  its neighbours. The straps end 1.08 um inside the cluster's outer edges,
+  clear of the lateral straps beside the rows.
 
 The grid is fed from bumps on the M9 straps, a checkerboard of 4 rows by 12
 columns over the die with the supply changing from cell to cell, which gives
@@ -991,5 +998,11 @@ On the 6 um grid the drop followed the current per bump: sign-off's drop on a
 routed layout was 4.10% (VDD) and 7.27% (VSS) with 30 and 18 bumps, 3.26% and
 3.44% with 45 of each, and 2.33% and 2.25% with 72 of each (runs, grid clean).
 M8 straps over the SRAM bars with stacks along their length gave more drop at
-the SRAMs in the same runs and were not taken. The integration notes give the
-bump map that the package must provide (bump map).
+the SRAMs in the same runs and were not taken, because the grid generator then
+dropped the stacks from the bars to M9. The M8 straps along the SRAM rows are
+laid after the grid generator, so the stacks stay, and they took the drop of
+the routed layout from 4.41% and 5.39% to 3.62% and 3.52% with 24 bumps of
+each supply (runs, SRAM-row straps). The worst points are now cells in the
+rows' gap above the east SRAM cluster, 18 and 30 um from the nearest bump of
+their supply. The integration notes give the bump map that the package must
+provide (bump map).

@@ -57,6 +57,61 @@ define_pdn_grid -name memory -macro -cells $memory_master -voltage_domains CORE 
 add_pdn_connect -grid memory -layers {M4 M9} -max_columns $stack_columns -cut_pitch $stack_cut_pitch
 
 pdngen
+
+# M8 ALONG THE SRAM ROWS
+# The lateral grid leaves out the SRAM rows, where half the bump sites lie, so an M9 strap
+# without a bump fed the SRAMs under it from the rows' gap, 20 to 40 um away. Here an M8 strap
+# runs on every SRAM supply bar, across each cluster and its channels. It lies over the bar's
+# stack pads, which join it to the M9 straps, and it ends short of the cluster's outer edges,
+# where the lateral grid's straps sit on other tracks.
+set dbu [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $memory_master]
+set bars {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M4"} continue
+            lappend bars [list [$mterm getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+}
+set clusters {}
+foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $memory_master ? $inst : [continue]}}]] {
+    set box [$inst getBBox]
+    set key [$box yMin]
+    if {[dict exists $clusters $key]} {
+        set spans [dict get $clusters $key]
+        lassign [lindex $spans end] left right
+        if {[$box xMin] - $right < 2 * $pin_channel * $dbu} {
+            lset spans end [list $left [$box xMax]]
+        } else {
+            lappend spans [list [$box xMin] [$box xMax]]
+        }
+        dict set clusters $key $spans
+    } else {
+        dict set clusters $key [list [list [$box xMin] [$box xMax]]]
+    }
+}
+set half_width [expr {round($lateral_width * $dbu / 2)}]
+set end_clearance [expr {round($macro_halo * $dbu)}]
+set sram_straps 0
+foreach {bottom spans} $clusters {
+    foreach span $spans {
+        lassign $span left right
+        foreach bar $bars {
+            lassign $bar net_name centre
+            set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+            odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] \
+                [expr {$left + $end_clearance}] [expr {$bottom + $centre - $half_width}] \
+                [expr {$right - $end_clearance}] [expr {$bottom + $centre + $half_width}] STRIPE
+            incr sram_straps
+        }
+    }
+}
+puts "M8 straps along the SRAM rows: $sram_straps"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
