@@ -14,7 +14,7 @@ Change
 ------
 
 After the grid generator, the power stage lays an M8 strap of 0.2 um on every
-SRAM supply bar (56 VDD and 54 VSS bars per SRAM), from the first bank of each
+SRAM supply bar (55 of each supply per SRAM), from the first bank of each
 cluster to the last, channels included, ending 1.08 um inside the cluster's
 outer edges: 440 straps over the four clusters. Each strap overlaps the M8
 pads of the stacks from its bar to the M9 straps, so it joins every M9 strap
