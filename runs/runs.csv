@@ -84,3 +84,7 @@ strap-pitch,9c1aa03,52,placement,23.3,0.0,0.9,,,88896,30852,56.4
 strap-pitch,9c1aa03,52,clock tree,0.5,0.0,4.6,,,88896,30852,56.4
 strap-pitch,9c1aa03,52,global route,-334.9,-490094.6,1.5,226,,88896,30852,56.4
 strap-pitch,9c1aa03,52,detailed route,-367.1,-456850.4,-14.5,,73203,88896,30852,56.4
+sram-row-straps,5ceaf6d,52,placement,23.3,0.0,0.9,,,88896,30852,56.4
+sram-row-straps,5ceaf6d,52,clock tree,0.5,0.0,4.6,,,88896,30852,56.4
+sram-row-straps,5ceaf6d,52,global route,-334.9,-490094.6,1.5,226,,88896,30852,56.4
+sram-row-straps,5ceaf6d,52,detailed route,-367.1,-463750.7,-14.5,,73203,88896,30852,56.4
