@@ -249,9 +249,10 @@ and 9 change the architecture. Rows marked open are listed in the README.
      - The supplies are fed unevenly: 30 VDD and 18 VSS bump sites; the
        worst VSS point lies 28 um beyond the last VSS column.
      - serious
-     - Bump map with equal sites for both supplies reaching both ends.
-       Open (see README).
-     - sign-off ir
+     - Bump map with equal sites for both supplies reaching both ends
+       (24 of each), and M8 straps on the SRAM supply bars across each
+       cluster: 3.62% and 3.52% on 5ceaf6d against 2.5%. Open (see README).
+     - sign-off ir; run SRAM-row straps
    * - E7
      - The grid is not DRC-clean by itself: 964 V8 router markers and 64
        V8.S.1-2 and 128 V8.W.1 of the deck where M9 straps cross an SRAM's

@@ -9,10 +9,12 @@ open.
 Frozen database
 ---------------
 
-The frozen database is the build of commit ac50d8b: ``make`` on a clean
+The frozen database is the build of commit 5ceaf6d: ``make`` on a clean
 checkout of it, or of any later commit that leaves rtl/, constraints/, tools/
 and the flow's stage scripts and settings as they are, rebuilds the same
-routed database into ``build/urchin_dca/``. Its own sign-off configuration is
+routed database into ``build/urchin_dca/``. It differs from the build of
+ac50d8b, the database of release 1.0, only by M8 straps along the SRAM rows
+in the supply grid. Placement, clock tree and signal routes are the same. Its own sign-off configuration is
 ``signoff/urchin_dca.toml``. The late kit update is taken as an ECO on that
 database (``make eco``, kit-update notes), with the configuration
 ``signoff/urchin_dca_eco.toml``. Neither database is signed off; the README
@@ -32,8 +34,8 @@ Placement and pins
   along the ring without crossing.
 * Signals use M1 to M7. Power is on M9 straps 4 um wide, one of each supply
   every 12 um, fed from the bumps above the block, with thin M8 straps on
-  every rail between them across the band and the centre column (flow
-  settings, power grid).
+  every rail between them across the band and the centre column, and on every
+  SRAM supply bar along the SRAM rows (plan, power grid).
 
 Bump map
 ~~~~~~~~

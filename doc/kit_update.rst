@@ -367,6 +367,17 @@ extraction) and raise net capacitance by 5.63%. Sign-off on the ECO database,
 run in part, gives setup -215 ps at SS on the patched rules against -257 ps
 for the frozen layout on the installed ones (run kit-eco).
 
+On the frozen layout of 5ceaf6d
+-------------------------------
+
+The frozen database moved to the build of 5ceaf6d, which adds M8 straps along
+the SRAM rows and keeps every cell and signal route of ac50d8b. The ECO ran on
+it again and gave the same counts, checks and equivalence as above. Its
+partial sign-off passes lock, size, frozen, placement, structure, grid and
+macros, and gives a drop of 3.32% and 3.29% (runs, SRAM-row straps). The
+release cost was not measured again, since the cells and routes it reads are
+those of ac50d8b.
+
 Still open
 ----------
 

@@ -59,3 +59,28 @@ quarters of their layers, so what remains follows the bump map.
 
 Not run: the drop with a denser bump map on this grid; the deck and LVS on
 the new straps are in the sign-off record of the new frozen build.
+
+The new frozen database
+-----------------------
+
+The build of 5ceaf6d is the frozen database. On it, at 4 threads unless
+noted:
+
+* ``signoff run ... --only grid,macros,placement,drc,lvs,routing``: grid,
+  macros and placement pass; the deck finds the 9 spacing rules of ac50d8b
+  with the same counts in its 125 windows, none on the new straps; LVS 1,858
+  shorts and routing 40 of 44 items, as before.
+* ``make eco`` ran on it in the same way as on ac50d8b and gave the same
+  counts (20,655 banned instances replaced, 4,766 buffers, 34,960 nets
+  rerouted, 66,992 markers, -254.3 ps on global routes). ``make eco-checks``
+  and ``make eco-equiv`` pass. ``--only
+  lock,size,frozen,placement,structure,grid,macros,ir`` on the ECO: all pass
+  but ir, 3.32% on VDD and 3.29% on VSS.
+* ``make handoff THREADS=2`` built both sets of views in 731 s and 945 s,
+  abstract checks with 0 misses. Its own drop estimate, with the default
+  switching activity (309 mW frozen, 321 mW ECO, against sign-off's 230 mW
+  workload), reads 41.4 mV and 40.5 mV on the frozen views and 42.3 mV and
+  42.8 mV on the ECO's. The estimate was not run on ac50d8b, so it gives no
+  before-and-after figure, and it was not traced whether it reads the new
+  straps, which join the grid by overlap and not by vias. Sign-off's figure
+  is the one that counts.
