@@ -84,3 +84,22 @@ noted:
   before-and-after figure, and it was not traced whether it reads the new
   straps, which join the grid by overlap and not by vias. Sign-off's figure
   is the one that counts.
+
+Excerpts of the two partial sign-offs on the new databases::
+
+    urchin_dca, --only grid,macros,placement,drc,lvs,routing (5ceaf6d)
+    PASS  placement    4 of 4 items passed, 116 s
+    PASS  grid         7 of 7 items passed, 182 s
+    PASS  macros       7 of 7 items passed, 233 s
+    OPEN  lvs          6 of 7 items passed, 723 s
+    OPEN  drc          3 of 12 items passed, 1706 s
+    OPEN  routing      4 of 44 items passed, 2594 s
+
+    urchin_dca_eco, --only lock,size,frozen,placement,structure,grid,macros,ir (ECO of 5ceaf6d)
+    PASS  lock, size, structure, placement, grid, macros, frozen
+    FAIL  ir           0 of 2 items passed, 2293 s
+            fail drop/VDD: 3.3249 % (at most 2.5), 23.3 mV at clkbuf_leaf_79_clk (327.942, 45.63)
+            fail drop/VSS: 3.2869 % (at most 2.5), 23 mV at rebuffer2802 (286.443, 45.9)
+
+The ECO's ir row was added to the pending list after this run, so it now reads
+open.

@@ -88,3 +88,19 @@ verdict and wrote no record. The groups that ended:
 
 The partial sign-off of the ECO database was stopped at the same time, with
 its clocks and ir groups not finished.
+
+The groups that had not ended ran later on the same build, on their own
+(``--only clocks,gatesim,antenna,sdc,constrained,exceptions,goals``)::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  gatesim      24 of 24 items passed, 1558 s
+    ERROR sdc          0 of 1 items passed, 13190 s
+            error run: openroad had not finished after 180 minutes (patience = 3 triples every time-out)
+    ERROR exceptions   0 of 1 items passed, 13190 s
+    ERROR constrained  0 of 1 items passed, 13190 s
+    OPEN  clocks       0 of 1 items passed, 13190 s
+    ERROR goals        0 of 3 items passed, 0 s
+
+The timing audit of both modes at SS did not end, so the three audit groups
+and clocks are not judged (pending rows). Goals found none of its figures
+because the groups that measure them were not in the run.
