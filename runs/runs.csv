@@ -88,3 +88,6 @@ sram-row-straps,5ceaf6d,52,placement,23.3,0.0,0.9,,,88896,30852,56.4
 sram-row-straps,5ceaf6d,52,clock tree,0.5,0.0,4.6,,,88896,30852,56.4
 sram-row-straps,5ceaf6d,52,global route,-334.9,-490094.6,1.5,226,,88896,30852,56.4
 sram-row-straps,5ceaf6d,52,detailed route,-367.1,-463750.7,-14.5,,73203,88896,30852,56.4
+tracker-slab,b83a7da,52,placement,35.2,0.0,0.8,,,88896,30852,56.4
+tracker-slab,b83a7da,52,clock tree,0.4,0.0,2.4,,,88896,30852,56.4
+tracker-slab,b83a7da,52,global route,-367.5,-572412.8,-48.2,43,,88896,30852,56.4

@@ -1,0 +1,104 @@
+Tracker slab
+============
+
+The frozen layout's global route carries the most nets at the cut x = 294.6
+um (4,747 of the seven eighth cuts' 1,553 to 4,747), and three markers in four
+of its detailed route lie at x 280 to 340 um (runs, where the router rests).
+The earlier reading blamed the spread of the payload entries; this one asks
+which units the crossing nets join.
+
+Reading
+-------
+
+``make cut-nets`` traces each net across a cut back and forward through the
+unnamed gates (six levels) to the named registers and clock gates, and groups
+the nets by the units at their two ends. On the frozen placement (the build
+of 5ceaf6d, ``7_place.odb``):
+
+=========  =====  =================================  =====
+cut (um)   nets   largest groups                     nets
+=========  =====  =================================  =====
+236.1      3,658  port centres to stop 2             362
+                  port 3's pins to its entries       307
+                  port centres to stop 3             262
+294.6      4,242  tracker to tracker                 795
+                  port 3's pins to its entries       359
+                  port centres to stop 3             265
+                  tracker to unnamed ends            243
+353.1      3,128  port 3's pins to its entries       245
+                  learner to learner                 240
+                  tracker to tracker                 194
+=========  =====  =================================  =====
+
+The tracker's registers lie from x 247.6 to 358.0 um (5 to 95%, median 279.5,
+``make unit-spread``), so the cut at 294.6 um runs through it: about 1,300 of
+the 4,242 nets there join the tracker, 795 of them tracker to tracker. Such
+nets cross no eighth cut if the tracker lies between two of them; they are
+not moved to another cut, which is why the earlier reasoning (that holding the
+tracker at the centre would only move its traffic to the 236.1 um cut) did not
+hold.
+
+Trial
+-----
+
+In a worktree of b83a7da (the frozen flow), global placement held the tracker in one slab over
+the core's height: the tracker's 2,896 named cells, and every unnamed gate
+whose inputs all come from, or whose outputs all go to, cells already held
+(eight rounds), 19,591 gates, 2,631 um2 in all, at half the slab's area: x
+242.8 to 287.8 um, between the cuts at 236.1 and 294.6 um. The slab was
+removed after global placement, as the region trials did (runs, unit
+regions); everything else is the frozen flow. Built from its scan-swap stage
+with ``make`` at 8 threads, to the global route.
+
+=====================================  ===================  ===================
+figure                                 frozen (5ceaf6d)     tracker slab
+=====================================  ===================  ===================
+tracker x, 5% / median / 95% (um)      247.6 / 279.5 / 358  243.9 / 264.5 / 286
+nets at 236.1 / 294.6 / 353.1 um,      3,658 / 4,242 /      3,586 / 3,606 /
+placed (cut-nets)                      3,128                2,838
+setup at SS, placed                    +23.3 ps             +35.2 ps
+setup at SS / hold, behind the tree    +0.5 / +4.6 ps       +0.4 / +2.4 ps
+global-route nets at 236.1 / 294.6 /   4,312 / 4,747 /      3,919 / 3,923 /
+353.1 um                               3,379                3,227
+use of M4 / M6 at 294.6 um             83.2% / 79.8%        67.7% / 67.6%
+gcell edges short at the end           226                  43
+edges short of free tracks (GRT-9012)  450                  160
+tracks over 115% (GRT-9012)            59,348 (37% of die)  78,923 (39%)
+worst crowding                         149% at (307.8,      147% at (259.9,
+                                       20.5) um             42.2) um
+setup at SS, global route              -334.9 ps            -367.5 ps
+TNS at SS, global route                -490.1 ns            -572.4 ns
+hold at FF, global route               +1.5 ps              -48.2 ps
+=====================================  ===================  ===================
+
+The global route's lines::
+
+    [INFO GRT-9038] Overflow: 43 tracks on 43 gcell edges, 43 edges short of tracks.
+    [WARNING GRT-9012] 39% of the die asks for more than detailed routing can fill, up to 147% near (259.9, 42.2) um. With 78923 tracks over 115% and 160 gcell edges short of free tracks ...
+    9_global_route wns_ps -367.5 tns_ps -572412.8 hold_ps -48.2
+
+Worst setup path at the global route: port 0's launch register to stop 3's
+output register (``launch_data[117]`` to ``out_word[132]``), the centre to
+the far stop. Worst hold: scan hops between port 0's payload entries, whose
+capture clock arrives 110 ps after the launch (349 against 235 ps), with one
+hold buffer in the path; the global route's hold repair inserted 3,838
+buffers and left 289 endpoints in its first round.
+
+Decision
+--------
+
+The slab did what the reading foretold at the cut (the load at 294.6 um fell
+by 17%, M4 and M6 there from about 80% to 68%, and the gcell edges short
+from 226 to 43), but the crowding moved into the slab, south of the rows' gap
+at the top of the centre column, more of the die lies over 115%, and setup at
+the global route is 33 ps worse, with hold broken on the payload entries'
+scan hops. By the flow's rule (detailed routing only with no overflow and
+timing near), it was not routed in detail; the frozen flow keeps the free
+placement. What the trial shows for the next layout: the tracker's own nets
+are a third of the load at the busiest cut, and a compact tracker removes
+them, but its slab needs room around it for the port centres' wires to the
+stops, which cross the same column.
+
+Not run: detailed routing and sign-off of the trial. The trial's change to
+the global-placement script is not kept in the flow; the rule is as
+described above.
