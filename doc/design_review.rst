@@ -208,8 +208,12 @@ and 9 change the architecture. Rows marked open are listed in the README.
      - serious
      - Placement regions by unit, derived in the plan. Three trials put every
        unit on its path but missed the free placement's global route by 300
-       to 500 ps with two orders of magnitude more overflow. Open.
-     - ``make unit-spread``; run unit-regions
+       to 500 ps with two orders of magnitude more overflow. A fourth held
+       only the tracker, whose own nets are a third of the busiest cut's
+       load: the cut's load fell 17%, but setup at the global route fell by
+       33 ps and hold by 50 ps. Open.
+     - ``make unit-spread``; ``make cut-nets``; runs unit-regions and tracker
+       slab
    * - E2
      - The plan had no capacity figures. Counted on the supply grid, the
        stacks take 34% of the M4 and 56% of the M6 tracks at a cut in the
