@@ -208,10 +208,11 @@ and 9 change the architecture. Rows marked open are listed in the README.
      - serious
      - Placement regions by unit, derived in the plan. Three trials put every
        unit on its path but missed the free placement's global route by 300
-       to 500 ps with two orders of magnitude more overflow. A fourth held
+       to 500 ps with two orders of magnitude more overflow. Two more held
        only the tracker, whose own nets are a third of the busiest cut's
-       load: the cut's load fell 17%, but setup at the global route fell by
-       33 ps and hold by 50 ps. Open.
+       load: the cut's load fell 16 to 17% and setup at the global route
+       stayed within 33 ps of the free placement's, but hold at the global
+       route broke (-48 and -56 ps) on the payload entries' scan hops. Open.
      - ``make unit-spread``; ``make cut-nets``; runs unit-regions and tracker
        slab
    * - E2

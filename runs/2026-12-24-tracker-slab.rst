@@ -84,21 +84,73 @@ capture clock arrives 110 ps after the launch (349 against 235 ps), with one
 hold buffer in the path; the global route's hold repair inserted 3,838
 buffers and left 289 endpoints in its first round.
 
+Second trial
+------------
+
+The first slab ran the full height, and its crowding sat at its south end,
+where the centre column between the two south SRAM clusters also carries the
+ports' payload wires from the south edge. The second trial held the same cells
+north of the south SRAM row only (y 45.2 um up, the row's top plus its halo),
+at 62% of the slab's area so that it still lay between the cuts: x 236.6 to
+294.0 um. The slab's top 4 um overlap stop 2's output box; global placement
+reported no conflict.
+
+=====================================  ===================  ===================
+figure                                 frozen (5ceaf6d)     north slab
+=====================================  ===================  ===================
+tracker x, 5% / median / 95% (um)      247.6 / 279.5 / 358  238.1 / 261.3 / 292
+nets at 236.1 / 294.6 / 353.1 um,      3,658 / 4,242 /      3,799 / 3,452 /
+placed (cut-nets)                      3,128                2,856
+setup at SS, placed                    +23.3 ps             +44.1 ps
+setup at SS / hold, behind the tree    +0.5 / +4.6 ps       +1.6 / +4.7 ps
+global-route nets at 236.1 / 294.6 /   4,312 / 4,747 /      4,209 / 3,989 /
+353.1 um                               3,379                3,213
+use of M4 / M6 at 294.6 um             83.2% / 79.8%        75.2% / 73.9%
+gcell edges short at the end           226                  114
+edges short of free tracks (GRT-9012)  450                  120
+tracks over 115% (GRT-9012)            59,348 (37% of die)  92,919 (38%)
+worst crowding                         149% at (307.8,      153% at (288.4,
+                                       20.5) um             46.7) um
+setup at SS, global route              -334.9 ps            -332.9 ps
+TNS at SS, global route                -490.1 ns            -400.2 ns
+hold at FF, global route               +1.5 ps              -56.1 ps
+=====================================  ===================  ===================
+
+::
+
+    [INFO GRT-9038] Overflow: 114 tracks on 114 gcell edges, 114 edges short of tracks.
+    [WARNING GRT-9012] 38% of the die asks for more than detailed routing can fill, up to 153% near (288.4, 46.7) um. With 92919 tracks over 115% and 120 gcell edges short of free tracks ...
+    9_global_route wns_ps -332.9 tns_ps -400182.6 hold_ps -56.1
+
+Setup at the global route equals the frozen flow's and its total is 18%
+smaller; the worst path is port 1's learner read into its read register.
+Hold is broken as in the first trial, on a scan hop between two of port 3's
+payload entries whose capture clock comes 113 ps after the launch (346
+against 233 ps); the last round of hold repair inserted 3,741 buffers and
+left 235 endpoints (20 paths listed over). The crowding now peaks at the
+slab's south-east corner, where the wires that leave the centre column
+eastward meet the slab's cells.
+
 Decision
 --------
 
-The slab did what the reading foretold at the cut (the load at 294.6 um fell
+The first slab did what the reading foretold at the cut (the load at 294.6 um fell
 by 17%, M4 and M6 there from about 80% to 68%, and the gcell edges short
 from 226 to 43), but the crowding moved into the slab, south of the rows' gap
 at the top of the centre column, more of the die lies over 115%, and setup at
 the global route is 33 ps worse, with hold broken on the payload entries'
-scan hops. By the flow's rule (detailed routing only with no overflow and
-timing near), it was not routed in detail; the frozen flow keeps the free
-placement. What the trial shows for the next layout: the tracker's own nets
-are a third of the load at the busiest cut, and a compact tracker removes
-them, but its slab needs room around it for the port centres' wires to the
-stops, which cross the same column.
+scan hops. The north slab kept setup (-332.9 ps) and cut the total and the
+short edges, but broke hold the same way and put more of the die over 115%.
+Neither trial is better than the frozen flow in every figure at the global
+route, and neither meets the rule for detailed routing (no overflow and timing
+near), so neither was routed in detail, and the frozen flow keeps the free
+placement. What the trials show for the next layout: the tracker's own
+nets are a third of the load at the busiest cut, and a compact tracker
+removes them; its slab needs room at its edges for the wires that leave the
+centre column; and a placement that moves the payload entries' clock gates
+needs the clock plan's balanced gated branches (plan, clock plan), or their
+scan hops fail hold by about 50 ps at the global route.
 
-Not run: detailed routing and sign-off of the trial. The trial's change to
-the global-placement script is not kept in the flow; the rule is as
+Not run: detailed routing and sign-off of either trial. The trials' change
+to the global-placement script is not kept in the flow; the rules are as
 described above.

@@ -91,3 +91,6 @@ sram-row-straps,5ceaf6d,52,detailed route,-367.1,-463750.7,-14.5,,73203,88896,30
 tracker-slab,b83a7da,52,placement,35.2,0.0,0.8,,,88896,30852,56.4
 tracker-slab,b83a7da,52,clock tree,0.4,0.0,2.4,,,88896,30852,56.4
 tracker-slab,b83a7da,52,global route,-367.5,-572412.8,-48.2,43,,88896,30852,56.4
+tracker-slab-north,b83a7da,52,placement,44.1,0.0,1.1,,,88896,30852,56.4
+tracker-slab-north,b83a7da,52,clock tree,1.6,0.0,4.7,,,88896,30852,56.4
+tracker-slab-north,b83a7da,52,global route,-332.9,-400182.6,-56.1,114,,88896,30852,56.4
