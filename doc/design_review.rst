@@ -212,7 +212,9 @@ and 9 change the architecture. Rows marked open are listed in the README.
        only the tracker, whose own nets are a third of the busiest cut's
        load: the cut's load fell 16 to 17% and setup at the global route
        stayed within 33 ps of the free placement's, but hold at the global
-       route broke (-48 and -56 ps) on the payload entries' scan hops. Open.
+       route broke (-48 and -56 ps) on the payload entries' scan hops; with a
+       second hold round, the detailed route had 1.8 times the free
+       placement's violations after seven rounds. Open.
      - ``make unit-spread``; ``make cut-nets``; runs unit-regions and tracker
        slab
    * - E2

@@ -131,6 +131,57 @@ left 235 endpoints (20 paths listed over). The crowding now peaks at the
 slab's south-east corner, where the wires that leave the centre column
 eastward meet the slab's cells.
 
+Third run: a second round of hold repair
+----------------------------------------
+
+The north slab's hold misses were left by the global-route stage's one round
+of hold repair, after which the incremental reroute and legalisation changed
+the wires again. The third run added a second round (parasitics estimated
+again, hold repair, incremental global route and legalisation) to the
+global-route stage of the north slab, and rebuilt that stage only:
+
+=====================================  ===================  ===================
+figure                                 frozen (5ceaf6d)     north slab, two
+                                                            hold rounds
+=====================================  ===================  ===================
+setup at SS, global route              -334.9 ps            -321.1 ps
+TNS at SS, global route                -490.1 ns            -387.0 ns
+hold at FF, global route               +1.5 ps              -3.7 ps
+gcell edges short at the end           226                  114
+edges short of free tracks (GRT-9012)  450                  93
+tracks over 115% (GRT-9012)            59,348 (37% of die)  91,206 (38%)
+=====================================  ===================  ===================
+
+The second round found 287 endpoints and inserted 3,891 more hold buffers.
+Better than the frozen flow's global route in setup, total and short edges,
+and within 5 ps of it in hold, this run was routed in detail (8 threads) to
+compare the router's markers with the frozen layout's; it does not meet the
+rule for detailed routing either (114 edges short, -321 ps), nor did the
+frozen flow when it was routed. Violations after each of the router's
+rounds:
+
+=====  ================  ==================
+round  frozen (5ceaf6d)  north slab, two
+                         hold rounds
+=====  ================  ==================
+0      731,772           911,413
+1      287,436           345,332
+2      260,186           375,516
+3      200,977           300,917
+4      152,838           239,837
+5      128,787           207,252
+6      100,886           166,623
+7      86,897            154,865
+=====  ================  ==================
+
+The run was stopped after round 7, at 1.8 times the frozen layout's
+violations and falling no faster: the frozen layout rests at 73,203 markers
+after twelve rounds. The slab's cut loads and short edges did not foretell
+the detailed route; the tracks over 115% of what detailed routing can fill
+(91,206 against 59,348) were the one global-route figure that pointed the same
+way, in this one comparison. The global route's own
+count of short edges is no guide at the stock capacity (design review E3).
+
 Decision
 --------
 
@@ -141,9 +192,11 @@ at the top of the centre column, more of the die lies over 115%, and setup at
 the global route is 33 ps worse, with hold broken on the payload entries'
 scan hops. The north slab kept setup (-332.9 ps) and cut the total and the
 short edges, but broke hold the same way and put more of the die over 115%.
-Neither trial is better than the frozen flow in every figure at the global
-route, and neither meets the rule for detailed routing (no overflow and timing
-near), so neither was routed in detail, and the frozen flow keeps the free
+Neither of the first two runs was better than the frozen flow in every figure
+at the global route, and neither was routed in detail. The third, with a
+second round of hold repair, came closest (better in setup, total and short
+edges, 5 ps short in hold, more tracks over 115%); routed in detail, it ran
+1.8 times the frozen layout's violations at the same round. The frozen flow keeps the free
 placement. What the trials show for the next layout: the tracker's own
 nets are a third of the load at the busiest cut, and a compact tracker
 removes them; its slab needs room at its edges for the wires that leave the
@@ -151,6 +204,6 @@ centre column; and a placement that moves the payload entries' clock gates
 needs the clock plan's balanced gated branches (plan, clock plan), or their
 scan hops fail hold by about 50 ps at the global route.
 
-Not run: detailed routing and sign-off of either trial. The trials' change
-to the global-placement script is not kept in the flow; the rules are as
-described above.
+Not run: the detailed route of the third run past round 7, and sign-off of
+any run. The runs' changes to the global-placement and global-route scripts
+are not kept in the flow; the rules are as described above.

@@ -94,3 +94,5 @@ tracker-slab,b83a7da,52,global route,-367.5,-572412.8,-48.2,43,,88896,30852,56.4
 tracker-slab-north,b83a7da,52,placement,44.1,0.0,1.1,,,88896,30852,56.4
 tracker-slab-north,b83a7da,52,clock tree,1.6,0.0,4.7,,,88896,30852,56.4
 tracker-slab-north,b83a7da,52,global route,-332.9,-400182.6,-56.1,114,,88896,30852,56.4
+tracker-slab-north-hold2,b83a7da,52,global route,-321.1,-386982.3,-3.7,114,,88896,30852,56.4
+tracker-slab-north-hold2,b83a7da,52,detailed route round 7 (stopped),,,,,154865,88896,30852,56.4
