@@ -149,11 +149,10 @@ cell-density: $(BUILD_DIR)/7_place.odb
 	$(call figure_script,scripts/cell_density.tcl,cell_density)
 
 # Nets across a vertical cut, grouped by the units that they join: make cut-nets CUT_X=294.6
+cut-nets: export CUT_X := $(CUT_X)
 cut-nets: $(BUILD_DIR)/7_place.odb
 	@test -n "$(CUT_X)" || { echo "cut-nets: give CUT_X in um"; exit 1; }
-	@CUT_X=$(CUT_X) $(CHECK_ENV) CHECK_DB=$(BUILD_DIR)/7_place.odb $(PNR_SCRIPT) scripts/cut_nets.tcl \
-	  > $(BUILD_DIR)/reports/cut_nets_$(CUT_X).txt 2>&1; \
-	  status=$$?; grep -v '^read ' $(BUILD_DIR)/reports/cut_nets_$(CUT_X).txt; exit $$status
+	$(call figure_script,scripts/cut_nets.tcl,cut_nets_$(CUT_X))
 
 .PHONY: unit-spread cell-density cut-nets
 

@@ -45,19 +45,14 @@ set groups [dict create]
 set crossing 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
-    set west 0
-    set east 0
-    foreach term [$net getITerms] {
-        set box [[$term getInst] getBBox]
-        if {([$box xMin] + [$box xMax]) / 2 < $cut} { set west 1 } else { set east 1 }
-    }
+    set boxes {}
+    foreach term [$net getITerms] { lappend boxes [[$term getInst] getBBox] }
     foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-            set box [$pin getBBox]
-            if {([$box xMin] + [$box xMax]) / 2 < $cut} { set west 1 } else { set east 1 }
-        }
+        foreach pin [$bterm getBPins] { lappend boxes [$pin getBBox] }
     }
-    if {!($west && $east)} continue
+    set sides [dict create]
+    foreach box $boxes { dict set sides [expr {([$box xMin] + [$box xMax]) / 2 < $cut}] 1 }
+    if {[dict size $sides] < 2} continue
     incr crossing
     set from [join [lsort [dict keys [reach $net 0 0]]] ,]
     set to [join [lsort [dict keys [reach $net 1 0]]] ,]
