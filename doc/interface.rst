@@ -66,7 +66,7 @@ op      name         meaning
 0       read         request: read the register at ``addr``
 1       write        request: write ``data`` to the register at ``addr``
 2       response     the answer to a request; ``data`` holds read data,
-                     or the written data for a write
+                     or the request's data, as sent, for a write
 3       error        the request was not carried out: unmapped address,
                      or the fabric is in reset
 ======  ===========  ===================================================
