@@ -84,28 +84,29 @@ Registers
 ---------
 
 Addresses are 16-bit word addresses of 64-bit registers. Bits not listed read
-as zero and are ignored on write.
+as zero and are ignored on write. The access codes are RW, read and write; RO,
+read only; and WC, a counter that a write clears, whatever its data, and a read
+does not.
 
 ==============  ======================  ======  =============  ==============================================
 address         name                    access  reset          fields
 ==============  ======================  ======  =============  ==============================================
 0x0000-0x007F   ``SLICE_MAP[c]``        RW      ``{0, c}``     6:0 slice, 7 push, for core ``c``
 0x0100          ``LEARN_CTRL``          RW      0x103          3:0 threshold, 8 learner enable
-0x0200          ``SNOOP_DROPS``         RC      0              31:0 snoops dropped for a bank conflict
-0x0201          ``HIT_DROPS``           RC      0              31:0 hits dropped with the hit queue full
-0x0202          ``LEARN_WAITS``         RC      0              31:0 cycles the learner waited for an idle bank
-0x0203          ``STRAY_ACKS``          RC      0              31:0 acks ignored at a count of zero
-0x0204          ``RETRAINS``            RC      0              31:0 affinity words written by the learner
-0x0205          ``RING_HITS``           RC      0              31:0 snoops that hit the ring table
+0x0200          ``SNOOP_DROPS``         WC      0              31:0 snoops dropped for a bank conflict
+0x0201          ``HIT_DROPS``           WC      0              31:0 hits dropped with the hit queue full
+0x0202          ``LEARN_WAITS``         WC      0              31:0 cycles the learner waited for an idle bank
+0x0203          ``STRAY_ACKS``          WC      0              31:0 acks ignored at a count of zero
+0x0204          ``RETRAINS``            WC      0              31:0 affinity words written by the learner
+0x0205          ``RING_HITS``           WC      0              31:0 snoops that hit the ring table
 0x0300          ``STATUS``              RO      0              0 init sweep done
 0x1000-0x17FF   ``RING_TABLE[i]``       RW      0 (by sweep)   39:0 page, 50:40 queue handle, 63 valid
 ==============  ======================  ======  =============  ==============================================
 
-RC counters saturate at all ones, and any write to one clears it; events in
-the cycle of the clear are lost. A write to ``STATUS`` is answered normally and
-changes nothing. Any other address gives an error response, which carries the
-request's data. With the learner disabled, hits already queued are processed
-but not written. ``RING_TABLE[i]`` is ring-table entry ``i``,
+WC counters saturate at all ones, and events in the cycle of the clear are
+lost. A write to ``STATUS`` is answered normally and changes nothing. Any other
+address gives an error response, which carries the request's data. With the
+learner disabled, hits already queued are processed but not written. ``RING_TABLE[i]`` is ring-table entry ``i``,
 which the learner finds for a page whose ring-page hash is ``i``. A ring-table
 access waits while the init sweep runs. The threshold is the confidence at
 which the candidate becomes the current core; with the learner disabled, hits

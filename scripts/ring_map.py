@@ -501,7 +501,7 @@ def counters(modules, path, config, stem, addresses, word, children):
         counted = source.group(1) if source else event
         origin, _, _ = driver_of(modules, path, counted)
         fields = [dict(word[0], rtl=owner[0] + "." + reset.group(1))]
-        entry = register(owner[0][2:], address, address, None, "RC",
+        entry = register(owner[0][2:], address, address, None, "WC",
                          "0x%X" % reset_number(reset.group(2).strip(), owner[0]), fields, [],
                          "counts %s of %s" % (counted, ".".join(origin)))
         found.append(entry)
