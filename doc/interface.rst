@@ -48,6 +48,9 @@ port                dir    width        clock   meaning
 ``scan_out``        out    17                   chain outputs
 ==================  =====  ===========  ======  ==================================================
 
+An offer on a root port may change or be withdrawn at any edge at which it is
+not accepted.
+
 Mesh stop handshake
 ~~~~~~~~~~~~~~~~~~~
 
