@@ -100,7 +100,8 @@ address         name                    access  reset          fields
 0x0201          ``HIT_DROPS``           WC      0              31:0 hits dropped with the hit queue full
 0x0202          ``LEARN_WAITS``         WC      0              31:0 cycles the learner waited for an idle bank
 0x0203          ``STRAY_ACKS``          WC      0              31:0 acks ignored at a count of zero
-0x0204          ``RETRAINS``            WC      0              31:0 affinity words written by the learner
+0x0204          ``RETRAINS``            WC      0              31:0 affinity words written by the learner,
+                                                               one per word, whatever the replicas
 0x0205          ``RING_HITS``           WC      0              31:0 snoops that hit the ring table
 0x0300          ``STATUS``              RO      0              0 init sweep done
 0x1000-0x17FF   ``RING_TABLE[i]``       RW      0 (by sweep)   39:0 page, 50:40 queue handle, 63 valid
