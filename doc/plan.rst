@@ -379,7 +379,9 @@ Resets
   mesh stops share the fabric reset, so the acks and credits of writes injected
   before it are never returned; an ack that arrives anyway is a stray ack.
   The register ring keeps running, and the node answers every request for the
-  ``clk`` domain with an error response while the fabric is in reset.
+  ``clk`` domain with an error response while the fabric is in reset. A
+  request that meets the assertion of a fabric reset gets exactly one answer, a
+  response or an error. Every error response carries the request's data.
 
 ``rr_rst_n`` (register ring)
   Synchronous to ``rr_clk``. The node drops packets while it is low, abandons
