@@ -384,11 +384,12 @@ Resets
   response or an error. Every error response carries the request's data.
 
 ``rr_rst_n`` (register ring)
-  Synchronous to ``rr_clk``. The node drops packets while it is low, abandons
-  a request in progress without a response, and takes a packet in the first
-  cycle after it rises. Its copy into ``clk`` goes through a synchronizer and
-  resets the ``clk`` side of the handshake, so no false request is seen. The
-  registers in the ``clk`` domain keep their values.
+  Synchronous to ``rr_clk``. The node drops packets while it is low, including
+  one taken at the edge before, abandons a request in progress without a
+  response, and takes a packet in the first cycle after it rises. Its copy
+  into ``clk`` goes through a synchronizer and resets the ``clk`` side of the
+  handshake, so no false request is seen. The registers in the ``clk`` domain
+  keep their values.
 
 Clocks and test
 ---------------
