@@ -113,9 +113,9 @@ address gives an error response. Every error response carries the request's
 data. With the learner disabled, hits already queued are processed but not
 written. ``RING_TABLE[i]`` is ring-table entry ``i``, which the learner finds
 for a page whose ring-page hash is ``i``. A ring-table access waits while the
-init sweep runs. The threshold is the confidence at which the candidate becomes
-the current core; with the learner disabled, hits are counted and no entry
-changes.
+init sweep runs. The candidate becomes the current core when its confidence
+reaches or passes the threshold; with the learner disabled, hits are counted
+and no entry changes.
 
 Requests that meet
 ------------------

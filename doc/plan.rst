@@ -330,8 +330,8 @@ The rule, with ``C`` the snooping core and the threshold from ``LEARN_CTRL``:
   ``confidence = 0`` and is enabled;
 * ``C`` equal to ``current`` clears the confidence;
 * ``C`` equal to ``candidate`` adds one to the confidence, and when the
-  confidence reaches the threshold the candidate becomes the current core and
-  the confidence is cleared;
+  confidence reaches or passes the threshold the candidate becomes the current
+  core and the confidence is cleared;
 * any other ``C`` becomes the candidate with a confidence of one (and is
   promoted at once when the threshold is one or zero).
 
