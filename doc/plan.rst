@@ -25,7 +25,8 @@ name                   value    meaning
 ports                  4        root ports and mesh stops
 payload buffer         8        entries per root port
 credits                16       initial credits of each mesh stop
-hit queue              4        learner hits waiting for an update
+hit queue              4        places for hits waiting to be taken by the
+                                learner; the hit in progress holds none
 count width            10 bits  writes in flight per tracker entry
 queues                 2,048    11-bit queue handle
 cores, slices          128      7-bit core and slice numbers
@@ -301,9 +302,11 @@ own copy of the snoop's page, and registered there at the edge after the read.
 The read word stays in its cluster: the page goes out from the pin register
 and the hit and its handle come back, each from register to register. The
 learner registers the hit at the next edge, and a hit ``(q, C)`` then enters
-the hit queue; a hit that finds the queue full is dropped and counted. A
-software read of the ring table is registered beside its cluster in the same
-way, and the reply takes the word one edge later.
+the hit queue. Its four places hold hits waiting to be taken; the hit in
+progress holds none. A hit that finds four waiting is dropped and counted, even
+in the cycle in which the learner takes one. A software read of the ring table
+is registered beside its cluster in the same way, and the reply takes the word
+one edge later.
 
 The learner takes one hit at a time. It reads ``q``'s word from a replica whose
 bank ``q[1:0]`` is idle in that cycle, computes the new entry by the rule below,
