@@ -346,8 +346,10 @@ Init sweep
 After a fabric reset, an init sweep writes zero to every row of all 24 SRAMs in
 257 cycles. A counter gives the row, and each of the six SRAM clusters
 registers it beside its banks, so row ``r`` is written at edge ``r + 2``
-counted from the last edge of the reset, and the last row at edge 257. The
-sweep is done from that edge, and ``rpP_ready`` rises at edge 258.
+counted from the last edge at which the reset acts, the second after the first
+edge that samples ``rst_n`` high, and the last row at edge 257. The sweep is
+done from that edge, and ``rpP_ready`` rises at edge 258, which is edge 260
+counted from the first edge that samples ``rst_n`` high.
 ``rpP_ready`` stays low, snoops are ignored and ring-table accesses
 wait until the sweep is done. Software then rewrites the ring table.
 
