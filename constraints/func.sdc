@@ -80,10 +80,17 @@ set_max_delay 740 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # RING AND FABRIC CROSSINGS
-# The ring handshake crosses only through two-flop synchronizers, with its address and data
-# held stable while the request is up, so each direction is bounded to one fabric period.
+# From rr_clk to clk cross the ring request and the registered ring reset, each through a
+# two-flop synchronizer, and the request's address, data and write bit, held stable while the
+# request is up. This direction is bounded to one fabric period.
 set_max_delay 740 -ignore_clock_latency -from [get_clocks rr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks rr_clk] -to [get_clocks clk]
-# The acknowledge and the synchronized ring reset return the same way.
+# From clk to rr_clk cross the acknowledge and the fabric reset (u_reset_sync.rst), each into a
+# two-flop synchronizer of the ring node, and the held reply word (reply_data, reply_error),
+# which changes only after the ring node has consumed the next request. The node takes
+# reply_error only after the synchronized acknowledge, and its output register rr_out_data
+# samples reply_data at every rr_clk edge with no packet passing, also while rr_out_valid is
+# low, but selects it only from a read's synchronized acknowledge until the node consumes the
+# next request. This direction is bounded to one fabric period the same way.
 set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks rr_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks rr_clk]
