@@ -88,7 +88,7 @@ reason = "loaded a cycle before the request rises and held until the reply has l
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_config.reply_data", "u_control.u_config.reply_error"]
-reason = "held while the acknowledge is up, and read only after the synchronized acknowledge"
+reason = "loaded as the acknowledge rises and changed only after the ring node has consumed the next request; the node takes reply_error only after the synchronized acknowledge, and its output register rr_out_data samples reply_data at every rr_clk edge with no packet passing, also while rr_out_valid is low, but selects it only from a read's synchronized acknowledge until the node consumes the next request"
 
 # STRUCTURE
 [[allow]]
