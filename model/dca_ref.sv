@@ -442,6 +442,8 @@ package dca_ref_pkg;
     longint       tag_previous_edges [TRACKER_ENTRIES][$];
     int           queue_tag [QUEUES];
     longint       queue_outstanding [QUEUES];
+    longint       queue_unacked [QUEUES];   // accepted, not yet acknowledged
+    int           queues_unacked;
     longint       stray_sent;
 
     // latency
@@ -494,7 +496,9 @@ package dca_ref_pkg;
       for (int q = 0; q < QUEUES; q++) begin
         queue_tag[q] = -1;
         queue_outstanding[q] = 0;
+        queue_unacked[q] = 0;
       end
+      queues_unacked = 0;
       injected_all = 0;
       stray_sent = 0;
       learner_live = 0;
@@ -515,6 +519,10 @@ package dca_ref_pkg;
       w.accept_edge = tick;
       pending[port].push_back(w);
       accepted_total[port]++;
+      if (queue_unacked[w.qh] == 0) begin
+        queues_unacked++;
+      end
+      queue_unacked[w.qh]++;
     endfunction
 
     function void credit(int stop, longint tick);
@@ -569,6 +577,10 @@ package dca_ref_pkg;
         void'(tag_ack_edges[tag].pop_front());
       end
       queue_outstanding[tag_qh[tag]]--;
+      queue_unacked[tag_qh[tag]]--;
+      if (queue_unacked[tag_qh[tag]] == 0) begin
+        queues_unacked--;
+      end
     endfunction
 
     // Returns the port, or -1 when no port's oldest write matches

@@ -126,10 +126,10 @@
   endtask
 
   // WORKLOAD
-  // Each port streams a quarter of the tracker's entries in queues of its own
-  // stop. A third of them are trained
-  // to pairs of cores that share a slice, so the snoops retrain them all the
-  // time without moving them.
+  // Each port streams half as many queues as the tracker has entries, all of
+  // its own stop, so twice as many handles as entries take turns. A few
+  // queues of each port are trained to pairs of cores that share a slice, so
+  // the snoops retrain them all the time without moving them.
   task automatic test_workload();
     queue_list queues [PORTS];
     longint    start_count;
@@ -140,6 +140,7 @@
     realtime   end_ns;
     real       per_cycle;
     real       gbps;
+    int        unacked_max;
     bit [63:0] value;
     bit [63:0] drops;
 
@@ -152,7 +153,7 @@
     set_learn_ctrl(1, 2);
 
     for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < TRACKER_ENTRIES / PORTS; i++) begin
+      for (int i = 0; i < 2 * TRACKER_ENTRIES / PORTS; i++) begin
         bit [10:0] qh;
         qh = {4'(rng.next()), 2'(p), 5'(i)};
         queues[p].push_back(qh);
@@ -193,7 +194,13 @@
     start_count = scoreboard.injected_all;
     start_edge = cycle;
     start_ns = $realtime;
-    wait_cycles(3000);
+    unacked_max = 0;
+    repeat (3000) begin
+      @(posedge clk);
+      if (scoreboard.queues_unacked > unacked_max) begin
+        unacked_max = scoreboard.queues_unacked;
+      end
+    end
     end_count = scoreboard.injected_all;
     end_edge = cycle;
     end_ns = $realtime;
@@ -204,9 +211,18 @@
     $display("FIGURE throughput_gbps %0.2f", gbps);
     $display("workload: %0d writes in %0d cycles, %0.4f writes per cycle", end_count - start_count,
              end_edge - start_edge, per_cycle);
+    $display("workload: %0d handles, at most %0d queues with writes accepted and not acknowledged",
+             2 * TRACKER_ENTRIES, unacked_max);
     if (per_cycle < 3.989) begin
       fail($sformatf("workload carried %0.4f writes per cycle, below 4 ports at one write per cycle",
                      per_cycle));
+    end
+
+    // The rate is owed only while no more queues are in flight than the
+    // tracker has entries. Counting from the accept overstates that number.
+    if (unacked_max > TRACKER_ENTRIES) begin
+      fail($sformatf("workload had %0d queues in flight, more than the %0d entries, so its rate proves nothing",
+                     unacked_max, TRACKER_ENTRIES));
     end
 
     settle_traffic();
