@@ -1261,6 +1261,7 @@ module urchin_dca_tb;
       "learner":      test_learner();
       "model_check":  test_model_check();
       "random":       test_random();
+      "rotation":     test_rotation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle_traffic();

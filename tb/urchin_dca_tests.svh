@@ -3008,3 +3008,79 @@
     test_random(4, 2000);
     drain_every_entry();
   endtask
+
+  // ROTATION OVER MANY QUEUES
+  // Port p streams writes of queues at stop p in a fixed turn, burst writes
+  // of each queue in a row
+  task automatic rotate_queues(ref bit used [int], input int per_port, input int burst);
+    for (int p = 0; p < PORTS; p++) begin
+      queue_list fresh;
+      queue_list turn;
+      fresh = fresh_queues(per_port, used, p);
+      foreach (fresh[i]) begin
+        for (int b = 0; b < burst; b++) begin
+          turn.push_back(fresh[i]);
+        end
+      end
+      stream(p, turn, 1, 1, 0, -1, 1);
+    end
+  endtask
+
+  task automatic rotation_window(string what, int warmup, int window);
+    longint start_count;
+    longint start_edge;
+    int     unacked_max;
+    real    per_cycle;
+
+    wait_cycles(warmup);
+    scoreboard.latency_max = 0;
+    start_count = scoreboard.injected_all;
+    start_edge = cycle;
+    unacked_max = 0;
+    repeat (window) begin
+      @(posedge clk);
+      if (scoreboard.queues_unacked > unacked_max) begin
+        unacked_max = scoreboard.queues_unacked;
+      end
+    end
+    per_cycle = real'(scoreboard.injected_all - start_count) / real'(cycle - start_edge);
+    $display("rotation, %s: %0.4f writes per cycle (%0.1f GB/s), latency up to %0d, %0d queues in flight at most",
+             what, per_cycle, per_cycle * 64.0 / clk_period_ns, scoreboard.latency_max, unacked_max);
+    if (per_cycle < 3.989) begin
+      fail($sformatf("rotation, %s: %0.4f writes per cycle, below 4 ports at one write per cycle",
+                     what, per_cycle));
+    end
+    stop_streams();
+    wait_idle();
+  endtask
+
+  // Every stop returns its credits one cycle after each injection and acks
+  // after a fixed delay. Each run of queues is new to the tracker, which
+  // still holds the last run's queues at a count of zero.
+  task automatic test_rotation();
+    bit used [int];
+
+    credit_delay_low = 1;
+    credit_delay_high = 1;
+    ack_delay_low = 6;
+    ack_delay_high = 6;
+
+    rotate_queues(used, TRACKER_ENTRIES / PORTS, 1);
+    rotation_window("13 queues per port", 400, 20000);
+
+    rotate_queues(used, 8, 1);
+    rotation_window("8 queues per port", 400, 4000);
+
+    rotate_queues(used, TRACKER_ENTRIES / PORTS, 2);
+    rotation_window("13 queues per port in bursts of 2", 400, 4000);
+
+    rotate_queues(used, TRACKER_ENTRIES / PORTS, 4);
+    rotation_window("13 queues per port in bursts of 4", 400, 4000);
+
+    // Twice as many handles as entries, but with acks after 4 cycles fewer
+    // queues than entries are in flight at once
+    ack_delay_low = 4;
+    ack_delay_high = 4;
+    rotate_queues(used, 2 * TRACKER_ENTRIES / PORTS, 1);
+    rotation_window("26 queues per port", 400, 4000);
+  endtask
