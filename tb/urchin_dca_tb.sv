@@ -1262,6 +1262,7 @@ module urchin_dca_tb;
       "model_check":  test_model_check();
       "random":       test_random();
       "rotation":     test_rotation();
+      "new_queues":   test_new_queues();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle_traffic();

@@ -3084,3 +3084,60 @@
     rotate_queues(used, 2 * TRACKER_ENTRIES / PORTS, 1);
     rotation_window("26 queues per port", 400, 4000);
   endtask
+
+  // NEW QUEUES ON FOUR PORTS AT ONE EDGE
+  // Each port writes a queue that holds no entry, each to a stop of its own
+  task automatic four_new_queues(ref bit used [int], input int turn);
+    for (int p = 0; p < PORTS; p++) begin
+      queue_list fresh;
+      fresh = fresh_queues(1, used, (p + turn) % STOPS);
+      send(p, fresh[0]);
+    end
+  endtask
+
+  task automatic test_new_queues();
+    bit     used [int];
+    longint accepted;
+
+    scoreboard.latency_exact = 1;
+
+    // the first writes wait through a reset for the first ready edge
+    reset_request = 1;
+    wait_cycles(4);
+    reset_request = 0;
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++) begin
+      first_cycle_accepts[p] = 0;
+    end
+    four_new_queues(used, 0);
+    wait_live();
+    wait_cycles(2);
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_cycle_accepts[p] != 1) begin
+        fail($sformatf("port %0d took no write at the first ready edge", p));
+      end
+    end
+    wait_idle();
+
+    // Later sets at random phases, some while the last set is in flight.
+    // After 13 sets every entry has been given, and the new queues take
+    // entries of paused queues.
+    for (int turn = 1; turn < 48; turn++) begin
+      four_new_queues(used, turn);
+      wait_cycles(2);
+      accepted = scoreboard.pending[0].size() > 0 ? scoreboard.pending[0][0].accept_edge : -1;
+      for (int p = 1; p < PORTS; p++) begin
+        if (scoreboard.pending[p].size() == 0 || scoreboard.pending[p][0].accept_edge != accepted) begin
+          fail($sformatf("set %0d: the four writes were not accepted at one edge", turn));
+          break;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_injected(p, 200);
+      end
+      wait_cycles(rng.range(0, 12));
+    end
+    wait_idle();
+    scoreboard.latency_exact = 0;
+    $display("new queues: 48 sets of four, latency up to %0d cycles", scoreboard.latency_max);
+  endtask
