@@ -1263,6 +1263,7 @@ module urchin_dca_tb;
       "random":       test_random();
       "rotation":     test_rotation();
       "new_queues":   test_new_queues();
+      "stalled_stop": test_stalled_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle_traffic();

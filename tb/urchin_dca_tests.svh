@@ -3141,3 +3141,76 @@
     scoreboard.latency_exact = 0;
     $display("new queues: 48 sets of four, latency up to %0d cycles", scoreboard.latency_max);
   endtask
+
+  // A STOP WITHOUT CREDITS
+  // The stalled port's new queue waits at its decision for a credit. The
+  // other ports' new queues go to the other stops and must not wait for it.
+  // A take that meets other takes waits for its stop request, which returns
+  // two cycles after a refusal, so 4 cycles past the port's previous
+  // injection or the latency covers it with a cycle to spare.
+  task automatic stalled_stop_trial(int stalled, ref bit used [int]);
+    queue_list held;
+    queue_list late;
+    int        others [$];
+    int        stops [$];
+    longint    earlier [PORTS];
+    longint    left;
+
+    for (int k = 1; k < PORTS; k++) begin
+      others.push_back((stalled + k) % PORTS);
+    end
+    for (int m = 0; m < STOPS; m++) begin
+      if (m != stalled) begin
+        stops.push_back(m);
+      end
+    end
+
+    held = fresh_queues(1, used, stalled);
+    credit_hold[stalled] = 1;
+    send(stalled, held[0], INITIAL_CREDITS);
+    wait_injected(stalled);
+    late = fresh_queues(1, used, stalled);
+    send(stalled, late[0]);
+    wait_cycles(20);
+    if (scoreboard.pending[stalled].size() != 1) begin
+      fail($sformatf("stop %0d took a write with no credit left", stalled));
+    end
+
+    foreach (others[k]) begin
+      earlier[others[k]] = scoreboard.injected_total[others[k]];
+      wait_max[others[k]] = 0;
+      wait_limit[others[k]] = 4;
+    end
+    for (int i = 0; i < 4; i++) begin
+      foreach (others[k]) begin
+        queue_list fresh;
+        fresh = fresh_queues(1, used, stops[k]);
+        send(others[k], fresh[0]);
+      end
+    end
+    wait_cycles(100);
+    left = 0;
+    foreach (others[k]) begin
+      left += scoreboard.injected_total[others[k]] - earlier[others[k]];
+      wait_limit[others[k]] = 0;
+    end
+    $display("stalled stop %0d: %0d of 12 new queues left in 100 cycles, waits %0d %0d %0d",
+             stalled, left, wait_max[others[0]], wait_max[others[1]], wait_max[others[2]]);
+    if (left != 12) begin
+      fail($sformatf("%0d of 12 writes of new queues left in 100 cycles while stop %0d had no credit",
+                     left, stalled));
+    end
+    credit_hold[stalled] = 0;
+    wait_idle();
+  endtask
+
+  task automatic test_stalled_stop();
+    bit used [int];
+
+    credit_delay_low = 1;
+    credit_delay_high = 1;
+    stalled_stop_trial(1, used);
+    stalled_stop_trial(0, used);
+    stalled_stop_trial(2, used);
+    stalled_stop_trial(3, used);
+  endtask
