@@ -1264,6 +1264,7 @@ module urchin_dca_tb;
       "rotation":     test_rotation();
       "new_queues":   test_new_queues();
       "stalled_stop": test_stalled_stop();
+      "starved_port": test_starved_port();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle_traffic();

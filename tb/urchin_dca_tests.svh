@@ -3214,3 +3214,71 @@
     stalled_stop_trial(2, used);
     stalled_stop_trial(3, used);
   endtask
+
+  // A PORT ON A MIGRATING QUEUE
+  // Three ports keep writing one queue while the learner moves it to a new
+  // core every 12 cycles. A fourth port's write of the queue must still get
+  // its turn at the drain. Each turn lasts one ack round trip at most (125
+  // cycles with acks after up to 120), and 1,000 cycles allow eight.
+  task automatic move_now(bit [10:0] qh, ref bit [6:0] core, input int feed);
+    bit [6:0] moved;
+    do moved = 7'(rng.below(CORES)); while (moved == core);
+    core = moved;
+    snoop(feed, snoop_addr_for(qh), core);
+  endtask
+
+  task automatic test_starved_port();
+    bit [10:0] qh;
+    bit [6:0]  core;
+    longint    sent_before;
+    longint    accepted;
+    longint    waited;
+    int        step;
+
+    set_learn_ctrl(1, 1);
+    qh = home_queue(rng.below(STOPS));
+    bind_queue(qh);
+    core = 7'(rng.below(CORES));
+    train(qh, core);
+    ack_delay_low = 5;
+    ack_delay_high = 120;
+
+    for (int p = 0; p < 3; p++) begin
+      stream(p, one_queue(qh), 1, 1, 10);
+    end
+    for (step = 0; step < 300; step++) begin
+      if (step % 12 == 0) begin
+        move_now(qh, core, step / 12 % FEEDS);
+      end
+      @(posedge clk);
+    end
+
+    send(3, qh);
+    while (port_busy[3] || send_queue[3].size() > 0) begin
+      if (step % 12 == 0) begin
+        move_now(qh, core, step / 12 % FEEDS);
+      end
+      @(posedge clk);
+      step++;
+    end
+    accepted = scoreboard.pending[3].size() > 0 ? scoreboard.pending[3][0].accept_edge : cycle;
+    sent_before = injected_of(0, qh);
+    while (scoreboard.pending[3].size() > 0 && cycle - accepted <= 1000) begin
+      if (step % 12 == 0) begin
+        move_now(qh, core, step / 12 % FEEDS);
+      end
+      @(posedge clk);
+      step++;
+    end
+    waited = cycle - accepted;
+    $display("starved port: port 3 waited %0d cycles, port 0 injected %0d writes of queue %0d meanwhile",
+             waited, injected_of(0, qh) - sent_before, qh);
+    if (scoreboard.pending[3].size() > 0) begin
+      fail($sformatf("port 3's write of queue %0d waited over 1000 cycles while port 0 injected %0d writes of it",
+                     qh, injected_of(0, qh) - sent_before));
+    end
+    stop_streams();
+    wait_snoops();
+    wait_idle(30000);
+    set_learn_ctrl(1, 3);
+  endtask
