@@ -3217,14 +3217,18 @@
 
   // A PORT ON A MIGRATING QUEUE
   // Three ports keep writing one queue while the learner moves it to a new
-  // core every 12 cycles. A fourth port's write of the queue must still get
-  // its turn at the drain. Each turn lasts one ack round trip at most (125
+  // core every 12 cycles. A fourth port's writes of the queue must still get
+  // their turn at the drain. Each turn lasts one ack round trip at most (125
   // cycles with acks after up to 120), and 1,000 cycles allow eight.
-  task automatic move_now(bit [10:0] qh, ref bit [6:0] core, input int feed);
-    bit [6:0] moved;
-    do moved = 7'(rng.below(CORES)); while (moved == core);
-    core = moved;
-    snoop(feed, snoop_addr_for(qh), core);
+  task automatic storm_cycle(bit [10:0] qh, ref bit [6:0] core, ref int step);
+    if (step % 12 == 0) begin
+      bit [6:0] moved;
+      do moved = 7'(rng.below(CORES)); while (moved == core);
+      core = moved;
+      snoop(step / 12 % FEEDS, snoop_addr_for(qh), core);
+    end
+    @(posedge clk);
+    step++;
   endtask
 
   task automatic test_starved_port();
@@ -3246,36 +3250,30 @@
     for (int p = 0; p < 3; p++) begin
       stream(p, one_queue(qh), 1, 1, 10);
     end
-    for (step = 0; step < 300; step++) begin
-      if (step % 12 == 0) begin
-        move_now(qh, core, step / 12 % FEEDS);
-      end
-      @(posedge clk);
-    end
+    step = 0;
+    repeat (300) storm_cycle(qh, core, step);
 
-    send(3, qh);
-    while (port_busy[3] || send_queue[3].size() > 0) begin
-      if (step % 12 == 0) begin
-        move_now(qh, core, step / 12 % FEEDS);
+    // The phase of the storm decides how long one write waits, so port 3
+    // writes six times at random gaps
+    for (int probe = 0; probe < 6; probe++) begin
+      repeat (rng.range(0, 60)) storm_cycle(qh, core, step);
+      send(3, qh);
+      while (port_busy[3] || send_queue[3].size() > 0) begin
+        storm_cycle(qh, core, step);
       end
-      @(posedge clk);
-      step++;
-    end
-    accepted = scoreboard.pending[3].size() > 0 ? scoreboard.pending[3][0].accept_edge : cycle;
-    sent_before = injected_of(0, qh);
-    while (scoreboard.pending[3].size() > 0 && cycle - accepted <= 1000) begin
-      if (step % 12 == 0) begin
-        move_now(qh, core, step / 12 % FEEDS);
+      accepted = scoreboard.pending[3].size() > 0 ? scoreboard.pending[3][0].accept_edge : cycle;
+      sent_before = injected_of(0, qh);
+      while (scoreboard.pending[3].size() > 0 && cycle - accepted <= 1000) begin
+        storm_cycle(qh, core, step);
       end
-      @(posedge clk);
-      step++;
-    end
-    waited = cycle - accepted;
-    $display("starved port: port 3 waited %0d cycles, port 0 injected %0d writes of queue %0d meanwhile",
-             waited, injected_of(0, qh) - sent_before, qh);
-    if (scoreboard.pending[3].size() > 0) begin
-      fail($sformatf("port 3's write of queue %0d waited over 1000 cycles while port 0 injected %0d writes of it",
-                     qh, injected_of(0, qh) - sent_before));
+      waited = cycle - accepted;
+      $display("starved port: port 3 waited %0d cycles, port 0 injected %0d writes of queue %0d meanwhile",
+               waited, injected_of(0, qh) - sent_before, qh);
+      if (scoreboard.pending[3].size() > 0) begin
+        fail($sformatf("port 3's write of queue %0d waited over 1000 cycles while port 0 injected %0d writes of it",
+                       qh, injected_of(0, qh) - sent_before));
+        break;
+      end
     end
     stop_streams();
     wait_snoops();
