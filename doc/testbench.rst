@@ -101,9 +101,11 @@ design review (Design review).
 run               what it covers                                               review case
 ================  ===========================================================  ==============
 ``workload``      four ports at one write per cycle, each to its own stop,     5
-                  96 queues, acks and credits streaming, snoops retraining
-                  queues between two cores of one slice; prints the
-                  throughput over a 3,000-cycle window
+                  104 queues (twice the tracker's entries), acks and
+                  credits streaming, snoops retraining queues between two
+                  cores of one slice; prints the throughput over a
+                  3,000-cycle window and the most queues in flight in it,
+                  which must not exceed the entries
 ``latency``       single writes, full-rate streams and writes with gaps
                   without contention, each exactly 6 cycles; prints the
                   largest latency
@@ -181,7 +183,35 @@ run               what it covers                                               r
                   tracker model check, Cases found), random traffic with
                   more queues than entries, and a drain claim on every
                   tracker entry against a port that keeps the old target
+``rotation``      four ports at one write per cycle, port ``p`` rotating
+                  over new queues of stop ``p``, credits back after one
+                  cycle and acks after a fixed delay: 13 queues per port
+                  (20,000 cycles counted), 8 queues, bursts of 2 and of 4
+                  over 13 queues, and 26 queues with acks after 4 cycles
+                  (4,000 cycles each); each must carry 3.989 writes per
+                  cycle
+``new_queues``    a new queue on every port at one edge, each to a stop of
+                  its own, at the first ready edge after a reset and in 47
+                  later sets, the last 35 on entries of paused queues; each
+                  exactly 6 cycles
+``stalled_stop``  a port whose new queue waits at a stop without credits,
+                  and 12 new queues of the other three ports at the other
+                  stops, which must all leave within 100 cycles and each
+                  within 4 cycles of its port's last injection; on every
+                  port
+``starved_port``  three ports writing one queue in 90% of cycles while the
+                  learner moves it to a new core every 12 cycles, acks
+                  after 5 to 120 cycles; six writes of the queue on a
+                  fourth port, at random gaps, must each leave within
+                  1,000 cycles of its accept
 ================  ===========================================================  ==============
+
+A queue is counted in flight from the accept of a write until the ack of its
+last write. The tracker counts from the decision, so the bench's figure is the
+larger. The bounds of the last three runs allow for contention between new
+entries: a take that meets another waits for its stop request, which returns
+two cycles after a refusal. A turn at a drain lasts one ack round trip at most
+(125 cycles in ``starved_port``), so 1,000 cycles allow eight turns.
 
 Tolerances
 ----------
@@ -213,16 +243,34 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The twelve runs took 10.0 s together, 3.1 s of wall time with four jobs
-(``make bench`` on fc78541), and ``learner`` passes on that build with
-``+seed=1`` to ``+seed=12``. No test fails on the RTL as it stands; a test
-that did would stay in and be listed among the open items of the sign-off
-configuration. The check of the edge at which ready rises was seen to fail, by
-hand, on a copy of the sweep whose done rises one edge early (``latency`` and
-``fabric_reset``). Each check of the same-handle sequence in ``fabric_reset``,
-and of the pending replica and the ring-table write after a snoop in
-``learner``, was seen to fail once, on a copy of the bench with its expected
-values changed.
+The sixteen runs took 7.2 s together, 2.3 s of wall time with four jobs
+(``make bench`` on 7dbe258), and ``learner`` passes with ``+seed=1`` to
+``+seed=12`` (fc78541). The check of the edge at which ready rises was
+seen to fail, by hand, on a copy of the sweep whose done rises one edge early
+(``latency`` and ``fabric_reset``). Each check of the same-handle sequence in
+``fabric_reset``, and of the pending replica and the ring-table write after a
+snoop in ``learner``, was seen to fail once, on a copy of the bench with its
+expected values changed.
+
+Five runs fail on the RTL as it stands. They check the rate of new entries
+and the turns at a drain, and must pass once the tracker is mended:
+
+================  ============================================================
+run               first failure on the current tracker
+================  ============================================================
+``workload``      3.7173 writes per cycle (321.50 GB/s), at most 40
+                  queues in flight
+``rotation``      0.5000 writes per cycle (43.2 GB/s) with 13 queues per
+                  port and latencies up to 64 cycles. 8 queues give 0.5,
+                  bursts of 2 and 4 give 1.0 and 2.0, and 26 queues 0.5
+``new_queues``    the first set's writes leave 6, 8, 10 and 12 cycles
+                  after their accept
+``stalled_stop``  3 of the 12 new queues leave in 100 cycles, on every
+                  port
+``starved_port``  port 3's first write still waits after 1,000 cycles,
+                  while port 0 injects 21 writes of the queue. Seeds 1 to
+                  12 all fail, at the first to the third write
+================  ============================================================
 
 Proofs
 ------
