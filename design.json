@@ -9,6 +9,7 @@
     "rtl/dca_crossbar.v",
     "rtl/dca_event_counter.v",
     "rtl/dca_first_one.v",
+    "rtl/dca_first_two.v",
     "rtl/dca_hit_queue.v",
     "rtl/dca_init_sweep.v",
     "rtl/dca_learner.v",

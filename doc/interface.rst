@@ -123,11 +123,19 @@ Requests that meet
 =================================================  ==================================================
 case                                               outcome
 =================================================  ==================================================
-two ports, one handle, one target, one cycle       both use one entry; the stop takes them in
-                                                   successive cycles, lower port first on the
-                                                   first grant, then in round-robin order
-two ports, one handle, different targets           the lower port goes first; the higher one waits
-                                                   for the count to reach zero
+two ports, one handle, one target, one cycle       both use one entry. When the queue holds an
+                                                   entry, the stop takes them in successive cycles,
+                                                   lower port first on the first grant, then in
+                                                   round-robin order. When it holds none, the port
+                                                   that comes first in the take order takes an
+                                                   entry, and the other write leaves two cycles
+                                                   after it
+two ports, one handle, different targets           a write allowed in the previous cycle goes
+                                                   first, and otherwise the first in round-robin
+                                                   order after the entry's owner (plan, Tracker).
+                                                   For a queue without an entry, the port that
+                                                   comes first in the take order goes first. The
+                                                   other write waits for the count to reach zero
 learner write and port lookup on one bank          the port reads; the learner waits for an idle
                                                    cycle and counts the wait
 software write and snoop lookup on one ring bank   software goes first; the snoop is dropped and

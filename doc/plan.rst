@@ -151,9 +151,11 @@ Tracker
 ~~~~~~~
 
 Each entry ``e`` holds ``valid``, ``qh``, ``target``, ``count``, ``drain``,
-``owner`` (a port) and ``reserved``. At most one valid entry holds a given
-handle. An entry keeps its handle while its count is zero, so a queue that
-pauses keeps its entry.
+``owner`` and ``reserved``. The owner is the port that last claimed, reserved,
+gave or retargeted the entry. At most one valid entry holds a given handle. An
+entry keeps its handle while its count is zero, and another queue takes it only
+when no entry that was never given is free for that queue, so a queue that
+pauses keeps its entry while the tracker has room.
 
 The hit vector of a write is registered at edge 3 and held, with the write,
 for as long as stalls keep it before its decision. Every cycle each held vector
@@ -161,16 +163,20 @@ sets the bit of an entry that is given to its handle at that edge, and clears
 the bit of an entry that is given to another handle. A vector registered at an
 edge at which an entry is given already includes that change.
 
-Two choices are registered a cycle ahead from registered state, and the
+The free and victim choices are registered a cycle ahead from registered state, and the
 decision only confirms them:
 
-* The free choice is the next free entry in round-robin order after the
-  previous choice. It is confirmed when that entry is still free.
+* The four free choices are two free entries from the low end of the table
+  and two from the high end, preferring entries never given, then zero
+  entries, then the present choices, which the decision may take. A high
+  choice that equals a low one is dropped. An entry that the last decision
+  changes is not free. A choice is confirmed when neither the decision made at
+  the same edge nor a hit vector registered since holds its entry.
 * The victim choice is the next entry in round-robin order after the previous
   choice that is valid, has neither drain nor reserved set and that no held
   hit vector points to. When there is none, any valid entry with neither bit
-  set is chosen. It is confirmed when that entry is still valid and has
-  neither bit set.
+  set is chosen. It is confirmed when that entry is still valid, has neither
+  bit set and is not a confirmed free choice.
 
 At its decision, a write of queue ``q`` with target ``t`` on port ``p`` is
 allowed when one of these holds:
@@ -180,18 +186,24 @@ allowed when one of these holds:
 2. It hits entry ``e``, ``e`` is not reserved, ``e`` is zero, and ``e.drain``
    is clear or ``e.owner`` is ``p``. Committing replaces ``e.target`` by ``t``
    and clears ``e.drain``.
-3. It hits no entry, and the free choice is confirmed. Committing gives the
-   entry to ``q`` with target ``t``.
+3. It hits no entry, and the free choice of its rank is confirmed. Committing
+   gives that entry to ``q`` with target ``t``.
 4. It hits no entry, an entry ``e`` is reserved for ``p``, and ``e`` is zero.
    Committing gives ``e`` to ``q`` with target ``t`` and clears its drain and
    reserved bits.
 
-At most one write takes an entry by rule 3 or 4 in a cycle. When several
-ports could, the one that takes it is chosen in round-robin order, starting
-after the port that took the last one. A port with a reservation that is
-zero uses rule 4, and any other uses rule 3. Two ports whose writes of one new
-queue took an entry each in the same cycle would leave that handle in two
-entries, and a later migration would then pass an earlier write.
+Every port can take an entry in the same cycle. A port whose reservation is
+zero uses rule 4. The other writes that hit no entry are ranked in take order,
+and the k-th of them uses the k-th free choice. The take order puts first a
+port that was allowed in the previous cycle while its stop request was down,
+and then goes round robin after the take pointer. At each decision the pointer
+moves to the last port in that order that was allowed a take while its stop
+request was up, whether or not it committed, so a port whose stop has no credit
+does not hold up the takes of the others.
+
+Of the writes of one new queue in a cycle, only the first in take order takes
+an entry, and the others follow it into that entry as described below. Two
+entries for one handle would let a later migration pass an earlier write.
 
 Otherwise the write waits, and:
 
@@ -200,11 +212,13 @@ Otherwise the write waits, and:
   drain bit holds back later writes with the old target, so the count reaches
   zero within one ack round trip, and the owner then has the first commit.
   A write that finds another port's drain waits, and claims the drain as soon
-  as the owner has committed, so waiting ports take turns. When several
-  ports claim one entry in a cycle, the lowest port becomes the owner.
+  as the owner has committed. When several ports claim one entry in a cycle,
+  the first of them in round-robin order after the owner becomes the owner,
+  so waiting ports take turns even while the learner keeps moving the queue.
 * If it hits no entry, the free choice is not confirmed and port ``p`` holds
   no reservation, it reserves the victim choice when that is confirmed. At
-  most one port reserves in a cycle, the lowest. The victim gets drain and
+  most one port reserves in a cycle, the first in round-robin order after the
+  port that reserved last. The victim gets drain and
   reserved with owner ``p``. Writes that hit a reserved entry wait, so it
   drains, and when its count is zero it is given to port ``p``'s queue.
   Writes of the victim's queue then miss, and take an entry or reserve in
@@ -226,20 +240,19 @@ Definitions:
   reserved set, and no held hit vector points to it.
 
 Within one cycle, writes from several ports to one entry are resolved in
-order: writes that were allowed in the previous cycle first, then by port. The
+order: writes that were allowed in the previous cycle first, then in
+round-robin order after the entry's owner. The
 first write that the rules allow sets the entry's target for that cycle, and a
 later one is allowed only if its target equals that one and its own rule
 allows it. Two ports with one handle and one target can therefore commit to
 one entry in one cycle (they do only if they go to different stops, which one
-target never does, so in practice they commit in successive cycles). With
-different targets the write allowed in the previous cycle goes first, and
-otherwise the lower port.
+target never does, so in practice they commit in successive cycles).
 
 A write that the tracker refuses loses its stop request at the next edge, so
 it takes at most one stop cycle from another port. The request returns in the
 cycle after the tracker allows the write again, so a refused write commits two
-cycles after its refusal at the earliest. New-entry takes that contend run at
-about one every two cycles for the same reason.
+cycles after its refusal at the earliest. A second write of a new queue, which
+follows the first into its entry, therefore commits two cycles after it.
 
 Counts update at the edge after the decision, by the commits registered at
 the decision and the acks registered at the pins, up to four of each in one
@@ -266,7 +279,6 @@ last decision in its registers. It keeps to these rules:
 * An entry that the last decision gives, claims or reserves is neither free
   nor confirmed as the victim.
 * A port whose last decision reserved a victim holds a reservation.
-* New-entry takes continue the round robin after the port of the last take.
 * While an allowed write waits for its stop request, no other port claims or
   reserves its entry.
 
@@ -274,7 +286,7 @@ The commit by rule 1 into a given or retargeted entry keeps a stream at one
 write per cycle through a new entry or a migration, and the latency at six
 cycles. The last rule and the order of writes allowed in the previous cycle
 keep the first commit for a write that has just become allowed. Without them a
-new write of the same queue on a lower port, or another port's drain claim,
+new write of the same queue on another port, or another port's drain claim,
 can take that cycle every time, and the model check found a write waiting
 without bound (model-checking note, case 8).
 

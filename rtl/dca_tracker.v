@@ -34,11 +34,11 @@ module dca_tracker #(
     reg  [PORTS*ENTRIES-1:0] held_rules;       // a copy for the rule checks
 
     // CHOICES REGISTERED A CYCLE AHEAD
-    reg                      free_ok;
-    reg  [ENTRIES-1:0]       free_choice;
+    reg  [PORTS*ENTRIES-1:0] free_choice;          // choice k at [k*ENTRIES +: ENTRIES]
     reg                      victim_ok;
     reg  [ENTRIES-1:0]       victim_choice;
     reg  [1:0]               take_last;
+    reg  [1:0]               reserve_last;
     reg  [4*7-1:0]           reservation_index;    // entry reserved by each port
 
     // LAST DECISION
@@ -65,23 +65,61 @@ module dca_tracker #(
     // STOP REQUESTS AS THE CROSSBAR HOLDS THEM
     reg  [PORTS-1:0]         loaded_last;          // the write entered stage 3 at the last edge
     reg  [PORTS-1:0]         allowed_last;         // the write was allowed in the last cycle and stayed
+    reg  [PORTS-1:0]         woken;                // allowed in the last cycle before its stop request was up
+    reg  [15:0]              same_next_s2;         // bit a*4+b: port a's stage-2 handle equals port b's stage-3 handle
+    reg  [15:0]              same_next_s3;
 
     // PER-ENTRY VIEW OF THE LAST DECISION
     wire [PORTS-1:0]         decision_change = decision_take | decision_replace | decision_claim | decision_reserve;
-    wire [PORTS-1:0]         apply_change = apply_take | apply_replace | apply_claim | apply_reserve;
     wire [ENTRIES-1:0]       committed;        // commits not yet counted
-    wire [ENTRIES-1:0]       changing;         // taken, retargeted, claimed or reserved at the next edge
     wire [ENTRIES-1:0]       given;
     wire [ENTRIES-1:0]       replaced;
     wire [ENTRIES-1:0]       claimed;
     wire [ENTRIES-1:0]       reserving;
     wire [ENTRIES*3-1:0]     pending;          // number of uncounted commits
     wire [ENTRIES*2-1:0]     claim_owner;
+    wire [ENTRIES*2-1:0]     set_owner;        // the port that gives or retargets the entry
     wire [ENTRIES*9-1:0]     new_target;
+    wire [ENTRIES*11-1:0]    new_qh;
+
+    // first request after a port in round-robin order
+    function [1:0] next_port;
+        input [3:0] request;
+        input [1:0] last_port;
+        integer   r;
+        reg       found;
+        reg [1:0] candidate;
+        begin
+            next_port = last_port;
+            found     = 1'b0;
+            for (r = 1; r <= 4; r = r + 1) begin
+                candidate = last_port + r[1:0];
+                if (!found && request[candidate]) begin
+                    next_port = candidate;
+                    found     = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    // port a comes before port b in round-robin order after a port
+    function before_port;
+        input [1:0] a;
+        input [1:0] b;
+        input [1:0] last_port;
+        reg   [1:0] distance_a;
+        reg   [1:0] distance_b;
+        begin
+            distance_a  = a - last_port - 2'd1;
+            distance_b  = b - last_port - 2'd1;
+            before_port = distance_a < distance_b;
+        end
+    endfunction
 
     genvar e;
     genvar b;
     genvar p;
+    genvar k;
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : last
             wire [PORTS-1:0] here = {decision_entry[3*ENTRIES + e], decision_entry[2*ENTRIES + e], decision_entry[ENTRIES + e], decision_entry[e]};
@@ -90,36 +128,30 @@ module dca_tracker #(
             wire [PORTS-1:0] setters = (apply_take | apply_replace) & here;
 
             assign committed[e] = |writers;
-            assign changing[e]  = |(apply_change & here);
             assign given[e]     = |(apply_take & here);
             assign replaced[e]  = |(apply_replace & here);
             assign claimed[e]   = |claimers;
             assign reserving[e] = |(apply_reserve & here);
             assign pending[e*3 +: 3]     = {2'b00, writers[0]} + {2'b00, writers[1]} + {2'b00, writers[2]} + {2'b00, writers[3]};
-            assign claim_owner[e*2 +: 2] = claimers[0] ? 2'd0 : (claimers[1] ? 2'd1 : (claimers[2] ? 2'd2 : 2'd3));
+            assign claim_owner[e*2 +: 2] = next_port(claimers, owner[e*2 +: 2]);
+            assign set_owner[e*2 +: 2]   = setters[0] ? 2'd0 : (setters[1] ? 2'd1 : (setters[2] ? 2'd2 : 2'd3));
 
-            // every port that sets the target of one entry in a cycle has the same target
+            // every port that sets the target of one entry in a cycle has the same target, and one port takes it
             for (b = 0; b < 9; b = b + 1) begin : target_bit
                 assign new_target[e*9 + b] = |(setters & {apply_target[27 + b], apply_target[18 + b], apply_target[9 + b], apply_target[b]});
+            end
+            for (b = 0; b < 11; b = b + 1) begin : handle_bit
+                assign new_qh[e*11 + b] = |(apply_take & here & {apply_qh[33 + b], apply_qh[22 + b], apply_qh[11 + b], apply_qh[b]});
             end
         end
     endgenerate
 
-    // one take per cycle, so one handle serves every entry
-    wire [1:0]  take_port = decision_take[0] ? 2'd0 : (decision_take[1] ? 2'd1 : (decision_take[2] ? 2'd2 : 2'd3));
-    wire        take_any  = |decision_take;
-    wire [1:0]  take_order = take_any ? take_port : take_last;
-    wire [1:0]  apply_port = apply_take[0] ? 2'd0 : (apply_take[1] ? 2'd1 : (apply_take[2] ? 2'd2 : 2'd3));
-    wire [10:0] take_qh   = apply_qh[apply_port*11 +: 11];
-    wire        given_any = |apply_take;
-    wire [1:0]  reserve_port = apply_reserve[0] ? 2'd0 : (apply_reserve[1] ? 2'd1 : (apply_reserve[2] ? 2'd2 : 2'd3));
+    wire [1:0] reserve_port = apply_reserve[0] ? 2'd0 : (apply_reserve[1] ? 2'd1 : (apply_reserve[2] ? 2'd2 : 2'd3));
 
     // PER-ENTRY FLAGS
     wire [ENTRIES-1:0]       blocked;          // claimed or reserved at the next edge
     wire [ENTRIES-1:0]       zero;
     wire [ENTRIES-1:0]       pointed;
-    wire [ENTRIES-1:0]       unused;           // free but for the held vectors
-    wire [ENTRIES-1:0]       free;
     wire [ENTRIES-1:0]       eligible;
     wire [ENTRIES-1:0]       preferred;
     wire [ENTRIES-1:0]       open_same;        // rule 1 passes on a target match
@@ -132,6 +164,7 @@ module dca_tracker #(
     wire [9*ENTRIES-1:0]     target_plane;
     wire [7*ENTRIES-1:0]     index_plane;
     wire [2*ENTRIES-1:0]     low_plane;        // count[1:0]
+    wire [2*ENTRIES-1:0]     owner_plane;
     wire [ENTRIES-1:0]       count_small;      // count below four
 
     generate
@@ -143,7 +176,8 @@ module dca_tracker #(
                 assign index_plane[b*ENTRIES + e] = ((e >> b) & 1) == 1;
             end
             for (b = 0; b < 2; b = b + 1) begin : low_bit
-                assign low_plane[b*ENTRIES + e] = count[e*10 + b];
+                assign low_plane[b*ENTRIES + e]   = count[e*10 + b];
+                assign owner_plane[b*ENTRIES + e] = owner[e*2 + b];
             end
             assign count_small[e]           = count[e*10 + 2 +: 8] == 8'd0;
         end
@@ -153,8 +187,6 @@ module dca_tracker #(
             assign blocked[e]   = claimed[e] | reserving[e];
             assign zero[e]      = zero_flag[e] & ~committed[e];
             assign pointed[e]   = |(s3_valid & {held[3*ENTRIES + e], held[2*ENTRIES + e], held[ENTRIES + e], held[e]});
-            assign unused[e]    = ~changing[e] & (~valid[e] | (zero[e] & ~drain[e] & ~reserved[e]));
-            assign free[e]      = unused[e] & ~pointed[e];
             assign eligible[e]  = valid[e] & ~drain[e] & ~reserved[e] & ~given[e] & ~blocked[e];
             assign preferred[e] = eligible[e] & ~pointed[e];
             assign open_same[e]  = ~reserved[e] & ~drain[e] & ~near_flag[e];
@@ -173,34 +205,47 @@ module dca_tracker #(
     endgenerate
 
     // CONFIRM THE REGISTERED CHOICES
-    // The choice is one-hot, so each flag is selected on its own and the late ones (the last decision,
-    // stage 3's valid bits) come in last. A held vector can only point to a valid entry.
-    wire [PORTS-1:0] choice_held;
-    wire [PORTS-1:0] choice_last;
+    // A choice was free at the last edge but for the decision made then, and only that decision or a held
+    // vector loaded since can take it. Each choice is one-hot and empty when there is none.
     wire [ENTRIES-1:0] choice_open;
+    wire [PORTS-1:0]   alloc_ok;           // free choice k is confirmed
+    wire [4*7-1:0]     free_index;
+    wire [4*7-1:0]     taken_index;        // entry of each port's last decision
 
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : choice_entry
             assign choice_open[e] = ~valid[e] | (zero_flag[e] & ~drain[e] & ~reserved[e]);
         end
-        for (p = 0; p < PORTS; p = p + 1) begin : choice_port
-            assign choice_held[p] = |(held[p*ENTRIES +: ENTRIES] & free_choice);
-            assign choice_last[p] = |(decision_entry[p*ENTRIES +: ENTRIES] & free_choice);
+
+        for (k = 0; k < PORTS; k = k + 1) begin : choice
+            wire [ENTRIES-1:0] chosen = free_choice[k*ENTRIES +: ENTRIES];
+            wire [PORTS-1:0]   choice_held;
+            wire [PORTS-1:0]   choice_last;
+
+            for (p = 0; p < PORTS; p = p + 1) begin : choice_port
+                assign choice_held[p] = |(held[p*ENTRIES +: ENTRIES] & chosen);
+                assign choice_last[p] = |(decision_entry[p*ENTRIES +: ENTRIES] & chosen);
+            end
+
+            assign alloc_ok[k] = |chosen & ~|((decision_commit | decision_change) & choice_last) & ~|(s3_valid & choice_held);
+
+            for (b = 0; b < 7; b = b + 1) begin : index_bit
+                assign free_index[k*7 + b]  = |(chosen & index_plane[b*ENTRIES +: ENTRIES]);
+                assign taken_index[k*7 + b] = |(decision_entry[k*ENTRIES +: ENTRIES] & index_plane[b*ENTRIES +: ENTRIES]);
+            end
         end
     endgenerate
 
-    wire alloc_ok    = free_ok & |(free_choice & choice_open) & ~|((decision_commit | decision_change) & choice_last) & ~|(s3_valid & choice_held);
-    wire victim_good = victim_ok & |(victim_choice & eligible);
-
-    wire [6:0] free_index;
-    wire [6:0] given_index;
+    // a confirmed free choice is never also reserved as the victim
+    wire [PORTS-1:0] victim_free;
 
     generate
-        for (b = 0; b < 7; b = b + 1) begin : free_index_bit
-            assign free_index[b]  = |(free_choice & index_plane[b*ENTRIES +: ENTRIES]);
-            assign given_index[b] = |(given & index_plane[b*ENTRIES +: ENTRIES]);
+        for (k = 0; k < PORTS; k = k + 1) begin : victim_free_choice
+            assign victim_free[k] = alloc_ok[k] & |(victim_choice & free_choice[k*ENTRIES +: ENTRIES]);
         end
     endgenerate
+
+    wire victim_good = victim_ok & |(victim_choice & eligible) & ~|victim_free;
 
     // HANDLE COMPARES
     // Bit a*4+b of same_s3 is set when the stage-3 handles of ports a and b match, of last_same when
@@ -209,9 +254,10 @@ module dca_tracker #(
     wire [15:0]      same_s3;
     wire [15:0]      last_same;
     wire [15:0]      settle;
+    wire [15:0]      settle_take;
     wire [15:0]      settle_target;
-    wire [PORTS-1:0] given_same_s3;    // handle of the entry given at the next edge
-    wire [PORTS-1:0] given_same_s2;
+    wire [15:0]      given_same_s3;    // port b's take gives an entry to port a's handle at the next edge
+    wire [15:0]      given_same_s2;
     wire [PORTS-1:0] settling;
     wire [PORTS-1:0] settled_match;    // and to this write's target
 
@@ -222,10 +268,11 @@ module dca_tracker #(
                 assign same_s3[a*4 + b]       = s3_qh[a*11 +: 11] == s3_qh[b*11 +: 11];
                 assign last_same[a*4 + b]     = decision_qh[b*11 +: 11] == s3_qh[a*11 +: 11];
                 assign settle[a*4 + b]        = (decision_take[b] | decision_replace[b]) & last_same[a*4 + b];
+                assign settle_take[a*4 + b]   = decision_take[b] & last_same[a*4 + b];
                 assign settle_target[a*4 + b] = decision_target[b*9 +: 9] == s3_target[a*9 +: 9];
+                assign given_same_s3[a*4 + b] = apply_take[b] & (loaded_last[a] ? same_next_s2[a*4 + b] : same_next_s3[a*4 + b]);
+                assign given_same_s2[a*4 + b] = apply_take[b] & (apply_qh[b*11 +: 11] == s2_qh[a*11 +: 11]);
             end
-            assign given_same_s3[a] = given_any & (take_qh == s3_qh[a*11 +: 11]);
-            assign given_same_s2[a] = given_any & (take_qh == s2_qh[a*11 +: 11]);
             assign settling[a]      = |settle[a*4 +: 4];
             assign settled_match[a] = |(settle[a*4 +: 4] & settle_target[a*4 +: 4]);
         end
@@ -242,6 +289,7 @@ module dca_tracker #(
     wire [PORTS-1:0] reservation_ready;
     wire [27:0]      hit_tag;
     wire [27:0]      reservation_tag;
+    wire [7:0]       hit_owner;
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : port
@@ -272,6 +320,9 @@ module dca_tracker #(
             for (b = 0; b < 7; b = b + 1) begin : index_bit
                 assign held_index[b] = |(held_other & index_plane[b*ENTRIES +: ENTRIES]);
             end
+            for (b = 0; b < 2; b = b + 1) begin : owner_bit
+                assign hit_owner[p*2 + b] = |(held_other & owner_plane[b*ENTRIES +: ENTRIES]);
+            end
 
             assign hit[p]               = s3_valid[p] & |held_port;
             assign target_match[p]      = s3_target[p*9 +: 9] == select_target;
@@ -288,9 +339,10 @@ module dca_tracker #(
 
     // PORT ORDER ON ONE ENTRY
     // Of two allowed writes of one queue with different targets, one that was allowed in the last cycle goes
-    // first, and otherwise the lower port. It sets the entry's target for the cycle and the other waits.
-    // Without the first rule a write that has just become allowed, and has no stop request yet, could lose
-    // its turn to a new write on a lower port every time.
+    // first, and otherwise the first in round-robin order after the entry's owner. It sets the entry's
+    // target for the cycle and the other waits. Without the first rule a write that has just become
+    // allowed, and has no stop request yet, could lose its turn to a new write on another port every time.
+    // Two writes that keep each other out both hit the entry, and the last decision did not change it.
     wire [PORTS-1:0] own_any = own_rule | forward;
     wire [15:0]      conflict;         // bit i*4+j: the writes of ports i and j keep each other out
     wire [15:0]      ahead;            // bit i*4+j: port i goes before port j
@@ -306,7 +358,8 @@ module dca_tracker #(
                     assign ahead[a*4 + b]    = 1'b0;
                 end else begin : other
                     assign conflict[a*4 + b] = same_s3[a*4 + b] & (s3_target[a*9 +: 9] != s3_target[b*9 +: 9]);
-                    assign ahead[a*4 + b]    = (allowed_last[a] & ~allowed_last[b]) | ((allowed_last[a] == allowed_last[b]) & (a < b));
+                    assign ahead[a*4 + b]    = (allowed_last[a] & ~allowed_last[b]) |
+                                               ((allowed_last[a] == allowed_last[b]) & before_port(a, b, hit_owner[a*2 +: 2]));
                 end
             end
         end
@@ -324,36 +377,56 @@ module dca_tracker #(
     end
 
     // NEW ENTRY TAKES
-    // At most one write takes an entry per cycle, by a free entry or its own reservation, in round-robin order.
-    // A write of the queue that the last decision gave an entry never takes one: it commits into the given entry
-    // by rule 1 or waits until its hit vector has followed.
+    // Every port can take an entry in a cycle, by its own reservation or by a free choice. The writes that need
+    // a free choice are ranked in take order, and the k-th one gets choice k. Of the writes of one handle only
+    // the first in take order may take an entry, so a handle is never in two entries. A write of the queue that
+    // the last decision gave an entry never takes one: it commits into the given entry by rule 1 or waits
+    // until its hit vector has followed.
+    // The take order starts with the writes allowed in the last cycle before their stop request was up,
+    // which commit in this cycle at the earliest, and goes on in round-robin order after take_last.
     wire [PORTS-1:0] miss = s3_valid & ~hit & ~settling;
-    wire [PORTS-1:0] take_candidate = miss & ({PORTS{alloc_ok}} | reservation_ready);
-    reg  [PORTS-1:0] take_winner;
-    reg              take_found;
-    reg  [1:0]       take_next;
-    integer          r;
+    wire [PORTS-1:0] need = miss & ~reservation_ready;
+    wire [15:0]      take_before;      // bit a*4+b: port a comes before port b
+    wire [7:0]       take_rank;
+    wire [PORTS-1:0] rank_ok;
+    wire [PORTS-1:0] take_candidate;
+    wire [PORTS-1:0] take_winner;
 
-    always @* begin
-        take_winner = {PORTS{1'b0}};
-        take_found  = 1'b0;
-        take_next   = take_order;
-        for (r = 1; r <= PORTS; r = r + 1) begin
-            take_next = take_order + r[1:0];
-            if (!take_found && take_candidate[take_next]) begin
-                take_winner[take_next] = 1'b1;
-                take_found             = 1'b1;
+    generate
+        for (a = 0; a < PORTS; a = a + 1) begin : take_order_a
+            for (b = 0; b < PORTS; b = b + 1) begin : take_order_b
+                if (a == b) begin : self
+                    assign take_before[a*4 + b] = 1'b0;
+                end else begin : other
+                    assign take_before[a*4 + b] = (woken[a] & ~woken[b]) | ((woken[a] == woken[b]) & before_port(a, b, take_last));
+                end
             end
         end
-    end
+
+        for (p = 0; p < PORTS; p = p + 1) begin : take_port
+            wire [PORTS-1:0] ahead_need = need & {take_before[12 + p], take_before[8 + p], take_before[4 + p], take_before[p]};
+            wire [PORTS-1:0] ahead_same = miss & same_s3[p*4 +: 4] &
+                                          {take_before[12 + p], take_before[8 + p], take_before[4 + p], take_before[p]};
+
+            assign take_rank[p*2 +: 2]    = {1'b0, ahead_need[0]} + {1'b0, ahead_need[1]} + {1'b0, ahead_need[2]} + {1'b0, ahead_need[3]};
+            assign rank_ok[p]        = alloc_ok[take_rank[p*2 +: 2]];
+            assign take_candidate[p] = miss[p] & (reservation_ready[p] | rank_ok[p]);
+            assign take_winner[p]    = take_candidate[p] & ~|ahead_same;
+        end
+    endgenerate
 
     assign allow = (own_any & order_ok) | take_winner;
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : tag_select
-            wire [6:0] miss_tag = reservation_ready[p] ? reservation_tag[p*7 +: 7] : free_index;
+            wire [6:0] miss_tag = reservation_ready[p] ? reservation_tag[p*7 +: 7] : free_index[take_rank[p*2 +: 2]*7 +: 7];
+            wire [6:0] settled_tag;
 
-            assign tag[p*7 +: 7] = hit[p] ? hit_tag[p*7 +: 7] : (settling[p] ? given_index : miss_tag);
+            for (b = 0; b < 7; b = b + 1) begin : settled_bit
+                assign settled_tag[b] = |(settle_take[p*4 +: 4] & {taken_index[21 + b], taken_index[14 + b], taken_index[7 + b], taken_index[b]});
+            end
+
+            assign tag[p*7 +: 7] = hit[p] ? hit_tag[p*7 +: 7] : (settling[p] ? settled_tag : miss_tag);
         end
     endgenerate
 
@@ -371,8 +444,8 @@ module dca_tracker #(
     endgenerate
 
     wire [PORTS-1:0] claim = hit & ~target_match & hit_claim & ~near_waking;
-    wire [PORTS-1:0] want_victim = miss & ~reservation & {PORTS{~alloc_ok}};
-    wire [1:0]       victim_port = want_victim[0] ? 2'd0 : (want_victim[1] ? 2'd1 : (want_victim[2] ? 2'd2 : 2'd3));
+    wire [PORTS-1:0] want_victim = need & ~reservation & ~rank_ok;
+    wire [1:0]       victim_port = next_port(want_victim, reserve_last);
 
     // a drain claim on the same entry wins, so the victim choice never takes over a claimed drain
     wire [PORTS-1:0] on_victim;
@@ -394,11 +467,16 @@ module dca_tracker #(
 
     // REGISTER THE DECISION
     // The entry of each port is chosen without the commit: the hit entry, the entry given to its queue, the
-    // own reservation, the free choice or, for a write that reserves, the victim choice.
+    // own reservation, its free choice or, for a write that reserves, the victim choice.
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : decision_select
-            wire [ENTRIES-1:0] miss_entry = reservation_ready[p] ? owned[p*ENTRIES +: ENTRIES] : (alloc_ok ? free_choice : victim_choice);
-            wire [ENTRIES-1:0] new_entry  = settling[p] ? given : miss_entry;
+            wire [ENTRIES-1:0] ranked_choice = free_choice[take_rank[p*2 +: 2]*ENTRIES +: ENTRIES];
+            wire [ENTRIES-1:0] miss_entry    = reservation_ready[p] ? owned[p*ENTRIES +: ENTRIES] : (rank_ok[p] ? ranked_choice : victim_choice);
+            wire [ENTRIES-1:0] settled_entry = ({ENTRIES{settle_take[p*4]}} & decision_entry[0 +: ENTRIES]) |
+                                               ({ENTRIES{settle_take[p*4 + 1]}} & decision_entry[ENTRIES +: ENTRIES]) |
+                                               ({ENTRIES{settle_take[p*4 + 2]}} & decision_entry[2*ENTRIES +: ENTRIES]) |
+                                               ({ENTRIES{settle_take[p*4 + 3]}} & decision_entry[3*ENTRIES +: ENTRIES]);
+            wire [ENTRIES-1:0] new_entry     = settling[p] ? settled_entry : miss_entry;
 
             always @(posedge clk) begin
                 decision_entry[p*ENTRIES +: ENTRIES] <= hit[p] ? held[p*ENTRIES +: ENTRIES] : new_entry;
@@ -434,6 +512,18 @@ module dca_tracker #(
         end
     end
 
+    // the compares of the handles in stage 3 at the next edge with the handles of this decision
+    generate
+        for (a = 0; a < PORTS; a = a + 1) begin : next_a
+            for (b = 0; b < PORTS; b = b + 1) begin : next_b
+                always @(posedge clk) begin
+                    same_next_s2[a*4 + b] <= s2_qh[a*11 +: 11] == s3_qh[b*11 +: 11];
+                    same_next_s3[a*4 + b] <= same_s3[a*4 + b];
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         decision_qh     <= s3_qh;
         decision_target <= s3_target;
@@ -441,20 +531,43 @@ module dca_tracker #(
         apply_target    <= s3_target;
     end
 
+    // The take order moves past the last port that was allowed a take with its stop request up, whether or
+    // not it committed. A port whose stop has no credits would otherwise come first in every cycle.
+    wire [PORTS-1:0] requested  = loaded_last | allowed_last;
+    wire [PORTS-1:0] take_moved = take_winner & requested;
+    reg  [1:0]       take_next;
+    integer          r;
+
+    always @* begin
+        take_next = take_last;
+        for (r = 1; r <= PORTS; r = r + 1) begin
+            if (take_moved[take_last + r[1:0]]) begin
+                take_next = take_last + r[1:0];
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             loaded_last  <= {PORTS{1'b0}};
             allowed_last <= {PORTS{1'b0}};
+            woken        <= {PORTS{1'b0}};
+            take_last    <= 2'd3;
+            reserve_last <= 2'd3;
         end else begin
             loaded_last  <= s3_load;
             allowed_last <= allow & ~commit;
+            woken        <= waking;
+            take_last    <= take_next;
+            if (reserve_go) begin
+                reserve_last <= victim_port;
+            end
         end
     end
 
     // ACK DECODE AND STRAY ACKS
     wire [4*ENTRIES-1:0] ack_hit;
 
-    genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : ack_decode
             for (e = 0; e < ENTRIES; e = e + 1) begin : ack_entry
@@ -539,7 +652,7 @@ module dca_tracker #(
 
             always @(posedge clk) begin
                 if (given[e]) begin
-                    entry_qh[e*11 +: 11] <= take_qh;
+                    entry_qh[e*11 +: 11] <= new_qh[e*11 +: 11];
                 end
                 if (given[e] | replaced[e]) begin
                     entry_target[e*9 +: 9] <= new_target[e*9 +: 9];
@@ -548,6 +661,8 @@ module dca_tracker #(
                     owner[e*2 +: 2] <= reserve_port;
                 end else if (claimed[e]) begin
                     owner[e*2 +: 2] <= claim_owner[e*2 +: 2];
+                end else if (given[e] | replaced[e]) begin
+                    owner[e*2 +: 2] <= set_owner[e*2 +: 2];
                 end
             end
         end
@@ -563,8 +678,18 @@ module dca_tracker #(
                 assign search[e] = valid[e] & (entry_qh[e*11 +: 11] == s2_qh[p*11 +: 11]);
             end
 
-            wire [ENTRIES-1:0] loaded = (search & ~given) | (given & {ENTRIES{given_same_s2[p]}});
-            wire [ENTRIES-1:0] kept   = (held[p*ENTRIES +: ENTRIES] & ~given) | (given & {ENTRIES{given_same_s3[p]}});
+            wire [ENTRIES-1:0] given_s2;
+            wire [ENTRIES-1:0] given_s3;
+
+            for (e = 0; e < ENTRIES; e = e + 1) begin : given_entry
+                wire [PORTS-1:0] here = {decision_entry[3*ENTRIES + e], decision_entry[2*ENTRIES + e], decision_entry[ENTRIES + e], decision_entry[e]};
+
+                assign given_s2[e] = |(given_same_s2[p*4 +: 4] & here);
+                assign given_s3[e] = |(given_same_s3[p*4 +: 4] & here);
+            end
+
+            wire [ENTRIES-1:0] loaded = (search & ~given) | given_s2;
+            wire [ENTRIES-1:0] kept   = (held[p*ENTRIES +: ENTRIES] & ~given) | given_s3;
 
             // Two copies of one vector, so that each drives half of the selects. The rule checks
             // are the longest path of the decision.
@@ -584,32 +709,89 @@ module dca_tracker #(
     endgenerate
 
     // NEXT FREE AND VICTIM CHOICES
-    // Round robin from the entry after the current choice, from registered state only, so the decision cycle only confirms them.
-    wire [ENTRIES-1:0]   free_after;
-    wire [ENTRIES-1:0]   victim_after;
-    wire [2*ENTRIES-1:0] free_pick;
-    wire [4*ENTRIES-1:0] victim_pick;
-    wire                 free_any;
-    wire                 victim_any;
+    // From registered state only, so the decision cycle only confirms them. Two free choices come from the low
+    // end of the entries and two from the high end, preferring entries never given, then zero entries, then the
+    // present choices, which the decision may take. An entry that the last decision changes is not free.
+    wire [ENTRIES-1:0]   touched;
+    wire [ENTRIES-1:0]   chosen_now = free_choice[0 +: ENTRIES] | free_choice[ENTRIES +: ENTRIES] |
+                                      free_choice[2*ENTRIES +: ENTRIES] | free_choice[3*ENTRIES +: ENTRIES];
 
-    // only the prefix of the choices and the firsts of the requests are used
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : touch
+            wire [PORTS-1:0] here = {decision_entry[3*ENTRIES + e], decision_entry[2*ENTRIES + e], decision_entry[ENTRIES + e], decision_entry[e]};
+
+            assign touched[e] = |((apply_commit | apply_claim | apply_reserve) & here);
+        end
+    endgenerate
+
+    wire [ENTRIES-1:0]   candidate  = choice_open & ~pointed & ~touched;
+    wire [3*ENTRIES-1:0] ranked     = {candidate & chosen_now, candidate & valid & ~chosen_now, candidate & ~valid & ~chosen_now};
+    wire [3*ENTRIES-1:0] ranked_high;
+    wire [2*3*ENTRIES-1:0] low_pick;
+    wire [2*3*ENTRIES-1:0] high_pick;
+
+    // only the picks are used
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [ENTRIES-1:0]   free_first_unused;
-    wire [ENTRIES-1:0]   victim_first_unused;
-    wire                 free_any_unused;
-    wire                 victim_any_unused;
-    wire [2*ENTRIES-1:0] free_below_unused;
-    wire [4*ENTRIES-1:0] victim_below_unused;
+    wire [1:0]           low_found_unused;
+    wire [1:0]           high_found_unused;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    dca_first_one #(
-        .WIDTH (ENTRIES)
-    ) u_free_after (
-        .request (free_choice),
-        .first   (free_first_unused),
-        .below   (free_after),
-        .any     (free_any_unused)
+    generate
+        for (e = 0; e < 3*ENTRIES; e = e + 1) begin : mirror
+            assign ranked_high[e] = ranked[(e / ENTRIES)*ENTRIES + ENTRIES - 1 - (e % ENTRIES)];
+        end
+    endgenerate
+
+    dca_first_two #(
+        .WIDTH (3*ENTRIES)
+    ) u_low_pick (
+        .request (ranked),
+        .pick    (low_pick),
+        .found   (low_found_unused)
     );
+
+    dca_first_two #(
+        .WIDTH (3*ENTRIES)
+    ) u_high_pick (
+        .request (ranked_high),
+        .pick    (high_pick),
+        .found   (high_found_unused)
+    );
+
+    // a high choice that is also a low one is dropped
+    wire [PORTS*ENTRIES-1:0] free_next;
+
+    generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : free_fold
+            wire [1:0] low_at;
+            wire [1:0] high_at;
+
+            for (k = 0; k < 2; k = k + 1) begin : end_pick
+                wire [3*ENTRIES-1:0] low  = low_pick[k*3*ENTRIES +: 3*ENTRIES];
+                wire [3*ENTRIES-1:0] high = high_pick[k*3*ENTRIES +: 3*ENTRIES];
+
+                assign low_at[k]  = low[e] | low[ENTRIES + e] | low[2*ENTRIES + e];
+                assign high_at[k] = high[ENTRIES - 1 - e] | high[2*ENTRIES - 1 - e] | high[3*ENTRIES - 1 - e];
+            end
+
+            assign free_next[e]             = low_at[0];
+            assign free_next[ENTRIES + e]   = low_at[1];
+            assign free_next[2*ENTRIES + e] = high_at[0] & ~|low_at;
+            assign free_next[3*ENTRIES + e] = high_at[1] & ~|low_at;
+        end
+    endgenerate
+
+    // the victim choice goes on after the last one, and prefers entries that no held vector points to
+    wire [ENTRIES-1:0]   victim_after;
+    wire [4*ENTRIES-1:0] victim_pick;
+    wire                 victim_any;
+
+    // only the prefix of the choice and the first of the requests are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [ENTRIES-1:0]   victim_first_unused;
+    wire                 victim_any_unused;
+    wire [4*ENTRIES-1:0] victim_below_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     dca_first_one #(
         .WIDTH (ENTRIES)
@@ -618,16 +800,6 @@ module dca_tracker #(
         .first   (victim_first_unused),
         .below   (victim_after),
         .any     (victim_any_unused)
-    );
-
-    // lower parts win: entries after the choice first, and preferred entries before other eligible ones
-    dca_first_one #(
-        .WIDTH (2*ENTRIES)
-    ) u_free_pick (
-        .request ({free, free & free_after}),
-        .first   (free_pick),
-        .below   (free_below_unused),
-        .any     (free_any)
     );
 
     dca_first_one #(
@@ -639,22 +811,17 @@ module dca_tracker #(
         .any     (victim_any)
     );
 
-    wire [ENTRIES-1:0] free_next   = free_pick[ENTRIES-1:0] | free_pick[2*ENTRIES-1:ENTRIES];
     wire [ENTRIES-1:0] victim_next = victim_pick[ENTRIES-1:0] | victim_pick[2*ENTRIES-1:ENTRIES] | victim_pick[3*ENTRIES-1:2*ENTRIES] | victim_pick[4*ENTRIES-1:3*ENTRIES];
 
     always @(posedge clk) begin
         if (rst) begin
-            free_ok       <= 1'b0;
-            free_choice   <= {ENTRIES{1'b0}};
+            free_choice   <= {PORTS*ENTRIES{1'b0}};
             victim_ok     <= 1'b0;
             victim_choice <= {ENTRIES{1'b0}};
-            take_last     <= 2'd3;
         end else begin
-            free_ok       <= free_any;
             free_choice   <= free_next;
             victim_ok     <= victim_any;
             victim_choice <= victim_next;
-            take_last     <= take_order;
         end
     end
 

@@ -15,7 +15,7 @@ $(BUILD)/dca_tracker_checked.v: $(ROOT)/rtl/dca_tracker.v
 	mkdir -p $(BUILD)
 	sed 's/^endmodule/`include "tracker_claim.svh"\n\nendmodule/' $< > $@
 
-$(BUILD)/tracker_claim.done: tracker_claim.sby tracker_claim.svh $(BUILD)/dca_tracker_checked.v $(ROOT)/rtl/dca_first_one.v
+$(BUILD)/tracker_claim.done: tracker_claim.sby tracker_claim.svh $(BUILD)/dca_tracker_checked.v $(ROOT)/rtl/dca_first_one.v $(ROOT)/rtl/dca_first_two.v
 	sby -f -d $(BUILD)/tracker_claim tracker_claim.sby > $(BUILD)/tracker_claim.log
 	touch $@
 

@@ -40,6 +40,9 @@
             // a reserved entry is always drained, so '~reserved[e]' adds nothing to open_claim
             assert ((reserved & ~drain) == {ENTRIES{1'b0}});
 
+            // only a valid entry is reserved, so a reservation is never also a free choice
+            assert ((reserved & ~valid) == {ENTRIES{1'b0}});
+
             // copies
             assert (held == held_rules);
             assert (decision_commit == apply_commit);
@@ -54,9 +57,7 @@
             assert ((apply_replace & ~apply_commit) == 4'd0);
 
             // one-hot choices and selects
-            assert ((free_choice & (free_choice - 1'b1)) == {ENTRIES{1'b0}});
             assert ((victim_choice & (victim_choice - 1'b1)) == {ENTRIES{1'b0}});
-            assert ((apply_take & (apply_take - 1'b1)) == 4'd0);
             assert ((apply_reserve & (apply_reserve - 1'b1)) == 4'd0);
         end
     end
@@ -68,6 +69,29 @@
                 always @* begin
                     if (checked) begin
                         assert (!(valid[check_e] && valid[check_f] && entry_qh[check_e*11 +: 11] == entry_qh[check_f*11 +: 11]));
+                    end
+                end
+            end
+        end
+
+        // free choices are one-hot and apart, and takes of one cycle are of different entries and handles
+        for (check_p = 0; check_p < PORTS; check_p = check_p + 1) begin : choice_checks
+            wire [ENTRIES-1:0] choice_of = free_choice[check_p*ENTRIES +: ENTRIES];
+
+            always @* begin
+                if (checked) begin
+                    assert ((choice_of & (choice_of - 1'b1)) == {ENTRIES{1'b0}});
+                end
+            end
+
+            for (check_f = check_p + 1; check_f < PORTS; check_f = check_f + 1) begin : pair
+                always @* begin
+                    if (checked) begin
+                        assert ((choice_of & free_choice[check_f*ENTRIES +: ENTRIES]) == {ENTRIES{1'b0}});
+                        assert (!(apply_take[check_p] && apply_take[check_f] &&
+                                  (decision_entry[check_p*ENTRIES +: ENTRIES] & decision_entry[check_f*ENTRIES +: ENTRIES]) != {ENTRIES{1'b0}}));
+                        assert (!(apply_take[check_p] && apply_take[check_f] &&
+                                  apply_qh[check_p*11 +: 11] == apply_qh[check_f*11 +: 11]));
                     end
                 end
             end
