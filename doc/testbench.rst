@@ -117,9 +117,10 @@ run               what it covers                                               r
                   ports, the drain owner against a port that keeps the old
                   target, a full-rate port beside a migration held by its
                   acks, one queue written at one edge by two ports with two
-                  targets while its entry is zero, and a write held by its
-                  stop's credits against a lower port's new write, on every
-                  pair of ports
+                  targets while its entry is zero, where the first of the two
+                  in round-robin order after the port that gave the entry
+                  must go first, and a write held by its stop's credits
+                  against another port's new write, on every pair of ports
 ``full``          every entry in flight with one more queue waiting for a      A
                   victim, three busy ports with new queues on the fourth, a
                   queue held at its count limit (1,016 to 1,023 in flight),

@@ -420,16 +420,24 @@
   // Two ports write one queue at the same edge while its entry is zero. The
   // learner has moved the queue in one port's replica, and the other port
   // reads the queue's bank every cycle up to its write, so its replica still
-  // holds the old target. The lower port goes first.
+  // holds the old target. The third port gave the entry and nothing writes
+  // the queue again before the pair, so it is still the owner, and the first
+  // of the pair in round-robin order after it goes first.
   task automatic same_edge_targets(int low, int high, int stale, bit [10:0] qh, int trial,
                                    ref bit used [int]);
     int        moved;
     int        third;
+    int        owner;
+    int        entry;
+    int        first;
+    int        second;
+    bit        kept;
     queue_list fillers;
     bit [10:0] own;
     bit [6:0]  from_core;
     longint    accept [PORTS];
     longint    tick [PORTS];
+    int        tag [PORTS];
 
     moved = stale == low ? high : low;
     third = 0;
@@ -454,7 +462,20 @@
     send(stale, fillers[1]);
     send(moved, own);
     wait_idle();
+    entry = scoreboard.queue_tag[qh];
+    owner = third;
 
+    // expected order on the entry
+    if ((low - owner + PORTS) % PORTS < (high - owner + PORTS) % PORTS) begin
+      first = low;
+      second = high;
+    end else begin
+      first = high;
+      second = low;
+    end
+
+    clear_log();
+    log_injections = 1;
     for (int i = 0; i < 40; i++) begin
       send(stale, fillers[i % 2]);
       send(moved, own);
@@ -463,33 +484,44 @@
     send(moved, qh);
     wait_cycles(8);
     snoop(0, snoop_addr_for(qh), from_core + 7'd64);
-    clear_log();
-    log_injections = 1;
     wait_injected(stale);
     wait_injected(moved);
     log_injections = 0;
 
+    // The owner is known only while the queue keeps the entry that the
+    // third port gave it, so no other queue may use that tag meanwhile.
+    kept = 1;
+    tag[low] = -1;
+    tag[high] = -1;
     foreach (log_port[i]) begin
       if (log_qh[i] == int'(qh)) begin
         accept[log_port[i]] = log_accept[i];
         tick[log_port[i]] = log_tick[i];
+        tag[log_port[i]] = log_tag[i];
+      end else if (log_tag[i] == entry) begin
+        kept = 0;
       end
     end
-    if (accept[low] != accept[high]) begin
+    if (!kept || tag[low] != entry || tag[high] != entry) begin
+      fail($sformatf("queue %0d left entry %0d, which port %0d gave it, before ports %0d and %0d wrote it",
+                     qh, entry, owner, low, high));
+    end else if (accept[low] != accept[high]) begin
       fail($sformatf("ports %0d and %0d wrote queue %0d at edges %0d and %0d, not at one edge", low,
                      high, qh, accept[low], accept[high]));
-    end else if (tick[low] >= tick[high]) begin
-      fail($sformatf("queue %0d: port %0d injected at edge %0d, not after port %0d at edge %0d", qh,
-                     high, tick[high], low, tick[low]));
+    end else if (tick[first] >= tick[second]) begin
+      fail($sformatf("queue %0d: port %0d injected at edge %0d, not after port %0d at edge %0d, the first after owner %0d",
+                     qh, second, tick[second], first, tick[first], owner));
     end
     wait_idle();
   endtask
 
   // A write that the tracker allowed in the last cycle goes before a new
-  // write of its queue with another target on a lower port. The waiting port
+  // write of its queue with another target on another port. The waiting port
   // reads the queue's bank every cycle up to its write, so it keeps the old
   // target, and that target's stop has no credit, so its write stays allowed
-  // at the decision while the lower port's write arrives.
+  // at the decision while the late port's write arrives. Where the late port
+  // comes first in round-robin order after the third port, which gave the
+  // entry, only the order of allowed writes keeps the waiting one first.
   task automatic allowed_write_first(int waiting, int late, bit [10:0] qh, int trial,
                                      ref bit used [int]);
     int        third;
@@ -704,7 +736,7 @@
         end
       end
 
-      // a write allowed in the last cycle against a lower port's new write
+      // a write allowed in the last cycle against a new write on another port
       trial = 0;
       for (int waiting = 1; waiting < PORTS; waiting++) begin
         for (int late = 0; late < waiting; late++) begin
