@@ -253,25 +253,17 @@ seen to fail, by hand, on a copy of the sweep whose done rises one edge early
 snoop in ``learner``, was seen to fail once, on a copy of the bench with its
 expected values changed.
 
-Five runs fail on the RTL as it stands. They check the rate of new entries
-and the turns at a drain, and must pass once the tracker is mended:
+Known misses of the bench:
 
-================  ============================================================
-run               first failure on the current tracker
-================  ============================================================
-``workload``      3.7173 writes per cycle (321.50 GB/s), at most 40
-                  queues in flight
-``rotation``      0.5000 writes per cycle (43.2 GB/s) with 13 queues per
-                  port and latencies up to 64 cycles. 8 queues give 0.5,
-                  bursts of 2 and 4 give 1.0 and 2.0, and 26 queues 0.5
-``new_queues``    the first set's writes leave 6, 8, 10 and 12 cycles
-                  after their accept
-``stalled_stop``  3 of the 12 new queues leave in 100 cycles, on every
-                  port
-``starved_port``  port 3's first write still waits after 1,000 cycles,
-                  while port 0 injects 21 writes of the queue. Seeds 1 to
-                  12 all fail, at the first to the third write
-================  ============================================================
+* ``migrate`` fails with ``+seed=2`` and ``+seed=6`` in the check that a write
+  allowed in the previous cycle goes first ("the writes of ports 3 and 1 were
+  not both seen"). The waiting port's write leaves before logging starts, most
+  likely because the learner's word reaches that port's replica early. The
+  default seed passes. The cause has not been confirmed.
+* In that check, for the port pairs (2, 0) and (3, 0) the round-robin order
+  after the entry's owner already puts the waiting port first, so those two of
+  the six pairs no longer show the rule for writes allowed in the previous
+  cycle.
 
 Proofs
 ------
