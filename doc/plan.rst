@@ -173,10 +173,11 @@ decision only confirms them:
   changes is not free. A choice is confirmed when neither the decision made at
   the same edge nor a hit vector registered since holds its entry.
 * The victim choice is the next entry in round-robin order after the previous
-  choice that is valid, has neither drain nor reserved set and that no held
-  hit vector points to. When there is none, any valid entry with neither bit
-  set is chosen. It is confirmed when that entry is still valid, has neither
-  bit set and is not a confirmed free choice.
+  choice that is valid, has neither drain nor reserved set, is not free and
+  that no held hit vector points to. When there is none, any such entry that a
+  held vector points to is chosen. A free entry is left to the free choices,
+  so a victim is never a free choice. It is confirmed when that entry is still
+  valid and has neither bit set.
 
 At its decision, a write of queue ``q`` with target ``t`` on port ``p`` is
 allowed when one of these holds:
@@ -215,8 +216,9 @@ Otherwise the write waits, and:
   as the owner has committed. When several ports claim one entry in a cycle,
   the first of them in round-robin order after the owner becomes the owner,
   so waiting ports take turns even while the learner keeps moving the queue.
-* If it hits no entry, the free choice is not confirmed and port ``p`` holds
-  no reservation, it reserves the victim choice when that is confirmed. At
+* If it hits no entry, no free choice is registered for its rank and port
+  ``p`` holds no reservation, it reserves the victim choice when that is
+  confirmed. At
   most one port reserves in a cycle, the first in round-robin order after the
   port that reserved last. The victim gets drain and
   reserved with owner ``p``. Writes that hit a reserved entry wait, so it
@@ -225,7 +227,9 @@ Otherwise the write waits, and:
   turn. A reservation is withdrawn when port ``p`` commits by another rule,
   which clears the entry's reserved and drain bits.
 * A drain claim and a reservation of one entry in the same cycle resolve to
-  the claim, and the reservation waits for the next victim choice. A
+  the claim, and the reservation waits for the next victim choice. The
+  reservation also waits while a write that could claim the entry is at its
+  decision. A
   reservation that took over the entry would otherwise give the drain to the
   reserving port, and its withdrawal would then clear a drain that another
   port still waits for.
@@ -279,8 +283,8 @@ last decision in its registers. It keeps to these rules:
 * An entry that the last decision gives, claims or reserves is neither free
   nor confirmed as the victim.
 * A port whose last decision reserved a victim holds a reservation.
-* While an allowed write waits for its stop request, no other port claims or
-  reserves its entry.
+* While an allowed write waits for its stop request, no other port claims its
+  entry, and no port reserves the entry of a write whose stop request is down.
 
 The commit by rule 1 into a given or retargeted entry keeps a stream at one
 write per cycle through a new entry or a migration, and the latency at six

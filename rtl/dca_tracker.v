@@ -59,6 +59,7 @@ module dca_tracker #(
     reg  [PORTS-1:0]         apply_replace;
     reg  [PORTS-1:0]         apply_claim;
     reg  [PORTS-1:0]         apply_reserve;
+    reg  [PORTS*ENTRIES-1:0] apply_entry;
     reg  [43:0]              apply_qh;
     reg  [35:0]              apply_target;
 
@@ -70,7 +71,6 @@ module dca_tracker #(
     reg  [15:0]              same_next_s3;
 
     // PER-ENTRY VIEW OF THE LAST DECISION
-    wire [PORTS-1:0]         decision_change = decision_take | decision_replace | decision_claim | decision_reserve;
     wire [ENTRIES-1:0]       committed;        // commits not yet counted
     wire [ENTRIES-1:0]       given;
     wire [ENTRIES-1:0]       replaced;
@@ -122,7 +122,7 @@ module dca_tracker #(
     genvar k;
     generate
         for (e = 0; e < ENTRIES; e = e + 1) begin : last
-            wire [PORTS-1:0] here = {decision_entry[3*ENTRIES + e], decision_entry[2*ENTRIES + e], decision_entry[ENTRIES + e], decision_entry[e]};
+            wire [PORTS-1:0] here = {apply_entry[3*ENTRIES + e], apply_entry[2*ENTRIES + e], apply_entry[ENTRIES + e], apply_entry[e]};
             wire [PORTS-1:0] writers = apply_commit & here;
             wire [PORTS-1:0] claimers = apply_claim & here;
             wire [PORTS-1:0] setters = (apply_take | apply_replace) & here;
@@ -152,6 +152,7 @@ module dca_tracker #(
     wire [ENTRIES-1:0]       blocked;          // claimed or reserved at the next edge
     wire [ENTRIES-1:0]       zero;
     wire [ENTRIES-1:0]       pointed;
+    wire [ENTRIES-1:0]       touched;          // committed, claimed or reserved by the last decision
     wire [ENTRIES-1:0]       eligible;
     wire [ENTRIES-1:0]       preferred;
     wire [ENTRIES-1:0]       open_same;        // rule 1 passes on a target match
@@ -187,6 +188,8 @@ module dca_tracker #(
             assign blocked[e]   = claimed[e] | reserving[e];
             assign zero[e]      = zero_flag[e] & ~committed[e];
             assign pointed[e]   = |(s3_valid & {held[3*ENTRIES + e], held[2*ENTRIES + e], held[ENTRIES + e], held[e]});
+            assign touched[e]   = |((decision_commit | decision_claim | decision_reserve) &
+                                    {decision_entry[3*ENTRIES + e], decision_entry[2*ENTRIES + e], decision_entry[ENTRIES + e], decision_entry[e]});
             assign eligible[e]  = valid[e] & ~drain[e] & ~reserved[e] & ~given[e] & ~blocked[e];
             assign preferred[e] = eligible[e] & ~pointed[e];
             assign open_same[e]  = ~reserved[e] & ~drain[e] & ~near_flag[e];
@@ -219,15 +222,8 @@ module dca_tracker #(
 
         for (k = 0; k < PORTS; k = k + 1) begin : choice
             wire [ENTRIES-1:0] chosen = free_choice[k*ENTRIES +: ENTRIES];
-            wire [PORTS-1:0]   choice_held;
-            wire [PORTS-1:0]   choice_last;
 
-            for (p = 0; p < PORTS; p = p + 1) begin : choice_port
-                assign choice_held[p] = |(held[p*ENTRIES +: ENTRIES] & chosen);
-                assign choice_last[p] = |(decision_entry[p*ENTRIES +: ENTRIES] & chosen);
-            end
-
-            assign alloc_ok[k] = |chosen & ~|((decision_commit | decision_change) & choice_last) & ~|(s3_valid & choice_held);
+            assign alloc_ok[k] = |(chosen & ~touched & ~pointed);
 
             for (b = 0; b < 7; b = b + 1) begin : index_bit
                 assign free_index[k*7 + b]  = |(chosen & index_plane[b*ENTRIES +: ENTRIES]);
@@ -236,16 +232,7 @@ module dca_tracker #(
         end
     endgenerate
 
-    // a confirmed free choice is never also reserved as the victim
-    wire [PORTS-1:0] victim_free;
-
-    generate
-        for (k = 0; k < PORTS; k = k + 1) begin : victim_free_choice
-            assign victim_free[k] = alloc_ok[k] & |(victim_choice & free_choice[k*ENTRIES +: ENTRIES]);
-        end
-    endgenerate
-
-    wire victim_good = victim_ok & |(victim_choice & eligible) & ~|victim_free;
+    wire victim_good = victim_ok & |(victim_choice & eligible);
 
     // HANDLE COMPARES
     // Bit a*4+b of same_s3 is set when the stage-3 handles of ports a and b match, of last_same when
@@ -257,7 +244,6 @@ module dca_tracker #(
     wire [15:0]      settle_take;
     wire [15:0]      settle_target;
     wire [15:0]      given_same_s3;    // port b's take gives an entry to port a's handle at the next edge
-    wire [15:0]      given_same_s2;
     wire [PORTS-1:0] settling;
     wire [PORTS-1:0] settled_match;    // and to this write's target
 
@@ -271,7 +257,6 @@ module dca_tracker #(
                 assign settle_take[a*4 + b]   = decision_take[b] & last_same[a*4 + b];
                 assign settle_target[a*4 + b] = decision_target[b*9 +: 9] == s3_target[a*9 +: 9];
                 assign given_same_s3[a*4 + b] = apply_take[b] & (loaded_last[a] ? same_next_s2[a*4 + b] : same_next_s3[a*4 + b]);
-                assign given_same_s2[a*4 + b] = apply_take[b] & (apply_qh[b*11 +: 11] == s2_qh[a*11 +: 11]);
             end
             assign settling[a]      = |settle[a*4 +: 4];
             assign settled_match[a] = |(settle[a*4 +: 4] & settle_target[a*4 +: 4]);
@@ -433,8 +418,10 @@ module dca_tracker #(
     // WAITING WRITES: DRAIN CLAIMS AND VICTIM RESERVATION
     // Neither needs allow: no rule passes a write that claims a drain or wants a victim. A write that is
     // allowed but has no stop request yet commits in the next cycle at the earliest, so no other port claims
-    // or reserves its entry in between.
-    wire [PORTS-1:0] waking = allow & ~(loaded_last | allowed_last);
+    // or reserves its entry in between. The reservation reads earlier signals than the claim and holds back
+    // more often: for any write without a stop request, and for any write that could claim.
+    wire [PORTS-1:0] requested = loaded_last | allowed_last;
+    wire [PORTS-1:0] waking    = allow & ~requested;
     wire [PORTS-1:0] near_waking;
 
     generate
@@ -444,7 +431,18 @@ module dca_tracker #(
     endgenerate
 
     wire [PORTS-1:0] claim = hit & ~target_match & hit_claim & ~near_waking;
-    wire [PORTS-1:0] want_victim = need & ~reservation & ~rank_ok;
+    wire [PORTS-1:0] choice_any;
+    wire [PORTS-1:0] want_victim;
+
+    generate
+        for (k = 0; k < PORTS; k = k + 1) begin : choice_present
+            assign choice_any[k] = |free_choice[k*ENTRIES +: ENTRIES];
+        end
+        for (p = 0; p < PORTS; p = p + 1) begin : victim_want
+            assign want_victim[p] = need[p] & ~reservation[p] & ~choice_any[take_rank[p*2 +: 2]];
+        end
+    endgenerate
+
     wire [1:0]       victim_port = next_port(want_victim, reserve_last);
 
     // a drain claim on the same entry wins, so the victim choice never takes over a claimed drain
@@ -456,7 +454,8 @@ module dca_tracker #(
         end
     endgenerate
 
-    wire       reserve_go = |want_victim & victim_good & ~|(claim & on_victim) & ~|(waking & on_victim);
+    wire       reserve_go = |want_victim & victim_good & ~|(hit & ~target_match & hit_claim & on_victim) &
+                            ~|(s3_valid & ~requested & on_victim);
     wire [6:0] victim_index;
 
     generate
@@ -478,8 +477,13 @@ module dca_tracker #(
                                                ({ENTRIES{settle_take[p*4 + 3]}} & decision_entry[3*ENTRIES +: ENTRIES]);
             wire [ENTRIES-1:0] new_entry     = settling[p] ? settled_entry : miss_entry;
 
+            // The select reads the other copy of the vector, so that the decision's hit drives little. Without
+            // a valid write the entry is not used.
+            wire               held_any      = |held[p*ENTRIES +: ENTRIES];
+
             always @(posedge clk) begin
-                decision_entry[p*ENTRIES +: ENTRIES] <= hit[p] ? held[p*ENTRIES +: ENTRIES] : new_entry;
+                decision_entry[p*ENTRIES +: ENTRIES] <= held_any ? held[p*ENTRIES +: ENTRIES] : new_entry;
+                apply_entry[p*ENTRIES +: ENTRIES]    <= held_any ? held[p*ENTRIES +: ENTRIES] : new_entry;
             end
         end
     endgenerate
@@ -533,7 +537,6 @@ module dca_tracker #(
 
     // The take order moves past the last port that was allowed a take with its stop request up, whether or
     // not it committed. A port whose stop has no credits would otherwise come first in every cycle.
-    wire [PORTS-1:0] requested  = loaded_last | allowed_last;
     wire [PORTS-1:0] take_moved = take_winner & requested;
     reg  [1:0]       take_next;
     integer          r;
@@ -669,26 +672,28 @@ module dca_tracker #(
     endgenerate
 
     // HELD HIT VECTORS
-    // Each vector follows the entry given at this edge, so it always matches the registered entries.
+    // Each vector follows the entry given at this edge, so it always matches the registered entries. A new
+    // vector is searched against the handles as this edge leaves them, so that the late stage-2 handle
+    // meets only the compare.
+    wire [ENTRIES*11-1:0] next_qh;
+    wire [ENTRIES-1:0]    next_valid = valid | given;
+
     generate
+        for (e = 0; e < ENTRIES; e = e + 1) begin : next_handle
+            assign next_qh[e*11 +: 11] = given[e] ? new_qh[e*11 +: 11] : entry_qh[e*11 +: 11];
+        end
+
         for (p = 0; p < PORTS; p = p + 1) begin : held_update
-            wire [ENTRIES-1:0] search;
-
-            for (e = 0; e < ENTRIES; e = e + 1) begin : search_entry
-                assign search[e] = valid[e] & (entry_qh[e*11 +: 11] == s2_qh[p*11 +: 11]);
-            end
-
-            wire [ENTRIES-1:0] given_s2;
+            wire [ENTRIES-1:0] loaded;
             wire [ENTRIES-1:0] given_s3;
 
-            for (e = 0; e < ENTRIES; e = e + 1) begin : given_entry
-                wire [PORTS-1:0] here = {decision_entry[3*ENTRIES + e], decision_entry[2*ENTRIES + e], decision_entry[ENTRIES + e], decision_entry[e]};
+            for (e = 0; e < ENTRIES; e = e + 1) begin : search_entry
+                wire [PORTS-1:0] here = {apply_entry[3*ENTRIES + e], apply_entry[2*ENTRIES + e], apply_entry[ENTRIES + e], apply_entry[e]};
 
-                assign given_s2[e] = |(given_same_s2[p*4 +: 4] & here);
+                assign loaded[e]   = next_valid[e] & (next_qh[e*11 +: 11] == s2_qh[p*11 +: 11]);
                 assign given_s3[e] = |(given_same_s3[p*4 +: 4] & here);
             end
 
-            wire [ENTRIES-1:0] loaded = (search & ~given) | given_s2;
             wire [ENTRIES-1:0] kept   = (held[p*ENTRIES +: ENTRIES] & ~given) | given_s3;
 
             // Two copies of one vector, so that each drives half of the selects. The rule checks
@@ -712,17 +717,8 @@ module dca_tracker #(
     // From registered state only, so the decision cycle only confirms them. Two free choices come from the low
     // end of the entries and two from the high end, preferring entries never given, then zero entries, then the
     // present choices, which the decision may take. An entry that the last decision changes is not free.
-    wire [ENTRIES-1:0]   touched;
     wire [ENTRIES-1:0]   chosen_now = free_choice[0 +: ENTRIES] | free_choice[ENTRIES +: ENTRIES] |
                                       free_choice[2*ENTRIES +: ENTRIES] | free_choice[3*ENTRIES +: ENTRIES];
-
-    generate
-        for (e = 0; e < ENTRIES; e = e + 1) begin : touch
-            wire [PORTS-1:0] here = {decision_entry[3*ENTRIES + e], decision_entry[2*ENTRIES + e], decision_entry[ENTRIES + e], decision_entry[e]};
-
-            assign touched[e] = |((apply_commit | apply_claim | apply_reserve) & here);
-        end
-    endgenerate
 
     wire [ENTRIES-1:0]   candidate  = choice_open & ~pointed & ~touched;
     wire [3*ENTRIES-1:0] ranked     = {candidate & chosen_now, candidate & valid & ~chosen_now, candidate & ~valid & ~chosen_now};
@@ -781,7 +777,10 @@ module dca_tracker #(
         end
     endgenerate
 
-    // the victim choice goes on after the last one, and prefers entries that no held vector points to
+    // The victim choice goes on after the last one, and prefers entries that no held vector points to. A free
+    // entry is left to the free choices, so the two never meet.
+    wire [ENTRIES-1:0]   victim_fit       = eligible & ~candidate;
+    wire [ENTRIES-1:0]   victim_preferred = preferred & ~candidate;
     wire [ENTRIES-1:0]   victim_after;
     wire [4*ENTRIES-1:0] victim_pick;
     wire                 victim_any;
@@ -805,7 +804,7 @@ module dca_tracker #(
     dca_first_one #(
         .WIDTH (4*ENTRIES)
     ) u_victim_pick (
-        .request ({eligible, eligible & victim_after, preferred, preferred & victim_after}),
+        .request ({victim_fit, victim_fit & victim_after, victim_preferred, victim_preferred & victim_after}),
         .first   (victim_pick),
         .below   (victim_below_unused),
         .any     (victim_any)
