@@ -96,3 +96,7 @@ tracker-slab-north,b83a7da,52,clock tree,1.6,0.0,4.7,,,88896,30852,56.4
 tracker-slab-north,b83a7da,52,global route,-332.9,-400182.6,-56.1,114,,88896,30852,56.4
 tracker-slab-north-hold2,b83a7da,52,global route,-321.1,-386982.3,-3.7,114,,88896,30852,56.4
 tracker-slab-north-hold2,b83a7da,52,detailed route round 7 (stopped),,,,,154865,88896,30852,56.4
+tracker-rate,115eb99,52,placement,5.5,0.0,0.8,,,96391,31181,57.6
+tracker-rate,115eb99,52,clock tree,-64.7,-25755.8,2.9,,,96391,31181,57.6
+tracker-rate,115eb99,52,global route,-336.5,-597617.8,-51.6,1619,,96391,31181,57.6
+tracker-rate,115eb99,52,detailed route,-351.9,-547134.7,-34.6,,114291,96391,31181,57.6
