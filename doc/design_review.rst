@@ -155,6 +155,51 @@ Second reading
        target.
      - bench ``disabled``
 
+Rate and turns
+--------------
+
+The tracker rules were read again against the rate and latency requirements
+and against bounded waits with the learner moving a queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With more handles rotating than entries, or a pause between a queue's
+       writes, every write needed a new entry, and one take per cycle held the
+       block at 0.5 to 2 writes per cycle.
+     - serious
+     - Never-given entries go first, and every port can take an entry in a
+       cycle from four free choices.
+     - bench ``rotation``, ``workload``
+   * - R2
+     - Four new queues at one edge, each to its own stop, left after 6, 8, 10
+       and 12 cycles.
+     - serious
+     - As R1.
+     - bench ``new_queues``
+   * - R3
+     - A port whose stop had no credits won the take in every cycle and never
+       committed, so no other port's new queue left.
+     - serious
+     - The take order moves past a port allowed a take with its stop request
+       up, committed or not.
+     - bench ``stalled_stop``; pipeline model
+   * - R4
+     - With three ports writing a queue that the learner keeps moving, the
+       lowest claiming port always became the drain owner and a fourth port
+       waited without bound.
+     - serious
+     - Claims, the order on one entry and victim reservations rotate after
+       the last owner or reserver.
+     - bench ``starved_port``; pipeline model (model-checking note)
+
 Floorplan change
 ----------------
 
