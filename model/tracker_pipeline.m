@@ -2,30 +2,42 @@
 const
   PORTS: 2;
   ENTRIES: 2;
+  QUEUES: 3;
+  TARGETS: 2;
   COUNT_MAX: 4;                -- the 10-bit count scaled down
   NEAR_MAX: 1;                 -- COUNT_MAX - 2 * PORTS + 1
-  ACK_BURST: 1;                -- acks to one entry in one cycle
   ACK_WAIT_MAX: 1;             -- an entry with writes in flight gets an ack within this many idle cycles
   GRANT_SLIP_MAX: 1;           -- cycles an allowed write with its request up may lose its stop
   WAIT_MAX: 60;                -- starvation bound for one write at the decision
   STARVE_CHECK: true;          -- count the cycles a write waits
   WATCH: 0;                    -- the port whose writes are counted
-  ONE_TAKE: true;              -- at most one write takes a new entry per cycle
+  ONE_HANDLE: true;            -- of the writes of one handle, only the first in take order takes an entry
+  TAKE_POINTER: true;          -- newly requesting writes take first, and the pointer passes every allowed take
   OWNER_RULE: true;            -- only the drain owner commits at zero
+  CLAIM_ROTATE: true;          -- of several claimers, the first after the entry's owner owns the drain
+  ORDER_ROTATE: true;          -- of two targets on one entry, the first after the entry's owner goes first
   RESERVE: true;               -- a missing write reserves a victim when full
   VICTIM_PREFER: true;         -- the victim choice skips entries that held vectors point to
   DRAIN_FIRST: true;           -- a drain claim cancels a reservation of its entry
   LAG_GUARD: true;             -- the decision after a change waits for entries that it changes
   PRECEDENCE: true;            -- a write allowed in the last cycle goes first and keeps its entry
 
+  PORT_SETS: 1 << PORTS;       -- grants and loads, one bit per port
+  ACK_SETS: 1 << ENTRIES;      -- at most one ack per entry in a cycle
+  PAIRS: PORTS * (PORTS - 1) / 2;
+
 type
   port_t: 0..PORTS-1;
   entry_t: 0..ENTRIES-1;
-  queue_t: scalarset(3);
-  target_t: scalarset(2);
+  queue_t: scalarset(QUEUES);
+  target_t: scalarset(TARGETS);
   count_t: 0..COUNT_MAX;
   flight_t: 0..COUNT_MAX+PORTS;
+  pair_t: 0..PAIRS-1;
+  port_set_t: 0..PORT_SETS-1;
+  ack_set_t: 0..ACK_SETS-1;
   rule_t: 0..5;                -- 0 none, 1 to 4 the rule of the plan, 5 rule 1 on the entry as the last decision leaves it
+  order_t: 0..2*PORTS-1;
 
   -- what a port's last decision does to its entry at the next edge
   last_t: enum { LAST_NONE, LAST_COUNT, LAST_REPLACE, LAST_TAKE, LAST_KEEP, LAST_CLAIM, LAST_RESERVE };
@@ -37,7 +49,7 @@ type
     count: count_t;            -- registered count
     drain: boolean;
     reserved: boolean;
-    owner: port_t;             -- defined while drain is set
+    owner: port_t;             -- defined once the entry is given
     flight: flight_t;          -- writes injected with this tag and not acked
     flight_qh: queue_t;
     flight_target: target_t;
@@ -51,6 +63,7 @@ type
     hit: array [entry_t] of boolean;   -- held hit vector
     request: boolean;          -- the stop request register
     fresh: boolean;            -- the write loaded at the last edge
+    woke: boolean;             -- allowed a take in the last cycle with its request down
     wait: 0..WAIT_MAX;
     slip: 0..GRANT_SLIP_MAX;
   end;
@@ -67,12 +80,28 @@ var
   entry: array [entry_t] of entry_r;
   stage: array [port_t] of stage_r;
   last: array [port_t] of last_r;
-  take_last: port_t;           -- round-robin state of new-entry takes
-  free_ok: boolean;            -- free choice registered in the previous cycle
-  free_ptr: entry_t;
+  take_ptr: port_t;            -- take order starts after this port
+  reserve_last: port_t;        -- the port that reserved last
+  free_ok: array [port_t] of boolean;    -- free choices registered in the previous cycle
+  free_choice: array [port_t] of entry_t;
   victim_ok: boolean;          -- victim choice registered in the previous cycle
   victim_ptr: entry_t;
   decision: array [port_t] of rule_t;   -- cached function of the state above
+  grant_ok: array [port_set_t] of boolean;             -- cached, as the decision
+  load_ok: array [port_set_t] of array [port_set_t] of boolean;
+  ack_ok: array [ack_set_t] of boolean;
+
+-- ROUND ROBIN
+-- distance of port p after port base, so base itself comes last
+function After(base: port_t; p: port_t): port_t;
+begin
+  return (p + PORTS - base - 1) % PORTS;
+end;
+
+function InSet(set: port_set_t; p: port_t): boolean;
+begin
+  return (set >> p) % 2 = 1;
+end;
 
 -- THE LAST DECISION, SEEN FROM THE ENTRIES
 function IsCommit(k: last_t): boolean;
@@ -204,9 +233,9 @@ begin
   return entry[e].valid & !entry[e].drain & !entry[e].reserved & !(LAG_GUARD & (Given(e) | Blocked(e)));
 end;
 
-function FreeNow(): boolean;
+function ChoiceOk(k: port_t): boolean;
 begin
-  return free_ok & Free(free_ptr);
+  return free_ok[k] & Free(free_choice[k]);
 end;
 
 function Owns(p: port_t): boolean;
@@ -278,19 +307,27 @@ begin
   return stage[p].request & !stage[p].fresh;
 end;
 
+-- two writes of one queue with different targets always share a valid hit entry
 function Ahead(a: port_t; b: port_t): boolean;
+var e: entry_t;
 begin
-  if !PRECEDENCE then
-    return a < b;
+  if PRECEDENCE & AllowedLast(a) != AllowedLast(b) then
+    return AllowedLast(a);
   endif;
-  return (AllowedLast(a) & !AllowedLast(b)) | (AllowedLast(a) = AllowedLast(b) & a < b);
+  if ORDER_ROTATE & Hits(a) then
+    e := HitEntry(a);
+    if !isundefined(entry[e].owner) then
+      return After(entry[e].owner, a) < After(entry[e].owner, b);
+    endif;
+  endif;
+  return a < b;
 end;
 
 function OrderOk(p: port_t): boolean;
 begin
   for other: port_t do
-    if other != p & stage[other].valid & stage[other].qh = stage[p].qh & OwnAny(other) & Ahead(other, p) then
-      if stage[other].target != stage[p].target then
+    if other != p & stage[other].valid & stage[other].qh = stage[p].qh & OwnAny(other) then
+      if stage[other].target != stage[p].target & Ahead(other, p) then
         return false;
       endif;
     endif;
@@ -298,43 +335,49 @@ begin
   return true;
 end;
 
-function TakeOrder(): port_t;
+-- NEW-ENTRY TAKES
+function TakeOrder(p: port_t): order_t;
 begin
-  for p: port_t do
-    if IsTake(last[p].kind) then
-      return p;
-    endif;
-  endfor;
-  return take_last;
+  if TAKE_POINTER & stage[p].woke then
+    return After(take_ptr, p);
+  endif;
+  return PORTS + After(take_ptr, p);
 end;
 
-function TakeCandidate(p: port_t): boolean;
+function NeedsFree(p: port_t): boolean;
+begin
+  return Misses(p) & !ReservationReady(p);
+end;
+
+-- the free choice that this write gets
+function Rank(p: port_t): port_t;
+var n: 0..PORTS;
+begin
+  n := 0;
+  for other: port_t do
+    if other != p & NeedsFree(other) & TakeOrder(other) < TakeOrder(p) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function CouldTake(p: port_t): boolean;
 begin
   if !Misses(p) then
     return false;
   endif;
-  if ONE_TAKE then
-    return FreeNow() | ReservationReady(p);
-  endif;
-  return FreeNow() & !ReservationReady(p);
+  return ReservationReady(p) | ChoiceOk(Rank(p));
 end;
 
 function TakeWinner(p: port_t): boolean;
-var other: port_t;
 begin
-  if !TakeCandidate(p) then
+  if !CouldTake(p) then
     return false;
   endif;
-  for i: 1..PORTS do
-    other := (TakeOrder() + i) % PORTS;
-    if other = p then
-      return true;
-    endif;
-    if TakeCandidate(other) then
-      return false;
-    endif;
-  endfor;
-  return true;
+  return !(ONE_HANDLE & exists other: port_t do
+    other != p & CouldTake(other) & stage[other].qh = stage[p].qh & TakeOrder(other) < TakeOrder(p)
+  endexists);
 end;
 
 function AllowRule(p: port_t): rule_t;
@@ -351,19 +394,10 @@ begin
     endif;
     return OwnRule(p);
   endif;
-  if ONE_TAKE then
-    if TakeWinner(p) then
-      if ReservationReady(p) then
-        return 4;
-      endif;
-      return 3;
-    endif;
-    return 0;
-  endif;
-  if ReservationReady(p) then
-    return 4;
-  endif;
   if TakeWinner(p) then
+    if ReservationReady(p) then
+      return 4;
+    endif;
     return 3;
   endif;
   return 0;
@@ -387,7 +421,7 @@ begin
   return PRECEDENCE & Allowed(p) & !stage[p].request;
 end;
 
--- a drain claim by a waiting write
+-- WAITING WRITES
 function Claims(p: port_t): boolean;
 var e: entry_t;
 begin
@@ -403,82 +437,143 @@ end;
 
 function WantsVictim(p: port_t): boolean;
 begin
-  return RESERVE & Misses(p) & !HasReservation(p) & !FreeNow();
+  return RESERVE & Misses(p) & !HasReservation(p) & !ChoiceOk(Rank(p));
 end;
 
--- a choice of the environment for one cycle
-function PortFeasible(p: port_t; grant: boolean; load: boolean): boolean;
+function VictimFree(): boolean;
+begin
+  return exists k: port_t do ChoiceOk(k) & free_choice[k] = victim_ptr endexists;
+end;
+
+-- first of a set of ports in round-robin order after base
+function FirstAfter(base: port_t; set: port_set_t): port_t;
+var p: port_t;
+begin
+  for i: 1..PORTS do
+    p := (base + i) % PORTS;
+    if InSet(set, p) then
+      return p;
+    endif;
+  endfor;
+  error "empty port set";
+end;
+
+-- the owner after several ports set it in one edge
+function NewOwner(x: entry_t; set: port_set_t; rotate: boolean): port_t;
+begin
+  if rotate & !isundefined(entry[x].owner) then
+    return FirstAfter(entry[x].owner, set);
+  endif;
+  return FirstAfter(PORTS - 1, set);
+end;
+
+-- ENVIRONMENT CHOICES OF ONE CYCLE
+function GrantFeasible(grants: port_set_t): boolean;
 var ready: boolean;
 begin
-  ready := Allowed(p) & stage[p].request;
-  if grant & !ready then
-    return false;
-  endif;
-  if !grant & ready & stage[p].slip = GRANT_SLIP_MAX then
-    return false;
-  endif;
-  return !(load & stage[p].valid & !grant);
+  for p: port_t do
+    ready := Allowed(p) & stage[p].request;
+    if InSet(grants, p) & !ready then
+      return false;
+    endif;
+    if !InSet(grants, p) & ready & stage[p].slip = GRANT_SLIP_MAX then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
-function AckFeasible(e: entry_t; acks: 0..ACK_BURST): boolean;
+function LoadFeasible(grants: port_set_t; loads: port_set_t): boolean;
 begin
-  if acks > entry[e].flight then
-    return false;
-  endif;
-  return !(entry[e].flight > 0 & entry[e].ack_idle = ACK_WAIT_MAX & acks = 0);
+  return forall p: port_t do !(InSet(loads, p) & stage[p].valid & !InSet(grants, p)) endforall;
 end;
 
-function Feasible(g0: boolean; g1: boolean; l0: boolean; l1: boolean; a0: 0..ACK_BURST; a1: 0..ACK_BURST): boolean;
+function AckFeasible(acks: ack_set_t): boolean;
+var ack: boolean;
 begin
-  return AckFeasible(0, a0) & AckFeasible(1, a1) &
-         PortFeasible(0, g0, l0) & PortFeasible(1, g1, l1);
+  for e: entry_t do
+    ack := (acks >> e) % 2 = 1;
+    if ack & entry[e].flight = 0 then
+      return false;
+    endif;
+    if entry[e].flight > 0 & entry[e].ack_idle = ACK_WAIT_MAX & !ack then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- the guards read these tables, because each state fires several hundred rules
+procedure Prepare();
+begin
+  for g: port_set_t do
+    grant_ok[g] := GrantFeasible(g);
+    for l: port_set_t do
+      load_ok[g][l] := LoadFeasible(g, l);
+    endfor;
+  endfor;
+  for a: ack_set_t do
+    ack_ok[a] := AckFeasible(a);
+  endfor;
+end;
+
+function Feasible(grants: port_set_t; loads: port_set_t; acks: ack_set_t): boolean;
+begin
+  return grant_ok[grants] & ack_ok[acks] & load_ok[grants][loads];
 end;
 
 -- ONE CLOCK EDGE
-procedure Clock(grant: array [port_t] of boolean; load: array [port_t] of boolean;
+procedure Clock(grants: port_set_t; loads: port_set_t;
                 load_qh: array [port_t] of queue_t; load_target: array [port_t] of target_t;
-                acks: array [entry_t] of 0..ACK_BURST);
+                acks: ack_set_t);
 var
   chosen: array [port_t] of rule_t;
   commit: array [port_t] of boolean;
   next: array [port_t] of last_r;
+  want: port_set_t;
   reserve_go: boolean;
   reserve_port: port_t;
   e: entry_t;
   given: array [entry_t] of boolean;
   given_qh: array [entry_t] of queue_t;
   withdraw: array [entry_t] of boolean;
-  claimed: array [entry_t] of boolean;
-  claim_owner: array [entry_t] of port_t;
+  claimers: array [entry_t] of port_set_t;
+  setters: array [entry_t] of port_set_t;
   reserving: array [entry_t] of boolean;
   retarget: array [entry_t] of boolean;
   new_target: array [entry_t] of target_t;
+  ack: 0..1;
   drain_next: boolean;
-  next_free_ok: boolean;
-  next_free: entry_t;
+  choices: 0..PORTS;
+  next_free_ok: array [port_t] of boolean;
+  next_free: array [port_t] of entry_t;
+  start: entry_t;
   next_victim_ok: boolean;
   next_victim: entry_t;
   candidate: entry_t;
+  next_take: port_t;
+  held_back: boolean;
+  other: port_t;
   load_hit: array [entry_t] of boolean;
-  order: port_t;
 begin
   -- decisions from registered state
   for p: port_t do
     chosen[p] := decision[p];
-    commit[p] := chosen[p] != 0 & stage[p].request & grant[p];
+    commit[p] := chosen[p] != 0 & stage[p].request & InSet(grants, p);
   endfor;
 
-  -- the decision registers loaded at this edge
-  reserve_go := false;
-  undefine reserve_port;
+  -- one reservation per cycle, after the port that reserved last
+  want := 0;
   for p: port_t do
-    if !reserve_go & WantsVictim(p) then
-      reserve_go := true;
-      reserve_port := p;
+    if WantsVictim(p) then
+      want := want + (1 << p);
     endif;
   endfor;
+  reserve_go := want != 0;
+  undefine reserve_port;
   if reserve_go then
-    if !(victim_ok & Eligible(victim_ptr)) then
+    reserve_port := FirstAfter(reserve_last, want);
+    if !(victim_ok & Eligible(victim_ptr)) | VictimFree() then
       reserve_go := false;
     elsif DRAIN_FIRST & exists p: port_t do Claims(p) & HitEntry(p) = victim_ptr endexists then
       reserve_go := false;
@@ -486,6 +581,8 @@ begin
       reserve_go := false;
     endif;
   endif;
+
+  -- the decision registers loaded at this edge
   for p: port_t do
     undefine next[p];
     next[p].kind := LAST_NONE;
@@ -501,7 +598,7 @@ begin
         next[p].entry := SettledEntry(p);
       elsif chosen[p] = 3 then
         next[p].kind := LAST_TAKE;
-        next[p].entry := free_ptr;
+        next[p].entry := free_choice[Rank(p)];
       else
         next[p].kind := LAST_KEEP;
         next[p].entry := Reservation(p);
@@ -516,6 +613,21 @@ begin
     elsif reserve_go & reserve_port = p then
       next[p].kind := LAST_RESERVE;
       next[p].entry := victim_ptr;
+    endif;
+  endfor;
+
+  -- the take pointer passes the allowed takes up to the first one without its request
+  next_take := take_ptr;
+  held_back := false;
+  for i: 1..PORTS do
+    other := (take_ptr + i) % PORTS;
+    if TAKE_POINTER & (chosen[other] = 3 | chosen[other] = 4) then
+      held_back := held_back | !stage[other].request;
+      if !held_back then
+        next_take := other;
+      endif;
+    elsif !TAKE_POINTER & commit[other] & (chosen[other] = 3 | chosen[other] = 4) then
+      next_take := other;
     endif;
   endfor;
 
@@ -540,8 +652,8 @@ begin
           error "writes of one queue in flight under two tags";
         endif;
       endfor;
-      for other: port_t do
-        if other < p & commit[other] & stage[other].qh = stage[p].qh & stage[other].target != stage[p].target then
+      for before: port_t do
+        if before < p & commit[before] & stage[before].qh = stage[p].qh & stage[before].target != stage[p].target then
           error "two targets of one queue commit in one cycle";
         endif;
       endfor;
@@ -552,16 +664,35 @@ begin
   endfor;
 
   -- register the next free and victim choices from the state before this edge
-  next_free_ok := false;
-  undefine next_free;
+  for k: port_t do
+    next_free_ok[k] := false;
+    undefine next_free[k];
+  endfor;
+  choices := 0;
+  for x: entry_t do
+    if choices < PORTS & !entry[x].valid & Free(x) then
+      next_free_ok[choices] := true;
+      next_free[choices] := x;
+      choices := choices + 1;
+    endif;
+  endfor;
+  start := ENTRIES - 1;
+  for k: port_t do
+    if free_ok[k] then
+      start := free_choice[k];
+    endif;
+  endfor;
+  for i: 1..ENTRIES do
+    candidate := (start + i) % ENTRIES;
+    if choices < PORTS & entry[candidate].valid & Free(candidate) then
+      next_free_ok[choices] := true;
+      next_free[choices] := candidate;
+      choices := choices + 1;
+    endif;
+  endfor;
   next_victim_ok := false;
   undefine next_victim;
   for i: 1..ENTRIES do
-    candidate := (free_ptr + i) % ENTRIES;
-    if !next_free_ok & Free(candidate) then
-      next_free_ok := true;
-      next_free := candidate;
-    endif;
     candidate := (victim_ptr + i) % ENTRIES;
     if !next_victim_ok & Eligible(candidate) & !(VICTIM_PREFER & Pointed(candidate)) then
       next_victim_ok := true;
@@ -595,6 +726,7 @@ begin
       if Allowed(p) & stage[p].request then
         stage[p].slip := stage[p].slip + 1;
       endif;
+      stage[p].woke := TAKE_POINTER & (chosen[p] = 3 | chosen[p] = 4) & !stage[p].request;
       stage[p].request := Allowed(p);
       stage[p].fresh := false;
       for x: entry_t do
@@ -602,7 +734,7 @@ begin
           stage[p].hit[x] := given_qh[x] = stage[p].qh;
         endif;
       endfor;
-    elsif load[p] then
+    elsif InSet(loads, p) then
       for x: entry_t do
         load_hit[x] := entry[x].valid & !given[x] & entry[x].qh = load_qh[p];
         if given[x] then
@@ -615,6 +747,7 @@ begin
       stage[p].hit := load_hit;
       stage[p].request := true;
       stage[p].fresh := true;
+      stage[p].woke := false;
       stage[p].wait := 0;
       stage[p].slip := 0;
     else
@@ -626,6 +759,7 @@ begin
       endfor;
       stage[p].request := false;
       stage[p].fresh := false;
+      stage[p].woke := false;
       stage[p].wait := 0;
       stage[p].slip := 0;
     endif;
@@ -634,8 +768,8 @@ begin
   -- the entries take the last decision and this cycle's acks
   for x: entry_t do
     withdraw[x] := false;
-    claimed[x] := false;
-    undefine claim_owner[x];
+    claimers[x] := 0;
+    setters[x] := 0;
     reserving[x] := false;
     retarget[x] := false;
     undefine new_target[x];
@@ -647,21 +781,21 @@ begin
     if last[p].kind = LAST_REPLACE | IsTake(last[p].kind) then
       retarget[last[p].entry] := true;
       new_target[last[p].entry] := last[p].target;
-    elsif last[p].kind = LAST_CLAIM & !claimed[last[p].entry] then
-      claimed[last[p].entry] := true;
-      claim_owner[last[p].entry] := p;
+      setters[last[p].entry] := setters[last[p].entry] + (1 << p);
+    elsif last[p].kind = LAST_CLAIM then
+      claimers[last[p].entry] := claimers[last[p].entry] + (1 << p);
     elsif last[p].kind = LAST_RESERVE then
       reserving[last[p].entry] := true;
     endif;
   endfor;
-  order := TakeOrder();
   for x: entry_t do
-    if acks[x] > entry[x].count + Pending(x) then
+    ack := (acks >> x) % 2;
+    if ack > entry[x].count + Pending(x) then
       error "ack below zero";
     endif;
-    entry[x].count := entry[x].count + Pending(x) - acks[x];
-    entry[x].flight := entry[x].flight - acks[x];
-    if acks[x] > 0 | entry[x].flight = 0 then
+    entry[x].count := entry[x].count + Pending(x) - ack;
+    entry[x].flight := entry[x].flight - ack;
+    if ack > 0 | entry[x].flight = 0 then
       entry[x].ack_idle := 0;
     else
       entry[x].ack_idle := entry[x].ack_idle + 1;
@@ -670,8 +804,15 @@ begin
       undefine entry[x].flight_qh;
       undefine entry[x].flight_target;
     endif;
-    drain_next := reserving[x] | claimed[x] | (entry[x].drain & !retarget[x] & !withdraw[x]);
+    drain_next := reserving[x] | claimers[x] != 0 | (entry[x].drain & !retarget[x] & !withdraw[x]);
     entry[x].reserved := reserving[x] | (entry[x].reserved & !given[x] & !withdraw[x]);
+    if reserving[x] then
+      entry[x].owner := ReservePort();
+    elsif claimers[x] != 0 then
+      entry[x].owner := NewOwner(x, claimers[x], CLAIM_ROTATE);
+    elsif setters[x] != 0 then
+      entry[x].owner := NewOwner(x, setters[x], true);
+    endif;
     if given[x] then
       entry[x].valid := true;
       entry[x].qh := given_qh[x];
@@ -679,102 +820,77 @@ begin
     if retarget[x] then
       entry[x].target := new_target[x];
     endif;
-    if reserving[x] then
-      entry[x].owner := ReservePort();
-    elsif claimed[x] then
-      entry[x].owner := claim_owner[x];
-    endif;
     entry[x].drain := drain_next;
-    if !drain_next then
-      undefine entry[x].owner;
-    endif;
   endfor;
 
   free_ok := next_free_ok;
+  free_choice := next_free;
   victim_ok := next_victim_ok;
-  if next_free_ok then
-    free_ptr := next_free;
-  else
-    free_ptr := ENTRIES - 1;
-  endif;
   if next_victim_ok then
     victim_ptr := next_victim;
   else
     victim_ptr := ENTRIES - 1;
   endif;
-  take_last := order;
+  take_ptr := next_take;
+  if reserve_go then
+    reserve_last := reserve_port;
+  endif;
   last := next;
 
   Decide();
+  Prepare();
 end;
 
 -- CLOCK CYCLES
-ruleset g0: boolean; g1: boolean; a0: 0..ACK_BURST; a1: 0..ACK_BURST do
+-- the ports that load in a two-write cycle, at most three ports
+function PairSet(pair: pair_t): port_set_t;
+begin
+  return 7 - (1 << (2 - pair));
+end;
 
+ruleset grants: port_set_t; acks: ack_set_t do
   rule "cycle, no new writes"
-    Feasible(g0, g1, false, false, a0, a1)
+    Feasible(grants, 0, acks)
   ==>
-  var grant: array [port_t] of boolean; load: array [port_t] of boolean;
-      q: array [port_t] of queue_t; t: array [port_t] of target_t; acks: array [entry_t] of 0..ACK_BURST;
+  var q: array [port_t] of queue_t; t: array [port_t] of target_t;
   begin
-    grant[0] := g0; grant[1] := g1;
-    load[0] := false; load[1] := false;
-    acks[0] := a0; acks[1] := a1;
     undefine q;
     undefine t;
-    Clock(grant, load, q, t, acks);
+    Clock(grants, 0, q, t, acks);
   end;
 
-  ruleset q0: queue_t; t0: target_t do
-    rule "cycle, new write on port 0"
-      Feasible(g0, g1, true, false, a0, a1)
+  ruleset p: port_t; q0: queue_t; t0: target_t do
+    rule "cycle, new write on one port"
+      Feasible(grants, 1 << p, acks)
     ==>
-    var grant: array [port_t] of boolean; load: array [port_t] of boolean;
-        q: array [port_t] of queue_t; t: array [port_t] of target_t; acks: array [entry_t] of 0..ACK_BURST;
+    var q: array [port_t] of queue_t; t: array [port_t] of target_t;
     begin
-      grant[0] := g0; grant[1] := g1;
-      load[0] := true; load[1] := false;
-      acks[0] := a0; acks[1] := a1;
       undefine q;
       undefine t;
-      q[0] := q0;
-      t[0] := t0;
-      Clock(grant, load, q, t, acks);
+      q[p] := q0;
+      t[p] := t0;
+      Clock(grants, 1 << p, q, t, acks);
     end;
+  endruleset;
 
-    rule "cycle, new write on port 1"
-      Feasible(g0, g1, false, true, a0, a1)
+  ruleset pair: pair_t; q0: queue_t; t0: target_t; q1: queue_t; t1: target_t do
+    rule "cycle, new writes on two ports"
+      Feasible(grants, PairSet(pair), acks)
     ==>
-    var grant: array [port_t] of boolean; load: array [port_t] of boolean;
-        q: array [port_t] of queue_t; t: array [port_t] of target_t; acks: array [entry_t] of 0..ACK_BURST;
+    var q: array [port_t] of queue_t; t: array [port_t] of target_t; first: boolean;
     begin
-      grant[0] := g0; grant[1] := g1;
-      load[0] := false; load[1] := true;
-      acks[0] := a0; acks[1] := a1;
       undefine q;
       undefine t;
-      q[1] := q0;
-      t[1] := t0;
-      Clock(grant, load, q, t, acks);
+      first := true;
+      for p: port_t do
+        if InSet(PairSet(pair), p) then
+          q[p] := first ? q0 : q1;
+          t[p] := first ? t0 : t1;
+          first := false;
+        endif;
+      endfor;
+      Clock(grants, PairSet(pair), q, t, acks);
     end;
-
-    ruleset q1: queue_t; t1: target_t do
-      rule "cycle, new writes on both ports"
-        Feasible(g0, g1, true, true, a0, a1)
-      ==>
-      var grant: array [port_t] of boolean; load: array [port_t] of boolean;
-          q: array [port_t] of queue_t; t: array [port_t] of target_t; acks: array [entry_t] of 0..ACK_BURST;
-      begin
-        grant[0] := g0; grant[1] := g1;
-        load[0] := true; load[1] := true;
-        acks[0] := a0; acks[1] := a1;
-        q[0] := q0;
-        t[0] := t0;
-        q[1] := q1;
-        t[1] := t1;
-        Clock(grant, load, q, t, acks);
-      end;
-    endruleset;
   endruleset;
 endruleset;
 
@@ -802,17 +918,20 @@ begin
     endfor;
     stage[p].request := false;
     stage[p].fresh := false;
+    stage[p].woke := false;
     stage[p].wait := 0;
     stage[p].slip := 0;
     undefine last[p];
     last[p].kind := LAST_NONE;
+    free_ok[p] := false;
+    undefine free_choice[p];
   endfor;
-  take_last := PORTS - 1;
-  free_ok := false;
-  free_ptr := ENTRIES - 1;
+  take_ptr := PORTS - 1;
+  reserve_last := PORTS - 1;
   victim_ok := false;
   victim_ptr := ENTRIES - 1;
   Decide();
+  Prepare();
 end;
 
 -- INVARIANTS
@@ -824,6 +943,11 @@ invariant "one entry per handle"
 invariant "an entry is given only to a handle without one"
   forall a: entry_t do forall b: entry_t do
     (a != b & Given(a) & entry[b].valid & !Given(b)) -> GivenQh(a) != entry[b].qh
+  endforall endforall;
+
+invariant "one handle is given one entry"
+  forall a: entry_t do forall b: entry_t do
+    (a < b & Given(a) & Given(b)) -> GivenQh(a) != GivenQh(b)
   endforall endforall;
 
 invariant "held hit vector matches the entries"
