@@ -16,6 +16,7 @@ const
   OWNER_RULE: true;            -- only the drain owner commits at zero
   CLAIM_ROTATE: true;          -- of several claimers, the first after the entry's owner owns the drain
   ORDER_ROTATE: true;          -- of two targets on one entry, the first after the entry's owner goes first
+  ORDER_LEAD: true;            -- only the first write in order whose rule passes sets the target
   RESERVE: true;               -- a missing write reserves a victim when full
   VICTIM_PREFER: true;         -- the victim choice skips entries that held vectors point to
   DRAIN_FIRST: true;           -- a drain claim cancels a reservation of its entry
@@ -307,32 +308,40 @@ begin
   return stage[p].request & !stage[p].fresh;
 end;
 
--- two writes of one queue with different targets always share a valid hit entry
-function Ahead(a: port_t; b: port_t): boolean;
-var e: entry_t;
+-- Writes of one queue share their hit entry, so they share its owner.
+function OrderKey(p: port_t): order_t;
+var e: entry_t; turn: port_t;
 begin
-  if PRECEDENCE & AllowedLast(a) != AllowedLast(b) then
-    return AllowedLast(a);
-  endif;
-  if ORDER_ROTATE & Hits(a) then
-    e := HitEntry(a);
-    if !isundefined(entry[e].owner) then
-      return After(entry[e].owner, a) < After(entry[e].owner, b);
+  turn := p;
+  if Hits(p) then
+    e := HitEntry(p);
+    if ORDER_ROTATE & !isundefined(entry[e].owner) then
+      turn := After(entry[e].owner, p);
     endif;
   endif;
-  return a < b;
+  if PRECEDENCE & !AllowedLast(p) then
+    return PORTS + turn;
+  endif;
+  return turn;
 end;
 
+-- The first write of the queue in order whose own rule passes sets the entry's target for the cycle.
+-- Comparing the writes in pairs instead lets a write that is kept out keep out the writes behind it.
 function OrderOk(p: port_t): boolean;
+var lead: port_t;
 begin
+  lead := p;
   for other: port_t do
     if other != p & stage[other].valid & stage[other].qh = stage[p].qh & OwnAny(other) then
-      if stage[other].target != stage[p].target & Ahead(other, p) then
+      if !ORDER_LEAD & OrderKey(other) < OrderKey(p) & stage[other].target != stage[p].target then
         return false;
+      endif;
+      if OrderKey(other) < OrderKey(lead) then
+        lead := other;
       endif;
     endif;
   endfor;
-  return true;
+  return stage[lead].target = stage[p].target;
 end;
 
 -- NEW-ENTRY TAKES
@@ -797,7 +806,7 @@ begin
     entry[x].flight := entry[x].flight - ack;
     if ack > 0 | entry[x].flight = 0 then
       entry[x].ack_idle := 0;
-    else
+    elsif entry[x].ack_idle < ACK_WAIT_MAX then
       entry[x].ack_idle := entry[x].ack_idle + 1;
     endif;
     if entry[x].flight = 0 then
