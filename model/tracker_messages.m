@@ -33,7 +33,7 @@ var
   target: target_t;            -- tracker entry of the queue
   count: count_t;
   drain: boolean;
-  owner: port_t;
+  owner: port_t;               -- the last port to claim or retarget the entry
   credit: array [target_t] of credit_t;
   mesh: array [target_t] of mesh_r;
   acks: 0..CREDITS*TARGETS;    -- acks travelling back, in any order
@@ -42,14 +42,14 @@ var
   expect: seq_t;               -- next delivery at any slice
 
 -- TRACKER DECISION
-function Allowed(p: port_t): boolean;
-var t: target_t;
+function SameTarget(p: port_t): boolean;
 begin
-  t := pending[p].target;
-  if !drain & t = target & count < COUNT_MAX then
-    return true;
-  endif;
-  return count = 0 & (!drain | !OWNER_RULE | owner = p);
+  return !drain & pending[p].target = target & count < COUNT_MAX;
+end;
+
+function Allowed(p: port_t): boolean;
+begin
+  return SameTarget(p) | (count = 0 & (!drain | !OWNER_RULE | owner = p));
 end;
 
 -- ROOT PORTS
@@ -71,9 +71,11 @@ ruleset p: port_t do
     if count = 0 & t != target & mesh[target].used != 0 then
       error "entry retargeted with writes still in the mesh";
     endif;
+    if !SameTarget(p) then
+      owner := p;
+    endif;
     target := t;
     drain := false;
-    undefine owner;
     count := count + 1;
     credit[t] := credit[t] - 1;
     if mesh[t].used = CREDITS then
@@ -159,7 +161,7 @@ begin
   target := 0;
   count := 0;
   drain := false;
-  undefine owner;
+  owner := 0;
   for t: target_t do
     credit[t] := CREDITS;
     mesh[t].used := 0;
