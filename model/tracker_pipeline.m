@@ -512,7 +512,7 @@ begin
   return true;
 end;
 
--- the guards read these tables, because each state fires several hundred rules
+-- The guards read these tables, because every state tries several hundred rules.
 procedure Prepare();
 begin
   for g: port_set_t do
