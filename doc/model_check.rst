@@ -233,8 +233,7 @@ fail as they must:
      - result
    * - victim reservation (``RESERVE``)
      - model
-     - not run again for these rules (a write of a new queue starved, case 1,
-       with one take per cycle)
+     - a write of a new queue starves, case 1 (5,287,115 states, 1,111 s)
    * - drain owner (``OWNER_RULE``)
      - model, port 1
      - not run again for these rules (port 1 starved behind port 0, case 2,
