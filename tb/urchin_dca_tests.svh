@@ -1053,6 +1053,106 @@
     wait_idle();
   endtask
 
+  // A NEW QUEUE WRITTEN AGAIN BEHIND ITS FIRST WRITE
+  // Port first writes a new queue with the last credit of its stop, and port
+  // second writes the queue, or its neighbour with bit 4 inverted, gap edges
+  // later. The second write waits for a credit at its decision while the
+  // first one's ack is held. When the credits come back, a write of the
+  // queue must go into the first one's entry, and the neighbour must take an
+  // entry of its own without waiting for the ack.
+  task automatic follow_trial(int first, int second, int gap, bit neighbour, bit [10:0] qh,
+                              bit [10:0] filler);
+    bit [10:0] later;
+    int        stop;
+    int        early;
+    int        late;
+    int        waiting;
+    int        nth;
+
+    stop = int'(qh[6:5]);
+    later = neighbour ? qh ^ 11'h010 : qh;
+    while (credit_due[stop].size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+
+    credit_hold[stop] = 1;
+    send(first, filler, INITIAL_CREDITS - 1);
+    wait_injected(first);
+    ack_hold_queue[int'(qh)] = 1;
+    ack_hold_queue[int'(later)] = 1;
+    clear_log();
+    log_injections = 1;
+    send(first, qh);
+    wait_cycles(gap);
+    send(second, later);
+    wait_cycles(20);
+    waiting = scoreboard.pending[first].size();
+    if (second != first) begin
+      waiting += scoreboard.pending[second].size();
+    end
+    if (scoreboard.grants[stop] - scoreboard.credits_counted[stop] -
+        scoreboard.credit_edges[stop].size() != INITIAL_CREDITS || waiting != 1) begin
+      fail($sformatf("follow %0d to %0d: stop %0d did not spend its last credit on one of the two writes",
+                     first, second, stop));
+    end
+
+    credit_hold[stop] = 0;
+    nth = first == second && !neighbour ? 1 : 0;
+    wait_logged(first, qh, 0, 40);
+    wait_logged(second, later, nth, 40);
+    early = logged_index(first, qh);
+    late = logged_index(second, later, nth);
+    if (log_accept[late] - log_accept[early] != gap) begin
+      fail($sformatf("follow %0d to %0d: writes accepted %0d edges apart, expected %0d", first,
+                     second, log_accept[late] - log_accept[early], gap));
+    end
+    if (!neighbour && log_tag[late] != log_tag[early]) begin
+      fail($sformatf("follow %0d to %0d, gap %0d: queue %0d went to entries %0d and %0d", first,
+                     second, gap, qh, log_tag[early], log_tag[late]));
+    end
+    if (neighbour && log_tag[late] == log_tag[early]) begin
+      fail($sformatf("follow %0d to %0d, gap %0d: queues %0d and %0d shared entry %0d", first,
+                     second, gap, qh, later, log_tag[early]));
+    end
+    log_injections = 0;
+    ack_hold_queue.delete(int'(qh));
+    ack_hold_queue.delete(int'(later));
+    wait_idle();
+  endtask
+
+  // Every ordered pair of ports, gaps of 0 to 3 edges, bit 4 of the handle
+  // clear and set
+  task automatic follow_new_queue(ref bit used [int]);
+    bit [10:0] filler [STOPS];
+    queue_list fresh;
+
+    for (int m = 0; m < STOPS; m++) begin
+      fresh = fresh_queues(1, used, m);
+      filler[m] = fresh[0];
+    end
+    credit_delay_low = 1;
+    credit_delay_high = 1;
+    for (int first = 0; first < PORTS; first++) begin
+      for (int second = 0; second < PORTS; second++) begin
+        for (int gap = first == second ? 1 : 0; gap < 4; gap++) begin
+          for (int shape = 0; shape < 4; shape++) begin
+            bit [10:0] qh;
+            do begin
+              qh = home_queue(rng.below(STOPS));
+              qh[4] = shape[0];
+            end while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h010)));
+            used[int'(qh)] = 1;
+            used[int'(qh ^ 11'h010)] = 1;
+            follow_trial(first, second, gap, shape[1], qh, filler[qh[6:5]]);
+          end
+        end
+      end
+    end
+    credit_delay_low = 1;
+    credit_delay_high = 6;
+  endtask
+
   // PAUSED QUEUES AND HELD HIT VECTORS
   task automatic test_paused();
     bit used [int];
@@ -1153,6 +1253,8 @@
       ack_hold_queue[int'(fresh[0])] = 0;
       wait_idle();
     end
+
+    follow_new_queue(used);
   endtask
 
   // CREDITS, BACK-PRESSURE AND STALLED LOOKUPS
