@@ -877,6 +877,8 @@
       wait_idle();
     end
 
+    scarce_free_entries(used);
+
     // Every entry must come round as the victim of some reservation
     victims_all_round(used);
 
@@ -884,6 +886,108 @@
     for (int trial = 0; trial < 2; trial++) begin
       victim_order(trial, used);
     end
+  endtask
+
+  // SCARCE FREE ENTRIES
+  // Every entry outside a spare set holds a write whose ack is held. New
+  // queues on as many ports as there are spare entries, up to four, arrive
+  // at one edge, each for a stop of its own. There is a free entry for each,
+  // so all must leave within 40 cycles, on distinct spare entries.
+  task automatic scarce_trial(bit spare [int], ref bit used [int], ref int longest);
+    queue_list fresh;
+    int        offered;
+    int        waited;
+    int        done;
+    bit        tags [int];
+    string     pattern;
+
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      if (!spare.exists(e)) begin
+        ack_hold_queue[int'(scoreboard.tag_qh[e])] = 1;
+        send(e % PORTS, scoreboard.tag_qh[e]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p);
+    end
+    wait_cycles(rng.range(2, 6));
+
+    offered = spare.size() < PORTS ? spare.size() : PORTS;
+    clear_log();
+    log_injections = 1;
+    for (int p = 0; p < offered; p++) begin
+      queue_list one;
+      one = fresh_queues(1, used, p);
+      fresh.push_back(one[0]);
+      send(p, one[0]);
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      done = 0;
+      for (int p = 0; p < offered; p++) begin
+        done += logged_index(p, fresh[p]) >= 0;
+      end
+    end while (done < offered && waited < 40);
+    if (waited > longest) begin
+      longest = waited;
+    end
+
+    pattern = "";
+    foreach (spare[e]) begin
+      pattern = {pattern, $sformatf(" %0d", e)};
+    end
+    if (done < offered) begin
+      fail($sformatf("spare entries%s: %0d of %0d new queues left within 40 cycles", pattern, done,
+                     offered));
+    end
+    for (int p = 0; p < offered; p++) begin
+      int i;
+      i = logged_index(p, fresh[p]);
+      if (i >= 0) begin
+        if (!spare.exists(log_tag[i])) begin
+          fail($sformatf("spare entries%s: port %0d's new queue took entry %0d, which was busy",
+                         pattern, p, log_tag[i]));
+        end else if (tags.exists(log_tag[i])) begin
+          fail($sformatf("spare entries%s: port %0d's new queue took entry %0d after another new queue",
+                         pattern, p, log_tag[i]));
+        end
+        tags[log_tag[i]] = 1;
+      end
+    end
+    log_injections = 0;
+    ack_hold_queue.delete();
+    wait_idle();
+  endtask
+
+  // The prefix count of the free choices works on aligned groups of four
+  // entries. Every subset of every group is left spare, alone and with the
+  // entry farthest from it.
+  task automatic scarce_free_entries(ref bit used [int]);
+    int longest;
+    int trials;
+
+    longest = 0;
+    trials = 0;
+    for (int base = 0; base < TRACKER_ENTRIES; base += 4) begin
+      for (int subset = 1; subset < 16; subset++) begin
+        for (int far = 0; far < 2; far++) begin
+          bit spare [int];
+          for (int k = 0; k < 4; k++) begin
+            if (subset[k] && base + k < TRACKER_ENTRIES) begin
+              spare[base + k] = 1;
+            end
+          end
+          if (far == 1) begin
+            spare[base < TRACKER_ENTRIES / 2 ? TRACKER_ENTRIES - 1 : 0] = 1;
+          end
+          scarce_trial(spare, used, longest);
+          trials++;
+        end
+      end
+    end
+    $display("full: %0d spare sets, the new queues left within %0d cycles", trials, longest);
   endtask
 
   // With every entry in flight a new queue reserves the victim choice, which
