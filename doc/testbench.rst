@@ -126,12 +126,22 @@ run               what it covers                                               r
                   queue held at its count limit (1,016 to 1,023 in flight),
                   a stray ack to every entry at zero, every port taking
                   every entry for a queue whose slice bits are all set,
+                  a few free entries (every subset of each aligned group
+                  of four, alone and with the farthest entry) with as
+                  many new queues at one edge, up to four, which must all
+                  leave within 40 cycles on distinct free entries,
                   reservations from random phases until every entry has
                   been the victim (at most 800), and the victim order
                   past an entry that a waiting write holds
 ``paused``        a paused queue resuming behind a stall while 120 new         3
                   queues allocate, a waiting write that picks up an entry
-                  allocated meanwhile, two ports missing on one new handle
+                  allocated meanwhile, two ports missing on one new handle,
+                  and a new queue written again 0 to 3 edges behind its
+                  first write on every pair of ports, the first write
+                  taking its stop's last credit so that the second waits.
+                  The second must join the first one's entry, and a
+                  neighbour handle (bit 4 inverted) must take its own
+                  entry within 40 cycles of the credits' return
 ``credits``       a stop without credits and ready falling at a full           6
                   buffer, slow credits, the learner writing the bank of a
                   port whose writes wait behind a stalled decision, random
@@ -296,6 +306,20 @@ catch them. We prove these with Yosys (``make formal``, files in
   a load. ``make formal`` runs it at 16 entries, the smallest legal size, in
   two to three minutes. The same files with ``ENTRIES`` set to 52, the size of
   the block, also pass, in 29 minutes.
+
+Two more changes in the tracker alter no output, as far as we can see, and
+are not proved:
+
+* A drain claim by port 0 left out of the entries that the last decision
+  touched. The claiming write stays at its decision, so its held hit vector
+  points to the entry in the cycle of the claim and in the next one, and that
+  alone keeps the entry out of the free choices and their confirmation.
+* The ``r[0] & r[2]`` term left out of the count of two of the high pick's
+  group that covers entries 27 to 24 among the present choices. The pick
+  reaches that section only when no other entry is free, so at most the four
+  present choices compete. The extra second pick is then the third highest of
+  them, which is always one of the two low picks, and a high choice that
+  equals a low one is dropped.
 
 ``make -C tests/formal cases`` runs each proof on a bad input and passes only
 if the proof fails: ``sweep_bit4`` with bit 5 inverted in place of bit 4 and
