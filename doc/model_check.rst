@@ -462,9 +462,9 @@ case 3 is removed, and pass when either change of case 4 is removed.
     port 2 may not claim the drain (case 8). Port 2 waited past 60 cycles.
     **Fix:** the first write in order whose own rule passes sets the entry's
     target, as the plan states, and only the writes with another target
-    wait. The RTL's order check (``order_ok``) still compares the writes in
-    pairs, which is the same with two ports but not with four, so it needs
-    the same change.
+    wait. The RTL's order check (``order_ok``) now finds the leading write
+    of each queue first and keeps out only the writes whose target differs
+    from the leader's.
 
     At the ports: ports 0 and 1 send writes of Q to one slice back to back,
     the mesh returning each ack within a cycle, while port 2 sends one write

@@ -193,9 +193,9 @@ allowed when one of these holds:
    Committing gives ``e`` to ``q`` with target ``t`` and clears its drain and
    reserved bits.
 
-Every port can take an entry in the same cycle. A port whose reservation is
-zero uses rule 4. The other writes that hit no entry are ranked in take order,
-and the k-th of them uses the k-th free choice. The take order puts first a
+Every port can take an entry in the same cycle. The writes that hit no entry
+are ranked in take order, and the k-th of them uses the k-th free choice,
+unless its port has a reservation that is zero and uses rule 4. The take order puts first a
 port that was allowed in the previous cycle while its stop request was down,
 and then goes round robin after the take pointer. At each decision the pointer
 moves to the last port in that order that was allowed a take while its stop

@@ -286,8 +286,15 @@ module dca_tracker #(
             wire [6:0] held_index;
             wire       select_same    = |(held_port & open_same);
             wire       select_zero    = |(held_port & open_zero[p*ENTRIES +: ENTRIES]);
-            wire       select_moving  = |(held_port & (given | reserving));
-            wire       select_reserve = |(held_port & reserving);
+            // the hit entry against each port's last decision, with the late take and reserve bits last
+            wire [PORTS-1:0] on_last;
+
+            for (b = 0; b < PORTS; b = b + 1) begin : last_port
+                assign on_last[b] = |(held_port & apply_entry[b*ENTRIES +: ENTRIES]);
+            end
+
+            wire       select_moving  = |(on_last & (apply_take | apply_reserve));
+            wire       select_reserve = |(on_last & apply_reserve);
             wire       select_claim   = |(held_other & open_claim);
             wire       select_flag    = |(held_other & zero_flag);
 
@@ -323,15 +330,17 @@ module dca_tracker #(
     endgenerate
 
     // PORT ORDER ON ONE ENTRY
-    // Of two allowed writes of one queue with different targets, one that was allowed in the last cycle goes
-    // first, and otherwise the first in round-robin order after the entry's owner. It sets the entry's
-    // target for the cycle and the other waits. Without the first rule a write that has just become
+    // Writes of one queue are taken in order: one that was allowed in the last cycle first, then in round-robin
+    // order after the entry's owner. The first whose own rule passes leads and sets the entry's target for
+    // the cycle, and a write with another target waits. A write that waits itself keeps no one out. Without the first rule a write that has just become
     // allowed, and has no stop request yet, could lose its turn to a new write on another port every time.
     // Two writes that keep each other out both hit the entry, and the last decision did not change it.
     wire [PORTS-1:0] own_any = own_rule | forward;
     wire [15:0]      conflict;         // bit i*4+j: the writes of ports i and j keep each other out
     wire [15:0]      ahead;            // bit i*4+j: port i goes before port j
+    reg  [PORTS-1:0] lead;
     reg  [PORTS-1:0] order_ok;
+    integer          w;
     integer          x;
     integer          y;
 
@@ -351,10 +360,19 @@ module dca_tracker #(
     endgenerate
 
     always @* begin
+        lead = own_any;
+        for (x = 0; x < PORTS; x = x + 1) begin
+            for (w = 0; w < PORTS; w = w + 1) begin
+                if (own_any[w] & same_s3[w*4 + x] & ahead[w*4 + x]) begin
+                    lead[x] = 1'b0;
+                end
+            end
+        end
+
         order_ok = {PORTS{1'b1}};
         for (y = 0; y < PORTS; y = y + 1) begin
             for (x = 0; x < PORTS; x = x + 1) begin
-                if (own_any[x] & conflict[x*4 + y] & ahead[x*4 + y]) begin
+                if (lead[x] & conflict[x*4 + y]) begin
                     order_ok[y] = 1'b0;
                 end
             end
@@ -362,15 +380,15 @@ module dca_tracker #(
     end
 
     // NEW ENTRY TAKES
-    // Every port can take an entry in a cycle, by its own reservation or by a free choice. The writes that need
-    // a free choice are ranked in take order, and the k-th one gets choice k. Of the writes of one handle only
+    // Every port can take an entry in a cycle, by its own reservation or by a free choice. The writes that hit
+    // no entry are ranked in take order, and the k-th one gets choice k unless it uses its reservation. The
+    // rank leaves the reservations out of the take path. Of the writes of one handle only
     // the first in take order may take an entry, so a handle is never in two entries. A write of the queue that
     // the last decision gave an entry never takes one: it commits into the given entry by rule 1 or waits
     // until its hit vector has followed.
     // The take order starts with the writes allowed in the last cycle before their stop request was up,
     // which commit in this cycle at the earliest, and goes on in round-robin order after take_last.
     wire [PORTS-1:0] miss = s3_valid & ~hit & ~settling;
-    wire [PORTS-1:0] need = miss & ~reservation_ready;
     wire [15:0]      take_before;      // bit a*4+b: port a comes before port b
     wire [7:0]       take_rank;
     wire [PORTS-1:0] rank_ok;
@@ -389,11 +407,11 @@ module dca_tracker #(
         end
 
         for (p = 0; p < PORTS; p = p + 1) begin : take_port
-            wire [PORTS-1:0] ahead_need = need & {take_before[12 + p], take_before[8 + p], take_before[4 + p], take_before[p]};
+            wire [PORTS-1:0] ahead_miss = miss & {take_before[12 + p], take_before[8 + p], take_before[4 + p], take_before[p]};
             wire [PORTS-1:0] ahead_same = miss & same_s3[p*4 +: 4] &
                                           {take_before[12 + p], take_before[8 + p], take_before[4 + p], take_before[p]};
 
-            assign take_rank[p*2 +: 2]    = {1'b0, ahead_need[0]} + {1'b0, ahead_need[1]} + {1'b0, ahead_need[2]} + {1'b0, ahead_need[3]};
+            assign take_rank[p*2 +: 2]    = {1'b0, ahead_miss[0]} + {1'b0, ahead_miss[1]} + {1'b0, ahead_miss[2]} + {1'b0, ahead_miss[3]};
             assign rank_ok[p]        = alloc_ok[take_rank[p*2 +: 2]];
             assign take_candidate[p] = miss[p] & (reservation_ready[p] | rank_ok[p]);
             assign take_winner[p]    = take_candidate[p] & ~|ahead_same;
@@ -439,7 +457,7 @@ module dca_tracker #(
             assign choice_any[k] = |free_choice[k*ENTRIES +: ENTRIES];
         end
         for (p = 0; p < PORTS; p = p + 1) begin : victim_want
-            assign want_victim[p] = need[p] & ~reservation[p] & ~choice_any[take_rank[p*2 +: 2]];
+            assign want_victim[p] = miss[p] & ~reservation[p] & ~choice_any[take_rank[p*2 +: 2]];
         end
     endgenerate
 

@@ -51,6 +51,7 @@
             assert (decision_claim == apply_claim);
             assert (decision_reserve == apply_reserve);
             assert (decision_qh == apply_qh);
+            assert (decision_entry == apply_entry);
 
             // takes and retargets are commits
             assert ((apply_take & ~apply_commit) == 4'd0);
