@@ -47,7 +47,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff check-grid check-grid-case route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed-case equiv-pair-case \
+ci: ci-signoff bench check-grid check-grid-case route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed-case equiv-pair-case \
   scan-sim scan-sim-case four-state-sim four-state-sim-case check-port-skew port-skew-case \
   check-ring-map check-ring-map-case check-abstract-case
 
