@@ -215,6 +215,19 @@ run               what it covers                                               r
                   after 5 to 120 cycles; six writes of the queue on a
                   fourth port, at random gaps, must each leave within
                   1,000 cycles of its accept
+``three_ports``   one queue on three ports with two targets, the port that
+                  keeps the old target rotating over ports 0 to 2. One
+                  port's write with the entry's target waits at its
+                  decision for a credit, the old target's write comes in
+                  behind it, and a third port's write with the entry's
+                  target comes last. When the credits return, the two
+                  writes with the entry's target must leave in successive
+                  cycles. Then two ports stream the queue, 0 to 80% idle,
+                  with every ack one edge after its injection, and the
+                  learner moves the queue before each of 12 writes of the
+                  other port, which keep the old target and must each
+                  leave within 100 cycles of the accept, while no
+                  streaming write waits more than 40 cycles
 ================  ===========================================================  ==============
 
 A queue is counted in flight from the accept of a write until the ack of its
@@ -223,6 +236,13 @@ larger. The bounds of the last three runs allow for contention between new
 entries: a take that meets another waits for its stop request, which returns
 two cycles after a refusal. A turn at a drain lasts one ack round trip at most
 (125 cycles in ``starved_port``), so 1,000 cycles allow eight turns.
+
+In ``three_ports`` an entry's count is back at zero four cycles after its
+last commit, because every ack returns one edge after its injection. A write
+with the old target needs one drain and two cycles for its stop request, so
+100 cycles allow for many turns lost to the other ports. A streaming write
+waits for two drains at most, one for the old target and one to move the entry
+back.
 
 Tolerances
 ----------
@@ -262,6 +282,21 @@ seen to fail, by hand, on a copy of the sweep whose done rises one edge early
 ``fabric_reset``, and of the pending replica and the ring-table write after a
 snoop in ``learner``, was seen to fail once, on a copy of the bench with its
 expected values changed.
+
+On the RTL whose tracker checks the order on one entry in pairs (31acba0),
+``three_ports`` fails for each of the three ports in its first part. The
+second write with the entry's target is kept out by the old target's write,
+which is itself kept out, and leaves two cycles after the first instead of
+one. The bounds of the second part hold on that RTL as well. The old target's
+write left within 12 cycles of its accept and no streaming write waited more
+than 14. With the block's timing a count stays above zero for four cycles
+after a commit, so a write that was kept out at zero wakes while the entry is
+not zero, and the old target's write claims the drain in the next cycle. The
+model check lets an ack arrive before its commit is counted, which is how it
+found port 2 waiting past 60 cycles.
+With the tracker that lets only the first passing write set the target
+(f376e4f), ``three_ports`` passes with ``+seed=1`` to ``+seed=9``, with the
+same longest waits.
 
 Known misses of the bench:
 

@@ -1265,6 +1265,7 @@ module urchin_dca_tb;
       "new_queues":   test_new_queues();
       "stalled_stop": test_stalled_stop();
       "starved_port": test_starved_port();
+      "three_ports":  test_three_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle_traffic();

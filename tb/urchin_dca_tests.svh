@@ -3518,3 +3518,200 @@
     wait_idle(30000);
     set_learn_ctrl(1, 3);
   endtask
+
+  // ONE QUEUE, TWO TARGETS, THREE PORTS
+  // Two ports write a queue with the entry's target while the other port
+  // holds one write of it with an older target. That port keeps reading the
+  // queue's bank with two filler handles up to its write, so the learner
+  // cannot reach its replica.
+  localparam int STALE_WAIT_BOUND = 100;
+  localparam int STREAM_WAIT_BOUND = 40;
+
+  function automatic queue_list bank_fillers(bit [10:0] qh, int stop, ref bit used [int]);
+    queue_list fillers;
+    while (fillers.size() < 2) begin
+      bit [10:0] filler;
+      filler = home_queue(stop, int'(qh[1:0]));
+      if (!used.exists(int'(filler))) begin
+        used[int'(filler)] = 1;
+        fillers.push_back(filler);
+      end
+    end
+    return fillers;
+  endfunction
+
+  // The stale write follows the last filler with no idle edge between
+  task automatic send_stale(int port, bit [10:0] qh);
+    send(port, qh);
+    stream_on[port] = 0;
+  endtask
+
+  // The writes of two ports with the entry's target arrive at random gaps,
+  // so the entry's count often falls to zero, and each ack returns one edge
+  // after its injection. Each probe moves the queue to the next core, and the
+  // stale port's write then carries the target of the core before.
+  task automatic stale_probes(int stale, bit [10:0] qh, ref bit [6:0] core, ref bit used [int]);
+    int     streams [$];
+    longint accepted;
+    longint waited;
+    int     idle [4] = '{0, 30, 55, 80};
+    queue_list fillers;
+
+    for (int p = 0; p < 3; p++) begin
+      if (p != stale) begin
+        streams.push_back(p);
+      end
+    end
+    fillers = bank_fillers(qh, 3, used);
+    foreach (idle[i]) begin
+      foreach (streams[k]) begin
+        stream(streams[k], one_queue(qh), 1, 1, idle[i]);
+      end
+      for (int probe = 0; probe < 3; probe++) begin
+        stream(stale, fillers, 1, 1, 0, -1, 1);
+        wait_cycles(8);
+        core = 7'((int'(core) + 33) % 96);
+        snoop(probe % FEEDS, snoop_addr_for(qh), core);
+        wait_snoops();
+        wait_cycles(40 + rng.below(8));
+
+        foreach (streams[k]) begin
+          wait_max[streams[k]] = 0;
+          wait_limit[streams[k]] = STREAM_WAIT_BOUND;
+        end
+        send_stale(stale, qh);
+        while (port_busy[stale] || send_queue[stale].size() > 0) begin
+          @(posedge clk);
+        end
+        accepted = scoreboard.pending[stale].size() > 0 ? scoreboard.pending[stale][$].accept_edge :
+                   cycle;
+        while (scoreboard.pending[stale].size() > 0 && cycle - accepted <= STALE_WAIT_BOUND) begin
+          @(posedge clk);
+        end
+        waited = cycle - accepted;
+        if (scoreboard.pending[stale].size() > 0) begin
+          fail($sformatf("port %0d's write of queue %0d with the old target waited over %0d cycles, ports %0d and %0d streaming %0d%% idle",
+                         stale, qh, STALE_WAIT_BOUND, streams[0], streams[1], idle[i]));
+          finish_run();
+        end
+        wait_cycles(20);
+        foreach (streams[k]) begin
+          wait_limit[streams[k]] = 0;
+        end
+        $display("three ports: port %0d old target after %0d cycles, %0d%% idle, ports %0d and %0d waited up to %0d and %0d",
+                 stale, waited, idle[i], streams[0], streams[1], wait_max[streams[0]],
+                 wait_max[streams[1]]);
+      end
+      stop_streams();
+      wait_idle();
+    end
+  endtask
+
+  // The first write on the entry in order sets its target. Port first waits
+  // at the decision for a credit of the entry's stop, and port stale's write
+  // with the old target comes in behind it and is kept out. Port late comes
+  // after stale in round-robin order after first, which gave the entry, and
+  // its new write has the entry's target, so it must be allowed as well.
+  // Once the credits return, the two writes with that target take
+  // successive cycles at the stop.
+  task automatic kept_out_order(int stale, int trial, ref bit used [int]);
+    int        first;
+    int        late;
+    int        stop;
+    bit [10:0] qh;
+    bit [10:0] spender;
+    bit [6:0]  old_core;
+    queue_list fresh;
+    longint    tick [PORTS];
+
+    first = (stale + 2) % 3;
+    late = (stale + 1) % 3;
+    old_core = 7'(16 + trial);
+    stop = 2;
+    fresh = fresh_queues(1, used);
+    qh = fresh[0];
+    do spender = home_queue(stop, (int'(qh[1:0]) + 1) % 4); while (used.exists(int'(spender)));
+    used[int'(spender)] = 1;
+    bind_queue(qh);
+    train(qh, old_core, 0, 30);
+
+    // the stale port keeps the old target, the others take the new one
+    stream(stale, bank_fillers(qh, 0, used), 1, 1, 0, -1, 1);
+    wait_cycles(8);
+    snoop(0, snoop_addr_for(qh), old_core + 7'd64);
+    wait_snoops();
+    wait_cycles(40);
+    send(first, qh);
+    wait_injected(first);
+    wait_queue_idle(qh);
+    wait_cycles(8);
+
+    // the new target's stop spends its credits
+    credit_hold[stop] = 1;
+    send(3, spender, INITIAL_CREDITS);
+    wait_injected(3);
+
+    clear_log();
+    log_injections = 1;
+    send(first, qh);
+    wait_cycles(12);
+    send_stale(stale, qh);
+    wait_cycles(12);
+    send(late, qh);
+    wait_cycles(20);
+    credit_hold[stop] = 0;
+    wait_injected(first);
+    wait_injected(late);
+    wait_injected(stale);
+    log_injections = 0;
+
+    for (int p = 0; p < PORTS; p++) begin
+      tick[p] = -1;
+    end
+    foreach (log_port[i]) begin
+      if (log_qh[i] == int'(qh)) begin
+        tick[log_port[i]] = log_tick[i];
+      end
+    end
+    $display("three ports: kept-out order, stale port %0d, ports %0d and %0d left at edges %0d and %0d, port %0d at %0d",
+             stale, first, late, tick[first], tick[late], stale, tick[stale]);
+    if (tick[first] < 0 || tick[late] < 0 || tick[stale] < 0) begin
+      fail($sformatf("queue %0d: not every write of ports %0d, %0d and %0d was seen", qh, first,
+                     late, stale));
+    end else if (tick[late] - tick[first] != 1 && tick[first] - tick[late] != 1) begin
+      fail($sformatf("queue %0d: ports %0d and %0d left at edges %0d and %0d with the entry's target, not in successive cycles, while port %0d's write was kept out",
+                     qh, first, late, tick[first], tick[late], stale));
+    end else if (tick[stale] < tick[first] || tick[stale] < tick[late]) begin
+      fail($sformatf("queue %0d: port %0d's write with the old target left at edge %0d, before the writes allowed ahead of it",
+                     qh, stale, tick[stale]));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_three_ports();
+    bit        used [int];
+    bit [10:0] qh;
+    bit [6:0]  core;
+    queue_list fresh;
+
+    set_learn_ctrl(1, 1);
+    scoreboard.affinity.settle_cycles = 100000;
+    for (int stale = 0; stale < 3; stale++) begin
+      kept_out_order(stale, stale, used);
+    end
+
+    ack_delay_low = 1;
+    ack_delay_high = 1;
+    credit_delay_low = 1;
+    credit_delay_high = 1;
+    for (int stale = 0; stale < 3; stale++) begin
+      fresh = fresh_queues(1, used);
+      qh = fresh[0];
+      core = 7'(rng.below(96));
+      bind_queue(qh);
+      train(qh, core, 0, 30);
+      stale_probes(stale, qh, core, used);
+    end
+    scoreboard.affinity.settle_cycles = 400;
+    set_learn_ctrl(1, 3);
+  endtask
