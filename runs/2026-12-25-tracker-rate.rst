@@ -87,7 +87,33 @@ setup / hold, detailed route       -367.1 / -14.5 ps    -351.9 / -34.6 ps
 router markers at rest             73,203               114,291
 =================================  ===================  ===================
 
-The worst hold paths at the global route run from the root ports' data pins
+The model's three-port claim run then showed the order on one entry checked in
+pairs: a write with another target that was itself kept out still kept out a
+later write with the entry's target. f376e4f lets the first write in order
+whose own rule passes lead, and keeps out only writes whose target differs
+from the leader's (bench ``three_ports`` fails on 31acba0 by the order of two
+writes and passes on f376e4f). The same commit took the reservations out of
+the take rank and compares the hit entry with each port's last decision before
+the late take bits. Built again the same way:
+
+=================================  ===================  ===================
+figure                             115eb99              f376e4f
+=================================  ===================  ===================
+synthesized cells                  96,391               96,119
+synthesis estimate at 740 ps       -55 ps               -100 ps
+setup at SS, placed                +5.5 ps              -64.2 ps
+setup / hold, behind the tree      -64.7 / +2.9 ps      -123.0 / +3.2 ps
+setup / hold, global route         -336.5 / -51.6 ps    -333.1 / -15.9 ps
+gcell edges short of free tracks   1,619                2,318
+nets at the cut 294.6 um, global   4,568                5,029
+route
+setup / hold, detailed route       -351.9 / -34.6 ps    -361.4 / -11.4 ps
+router markers at rest             114,291              143,470
+=================================  ===================  ===================
+
+The build of f376e4f is the frozen database from here on.
+
+The worst hold paths at the global route of 115eb99 run from the root ports' data pins
 into payload entries behind clock gates (about 108 ps of capture latency). The
 global route's crowding (up to 155% near x = 308 um) lies over the tracker, as
 before, and the larger tracker adds to it.

@@ -100,3 +100,7 @@ tracker-rate,115eb99,52,placement,5.5,0.0,0.8,,,96391,31181,57.6
 tracker-rate,115eb99,52,clock tree,-64.7,-25755.8,2.9,,,96391,31181,57.6
 tracker-rate,115eb99,52,global route,-336.5,-597617.8,-51.6,1619,,96391,31181,57.6
 tracker-rate,115eb99,52,detailed route,-351.9,-547134.7,-34.6,,114291,96391,31181,57.6
+tracker-order,f376e4f,52,placement,-64.2,-1587.5,0.8,,,96119,31167,57.6
+tracker-order,f376e4f,52,clock tree,-123.0,-40314.7,3.2,,,96119,31167,57.6
+tracker-order,f376e4f,52,global route,-333.1,-697453.0,-15.9,2318,,96119,31167,57.6
+tracker-order,f376e4f,52,detailed route,-361.4,-835881.6,-11.4,,143470,96119,31167,57.6
