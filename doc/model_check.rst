@@ -466,10 +466,12 @@ case 3 is removed, and pass when either change of case 4 is removed.
     of each queue first and keeps out only the writes whose target differs
     from the leader's.
 
-    At the ports: ports 0 and 1 send writes of Q to one slice back to back,
-    the mesh returning each ack within a cycle, while port 2 sends one write
-    of Q to another slice. Port 2's write must be injected within about 100
-    cycles.
+    At the ports (bench ``three_ports``), the pairwise check delays the
+    write with the entry's target by two cycles, and the other port's write
+    still leaves within 12 cycles of its accept. The starvation needs an ack
+    that arrives before its commit is counted, which the model allows and the
+    block cannot do, since a count stays above zero for four cycles after a
+    commit.
 
 Changes to the plan
 -------------------
