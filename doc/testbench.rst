@@ -274,8 +274,8 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The sixteen runs took 7.2 s together, 2.3 s of wall time with four jobs
-(``make bench`` on 7dbe258), and ``learner`` passes with ``+seed=1`` to
+The seventeen runs took 8.8 s together, 2.5 s of wall time with four jobs
+(``make bench`` on 73eabb4), and ``learner`` passes with ``+seed=1`` to
 ``+seed=12`` (fc78541). The check of the edge at which ready rises was
 seen to fail, by hand, on a copy of the sweep whose done rises one edge early
 (``latency`` and ``fabric_reset``). Each check of the same-handle sequence in
