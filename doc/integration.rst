@@ -9,12 +9,12 @@ open.
 Frozen database
 ---------------
 
-The frozen database is the build of commit 5ceaf6d: ``make`` on a clean
+The frozen database is the build of commit f376e4f: ``make`` on a clean
 checkout of it, or of any later commit that leaves rtl/, constraints/, tools/
 and the flow's stage scripts and settings as they are, rebuilds the same
-routed database into ``build/urchin_dca/``. It differs from the build of
-ac50d8b, the database of release 1.0, only by M8 straps along the SRAM rows
-in the supply grid. Placement, clock tree and signal routes are the same. Its own sign-off configuration is
+routed database into ``build/urchin_dca/``. It holds the mended tracker, so
+its netlist, placement and routes differ from those of releases 1.0 and 1.1
+(the builds of ac50d8b and 5ceaf6d). Its own sign-off configuration is
 ``signoff/urchin_dca.toml``. The late kit update is taken as an ECO on that
 database (``make eco``, kit-update notes), with the configuration
 ``signoff/urchin_dca_eco.toml``. Neither database is signed off; the README
