@@ -378,6 +378,21 @@ macros, and gives a drop of 3.32% and 3.29% (runs, SRAM-row straps). The
 release cost was not measured again, since the cells and routes it reads are
 those of ac50d8b.
 
+On the frozen layout of f376e4f
+-------------------------------
+
+The frozen database moved to the build of f376e4f, which holds the mended
+tracker and was placed and routed again. The same ECO script ran on it in 56
+minutes at four threads: 17,754 banned instances replaced, 3,839 buffers added
+by repair, 33,193 nets rerouted, the router resting at 153,116 markers against
+the frozen 143,470. No banned instance remains (0 of 155,711 cells), the
+frozen check finds no miss and both equivalence steps pass. Its partial
+sign-off passes lock, size, frozen, placement, structure, grid, macros,
+equiv, parasitics and corners, and gives setup -284.3 ps at SS and hold -14.9
+ps at FF on the patched rules against -323.8 ps and -15.8 ps for the frozen
+layout on the installed ones, 36 slew misses and 2,087 shorts. The release
+cost was not measured again on this layout.
+
 Still open
 ----------
 
