@@ -382,8 +382,8 @@ On the frozen layout of f376e4f
 -------------------------------
 
 The frozen database moved to the build of f376e4f, which holds the mended
-tracker and was placed and routed again. The same ECO script ran on it in 56
-minutes at four threads: 17,754 banned instances replaced, 3,839 buffers added
+tracker and was placed and routed again. The same ECO script ran on it in
+under 45 minutes at four threads: 17,754 banned instances replaced, 3,839 buffers added
 by repair, 33,193 nets rerouted, the router resting at 153,116 markers against
 the frozen 143,470. No banned instance remains (0 of 155,711 cells), the
 frozen check finds no miss and both equivalence steps pass. Its partial
