@@ -6,6 +6,20 @@
     return list;
   endfunction
 
+  // Two unused handles of a queue's bank, for a port that must keep reading it
+  function automatic queue_list bank_fillers(bit [10:0] qh, int stop, ref bit used [int]);
+    queue_list fillers;
+    while (fillers.size() < 2) begin
+      bit [10:0] filler;
+      filler = home_queue(stop, int'(qh[1:0]));
+      if (!used.exists(int'(filler))) begin
+        used[int'(filler)] = 1;
+        fillers.push_back(filler);
+      end
+    end
+    return fillers;
+  endfunction
+
   function automatic queue_list two_queues(bit [10:0] first, bit [10:0] second);
     queue_list list;
     list.push_back(first);
@@ -442,15 +456,7 @@
     moved = stale == low ? high : low;
     third = 0;
     while (third == low || third == high) third++;
-    fillers = fresh_queues(0, used);
-    while (fillers.size() < 2) begin
-      bit [10:0] filler;
-      filler = home_queue(1, int'(qh[1:0]));
-      if (!used.exists(int'(filler))) begin
-        used[int'(filler)] = 1;
-        fillers.push_back(filler);
-      end
-    end
+    fillers = bank_fillers(qh, 1, used);
     do own = home_queue(3, (int'(qh[1:0]) + 1) % 4); while (used.exists(int'(own)));
     used[int'(own)] = 1;
     from_core = 7'(20 + trial);
@@ -533,14 +539,7 @@
 
     third = 0;
     while (third == waiting || third == late) third++;
-    while (fillers.size() < 2) begin
-      bit [10:0] filler;
-      filler = home_queue(0, int'(qh[1:0]));
-      if (!used.exists(int'(filler))) begin
-        used[int'(filler)] = 1;
-        fillers.push_back(filler);
-      end
-    end
+    fillers = bank_fillers(qh, 0, used);
     from_core = 7'(32 + trial);
     stop = 1;
     do spender = home_queue(stop); while (used.exists(int'(spender)));
@@ -2391,14 +2390,7 @@
     used[int'(qh)] = 1;
     do other = home_queue(rng.below(STOPS), (bank + 1) % 4); while (used.exists(int'(other)));
     used[int'(other)] = 1;
-    while (fillers.size() < 2) begin
-      bit [10:0] filler;
-      filler = home_queue(1, bank);
-      if (!used.exists(int'(filler))) begin
-        used[int'(filler)] = 1;
-        fillers.push_back(filler);
-      end
-    end
+    fillers = bank_fillers(qh, 1, used);
     bind_queue(qh);
     bind_queue(other);
     train(qh, 7'd12);
@@ -3526,19 +3518,6 @@
   // cannot reach its replica.
   localparam int STALE_WAIT_BOUND = 100;
   localparam int STREAM_WAIT_BOUND = 40;
-
-  function automatic queue_list bank_fillers(bit [10:0] qh, int stop, ref bit used [int]);
-    queue_list fillers;
-    while (fillers.size() < 2) begin
-      bit [10:0] filler;
-      filler = home_queue(stop, int'(qh[1:0]));
-      if (!used.exists(int'(filler))) begin
-        used[int'(filler)] = 1;
-        fillers.push_back(filler);
-      end
-    end
-    return fillers;
-  endfunction
 
   // The stale write follows the last filler with no idle edge between
   task automatic send_stale(int port, bit [10:0] qh);
