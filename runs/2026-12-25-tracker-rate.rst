@@ -118,6 +118,66 @@ into payload entries behind clock gates (about 108 ps of capture latency). The
 global route's crowding (up to 155% near x = 308 um) lies over the tracker, as
 before, and the larger tracker adds to it.
 
+Sign-off excerpts
+-----------------
+
+Frozen database, the build of f376e4f (``signoff run signoff/urchin_dca.toml --only ...``,
+four runs; the parasitics row in signoff/pending was added after the run, which therefore shows FAIL):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  placement    4 of 4 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 95 s
+   PASS  macros       7 of 7 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  crossings    7 of 7 items passed, 198 s
+   PASS  rtl          6 of 6 items passed, 237 s
+   PASS  power        4 of 4 items passed, 1364 s
+   FAIL  parasitics   0 of 3 items passed, 1504 s
+   OPEN  electrical   7 of 13 items passed, 1504 s
+   OPEN  slack        26 of 36 items passed, 1512 s
+   PASS  corners      11 of 11 items passed, 1513 s
+   OPEN  lvs          5 of 7 items passed, 408 s
+   OPEN  drc          3 of 13 items passed, 915 s
+   OPEN  routing      3 of 44 items passed, 1679 s
+   OPEN  ir           0 of 2 items passed, 1434 s
+   PASS  gatesim      24 of 24 items passed, 790 s
+   fail SS: 1 of 154643 loaded nets have no or partial parasitics (unrouted or open?): net143059
+   fail slew/func/SS: 258 pins over; worst rebuffer364436/A 0.642 ns (at most 0.32), rebuffer12572/A 0.6384 ns (at most 0.32) [open: on ac50d8b: 
+   fail setup/func/SS: -0.3238 ns (at least 0), g_port[0].u_front.launch_data[332]$_DFF_P_/QN to u_crossbar.g_stop[0].out_word[347]$_DFF_P_/D; 10
+   fail hold/func/FF: -0.01577 ns (at least 0), u_crossbar.g_stop[3].out_word[564]$_DFF_P_/QN to g_port[2].u_front.g_entry[7].payload[375]$_DFF_P
+   fail shorts: 2241 shorts: ms0_data[131] to ms0_data[143] to net13825 to net14849, _001185_ to _001901_ to ms0_data[142], _000356_ to _000384_ 
+   fail drop/VDD: 3.888 % (at most 2.5), 27.2 mV at clkbuf_leaf_375_clk (328.104, 46.17) [open: on 5ceaf6d: 3.62% on VDD (25.3 mV at a cell at (3
+   fail drop/VSS: 3.4336 % (at most 2.5), 24 mV at clkbuf_leaf_414_clk (369.846, 45.9) [open: on 5ceaf6d: 3.62% on VDD (25.3 mV at a cell at (387
+
+ECO of f376e4f (``signoff run signoff/urchin_dca_eco.toml --only ...``, three runs; the routing
+group of the last was stopped unfinished):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 69 s
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  structure    7 of 7 items passed, 88 s
+   PASS  grid         7 of 7 items passed, 121 s
+   PASS  macros       7 of 7 items passed, 133 s
+   PASS  equiv        6 of 6 items passed, 153 s
+   PASS  frozen       5 of 5 items passed, 386 s
+   OPEN  electrical   7 of 13 items passed, 1150 s
+   PASS  parasitics   3 of 3 items passed, 1155 s
+   OPEN  slack        26 of 36 items passed, 1161 s
+   PASS  corners      17 of 17 items passed, 1165 s
+   OPEN  lvs          6 of 7 items passed, 330 s
+   OPEN  drc          3 of 13 items passed, 838 s
+   fail slew/func/SS: 36 pins over; worst u_crossbar.g_stop[0].out_word[347]$_DFF_P_/D 0.4152 ns (at most 0.32), u_crossbar.g_stop[0].out_word[36
+   fail setup/func/SS: -0.28434 ns (at least 0), u_control.u_learner.g_side[1].bank[5].u_ram.u_ram/rd_out[5] to u_control.u_learner.g_side[1].hit
+   fail hold/func/FF: -0.014918 ns (at least 0), u_crossbar.g_stop[3].out_word[564]$_DFF_P_/QN to g_port[2].u_front.g_entry[7].payload[375]$_DFF_
+   fail shorts: 2087 shorts: _037995_ to ms0_data[158] to net16446, ms0_data[258] to ms0_data[262], ms0_data[274] to net126787 to net237423 to ne
+
 Not done: no placement or routing change was tried for the larger tracker,
 and no hold repair after routing. The sign-off groups that ran on this build
 are in the table of sign-off runs and the README.
