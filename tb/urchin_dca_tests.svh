@@ -535,6 +535,7 @@
     bit [10:0] spender;
     bit [6:0]  from_core;
     int        stop;
+    int        spent;
     longint    tick [PORTS];
 
     third = 0;
@@ -554,8 +555,21 @@
 
     // the old target's stop spends its credits
     credit_hold[stop] = 1;
+    clear_log();
+    log_injections = 1;
     send(third, spender, INITIAL_CREDITS);
     wait_injected(third);
+    log_injections = 0;
+    spent = 0;
+    foreach (log_port[i]) begin
+      if (log_qh[i] == int'(spender) && log_stop[i] == stop) begin
+        spent++;
+      end
+    end
+    if (spent != INITIAL_CREDITS) begin
+      fail($sformatf("queue %0d spent %0d of the %0d credits of stop %0d", spender, spent,
+                     INITIAL_CREDITS, stop));
+    end
 
     for (int i = 0; i < 40; i++) begin
       send(waiting, fillers[i % 2]);
@@ -724,6 +738,12 @@
       bit used [int];
       int trial;
       trial = 0;
+      // The queues bound above have trained targets. A filler or spender that
+      // drew one of them would go to its trained stop, not to the stop its
+      // handle names.
+      foreach (queue_page[q]) begin
+        used[q] = 1;
+      end
       for (int low = 0; low < PORTS; low++) begin
         for (int high = low + 1; high < PORTS; high++) begin
           do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
