@@ -1266,6 +1266,7 @@ module urchin_dca_tb;
       "stalled_stop": test_stalled_stop();
       "starved_port": test_starved_port();
       "three_ports":  test_three_ports();
+      "allowed_first": test_allowed_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle_traffic();

@@ -522,43 +522,50 @@
   endtask
 
   // A write that the tracker allowed in the last cycle goes before a new
-  // write of its queue with another target on another port. The waiting port
-  // reads the queue's bank every cycle up to its write, so it keeps the old
-  // target, and that target's stop has no credit, so its write stays allowed
-  // at the decision while the late port's write arrives. Where the late port
-  // comes first in round-robin order after the third port, which gave the
-  // entry, only the order of allowed writes keeps the waiting one first.
-  task automatic allowed_write_first(int waiting, int late, bit [10:0] qh, int trial,
+  // write of its queue with another target on another port. The owner port
+  // gives the queue its entry. The waiting port reads the queue's bank every
+  // cycle up to its write, so it keeps the old target, and that target's stop
+  // has no credit, so its write stays allowed at the decision while the late
+  // port's write arrives. The entry is zero, so the late write, with the new
+  // target, is allowed by its own rule as well. Where the late port comes
+  // first in round-robin order after the owner, only the order of allowed
+  // writes keeps the waiting one first.
+  task automatic allowed_write_first(int waiting, int late, int owner, bit [10:0] qh, int trial,
                                      ref bit used [int]);
-    int        third;
     queue_list fillers;
     bit [10:0] spender;
     bit [6:0]  from_core;
+    bit [6:0]  to_core;
     int        stop;
+    int        new_stop;
     int        spent;
+    int        entry;
     longint    tick [PORTS];
+    int        place [PORTS];
+    int        tag [PORTS];
 
-    third = 0;
-    while (third == waiting || third == late) third++;
     fillers = bank_fillers(qh, 0, used);
     from_core = 7'(32 + trial);
-    stop = 1;
+    to_core = from_core + 7'd64;
+    stop = int'(from_core[6:5]);
+    new_stop = int'(to_core[6:5]);
     do spender = home_queue(stop); while (used.exists(int'(spender)));
     used[int'(spender)] = 1;
     bind_queue(qh);
     train(qh, from_core, 0, 30);
-    send(third, qh);
+    send(owner, qh);
     send(waiting, fillers[0]);
     send(waiting, fillers[1]);
-    send(third, spender);
+    send(owner, spender);
     wait_idle();
+    entry = scoreboard.queue_tag[qh];
 
     // the old target's stop spends its credits
     credit_hold[stop] = 1;
     clear_log();
     log_injections = 1;
-    send(third, spender, INITIAL_CREDITS);
-    wait_injected(third);
+    send(owner, spender, INITIAL_CREDITS);
+    wait_injected(owner);
     log_injections = 0;
     spent = 0;
     foreach (log_port[i]) begin
@@ -578,8 +585,12 @@
     tick[waiting] = -1;
     tick[late] = -1;
     wait_cycles(8);
-    snoop(0, snoop_addr_for(qh), from_core + 7'd64);
+    snoop(0, snoop_addr_for(qh), to_core);
     wait_cycles(60);
+    if (scoreboard.pending[waiting].size() != 1 || scoreboard.pending[waiting][0].qh != qh) begin
+      fail($sformatf("queue %0d: port %0d's write was not waiting when port %0d's write came", qh,
+                     waiting, late));
+    end
     clear_log();
     log_injections = 1;
     send(late, qh);
@@ -592,6 +603,8 @@
     foreach (log_port[i]) begin
       if (log_qh[i] == int'(qh)) begin
         tick[log_port[i]] = log_tick[i];
+        place[log_port[i]] = log_stop[i];
+        tag[log_port[i]] = log_tag[i];
       end
     end
     if (tick[waiting] < 0 || tick[late] < 0) begin
@@ -600,8 +613,45 @@
     end else if (tick[late] <= tick[waiting]) begin
       fail($sformatf("queue %0d: port %0d's new write went at edge %0d, before port %0d's allowed write at edge %0d",
                      qh, late, tick[late], waiting, tick[waiting]));
+    end else if (place[waiting] != stop || place[late] != new_stop) begin
+      fail($sformatf("queue %0d: ports %0d and %0d went to stops %0d and %0d, not to the old target's %0d and the new target's %0d",
+                     qh, waiting, late, place[waiting], place[late], stop, new_stop));
+    end else if (tag[waiting] != entry || tag[late] != entry) begin
+      fail($sformatf("queue %0d: ports %0d and %0d wrote entries %0d and %0d, not entry %0d, which port %0d gave it",
+                     qh, waiting, late, tag[waiting], tag[late], entry, owner));
     end
     wait_idle();
+  endtask
+
+  // ALLOWED WRITE FIRST
+  // The order of allowed writes for every ordered pair of ports. The entry's
+  // owner is the port just before the late one, so the late port comes first
+  // in round-robin order after the owner and only the order of allowed writes
+  // keeps the waiting one first. When the late port is the one after the
+  // waiting port, the waiting port is the owner.
+  task automatic test_allowed_first();
+    bit used [int];
+    bit [10:0] qh;
+    int trial;
+
+    set_learn_ctrl(1, 1);
+    ack_delay_low = 20;
+    ack_delay_high = 60;
+    trial = 0;
+    for (int waiting = 0; waiting < PORTS; waiting++) begin
+      for (int late = 0; late < PORTS; late++) begin
+        if (late != waiting) begin
+          do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
+          used[int'(qh)] = 1;
+          used[int'(qh ^ 11'h7FC)] = 1;
+          allowed_write_first(waiting, late, (late + PORTS - 1) % PORTS, qh, trial, used);
+          allowed_write_first(waiting, late, (late + PORTS - 1) % PORTS, qh ^ 11'h7FC, trial + 1,
+                              used);
+          trial += 2;
+        end
+      end
+    end
+    set_learn_ctrl(1, 3);
   endtask
 
   // MIGRATION
@@ -737,6 +787,7 @@
     begin
       bit used [int];
       int trial;
+      int third;
       trial = 0;
       // The queues bound above have trained targets. A filler or spender that
       // drew one of them would go to its trained stop, not to the stop its
@@ -755,15 +806,19 @@
         end
       end
 
-      // a write allowed in the last cycle against a new write on another port
+      // a write allowed in the last cycle against a new write on another port;
+      // with the third port as the owner, round-robin order alone puts the
+      // waiting port first for (2, 0) and (3, 0), which allowed_first covers
       trial = 0;
       for (int waiting = 1; waiting < PORTS; waiting++) begin
         for (int late = 0; late < waiting; late++) begin
           do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
           used[int'(qh)] = 1;
           used[int'(qh ^ 11'h7FC)] = 1;
-          allowed_write_first(waiting, late, qh, trial, used);
-          allowed_write_first(waiting, late, qh ^ 11'h7FC, trial + 1, used);
+          third = 0;
+          while (third == waiting || third == late) third++;
+          allowed_write_first(waiting, late, third, qh, trial, used);
+          allowed_write_first(waiting, late, third, qh ^ 11'h7FC, trial + 1, used);
           trial += 2;
         end
       end
