@@ -244,6 +244,23 @@ with the old target needs one drain and two cycles for its stop request, so
 waits for two drains at most, one for the old target and one to move the entry
 back.
 
+``allowed_first`` drives the last part of ``migrate`` on all twelve ordered
+pairs of ports, each with both handle polarities (24 trials, about 9,300
+cycles). One port gives a new queue its entry. A waiting port reads the
+queue's bank with fillers up to its own write, so that write keeps the old
+target, and the old target's stop has spent its 16 credits, so the write stays
+allowed at its decision. The learner then moves the queue, and a late port's
+write with the new target meets it there while the entry is zero. The owner is
+the port just before the late one (the waiting port itself when the late port
+follows it), so round-robin order after the owner puts the late write first,
+and only the order of writes allowed in the previous cycle keeps the waiting
+one first. The late write must leave after the waiting one. The run also
+checks its preconditions: every credit of the old stop is spent, the waiting
+write is the only one left on its port when the late one comes, the two go to
+the old and the new target's stop, and both use the entry that the owner gave.
+In ``migrate`` the owner is the third port, which for the pairs (2, 0) and
+(3, 0) already puts the waiting port first.
+
 Tolerances
 ----------
 
@@ -274,8 +291,8 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The seventeen runs took 8.8 s together, 2.5 s of wall time with four jobs
-(``make bench`` on 73eabb4), and ``learner`` passes with ``+seed=1`` to
+The eighteen runs took 10.6 s together, 3.0 s of wall time with four jobs
+(``tests/run_bench.sh`` on dbf2135), and ``learner`` passes with ``+seed=1`` to
 ``+seed=12`` (fc78541). The check of the edge at which ready rises was
 seen to fail, by hand, on a copy of the sweep whose done rises one edge early
 (``latency`` and ``fabric_reset``). Each check of the same-handle sequence in
@@ -298,17 +315,20 @@ With the tracker that lets only the first passing write set the target
 (f376e4f), ``three_ports`` passes with ``+seed=1`` to ``+seed=9``, with the
 same longest waits.
 
-Known misses of the bench:
-
-* ``migrate`` fails with ``+seed=2`` and ``+seed=6`` in the check that a write
-  allowed in the previous cycle goes first ("the writes of ports 3 and 1 were
-  not both seen"). The waiting port's write leaves before logging starts, most
-  likely because the learner's word reaches that port's replica early. The
-  default seed passes. The cause has not been confirmed.
-* In that check, for the port pairs (2, 0) and (3, 0) the round-robin order
-  after the entry's owner already puts the waiting port first, so those two of
-  the six pairs no longer show the rule for writes allowed in the previous
-  cycle.
+``migrate`` used to fail with ``+seed=2`` and ``+seed=6`` in the check that a
+write allowed in the previous cycle goes first ("the writes of ports 3 and 1
+were not both seen"). The queue that was to spend the credits of the old
+target's stop was drawn without regard to the queues bound earlier in the run,
+and in those seeds it was the drain-owner queue, trained to core 76 (75), whose
+writes went to stop 2. Stop 1 kept its credits, and the waiting port's write,
+with the old target, left 6 cycles after its accept, before the log started.
+The last two parts now avoid every bound queue, and the run checks that the
+spender's 16 writes take the stop's credits. ``migrate`` and ``allowed_first``
+pass with ``+seed=1`` to ``+seed=40`` (dbf2135). On a copy of the tracker whose
+order on one entry is round robin after the owner alone, without the writes
+allowed in the previous cycle first, ``allowed_first`` fails in all 24 trials
+(``+seed=1`` to ``+seed=3``, ``+max_errors=100``), and ``migrate`` in the 8
+trials of the pairs (1, 0), (2, 1), (3, 1) and (3, 2).
 
 Proofs
 ------
