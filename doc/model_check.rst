@@ -223,7 +223,7 @@ runs now take about 18 minutes each, past the five minutes that we allowed,
 and ``make model`` takes about 38 minutes.
 
 The hazard runs of ``make model-hazards`` that were run again for these rules
-fail as they must:
+fail as they must, except ``PRECEDENCE``:
 
 .. list-table:: Runs with one rule switched off
    :header-rows: 1
@@ -236,8 +236,7 @@ fail as they must:
      - a write of a new queue starves, case 1 (5,287,115 states, 1,111 s)
    * - drain owner (``OWNER_RULE``)
      - model, port 1
-     - not run again for these rules (port 1 starved behind port 0, case 2,
-       with one take per cycle)
+     - port 1 starves at the decision, case 2 (6,461,539 states, 2,079 s)
    * - one take per handle (``ONE_HANDLE``)
      - model
      - writes of one queue in flight under two tags after two cycles, case 3
@@ -247,8 +246,7 @@ fail as they must:
      - entry given away with writes in flight after three cycles (0.02 s)
    * - order and protection of a newly allowed write (``PRECEDENCE``)
      - model, port 1
-     - not run again for these rules (port 1 starved, case 8, with one take
-       per cycle)
+     - no error (4,802,453 states, 1,460 s), see below
    * - claim owner in round robin (``CLAIM_ROTATE``)
      - claim run
      - port 2 starves, case 9 (967,553 states, 299 s)
@@ -267,16 +265,25 @@ fail as they must:
      - passed before the decision was registered, not run again
    * - take order (``TAKE_POINTER``)
      - model
-     - not run, see below
+     - no error (4,632,654 states, 1,418 s), see below
+
+With ``PRECEDENCE`` off, port 1 no longer starves at this size. The claim
+owner and the order on one entry now rotate after the last owner, so the
+write that became allowed gets its turn within the wait bound without the
+rule. The model checks waits, not the order of two allowed writes, so it
+cannot show what the rule still decides: which of the two goes first. The
+bench run ``allowed_first`` checks that order on every ordered pair of ports.
+The run stays in ``make model-hazards``, which therefore fails.
 
 With ``TAKE_POINTER`` off, newly requesting writes are not put first and the
 take pointer moves only on a committed take. The take can then be held by a
 port whose stop has no credits, which the slip bound rules out: an allowed
 write with its request up commits within two cycles, and its commit moves the
-pointer past it. The switch is kept for a run with an unbounded stop, which
-needs a port whose queues the watched port never writes (so that its held
-drains and reservations do not block the watched port for their own
-reasons).
+pointer past it. The run finds no error, as that bound predicts, and is not in
+``make model-hazards``. Showing the fault needs a stop without credits for
+longer than the bound and a port whose queues the watched port never writes
+(so that its held drains and reservations do not block the watched port for
+their own reasons). The bench run ``stalled_stop`` shows it at the ports.
 
 What we decided
 ---------------

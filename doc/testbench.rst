@@ -315,20 +315,15 @@ With the tracker that lets only the first passing write set the target
 (f376e4f), ``three_ports`` passes with ``+seed=1`` to ``+seed=9``, with the
 same longest waits.
 
-``migrate`` used to fail with ``+seed=2`` and ``+seed=6`` in the check that a
-write allowed in the previous cycle goes first ("the writes of ports 3 and 1
-were not both seen"). The queue that was to spend the credits of the old
-target's stop was drawn without regard to the queues bound earlier in the run,
-and in those seeds it was the drain-owner queue, trained to core 76 (75), whose
-writes went to stop 2. Stop 1 kept its credits, and the waiting port's write,
-with the old target, left 6 cycles after its accept, before the log started.
-The last two parts now avoid every bound queue, and the run checks that the
-spender's 16 writes take the stop's credits. ``migrate`` and ``allowed_first``
-pass with ``+seed=1`` to ``+seed=40`` (dbf2135). On a copy of the tracker whose
-order on one entry is round robin after the owner alone, without the writes
-allowed in the previous cycle first, ``allowed_first`` fails in all 24 trials
-(``+seed=1`` to ``+seed=3``, ``+max_errors=100``), and ``migrate`` in the 8
-trials of the pairs (1, 0), (2, 1), (3, 1) and (3, 2).
+The last two parts of ``migrate`` draw no queue that the run bound before,
+since a bound queue goes to its trained stop and not to the stop that its
+handle names. Each trial checks that the queue spending the old stop's credits
+takes all 16 of them. ``migrate`` and ``allowed_first`` pass with ``+seed=1``
+to ``+seed=40`` (dbf2135). On a copy of the tracker whose order on one entry
+is round robin after the owner alone, without the writes allowed in the
+previous cycle first, ``allowed_first`` fails in all 24 trials (``+seed=1`` to
+``+seed=3``, ``+max_errors=100``), and ``migrate`` in the 8 trials of the pairs
+(1, 0), (2, 1), (3, 1) and (3, 2).
 
 Proofs
 ------
