@@ -178,6 +178,23 @@ group of the last was stopped unfinished):
    fail hold/func/FF: -0.014918 ns (at least 0), u_crossbar.g_stop[3].out_word[564]$_DFF_P_/QN to g_port[2].u_front.g_entry[7].payload[375]$_DFF_
    fail shorts: 2087 shorts: _037995_ to ms0_data[158] to net16446, ms0_data[258] to ms0_data[262], ms0_data[274] to net126787 to net237423 to ne
 
+Later runs on the same ECO database, at 18fe8c8 (the bench of that commit; the
+RTL, constraints and flow of f376e4f):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  crossings    7 of 7 items passed, 171 s
+   PASS  rtl          6 of 6 items passed, 435 s
+   PASS  bench        16 of 16 items passed, 437 s
+   PASS  coverage     4 of 4 items passed, 446 s
+   PASS  mutants      2 of 2 items passed, 754 s
+   PASS  gatesim      24 of 24 items passed, 861 s
+   OPEN  routing      4 of 44 items passed, 1358 s
+   OPEN  ir           0 of 2 items passed, 1142 s
+   fail drop/VDD: 3.5067 % (at most 2.5), 24.5 mV at clkbuf_leaf_375_clk (328.104, 46.17)
+   fail drop/VSS: 3.3244 % (at most 2.5), 23.3 mV at rebuffer2947 (309.609, 45.9)
+
 Not done: no placement or routing change was tried for the larger tracker,
 and no hold repair after routing. The sign-off groups that ran on this build
 are in the table of sign-off runs and the README.
