@@ -178,8 +178,9 @@ group of the last was stopped unfinished):
    fail hold/func/FF: -0.014918 ns (at least 0), u_crossbar.g_stop[3].out_word[564]$_DFF_P_/QN to g_port[2].u_front.g_entry[7].payload[375]$_DFF_
    fail shorts: 2087 shorts: _037995_ to ms0_data[158] to net16446, ms0_data[258] to ms0_data[262], ms0_data[274] to net126787 to net237423 to ne
 
-Later runs on the same ECO database, at 18fe8c8 (the bench of that commit; the
-RTL, constraints and flow of f376e4f):
+Later runs on the same ECO database, the first seven groups at 4a1e808 and
+routing and ir at 18fe8c8 (the same bench, with the RTL, constraints and flow
+of f376e4f):
 
 .. code-block:: text
 
