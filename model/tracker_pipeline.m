@@ -988,3 +988,9 @@ invariant "in-flight writes belong to the entry's queue"
   forall e: entry_t do
     entry[e].flight > 0 -> (Given(e) ? GivenQh(e) = entry[e].flight_qh : (entry[e].valid & entry[e].flight_qh = entry[e].qh))
   endforall;
+
+invariant "a write allowed in the last cycle goes first"
+  forall p: port_t do forall o: port_t do
+    (p != o & stage[p].valid & stage[o].valid & stage[o].qh = stage[p].qh & stage[o].target != stage[p].target
+     & AllowedLast(p) & !AllowedLast(o) & OwnAny(p)) -> !Allowed(o)
+  endforall endforall;
