@@ -145,7 +145,10 @@ queues. Its invariants are:
 * the writes in flight of an entry belong to its queue, or to the queue that
   the last decision gave it to;
 * at most one reservation per port, a port reserves only without one, and a
-  reserved entry has its drain set.
+  reserved entry has its drain set;
+* a write that was allowed in the last cycle and whose own rule passes keeps
+  out every write of its queue with another target that was not allowed in
+  the last cycle.
 
 Starvation is checked with a counter of the cycles that the write at one
 port's decision has waited. The counter may not pass 60. The environment is
@@ -223,7 +226,7 @@ runs now take about 18 minutes each, past the five minutes that we allowed,
 and ``make model`` takes about 38 minutes.
 
 The hazard runs of ``make model-hazards`` that were run again for these rules
-fail as they must, except ``PRECEDENCE``:
+fail as they must:
 
 .. list-table:: Runs with one rule switched off
    :header-rows: 1
@@ -246,7 +249,8 @@ fail as they must, except ``PRECEDENCE``:
      - entry given away with writes in flight after three cycles (0.02 s)
    * - order and protection of a newly allowed write (``PRECEDENCE``)
      - model, port 1
-     - no error (4,802,453 states, 1,460 s), see below
+     - a new write keeps out the write of its queue allowed in the last cycle
+       after three cycles, case 8 (482 states, 0.04 s)
    * - claim owner in round robin (``CLAIM_ROTATE``)
      - claim run
      - port 2 starves, case 9 (967,553 states, 299 s)
@@ -267,13 +271,16 @@ fail as they must, except ``PRECEDENCE``:
      - model
      - no error (4,632,654 states, 1,418 s), see below
 
-With ``PRECEDENCE`` off, port 1 no longer starves at this size. The claim
-owner and the order on one entry now rotate after the last owner, so the
-write that became allowed gets its turn within the wait bound without the
-rule. The model checks waits, not the order of two allowed writes, so it
-cannot show what the rule still decides: which of the two goes first. The
-bench run ``allowed_first`` checks that order on every ordered pair of ports.
-The run stays in ``make model-hazards``, which therefore fails.
+With ``PRECEDENCE`` off, no wait at this size reaches the bound. The claim
+owner and the order on one entry rotate after the last owner, so the write
+that became allowed gets its turn within the bound without the rule. The
+invariant on writes allowed in the last cycle shows what the rule still
+decides. In the trace port 0's second write of Q to X is allowed into the
+entry just given to Q and loses its stop. In that cycle the first write is
+acknowledged and port 1 loads a write of Q to Y. At the next decision the
+entry is zero, port 1 comes first after the owner (port 0) and may retarget
+the entry, and port 0 is kept out. The bench run ``allowed_first`` checks the
+same order at the ports, on every ordered pair of ports.
 
 With ``TAKE_POINTER`` off, newly requesting writes are not put first and the
 take pointer moves only on a committed take. The take can then be held by a
