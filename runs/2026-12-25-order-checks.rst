@@ -5,8 +5,9 @@ The bench's ``migrate`` run failed with ``+seed=2`` and ``+seed=6`` in its
 check that a write allowed in the previous cycle goes before a new write of
 its queue, and for two of its six port pairs the check could not fail. We
 found the cause of the first, added a run that shows the rule on every ordered
-pair of ports, and ran the three hazards of the Murphi pipeline model that
-had not been run on the mended tracker. The RTL and the layout are those of
+pair of ports, ran the three hazards of the Murphi pipeline model that had
+not been run on the mended tracker, and gave the model a check of the same
+order. The RTL and the layout are those of
 f376e4f.
 
 Failing seeds
@@ -80,12 +81,39 @@ rule off               result                          states, time
 =====================  ==============================  =====================
 
 With claims and the order on one entry rotating, port 1 no longer starves when
-``PRECEDENCE`` is off, and the model checks waits, not which of two allowed
-writes goes first. ``make model-hazards`` therefore fails on that run, which
-stays in the list (signoff/pending, model_precedence_hazard), and the order is
-checked by ``allowed_first``. ``TAKE_POINTER`` off finds nothing within the
-slip bound, as the model-checking note expected; ``stalled_stop`` shows that
-fault at the ports.
+``PRECEDENCE`` is off, and the model checked waits, not which of two allowed
+writes goes first. We added the invariant "a write allowed in the last cycle
+goes first" (e5f30ae): a write allowed in the previous cycle whose own rule
+passes keeps out every write of its queue with another target that was not.
+It reads the cached decision and adds no state. ``TAKE_POINTER`` off finds
+nothing within the slip bound, as the model-checking note expected;
+``stalled_stop`` shows that fault at the ports.
 
-Not run: the whole ``make model`` and ``make model-hazards`` on this commit;
-the remaining hazard runs keep their figures from f376e4f.
+With the invariant, at 2 threads each (two at once):
+
+=========================  ====================================  ===================
+run                        result                                states, time
+=========================  ====================================  ===================
+tracker_messages           pass                                  46,080, 0.26 s
+tracker_pipeline_port0     pass                                  4,649,066, 1,932 s
+tracker_pipeline_port1     pass                                  4,648,222, 1,932 s
+tracker_claims             pass                                  496,238, 287 s
+hazard_precedence          fails on the new invariant after      482, 0.04 s
+                           three cycles (case 8)
+hazard_owner               fails, port 1 starves                 6,661,104, 3,035 s
+hazard_one_handle          fails, two tags in flight             79, 0.01 s
+hazard_lag                 fails, entry given away in flight     252, 0.02 s
+hazard_order_pairs         fails, starves                        503,855, 282 s
+hazard_claim_owner         fails, starves                        1,061,372, 613 s
+hazard_entry_order         fails, starves                        1,098,036, 594 s
+hazard_reserve             fails, starves                        5,299,150, 2,149 s
+=========================  ====================================  ===================
+
+With every rule on, the invariant holds by the model's own order, which puts
+writes allowed in the last cycle first. Its weight is that it fails with the
+rule off. The rule's other half (no other port claims or reserves the entry of
+an allowed write waiting for its request) has no invariant and shows only
+through the wait counter.
+
+Not run: the ``DRAIN_FIRST`` and ``VICTIM_PREFER`` runs, which are not in
+``make model-hazards``.
