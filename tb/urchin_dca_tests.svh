@@ -41,6 +41,15 @@
     return list;
   endfunction
 
+  // An unused handle whose mirror in the other handle polarity is unused too
+  function automatic bit [10:0] fresh_pair(ref bit used [int]);
+    bit [10:0] qh;
+    do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
+    used[int'(qh)] = 1;
+    used[int'(qh ^ 11'h7FC)] = 1;
+    return qh;
+  endfunction
+
   // The learner waits at most once a cycle, so LEARN_WAITS never passes the
   // cycles since the fabric reset
   function automatic void waits_bound(bit [63:0] value);
@@ -633,6 +642,7 @@
     bit used [int];
     bit [10:0] qh;
     int trial;
+    int owner;
 
     set_learn_ctrl(1, 1);
     ack_delay_low = 20;
@@ -641,12 +651,10 @@
     for (int waiting = 0; waiting < PORTS; waiting++) begin
       for (int late = 0; late < PORTS; late++) begin
         if (late != waiting) begin
-          do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
-          used[int'(qh)] = 1;
-          used[int'(qh ^ 11'h7FC)] = 1;
-          allowed_write_first(waiting, late, (late + PORTS - 1) % PORTS, qh, trial, used);
-          allowed_write_first(waiting, late, (late + PORTS - 1) % PORTS, qh ^ 11'h7FC, trial + 1,
-                              used);
+          qh = fresh_pair(used);
+          owner = (late + PORTS - 1) % PORTS;
+          allowed_write_first(waiting, late, owner, qh, trial, used);
+          allowed_write_first(waiting, late, owner, qh ^ 11'h7FC, trial + 1, used);
           trial += 2;
         end
       end
@@ -797,9 +805,7 @@
       end
       for (int low = 0; low < PORTS; low++) begin
         for (int high = low + 1; high < PORTS; high++) begin
-          do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
-          used[int'(qh)] = 1;
-          used[int'(qh ^ 11'h7FC)] = 1;
+          qh = fresh_pair(used);
           same_edge_targets(low, high, low, qh, trial, used);
           same_edge_targets(low, high, high, qh ^ 11'h7FC, trial + 1, used);
           trial += 2;
@@ -812,9 +818,7 @@
       trial = 0;
       for (int waiting = 1; waiting < PORTS; waiting++) begin
         for (int late = 0; late < waiting; late++) begin
-          do qh = 11'(rng.next()); while (used.exists(int'(qh)) || used.exists(int'(qh ^ 11'h7FC)));
-          used[int'(qh)] = 1;
-          used[int'(qh ^ 11'h7FC)] = 1;
+          qh = fresh_pair(used);
           third = 0;
           while (third == waiting || third == late) third++;
           allowed_write_first(waiting, late, third, qh, trial, used);
