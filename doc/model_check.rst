@@ -280,9 +280,10 @@ entry just given to Q and loses its stop. In that cycle the first write is
 acknowledged and port 1 loads a write of Q to Y. At the next decision the
 entry is zero, port 1 comes first after the owner (port 0) and may retarget
 the entry, and port 0 is kept out. The bench run ``allowed_first`` checks the
-same order at the ports, on every ordered pair of ports. The rule's other half, that
-no other port claims or reserves the entry of an allowed write waiting for its
-request, has no invariant of its own and shows only through the wait counter.
+same order at the ports, on every ordered pair of ports. The rule's other
+half, that no other port claims or reserves the entry of an allowed write
+waiting for its request, has no invariant of its own and shows only through
+the wait counter.
 
 With ``TAKE_POINTER`` off, newly requesting writes are not put first and the
 take pointer moves only on a committed take. The take can then be held by a
