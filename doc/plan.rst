@@ -171,7 +171,9 @@ decision only confirms them:
   entries, then the present choices, which the decision may take. A high
   choice that equals a low one is dropped. An entry that the last decision
   changes is not free. A choice is confirmed when neither the decision made at
-  the same edge nor a hit vector registered since holds its entry.
+  the same edge nor a hit vector registered since holds its entry, and the
+  confirmed choices are used in choice order, so a refused choice costs no
+  write its cycle while another is confirmed.
 * The victim choice is the next entry in round-robin order after the previous
   choice that is valid, has neither drain nor reserved set, is not free and
   that no held hit vector points to. When there is none, any such entry that a
@@ -187,15 +189,16 @@ allowed when one of these holds:
 2. It hits entry ``e``, ``e`` is not reserved, ``e`` is zero, and ``e.drain``
    is clear or ``e.owner`` is ``p``. Committing replaces ``e.target`` by ``t``
    and clears ``e.drain``.
-3. It hits no entry, and the free choice of its rank is confirmed. Committing
-   gives that entry to ``q`` with target ``t``.
+3. It hits no entry, and more free choices are confirmed than there are
+   writes ranked ahead of it. Committing gives the confirmed choice of its
+   rank to ``q`` with target ``t``.
 4. It hits no entry, an entry ``e`` is reserved for ``p``, and ``e`` is zero.
    Committing gives ``e`` to ``q`` with target ``t`` and clears its drain and
    reserved bits.
 
 Every port can take an entry in the same cycle. The writes that hit no entry
-are ranked in take order, and the k-th of them uses the k-th free choice,
-unless its port has a reservation that is zero and uses rule 4. The take order puts first a
+are ranked in take order, and the k-th of them uses the k-th confirmed free
+choice, unless its port has a reservation that is zero and uses rule 4. The take order puts first a
 port that was allowed in the previous cycle while its stop request was down,
 and then goes round robin after the take pointer. At each decision the pointer
 moves to the last port in that order that was allowed a take while its stop

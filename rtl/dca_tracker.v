@@ -232,6 +232,28 @@ module dca_tracker #(
         end
     endgenerate
 
+    // CONFIRMED CHOICES IN ORDER
+    // Place r holds the r-th confirmed choice, so that a choice refused at this edge costs no write its cycle
+    // while another is confirmed.
+    wire [15:0]              place_of;         // bit r*4+k: choice k is the r-th confirmed one
+    wire [PORTS-1:0]         place_ok;         // a confirmed choice at place r
+    wire [2:0]               confirmed = {2'b00, alloc_ok[0]} + {2'b00, alloc_ok[1]} + {2'b00, alloc_ok[2]} + {2'b00, alloc_ok[3]};
+
+    generate
+        for (k = 0; k < PORTS; k = k + 1) begin : place_choice
+            wire [2:0] below = (k > 0 ? {2'b00, alloc_ok[0]} : 3'd0) + (k > 1 ? {2'b00, alloc_ok[1]} : 3'd0) +
+                               (k > 2 ? {2'b00, alloc_ok[2]} : 3'd0);
+
+            for (b = 0; b < PORTS; b = b + 1) begin : place_rank
+                assign place_of[b*4 + k] = alloc_ok[k] & (below == b);
+            end
+        end
+
+        for (b = 0; b < PORTS; b = b + 1) begin : place_count
+            assign place_ok[b] = confirmed > b;
+        end
+    endgenerate
+
     wire victim_good = victim_ok & |(victim_choice & eligible);
 
     // HANDLE COMPARES
@@ -412,7 +434,7 @@ module dca_tracker #(
                                           {take_before[12 + p], take_before[8 + p], take_before[4 + p], take_before[p]};
 
             assign take_rank[p*2 +: 2]    = {1'b0, ahead_miss[0]} + {1'b0, ahead_miss[1]} + {1'b0, ahead_miss[2]} + {1'b0, ahead_miss[3]};
-            assign rank_ok[p]        = alloc_ok[take_rank[p*2 +: 2]];
+            assign rank_ok[p]        = place_ok[take_rank[p*2 +: 2]];
             assign take_candidate[p] = miss[p] & (reservation_ready[p] | rank_ok[p]);
             assign take_winner[p]    = take_candidate[p] & ~|ahead_same;
         end
@@ -422,7 +444,10 @@ module dca_tracker #(
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : tag_select
-            wire [6:0] miss_tag = reservation_ready[p] ? reservation_tag[p*7 +: 7] : free_index[take_rank[p*2 +: 2]*7 +: 7];
+            wire [3:0] pick     = place_of[take_rank[p*2 +: 2]*4 +: 4];
+            wire [6:0] picked   = ({7{pick[0]}} & free_index[0 +: 7]) | ({7{pick[1]}} & free_index[7 +: 7]) |
+                                  ({7{pick[2]}} & free_index[14 +: 7]) | ({7{pick[3]}} & free_index[21 +: 7]);
+            wire [6:0] miss_tag = reservation_ready[p] ? reservation_tag[p*7 +: 7] : picked;
             wire [6:0] settled_tag;
 
             for (b = 0; b < 7; b = b + 1) begin : settled_bit
@@ -487,7 +512,11 @@ module dca_tracker #(
     // own reservation, its free choice or, for a write that reserves, the victim choice.
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : decision_select
-            wire [ENTRIES-1:0] ranked_choice = free_choice[take_rank[p*2 +: 2]*ENTRIES +: ENTRIES];
+            wire [3:0]         pick          = place_of[take_rank[p*2 +: 2]*4 +: 4];
+            wire [ENTRIES-1:0] ranked_choice = ({ENTRIES{pick[0]}} & free_choice[0 +: ENTRIES]) |
+                                               ({ENTRIES{pick[1]}} & free_choice[ENTRIES +: ENTRIES]) |
+                                               ({ENTRIES{pick[2]}} & free_choice[2*ENTRIES +: ENTRIES]) |
+                                               ({ENTRIES{pick[3]}} & free_choice[3*ENTRIES +: ENTRIES]);
             wire [ENTRIES-1:0] miss_entry    = reservation_ready[p] ? owned[p*ENTRIES +: ENTRIES] : (rank_ok[p] ? ranked_choice : victim_choice);
             wire [ENTRIES-1:0] settled_entry = ({ENTRIES{settle_take[p*4]}} & decision_entry[0 +: ENTRIES]) |
                                                ({ENTRIES{settle_take[p*4 + 1]}} & decision_entry[ENTRIES +: ENTRIES]) |
@@ -691,14 +720,15 @@ module dca_tracker #(
 
     // HELD HIT VECTORS
     // Each vector follows the entry given at this edge, so it always matches the registered entries. A new
-    // vector is searched against the handles as this edge leaves them, so that the late stage-2 handle
-    // meets only the compare.
-    wire [ENTRIES*11-1:0] next_qh;
-    wire [ENTRIES-1:0]    next_valid = valid | given;
+    // vector is searched against the handles as this edge leaves them: the stage-2 handle is compared with
+    // the registered handles and, apart, with the handles of the takes, so that no compare waits for the give.
+    wire [15:0] given_same_s2;         // bit p*4+b: port b's take gives an entry to port p's stage-2 handle
 
     generate
-        for (e = 0; e < ENTRIES; e = e + 1) begin : next_handle
-            assign next_qh[e*11 +: 11] = given[e] ? new_qh[e*11 +: 11] : entry_qh[e*11 +: 11];
+        for (p = 0; p < PORTS; p = p + 1) begin : take_compare_p
+            for (b = 0; b < PORTS; b = b + 1) begin : take_compare_b
+                assign given_same_s2[p*4 + b] = apply_take[b] & (apply_qh[b*11 +: 11] == s2_qh[p*11 +: 11]);
+            end
         end
 
         for (p = 0; p < PORTS; p = p + 1) begin : held_update
@@ -707,8 +737,9 @@ module dca_tracker #(
 
             for (e = 0; e < ENTRIES; e = e + 1) begin : search_entry
                 wire [PORTS-1:0] here = {apply_entry[3*ENTRIES + e], apply_entry[2*ENTRIES + e], apply_entry[ENTRIES + e], apply_entry[e]};
+                wire             unchanged_match = valid[e] & ~given[e] & (entry_qh[e*11 +: 11] == s2_qh[p*11 +: 11]);
 
-                assign loaded[e]   = next_valid[e] & (next_qh[e*11 +: 11] == s2_qh[p*11 +: 11]);
+                assign loaded[e]   = unchanged_match | |(given_same_s2[p*4 +: 4] & here);
                 assign given_s3[e] = |(given_same_s3[p*4 +: 4] & here);
             end
 
