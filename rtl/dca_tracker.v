@@ -477,12 +477,19 @@ module dca_tracker #(
     wire [PORTS-1:0] choice_any;
     wire [PORTS-1:0] want_victim;
 
+    // A dropped high choice can leave a gap, so the choices are counted: a write wants a victim only when
+    // no registered choice is left for its rank, and then none is confirmed for it either.
     generate
         for (k = 0; k < PORTS; k = k + 1) begin : choice_present
             assign choice_any[k] = |free_choice[k*ENTRIES +: ENTRIES];
         end
+    endgenerate
+
+    wire [2:0] registered = {2'b00, choice_any[0]} + {2'b00, choice_any[1]} + {2'b00, choice_any[2]} + {2'b00, choice_any[3]};
+
+    generate
         for (p = 0; p < PORTS; p = p + 1) begin : victim_want
-            assign want_victim[p] = miss[p] & ~reservation[p] & ~choice_any[take_rank[p*2 +: 2]];
+            assign want_victim[p] = miss[p] & ~reservation[p] & (registered <= {1'b0, take_rank[p*2 +: 2]});
         end
     endgenerate
 
