@@ -6,7 +6,7 @@ BUILD := build
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test bench model signoff-fast signoff early clean ci ci-signoff check-route check-route-case
+.PHONY: all test bench model signoff-fast signoff early clean ci ci-signoff check-route check-route-case unit
 .PHONY: scan-sim scan-sim-case four-state-sim four-state-sim-case formal
 
 all: test
@@ -39,6 +39,10 @@ signoff:
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
+# The tracker alone against its scoreboard, at three sizes
+unit:
+	$(MAKE) -C tests/unit/tracker
+
 # Proofs that a change of the RTL leaves every output as it was
 formal:
 	$(MAKE) -C tests/formal
@@ -47,7 +51,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff bench check-grid check-grid-case route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed-case equiv-pair-case \
+ci: ci-signoff bench unit check-grid check-grid-case route check-route check-route-case early check-floorplan check-floorplan-case check-banned-selftest equiv equiv-placed-case equiv-pair-case \
   scan-sim scan-sim-case four-state-sim four-state-sim-case check-port-skew port-skew-case \
   check-ring-map check-ring-map-case check-abstract-case
 
