@@ -67,7 +67,7 @@ reason = "asynchronous fabric reset, taken into clk by the reset synchronizer"
 # COVERAGE
 [[coverage.exclude]]
 module = "dca_event_counter"
-text = ["end else if (sum[32]) begin"]
+text = ["end else if (full) begin"]
 reason = "saturation needs 2^32 events, which no run of the bench can reach"
 
 [[crossing]]
