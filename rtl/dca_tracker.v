@@ -403,7 +403,7 @@ module dca_tracker #(
 
     // NEW ENTRY TAKES
     // Every port can take an entry in a cycle, by its own reservation or by a free choice. The writes that hit
-    // no entry are ranked in take order, and the k-th one gets choice k unless it uses its reservation. The
+    // no entry are ranked in take order, and the k-th one gets the k-th confirmed choice unless it uses its reservation. The
     // rank leaves the reservations out of the take path. Of the writes of one handle only
     // the first in take order may take an entry, so a handle is never in two entries. A write of the queue that
     // the last decision gave an entry never takes one: it commits into the given entry by rule 1 or waits
@@ -771,16 +771,20 @@ module dca_tracker #(
 
     // NEXT FREE AND VICTIM CHOICES
     // From registered state only, so the decision cycle only confirms them. Two free choices come from the low
-    // end of the entries and two from the high end, preferring entries never given, then zero entries, then the
-    // present choices, which the decision may take. An entry that the last decision changes is not free.
+    // end of the entries and two from the high end, preferring entries never given, then zero entries, and in
+    // each group the entries that are not present choices, which the decision may take. An entry that the last
+    // decision changes is not free.
+    localparam TIERS = 4;
+
     wire [ENTRIES-1:0]   chosen_now = free_choice[0 +: ENTRIES] | free_choice[ENTRIES +: ENTRIES] |
                                       free_choice[2*ENTRIES +: ENTRIES] | free_choice[3*ENTRIES +: ENTRIES];
 
     wire [ENTRIES-1:0]   candidate  = choice_open & ~pointed & ~touched;
-    wire [3*ENTRIES-1:0] ranked     = {candidate & chosen_now, candidate & valid & ~chosen_now, candidate & ~valid & ~chosen_now};
-    wire [3*ENTRIES-1:0] ranked_high;
-    wire [2*3*ENTRIES-1:0] low_pick;
-    wire [2*3*ENTRIES-1:0] high_pick;
+    wire [TIERS*ENTRIES-1:0] ranked = {candidate & valid & chosen_now, candidate & valid & ~chosen_now,
+                                       candidate & ~valid & chosen_now, candidate & ~valid & ~chosen_now};
+    wire [TIERS*ENTRIES-1:0]   ranked_high;
+    wire [2*TIERS*ENTRIES-1:0] low_pick;
+    wire [2*TIERS*ENTRIES-1:0] high_pick;
 
     // only the picks are used
     /* verilator lint_off UNUSEDSIGNAL */
@@ -789,13 +793,13 @@ module dca_tracker #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     generate
-        for (e = 0; e < 3*ENTRIES; e = e + 1) begin : mirror
+        for (e = 0; e < TIERS*ENTRIES; e = e + 1) begin : mirror
             assign ranked_high[e] = ranked[(e / ENTRIES)*ENTRIES + ENTRIES - 1 - (e % ENTRIES)];
         end
     endgenerate
 
     dca_first_two #(
-        .WIDTH (3*ENTRIES)
+        .WIDTH (TIERS*ENTRIES)
     ) u_low_pick (
         .request (ranked),
         .pick    (low_pick),
@@ -803,7 +807,7 @@ module dca_tracker #(
     );
 
     dca_first_two #(
-        .WIDTH (3*ENTRIES)
+        .WIDTH (TIERS*ENTRIES)
     ) u_high_pick (
         .request (ranked_high),
         .pick    (high_pick),
@@ -819,11 +823,11 @@ module dca_tracker #(
             wire [1:0] high_at;
 
             for (k = 0; k < 2; k = k + 1) begin : end_pick
-                wire [3*ENTRIES-1:0] low  = low_pick[k*3*ENTRIES +: 3*ENTRIES];
-                wire [3*ENTRIES-1:0] high = high_pick[k*3*ENTRIES +: 3*ENTRIES];
+                wire [TIERS*ENTRIES-1:0] low  = low_pick[k*TIERS*ENTRIES +: TIERS*ENTRIES];
+                wire [TIERS*ENTRIES-1:0] high = high_pick[k*TIERS*ENTRIES +: TIERS*ENTRIES];
 
-                assign low_at[k]  = low[e] | low[ENTRIES + e] | low[2*ENTRIES + e];
-                assign high_at[k] = high[ENTRIES - 1 - e] | high[2*ENTRIES - 1 - e] | high[3*ENTRIES - 1 - e];
+                assign low_at[k]  = low[e] | low[ENTRIES + e] | low[2*ENTRIES + e] | low[3*ENTRIES + e];
+                assign high_at[k] = high[ENTRIES - 1 - e] | high[2*ENTRIES - 1 - e] | high[3*ENTRIES - 1 - e] | high[4*ENTRIES - 1 - e];
             end
 
             assign free_next[e]             = low_at[0];
