@@ -1267,6 +1267,7 @@ module urchin_dca_tb;
       "starved_port": test_starved_port();
       "three_ports":  test_three_ports();
       "allowed_first": test_allowed_first();
+      "resume_take":  test_resume_take();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle_traffic();

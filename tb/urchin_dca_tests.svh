@@ -3451,6 +3451,225 @@
     $display("new queues: 48 sets of four, latency up to %0d cycles", scoreboard.latency_max);
   endtask
 
+  // PAUSED QUEUES BESIDE NEW ONES
+  // Every entry has been given and is at zero. Paused queues are written
+  // again on some ports at the edge at which new queues are accepted on the
+  // others, each write to a stop of its own. A resumed write registers its
+  // hit vector at the edge at which the free choices are registered, so it
+  // may point at the choice of a new write's rank. The writes share no stop,
+  // credit, queue or entry, and each must leave exactly 6 cycles after its
+  // accept. The queues written last are resumed first, because their entries
+  // lie where the next choices are made.
+
+  // paused queues first, new ones on the other stops
+  task automatic resume_take_queues(bit [3:0] ports, bit [3:0] resumed, queue_list recent,
+                                    ref bit used [int], output bit [10:0] queue [PORTS]);
+    bit stop_used [int];
+    bit taken [int];
+    int next;
+
+    next = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && resumed[p]) begin
+        int tag;
+        do begin
+          if (next >= recent.size()) begin
+            fail($sformatf("no paused queue left for port %0d", p));
+            return;
+          end
+          queue[p] = recent[next];
+          tag = scoreboard.queue_tag[queue[p]];
+          next++;
+        end while (taken.exists(int'(queue[p])) || stop_used.exists(int'(queue[p][6:5])) ||
+                   tag < 0 || scoreboard.tag_qh[tag] != queue[p]);
+        taken[int'(queue[p])] = 1;
+        stop_used[int'(queue[p][6:5])] = 1;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && !resumed[p]) begin
+        queue_list fresh;
+        int stop;
+        stop = 0;
+        while (stop_used.exists(stop)) stop++;
+        fresh = fresh_queues(1, used, stop);
+        queue[p] = fresh[0];
+        stop_used[stop] = 1;
+      end
+    end
+  endtask
+
+  task automatic resume_take_trial(bit [3:0] ports, bit [3:0] resumed, bit [10:0] queue [PORTS],
+                                   string what, ref queue_list recent);
+    int     tag [PORTS];
+    int     first [PORTS];
+    bit     new_tags [int];
+    longint accepted;
+
+    for (int p = 0; p < PORTS; p++) begin
+      tag[p] = ports[p] && resumed[p] ? scoreboard.queue_tag[queue[p]] : -1;
+    end
+
+    // While the tracker is idle the choices alternate between two sets, so
+    // the gap moves the accept against them.
+    wait_cycles(rng.range(0, 3));
+    clear_log();
+    log_injections = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        send(p, queue[p]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        wait_injected(p, 200);
+      end
+    end
+    log_injections = 0;
+
+    // one accept edge, exactly 6 cycles
+    accepted = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = ports[p] ? logged_index(p, queue[p]) : -1;
+      if (first[p] < 0) begin
+        continue;
+      end
+      if (accepted < 0) begin
+        accepted = log_accept[first[p]];
+      end else if (log_accept[first[p]] != accepted) begin
+        fail($sformatf("%s: port %0d write accepted at edge %0d, another at %0d", what, p,
+                       log_accept[first[p]], accepted));
+      end
+      if (log_tick[first[p]] - log_accept[first[p]] != LATENCY) begin
+        string kind;
+        kind = "new";
+        if (resumed[p]) begin
+          kind = "paused";
+        end
+        fail($sformatf("%s: port %0d write of %s queue %0d injected %0d cycles after its accept, expected %0d",
+                       what, p, kind, queue[p], log_tick[first[p]] - log_accept[first[p]], LATENCY));
+      end
+    end
+
+    // entries of paused and new queues
+    for (int p = 0; p < PORTS; p++) begin
+      if (first[p] < 0) begin
+        continue;
+      end
+      if (resumed[p]) begin
+        if (log_tag[first[p]] != tag[p]) begin
+          fail($sformatf("%s: paused queue %0d on port %0d went to entry %0d, not its own %0d", what,
+                         queue[p], p, log_tag[first[p]], tag[p]));
+        end
+        continue;
+      end
+      if (new_tags.exists(log_tag[first[p]])) begin
+        fail($sformatf("%s: two new queues took entry %0d", what, log_tag[first[p]]));
+      end
+      for (int o = 0; o < PORTS; o++) begin
+        if (tag[o] >= 0 && tag[o] == log_tag[first[p]]) begin
+          fail($sformatf("%s: new queue %0d took entry %0d of paused queue %0d", what, queue[p],
+                         tag[o], queue[o]));
+        end
+      end
+      new_tags[log_tag[first[p]]] = 1;
+    end
+    wait_idle();
+
+    // new queues resumed first
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && resumed[p]) begin
+        recent.push_front(queue[p]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && !resumed[p]) begin
+        recent.push_front(queue[p]);
+      end
+    end
+  endtask
+
+  function automatic string port_pattern(bit [3:0] ports, bit [3:0] resumed);
+    string pattern;
+    pattern = "";
+    for (int p = 0; p < PORTS; p++) begin
+      pattern = {pattern, !ports[p] ? "-" : (resumed[p] ? "p" : "n")};
+    end
+    return pattern;
+  endfunction
+
+  task automatic resume_take_set(bit [3:0] ports, bit [3:0] resumed, int count,
+                                 ref queue_list recent, ref bit used [int], ref int trials);
+    bit [10:0] queue [PORTS];
+    for (int trial = 0; trial < count; trial++) begin
+      resume_take_queues(ports, resumed, recent, used, queue);
+      resume_take_trial(ports, resumed, queue,
+                        $sformatf("ports %s, trial %0d", port_pattern(ports, resumed), trial), recent);
+      trials++;
+    end
+  endtask
+
+  task automatic test_resume_take();
+    bit        used [int];
+    bit        given [int];
+    bit [10:0] queue [PORTS];
+    queue_list recent;
+    queue_list fresh;
+    int        written;
+    int        trials;
+
+    // New queues one at a time until every entry has been given. A zero
+    // entry is sometimes taken while an entry never given is still free, so
+    // this takes more queues than entries.
+    used[381] = 1;
+    used[527] = 1;
+    written = 0;
+    while (given.size() < TRACKER_ENTRIES && written < 4 * TRACKER_ENTRIES) begin
+      fresh = fresh_queues(1, used);
+      probe(written % PORTS, fresh[0]);
+      recent.push_front(fresh[0]);
+      given[scoreboard.queue_tag[fresh[0]]] = 1;
+      written++;
+    end
+    if (given.size() != TRACKER_ENTRIES) begin
+      fail($sformatf("%0d queues written one at a time took %0d of %0d entries", written,
+                     given.size(), TRACKER_ENTRIES));
+    end
+
+    // queue 381 (stop 3) paused, then beside new queue 527 (stop 0)
+    probe(2, 11'd381);
+    recent.push_front(11'd381);
+    queue[0] = 11'd527;
+    queue[1] = 11'd381;
+    queue[2] = 0;
+    queue[3] = 0;
+    resume_take_trial(4'b0011, 4'b0010, queue, "queues 381 and 527", recent);
+    trials = 1;
+
+    // every ordered pair of ports
+    for (int paused = 0; paused < PORTS; paused++) begin
+      for (int late = 0; late < PORTS; late++) begin
+        if (late != paused) begin
+          resume_take_set((4'b0001 << paused) | (4'b0001 << late), 4'b0001 << paused, 10, recent,
+                          used, trials);
+        end
+      end
+    end
+
+    // three and four ports mixed
+    for (int ports = 1; ports < 16; ports++) begin
+      if ($countones(ports) < 3) begin
+        continue;
+      end
+      for (int resumed = 1; resumed < 16; resumed++) begin
+        if ((resumed & ~ports) == 0 && resumed != ports) begin
+          resume_take_set(4'(ports), 4'(resumed), 3, recent, used, trials);
+        end
+      end
+    end
+    $display("resume take: every entry given after %0d queues, %0d trials", written, trials);
+  endtask
+
   // A STOP WITHOUT CREDITS
   // The stalled port's new queue waits at its decision for a credit. The
   // other ports' new queues go to the other stops and must not wait for it.
