@@ -228,6 +228,14 @@ run               what it covers                                               r
                   other port, which keep the old target and must each
                   leave within 100 cycles of the accept, while no
                   streaming write waits more than 40 cycles
+``resume_take``   once every entry has been given and is at zero, paused
+                  queues written again on some ports at the edge at which
+                  new queues are accepted on the others, each to a stop of
+                  its own: 10 trials on every ordered pair of ports and 3 on
+                  every mix of paused and new queues over three and four
+                  ports (235 trials). Each write must leave exactly 6 cycles
+                  after its accept, a paused queue on its own entry and the
+                  new queues on distinct other entries
 ================  ===========================================================  ==============
 
 A queue is counted in flight from the accept of a write until the ack of its
@@ -260,6 +268,44 @@ write is the only one left on its port when the late one comes, the two go to
 the old and the new target's stop, and both use the entry that the owner gave.
 In ``migrate`` the owner is the third port, which for the pairs (2, 0) and
 (3, 0) already puts the waiting port first.
+
+``resume_take`` first writes new queues one at a time, each acknowledged
+before the next, until every entry has been given. Queue 381 (stop 3) is then
+written once on port 2, and again on port 1 at the edge at which port 0's
+write of new queue 527 (stop 0) is accepted. Each later trial resumes the
+queues written last, because their entries lie where the next free choices
+are made. It starts 0 to 3 cycles after the last ack, since the choices
+alternate between two sets while the tracker is idle, and the pins do not
+show which set is registered.
+
+A resumed write registers its hit vector at the edge at which the free
+choices are registered. On the tracker of f376e4f a choice that the vector
+points to is refused at the decision, and the new write of that rank waits
+even though another choice is confirmed. Its stop request drops, so it leaves
+8 cycles after its accept. With ``+max_errors=1000`` the run fails in 84 to 98
+of its 235 trials (``+seed=1`` to ``+seed=10``), on at least 11 of the 12
+ordered pairs, and in 20 to 27 of the 42 four-port trials. With seed 1 it
+starts:
+
+::
+
+   queues 381 and 527: port 0 write of new queue 527 injected 8 cycles after its accept, expected 6
+   ports pn--, trial 1: port 1 write of new queue 651 injected 8 cycles after its accept, expected 6
+   ports pn--, trial 4: port 1 write of new queue 549 injected 8 cycles after its accept, expected 6
+
+On a copy of the tracker in which the k-th write without a hit takes the k-th
+confirmed choice, the run passes with ``+seed=1`` to ``+seed=10``. With that
+copy, the checks of the one accept edge, of the paused queue's entry, of
+distinct new entries, of a new entry apart from the paused ones and of the
+fill were each seen to fail once, on a copy of the bench with its expected
+value changed.
+
+The fill takes 53 to 55 queues with eight of the seeds 1 to 10 (52 with the
+other two), so a new queue sometimes takes the zero entry of a paused queue
+while an entry that was never given is free. The specification lets it do so
+only when no such entry is free. The free choices rank the present choices
+last, never-given entries among them, so with two never-given entries left the
+choices alternate between those two and zero entries. No run checks that rule.
 
 Tolerances
 ----------
@@ -396,6 +442,10 @@ Limits
   entry k steps further on in the round robin over the other preferred
   entries. The fallback to an entry that a held hit vector points to is not
   checked.
+* The bench is built at the block's 52 tracker entries only. The size is a
+  constant of the model package and the block is instantiated with its
+  default, so the other sizes that the specification allows (16 to 128) are
+  not simulated.
 * Exact round-robin order at a stop is checked only where two or four ports
   stream to it alone, not under mixed traffic.
 * The model does not follow hits lost from a full hit queue, so the runs keep
