@@ -293,12 +293,12 @@ starts:
    ports pn--, trial 1: port 1 write of new queue 651 injected 8 cycles after its accept, expected 6
    ports pn--, trial 4: port 1 write of new queue 549 injected 8 cycles after its accept, expected 6
 
-On a copy of the tracker in which the k-th write without a hit takes the k-th
-confirmed choice, the run passes with ``+seed=1`` to ``+seed=10``. With that
-copy, the checks of the one accept edge, of the paused queue's entry, of
-distinct new entries, of a new entry apart from the paused ones and of the
-fill were each seen to fail once, on a copy of the bench with its expected
-value changed.
+The tracker of 3094c6c gives the k-th write without a hit the k-th confirmed
+choice, and there the run passes with ``+seed=1`` to ``+seed=10`` (25dba6d).
+With a copy of the f376e4f tracker changed to that rule, the checks of the one
+accept edge, of the paused queue's entry, of distinct new entries, of a new
+entry apart from the paused ones and of the fill were each seen to fail once,
+on a copy of the bench with its expected value changed.
 
 The fill takes 53 to 55 queues with eight of the seeds 1 to 10 (52 with the
 other two), so a new queue sometimes takes the zero entry of a paused queue
@@ -337,8 +337,8 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The eighteen runs took 10.6 s together, 3.0 s of wall time with four jobs
-(``tests/run_bench.sh`` on dbf2135), and ``learner`` passes with ``+seed=1`` to
+The nineteen runs took 9.0 s together, 2.5 s of wall time with four jobs
+(``tests/run_bench.sh`` on 25dba6d), and ``learner`` passes with ``+seed=1`` to
 ``+seed=12`` (fc78541). The check of the edge at which ready rises was
 seen to fail, by hand, on a copy of the sweep whose done rises one edge early
 (``latency`` and ``fabric_reset``). Each check of the same-handle sequence in
