@@ -199,6 +199,14 @@ and against bounded waits with the learner moving a queue.
      - Claims, the order on one entry and victim reservations rotate after
        the last owner or reserver.
      - bench ``starved_port``; pipeline model (model-checking note)
+   * - R5
+     - Once every entry had been given, a paused queue written again at the
+       edge of a new queue's write pointed its hit vector at the first free
+       choice, which was refused, and the new queue left after 8 cycles
+       although other choices were confirmed.
+     - serious
+     - The k-th write that hits no entry takes the k-th confirmed choice.
+     - bench ``resume_take``; pipeline model (model-checking note)
 
 Floorplan change
 ----------------

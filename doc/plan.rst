@@ -167,9 +167,9 @@ The free and victim choices are registered a cycle ahead from registered state, 
 decision only confirms them:
 
 * The four free choices are two free entries from the low end of the table
-  and two from the high end, preferring entries never given, then zero
-  entries, then the present choices, which the decision may take. A high
-  choice that equals a low one is dropped. An entry that the last decision
+  and two from the high end, preferring entries never given to zero entries,
+  and within each group entries that are not present choices, which the
+  decision may take. A high choice that equals a low one is dropped. An entry that the last decision
   changes is not free. A choice is confirmed when neither the decision made at
   the same edge nor a hit vector registered since holds its entry, and the
   confirmed choices are used in choice order, so a refused choice costs no
