@@ -219,7 +219,7 @@ Otherwise the write waits, and:
   as the owner has committed. When several ports claim one entry in a cycle,
   the first of them in round-robin order after the owner becomes the owner,
   so waiting ports take turns even while the learner keeps moving the queue.
-* If it hits no entry, no more free choices are registered than there are
+* If it hits no entry, no more free choices are confirmed than there are
   writes ranked ahead of it, and port ``p`` holds no reservation, it reserves
   the victim choice when that is confirmed. At
   most one port reserves in a cycle, the first in round-robin order after the

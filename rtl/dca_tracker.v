@@ -403,8 +403,8 @@ module dca_tracker #(
 
     // NEW ENTRY TAKES
     // Every port can take an entry in a cycle, by its own reservation or by a free choice. The writes that hit
-    // no entry are ranked in take order, and the k-th one gets the k-th confirmed choice unless it uses its reservation. The
-    // rank leaves the reservations out of the take path. Of the writes of one handle only
+    // no entry are ranked in take order, and the k-th one gets the k-th confirmed choice unless it uses its
+    // reservation. The rank leaves the reservations out of the take path. Of the writes of one handle only
     // the first in take order may take an entry, so a handle is never in two entries. A write of the queue that
     // the last decision gave an entry never takes one: it commits into the given entry by rule 1 or waits
     // until its hit vector has followed.
@@ -474,22 +474,13 @@ module dca_tracker #(
     endgenerate
 
     wire [PORTS-1:0] claim = hit & ~target_match & hit_claim & ~near_waking;
-    wire [PORTS-1:0] choice_any;
     wire [PORTS-1:0] want_victim;
 
-    // A dropped high choice can leave a gap, so the choices are counted: a write wants a victim only when
-    // no registered choice is left for its rank, and then none is confirmed for it either.
-    generate
-        for (k = 0; k < PORTS; k = k + 1) begin : choice_present
-            assign choice_any[k] = |free_choice[k*ENTRIES +: ENTRIES];
-        end
-    endgenerate
-
-    wire [2:0] registered = {2'b00, choice_any[0]} + {2'b00, choice_any[1]} + {2'b00, choice_any[2]} + {2'b00, choice_any[3]};
-
+    // A write without a confirmed choice reserves, even when a choice is registered for its rank. Another
+    // port that loads a hit vector onto that choice at every edge would otherwise keep it waiting forever.
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : victim_want
-            assign want_victim[p] = miss[p] & ~reservation[p] & (registered <= {1'b0, take_rank[p*2 +: 2]});
+            assign want_victim[p] = miss[p] & ~reservation[p] & ~rank_ok[p];
         end
     endgenerate
 
