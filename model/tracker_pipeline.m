@@ -353,18 +353,14 @@ begin
   return PORTS + After(take_ptr, p);
 end;
 
-function NeedsFree(p: port_t): boolean;
-begin
-  return Misses(p) & !ReservationReady(p);
-end;
-
--- the free choice that this write gets
+-- A write that takes its own reservation still counts for the writes behind it, as in the RTL, which
+-- keeps the reservations out of the rank.
 function Rank(p: port_t): port_t;
 var n: 0..PORTS;
 begin
   n := 0;
   for other: port_t do
-    if other != p & NeedsFree(other) & TakeOrder(other) < TakeOrder(p) then
+    if other != p & Misses(other) & TakeOrder(other) < TakeOrder(p) then
       n := n + 1;
     endif;
   endfor;
