@@ -22,6 +22,7 @@ const
   DRAIN_FIRST: true;           -- a drain claim cancels a reservation of its entry
   LAG_GUARD: true;             -- the decision after a change waits for entries that it changes
   PRECEDENCE: true;            -- a write allowed in the last cycle goes first and keeps its entry
+  CHOICE_COMPACT: true;        -- the k-th write that misses takes the k-th confirmed free choice, not choice k
 
   PORT_SETS: 1 << PORTS;       -- grants and loads, one bit per port
   ACK_SETS: 1 << ENTRIES;      -- at most one ack per entry in a cycle
@@ -367,12 +368,31 @@ begin
   return n;
 end;
 
+-- the free choice taken at a rank, PORTS for none
+function RankChoice(n: port_t): 0..PORTS;
+var seen: 0..PORTS;
+begin
+  if !CHOICE_COMPACT then
+    return ChoiceOk(n) ? n : PORTS;
+  endif;
+  seen := 0;
+  for k: port_t do
+    if ChoiceOk(k) then
+      if seen = n then
+        return k;
+      endif;
+      seen := seen + 1;
+    endif;
+  endfor;
+  return PORTS;
+end;
+
 function CouldTake(p: port_t): boolean;
 begin
   if !Misses(p) then
     return false;
   endif;
-  return ReservationReady(p) | ChoiceOk(Rank(p));
+  return ReservationReady(p) | RankChoice(Rank(p)) < PORTS;
 end;
 
 function TakeWinner(p: port_t): boolean;
@@ -440,9 +460,14 @@ begin
   return stage[p].target != entry[e].target & !Zero(e) & !entry[e].drain & !entry[e].reserved & !Changing(e);
 end;
 
+-- A registered choice at the write's rank holds off the reservation even when it is not confirmed, as in
+-- the RTL, whose reservation does not wait for the confirmation.
 function WantsVictim(p: port_t): boolean;
 begin
-  return RESERVE & Misses(p) & !HasReservation(p) & !ChoiceOk(Rank(p));
+  if !CHOICE_COMPACT then
+    return RESERVE & Misses(p) & !HasReservation(p) & !ChoiceOk(Rank(p));
+  endif;
+  return RESERVE & Misses(p) & !HasReservation(p) & !free_ok[Rank(p)];
 end;
 
 function VictimFree(): boolean;
@@ -603,7 +628,7 @@ begin
         next[p].entry := SettledEntry(p);
       elsif chosen[p] = 3 then
         next[p].kind := LAST_TAKE;
-        next[p].entry := free_choice[Rank(p)];
+        next[p].entry := free_choice[RankChoice(Rank(p))];
       else
         next[p].kind := LAST_KEEP;
         next[p].entry := Reservation(p);
