@@ -7,7 +7,7 @@ MODEL_CFLAGS  := -O2 -mcx16
 MODEL_RUNS := tracker_messages tracker_pipeline_port0 tracker_pipeline_port1 tracker_claims
 
 # SWITCHED-OFF RULES, EACH OF WHICH MUST FAIL
-MODEL_HAZARDS := reserve owner one_handle lag precedence claim_owner entry_order order_pairs
+MODEL_HAZARDS := reserve owner one_handle lag precedence claim_owner entry_order order_pairs choice_compact
 
 .PHONY: model model-hazards
 
@@ -45,6 +45,7 @@ HAZARD_RULE_claim_owner := CLAIM_ROTATE
 HAZARD_RULE_entry_order := ORDER_ROTATE
 HAZARD_RULE_order_pairs := ORDER_LEAD
 HAZARD_RULE_take_order  := TAKE_POINTER
+HAZARD_RULE_choice_compact := CHOICE_COMPACT
 HAZARD_EDIT_owner       := ; s/^(  WATCH: )[0-9]+;/\11;/
 HAZARD_EDIT_precedence  := ; s/^(  WATCH: )[0-9]+;/\11;/
 

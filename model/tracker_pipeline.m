@@ -1015,3 +1015,23 @@ invariant "a write allowed in the last cycle goes first"
     (p != o & stage[p].valid & stage[o].valid & stage[o].qh = stage[p].qh & stage[o].target != stage[p].target
      & AllowedLast(p) & !AllowedLast(o) & OwnAny(p)) -> !Allowed(o)
   endforall endforall;
+
+-- registered free choices that are still free, counted by entry
+function ConfirmedFree(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for x: entry_t do
+    if Free(x) & exists k: port_t do free_ok[k] & free_choice[k] = x endexists then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "a write that misses takes a free entry while enough choices are confirmed"
+  forall p: port_t do
+    (Misses(p) & !ReservationReady(p) & ConfirmedFree() > Rank(p)
+     & !exists o: port_t do o != p & Misses(o) & stage[o].qh = stage[p].qh & TakeOrder(o) < TakeOrder(p) endexists)
+    -> Allowed(p)
+  endforall;
