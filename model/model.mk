@@ -7,7 +7,8 @@ MODEL_CFLAGS  := -O2 -mcx16
 MODEL_RUNS := tracker_messages tracker_pipeline_port0 tracker_pipeline_port1 tracker_claims
 
 # SWITCHED-OFF RULES, EACH OF WHICH MUST FAIL
-MODEL_HAZARDS := reserve owner one_handle lag precedence claim_owner entry_order order_pairs choice_compact
+MODEL_HAZARDS := reserve owner one_handle lag precedence claim_owner entry_order order_pairs choice_compact \
+                 reserve_confirmed
 
 .PHONY: model model-hazards
 
@@ -46,6 +47,7 @@ HAZARD_RULE_entry_order := ORDER_ROTATE
 HAZARD_RULE_order_pairs := ORDER_LEAD
 HAZARD_RULE_take_order  := TAKE_POINTER
 HAZARD_RULE_choice_compact := CHOICE_COMPACT
+HAZARD_RULE_reserve_confirmed := RESERVE_CONFIRMED
 HAZARD_EDIT_owner       := ; s/^(  WATCH: )[0-9]+;/\11;/
 HAZARD_EDIT_precedence  := ; s/^(  WATCH: )[0-9]+;/\11;/
 

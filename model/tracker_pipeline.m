@@ -23,6 +23,7 @@ const
   LAG_GUARD: true;             -- the decision after a change waits for entries that it changes
   PRECEDENCE: true;            -- a write allowed in the last cycle goes first and keeps its entry
   CHOICE_COMPACT: true;        -- the k-th write that misses takes the k-th confirmed free choice, not choice k
+  RESERVE_CONFIRMED: true;     -- a write reserves when no confirmed choice is left for its rank
 
   PORT_SETS: 1 << PORTS;       -- grants and loads, one bit per port
   ACK_SETS: 1 << ENTRIES;      -- at most one ack per entry in a cycle
@@ -460,14 +461,14 @@ begin
   return stage[p].target != entry[e].target & !Zero(e) & !entry[e].drain & !entry[e].reserved & !Changing(e);
 end;
 
--- A registered choice at the write's rank holds off the reservation even when it is not confirmed, as in
--- the RTL, whose reservation does not wait for the confirmation.
+-- The RTL holds off the reservation while any choice is registered at the write's rank. Port 1 can then
+-- load a write onto that choice every time port 0's request is up, so port 0 never takes or reserves.
 function WantsVictim(p: port_t): boolean;
 begin
-  if !CHOICE_COMPACT then
-    return RESERVE & Misses(p) & !HasReservation(p) & !ChoiceOk(Rank(p));
+  if !RESERVE_CONFIRMED then
+    return RESERVE & Misses(p) & !HasReservation(p) & !free_ok[Rank(p)];
   endif;
-  return RESERVE & Misses(p) & !HasReservation(p) & !free_ok[Rank(p)];
+  return RESERVE & Misses(p) & !HasReservation(p) & RankChoice(Rank(p)) = PORTS;
 end;
 
 function VictimFree(): boolean;
