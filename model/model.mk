@@ -51,6 +51,9 @@ HAZARD_RULE_reserve_confirmed := RESERVE_CONFIRMED
 HAZARD_EDIT_owner       := ; s/^(  WATCH: )[0-9]+;/\11;/
 HAZARD_EDIT_precedence  := ; s/^(  WATCH: )[0-9]+;/\11;/
 
+# Two free choices need two ports and two entries. One port's two new queues to one target show the order.
+HAZARD_EDIT_choice_compact := ; s/^(  QUEUES: )[0-9]+;/\12;/; s/^(  TARGETS: )[0-9]+;/\11;/
+
 HAZARD_EDIT_claim_owner := ; $(CLAIM_SIZES)
 HAZARD_EDIT_entry_order := ; $(CLAIM_SIZES)
 HAZARD_EDIT_order_pairs := ; $(CLAIM_SIZES)
