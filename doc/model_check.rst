@@ -82,6 +82,19 @@ cycle, and the writes behind it with another target wait. The order is a
 write allowed in the last cycle first, and then round robin after the entry's
 owner.
 
+Writes that hit no entry are ranked in take order. Every such write counts for
+the writes behind it, also one that takes its own reservation by rule 4, as
+the RTL ranks them (``take_rank``). Until commit 8f9042c the model left such
+a write out of the ranking. The confirmed free choices are taken in
+choice order, so the k-th write in the ranking takes the k-th confirmed choice,
+and rule 3 passes when more choices are confirmed than writes rank ahead of
+it (case 11). A write without a reservation wants the victim when no
+confirmed choice is left for its rank, which is the model's earlier condition
+read with the new order. The RTL (``choice_any``) wants the victim only when
+no choice is registered at the rank, confirmed or not. With that condition the
+model starves a write (case 12), so the model keeps its own, and the RTL's
+condition is the hazard ``RESERVE_CONFIRMED``.
+
 The model follows the RTL's rules for the lag of one edge (the plan, Tracker):
 the waits and the commit by rule 1 into a given or retargeted entry, the
 entries left out of the free and victim choices, the pending reservation, and
@@ -148,7 +161,12 @@ queues. Its invariants are:
   reserved entry has its drain set;
 * a write that was allowed in the last cycle and whose own rule passes keeps
   out every write of its queue with another target that was not allowed in
-  the last cycle.
+  the last cycle;
+* a write that hits no entry, does not follow an entry given in the last
+  cycle, has no zero reservation and is the first write of its handle in take
+  order that hits no entry is allowed whenever more registered choices are
+  still free than writes that hit no entry rank ahead of it. The free choices
+  are counted by entry, apart from the rule's own choice order.
 
 Starvation is checked with a counter of the cycles that the write at one
 port's decision has waited. The counter may not pass 60. The environment is
@@ -189,6 +207,10 @@ The model leaves out:
 Results
 -------
 
+The figures below come from the models at commit f00b375, where writes that
+hit no entry take the confirmed choices in order (case 11) and reserve when
+no confirmed choice is left for their rank (case 12).
+
 .. list-table:: Runs of ``make model``
    :header-rows: 1
 
@@ -196,37 +218,48 @@ Results
      - states
      - rules fired
      - time
+     - result
    * - messages
      - 46,080
      - 211,968
      - 0.2 s
+     - no error
    * - pipeline, waits of port 0
-     - 4,649,066
-     - 57,349,011
-     - 1,055 s
+     - 4,548,270
+     - 56,267,151
+     - 1,106 s
+     - no error
    * - pipeline, waits of port 1
-     - 4,648,222
-     - 57,346,645
-     - 1,047 s
+     - 4,547,868
+     - 56,264,697
+     - 1,109 s
+     - no error
    * - claim run, waits of port 2
      - 496,238
      - 5,118,914
-     - 151 s
+     - 154 s
+     - no error
 
-The runs use 4 threads on a machine shared with other jobs. The message model
-grew from 28,800 states because a valid entry now always has an owner. The
-pipeline runs are about 3.5 times larger than with one take per cycle
-(1,298,005 and 1,522,179 states). Their state now holds the owner of every
-valid entry, a second free choice, a take pointer that moves on every allowed
-take and the port that reserved last. With a rule for every load slot and the
-environment's choices checked in each guard, the port 0 run explored about
-2,500 states a second. One rule for each number of loading ports and the
-cached feasible grants, loads and acks raised that to about 4,500. The port
-runs now take about 18 minutes each, past the five minutes that we allowed,
-and ``make model`` takes about 38 minutes.
+The runs use 4 threads on a machine shared with other jobs, and the two port
+runs ran side by side. The message model grew from 28,800 states because a
+valid entry now always has an owner. The pipeline runs are about 3.5 times
+larger than with one take per cycle (1,298,005 and 1,522,179 states). Their
+state holds the owner of every valid entry, a second free choice, a take
+pointer that moves on every allowed take and the port that reserved last.
+With a rule for every load slot and the environment's choices checked in each
+guard, the port 0 run explored about 2,500 states a second. One rule for each
+number of loading ports and the cached feasible grants, loads and acks raised
+that to about 4,500. The port runs take about 18 minutes each, past the five
+minutes that we allowed, and ``make model`` takes about 40 minutes.
 
-The hazard runs of ``make model-hazards`` that were run again for these rules
-fail as they must:
+Before these rules (commit 943ba26) the port runs had 4,649,066 and 4,648,222
+states. The claim run has one entry and one queue, so only its first take
+uses a free choice, and its state count did not change. With the RTL's
+reservation condition (commit 4fe124a) both port runs failed (case 12), port 0
+after 8,712,268 states in 1,909 s and port 1 after 8,818,689 states in
+1,946 s.
+
+Every hazard run of ``make model-hazards`` fails as it must:
 
 .. list-table:: Runs with one rule switched off
    :header-rows: 1
@@ -236,31 +269,41 @@ fail as they must:
      - result
    * - victim reservation (``RESERVE``)
      - model
-     - a write of a new queue starves, case 1 (5,287,115 states, 1,111 s)
+     - a write of a new queue starves, case 1 (5,309,289 states, 1,216 s)
    * - drain owner (``OWNER_RULE``)
      - model, port 1
-     - port 1 starves at the decision, case 2 (6,461,539 states, 2,079 s)
+     - port 1 starves at the decision, case 2 (6,261,031 states, 1,542 s)
    * - one take per handle (``ONE_HANDLE``)
      - model
      - writes of one queue in flight under two tags after two cycles, case 3
-       (0.01 s)
+       (146 states, 0.01 s)
    * - the waits after a registered change (``LAG_GUARD``)
      - model
-     - entry given away with writes in flight after three cycles (0.02 s)
+     - entry given away with writes in flight after three cycles (253
+       states, 0.02 s)
    * - order and protection of a newly allowed write (``PRECEDENCE``)
      - model, port 1
      - a new write keeps out the write of its queue allowed in the last cycle
-       after three cycles, case 8 (482 states, 0.04 s)
+       after three cycles, case 8 (106 states, 0.01 s)
    * - claim owner in round robin (``CLAIM_ROTATE``)
      - claim run
-     - port 2 starves, case 9 (967,553 states, 299 s)
+     - port 2 starves, case 9 (993,254 states, 300 s)
    * - order on one entry in round robin (``ORDER_ROTATE``)
      - claim run
      - port 2 starves behind port 0 alone, which retargets the entry at every
-       zero and goes first as the lower port (1,030,026 states, 290 s)
+       zero and goes first as the lower port (1,028,935 states, 290 s)
    * - the first write that passes sets the target (``ORDER_LEAD``)
      - claim run
-     - port 2 starves, case 10 (555,382 states, 159 s)
+     - port 2 starves, case 10 (397,990 states, 118 s)
+   * - confirmed choices in order (``CHOICE_COMPACT``)
+     - model, 2 queues, 1 target
+     - a new queue's write at rank 0 is refused with choice 1 confirmed after
+       two cycles, case 11 (9 states, 0.00 s, and 12 states at the model
+       size)
+   * - reservation when no confirmed choice is left (``RESERVE_CONFIRMED``)
+     - model
+     - port 0's write of a new queue starves, case 12 (8,839,952 states,
+       1,991 s)
    * - drain claim wins over a reservation (``DRAIN_FIRST``)
      - model
      - passed before the decision was registered, not run again
@@ -269,17 +312,25 @@ fail as they must:
      - passed before the decision was registered, not run again
    * - take order (``TAKE_POINTER``)
      - model
-     - no error (4,632,654 states, 1,418 s), see below
+     - no error (4,539,256 states, 1,062 s), see below
+
+The failing runs stop at the first error found by 4 threads, so their state
+counts change a little from run to run. The choice order needs two ports and
+two entries, so that two free choices are registered, and its hazard runs at
+two queues and one target, the smallest size that shows it. In its trace port
+0 takes choice 0 for a new queue, and the write that loads at the same edge
+finds choice 0 held by that take.
 
 With ``PRECEDENCE`` off, no wait at this size reaches the bound. The claim
 owner and the order on one entry rotate after the last owner, so the write
 that became allowed gets its turn within the bound without the rule. The
 invariant on writes allowed in the last cycle shows what the rule still
-decides. In the trace port 0's second write of Q to X is allowed into the
-entry just given to Q and loses its stop. In that cycle the first write is
-acknowledged and port 1 loads a write of Q to Y. At the next decision the
-entry is zero, port 1 comes first after the owner (port 0) and may retarget
-the entry, and port 0 is kept out. The bench run ``allowed_first`` checks the
+decides. In the trace ports 0 and 1 load writes of a new queue Q to X and
+to Y, and port 0 takes the entry. Its second write of Q to X is allowed into
+the entry just given to Q and loses its stop, and in that cycle the first
+write is acknowledged. At the next decision the entry is zero, port 1 comes
+first after the owner (port 0) and may retarget the entry, and port 0 is kept
+out. The bench run ``allowed_first`` checks the
 same order at the ports, on every ordered pair of ports. The rule's other
 half, that no other port claims or reserves the entry of an allowed write
 waiting for its request, has no invariant of its own and shows only through
@@ -490,6 +541,49 @@ case 3 is removed, and pass when either change of case 4 is removed.
     block cannot do, since a count stays above zero for four cycles after a
     commit.
 
+11. **A free choice that is not confirmed holds up the next one.** The write
+    at rank k used choice k and no other. Port 0 took free choice 0 (entry 0)
+    for a new queue A, and the choices registered at the same edge named
+    entry 0 again, because the decision may take a present choice. At that
+    edge port 0 loaded a write of a new queue B, at rank 0. Choice 0 was not
+    confirmed, since the last decision holds its entry, and B's write waited
+    although choice 1 (entry 1) was confirmed and unused. A paused queue's
+    write whose hit vector loads at the edge at which the choices are
+    registered, and points at choice 0, holds up a new queue's write at rank
+    0 on another port in the same way, and that write leaves two cycles late.
+    **Rule change:** the confirmed choices are taken in choice order, and the
+    k-th write that hits no entry in take order takes the k-th confirmed
+    choice. With the old mapping (``CHOICE_COMPACT`` off) the model fails the
+    invariant on writes that hit no entry after two cycles.
+
+    At the ports: fill the tracker so that its free entries at the low end
+    are zero entries of paused queues. In one cycle, port 1 sends a write of
+    the queue that holds the lowest of them and port 0 a write of a new
+    queue. The new queue's write must take another free entry at once and
+    not wait two cycles for the next choices.
+
+12. **A registered choice that is never confirmed holds off the
+    reservation.** Entries 0 and 1 hold queues A and B, and port 0 holds a
+    write of a new queue C. Port 1 writes A and B in turn, one write every
+    second cycle, each committed by rule 1 and acknowledged in the next
+    cycle. The entry that port 1 does not point to is free and stays
+    registered as choice 0 for two cycles. In the first, port 0's request is
+    down, and its write is allowed but cannot commit. At the start of the
+    second, port 1 loads its next write onto that entry, so when port 0's
+    request is up choice 0 is not confirmed and the write is refused. With
+    the RTL's condition a registered choice 0 means no victim, so port 0
+    neither takes nor reserves, and it waited past 60 cycles
+    (``RESERVE_CONFIRMED`` off). With the model's condition port 0 reserves
+    the victim in a refused cycle, and the port runs pass. The trace needs an
+    ack in the cycle after its commit, which the block cannot do (case 10),
+    and we have not checked whether the block shows the wait with more queues
+    and acks four cycles late.
+
+    At the ports: fill the tracker with queues whose acks are held, except
+    for a few queues that port 1 writes in turn with acks returned as early
+    as the mesh allows, and send one write of a new queue on port 0. It must
+    be injected within about 150 cycles.
+
 Changes to the plan
 -------------------
 
@@ -514,3 +608,7 @@ The Tracker section of the plan changed as follows:
 * a write allowed in the previous cycle goes first in port order and keeps its
   entry free of other ports' claims and reservations until its request is up
   (case 8).
+
+The plan still gives the write at rank k choice k alone, and reserves only
+when no choice is registered at the rank. Cases 11 and 12 change both rules,
+and the plan has not yet been changed for them.
