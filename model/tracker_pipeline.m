@@ -22,6 +22,8 @@ const
   DRAIN_FIRST: true;           -- a drain claim cancels a reservation of its entry
   LAG_GUARD: true;             -- the decision after a change waits for entries that it changes
   PRECEDENCE: true;            -- a write allowed in the last cycle goes first and keeps its entry
+  CHOICE_COMPACT: true;        -- the k-th write that misses takes the k-th confirmed free choice, not choice k
+  RESERVE_CONFIRMED: true;     -- a write reserves when no confirmed choice is left for its rank
 
   PORT_SETS: 1 << PORTS;       -- grants and loads, one bit per port
   ACK_SETS: 1 << ENTRIES;      -- at most one ack per entry in a cycle
@@ -353,22 +355,37 @@ begin
   return PORTS + After(take_ptr, p);
 end;
 
-function NeedsFree(p: port_t): boolean;
-begin
-  return Misses(p) & !ReservationReady(p);
-end;
-
--- the free choice that this write gets
+-- A write that takes its own reservation still counts for the writes behind it, as in the RTL, which
+-- keeps the reservations out of the rank.
 function Rank(p: port_t): port_t;
 var n: 0..PORTS;
 begin
   n := 0;
   for other: port_t do
-    if other != p & NeedsFree(other) & TakeOrder(other) < TakeOrder(p) then
+    if other != p & Misses(other) & TakeOrder(other) < TakeOrder(p) then
       n := n + 1;
     endif;
   endfor;
   return n;
+end;
+
+-- the free choice taken at a rank, PORTS for none
+function RankChoice(n: port_t): 0..PORTS;
+var seen: 0..PORTS;
+begin
+  if !CHOICE_COMPACT then
+    return ChoiceOk(n) ? n : PORTS;
+  endif;
+  seen := 0;
+  for k: port_t do
+    if ChoiceOk(k) then
+      if seen = n then
+        return k;
+      endif;
+      seen := seen + 1;
+    endif;
+  endfor;
+  return PORTS;
 end;
 
 function CouldTake(p: port_t): boolean;
@@ -376,7 +393,7 @@ begin
   if !Misses(p) then
     return false;
   endif;
-  return ReservationReady(p) | ChoiceOk(Rank(p));
+  return ReservationReady(p) | RankChoice(Rank(p)) < PORTS;
 end;
 
 function TakeWinner(p: port_t): boolean;
@@ -444,9 +461,14 @@ begin
   return stage[p].target != entry[e].target & !Zero(e) & !entry[e].drain & !entry[e].reserved & !Changing(e);
 end;
 
+-- The RTL holds off the reservation while any choice is registered at the write's rank. Port 1 can then
+-- load a write onto that choice every time port 0's request is up, so port 0 never takes or reserves.
 function WantsVictim(p: port_t): boolean;
 begin
-  return RESERVE & Misses(p) & !HasReservation(p) & !ChoiceOk(Rank(p));
+  if !RESERVE_CONFIRMED then
+    return RESERVE & Misses(p) & !HasReservation(p) & !free_ok[Rank(p)];
+  endif;
+  return RESERVE & Misses(p) & !HasReservation(p) & RankChoice(Rank(p)) = PORTS;
 end;
 
 function VictimFree(): boolean;
@@ -607,7 +629,7 @@ begin
         next[p].entry := SettledEntry(p);
       elsif chosen[p] = 3 then
         next[p].kind := LAST_TAKE;
-        next[p].entry := free_choice[Rank(p)];
+        next[p].entry := free_choice[RankChoice(Rank(p))];
       else
         next[p].kind := LAST_KEEP;
         next[p].entry := Reservation(p);
@@ -994,3 +1016,23 @@ invariant "a write allowed in the last cycle goes first"
     (p != o & stage[p].valid & stage[o].valid & stage[o].qh = stage[p].qh & stage[o].target != stage[p].target
      & AllowedLast(p) & !AllowedLast(o) & OwnAny(p)) -> !Allowed(o)
   endforall endforall;
+
+-- registered free choices that are still free, counted by entry
+function ConfirmedFree(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for x: entry_t do
+    if Free(x) & exists k: port_t do free_ok[k] & free_choice[k] = x endexists then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "a write that misses takes a free entry while enough choices are confirmed"
+  forall p: port_t do
+    (Misses(p) & !ReservationReady(p) & ConfirmedFree() > Rank(p)
+     & !exists o: port_t do o != p & Misses(o) & stage[o].qh = stage[p].qh & TakeOrder(o) < TakeOrder(p) endexists)
+    -> Allowed(p)
+  endforall;
