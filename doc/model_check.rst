@@ -89,11 +89,9 @@ a write out of the ranking. The confirmed free choices are taken in
 choice order, so the k-th write in the ranking takes the k-th confirmed choice,
 and rule 3 passes when more choices are confirmed than writes rank ahead of
 it (case 11). A write without a reservation wants the victim when no
-confirmed choice is left for its rank, which is the model's earlier condition
-read with the new order. The RTL (``choice_any``) wants the victim only when
-no choice is registered at the rank, confirmed or not. With that condition the
-model starves a write (case 12), so the model keeps its own, and the RTL's
-condition is the hazard ``RESERVE_CONFIRMED``.
+confirmed choice is left for its rank, as the RTL does. Wanting it only when
+no choice is registered at the rank, confirmed or not, starves a write (case
+12), and that condition is the hazard ``RESERVE_CONFIRMED``.
 
 The model follows the RTL's rules for the lag of one edge (the plan, Tracker):
 the waits and the commit by rule 1 into a given or retargeted entry, the
@@ -571,10 +569,10 @@ case 3 is removed, and pass when either change of case 4 is removed.
     down, and its write is allowed but cannot commit. At the start of the
     second, port 1 loads its next write onto that entry, so when port 0's
     request is up choice 0 is not confirmed and the write is refused. With
-    the RTL's condition a registered choice 0 means no victim, so port 0
-    neither takes nor reserves, and it waited past 60 cycles
-    (``RESERVE_CONFIRMED`` off). With the model's condition port 0 reserves
-    the victim in a refused cycle, and the port runs pass. The trace needs an
+    a registered choice 0 meaning no victim, port 0 neither takes nor
+    reserves, and it waited past 60 cycles (``RESERVE_CONFIRMED`` off). When
+    a refused choice counts as none, port 0 reserves the victim in a refused
+    cycle, and the port runs pass. The trace needs an
     ack in the cycle after its commit, which the block cannot do (case 10),
     and we have not checked whether the block shows the wait with more queues
     and acks four cycles late.
@@ -607,8 +605,7 @@ The Tracker section of the plan changed as follows:
   cycle's allow;
 * a write allowed in the previous cycle goes first in port order and keeps its
   entry free of other ports' claims and reservations until its request is up
-  (case 8).
-
-The plan still gives the write at rank k choice k alone, and reserves only
-when no choice is registered at the rank. Cases 11 and 12 change both rules,
-and the plan has not yet been changed for them.
+  (case 8);
+* the k-th write that hits no entry takes the k-th confirmed free choice, and
+  a write reserves when no confirmed choice is left for its rank (cases 11
+  and 12).
