@@ -63,7 +63,7 @@ output              check
                     and the stop is ``slice[6:5]``.
 credits             A stop never injects more than 16 writes plus the credits
                     that the pins sampled at least 4 edges earlier.
-``msM_tag``         The tag is below 96. While a queue has writes in flight,
+``msM_tag``         The tag is below 52. While a queue has writes in flight,
                     its writes keep one tag and one target, and no other queue
                     uses that tag. An entry changes queue or target only when
                     the count that its decision read was zero, and a write with

@@ -843,7 +843,7 @@
     longint strays;
     int waited;
 
-    // 96 queues in flight with their acks held
+    // a queue in flight on every entry, acks held
     ack_hold_all = 1;
     first_set = fresh_queues(TRACKER_ENTRIES, used);
     foreach (first_set[i]) begin
@@ -854,7 +854,8 @@
     send(1, extra[0]);
     wait_cycles(300);
     if (scoreboard.pending[1].size() != 1) begin
-      fail("a 97th queue was injected while every entry had writes in flight");
+      fail($sformatf("new queue %0d was injected while all %0d entries had writes in flight",
+                     extra[0], TRACKER_ENTRIES));
     end
     ack_hold_all = 0;
     wait_injected(1, 1000);
