@@ -3619,9 +3619,7 @@
     int        written;
     int        trials;
 
-    // New queues one at a time until every entry has been given. A zero
-    // entry is sometimes taken while an entry never given is still free, so
-    // this takes more queues than entries.
+    // new queues one at a time until every entry has been given
     used[381] = 1;
     used[527] = 1;
     written = 0;
