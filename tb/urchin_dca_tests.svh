@@ -3669,6 +3669,181 @@
     $display("resume take: every entry given after %0d queues, %0d trials", written, trials);
   endtask
 
+  // ENTRIES KEPT WHILE THE TRACKER HAS ROOM
+  // From a reset, new queues are written alone or a few at one edge, and
+  // queues written before are written again in between. Each write is
+  // acknowledged before the next. Until every entry has been given, a new
+  // queue must take an entry that was never given, and a paused queue must
+  // come back on its own entry.
+
+  // every write injected and its ack sampled
+  task automatic wait_acked(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!(ports_quiet() && scoreboard.pending_total() == 0 && all_acked())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d writes pending, %0d acks due after %0d cycles",
+                       scoreboard.pending_total(), ack_tag_list.size(), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic kept_write(bit [3:0] ports, bit [3:0] paused, bit [10:0] queue [PORTS],
+                            string what, ref int home [int], ref int holder [int]);
+    int tag [PORTS];
+
+    // The free choices alternate between two sets while the tracker is
+    // idle, so the accept comes 1 to 4 edges after the last ack.
+    wait_acked();
+    wait_cycles(rng.range(0, 3));
+    clear_log();
+    log_injections = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        send(p, queue[p]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        wait_injected(p, 200);
+      end
+    end
+    log_injections = 0;
+
+    // paused queues on their own entries, new ones on entries never given
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
+      tag[p] = log_tag[logged_index(p, queue[p])];
+      if (paused[p] && tag[p] != home[int'(queue[p])]) begin
+        fail($sformatf("%s: paused queue %0d on port %0d came back on entry %0d, not its own %0d",
+                       what, queue[p], p, tag[p], home[int'(queue[p])]));
+      end
+      if (!paused[p] && holder.exists(tag[p])) begin
+        fail($sformatf("%s: new queue %0d on port %0d took entry %0d of paused queue %0d", what,
+                       queue[p], p, tag[p], holder[tag[p]]));
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        home[int'(queue[p])] = tag[p];
+        holder[tag[p]] = queue[p];
+      end
+    end
+  endtask
+
+  // a queue written before, one of the last four or any
+  function automatic bit [10:0] kept_pick(queue_list written);
+    if (rng.chance(50)) begin
+      return written[rng.below(written.size() < 4 ? written.size() : 4)];
+    end
+    return written[rng.below(written.size())];
+  endfunction
+
+  // One fill of the tracker, with sets of new queues at one edge if asked
+  task automatic kept_fill(int fill, bit sets, ref bit used [int], ref int news, ref int resumes);
+    int        home [int];
+    int        holder [int];
+    queue_list written;
+    queue_list fresh;
+    bit [10:0] queue [PORTS];
+    bit [3:0]  ports;
+    bit [3:0]  paused;
+    int        order [PORTS];
+    int        count;
+    int        left;
+    int        swap;
+    int        other;
+    int        shift;
+    string     what;
+
+    count = 0;
+    while (holder.size() < TRACKER_ENTRIES && count < 2 * TRACKER_ENTRIES) begin
+      left = TRACKER_ENTRIES - holder.size();
+      what = $sformatf("fill %0d, %0d of %0d entries given", fill, holder.size(), TRACKER_ENTRIES);
+
+      // one new queue, or two to four at one edge and sometimes a paused one
+      for (int p = 0; p < PORTS; p++) begin
+        order[p] = p;
+      end
+      for (int p = PORTS - 1; p > 0; p--) begin
+        other = rng.below(p + 1);
+        swap = order[p];
+        order[p] = order[other];
+        order[other] = swap;
+      end
+      ports = 0;
+      paused = 0;
+      if (sets && left >= 2 && rng.chance(30)) begin
+        int n;
+        n = rng.range(2, left < PORTS ? left : PORTS);
+        shift = rng.below(STOPS);
+        for (int k = 0; k < n; k++) begin
+          fresh = fresh_queues(1, used, (order[k] + shift) % STOPS);
+          queue[order[k]] = fresh[0];
+          ports[order[k]] = 1;
+        end
+        if (n < PORTS && rng.chance(50)) begin
+          foreach (written[i]) begin
+            if (written[i][6:5] == 2'((order[PORTS - 1] + shift) % STOPS)) begin
+              queue[order[PORTS - 1]] = written[i];
+              ports[order[PORTS - 1]] = 1;
+              paused[order[PORTS - 1]] = 1;
+              break;
+            end
+          end
+        end
+      end else begin
+        fresh = fresh_queues(1, used);
+        queue[order[0]] = fresh[0];
+        ports[order[0]] = 1;
+      end
+      kept_write(ports, paused, queue, what, home, holder);
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p] && !paused[p]) begin
+          written.push_front(queue[p]);
+          count++;
+        end
+      end
+      news += $countones(ports & ~paused);
+      resumes += $countones(paused);
+
+      // a paused queue alone
+      if (holder.size() < TRACKER_ENTRIES && rng.chance(30)) begin
+        int port;
+        port = rng.below(PORTS);
+        ports = 4'b0001 << port;
+        queue[port] = kept_pick(written);
+        what = $sformatf("fill %0d, %0d of %0d entries given", fill, holder.size(), TRACKER_ENTRIES);
+        kept_write(ports, ports, queue, what, home, holder);
+        resumes++;
+      end
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_kept_entries();
+    bit used [int];
+    int news;
+    int resumes;
+
+    news = 0;
+    resumes = 0;
+    for (int fill = 0; fill < 8; fill++) begin
+      if (fill > 0) begin
+        fabric_reset(rng.range(2, 12));
+      end
+      kept_fill(fill, fill % 2 == 1, used, news, resumes);
+    end
+    $display("kept entries: 8 fills, %0d new queues, %0d paused queues written again", news,
+             resumes);
+  endtask
+
   // A STOP WITHOUT CREDITS
   // The stalled port's new queue waits at its decision for a credit. The
   // other ports' new queues go to the other stops and must not wait for it.
