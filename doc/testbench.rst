@@ -236,6 +236,12 @@ run               what it covers                                               r
                   ports (235 trials). Each write must leave exactly 6 cycles
                   after its accept, a paused queue on its own entry and the
                   new queues on distinct other entries
+``kept_entries``  new queues written from a reset one at a time, each
+                  acknowledged before the next, with queues written before
+                  written again in between, and in every second fill two to
+                  four new queues at one edge. Until every entry has been
+                  given, a new queue must take an entry that was never
+                  given, and a paused queue its own entry (8 fills)
 ================  ===========================================================  ==============
 
 A queue is counted in flight from the accept of a write until the ack of its
@@ -285,7 +291,7 @@ even though another choice is confirmed. Its stop request drops, so it leaves
 8 cycles after its accept. With ``+max_errors=1000`` the run fails in 84 to 98
 of its 235 trials (``+seed=1`` to ``+seed=10``), on at least 11 of the 12
 ordered pairs, and in 20 to 27 of the 42 four-port trials. With seed 1 it
-starts:
+``+max_errors=1000`` it starts:
 
 ::
 
@@ -300,12 +306,49 @@ accept edge, of the paused queue's entry, of distinct new entries, of a new
 entry apart from the paused ones and of the fill were each seen to fail once,
 on a copy of the bench with its expected value changed.
 
-The fill takes 53 to 55 queues with eight of the seeds 1 to 10 (52 with the
-other two), so a new queue sometimes takes the zero entry of a paused queue
-while an entry that was never given is free. The specification lets it do so
-only when no such entry is free. The free choices rank the present choices
-last, never-given entries among them, so with two never-given entries left the
-choices alternate between those two and zero entries. No run checks that rule.
+On the tracker of 3094c6c the fill took 53 to 55 queues with eight of the
+seeds 1 to 10 (52 with the other two), so a new queue sometimes took the zero
+entry of a paused queue while an entry that was never given was free. That
+tracker ranked the present choices last, never-given entries among them, so
+with few never-given entries left the choices alternated between those and
+zero entries. The tracker of 3ff4744 ranks a never-given present choice above
+every zero entry, and the fill takes 52 queues.
+
+``kept_entries`` checks the rule that another queue takes a zero entry only
+when no entry that was never given is free for it (Urchin-DCA specification,
+Tracker). It fills the tracker eight times, first after the start-up reset and
+then after fabric resets of 2 to 12 cycles. New queues are written one at a
+time on random ports, and after each of them, in 30% of the steps, a queue
+written before is written again alone (one of the last four or any). Each
+write is acknowledged before the next is sent. The next write is accepted 1 to
+4 edges after the edge that samples that ack, because the choices alternate
+between two sets while the tracker is idle. In every second fill, 30% of the
+steps write two to four new queues at one edge instead, on different ports and
+each to a stop of its own, never more than there are never-given entries. Half
+of these sets add a paused queue on the remaining port, to the remaining stop.
+Until the last entry has been given, every new queue must take an entry that
+no queue has held since the reset, and every paused queue must come back on
+its own entry. A run takes about 13,500 cycles.
+
+We ran it on a copy of the RTL with the tracker of 3094c6c in place of the
+branch's own, built apart from the bench. It fails with every seed from 1 to
+10, at its first error with 49 to 51 entries given, in the first fill for
+eight of the seeds. With ``+max_errors=1000`` each seed gives 8 to 33 errors,
+in 59 of the 80 fills. With seeds 6 and 7 two new queues at one edge both
+took zero entries while five and six entries were never given. With seed 1 and
+``+max_errors=1000`` it starts:
+
+::
+
+   fill 0, 49 of 52 entries given: new queue 1494 on port 3 took entry 0 of paused queue 1552
+   fill 0, 50 of 52 entries given: new queue 51 on port 3 took entry 0 of paused queue 1494
+   fill 0, 50 of 52 entries given: paused queue 1494 on port 3 came back on entry 48, not its own 0
+
+With the tracker of 3ff4744 the run passes with ``+seed=1`` to ``+seed=60``.
+The rule is checked only while entries that were never given remain. The run
+does not check it once the tracker is full, where a new queue takes a zero
+entry or reserves a victim, nor with two new queues for one stop at one edge,
+nor against reservations. The latency of these writes is not checked.
 
 Tolerances
 ----------
@@ -337,8 +380,8 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The nineteen runs took 9.0 s together, 2.5 s of wall time with four jobs
-(``tests/run_bench.sh`` on 25dba6d), and ``learner`` passes with ``+seed=1`` to
+The twenty runs took 9.9 s together, 2.7 s of wall time with four jobs
+(``tests/run_bench.sh`` on 09e7241), and ``learner`` passes with ``+seed=1`` to
 ``+seed=12`` (fc78541). The check of the edge at which ready rises was
 seen to fail, by hand, on a copy of the sweep whose done rises one edge early
 (``latency`` and ``fabric_reset``). Each check of the same-handle sequence in
