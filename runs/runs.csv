@@ -104,3 +104,13 @@ tracker-order,f376e4f,52,placement,-64.2,-1587.5,0.8,,,96119,31167,57.6
 tracker-order,f376e4f,52,clock tree,-123.0,-40314.7,3.2,,,96119,31167,57.6
 tracker-order,f376e4f,52,global route,-333.1,-697453.0,-15.9,2318,,96119,31167,57.6
 tracker-order,f376e4f,52,detailed route,-361.4,-835881.6,-11.4,,143470,96119,31167,57.6
+resume-take,3094c6c,52,placement,-2.9,-12.0,0.8,,,96965,31239,57.7
+resume-take,3094c6c,52,clock tree,-74.3,-24472.2,3.6,,,96965,31239,57.7
+resume-take,3094c6c,52,global route,-270.7,-311723.8,1.1,213,,96965,31239,57.7
+resume-take,3ff4744,52,placement,0.2,0.0,1.2,,,97955,31304,57.8
+resume-take,3ff4744,52,clock tree,-60.4,-29644.2,6.4,,,97955,31304,57.8
+resume-take,3ff4744,52,global route,-350.3,-841069.1,-41.1,785,,97955,31304,57.8
+resume-take,4366c4d,52,placement,4.1,0.0,1.8,,,97819,31302,57.8
+resume-take,4366c4d,52,clock tree,-58.8,-15065.3,5.9,,,97819,31302,57.8
+resume-take,4366c4d,52,global route,-458.4,-1207707.4,-34.0,1569,,97819,31302,57.8
+resume-take,4366c4d,52,detailed route,-494.7,-1515084.3,-25.6,,116758,97819,31302,57.8
