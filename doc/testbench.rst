@@ -446,19 +446,19 @@ catch them. We prove these with Yosys (``make formal``, files in
   two to three minutes. The same files with ``ENTRIES`` set to 52, the size of
   the block, also pass, in 29 minutes.
 
-Two more changes in the tracker alter no output, as far as we can see, and
-are not proved:
+One more change in the tracker alters no output, as far as we can see, and
+is not proved: a drain claim by port 0 left out of the entries that the last
+decision touched. The claiming write stays at its decision, so its held hit
+vector points to the entry in the cycle of the claim and in the next one, and
+that alone keeps the entry out of the free choices and their confirmation.
 
-* A drain claim by port 0 left out of the entries that the last decision
-  touched. The claiming write stays at its decision, so its held hit vector
-  points to the entry in the cycle of the claim and in the next one, and that
-  alone keeps the entry out of the free choices and their confirmation.
-* The ``r[0] & r[2]`` term left out of the count of two of the high pick's
-  group that covers entries 27 to 24 among the present choices. The pick
-  reaches that section only when no other entry is free, so at most the four
-  present choices compete. The extra second pick is then the third highest of
-  them, which is always one of the two low picks, and a high choice that
-  equals a low one is dropped.
+Two survivors of the mutation check are in the low free pick, in its
+section of zero entries that are not present choices: a term of the count of
+two dropped in the group of entries 28 to 31, and one forced in the group of
+entries 48 to 51. That section holds an entry only in the cycle after the
+entry becomes free, and no run of the sign-off's list brings new queues to
+their decision in that cycle with the pattern of free entries that each
+change needs. They are not caught, and the mutation check is open.
 
 ``make -C tests/formal cases`` runs each proof on a bad input and passes only
 if the proof fails: ``sweep_bit4`` with bit 5 inverted in place of bit 4 and
