@@ -378,20 +378,21 @@ macros, and gives a drop of 3.32% and 3.29% (runs, SRAM-row straps). The
 release cost was not measured again, since the cells and routes it reads are
 those of ac50d8b.
 
-On the frozen layout of f376e4f
+On the frozen layout of 4366c4d
 -------------------------------
 
-The frozen database moved to the build of f376e4f, which holds the mended
-tracker and was placed and routed again. The same ECO script ran on it in
-under 45 minutes at four threads: 17,754 banned instances replaced, 3,839 buffers added
-by repair, 33,193 nets rerouted, the router resting at 153,116 markers against
-the frozen 143,470. No banned instance remains (0 of 155,711 cells), the
-frozen check finds no miss and both equivalence steps pass. Its partial
-sign-off passes lock, size, frozen, placement, structure, grid, macros,
-equiv, parasitics and corners, and gives setup -284.3 ps at SS and hold -14.9
-ps at FF on the patched rules against -323.8 ps and -15.8 ps for the frozen
-layout on the installed ones, 36 slew misses and 2,087 shorts. The release
-cost was not measured again on this layout.
+The frozen database is now the build of 4366c4d, placed and routed again
+with the tracker's free-choice rules. The same ECO script replaced 23,129
+banned instances, added 5,534 buffers in repair (3,580 of them for hold) and
+rerouted 44,404 nets; the router rests at 134,215 markers against the frozen
+116,758. No banned instance remains (0 of 168,012 cells), the frozen check
+finds no miss and both equivalence steps pass. Its partial sign-off passes
+lock, size, frozen, placement, structure, grid, macros, equiv and corners,
+and gives setup -810.6 ps at SS and hold -23.7 ps at FF on the patched rules
+against -429.7 ps and -29.7 ps for the frozen layout on the installed ones,
+3,048 slew misses, 2,730 shorts and two open nets. The setup loss sits in the
+root ports' data pins into their payload entries, long wires on the
+unconverged route. The release cost was not measured again on this layout.
 
 Still open
 ----------

@@ -154,6 +154,31 @@ groups or the reservation on an unconfirmed choice cost the margin, and we
 have not found which. ``make ci-signoff`` on 9901a1f passes
 design, bench and coverage, and leaves mutants open (25 of 30).
 
+ECO and hand-off views
+----------------------
+
+``make eco THREADS=4`` on the build of 4366c4d replaced 23,129 banned
+instances, added 3,580 hold buffers and 1,954 other buffers in repair and
+rerouted 44,404 nets; the router rests at 134,215 markers. ``make eco-checks``
+passes (17 chains, 20 of 20 four-state runs, skew 20.7 ps, SLVT 1.0%, 0 banned
+of 168,012 cells, frozen check 0 misses) and ``make eco-equiv`` proves the
+ECO netlist equal to the placed one. Its sign-off is in the README and
+signoff/pending. ``make handoff THREADS=2`` built both sets of views in 492 s
+and 496 s, with no miss in the abstract check. Their timing is the router's
+on the extracted SPEF and their drop uses the default activity:
+
+==================  ======================  ======================
+figure              frozen (4366c4d)        ECO of 4366c4d
+==================  ======================  ======================
+func SS setup       -388.6 ps (16,753)      -813.7 ps (19,406)
+func TT setup       -161.1 ps (1,105)       -357.9 ps (2,179)
+func FF setup       -36.1 ps (13)           -112.5 ps (443)
+func FF hold        -22.0 ps (136)          -19.6 ps (103)
+shift SS setup      -162.0 ps (68)          -428.1 ps (144)
+drop at TT, VDD     5.81% (40.7 mV)         6.54% (45.8 mV)
+drop at TT, VSS     6.54% (45.8 mV)         7.14% (50.0 mV)
+==================  ======================  ======================
+
 Mutants
 -------
 
