@@ -149,9 +149,9 @@ The slack group failed in that run only because the rp_ready output miss was
 not yet listed, and gatesim because the workload's miss was not; both are
 listed now. The workload carries 344.68 GB/s from ones and random start
 values in the RTL bench as well (345.20 GB/s from zeros), while the tracker of
-3094c6c carries 345.37 GB/s from the same start. So the free pick's four
-groups or the reservation on an unconfirmed choice cost the margin, and we
-have not found which. ``make ci-signoff`` on 9901a1f passes
+3094c6c carries 345.37 GB/s from the same start and that of 3ff4744 344.68
+GB/s. So the free pick's four groups cost the margin, and the reservation
+rule of 4366c4d does not; we have not found why. ``make ci-signoff`` on 9901a1f passes
 design, bench and coverage, and leaves mutants open (25 of 30).
 
 ECO and hand-off views
