@@ -931,8 +931,8 @@ module urchin_dca_tb;
     return 1;
   endfunction
 
-  // Waits until every write is injected and acknowledged
-  task automatic wait_idle(int limit = 20000);
+  // Waits until every write is injected and acknowledged, then settle cycles more
+  task automatic wait_idle(int limit = 20000, int settle = 8);
     int waited;
     waited = 0;
     while (!(ports_quiet() && scoreboard.pending_total() == 0 && all_acked())) begin
@@ -944,7 +944,7 @@ module urchin_dca_tb;
         finish_run();
       end
     end
-    wait_cycles(8);
+    wait_cycles(settle);
   endtask
 
   task automatic wait_injected(int port, int limit = 5000);

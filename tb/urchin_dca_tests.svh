@@ -3676,28 +3676,13 @@
   // queue must take an entry that was never given, and a paused queue must
   // come back on its own entry.
 
-  // every write injected and its ack sampled
-  task automatic wait_acked(int limit = 2000);
-    int waited;
-    waited = 0;
-    while (!(ports_quiet() && scoreboard.pending_total() == 0 && all_acked())) begin
-      @(posedge clk);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("%0d writes pending, %0d acks due after %0d cycles",
-                       scoreboard.pending_total(), ack_tag_list.size(), limit));
-        finish_run();
-      end
-    end
-  endtask
-
   task automatic kept_write(bit [3:0] ports, bit [3:0] paused, bit [10:0] queue [PORTS],
                             string what, ref int home [int], ref int holder [int]);
     int tag [PORTS];
 
     // The free choices alternate between two sets while the tracker is
     // idle, so the accept comes 1 to 4 edges after the last ack.
-    wait_acked();
+    wait_idle(2000, 0);
     wait_cycles(rng.range(0, 3));
     clear_log();
     log_injections = 1;
