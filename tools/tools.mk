@@ -2,7 +2,7 @@
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 EQUIV_TOOL := eqcheck
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 # $(call synthesize,log)
 define synthesize
