@@ -21,7 +21,7 @@ Sizes
 =====================  =======  ==============================================
 name                   value    meaning
 =====================  =======  ==============================================
-``TRACKER_ENTRIES``    52       tracker entries, the sizing parameter (16 to 128)
+``TRACKER_ENTRIES``    36       tracker entries, the sizing parameter (16 to 128)
 ports                  4        root ports and mesh stops
 payload buffer         8        entries per root port
 credits                16       initial credits of each mesh stop
@@ -439,7 +439,8 @@ The outline is fixed at the RTL freeze: 433 rows of 8,666 sites, a core of
 derived once from the frozen netlist, its cell area and the SRAMs' at 56%
 utilization in a 4:1 strip, rounded to whole rows (0.27 um) and sites
 (0.054 um), and a later netlist no longer moves it. At 52 tracker entries
-synthesis gave 87,406 cells (RTL 465449c):
+synthesis gave 87,406 cells (RTL 465449c), on the tracker that took one new
+entry per cycle:
 
 =============================  ==================================================
 figure                         value
@@ -449,6 +450,11 @@ SRAMs                          24 x 16.72 x 42.0 um = 16,853.8 um2
 core at 56%                    54,710 um2: 467.964 x 116.910 um, 433 rows
 die                            core and a 2.16 um margin on each side
 =============================  ==================================================
+
+The tracker that takes an entry on every port in one cycle is larger, and
+``TRACKER_ENTRIES`` is set so that the block still fits this outline. At 36
+entries synthesis gives 87,442 cells with 13,767.8 um2 of standard cells, which
+fill 56.0% of the core. At 40 entries they fill 56.3%.
 
 RTL freeze
 ~~~~~~~~~~

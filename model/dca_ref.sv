@@ -7,7 +7,7 @@ package dca_ref_pkg;
   localparam int QUEUES = 2048;
   localparam int CORES = 128;
   localparam int RING_ENTRIES = 2048;
-  localparam int TRACKER_ENTRIES = 52;
+  localparam int TRACKER_ENTRIES = 36;
   localparam int BUFFER_ENTRIES = 8;
   localparam int INITIAL_CREDITS = 16;
   localparam int COUNT_MAX = 1023;

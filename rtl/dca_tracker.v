@@ -237,7 +237,6 @@ module dca_tracker #(
     // while another is confirmed.
     wire [15:0]              place_of;         // bit r*4+k: choice k is the r-th confirmed one
     wire [PORTS-1:0]         place_ok;         // a confirmed choice at place r
-    wire [2:0]               confirmed = {2'b00, alloc_ok[0]} + {2'b00, alloc_ok[1]} + {2'b00, alloc_ok[2]} + {2'b00, alloc_ok[3]};
 
     generate
         for (k = 0; k < PORTS; k = k + 1) begin : place_choice
@@ -250,7 +249,7 @@ module dca_tracker #(
         end
 
         for (b = 0; b < PORTS; b = b + 1) begin : place_count
-            assign place_ok[b] = confirmed > b;
+            assign place_ok[b] = |place_of[b*4 +: 4];
         end
     endgenerate
 
@@ -338,7 +337,7 @@ module dca_tracker #(
                 assign hit_owner[p*2 + b] = |(held_other & owner_plane[b*ENTRIES +: ENTRIES]);
             end
 
-            assign hit[p]               = s3_valid[p] & |held_port;
+            assign hit[p]               = s3_valid[p] & |(held_port & ~given);
             assign target_match[p]      = s3_target[p*9 +: 9] == select_target;
             assign hit_claim[p]         = select_claim & ~held_zero & ~held_changing;
             assign same_rule[p]         = target_match[p] & select_same;
@@ -416,6 +415,7 @@ module dca_tracker #(
     wire [PORTS-1:0] rank_ok;
     wire [PORTS-1:0] take_candidate;
     wire [PORTS-1:0] take_winner;
+    wire [15:0]      pick;             // the confirmed choice of each port's rank
 
     generate
         for (a = 0; a < PORTS; a = a + 1) begin : take_order_a
@@ -429,14 +429,15 @@ module dca_tracker #(
         end
 
         for (p = 0; p < PORTS; p = p + 1) begin : take_port
-            wire [PORTS-1:0] ahead_miss = miss & {take_before[12 + p], take_before[8 + p], take_before[4 + p], take_before[p]};
-            wire [PORTS-1:0] ahead_same = miss & same_s3[p*4 +: 4] &
-                                          {take_before[12 + p], take_before[8 + p], take_before[4 + p], take_before[p]};
+            wire [PORTS-1:0] earlier    = {take_before[12 + p], take_before[8 + p], take_before[4 + p], take_before[p]};
+            wire [PORTS-1:0] ahead_miss = miss & earlier;
+            wire [PORTS-1:0] ahead_same = miss & same_s3[p*4 +: 4] & earlier;
 
             assign take_rank[p*2 +: 2]    = {1'b0, ahead_miss[0]} + {1'b0, ahead_miss[1]} + {1'b0, ahead_miss[2]} + {1'b0, ahead_miss[3]};
             assign rank_ok[p]        = place_ok[take_rank[p*2 +: 2]];
             assign take_candidate[p] = miss[p] & (reservation_ready[p] | rank_ok[p]);
             assign take_winner[p]    = take_candidate[p] & ~|ahead_same;
+            assign pick[p*4 +: 4]    = place_of[take_rank[p*2 +: 2]*4 +: 4];
         end
     endgenerate
 
@@ -444,9 +445,8 @@ module dca_tracker #(
 
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : tag_select
-            wire [3:0] pick     = place_of[take_rank[p*2 +: 2]*4 +: 4];
-            wire [6:0] picked   = ({7{pick[0]}} & free_index[0 +: 7]) | ({7{pick[1]}} & free_index[7 +: 7]) |
-                                  ({7{pick[2]}} & free_index[14 +: 7]) | ({7{pick[3]}} & free_index[21 +: 7]);
+            wire [6:0] picked   = ({7{pick[p*4]}} & free_index[0 +: 7]) | ({7{pick[p*4 + 1]}} & free_index[7 +: 7]) |
+                                  ({7{pick[p*4 + 2]}} & free_index[14 +: 7]) | ({7{pick[p*4 + 3]}} & free_index[21 +: 7]);
             wire [6:0] miss_tag = reservation_ready[p] ? reservation_tag[p*7 +: 7] : picked;
             wire [6:0] settled_tag;
 
@@ -510,11 +510,10 @@ module dca_tracker #(
     // own reservation, its free choice or, for a write that reserves, the victim choice.
     generate
         for (p = 0; p < PORTS; p = p + 1) begin : decision_select
-            wire [3:0]         pick          = place_of[take_rank[p*2 +: 2]*4 +: 4];
-            wire [ENTRIES-1:0] ranked_choice = ({ENTRIES{pick[0]}} & free_choice[0 +: ENTRIES]) |
-                                               ({ENTRIES{pick[1]}} & free_choice[ENTRIES +: ENTRIES]) |
-                                               ({ENTRIES{pick[2]}} & free_choice[2*ENTRIES +: ENTRIES]) |
-                                               ({ENTRIES{pick[3]}} & free_choice[3*ENTRIES +: ENTRIES]);
+            wire [ENTRIES-1:0] ranked_choice = ({ENTRIES{pick[p*4]}} & free_choice[0 +: ENTRIES]) |
+                                               ({ENTRIES{pick[p*4 + 1]}} & free_choice[ENTRIES +: ENTRIES]) |
+                                               ({ENTRIES{pick[p*4 + 2]}} & free_choice[2*ENTRIES +: ENTRIES]) |
+                                               ({ENTRIES{pick[p*4 + 3]}} & free_choice[3*ENTRIES +: ENTRIES]);
             wire [ENTRIES-1:0] miss_entry    = reservation_ready[p] ? owned[p*ENTRIES +: ENTRIES] : (rank_ok[p] ? ranked_choice : victim_choice);
             wire [ENTRIES-1:0] settled_entry = ({ENTRIES{settle_take[p*4]}} & decision_entry[0 +: ENTRIES]) |
                                                ({ENTRIES{settle_take[p*4 + 1]}} & decision_entry[ENTRIES +: ENTRIES]) |
@@ -524,7 +523,7 @@ module dca_tracker #(
 
             // The select reads the other copy of the vector, so that the decision's hit drives little. Without
             // a valid write the entry is not used.
-            wire               held_any      = |held[p*ENTRIES +: ENTRIES];
+            wire               held_any      = |(held[p*ENTRIES +: ENTRIES] & ~given);
 
             always @(posedge clk) begin
                 decision_entry[p*ENTRIES +: ENTRIES] <= held_any ? held[p*ENTRIES +: ENTRIES] : new_entry;
@@ -814,11 +813,16 @@ module dca_tracker #(
             wire [1:0] high_at;
 
             for (k = 0; k < 2; k = k + 1) begin : end_pick
-                wire [TIERS*ENTRIES-1:0] low  = low_pick[k*TIERS*ENTRIES +: TIERS*ENTRIES];
-                wire [TIERS*ENTRIES-1:0] high = high_pick[k*TIERS*ENTRIES +: TIERS*ENTRIES];
+                wire [TIERS-1:0] low_tier;
+                wire [TIERS-1:0] high_tier;
 
-                assign low_at[k]  = low[e] | low[ENTRIES + e] | low[2*ENTRIES + e] | low[3*ENTRIES + e];
-                assign high_at[k] = high[ENTRIES - 1 - e] | high[2*ENTRIES - 1 - e] | high[3*ENTRIES - 1 - e] | high[4*ENTRIES - 1 - e];
+                for (b = 0; b < TIERS; b = b + 1) begin : tier
+                    assign low_tier[b]  = low_pick[k*TIERS*ENTRIES + b*ENTRIES + e];
+                    assign high_tier[b] = high_pick[k*TIERS*ENTRIES + b*ENTRIES + ENTRIES - 1 - e];
+                end
+
+                assign low_at[k]  = |low_tier;
+                assign high_at[k] = |high_tier;
             end
 
             assign free_next[e]             = low_at[0];

@@ -1,6 +1,6 @@
 // Urchin-DCA top: four root ports, the tracker, the crossbar and the control block.
 module urchin_dca #(
-    parameter TRACKER_ENTRIES = 52
+    parameter TRACKER_ENTRIES = 36
 ) (
     input  wire          clk,
     input  wire          rst_n,
