@@ -236,6 +236,13 @@ run               what it covers                                               r
                   ports (235 trials). Each write must leave exactly 6 cycles
                   after its accept, a paused queue on its own entry and the
                   new queues on distinct other entries
+``resume_next``   once every entry has been given and is at zero, a new
+                  queue on one port and a paused queue on another, each to
+                  a stop of its own, accepted one edge apart (6 trials on
+                  every ordered pair of ports) and two and three edges apart
+                  (2 each). Both writes must leave exactly 6 cycles after
+                  their accepts, and the paused queue must keep its entry
+                  unless the new queue took it
 ``kept_entries``  new queues written from a reset one at a time, each
                   acknowledged before the next, with queues written before
                   written again in between, and in every second fill two to
@@ -313,6 +320,30 @@ tracker ranked the present choices last, never-given entries among them, so
 with few never-given entries left the choices alternated between those and
 zero entries. The tracker of 3ff4744 ranks a never-given present choice above
 every zero entry, and the fill takes 52 queues.
+
+``resume_next`` fills the tracker as ``resume_take`` does, with four more new
+queues after the last entry has been given. Queue 718 (stop 2) is then written
+once on port 2, and again one edge after port 3's write of new queue 1918
+(stop 3) is accepted. In each later trial the paused queue is the last written
+queue that still holds an entry, most often the previous trial's new queue,
+and the new queue goes to one of the other stops. Before each trial the run checks that no write or ack is in
+flight, that both stops have all 16 credits, that the new queue holds no entry
+and that the paused queue's entry is at zero. A trial that finds any of these
+false fails the run. The new queue takes the paused entry in about two trials
+of five, because the free choices alternate while the tracker is idle, and
+the run also fails if that happens in fewer than one in eight of the trials
+one edge apart. It takes about 6,700 cycles.
+
+One edge apart, the paused write registers its hit vector at the edge at which
+the new write's decision gives the paused entry away. On the tracker of
+4f8aa0d that write then leaves 8 cycles after its accept. With
+``+max_errors=1000`` the run fails in 18 to 36 of its 73 trials one edge apart
+(``+seed=1`` to ``+seed=20``), which are exactly those in which the new queue
+took the paused entry, and in none of the trials two or three edges apart.
+Queue 718 fails with 13 of the 20 seeds, and with the others its entry was not
+taken. Each check of the preconditions, of the accept edges, of the kept
+entry and of the share of taken entries was seen to fail once, on a copy of
+the bench with its input or expected value changed.
 
 ``kept_entries`` checks the rule that another queue takes a zero entry only
 when no entry that was never given is free for it (Urchin-DCA specification,

@@ -1268,6 +1268,7 @@ module urchin_dca_tb;
       "three_ports":  test_three_ports();
       "allowed_first": test_allowed_first();
       "resume_take":  test_resume_take();
+      "resume_next":  test_resume_next();
       "kept_entries": test_kept_entries();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

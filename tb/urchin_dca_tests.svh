@@ -3610,18 +3610,12 @@
     end
   endtask
 
-  task automatic test_resume_take();
-    bit        used [int];
+  // New queues one at a time, each acknowledged before the next, until
+  // every entry has been given
+  task automatic give_every_entry(ref bit used [int], ref queue_list recent, output int written);
     bit        given [int];
-    bit [10:0] queue [PORTS];
-    queue_list recent;
     queue_list fresh;
-    int        written;
-    int        trials;
 
-    // new queues one at a time until every entry has been given
-    used[381] = 1;
-    used[527] = 1;
     written = 0;
     while (given.size() < TRACKER_ENTRIES && written < 4 * TRACKER_ENTRIES) begin
       fresh = fresh_queues(1, used);
@@ -3634,6 +3628,18 @@
       fail($sformatf("%0d queues written one at a time took %0d of %0d entries", written,
                      given.size(), TRACKER_ENTRIES));
     end
+  endtask
+
+  task automatic test_resume_take();
+    bit        used [int];
+    bit [10:0] queue [PORTS];
+    queue_list recent;
+    int        written;
+    int        trials;
+
+    used[381] = 1;
+    used[527] = 1;
+    give_every_entry(used, recent, written);
 
     // queue 381 (stop 3) paused, then beside new queue 527 (stop 0)
     probe(2, 11'd381);
@@ -3667,6 +3673,172 @@
       end
     end
     $display("resume take: every entry given after %0d queues, %0d trials", written, trials);
+  endtask
+
+  // A PAUSED QUEUE ONE EDGE BEHIND A NEW ONE
+  // Every entry has been given and is at zero. A new queue is accepted on one
+  // port and a paused queue on another port gap edges later, each to a stop
+  // of its own. At a gap of one edge the paused write registers its hit
+  // vector at the edge at which the new write's decision is registered, and
+  // that decision may give the paused queue's entry to the new queue. Gaps
+  // of 2 and 3 edges are controls. Both writes must leave exactly 6 cycles
+  // after their accepts.
+
+  // every credit of the stop returned
+  function automatic bit credits_full(int stop);
+    return credit_due[stop].size() == 0 &&
+           scoreboard.grants[stop] == scoreboard.credits_counted[stop] + scoreboard.credit_edges[stop].size();
+  endfunction
+
+  task automatic resume_next_trial(int fresh_port, int paused_port, int gap, bit [10:0] fresh,
+                                   bit [10:0] paused, string what, ref queue_list recent,
+                                   output bit taken);
+    int tag;
+    int early;
+    int late;
+
+    // The pins do not show which of the two alternating sets of free choices
+    // is registered, so the accept moves against them at random.
+    taken = 0;
+    wait_cycles(rng.range(0, 3));
+
+    // nothing in flight, full credits, the paused entry at zero
+    tag = scoreboard.queue_tag[paused];
+    if (!ports_quiet() || scoreboard.pending_total() != 0 || !all_acked()) begin
+      fail($sformatf("%s: %0d writes pending and %0d acks due before the trial", what,
+                     scoreboard.pending_total(), ack_tag_list.size()));
+      return;
+    end
+    if (fresh[6:5] == paused[6:5] || !credits_full(fresh[6:5]) || !credits_full(paused[6:5])) begin
+      fail($sformatf("%s: stops %0d and %0d are not two stops with all their credits", what,
+                     fresh[6:5], paused[6:5]));
+      return;
+    end
+    if (scoreboard.queue_tag[fresh] >= 0) begin
+      fail($sformatf("%s: new queue %0d already holds entry %0d", what, fresh,
+                     scoreboard.queue_tag[fresh]));
+      return;
+    end
+    if (tag < 0 || scoreboard.tag_qh[tag] != paused ||
+        scoreboard.tag_injected[tag] != scoreboard.tag_acked[tag]) begin
+      fail($sformatf("%s: paused queue %0d holds no entry at zero", what, paused));
+      return;
+    end
+
+    clear_log();
+    log_injections = 1;
+    send(fresh_port, fresh);
+    wait_cycles(gap);
+    send(paused_port, paused);
+    wait_injected(fresh_port, 200);
+    wait_injected(paused_port, 200);
+    log_injections = 0;
+
+    // accepts gap edges apart, each exactly 6 cycles
+    early = logged_index(fresh_port, fresh);
+    late = logged_index(paused_port, paused);
+    if (early < 0 || late < 0) begin
+      fail($sformatf("%s: the writes of queues %0d and %0d were not both seen", what, fresh,
+                     paused));
+      return;
+    end
+    if (log_accept[late] - log_accept[early] != gap) begin
+      fail($sformatf("%s: writes accepted %0d edges apart, expected %0d", what,
+                     log_accept[late] - log_accept[early], gap));
+    end
+    if (log_tick[early] - log_accept[early] != LATENCY) begin
+      fail($sformatf("%s: port %0d write of new queue %0d injected %0d cycles after its accept, expected %0d",
+                     what, fresh_port, fresh, log_tick[early] - log_accept[early], LATENCY));
+    end
+    if (log_tick[late] - log_accept[late] != LATENCY) begin
+      fail($sformatf("%s: port %0d write of paused queue %0d injected %0d cycles after its accept, expected %0d",
+                     what, paused_port, paused, log_tick[late] - log_accept[late], LATENCY));
+    end
+
+    // the paused queue keeps its entry unless the new one took it
+    taken = log_tag[early] == tag;
+    if (!taken && log_tag[late] != tag) begin
+      fail($sformatf("%s: paused queue %0d went to entry %0d, not its own %0d, which new queue %0d left to it",
+                     what, paused, log_tag[late], tag, fresh));
+    end
+    wait_idle();
+
+    recent.push_front(paused);
+    recent.push_front(fresh);
+  endtask
+
+  // A paused queue from the recent ones, and a new queue on another stop
+  task automatic resume_next_set(int fresh_port, int paused_port, int gap, int count,
+                                 ref queue_list recent, ref bit used [int], ref int trials [4],
+                                 ref int taken [4]);
+    bit [10:0] queue [PORTS];
+    queue_list fresh;
+    bit        took;
+    int        stop;
+
+    for (int trial = 0; trial < count; trial++) begin
+      resume_take_queues(4'b0001 << paused_port, 4'b0001 << paused_port, recent, used, queue);
+      stop = (int'(queue[paused_port][6:5]) + rng.range(1, STOPS - 1)) % STOPS;
+      fresh = fresh_queues(1, used, stop);
+      resume_next_trial(fresh_port, paused_port, gap, fresh[0], queue[paused_port],
+                        $sformatf("gap %0d, new port %0d, paused port %0d, trial %0d", gap,
+                                  fresh_port, paused_port, trial), recent, took);
+      trials[gap]++;
+      taken[gap] += took;
+    end
+  endtask
+
+  task automatic test_resume_next();
+    bit        used [int];
+    queue_list recent;
+    queue_list fresh;
+    int        written;
+    int        trials [4];
+    int        taken [4];
+    bit        took;
+
+    used[718] = 1;
+    used[1918] = 1;
+    give_every_entry(used, recent, written);
+
+    // more queues than entries
+    for (int p = 0; p < PORTS; p++) begin
+      fresh = fresh_queues(1, used);
+      probe(p, fresh[0]);
+      recent.push_front(fresh[0]);
+      written++;
+    end
+
+    // queue 718 (stop 2) paused, then one edge behind new queue 1918 (stop 3)
+    probe(2, 11'd718);
+    recent.push_front(11'd718);
+    resume_next_trial(3, 2, 1, 11'd1918, 11'd718, "queues 1918 and 718", recent, took);
+    trials[1] = 1;
+    taken[1] = took;
+
+    // every ordered pair of ports, one edge apart and the controls
+    for (int fresh_port = 0; fresh_port < PORTS; fresh_port++) begin
+      for (int paused_port = 0; paused_port < PORTS; paused_port++) begin
+        if (paused_port == fresh_port) begin
+          continue;
+        end
+        for (int gap = 1; gap < 4; gap++) begin
+          resume_next_set(fresh_port, paused_port, gap, gap == 1 ? 6 : 2, recent, used, trials,
+                          taken);
+        end
+      end
+    end
+
+    $display("resume next: %0d queues written alone, paused entry taken in %0d of %0d trials one edge apart, %0d of %0d two edges apart, %0d of %0d three edges apart",
+             written, taken[1], trials[1], taken[2], trials[2], taken[3], trials[3]);
+
+    // The new queue takes the paused entry in about two trials of five,
+    // because the free choices alternate while the tracker is idle. Fewer
+    // than one in eight means the run no longer reaches the case.
+    if (taken[1] * 8 < trials[1]) begin
+      fail($sformatf("the new queue took the paused queue's entry in %0d of %0d trials one edge apart",
+                     taken[1], trials[1]));
+    end
   endtask
 
   // ENTRIES KEPT WHILE THE TRACKER HAS ROOM
