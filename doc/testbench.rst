@@ -120,7 +120,10 @@ run               what it covers                                               r
                   targets while its entry is zero, where the first of the two
                   in round-robin order after the port that gave the entry
                   must go first, and a write held by its stop's credits
-                  against another port's new write, on every pair of ports
+                  against another port's new write, on every pair of ports.
+                  After a fabric reset each tracker entry is given by one
+                  port and then claimed by all four at one edge, and the
+                  port after the giving one must commit first
 ``full``          every entry in flight with one more queue waiting for a      A
                   victim, three busy ports with new queues on the fourth, a
                   queue held at its count limit (1,016 to 1,023 in flight),
@@ -265,7 +268,7 @@ with the old target needs one drain and two cycles for its stop request, so
 waits for two drains at most, one for the old target and one to move the entry
 back.
 
-``allowed_first`` drives the last part of ``migrate`` on all twelve ordered
+``allowed_first`` drives one part of ``migrate`` on all twelve ordered
 pairs of ports, each with both handle polarities (24 trials, about 9,300
 cycles). One port gives a new queue its entry. A waiting port reads the
 queue's bank with fillers up to its own write, so that write keeps the old
@@ -281,6 +284,21 @@ write is the only one left on its port when the late one comes, the two go to
 the old and the new target's stop, and both use the entry that the owner gave.
 In ``migrate`` the owner is the third port, which for the pairs (2, 0) and
 (3, 0) already puts the waiting port first.
+
+The last part of ``migrate`` checks the owner that a give sets, on every
+tracker entry. It starts with a fabric reset, so each new queue takes an entry
+that was never given, and 36 new queues cover the tracker. Ports 0 to 3 give
+the entries in turn. The giving write has the queue's home target and its ack
+is held. The learner then moves the queue, and all four ports write it at one
+edge with the new target. Each write finds the entry busy with another target
+and claims the drain. The first claim in round-robin order after the owner
+makes that port the owner, and it must commit first when the ack returns. That
+is the port after the giving one. The giving port claims as well, because with
+the three other ports alone an owner one port too low would name the same
+port. Each trial stops the run if another write is in flight, if the new queue
+takes an entry given before, if a write leaves before the ack, or if the four
+writes differ in accept edge, entry or slice. The part adds about 6,700 cycles
+to the run.
 
 ``resume_take`` first writes new queues one at a time, each acknowledged
 before the next, until every entry has been given. Queue 381 (stop 3) is then
@@ -435,7 +453,7 @@ With the tracker that lets only the first passing write set the target
 (f376e4f), ``three_ports`` passes with ``+seed=1`` to ``+seed=9``, with the
 same longest waits.
 
-The last two parts of ``migrate`` draw no queue that the run bound before,
+The last three parts of ``migrate`` draw no queue that the run bound before,
 since a bound queue goes to its trained stop and not to the stop that its
 handle names. Each trial checks that the queue spending the old stop's credits
 takes all 16 of them. ``migrate`` and ``allowed_first`` pass with ``+seed=1``
@@ -444,6 +462,19 @@ is round robin after the owner alone, without the writes allowed in the
 previous cycle first, ``allowed_first`` fails in all 24 trials (``+seed=1`` to
 ``+seed=3``, ``+max_errors=100``), and ``migrate`` in the 8 trials of the pairs
 (1, 0), (2, 1), (3, 1) and (3, 2).
+
+We also ran ``migrate`` on copies of the tracker that invert one bit of the
+owner written into one entry at a give or a retarget, with
+``+verilator+seed+1``. Without its last part the run caught the change of bit 1
+on entry 1 from zero and random start values (``+verilator+rand+reset+0`` and
+``+2``) but not from ones (``+1``). It missed the change of bit 1 on 27 or 28
+of the 36 entries, and of bit 0 on 33 or 34. With the last part it fails on every entry, for bit 0, bit 1 and both bits, from all
+three start values (108 copies, 324 runs). For bit 1 on entry 1 with
+``+verilator+rand+reset+1`` it reports:
+
+::
+
+   owner trial 2, queue 418 given by port 2 on entry 1: port 1 injected first at edge 25767, not port 3 (edge 25770), the first claim after owner 2
 
 Proofs
 ------

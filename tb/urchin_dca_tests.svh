@@ -662,6 +662,131 @@
     set_learn_ctrl(1, 3);
   endtask
 
+  // OWNER ORDER ON EVERY ENTRY
+  // After a fabric reset each new queue takes an entry that was never given,
+  // so one new queue per entry covers the tracker. The giving port's write
+  // has the queue's home target and its ack is held. The learner then moves
+  // the queue, and all four ports write it at one edge with the new target,
+  // so all four claim the drain. The first of them after the owner becomes
+  // the owner and must commit first once the ack returns. With the giving
+  // port among the claimers, every wrong owner changes which port that is.
+  task automatic owner_trial(int giver, bit [10:0] qh, int trial, ref bit given [int]);
+    bit [6:0] core;
+    int       entry;
+    int       first;
+    int       earliest;
+    longint   tick [PORTS];
+    longint   accept [PORTS];
+    int       tag [PORTS];
+    bit [7:0] place [PORTS];
+    string    what;
+
+    what = $sformatf("owner trial %0d, queue %0d given by port %0d", trial, qh, giver);
+    if (!ports_quiet() || scoreboard.pending_total() != 0 || !all_acked()) begin
+      fail($sformatf("%s: writes still in flight before the give", what));
+      finish_run();
+    end
+    do core = 7'(rng.next()); while (core[6:5] == qh[6:5]);
+    bind_queue(qh);
+
+    // give
+    ack_hold_queue[int'(qh)] = 1;
+    clear_log();
+    log_injections = 1;
+    send(giver, qh);
+    wait_injected(giver);
+    if (log_port.size() != 1 || log_qh[0] != int'(qh) ||
+        log_place[0] != {1'b0, qhash(qh)}) begin
+      fail($sformatf("%s: the give was not one write to the home slice %0d", what, qhash(qh)));
+      finish_run();
+    end
+    entry = log_tag[0];
+    if (given.exists(entry)) begin
+      fail($sformatf("%s: took entry %0d again while %0d entries were never given", what, entry,
+                     TRACKER_ENTRIES - given.size()));
+      finish_run();
+    end
+    given[entry] = 1;
+    what = $sformatf("%s on entry %0d", what, entry);
+
+    // move, then four claims at one edge
+    train(qh, core, trial % FEEDS, 30);
+    if (scoreboard.pending_total() != 0 || ack_tag_list.size() != 1) begin
+      fail($sformatf("%s: %0d writes pending and %0d acks due before the claims, expected 0 and 1",
+                     what, scoreboard.pending_total(), ack_tag_list.size()));
+      finish_run();
+    end
+    clear_log();
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, qh);
+      tick[p] = -1;
+    end
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      if (scoreboard.pending[p].size() != 1) begin
+        fail($sformatf("%s: port %0d's write was not waiting at the drain", what, p));
+        finish_run();
+      end
+    end
+    if (log_port.size() != 0) begin
+      fail($sformatf("%s: a write was injected before the ack of the give returned", what));
+      finish_run();
+    end
+    ack_hold_queue.delete(int'(qh));
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p);
+    end
+    log_injections = 0;
+
+    foreach (log_port[i]) begin
+      tick[log_port[i]] = log_tick[i];
+      accept[log_port[i]] = log_accept[i];
+      tag[log_port[i]] = log_tag[i];
+      place[log_port[i]] = log_place[i];
+    end
+    if (log_port.size() != PORTS) begin
+      fail($sformatf("%s: %0d injections logged, expected %0d", what, log_port.size(), PORTS));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (tick[p] < 0) begin
+        fail($sformatf("%s: port %0d's write was not seen", what, p));
+      end else if (accept[p] != accept[0]) begin
+        fail($sformatf("%s: ports 0 and %0d accepted at edges %0d and %0d, not at one edge", what,
+                       p, accept[0], accept[p]));
+      end else if (tag[p] != entry || place[p] != {1'b0, core}) begin
+        fail($sformatf("%s: port %0d wrote entry %0d and slice %0d, not entry %0d and core %0d's slice",
+                       what, p, tag[p], place[p], entry, core));
+      end
+    end
+
+    // the claim after the giving port, ahead of the other three
+    first = (giver + 1) % PORTS;
+    earliest = first;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != first && tick[p] <= tick[earliest]) begin
+        earliest = p;
+      end
+    end
+    if (earliest != first) begin
+      fail($sformatf("%s: port %0d injected first at edge %0d, not port %0d (edge %0d), the first claim after owner %0d",
+                     what, earliest, tick[earliest], first, tick[first], giver));
+    end
+    wait_idle();
+  endtask
+
+  task automatic owner_every_entry(ref bit used [int]);
+    bit        given [int];
+    queue_list list;
+
+    fabric_reset(4);
+    set_learn_ctrl(1, 1);
+    list = fresh_queues(TRACKER_ENTRIES, used);
+    foreach (list[i]) begin
+      owner_trial(i % PORTS, list[i], i, given);
+    end
+    $display("owner order: %0d new queues on %0d entries", list.size(), given.size());
+  endtask
+
   // MIGRATION
   task automatic test_migrate();
     bit [10:0] qh;
@@ -826,6 +951,9 @@
           trial += 2;
         end
       end
+
+      // the owner that a give sets, on every tracker entry
+      owner_every_entry(used);
     end
     set_learn_ctrl(1, 3);
   endtask
