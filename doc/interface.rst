@@ -136,6 +136,10 @@ two ports, one handle, different targets           a write allowed in the previo
                                                    For a queue without an entry, the port that
                                                    comes first in the take order goes first. The
                                                    other write waits for the count to reach zero
+new queue's write, and a write of a queue whose    the new queue can take the paused queue's entry
+entry is at zero on another port one edge later    when no entry that was never given is free. The
+                                                   later write then takes another free entry, and
+                                                   both leave six cycles after their accept
 learner write and port lookup on one bank          the port reads; the learner waits for an idle
                                                    cycle and counts the wait
 software write and snoop lookup on one ring bank   software goes first; the snoop is dropped and

@@ -63,7 +63,7 @@ output              check
                     and the stop is ``slice[6:5]``.
 credits             A stop never injects more than 16 writes plus the credits
                     that the pins sampled at least 4 edges earlier.
-``msM_tag``         The tag is below 52. While a queue has writes in flight,
+``msM_tag``         The tag is below 36. While a queue has writes in flight,
                     its writes keep one tag and one target, and no other queue
                     uses that tag. An entry changes queue or target only when
                     the count that its decision read was zero, and a write with
@@ -337,7 +337,7 @@ entry of a paused queue while an entry that was never given was free. That
 tracker ranked the present choices last, never-given entries among them, so
 with few never-given entries left the choices alternated between those and
 zero entries. The tracker of 3ff4744 ranks a never-given present choice above
-every zero entry, and the fill takes 52 queues.
+every zero entry, and the fill took 52 queues for its 52 entries.
 
 ``resume_next`` fills the tracker as ``resume_take`` does, with four more new
 queues after the last entry has been given. Queue 718 (stop 2) is then written
@@ -354,12 +354,13 @@ one edge apart. It takes about 6,700 cycles.
 
 One edge apart, the paused write registers its hit vector at the edge at which
 the new write's decision gives the paused entry away. On the tracker of
-4f8aa0d that write then leaves 8 cycles after its accept. With
+4f8aa0d that write then leaves 8 cycles after its accept. At 52 entries, with
 ``+max_errors=1000`` the run fails in 18 to 36 of its 73 trials one edge apart
 (``+seed=1`` to ``+seed=20``), which are exactly those in which the new queue
 took the paused entry, and in none of the trials two or three edges apart.
 Queue 718 fails with 13 of the 20 seeds, and with the others its entry was not
-taken. Each check of the preconditions, of the accept edges, of the kept
+taken. At 36 entries that tracker fails the run at its first trial (queues
+1918 and 718, 8 cycles, seed 1). Each check of the preconditions, of the accept edges, of the kept
 entry and of the share of taken entries was seen to fail once, on a copy of
 the bench with its input or expected value changed.
 
@@ -547,7 +548,7 @@ Limits
   entry k steps further on in the round robin over the other preferred
   entries. The fallback to an entry that a held hit vector points to is not
   checked.
-* The bench is built at the block's 52 tracker entries only. The size is a
+* The bench is built at the block's 36 tracker entries only. The size is a
   constant of the model package and the block is instantiated with its
   default, so the other sizes that the specification allows (16 to 128) are
   not simulated.
