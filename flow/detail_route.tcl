@@ -4,6 +4,34 @@ set ::clock_tree_built 1
 load_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# ROOT-PORT READY OUTPUTS
+# On the extracted route of de1d4c2 rp3_ready missed its 300 ps output budget by 40.7 ps, on
+# inverters of x3 that drive 20 to 38 fF of wire between the register and the output buffer.
+# Every inverter on that stretch is set to x6, which gave +15.6 ps on the same route. It is
+# done here, on the cells alone, because rerouting even those few nets globally took the
+# clock nets around the crowding and put up to 450 ps of skew into the tree.
+set block [ord::get_db_block]
+set db [ord::get_db]
+for {set port 0} {$port < 4} {incr port} {
+    set net [[$block findBTerm "rp${port}_ready"] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match $scan_pattern $master]} break
+        if {[regexp {^INVx[0-9]+_ASAP7_75t_(.*)$} $master -> vt]} {
+            $driver swapMaster [$db findMaster INVx6_ASAP7_75t_$vt]
+            puts "port $port: [$driver getName] $master sized to INVx6_ASAP7_75t_$vt"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+detailed_placement
+check_placement
+
 # DETAILED ROUTE
 set route_options {}
 if {[info exists ::detail_route_options]} {
