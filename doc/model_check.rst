@@ -93,6 +93,17 @@ confirmed choice is left for its rank, as the RTL does. Wanting it only when
 no choice is registered at the rank, confirmed or not, starves a write (case
 12), and that condition is the hazard ``RESERVE_CONFIRMED``.
 
+A held hit vector can point to an entry that the last decision gives to
+another queue. This happens when the vector is loaded at the edge that
+registers the give, for example when a port takes a paused queue's zero entry
+for a new queue and a write of the paused queue enters stage 3 at that edge.
+The decision counts such a bit as no hit (``GIVEN_MISS``), so the write is
+ranked with the writes that hit no entry and takes a confirmed choice, uses
+its reservation or reserves as they do. A retarget, claim or reservation of
+the hit entry by the last decision still makes the write wait one cycle.
+Waiting for a given entry as well would cost the write its stop request, and
+it would commit two cycles late while other free entries are confirmed.
+
 The model follows the RTL's rules for the lag of one edge (the plan, Tracker):
 the waits and the commit by rule 1 into a given or retargeted entry, the
 entries left out of the free and victim choices, the pending reservation, and
@@ -160,11 +171,14 @@ queues. Its invariants are:
 * a write that was allowed in the last cycle and whose own rule passes keeps
   out every write of its queue with another target that was not allowed in
   the last cycle;
-* a write that hits no entry, does not follow an entry given in the last
-  cycle, has no zero reservation and is the first write of its handle in take
-  order that hits no entry is allowed whenever more registered choices are
-  still free than writes that hit no entry rank ahead of it. The free choices
-  are counted by entry, apart from the rule's own choice order.
+* a write whose queue holds no entry once the last decision is applied (the
+  queue had no entry or the last decision gives its entry to another queue,
+  and the last decision gives the queue none), which has no zero reservation
+  and is the first such write of its handle in take order, is allowed whenever
+  more registered choices are still free than such writes rank ahead of it.
+  The condition is read from the entries and the last decision, not from the
+  hit vectors, and the free choices are counted by entry, apart from the
+  rule's own choice order.
 
 Starvation is checked with a counter of the cycles that the write at one
 port's decision has waited. The counter may not pass 60. The environment is
@@ -205,9 +219,7 @@ The model leaves out:
 Results
 -------
 
-The figures below come from the models at commit f00b375, where writes that
-hit no entry take the confirmed choices in order (case 11) and reserve when
-no confirmed choice is left for their rank (case 12).
+The figures below come from the present models.
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -223,14 +235,14 @@ no confirmed choice is left for their rank (case 12).
      - 0.2 s
      - no error
    * - pipeline, waits of port 0
-     - 4,548,270
-     - 56,267,151
-     - 1,106 s
+     - 4,383,410
+     - 54,903,901
+     - 1,023 s
      - no error
    * - pipeline, waits of port 1
-     - 4,547,868
-     - 56,264,697
-     - 1,109 s
+     - 4,383,220
+     - 54,903,883
+     - 1,034 s
      - no error
    * - claim run, waits of port 2
      - 496,238
@@ -238,17 +250,17 @@ no confirmed choice is left for their rank (case 12).
      - 154 s
      - no error
 
-The runs use 4 threads on a machine shared with other jobs, and the two port
-runs ran side by side. The message model grew from 28,800 states because a
-valid entry now always has an owner. The pipeline runs are about 3.5 times
-larger than with one take per cycle (1,298,005 and 1,522,179 states). Their
-state holds the owner of every valid entry, a second free choice, a take
-pointer that moves on every allowed take and the port that reserved last.
-With a rule for every load slot and the environment's choices checked in each
-guard, the port 0 run explored about 2,500 states a second. One rule for each
-number of loading ports and the cached feasible grants, loads and acks raised
-that to about 4,500. The port runs take about 18 minutes each, past the five
-minutes that we allowed, and ``make model`` takes about 40 minutes.
+The runs use 4 threads on a machine shared with other jobs, one run at a time.
+The message model grew from 28,800 states because a valid entry now always has
+an owner. The pipeline runs are about three times larger than with one take
+per cycle (1,298,005 and 1,522,179 states). Their state holds the owner of
+every valid entry, a second free choice, a take pointer that moves on every
+allowed take and the port that reserved last. With a rule for every load slot
+and the environment's choices checked in each guard, the port 0 run explored
+about 2,500 states a second. One rule for each number of loading ports and the
+cached feasible grants, loads and acks raised that to about 4,500. The port
+runs take about 17 minutes each, past the five minutes that we allowed, and
+``make model`` takes about 38 minutes.
 
 Before these rules (commit 943ba26) the port runs had 4,649,066 and 4,648,222
 states. The claim run has one entry and one queue, so only its first take
@@ -267,32 +279,32 @@ Every hazard run of ``make model-hazards`` fails as it must:
      - result
    * - victim reservation (``RESERVE``)
      - model
-     - a write of a new queue starves, case 1 (5,309,289 states, 1,216 s)
+     - a write of a new queue starves, case 1 (5,329,725 states, 1,201 s)
    * - drain owner (``OWNER_RULE``)
      - model, port 1
-     - port 1 starves at the decision, case 2 (6,261,031 states, 1,542 s)
+     - port 1 starves at the decision, case 2 (6,160,049 states, 1,566 s)
    * - one take per handle (``ONE_HANDLE``)
      - model
-     - writes of one queue in flight under two tags after two cycles, case 3
-       (146 states, 0.01 s)
+     - two writes of a new queue take two entries and commit to two targets
+       after two cycles, case 3 (82 states, 0.01 s)
    * - the waits after a registered change (``LAG_GUARD``)
      - model
-     - entry given away with writes in flight after three cycles (253
+     - entry given away with writes in flight after three cycles (466
        states, 0.02 s)
    * - order and protection of a newly allowed write (``PRECEDENCE``)
      - model, port 1
      - a new write keeps out the write of its queue allowed in the last cycle
-       after three cycles, case 8 (106 states, 0.01 s)
+       after three cycles, case 8 (170 states, 0.02 s)
    * - claim owner in round robin (``CLAIM_ROTATE``)
      - claim run
-     - port 2 starves, case 9 (993,254 states, 300 s)
+     - port 2 starves, case 9 (985,773 states, 320 s)
    * - order on one entry in round robin (``ORDER_ROTATE``)
      - claim run
      - port 2 starves behind port 0 alone, which retargets the entry at every
-       zero and goes first as the lower port (1,028,935 states, 290 s)
+       zero and goes first as the lower port (635,399 states, 187 s)
    * - the first write that passes sets the target (``ORDER_LEAD``)
      - claim run
-     - port 2 starves, case 10 (397,990 states, 118 s)
+     - port 2 starves, case 10 (505,413 states, 152 s)
    * - confirmed choices in order (``CHOICE_COMPACT``)
      - model, 2 queues, 1 target
      - a new queue's write at rank 0 is refused with choice 1 confirmed after
@@ -300,8 +312,13 @@ Every hazard run of ``make model-hazards`` fails as it must:
        size)
    * - reservation when no confirmed choice is left (``RESERVE_CONFIRMED``)
      - model
-     - port 0's write of a new queue starves, case 12 (8,839,952 states,
-       1,991 s)
+     - port 0's write of a new queue starves, case 12 (8,720,835 states,
+       1,996 s)
+   * - given entry counts as no hit (``GIVEN_MISS``)
+     - model
+     - a write whose entry is given away at the edge that loads its vector
+       is refused with a free choice confirmed, after five cycles (123,632
+       states, 5 s)
    * - drain claim wins over a reservation (``DRAIN_FIRST``)
      - model
      - passed before the decision was registered, not run again
@@ -310,14 +327,21 @@ Every hazard run of ``make model-hazards`` fails as it must:
      - passed before the decision was registered, not run again
    * - take order (``TAKE_POINTER``)
      - model
-     - no error (4,539,256 states, 1,062 s), see below
+     - no error (4,424,664 states, 1,037 s), see below
 
 The failing runs stop at the first error found by 4 threads, so their state
-counts change a little from run to run. The choice order needs two ports and
-two entries, so that two free choices are registered, and its hazard runs at
-two queues and one target, the smallest size that shows it. In its trace port
-0 takes choice 0 for a new queue, and the write that loads at the same edge
-finds choice 0 held by that take.
+counts change from run to run, and ``make model-hazards`` takes about an hour
+and a half. The choice order needs two ports and two entries, so that two free
+choices are registered, and its hazard runs at two queues and one target, the
+smallest size that shows it. In its trace port 0 takes choice 0 for a new
+queue, and the write that loads at the same edge finds choice 0 held by that
+take.
+
+In the trace of ``GIVEN_MISS`` port 0 takes entry 0, the zero entry of a
+paused queue, for a new queue and loads a write of the paused queue at the
+same edge. At that write's decision entry 1, the zero entry of another queue,
+is confirmed as choice 0, but the write still points to entry 0 and waits.
+The invariant on writes whose queue has no entry fails there.
 
 With ``PRECEDENCE`` off, no wait at this size reaches the bound. The claim
 owner and the order on one entry rotate after the last owner, so the write

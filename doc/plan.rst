@@ -274,9 +274,13 @@ the held vectors' following of a given entry. The decision in the next cycle
 therefore sees the entries as they stood before the last decision, and the
 last decision in its registers. It keeps to these rules:
 
-* A write whose hit entry the last decision gives, retargets, claims or
-  reserves waits for one cycle and claims nothing. If the last decision gave
-  or retargeted the entry of the write's own queue, and to the write's target,
+* An entry that the last decision gives to another queue counts as no hit,
+  so a write whose held vector points to it is ranked with the writes that
+  hit no entry and takes a free choice, uses its reservation or reserves as
+  they do.
+* A write whose hit entry the last decision retargets, claims or reserves
+  waits for one cycle and claims nothing. If the last decision gave or
+  retargeted the entry of the write's own queue, and to the write's target,
   the write commits by rule 1 instead, unless the entry is also claimed or
   reserved.
 * A write that hits no entry, and whose queue the last decision gave an entry,
@@ -291,11 +295,14 @@ last decision in its registers. It keeps to these rules:
 
 The commit by rule 1 into a given or retargeted entry keeps a stream at one
 write per cycle through a new entry or a migration, and the latency at six
-cycles. The last rule and the order of writes allowed in the previous cycle
-keep the first commit for a write that has just become allowed. Without them a
-new write of the same queue on another port, or another port's drain claim,
-can take that cycle every time, and the model check found a write waiting
-without bound (model-checking note, case 8).
+cycles. Counting a given entry as no hit serves a write whose vector is
+loaded at the edge at which its queue's zero entry is given away. Waiting for
+the vector to follow would cost that write its stop request, and it would
+commit two cycles late while free entries are confirmed. The last rule and the order of writes
+allowed in the previous cycle keep the first commit for a write that has just
+become allowed. Without them a new write of the same queue on another port, or
+another port's drain claim, can take that cycle every time, and the model
+check found a write waiting without bound (model-checking note, case 8).
 
 The rules above are model-checked in Murphi, with two ports, two entries,
 three queues and two targets. The models, their results and the cases that

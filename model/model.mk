@@ -8,7 +8,7 @@ MODEL_RUNS := tracker_messages tracker_pipeline_port0 tracker_pipeline_port1 tra
 
 # SWITCHED-OFF RULES, EACH OF WHICH MUST FAIL
 MODEL_HAZARDS := reserve owner one_handle lag precedence claim_owner entry_order order_pairs choice_compact \
-                 reserve_confirmed
+                 reserve_confirmed given_miss
 
 .PHONY: model model-hazards
 
@@ -48,6 +48,7 @@ HAZARD_RULE_order_pairs := ORDER_LEAD
 HAZARD_RULE_take_order  := TAKE_POINTER
 HAZARD_RULE_choice_compact := CHOICE_COMPACT
 HAZARD_RULE_reserve_confirmed := RESERVE_CONFIRMED
+HAZARD_RULE_given_miss  := GIVEN_MISS
 HAZARD_EDIT_owner       := ; s/^(  WATCH: )[0-9]+;/\11;/
 HAZARD_EDIT_precedence  := ; s/^(  WATCH: )[0-9]+;/\11;/
 

@@ -24,6 +24,7 @@ const
   PRECEDENCE: true;            -- a write allowed in the last cycle goes first and keeps its entry
   CHOICE_COMPACT: true;        -- the k-th write that misses takes the k-th confirmed free choice, not choice k
   RESERVE_CONFIRMED: true;     -- a write reserves when no confirmed choice is left for its rank
+  GIVEN_MISS: true;            -- a held hit on an entry that the last decision gives away counts as no hit
 
   PORT_SETS: 1 << PORTS;       -- grants and loads, one bit per port
   ACK_SETS: 1 << ENTRIES;      -- at most one ack per entry in a cycle
@@ -190,15 +191,23 @@ begin
 end;
 
 -- COMBINATIONAL VIEW OF THE DECISION
+-- A vector points at an entry that the last decision gives to another queue when it was loaded at the
+-- edge that registered the give, or waits on a reserved entry. The bit counts as no hit, because waiting
+-- for the vector to follow would cost the write its stop request.
+function HeldHit(p: port_t; e: entry_t): boolean;
+begin
+  return stage[p].hit[e] & !(GIVEN_MISS & Given(e));
+end;
+
 function Hits(p: port_t): boolean;
 begin
-  return stage[p].valid & exists e: entry_t do stage[p].hit[e] endexists;
+  return stage[p].valid & exists e: entry_t do HeldHit(p, e) endexists;
 end;
 
 function HitEntry(p: port_t): entry_t;
 begin
   for e: entry_t do
-    if stage[p].hit[e] then
+    if HeldHit(p, e) then
       return e;
     endif;
   endfor;
@@ -1030,9 +1039,29 @@ begin
   return n;
 end;
 
-invariant "a write that misses takes a free entry while enough choices are confirmed"
+-- the write's queue holds no entry once the last decision is applied
+function WithoutEntry(p: port_t): boolean;
+begin
+  return stage[p].valid
+    & !exists e: entry_t do entry[e].valid & entry[e].qh = stage[p].qh & !Given(e) endexists
+    & !exists e: entry_t do Given(e) & GivenQh(e) = stage[p].qh endexists;
+end;
+
+function WithoutEntryAhead(p: port_t): 0..PORTS;
+var n: 0..PORTS;
+begin
+  n := 0;
+  for o: port_t do
+    if o != p & WithoutEntry(o) & TakeOrder(o) < TakeOrder(p) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "a write whose queue has no entry takes a free one while enough choices are confirmed"
   forall p: port_t do
-    (Misses(p) & !ReservationReady(p) & ConfirmedFree() > Rank(p)
-     & !exists o: port_t do o != p & Misses(o) & stage[o].qh = stage[p].qh & TakeOrder(o) < TakeOrder(p) endexists)
+    (WithoutEntry(p) & !ReservationReady(p) & ConfirmedFree() > WithoutEntryAhead(p)
+     & !exists o: port_t do o != p & WithoutEntry(o) & stage[o].qh = stage[p].qh & TakeOrder(o) < TakeOrder(p) endexists)
     -> Allowed(p)
   endforall;
