@@ -101,7 +101,8 @@ design review (Design review).
 run               what it covers                                               review case
 ================  ===========================================================  ==============
 ``workload``      four ports at one write per cycle, each to its own stop,     5
-                  104 queues (twice the tracker's entries), acks and
+                  72 queues (twice the tracker's entries), acks after 4
+                  to 27 cycles (three quarters of the entries) and
                   credits streaming, snoops retraining queues between two
                   cores of one slice; prints the throughput over a
                   3,000-cycle window and the most queues in flight in it,

@@ -200,7 +200,7 @@
     credit_delay_low = 1;
     credit_delay_high = 6;
     ack_delay_low = 4;
-    ack_delay_high = 40;
+    ack_delay_high = 3 * TRACKER_ENTRIES / 4;
     scoreboard.registers.counter_exact[CNT_RETRAINS] = 0;
     scoreboard.registers.counter_exact[CNT_HIT_DROPS] = 0;
     scoreboard.registers.counter_exact[CNT_LEARN_WAITS] = 0;
