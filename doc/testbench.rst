@@ -431,8 +431,8 @@ Running
 ``+max_errors=N`` lets it go on after the first error, and
 ``+watchdog_cycles=N`` moves the watchdog (200,000 cycles).
 
-The twenty runs took 9.9 s together, 2.7 s of wall time with four jobs
-(``tests/run_bench.sh`` on 09e7241), and ``learner`` passes with ``+seed=1`` to
+The 21 runs took 5.7 s together, 2.1 s of wall time with three jobs
+(``tests/run_bench.sh`` on 1dd36d3), and ``learner`` passes with ``+seed=1`` to
 ``+seed=12`` (fc78541). The check of the edge at which ready rises was
 seen to fail, by hand, on a copy of the sweep whose done rises one edge early
 (``latency`` and ``fabric_reset``). Each check of the same-handle sequence in
@@ -506,23 +506,25 @@ catch them. We prove these with Yosys (``make formal``, files in
   the entry holding its stage-3 handle, one-hot choices, and no retarget,
   claim or reservation applied to a reserved entry. The environment is
   assumed to commit only allowed writes and to change a stage-3 handle only at
-  a load. ``make formal`` runs it at 16 entries, the smallest legal size, in
-  two to three minutes. The same files with ``ENTRIES`` set to 52, the size of
-  the block, also pass, in 29 minutes.
+  a load. ``make formal`` runs it at 16 entries, the smallest legal size. On
+  de1d4c2 the induction took 26 minutes beside other runs on the machine.
+  It was not run at the block's 36 entries.
 
-One more change in the tracker alters no output, as far as we can see, and
-is not proved: a drain claim by port 0 left out of the entries that the last
-decision touched. The claiming write stays at its decision, so its held hit
-vector points to the entry in the cycle of the claim and in the next one, and
-that alone keeps the entry out of the free choices and their confirmation.
+The mutation check on 1dd36d3 catches 26 of the 30 changes it draws. Two of
+the four survivors are the changes proved above (``~reserved[e]`` in
+``open_claim`` and bit 4 of the sweep's count). The other two are not caught:
 
-Two survivors of the mutation check are in the low free pick, in its
-section of zero entries that are not present choices: a term of the count of
-two dropped in the group of entries 28 to 31, and one forced in the group of
-entries 48 to 51. That section holds an entry only in the cycle after the
-entry becomes free, and no run of the sign-off's list brings new queues to
-their decision in that cycle with the pattern of free entries that each
-change needs. They are not caught, and the mutation check is open.
+* Port 3's ``select_moving`` held at zero in ``held_changing``. A held entry
+  that the last decision gave to another queue no longer counts as a hit, so
+  the term matters only when the last decision reserved, as the victim, the
+  entry that a waiting write hits. The victim choice takes an entry that a
+  held vector points to only when every other eligible entry is drained or
+  reserved. Four ports hold at most four reservations and four drain claims,
+  far fewer than 36 entries, so we believe no run reaches the case. This is
+  argued, not proved.
+* A term of the count of two dropped in one group of the high free pick
+  (``group_total``). The check does not name the group, and no run of the
+  sign-off's list was found that catches it.
 
 ``make -C tests/formal cases`` runs each proof on a bad input and passes only
 if the proof fails: ``sweep_bit4`` with bit 5 inverted in place of bit 4 and
