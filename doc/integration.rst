@@ -9,7 +9,7 @@ open.
 Frozen database
 ---------------
 
-The frozen database is the build of commit 4366c4d: ``make`` on a clean
+The frozen database is the build of commit 56aa5d6: ``make`` on a clean
 checkout of it, or of any later commit that leaves rtl/, constraints/, tools/
 and the flow's stage scripts and settings as they are, rebuilds the same
 routed database into ``build/urchin_dca/``. It holds the mended tracker, so

@@ -378,21 +378,19 @@ macros, and gives a drop of 3.32% and 3.29% (runs, SRAM-row straps). The
 release cost was not measured again, since the cells and routes it reads are
 those of ac50d8b.
 
-On the frozen layout of 4366c4d
+On the frozen layout of 56aa5d6
 -------------------------------
 
-The frozen database is now the build of 4366c4d, placed and routed again
-with the tracker's free-choice rules. The same ECO script replaced 23,129
-banned instances, added 5,534 buffers in repair (3,580 of them for hold) and
-rerouted 44,404 nets; the router rests at 134,215 markers against the frozen
-116,758. No banned instance remains (0 of 168,012 cells), the frozen check
-finds no miss and both equivalence steps pass. Its partial sign-off passes
-lock, size, frozen, placement, structure, grid, macros, equiv and corners,
-and gives setup -810.6 ps at SS and hold -23.7 ps at FF on the patched rules
-against -429.7 ps and -29.7 ps for the frozen layout on the installed ones,
-3,048 slew misses, 2,730 shorts and two open nets. The setup loss sits in the
-root ports' data pins into their payload entries, long wires on the
-unconverged route. The release cost was not measured again on this layout.
+The frozen database is now the build of 56aa5d6, whose tracker has 36
+entries. The same ECO script replaced 20,207 banned instances, added 4,285
+buffers in repair and rerouted 35,023 nets; the router rests at 39,432
+markers against the frozen 40,240. No banned instance remains (0 of 148,533
+cells), the frozen check finds no miss and both equivalence steps pass. Its
+partial sign-off passes lock, size, frozen, placement, structure, grid,
+macros, equiv and corners, and gives setup -250.5 ps at SS and hold -28.3 ps
+at FF on the patched rules, against -187.7 ps and -29.7 ps for the frozen
+layout on the installed ones, 15 slew misses and two open nets. The release
+cost was not measured again on this layout.
 
 Still open
 ----------

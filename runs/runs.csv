@@ -114,3 +114,14 @@ resume-take,4366c4d,52,placement,4.1,0.0,1.8,,,97819,31302,57.8
 resume-take,4366c4d,52,clock tree,-58.8,-15065.3,5.9,,,97819,31302,57.8
 resume-take,4366c4d,52,global route,-458.4,-1207707.4,-34.0,1569,,97819,31302,57.8
 resume-take,4366c4d,52,detailed route,-494.7,-1515084.3,-25.6,,116758,97819,31302,57.8
+given-entry,de1d4c2,36,placement,13.0,0.0,0.9,,,87442,30279,56.0
+given-entry,de1d4c2,36,clock tree,-36.9,-4549.9,2.2,,,87442,30279,56.0
+given-entry,de1d4c2,36,global route,-207.0,-317248.0,-24.4,374,,87442,30279,56.0
+given-entry,de1d4c2,36,detailed route,-264.7,-484545.3,-6.0,,40289,87442,30279,56.0
+ready-box-hold30,de1d4c2,36,global route,-317.7,-302362.8,-138.8,,,87442,30279,56.0
+ready-box,de1d4c2,36,placement,7.4,0.0,0.9,,,87442,30279,56.0
+ready-box,de1d4c2,36,global route,-519.5,-327275.0,-116.6,14986,,87442,30279,56.0
+ready-move,de1d4c2,36,placement,12.6,0.0,1.2,,,87442,30279,56.0
+ready-move,de1d4c2,36,global route,-276.0,-316589.5,-240.5,279,,87442,30279,56.0
+ready-size-global-route,de1d4c2,36,global route,-486.5,-397320.3,-233.6,374,,87442,30279,56.0
+given-entry,56aa5d6,36,detailed route,-264.7,-484477.5,-6.0,,40240,87442,30279,56.0
