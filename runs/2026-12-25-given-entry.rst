@@ -161,6 +161,19 @@ On 1dd36d3 (``--only design,bench,coverage,mutants``):
 The three pending rows named above were removed, with those of the mutants
 and the starting utilization.
 
+ECO and hand-off views
+----------------------
+
+``make eco`` on the build of 56aa5d6 replaced 20,207 banned instances, added
+4,285 buffers in repair and rerouted 35,023 nets, and the router rests at
+39,432 markers. ``make eco-checks`` and ``make eco-equiv`` pass (17 chains,
+20 of 20, skew +27.4 ps, SLVT 0.7%, 0 banned of 148,533 cells, frozen check
+0 misses, equivalence proved). Its sign-off by groups gives setup -250.5 ps
+at SS and hold -28.3 ps at FF on the patched rules, 15 slew misses, two open
+nets, 9 DRC rules, 2,124 shorts and a drop of 3.54% on VDD and 3.53% on VSS. ``make handoff`` wrote the views of
+both databases, and each abstract check reads back 5,452 pins with 0
+misses.
+
 Not run
 -------
 
