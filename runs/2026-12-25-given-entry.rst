@@ -40,10 +40,12 @@ the floorplan (``make 2_floorplan``), at high effort:
 =================  ============  ==============  ==========
 tracker entries    cells         standard cells  outline
 =================  ============  ==============  ==========
-52 (4366c4d)       97,819        14,790.3 um2    57.8%
+52 (4366c4d) [1]_  97,819        14,790.3 um2    57.8%
 40                 88,480        13,923.3 um2    56.3%
 36                 87,442        13,767.8 um2    56.0%
 =================  ============  ==============  ==========
+
+.. [1] The build of 4366c4d, before the mend and at medium effort.
 
 The outline was derived from 13,783.8 um2 of standard cells at 56%, so the
 tracker now has 36 entries, within the 16 to 128 that the specification
@@ -61,10 +63,10 @@ gave 98 um2 less than medium effort.
 Layout
 ------
 
-``make picture`` at 8 threads on de1d4c2, then three trials for the
+``make picture`` at 8 threads on de1d4c2, then five trials for the
 rp_ready output, which missed its 300 ps budget by 40.7 ps at SS in
-sign-off. The register of ``rp3_ready`` sits about 70 um from its pin,
-behind three x3 inverters that drive 20 to 38 fF of wire.
+sign-off. The register of ``rp3_ready`` sits away from its pin, behind three
+x3 inverters that drive 20 to 38 fF of wire.
 
 * A placement box for each ready register at its pin, and a hold margin of
   30 ps in the same run: hold repair found 35,714 endpoints behind the clock
@@ -77,7 +79,8 @@ behind three x3 inverters that drive 20 to 38 fF of wire.
   route of those six nets took clock nets around the crowding (GRT-0273,
   non-default rules dropped) and left hold at -233.6 ps.
 * The inverters sized to x6 on the cells alone before detailed routing
-  (56aa5d6): the output budget is met, and nothing else moved.
+  (56aa5d6): the output budget is met. Placement and global routes are those
+  of de1d4c2, and the router rests at 40,240 markers against 40,289.
 
 In the failing trials the clock arrivals at the two ends of the worst hold
 paths lay 270 to 450 ps apart at FF, against a few tens of picoseconds on
