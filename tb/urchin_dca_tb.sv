@@ -931,11 +931,16 @@ module urchin_dca_tb;
     return 1;
   endfunction
 
+  // every write injected and acknowledged
+  function automatic bit traffic_idle();
+    return ports_quiet() && scoreboard.pending_total() == 0 && all_acked();
+  endfunction
+
   // Waits until every write is injected and acknowledged, then settle cycles more
   task automatic wait_idle(int limit = 20000, int settle = 8);
     int waited;
     waited = 0;
-    while (!(ports_quiet() && scoreboard.pending_total() == 0 && all_acked())) begin
+    while (!traffic_idle()) begin
       @(posedge clk);
       waited++;
       if (waited > limit) begin

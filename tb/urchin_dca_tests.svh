@@ -682,7 +682,7 @@
     string    what;
 
     what = $sformatf("owner trial %0d, queue %0d given by port %0d", trial, qh, giver);
-    if (!ports_quiet() || scoreboard.pending_total() != 0 || !all_acked()) begin
+    if (!traffic_idle()) begin
       fail($sformatf("%s: writes still in flight before the give", what));
       finish_run();
     end
@@ -3832,7 +3832,7 @@
 
     // nothing in flight, full credits, the paused entry at zero
     tag = scoreboard.queue_tag[paused];
-    if (!ports_quiet() || scoreboard.pending_total() != 0 || !all_acked()) begin
+    if (!traffic_idle()) begin
       fail($sformatf("%s: %0d writes pending and %0d acks due before the trial", what,
                      scoreboard.pending_total(), ack_tag_list.size()));
       return;
