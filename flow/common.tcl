@@ -73,3 +73,21 @@ proc repair_hold {} {
     repair_timing -hold -hold_margin $::hold_margin
     set_dont_use [get_lib_cells $::delay_cells]
 }
+
+# The flop behind an output, with the buffers and inverters between them
+proc output_cone {net} {
+    set cone {}
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return {} }
+        set master [[$driver getMaster] getName]
+        lappend cone $driver
+        if {[string match $::scan_pattern $master]} { return $cone }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return {} }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}

@@ -13,20 +13,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 for {set port 0} {$port < 4} {incr port} {
-    set net [[$block findBTerm "rp${port}_ready"] getNet]
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} break
-        set master [[$driver getMaster] getName]
-        if {[string match $scan_pattern $master]} break
+    foreach inst [output_cone [[$block findBTerm "rp${port}_ready"] getNet]] {
+        set master [[$inst getMaster] getName]
         if {[regexp {^INVx[0-9]+_ASAP7_75t_(.*)$} $master -> vt]} {
-            $driver swapMaster [$db findMaster INVx6_ASAP7_75t_$vt]
-            puts "port $port: [$driver getName] $master sized to INVx6_ASAP7_75t_$vt"
+            $inst swapMaster [$db findMaster INVx6_ASAP7_75t_$vt]
+            puts "port $port: [$inst getName] $master sized to INVx6_ASAP7_75t_$vt"
         }
-        set net [[$driver findITerm A] getNet]
     }
 }
 detailed_placement

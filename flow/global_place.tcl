@@ -14,24 +14,6 @@ set core [$block getCoreArea]
 # the ring-table row covers the edge, the box lies just below the row and not in its pin
 # channels, so that the wires to the pins run straight up over the SRAMs.
 
-# The flop behind an output, with the buffers and inverters between them
-proc output_cone {net} {
-    set cone {}
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return {} }
-        set master [[$driver getMaster] getName]
-        lappend cone $driver
-        if {[string match $::scan_pattern $master]} { return $cone }
-        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return {} }
-        set net [[$driver findITerm A] getNet]
-    }
-    return {}
-}
-
 for {set stop 0} {$stop < 4} {incr stop} {
     set flops {}
     set low_x [$core xMax]
