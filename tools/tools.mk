@@ -12,6 +12,10 @@ endef
 # Router settings that are the router's own, read by every layout stage
 export PNR_HOOK := tools/pnr_hook.tcl
 
+# The router's own commands that the ECO calls: extraction of a route with faults and a bound
+# on a net's length
+export ECO_HOOK := tools/eco_hook.tcl
+
 # $(call pnr_run,script,log)
 define pnr_run
 $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
