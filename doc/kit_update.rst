@@ -215,6 +215,13 @@ sign-off.
 ``eco/eco.tcl`` runs in the router with the patched LEF and Liberty, the
 SRAM's views and the patched ``setRC.tcl``. Its steps are these:
 
+#. The frozen route is extracted with the patched rules, shorts and all. Port
+   registers must be clocked within 5% of the period (37 ps) of the mean
+   arrival. For every port register that arrives more than 20 ps after the
+   mean at SS, its clock path is followed up to the port, and a net on that
+   path that is longer than 1.5 times its pin span plus 40 um, which the
+   frozen route took around the crowding, is chosen to be routed again
+   within 1.2 times its span plus 10 um.
 #. The fill and decap cells are removed, and global routing is built again
    for the incremental rounds.
 #. Every banned instance is replaced by its group from the table. A group of
@@ -223,7 +230,10 @@ SRAM's views and the patched ``setRC.tcl``. Its steps are these:
    output the banned cell left open is not built.
 #. The new and resized cells are legalized while every other cell is locked.
    The wires of each net whose pins changed in instance, shape or place are
-   removed, and global routing runs incrementally.
+   removed, together with those of the clock nets chosen above, and global
+   routing runs incrementally. Every clock net routed again is held to its
+   frozen length (or to its bound), because the global router otherwise
+   takes new clock routes around the crowding.
 #. Slew and capacitance are repaired, and then hold, on global-route
    parasitics with the patched estimates. Every cell that repair does not add
    stays locked, because repair otherwise moved some 17,000 cells of the
@@ -240,7 +250,8 @@ repair ran for 16 minutes and was then taken back because it cost hold, as
 it is in the flow's own global-route stage.
 
 ``build/eco/reports/eco_changes.txt`` lists the replaced cells by old and new
-master, the cells that repair added, resized, removed or moved, and the count
+master, the cells that repair added, resized, removed or moved, each clock net
+routed again with its pin span and its frozen and new length, and the count
 of rerouted nets.
 
 The ECO has its own checks:

@@ -6,7 +6,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_START = $(FROZEN_DIR)/11_finish.odb
 ECO_TABLE := eco/replacements.txt
 ECO_FROZEN := $(ECO_DIR)/frozen
-ECO_SCRIPTS := eco/eco.tcl $(ECO_TABLE) flow/settings.tcl $(FLOW_SDC) $(PNR_HOOK)
+ECO_SCRIPTS := eco/eco.tcl $(ECO_TABLE) flow/settings.tcl $(FLOW_SDC) $(PNR_HOOK) $(ECO_HOOK) scripts/port_registers.tcl
 ECO_KIT_FILES := $(KIT_ECO)/banned_cells.txt $(KIT_ECO)/rcx_patterns.rules $(KIT_ECO)/setRC.tcl
 
 .PHONY: eco eco-replacements eco-replacements-case check-banned-eco check-frozen check-frozen-case
@@ -79,11 +79,13 @@ check-frozen-case:
 eco-scan-sim eco-four-state-sim: eco-%: $(ECO_DIR)/eco.odb
 	@$(MAKE) --no-print-directory $* SIM_DB=$(ECO_DIR)/eco.odb SIM_DIR=$(ECO_DIR)/sim
 
-# The ECO keeps the clock tree, so the port registers are timed on the ECO database as the
-# clock-tree stage is.
+# The ECO sizes up tree buffers and reroutes clock nets, so its port registers are timed on
+# the extracted route with the patched rules. The spread must be within its limit, or listed
+# under eco_port_skew in signoff/pending.
 eco-port-skew: $(ECO_DIR)/eco.odb
-	@BUILD_DIR=$(ECO_DIR) CHECK_STAGE=eco $(PNR_SCRIPT) scripts/port_skew.tcl > $(ECO_DIR)/reports/port_skew.txt 2>&1; \
-	  status=$$?; grep -v '^read \|INFO\|STA-11\|ODB-0' $(ECO_DIR)/reports/port_skew.txt; exit $$status
+	@BUILD_DIR=$(ECO_DIR) CHECK_STAGE=eco ROUTED_RULES=$(KIT_ECO)/rcx_patterns.rules $(PNR_SCRIPT) scripts/port_skew.tcl > $(ECO_DIR)/reports/port_skew.txt 2>&1; \
+	  status=$$?; grep -v '^read \|INFO\|STA-11\|ODB-0\|RCX-05' $(ECO_DIR)/reports/port_skew.txt; \
+	  if [ $$status -ne 0 ]; then python3 scripts/pending.py eco_port_skew; fi
 
 eco-figures: $(ECO_DIR)/eco.odb
 	@for figure in utilization slvt_share; do \

@@ -41,6 +41,7 @@ set_dont_use [get_lib_cells $layout_dont_use]
 if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
     source $::env(PNR_HOOK)
 }
+source $::env(ECO_HOOK)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set banned {}
@@ -130,6 +131,96 @@ proc unroute_changed {before} {
     }
     return $nets
 }
+
+# CLOCK NETS OF LATE PORT REGISTERS
+# Port registers must be clocked within 5% of the period of the mean arrival. The clock path of
+# each one that arrives more than port_late_ps after the mean at SS is walked up to the port,
+# and a net there that the frozen route took far around the crowding is routed again within a
+# bound over its pin span.
+source [file join [file dirname [info script]] .. scripts port_registers.tcl]
+extract_routed $patched/rcx_patterns.rules
+set port_late_ps 20.0
+set detour_ratio 1.5
+set detour_um 40.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {double($span) / $::dbu}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Every rerouted clock net is held to its frozen length, with 2 um for the moves of
+# legalization, or to a bound over its pin span for a net that went around the crowding,
+# since the global router otherwise sends new clock routes around it again.
+proc bound_clock_nets {names} {
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {[$net getSigType] ne "CLOCK" || ![dict exists $::clock_lengths $name]} continue
+        if {[dict exists $::detoured $net]} {
+            set bound [expr {1.2 * [pin_span $net] + 10.0}]
+        } else {
+            set bound [expr {[dict get $::clock_lengths $name] + 2.0}]
+        }
+        bound_net_length $net $bound
+    }
+}
+
+set clock_lengths {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        dict set clock_lengths [$net getName] [expr {double([[$net getWire] getLength]) / $dbu}]
+    }
+}
+
+set port_flops [port_registers $block]
+set sum 0.0
+set count 0
+set arrivals {}
+foreach inst [$block getInsts] {
+    if {![string match $scan_pattern [[$inst getMaster] getName]]} continue
+    set pin [get_pins "[$inst getName]/CLK"]
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+    set time [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $time}]
+    incr count
+    if {[dict exists $port_flops [$inst getName]]} { dict set arrivals $inst $time }
+}
+set mean [expr {$sum / $count}]
+
+set detoured {}
+set late 0
+dict for {inst time} $arrivals {
+    if {$time - $mean <= $port_late_ps} continue
+    incr late
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![dict exists $clock_lengths [$net getName]]} break
+        if {[dict get $clock_lengths [$net getName]] > $detour_ratio * [pin_span $net] + $detour_um} {
+            dict set detoured $net 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        set net [$input getNet]
+    }
+}
+puts [format "port registers over %.0f ps after the mean of %.1f ps: %d; clock nets to route again: %d" \
+    $port_late_ps $mean $late [dict size $detoured]]
 
 # FILL
 set fill {}
@@ -240,6 +331,13 @@ foreach inst [$block getInsts] {
 
 legalize $moved
 set swap_nets [unroute_changed $before]
+foreach net [dict keys $detoured] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getName] ni $swap_nets} { lappend swap_nets [$net getName] }
+}
+bound_clock_nets $swap_nets
 global_route -end_incremental
 global_connect
 
@@ -277,6 +375,7 @@ dict for {name cell} $cells_after {
 }
 legalize $repaired
 set repair_nets [unroute_changed $before]
+bound_clock_nets $repair_nets
 global_route -end_incremental
 global_connect
 
@@ -337,6 +436,14 @@ puts $report [format "  %-89s %6d" "added" $added]
 puts $report [format "  %-89s %6d" "resized" $resized]
 puts $report [format "  %-89s %6d" "removed" $removed]
 puts $report [format "  %-89s %6d" "moved, same master" $moved_by_repair]
+puts $report ""
+puts $report "clock nets routed again, with their pin span and frozen length"
+foreach name [lsort [concat $swap_nets $repair_nets]] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "CLOCK" || ![dict exists $clock_lengths $name]} continue
+    puts $report [format "  %-60s span %6.1f um, frozen %6.1f um, now %6.1f um" $name [pin_span $net] \
+        [dict get $clock_lengths $name] [expr {[$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / $dbu}]]
+}
 puts $report ""
 puts $report [format "changed cells: %d banned replaced; by repair %d added, %d resized, %d removed and %d moved" \
     $total $added $resized $removed $moved_by_repair]

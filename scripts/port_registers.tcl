@@ -24,3 +24,17 @@ proc through_buffers {net direction} {
     }
     return $found
 }
+
+# Names of the registers at every data port, clock, reset and test ports aside
+proc port_registers {block} {
+    set flops {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name in {clk rr_clk rst_n scan_en test_mode} || [string match scan_* $name]} continue
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+        foreach flop [through_buffers [$bterm getNet] $direction] {
+            dict set flops [$flop getName] 1
+        }
+    }
+    return $flops
+}

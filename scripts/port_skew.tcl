@@ -2,7 +2,14 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 load_stage $::env(CHECK_STAGE)
 set ::clock_tree_built 1
 load_constraints
-estimate_parasitics -placement
+
+# A routed database is timed on its extracted wires, with the rules that it was made for.
+if {[info exists ::env(ROUTED_RULES)]} {
+    source $::env(ECO_HOOK)
+    extract_routed $::env(ROUTED_RULES)
+} else {
+    estimate_parasitics -placement
+}
 
 # PORT REGISTERS
 # Registers that take an input port, or drive an output port, through buffers and inverters
@@ -10,15 +17,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] port_registers.tcl]
 
-set port_flops {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name in {clk rr_clk rst_n scan_en test_mode} || [string match scan_* $name]} continue
-    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
-    foreach flop [through_buffers [$bterm getNet] $direction] {
-        dict set port_flops [$flop getName] 1
-    }
-}
+set port_flops [port_registers $block]
 
 # ARRIVALS
 # Rising clock arrival at every scan flop, against the mean of all flops of the same clock:
