@@ -393,20 +393,27 @@ On the frozen layout of 56aa5d6
 -------------------------------
 
 The frozen database is now the build of 56aa5d6, whose tracker has 36
-entries. The same ECO script replaced 20,207 banned instances, added 4,285
-buffers in repair and rerouted 35,023 nets; the router rests at 39,432
-markers against the frozen 40,240. No banned instance remains (0 of 148,533
-cells), the frozen check finds no miss and both equivalence steps pass. Its
-partial sign-off passes lock, size, frozen, placement, structure, grid,
-macros, equiv and corners, and gives setup -250.5 ps at SS and hold -28.3 ps
-at FF on the patched rules, against -187.7 ps and -29.7 ps for the frozen
-layout on the installed ones, 15 slew misses and two open nets. The release
-cost was not measured again on this layout.
+entries. The ECO of 2019622 on it finds 2,024 port registers more than 20 ps
+after the mean at SS and one detoured clock net behind them, which it
+routes again at 124 um (286 um in the frozen route). It replaced 20,207
+banned instances, added 3,853 buffers in repair and rerouted 33,740 nets; the
+router rests at 41,246 markers against the frozen 40,240. No banned instance
+remains (0 of 148,101 cells), the frozen check finds no miss and both
+equivalence steps pass. Its partial sign-off passes size, placement,
+structure, grid, macros, equiv, crossings, power, corners and frozen, and
+gives setup -245.3 ps at SS and hold -17.7 ps at FF on the patched rules,
+against -187.7 ps and -29.7 ps for the frozen layout on the installed ones,
+36 slew misses, one open net and port skew +45.7 ps at SS (runs, ECO port
+skew). The release cost was not measured again on this layout.
 
 Still open
 ----------
 
 * The ECO cannot sign off while the frozen route does not converge. Its
   routing, DRC, LVS, drop and setup stay open with those of the frozen layout.
+* Port registers behind the long gated trunks of some payload entries arrive
+  more than 37 ps after the mean at SS and TT on the patched rules. Sizing up
+  their trunk buffers and routing their nets again within bounds did not
+  bring them in (runs, ECO port skew).
 * Setup is not repaired by the ECO, and the patched rules cost setup slack at
   SS on top of the frozen layout's miss.

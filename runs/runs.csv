@@ -125,3 +125,4 @@ ready-move,de1d4c2,36,placement,12.6,0.0,1.2,,,87442,30279,56.0
 ready-move,de1d4c2,36,global route,-276.0,-316589.5,-240.5,279,,87442,30279,56.0
 ready-size-global-route,de1d4c2,36,global route,-486.5,-397320.3,-233.6,374,,87442,30279,56.0
 given-entry,56aa5d6,36,detailed route,-264.7,-484477.5,-6.0,,40240,87442,30279,56.0
+eco-port-skew,2019622,36,eco detailed route,-261.0,-605222.5,9.8,,41246,87442,30279,56.0
