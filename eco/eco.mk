@@ -79,8 +79,8 @@ check-frozen-case:
 eco-scan-sim eco-four-state-sim: eco-%: $(ECO_DIR)/eco.odb
 	@$(MAKE) --no-print-directory $* SIM_DB=$(ECO_DIR)/eco.odb SIM_DIR=$(ECO_DIR)/sim
 
-# The ECO sizes up tree buffers and reroutes clock nets, so its port registers are timed on
-# the extracted route with the patched rules. The spread must be within its limit, or listed
+# The ECO reroutes clock nets, so its port registers are timed on the extracted route with the
+# patched rules. The spread must be within its limit, or listed
 # under eco_port_skew in signoff/pending.
 eco-port-skew: $(ECO_DIR)/eco.odb
 	@BUILD_DIR=$(ECO_DIR) CHECK_STAGE=eco ROUTED_RULES=$(KIT_ECO)/rcx_patterns.rules $(PNR_SCRIPT) scripts/port_skew.tcl > $(ECO_DIR)/reports/port_skew.txt 2>&1; \
