@@ -11,3 +11,17 @@ set ::detail_route_options {-droute_time_limit 3600}
 # failed on 12,000 scan and data inputs. Copies of a gate near each group of its flops keep
 # the gated branches short.
 set ::clock_tree_options {-clone_clock_gates}
+
+# The global and detailed routers keep the net within this length where they can.
+proc bound_net_length {net length} {
+    set_net_routing -max_length $length [get_nets [$net getName]]
+}
+
+# Register pins reached from the pins through any logic, and register pins that reach them
+proc fanout_endpoints {pins} {
+    return [get_fanout -from $pins -endpoints_only -flat]
+}
+
+proc fanin_startpoints {pins} {
+    return [get_fanin -to $pins -startpoints_only -flat]
+}
