@@ -212,16 +212,20 @@ finish stage would do anyway. The frozen ``final.def`` and synthesized
 netlist are copied to ``build/eco/frozen/`` as the reference of the ECO's
 sign-off.
 
-``eco/eco.tcl`` runs in the router with the patched LEF and Liberty, the
-SRAM's views and the patched ``setRC.tcl``. Its steps are these:
+``eco/late_clocks.tcl`` and ``eco/eco.tcl`` run in the router with the
+patched LEF and Liberty, the SRAM's views and the patched ``setRC.tcl``. The
+first is a run of its own, so that its extraction leaves the ECO's repair on
+global-route parasitics. The steps are these:
 
 #. The frozen route is extracted with the patched rules, shorts and all. Port
-   registers must be clocked within 5% of the period (37 ps) of the mean
-   arrival. For every port register that arrives more than 20 ps after the
-   mean at SS, its clock path is followed up to the port, and a net on that
-   path that is longer than 1.5 times its pin span plus 40 um, which the
-   frozen route took around the crowding, is chosen to be routed again
-   within 1.2 times its span plus 10 um.
+   registers (every register on a timing path from or to a data or scan port)
+   must be clocked within 5% of the period (37 ps) of the mean arrival. For
+   every port register that arrives more than 20 ps after the mean at SS,
+   its clock path is followed up to the port, and a net on that path that is
+   longer than 1.5 times its pin span plus 40 um, which the frozen route
+   took around the crowding, is listed in ``build/eco/late_clock_nets.txt``
+   to be routed again within 1.2 times its span plus 10 um. The ECO proper
+   starts from the frozen database again.
 #. The fill and decap cells are removed, and global routing is built again
    for the incremental rounds.
 #. Every banned instance is replaced by its group from the table. A group of

@@ -6,7 +6,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_START = $(FROZEN_DIR)/11_finish.odb
 ECO_TABLE := eco/replacements.txt
 ECO_FROZEN := $(ECO_DIR)/frozen
-ECO_SCRIPTS := eco/eco.tcl $(ECO_TABLE) flow/settings.tcl $(FLOW_SDC) $(PNR_HOOK) $(ECO_HOOK) scripts/port_registers.tcl
+ECO_SCRIPTS := eco/eco.tcl eco/eco_setup.tcl eco/late_clocks.tcl scripts/clock_nets.tcl $(ECO_TABLE) flow/settings.tcl $(FLOW_SDC) $(PNR_HOOK) $(ECO_HOOK) scripts/port_registers.tcl
 ECO_KIT_FILES := $(KIT_ECO)/banned_cells.txt $(KIT_ECO)/rcx_patterns.rules $(KIT_ECO)/setRC.tcl
 
 .PHONY: eco eco-replacements eco-replacements-case check-banned-eco check-frozen check-frozen-case
@@ -23,6 +23,8 @@ $(ECO_DIR)/eco.stamp: $(KIT_ECO)/banned_cells.txt FORCE
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
 	@mkdir -p $(ECO_DIR)/logs $(ECO_FROZEN)
 	cp $(FROZEN_DIR)/final.def $(FROZEN_DIR)/1_synth.v $(ECO_FROZEN)/
+	ECO_START=$(ECO_START) KIT_ECO=$(KIT_ECO) ECO_DIR=$(ECO_DIR) \
+	  $(call pnr_run,eco/late_clocks.tcl,$(ECO_DIR)/logs/late_clocks.log)
 	ECO_START=$(ECO_START) KIT_ECO=$(KIT_ECO) ECO_DIR=$(ECO_DIR) ECO_TABLE=$(ECO_TABLE) \
 	  $(call pnr_run,eco/eco.tcl,$(ECO_DIR)/logs/eco.log)
 

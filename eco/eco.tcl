@@ -1,48 +1,4 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
-set platform $::env(PLATFORM_DIR)
-set patched $::env(KIT_ECO)
-set out $::env(ECO_DIR)
-set reports $out/reports
-file mkdir $reports
-
-# PATCHED KIT
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $patched/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/$memory_master.lef
-
-define_corners slow fast
-foreach {corner kit_corner} {slow SS fast FF} {
-    foreach lib [lsort [glob $patched/lib/asap7sc7p5t_*_${kit_corner}_nldm_*]] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/$memory_master.lib
-}
-
-# FROZEN DATABASE
-# The database carries its own copy of the cell views, banned masters included, so the
-# banned instances stay readable until they are replaced.
-read_db $::env(ECO_START)
-set block [ord::get_db_block]
-
-# CONSTRAINTS
-# As in the flow's stages, with the patched wire estimates
-set ::clock_tree_built 1
-set ::scan_enable_free 1
-read_sdc $::env(FLOW_SDC)
-set_false_path -from [get_ports scan_en]
-source $patched/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use [get_lib_cells $delay_cells]
-set_dont_use [get_lib_cells $layout_dont_use]
-if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
-    source $::env(PNR_HOOK)
-}
-source $::env(ECO_HOOK)
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file join [file dirname [info script]] eco_setup.tcl]
 
 set banned {}
 set stream [open $patched/banned_cells.txt]
@@ -133,36 +89,15 @@ proc unroute_changed {before} {
 }
 
 # CLOCK NETS OF LATE PORT REGISTERS
-# Port registers must be clocked within 5% of the period of the mean arrival. The clock path of
-# each one that arrives more than port_late_ps after the mean at SS is walked up to the port,
-# and a net there that the frozen route took far around the crowding is routed again within a
-# bound over its pin span.
-source [file join [file dirname [info script]] .. scripts port_registers.tcl]
-extract_routed $patched/rcx_patterns.rules
-set port_late_ps 20.0
-set detour_ratio 1.5
-set detour_um 40.0
+# Found on the extracted frozen route by a run of their own, which leaves the repair below on
+# the global routes' parasitics.
 set dbu [$block getDbUnitsPerMicron]
-
-proc pin_span {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [expr {double($span) / $::dbu}]
+set detoured {}
+set stream [open $out/late_clock_nets.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+    if {$name ne ""} { dict set detoured [$block findNet $name] 1 }
 }
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
+close $stream
 
 # Every rerouted clock net is held to its frozen length, with 2 um for the moves of
 # legalization, or to a bound over its pin span for a net that went around the crowding,
@@ -186,41 +121,6 @@ foreach net [$block getNets] {
         dict set clock_lengths [$net getName] [expr {double([[$net getWire] getLength]) / $dbu}]
     }
 }
-
-set port_flops [port_registers $block]
-set sum 0.0
-set count 0
-set arrivals {}
-foreach inst [$block getInsts] {
-    if {![string match $scan_pattern [[$inst getMaster] getName]]} continue
-    set pin [get_pins "[$inst getName]/CLK"]
-    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
-    set time [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + $time}]
-    incr count
-    if {[dict exists $port_flops [$inst getName]]} { dict set arrivals $inst $time }
-}
-set mean [expr {$sum / $count}]
-
-set detoured {}
-set late 0
-dict for {inst time} $arrivals {
-    if {$time - $mean <= $port_late_ps} continue
-    incr late
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![dict exists $clock_lengths [$net getName]]} break
-        if {[dict get $clock_lengths [$net getName]] > $detour_ratio * [pin_span $net] + $detour_um} {
-            dict set detoured $net 1
-        }
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
-        set net [$input getNet]
-    }
-}
-puts [format "port registers over %.0f ps after the mean of %.1f ps: %d; clock nets to route again: %d" \
-    $port_late_ps $mean $late [dict size $detoured]]
 
 # FILL
 set fill {}

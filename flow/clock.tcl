@@ -13,23 +13,7 @@ estimate_parasitics -placement
 # register tree below, since the tree builder would give them a tree of their own; with tree
 # they stay on and the builder takes them as sinks.
 set block [ord::get_db_block]
-# The clock port behind a clock net, through buffers, inverters and gates
-proc clock_root {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
-        if {$input eq "NULL"} { return "" }
-        set net [$input getNet]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] .. scripts clock_nets.tcl]
 
 set memories {}
 set memory_clock {}

@@ -12,38 +12,37 @@ if {[info exists ::env(ROUTED_RULES)]} {
 }
 
 # PORT REGISTERS
-# Registers that take an input port, or drive an output port, through buffers and inverters
-# alone.
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] port_registers.tcl]
 
 set port_flops [port_registers $block]
 
 # ARRIVALS
-# Rising clock arrival at every scan flop, against the mean of all flops of the same clock:
-# the late arrival stands for the slow corner, the early one for the fast corner.
+# Rising clock arrival at every port register against the mean of all registers of the same
+# clock: the late arrival stands for the slow corner, the early one for the fast corner.
 set limit [expr {0.05 * 740}]
 set worst 0
 foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     foreach clock {clk rr_clk} {
-        set sum 0.0
-        set count 0
-        set arrivals {}
-        foreach inst [$block getInsts] {
-            if {![string match $scan_pattern [[$inst getMaster] getName]]} continue
-            set pin [get_pins "[$inst getName]/CLK"]
-            if {[get_name [lindex [get_property $pin clocks] 0]] ne $clock} continue
-            set time [get_property $pin $property]
-            set sum [expr {$sum + $time}]
-            incr count
-            if {[dict exists $port_flops [$inst getName]]} { lappend arrivals $time }
-        }
-        if {!$count} continue
-        set mean [expr {$sum / $count}]
+        set found [port_arrivals $block $clock $property $port_flops]
+        if {![llength $found]} continue
+        lassign $found mean port_times
+        set arrivals [dict values $port_times]
         set early [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
         set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
-        puts [format "%-5s %-7s mean %6.1f ps, port registers %5d from %+6.1f to %+6.1f ps" \
-            $corner $clock $mean [llength $arrivals] $early $late]
+        set over 0
+        set farthest ""
+        set farthest_ps 0.0
+        dict for {inst time} $port_times {
+            set offset [expr {abs($time - $mean)}]
+            if {$offset > $limit} { incr over }
+            if {$offset >= $farthest_ps} {
+                set farthest [$inst getName]
+                set farthest_ps $offset
+            }
+        }
+        puts [format "%-5s %-7s mean %6.1f ps, port registers %5d from %+6.1f to %+6.1f ps, %d over, farthest %s" \
+            $corner $clock $mean [llength $arrivals] $early $late $over $farthest]
         if {$clock eq "clk"} {
             set worst [expr {max($worst, abs($early), abs($late))}]
         }

@@ -4,9 +4,17 @@
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 load_stage 8_clock
 set block [ord::get_db_block]
+load_hook
 # A register that takes rp1_data[0], found as the check finds port registers
-source [file join [file dirname [info script]] .. .. scripts port_registers.tcl]
-set victim [lindex [through_buffers [[$block findBTerm {rp1_data[0]}] getNet] in] 0]
+set victim ""
+foreach pin [fanout_endpoints [get_ports {rp1_data[0]}]] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match $scan_pattern [[$inst getMaster] getName]]} {
+        set victim $inst
+        break
+    }
+}
 if {$victim eq ""} { error "no register behind rp1_data\[0\]" }
 set pin "[$victim getName]/CLK"
 for {set stage 0} {$stage < 4} {incr stage} {
