@@ -10,7 +10,9 @@ set ::detail_route_options {-droute_time_limit 3600}
 # its branch spans about 100 um; on global routes those branches arrived 100 ps late and hold
 # failed on 12,000 scan and data inputs. Copies of a gate near each group of its flops keep
 # the gated branches short.
-set ::clock_tree_options {-clone_clock_gates}
+# The tree is built to 4% of the period rather than the builder's 10%, which would leave the
+# port registers nothing of their 5% around the mean for routing and the late kit update.
+set ::clock_tree_options {-clone_clock_gates -max_skew 4%}
 
 # The global and detailed routers keep the net within this length where they can.
 proc bound_net_length {net length} {
