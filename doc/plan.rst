@@ -948,11 +948,11 @@ enable loses about 289 ps to the skew (clock-stage skew report).
   at most 30 ps within a region, and regions by at most 30 ps.
 * The SRAMs stay sinks of the register tree, on the leaves of their own
   cluster.
-* Trunk and branches down to the leaf buffers run on M5 to M7 under a rule of
-  double spacing (48 nm on M5, 64 nm on M6 and M7). Of the 398 nets above the
-  leaves, at a mean span of 60 um (estimated), about 50 cross a cut, about
-  100 M6 tracks with the rule, inside what the wire plan leaves free. Leaf
-  nets, under 40 um, keep the default rule on M3 to M5.
+* Clock nets run on M4 to M7 with the default rule. Under a rule of double
+  width and spacing the global router took a trunk with pins 120 um apart
+  286 um around the crowding, which put its registers 100 ps after the mean.
+  The tree is built to a skew of 4% of the period (30 ps), so that the port
+  registers keep some of their 37 ps for routing and the late kit update.
 * Scan chains are stitched within regions: three chains over each port's
   region and its stop's box (5,774 flops, about 1,925 a chain) and four over
   the centre and the learner sides (8,369 flops, about 2,092 a chain), with
@@ -963,9 +963,8 @@ enable loses about 289 ps to the skew (clock-stage skew report).
 The aims are hold buffers under 3% of the cells (about 3,500; the
 global-routed database of main's build has 17,805 of 139,814 cells, 12.7%),
 and the port registers' clock arrivals within the specification's 37 ps of
-their mean on extracted parasitics (5% of the period; 16ff8ce's routed layout
-has 72.2 ps). The sign-off limits hold no skew entry, so the figure is the
-port-skew check's.
+their mean on extracted parasitics (5% of the period). A port register is
+any register on a timing path from or to a data or scan port.
 
 Global-route capacity
 ~~~~~~~~~~~~~~~~~~~~~

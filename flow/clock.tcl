@@ -29,8 +29,11 @@ set tree_options {}
 if {[info exists ::clock_tree_options]} {
     set tree_options $::clock_tree_options
 }
+# No clock net takes a non-default rule. With the doubled width and spacing the global router
+# took a trunk whose pins lie 120 um apart 286 um around the crowding, and its registers came
+# 100 ps after the mean; without the rule it takes 145 um.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none {*}$tree_options
 
 # Each SRAM clock pin joins the net one level above the nearest ungated register leaf, through
 # a buffer of its own beside the SRAM, so that it arrives with the registers; on a leaf itself

@@ -31,6 +31,34 @@ if {[info exists ::detail_route_options]} {
 }
 detailed_route -output_drc $build/reports/10_detail_route.drc.rpt -verbose 1 {*}$route_options
 
+# CLOCK DETOURS
+# The router can still take a clock net far around the crowding, which puts the port registers
+# behind it late. On the extracted route, such nets behind registers more than 20 ps after the
+# mean are routed again within 1.2 times their pin span plus 10 um, as the ECO does.
+source $::env(ECO_HOOK)
+source [file join [file dirname [info script]] .. scripts port_registers.tcl]
+source [file join [file dirname [info script]] .. scripts clock_nets.tcl]
+extract_routed $platform/rcx_patterns.rules
+set detours [detoured_clock_nets $block 20.0]
+if {[llength $detours]} {
+    global_route -allow_congestion
+    global_route -start_incremental
+    foreach name $detours {
+        set net [$block findNet $name]
+        set before [expr {double([[$net getWire] getLength]) / [$block getDbUnitsPerMicron]}]
+        puts [format "routing %s again: %.1f um for a pin span of %.1f um" $name $before [pin_span $net]]
+        bound_net_length $net [expr {1.2 * [pin_span $net] + 10.0}]
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/10_detail_route.drc.rpt -verbose 1 {*}$route_options
+    foreach name $detours {
+        set net [$block findNet $name]
+        set after [expr {[$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / [$block getDbUnitsPerMicron]}]
+        puts [format "%s now %.1f um" $name $after]
+    }
+}
+
 # ANTENNAS
 # ASAP7 has no antenna rules, so this finds nothing unless the kit gains some.
 set antennas [check_antennas -report_file $build/reports/10_detail_route.antenna.rpt]

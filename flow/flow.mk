@@ -55,6 +55,7 @@ STAGES := 2_floorplan 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_place 8
 7_place_SCRIPT := flow/place.tcl
 8_clock_SCRIPT := flow/clock.tcl
 8_clock_SOURCES := flow/scan_reorder.tcl scripts/clock_nets.tcl
+10_detail_route_SOURCES := scripts/clock_nets.tcl scripts/port_registers.tcl $(ECO_HOOK)
 9_global_route_SCRIPT := flow/global_route.tcl
 10_detail_route_SCRIPT := flow/detail_route.tcl
 11_finish_SCRIPT := flow/finish.tcl
