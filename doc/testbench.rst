@@ -253,6 +253,14 @@ run               what it covers                                               r
                   four new queues at one edge. Until every entry has been
                   given, a new queue must take an entry that was never
                   given, and a paused queue its own entry (8 fills)
+``never_given``   new queues written from a reset one at a time, each
+                  acknowledged before the next, until one to four entries
+                  were never given, then as many new queues at one edge and
+                  one to four at the next, each edge's writes to stops of
+                  their own: queues 590, 413 and 2004 and every pair of
+                  counts (17 trials). Each write must leave exactly 6
+                  cycles after its accept, those of the first edge on the
+                  entries never given
 ================  ===========================================================  ==============
 
 A queue is counted in flight from the accept of a write until the ack of its
@@ -400,6 +408,46 @@ The rule is checked only while entries that were never given remain. The run
 does not check it once the tracker is full, where a new queue takes a zero
 entry or reserves a victim, nor with two new queues for one stop at one edge,
 nor against reservations. The latency of these writes is not checked.
+
+``never_given`` checks the latency of new queues at the edge that takes the
+last entries that were never given and at the edge after it, where only zero
+entries are free. Each trial starts from a fabric reset of 2 to 12 cycles (the
+first from the start-up reset) and writes new queues one at a time on random
+ports, each acknowledged before the next, until one to four entries were never
+given. As many new queues are then accepted at one edge and one to four more
+at the next edge. Ports and stops are drawn at random, and the writes of one
+edge go to different stops. The first trial writes queues 590 (stop 2) and 413
+(stop 0) on ports 0 and 2 while two entries were never given, and queue 2004
+(stop 2) on port 3 at the next edge. The other 16 trials take every pair of
+the two counts once, in random order. A run takes about 23,500 cycles.
+
+Before the writes each trial checks that no write or ack is in flight, that
+every stop has its 16 credits, that exactly the drawn number of entries were
+never given and that no new queue holds an entry. A trial that finds any of
+these false fails the run, and so does one whose writes were not accepted at
+two successive edges. Each write must be injected exactly 6 cycles after its
+accept, the writes of the first edge on the entries never given, and every
+write on an entry of its own. The checks of the credits, of the count of
+entries never given, of a new queue without an entry, of the accept edges and
+of the first edge's entries were each seen to fail once, on a copy of the
+bench with its input or expected value changed.
+
+On the tracker of 109f14c the run fails with every seed. With
+``+max_errors=1000`` 38 to 42 of its 83 writes are late, in 15 of the 17
+trials (``+seed=1`` to ``+seed=10``). Only the trials with one entry never
+given and one or two writes at the next edge pass. A late write leaves 8
+cycles after its accept, except at the next edge after four entries that were
+never given, where most of the late writes leave after 10. With seed 1 it
+starts:
+
+::
+
+   queues 590, 413 and 2004: port 3 write of new queue 2004 accepted at edge 1369 injected at edge 1377, 8 cycles, expected edge 1375
+   trial 1, 3 never given, 4 at the next edge: port 0 write of new queue 1362 accepted at edge 2726 injected at edge 2734, 8 cycles, expected edge 2732
+   trial 1, 3 never given, 4 at the next edge: port 1 write of new queue 553 accepted at edge 2726 injected at edge 2734, 8 cycles, expected edge 2732
+
+The bench is built at 36 entries only (Limits), so the run does not reach the
+larger tracker sizes.
 
 Tolerances
 ----------

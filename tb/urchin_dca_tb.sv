@@ -1275,6 +1275,7 @@ module urchin_dca_tb;
       "resume_take":  test_resume_take();
       "resume_next":  test_resume_next();
       "kept_entries": test_kept_entries();
+      "never_given":  test_never_given();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle_traffic();

@@ -4129,6 +4129,267 @@
              resumes);
   endtask
 
+  // THE LAST ENTRIES NEVER GIVEN
+  // After a fabric reset new queues are written one at a time, each
+  // acknowledged before the next, until one to four entries were never given.
+  // As many new queues then arrive at one edge and take those entries, and
+  // one to four more new queues arrive at the next edge, where only zero
+  // entries are free. Each edge's writes go to stops of their own with all
+  // their credits, so every write must leave exactly 6 cycles after its
+  // accept.
+
+  // entries that no injection has named since the fabric reset
+  function automatic int never_given_count();
+    int count;
+    count = 0;
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      count += !scoreboard.tag_used[e];
+    end
+    return count;
+  endfunction
+
+  // New queues on random ports and distinct random stops
+  task automatic never_given_queues(int count, ref bit used [int], output bit [3:0] ports,
+                                    output bit [10:0] queue [PORTS]);
+    int order [PORTS];
+    int stop [STOPS];
+    int other;
+    int swap;
+
+    for (int p = 0; p < PORTS; p++) begin
+      order[p] = p;
+      stop[p] = p;
+      queue[p] = 0;
+    end
+    for (int p = PORTS - 1; p > 0; p--) begin
+      other = rng.below(p + 1);
+      swap = order[p];
+      order[p] = order[other];
+      order[other] = swap;
+      other = rng.below(p + 1);
+      swap = stop[p];
+      stop[p] = stop[other];
+      stop[other] = swap;
+    end
+    ports = 0;
+    for (int k = 0; k < count; k++) begin
+      queue_list fresh;
+      fresh = fresh_queues(1, used, stop[k]);
+      queue[order[k]] = fresh[0];
+      ports[order[k]] = 1;
+    end
+  endtask
+
+  // New queues one at a time until left entries were never given
+  task automatic give_all_but(int left, ref bit used [int]);
+    queue_list fresh;
+    int        written;
+
+    written = 0;
+    while (never_given_count() > left && written < 2 * TRACKER_ENTRIES) begin
+      fresh = fresh_queues(1, used);
+      probe(rng.below(PORTS), fresh[0]);
+      written++;
+    end
+  endtask
+
+  // new queues without an entry, each on a stop of its own
+  function automatic bit never_given_ready(bit [3:0] ports, bit [10:0] queue [PORTS], string what);
+    bit stop_used [int];
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
+      if (scoreboard.queue_tag[queue[p]] >= 0) begin
+        fail($sformatf("%s: new queue %0d already holds entry %0d", what, queue[p],
+                       scoreboard.queue_tag[queue[p]]));
+        return 0;
+      end
+      if (stop_used.exists(int'(queue[p][6:5]))) begin
+        fail($sformatf("%s: two writes of one edge go to stop %0d", what, queue[p][6:5]));
+        return 0;
+      end
+      stop_used[int'(queue[p][6:5])] = 1;
+    end
+    return 1;
+  endfunction
+
+  task automatic never_given_trial(int left, bit [3:0] first_ports, bit [10:0] first [PORTS],
+                                   bit [3:0] next_ports, bit [10:0] next [PORTS], string what,
+                                   ref bit used [int], ref int writes, ref int late,
+                                   ref int late_trials);
+    bit     fresh_entry [int];
+    bit     tags [int];
+    int     index [2][PORTS];
+    longint accepted;
+    int     missed;
+
+    give_all_but(left, used);
+    wait_idle();
+
+    // nothing in flight, full credits, exactly left entries never given
+    if (!traffic_idle()) begin
+      fail($sformatf("%s: %0d writes pending and %0d acks due before the trial", what,
+                     scoreboard.pending_total(), ack_tag_list.size()));
+      return;
+    end
+    for (int m = 0; m < STOPS; m++) begin
+      if (!credits_full(m)) begin
+        fail($sformatf("%s: stop %0d has not all its credits", what, m));
+        return;
+      end
+    end
+    if (never_given_count() != left) begin
+      fail($sformatf("%s: %0d entries never given, expected %0d", what, never_given_count(), left));
+      return;
+    end
+    if ($countones(first_ports) != left) begin
+      fail($sformatf("%s: %0d new queues for the %0d entries never given", what,
+                     $countones(first_ports), left));
+      return;
+    end
+    if (!never_given_ready(first_ports, first, what) || !never_given_ready(next_ports, next, what)) begin
+      return;
+    end
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      if (!scoreboard.tag_used[e]) begin
+        fresh_entry[e] = 1;
+      end
+    end
+
+    // While the tracker is idle the free choices alternate between two sets,
+    // so the accept moves against them at random.
+    wait_cycles(rng.range(0, 3));
+    clear_log();
+    log_injections = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_ports[p]) begin
+        send(p, first[p]);
+      end
+    end
+    wait_cycles(1);
+    for (int p = 0; p < PORTS; p++) begin
+      if (next_ports[p]) begin
+        send(p, next[p]);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_injected(p, 200);
+    end
+    log_injections = 0;
+
+    // accepts at two successive edges
+    accepted = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      index[0][p] = first_ports[p] ? logged_index(p, first[p]) : -1;
+      index[1][p] = next_ports[p] ? logged_index(p, next[p]) : -1;
+      if ((first_ports[p] && index[0][p] < 0) || (next_ports[p] && index[1][p] < 0)) begin
+        fail($sformatf("%s: a write on port %0d was not seen", what, p));
+        return;
+      end
+      if (accepted < 0 && index[0][p] >= 0) begin
+        accepted = log_accept[index[0][p]];
+      end
+    end
+    for (int step = 0; step < 2; step++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int i;
+        i = index[step][p];
+        if (i >= 0 && log_accept[i] != accepted + step) begin
+          fail($sformatf("%s: port %0d write of new queue %0d accepted at edge %0d, expected %0d",
+                         what, p, log_qh[i], log_accept[i], accepted + step));
+          return;
+        end
+      end
+    end
+
+    // exactly 6 cycles, the first edge on the entries never given
+    missed = 0;
+    for (int step = 0; step < 2; step++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int i;
+        i = index[step][p];
+        if (i < 0) begin
+          continue;
+        end
+        writes++;
+        if (log_tick[i] - log_accept[i] != LATENCY) begin
+          fail($sformatf("%s: port %0d write of new queue %0d accepted at edge %0d injected at edge %0d, %0d cycles, expected edge %0d",
+                         what, p, log_qh[i], log_accept[i], log_tick[i], log_tick[i] - log_accept[i],
+                         log_accept[i] + LATENCY));
+          missed++;
+        end
+        if (tags.exists(log_tag[i])) begin
+          fail($sformatf("%s: new queue %0d took entry %0d after another new queue", what,
+                         log_qh[i], log_tag[i]));
+        end
+        if (step == 0 && !fresh_entry.exists(log_tag[i])) begin
+          fail($sformatf("%s: new queue %0d took entry %0d while an entry never given was free",
+                         what, log_qh[i], log_tag[i]));
+        end
+        tags[log_tag[i]] = 1;
+      end
+    end
+    late += missed;
+    late_trials += missed > 0;
+    wait_idle();
+  endtask
+
+  task automatic test_never_given();
+    bit        used [int];
+    bit [10:0] first [PORTS];
+    bit [10:0] next [PORTS];
+    bit [3:0]  first_ports;
+    bit [3:0]  next_ports;
+    int        pairs [16];
+    int        other;
+    int        swap;
+    int        left;
+    int        count;
+    int        trials;
+    int        writes;
+    int        late;
+    int        late_trials;
+
+    writes = 0;
+    late = 0;
+    late_trials = 0;
+
+    // queues 590 (stop 2) and 413 (stop 0) take the last two, then 2004 (stop 2)
+    used[590] = 1;
+    used[413] = 1;
+    used[2004] = 1;
+    first = '{11'd590, 11'd0, 11'd413, 11'd0};
+    next = '{11'd0, 11'd0, 11'd0, 11'd2004};
+    never_given_trial(2, 4'b0101, first, 4'b1000, next, "queues 590, 413 and 2004", used, writes,
+                      late, late_trials);
+    trials = 1;
+
+    // every count never given against every count at the next edge, in random order
+    for (int i = 0; i < 16; i++) begin
+      pairs[i] = i;
+    end
+    for (int i = 15; i > 0; i--) begin
+      other = rng.below(i + 1);
+      swap = pairs[i];
+      pairs[i] = pairs[other];
+      pairs[other] = swap;
+    end
+    foreach (pairs[i]) begin
+      left = pairs[i] / 4 + 1;
+      count = pairs[i] % 4 + 1;
+      fabric_reset(rng.range(2, 12));
+      never_given_queues(left, used, first_ports, first);
+      never_given_queues(count, used, next_ports, next);
+      never_given_trial(left, first_ports, first, next_ports, next,
+                        $sformatf("trial %0d, %0d never given, %0d at the next edge",
+                                  trials, left, count), used, writes, late, late_trials);
+      trials++;
+    end
+    $display("never given: %0d trials, %0d of %0d writes late in %0d trials", trials, late, writes,
+             late_trials);
+  endtask
+
   // A STOP WITHOUT CREDITS
   // The stalled port's new queue waits at its decision for a credit. The
   // other ports' new queues go to the other stops and must not wait for it.
