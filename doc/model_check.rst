@@ -70,11 +70,17 @@ reservation), with its entry and, for takes and retargets, its queue and
 target. The entries apply the last decision at each edge, one edge after it
 was made, and the commits not yet counted are those of the last decision. One
 free choice per port and the victim choice are registered a cycle ahead,
-together with the take pointer and the port that reserved last. A valid entry
-always has an owner. The decision is a function of this state alone, as in
-the RTL, and the model caches it in the state with the environment's feasible
-grants, loads and acks (which adds no states). Ghost state records the writes
-in flight of each entry with their queue and target.
+together with the take pointer and the port that reserved last. The free
+choices are the entries never given, in index order, and then the zero entries
+in round robin after the last choice. Both groups are first taken from the
+entries that the decision at that edge cannot take, and the first n present
+choices come last, where n counts the writes loaded at that edge or woken by a
+take. The RTL also counts a write woken by rule 1 or 2, which only moves
+entries later in the order. A valid entry always has an owner. The decision is
+a function of this state alone, as in the RTL, and the model caches it in the
+state with the environment's feasible grants, loads and acks (which adds no
+states). Ghost state records the writes in flight of each entry with their
+queue and target.
 
 Writes of one queue with different targets are ordered as the plan states.
 The first write in order whose own rule passes sets the entry's target for the
@@ -235,29 +241,33 @@ The figures below come from the present models.
      - 0.2 s
      - no error
    * - pipeline, waits of port 0
-     - 4,383,410
-     - 54,903,901
-     - 1,023 s
+     - 4,502,542
+     - 56,635,498
+     - 1,587 s
      - no error
    * - pipeline, waits of port 1
-     - 4,383,220
-     - 54,903,883
-     - 1,034 s
+     - 4,502,636
+     - 56,638,142
+     - 1,588 s
      - no error
    * - claim run, waits of port 2
      - 496,238
      - 5,118,914
-     - 154 s
+     - 369 s
      - no error
 
-The runs use 4 threads on a machine shared with other jobs, one run at a time.
-The message model grew from 28,800 states because a valid entry now always has
-an owner. The pipeline runs are about three times larger than with one take
-per cycle (1,298,005 and 1,522,179 states). Their state holds the owner of
-every valid entry, a second free choice, a take pointer that moves on every
-allowed take and the port that reserved last. With a rule for every load slot
-and the environment's choices checked in each guard, the port 0 run explored
-about 2,500 states a second. One rule for each number of loading ports and the
+The runs use 4 threads on a machine shared with other jobs. The times above
+are of the four runs at once, while the port runs of the last model took 1,023
+and 1,034 s one run at a time. Ranking the choices that the decision may take
+last added about 119,000 states to each port run, which had 4,383,410 and
+4,383,220 states before, and left the other runs as they were. The message
+model grew from 28,800 states because a valid entry now always has an owner.
+The pipeline runs are about three times larger than with one take per cycle
+(1,298,005 and 1,522,179 states). Their state holds the owner of every valid
+entry, a second free choice, a take pointer that moves on every allowed take
+and the port that reserved last. With a rule for every load slot and the
+environment's choices checked in each guard, the port 0 run explored about
+2,500 states a second. One rule for each number of loading ports and the
 cached feasible grants, loads and acks raised that to about 4,500. The port
 runs take about 17 minutes each, past the five minutes that we allowed, and
 ``make model`` takes about 38 minutes.

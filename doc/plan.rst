@@ -166,10 +166,15 @@ edge at which an entry is given already includes that change.
 The free and victim choices are registered a cycle ahead from registered state, and the
 decision only confirms them:
 
-* The four free choices are two free entries from the low end of the table
-  and two from the high end, preferring entries never given to zero entries,
-  and within each group entries that are not present choices, which the
-  decision may take. A high choice that equals a low one is dropped. An entry that the last decision
+* The four free choices are taken first from the free entries that the
+  decision made at the same edge cannot take, entries never given before zero
+  entries, and then in the same way from those that it may take. That decision
+  may take its first n present choices, where n is the number of its writes
+  that were loaded at that edge or were allowed in the previous cycle while
+  their stop request was down. The first two choices are the first two entries
+  in that order, counting from the low end of the table within each group, and
+  the other two are the next two, counting from the high end. With fewer than
+  four free entries there are as many choices. An entry that the last decision
   changes is not free. A choice is confirmed when neither the decision made at
   the same edge nor a hit vector registered since holds its entry, and the
   confirmed choices are used in choice order, so a refused choice costs no

@@ -250,6 +250,13 @@ begin
   return free_ok[k] & Free(free_choice[k]);
 end;
 
+-- The writes loaded or woken at the last edge take the first confirmed choices, one each, so a registered
+-- choice ahead of their number may be taken at this edge. A write that waits for its stop is not counted.
+function AtRisk(e: entry_t; takers: 0..PORTS): boolean;
+begin
+  return exists k: port_t do k < takers & free_ok[k] & free_choice[k] = e endexists;
+end;
+
 function Owns(p: port_t): boolean;
 begin
   return exists e: entry_t do entry[e].reserved & entry[e].owner = p endexists;
@@ -585,6 +592,7 @@ var
   ack: 0..1;
   drain_next: boolean;
   choices: 0..PORTS;
+  takers: 0..PORTS;
   next_free_ok: array [port_t] of boolean;
   next_free: array [port_t] of entry_t;
   start: entry_t;
@@ -703,32 +711,41 @@ begin
     endif;
   endfor;
 
-  -- register the next free and victim choices from the state before this edge
+  -- register the next free and victim choices from the state before this edge, first the entries that
+  -- this decision cannot take and then those it may take, in each pass entries never given first
+  takers := 0;
+  for p: port_t do
+    if stage[p].valid & (stage[p].fresh | stage[p].woke) then
+      takers := takers + 1;
+    endif;
+  endfor;
   for k: port_t do
     next_free_ok[k] := false;
     undefine next_free[k];
   endfor;
   choices := 0;
-  for x: entry_t do
-    if choices < PORTS & !entry[x].valid & Free(x) then
-      next_free_ok[choices] := true;
-      next_free[choices] := x;
-      choices := choices + 1;
-    endif;
-  endfor;
   start := ENTRIES - 1;
   for k: port_t do
     if free_ok[k] then
       start := free_choice[k];
     endif;
   endfor;
-  for i: 1..ENTRIES do
-    candidate := (start + i) % ENTRIES;
-    if choices < PORTS & entry[candidate].valid & Free(candidate) then
-      next_free_ok[choices] := true;
-      next_free[choices] := candidate;
-      choices := choices + 1;
-    endif;
+  for pass: 0..1 do
+    for x: entry_t do
+      if choices < PORTS & !entry[x].valid & Free(x) & AtRisk(x, takers) = (pass = 1) then
+        next_free_ok[choices] := true;
+        next_free[choices] := x;
+        choices := choices + 1;
+      endif;
+    endfor;
+    for i: 1..ENTRIES do
+      candidate := (start + i) % ENTRIES;
+      if choices < PORTS & entry[candidate].valid & Free(candidate) & AtRisk(candidate, takers) = (pass = 1) then
+        next_free_ok[choices] := true;
+        next_free[choices] := candidate;
+        choices := choices + 1;
+      endif;
+    endfor;
   endfor;
   next_victim_ok := false;
   undefine next_victim;

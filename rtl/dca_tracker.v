@@ -760,75 +760,147 @@ module dca_tracker #(
     endgenerate
 
     // NEXT FREE AND VICTIM CHOICES
-    // From registered state only, so the decision cycle only confirms them. Two free choices come from the low
-    // end of the entries and two from the high end, preferring entries never given, then zero entries, and in
-    // each group the entries that are not present choices, which the decision may take. An entry that the last
-    // decision changes is not free.
+    // From registered state only, so the decision cycle only confirms them. The four free choices are the
+    // first four candidates in tier order: entries never given, then zero entries, and both again for the
+    // entries that the decision at this edge may take. An entry that the last decision changes is not free.
     localparam TIERS = 4;
 
-    wire [ENTRIES-1:0]   chosen_now = free_choice[0 +: ENTRIES] | free_choice[ENTRIES +: ENTRIES] |
-                                      free_choice[2*ENTRIES +: ENTRIES] | free_choice[3*ENTRIES +: ENTRIES];
-
-    wire [ENTRIES-1:0]   candidate  = choice_open & ~pointed & ~touched;
-    wire [TIERS*ENTRIES-1:0] ranked = {candidate & valid & chosen_now, candidate & valid & ~chosen_now,
-                                       candidate & ~valid & chosen_now, candidate & ~valid & ~chosen_now};
-    wire [TIERS*ENTRIES-1:0]   ranked_high;
-    wire [2*TIERS*ENTRIES-1:0] low_pick;
-    wire [2*TIERS*ENTRIES-1:0] high_pick;
-
-    // only the picks are used
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [1:0]           low_found_unused;
-    wire [1:0]           high_found_unused;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // The writes loaded at the last edge or woken take at most one choice each, in choice order, so the first
+    // as many present choices as there are such writes are at risk. A write that waits for its stop is not
+    // counted, so that its choices keep the entries never given ahead of zero entries.
+    wire [2:0]           taker_count = {2'b00, loaded_last[0] | woken[0]} + {2'b00, loaded_last[1] | woken[1]} +
+                                       {2'b00, loaded_last[2] | woken[2]} + {2'b00, loaded_last[3] | woken[3]};
+    wire [PORTS-1:0]     row_at_risk = {taker_count > 3'd3, taker_count > 3'd2, taker_count > 3'd1, taker_count > 3'd0};
+    wire [ENTRIES-1:0]   at_risk;
 
     generate
-        for (e = 0; e < TIERS*ENTRIES; e = e + 1) begin : mirror
-            assign ranked_high[e] = ranked[(e / ENTRIES)*ENTRIES + ENTRIES - 1 - (e % ENTRIES)];
+        for (e = 0; e < ENTRIES; e = e + 1) begin : risk
+            assign at_risk[e] = |(row_at_risk & {free_choice[3*ENTRIES + e], free_choice[2*ENTRIES + e],
+                                                 free_choice[ENTRIES + e], free_choice[e]});
         end
     endgenerate
 
-    dca_first_two #(
-        .WIDTH (TIERS*ENTRIES)
-    ) u_low_pick (
-        .request (ranked),
-        .pick    (low_pick),
-        .found   (low_found_unused)
-    );
+    wire [ENTRIES-1:0]   candidate = choice_open & ~pointed & ~touched;
+    wire [TIERS*ENTRIES-1:0] ranked = {candidate & valid & at_risk, candidate & ~valid & at_risk,
+                                       candidate & valid & ~at_risk, candidate & ~valid & ~at_risk};
 
-    dca_first_two #(
-        .WIDTH (TIERS*ENTRIES)
-    ) u_high_pick (
-        .request (ranked_high),
-        .pick    (high_pick),
-        .found   (high_found_unused)
-    );
+    // CANDIDATES AHEAD OF EACH TIER
+    // A prefix count over groups of four, each tier padded to whole groups, as a thermometer saturated at
+    // four: bit i is set for more than i candidates. The last tier's own count is not needed.
+    localparam TIER_GROUPS  = (ENTRIES + 3) / 4;
+    localparam COUNT_GROUPS = (TIERS - 1) * TIER_GROUPS;
+    localparam COUNT_LEVELS = $clog2(COUNT_GROUPS);
 
-    // a high choice that is also a low one is dropped
-    wire [PORTS*ENTRIES-1:0] free_next;
+    wire [4*COUNT_GROUPS-1:0] total [0:COUNT_LEVELS] /* verilator split_var */;
+    wire [4*TIERS-1:0]        ahead_count;
+    wire [4*TIERS-1:0]        ahead_exact;     // bit i: exactly i candidates ahead
 
     generate
-        for (e = 0; e < ENTRIES; e = e + 1) begin : free_fold
-            wire [1:0] low_at;
-            wire [1:0] high_at;
+        for (b = 0; b < TIERS - 1; b = b + 1) begin : tier_group
+            wire [4*TIER_GROUPS-1:0] bits = {{(4*TIER_GROUPS-ENTRIES){1'b0}}, ranked[b*ENTRIES +: ENTRIES]};
 
-            for (k = 0; k < 2; k = k + 1) begin : end_pick
-                wire [TIERS-1:0] low_tier;
-                wire [TIERS-1:0] high_tier;
+            for (k = 0; k < TIER_GROUPS; k = k + 1) begin : group
+                wire [3:0] quad = bits[k*4 +: 4];
 
-                for (b = 0; b < TIERS; b = b + 1) begin : tier
-                    assign low_tier[b]  = low_pick[k*TIERS*ENTRIES + b*ENTRIES + e];
-                    assign high_tier[b] = high_pick[k*TIERS*ENTRIES + b*ENTRIES + ENTRIES - 1 - e];
+                assign total[0][(b*TIER_GROUPS + k)*4 +: 4] = {&quad,
+                    (quad[0] & quad[1] & quad[2]) | (quad[0] & quad[1] & quad[3]) | (quad[0] & quad[2] & quad[3]) | (quad[1] & quad[2] & quad[3]),
+                    (quad[0] & quad[1]) | (quad[0] & quad[2]) | (quad[0] & quad[3]) | (quad[1] & quad[2]) | (quad[1] & quad[3]) | (quad[2] & quad[3]),
+                    |quad};
+            end
+        end
+
+        for (p = 0; p < COUNT_LEVELS; p = p + 1) begin : stage
+            for (k = 0; k < COUNT_GROUPS; k = k + 1) begin : span
+                if (k >= (1 << p)) begin : merge
+                    wire [3:0] here  = total[p][k*4 +: 4];
+                    wire [3:0] prior = total[p][(k - (1 << p))*4 +: 4];
+
+                    assign total[p + 1][k*4 +: 4] = {here[3] | prior[3] | (here[2] & prior[0]) | (here[1] & prior[1]) | (here[0] & prior[2]),
+                                                     here[2] | prior[2] | (here[1] & prior[0]) | (here[0] & prior[1]),
+                                                     here[1] | prior[1] | (here[0] & prior[0]),
+                                                     here[0] | prior[0]};
+                end else begin : hold
+                    assign total[p + 1][k*4 +: 4] = total[p][k*4 +: 4];
                 end
+            end
+        end
 
-                assign low_at[k]  = |low_tier;
-                assign high_at[k] = |high_tier;
+        for (b = 0; b < TIERS; b = b + 1) begin : tier_ahead
+            if (b == 0) begin : first
+                assign ahead_count[3:0] = 4'b0000;
+            end else begin : later
+                assign ahead_count[b*4 +: 4] = total[COUNT_LEVELS][(b*TIER_GROUPS - 1)*4 +: 4];
+            end
+            assign ahead_exact[b*4 +: 4] = {ahead_count[b*4 +: 3], 1'b1} & ~ahead_count[b*4 +: 4];
+        end
+    endgenerate
+
+    // PICKS IN EACH TIER
+    // The low and the high picks of a tier are its first two candidates from either end. The low picks fill
+    // the first two choices while fewer than two candidates are ahead of the tier, and the high picks fill the
+    // other two, past the entries that the low picks took.
+    wire [PORTS*ENTRIES-1:0] free_next;
+    wire [PORTS*TIERS*ENTRIES-1:0] tier_choice;   // choice k from tier b at [(k*TIERS + b)*ENTRIES +: ENTRIES]
+
+    // only the picks are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2*TIERS-1:0]   low_found_unused;
+    wire [2*TIERS-1:0]   high_found_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        for (b = 0; b < TIERS; b = b + 1) begin : tier_pick
+            wire [ENTRIES-1:0]   request = ranked[b*ENTRIES +: ENTRIES];
+            wire [ENTRIES-1:0]   request_high;
+            wire [2*ENTRIES-1:0] low_pick;
+            wire [2*ENTRIES-1:0] high_pick;
+            wire [3:0]           placed = ahead_exact[b*4 +: 4];
+
+            for (e = 0; e < ENTRIES; e = e + 1) begin : mirror
+                assign request_high[e] = request[ENTRIES - 1 - e];
             end
 
-            assign free_next[e]             = low_at[0];
-            assign free_next[ENTRIES + e]   = low_at[1];
-            assign free_next[2*ENTRIES + e] = high_at[0] & ~|low_at;
-            assign free_next[3*ENTRIES + e] = high_at[1] & ~|low_at;
+            dca_first_two #(
+                .WIDTH (ENTRIES)
+            ) u_low_pick (
+                .request (request),
+                .pick    (low_pick),
+                .found   (low_found_unused[b*2 +: 2])
+            );
+
+            dca_first_two #(
+                .WIDTH (ENTRIES)
+            ) u_high_pick (
+                .request (request_high),
+                .pick    (high_pick),
+                .found   (high_found_unused[b*2 +: 2])
+            );
+
+            for (e = 0; e < ENTRIES; e = e + 1) begin : entry_pick
+                wire low_first   = low_pick[e];
+                wire low_second  = low_pick[ENTRIES + e];
+                wire high_first  = high_pick[ENTRIES - 1 - e];
+                wire high_second = high_pick[2*ENTRIES - 1 - e];
+                wire past_low    = placed[2] | (placed[1] & ~low_first) | (placed[0] & ~low_first & ~low_second);
+
+                assign tier_choice[b*ENTRIES + e]             = placed[0] & low_first;
+                assign tier_choice[(TIERS + b)*ENTRIES + e]   = (placed[0] & low_second) | (placed[1] & low_first);
+                assign tier_choice[(2*TIERS + b)*ENTRIES + e] = past_low & high_first;
+                assign tier_choice[(3*TIERS + b)*ENTRIES + e] = (past_low & high_second) | (placed[3] & high_first);
+            end
+        end
+
+        // an entry is in one tier at most
+        for (k = 0; k < PORTS; k = k + 1) begin : free_row
+            for (e = 0; e < ENTRIES; e = e + 1) begin : free_entry
+                wire [TIERS-1:0] in_tier;
+
+                for (b = 0; b < TIERS; b = b + 1) begin : tier
+                    assign in_tier[b] = tier_choice[(k*TIERS + b)*ENTRIES + e];
+                end
+
+                assign free_next[k*ENTRIES + e] = |in_tier;
+            end
         end
     endgenerate
 
