@@ -314,9 +314,8 @@ before the next, until every entry has been given. Queue 381 (stop 3) is then
 written once on port 2, and again on port 1 at the edge at which port 0's
 write of new queue 527 (stop 0) is accepted. Each later trial resumes the
 queues written last, because their entries lie where the next free choices
-are made. It starts 0 to 3 cycles after the last ack, since the choices
-alternate between two sets while the tracker is idle, and the pins do not
-show which set is registered.
+are made. It starts 0 to 3 cycles after the last ack, so that the resumed
+write meets the tracker at different points after the ack.
 
 A resumed write registers its hit vector at the edge at which the free
 choices are registered. On the tracker of f376e4f a choice that the vector
@@ -356,10 +355,9 @@ queue that still holds an entry, most often the previous trial's new queue,
 and the new queue goes to one of the other stops. Before each trial the run checks that no write or ack is in
 flight, that both stops have all 16 credits, that the new queue holds no entry
 and that the paused queue's entry is at zero. A trial that finds any of these
-false fails the run. The new queue takes the paused entry in about two trials
-of five, because the free choices alternate while the tracker is idle, and
-the run also fails if that happens in fewer than one in eight of the trials
-one edge apart. It takes about 6,700 cycles.
+false fails the run. The new queue takes the paused entry in some of the
+trials, and the run also fails if that happens in fewer than one in eight of
+the trials one edge apart. It takes about 6,700 cycles.
 
 One edge apart, the paused write registers its hit vector at the edge at which
 the new write's decision gives the paused entry away. On the tracker of
@@ -380,8 +378,7 @@ then after fabric resets of 2 to 12 cycles. New queues are written one at a
 time on random ports, and after each of them, in 30% of the steps, a queue
 written before is written again alone (one of the last four or any). Each
 write is acknowledged before the next is sent. The next write is accepted 1 to
-4 edges after the edge that samples that ack, because the choices alternate
-between two sets while the tracker is idle. In every second fill, 30% of the
+4 edges after the edge that samples that ack. In every second fill, 30% of the
 steps write two to four new queues at one edge instead, on different ports and
 each to a stop of its own, never more than there are never-given entries. Half
 of these sets add a paused queue on the remaining port, to the remaining stop.

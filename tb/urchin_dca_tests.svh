@@ -3825,8 +3825,7 @@
     int early;
     int late;
 
-    // The pins do not show which of the two alternating sets of free choices
-    // is registered, so the accept moves against them at random.
+    // The accept moves against the tracker's state at random.
     taken = 0;
     wait_cycles(rng.range(0, 3));
 
@@ -3960,8 +3959,7 @@
     $display("resume next: %0d queues written alone, paused entry taken in %0d of %0d trials one edge apart, %0d of %0d two edges apart, %0d of %0d three edges apart",
              written, taken[1], trials[1], taken[2], trials[2], taken[3], trials[3]);
 
-    // The new queue takes the paused entry in about two trials of five,
-    // because the free choices alternate while the tracker is idle. Fewer
+    // The new queue takes the paused entry in some of the trials. Fewer
     // than one in eight means the run no longer reaches the case.
     if (taken[1] * 8 < trials[1]) begin
       fail($sformatf("the new queue took the paused queue's entry in %0d of %0d trials one edge apart",
@@ -3980,8 +3978,7 @@
                             string what, ref int home [int], ref int holder [int]);
     int tag [PORTS];
 
-    // The free choices alternate between two sets while the tracker is
-    // idle, so the accept comes 1 to 4 edges after the last ack.
+    // The accept comes 1 to 4 edges after the last ack.
     wait_idle(2000, 0);
     wait_cycles(rng.range(0, 3));
     clear_log();
@@ -4257,8 +4254,7 @@
       end
     end
 
-    // While the tracker is idle the free choices alternate between two sets,
-    // so the accept moves against them at random.
+    // The accept moves 0 to 3 edges at random.
     wait_cycles(rng.range(0, 3));
     clear_log();
     log_injections = 1;
