@@ -222,7 +222,7 @@ global-route parasitics. The steps are these:
    must be clocked within 5% of the period (37 ps) of the mean arrival. For
    every port register that arrives more than 20 ps after the mean at SS,
    its clock path is followed up to the port, and a net on that path that is
-   longer than 1.5 times its pin span plus 40 um, which the frozen route
+   longer than 1.25 times its pin span plus 25 um, which the frozen route
    took around the crowding, is listed in ``build/eco/late_clock_nets.txt``
    to be routed again within 1.2 times its span plus 10 um. The ECO proper
    starts from the frozen database again.

@@ -6,7 +6,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_START = $(FROZEN_DIR)/11_finish.odb
 ECO_TABLE := eco/replacements.txt
 ECO_FROZEN := $(ECO_DIR)/frozen
-ECO_SCRIPTS := eco/eco.tcl eco/eco_setup.tcl eco/late_clocks.tcl scripts/clock_nets.tcl $(ECO_TABLE) flow/settings.tcl $(FLOW_SDC) $(PNR_HOOK) $(ECO_HOOK) scripts/port_registers.tcl
+ECO_SCRIPTS := eco/eco.tcl eco/eco_setup.tcl eco/late_clocks.tcl scripts/clock_nets.tcl scripts/clock_detours.tcl $(ECO_TABLE) flow/settings.tcl $(FLOW_SDC) $(PNR_HOOK) $(ECO_HOOK) scripts/port_registers.tcl
 ECO_KIT_FILES := $(KIT_ECO)/banned_cells.txt $(KIT_ECO)/rcx_patterns.rules $(KIT_ECO)/setRC.tcl
 
 .PHONY: eco eco-replacements eco-replacements-case check-banned-eco check-frozen check-frozen-case

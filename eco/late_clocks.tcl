@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] eco_setup.tcl]
 source [file join [file dirname [info script]] .. scripts port_registers.tcl]
+source [file join [file dirname [info script]] .. scripts clock_detours.tcl]
 
 # CLOCK NETS OF LATE PORT REGISTERS
 # Port registers must be clocked within 5% of the period of the mean arrival. On the frozen

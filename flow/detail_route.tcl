@@ -34,10 +34,12 @@ detailed_route -output_drc $build/reports/10_detail_route.drc.rpt -verbose 1 {*}
 # CLOCK DETOURS
 # The router can still take a clock net far around the crowding, which puts the port registers
 # behind it late. On the extracted route, such nets behind registers more than 20 ps after the
-# mean are routed again within 1.2 times their pin span plus 10 um, as the ECO does.
+# mean are routed again within 1.2 times their pin span plus 10 um, as the ECO does. A branch
+# of two sinks 65 um apart ran 138 um, one of four ran 293 um for 194 um.
 source $::env(ECO_HOOK)
 source [file join [file dirname [info script]] .. scripts port_registers.tcl]
 source [file join [file dirname [info script]] .. scripts clock_nets.tcl]
+source [file join [file dirname [info script]] .. scripts clock_detours.tcl]
 extract_routed $platform/rcx_patterns.rules
 set detours [detoured_clock_nets $block 20.0]
 if {[llength $detours]} {
