@@ -207,6 +207,18 @@ and against bounded waits with the learner moving a queue.
      - serious
      - The k-th write that hits no entry takes the k-th confirmed choice.
      - bench ``resume_take``; pipeline model (model-checking note)
+   * - R6
+     - With one to seven entries never given, the high end's free choices
+       repeated the low end's and were dropped, so two or three choices were
+       registered, and new queues at the next edge left after 8 to 10 cycles.
+     - serious
+     - Four distinct choices in tier order, the present choices that the
+       decision may take ranked last. Open: a write loaded at the last edge
+       that does not take its choice still marks it at risk, so a new queue
+       can take a zero entry while that never-given entry is free, and the
+       free pick is longer (a scratch timing of the synthesized netlist from
+       decision_claim to free_choice: -289.1 ps against -239.8 ps).
+     - bench ``never_given``; pipeline model (model-checking note)
 
 Floorplan change
 ----------------
