@@ -552,12 +552,13 @@ catch them. We prove these with Yosys (``make formal``, files in
   claim or reservation applied to a reserved entry. The environment is
   assumed to commit only allowed writes and to change a stage-3 handle only at
   a load. ``make formal`` runs it at 16 entries, the smallest legal size. On
-  de1d4c2 the induction took 26 minutes beside other runs on the machine.
-  It was not run at the block's 36 entries.
+  adba751 it passes, and the induction took 58 minutes beside other runs on
+  the machine. It was not run at the block's 36 entries.
 
-The mutation check on 1dd36d3 catches 26 of the 30 changes it draws. Two of
-the four survivors are the changes proved above (``~reserved[e]`` in
-``open_claim`` and bit 4 of the sweep's count). The other two are not caught:
+The mutation check on adba751 catches 26 of the 30 changes it draws and
+proves one more equivalent itself. Two of the four survivors are the changes
+proved above (``~reserved[e]`` in ``open_claim`` and bit 4 of the sweep's
+count). The other two are not caught:
 
 * Port 3's ``select_moving`` held at zero in ``held_changing``. A held entry
   that the last decision gave to another queue no longer counts as a hit, so
@@ -567,8 +568,8 @@ the four survivors are the changes proved above (``~reserved[e]`` in
   reserved. Four ports hold at most four reservations and four drain claims,
   far fewer than 36 entries, so we believe no run reaches the case. This is
   argued, not proved.
-* A term of the count of two dropped in one group of the high free pick
-  (``group_total``). The check does not name the group, and no run of the
+* A term of the count of two inverted in one group of a tier's high free
+  pick (``group_total`` of ``tier_pick[0].u_high_pick``). No run of the
   sign-off's list was found that catches it.
 
 ``make -C tests/formal cases`` runs each proof on a bad input and passes only
