@@ -410,14 +410,34 @@ against -187.7 ps and -29.7 ps for the frozen layout on the installed ones,
 36 slew misses, one open net and port skew +45.7 ps at SS (runs, ECO port
 skew). The release cost was not measured again on this layout.
 
+On the frozen layout of 113fce2
+-------------------------------
+
+The frozen database is now the build of 113fce2, with the mended free pick,
+a clock tree without non-default rules and the route stage's clock-detour
+step. The ECO finds 3,090 port registers more than 20 ps after the mean at
+SS and five clock nets behind them over 1.25 times their span plus 25 um,
+which it routes again at their lengths (to within 6 um), since their routes
+are already about as short as their pins allow. It replaced 15,966 banned
+instances and added 3,985 buffers in repair, from -117.7 ps of hold on
+global-route parasitics, and rerouted 29,038 nets; the router rests at
+36,943 markers against the frozen 33,565. No banned instance remains (0 of
+145,908 cells) and the frozen check finds no miss. Its partial sign-off
+passes lock, size, placement, structure, grid, equiv, crossings, frozen,
+parasitics and corners, and gives setup -204.9 ps at SS and hold -22.0 ps
+at FF on the patched rules, with the rp_ready outputs within their budget,
+and 29 slew misses. The timing step of its clock group puts the port
+registers from -42.7 to +48.2 ps around the mean at SS, and within 37 ps at
+TT and FF.
+
 Still open
 ----------
 
 * The ECO cannot sign off while the frozen route does not converge. Its
   routing, DRC, LVS, drop and setup stay open with those of the frozen layout.
-* Port registers behind the long gated trunks of some payload entries arrive
-  more than 37 ps after the mean at SS and TT on the patched rules. Sizing up
-  their trunk buffers and routing their nets again within bounds did not
-  bring them in (runs, ECO port skew).
+* Port registers of some payload entries arrive more than 37 ps after the
+  mean at SS on the patched rules, behind their gated trunks. Sizing up
+  trunk buffers and routing their nets again within bounds did not bring
+  them in on the layout of 56aa5d6 (runs, ECO port skew).
 * Setup is not repaired by the ECO, and the patched rules cost setup slack at
   SS on top of the frozen layout's miss.
