@@ -417,8 +417,8 @@ The frozen database is now the build of 113fce2, with the mended free pick,
 a clock tree without non-default rules and the route stage's clock-detour
 step. The ECO finds 3,090 port registers more than 20 ps after the mean at
 SS and five clock nets behind them over 1.25 times their span plus 25 um,
-which it routes again at their former lengths (to within 6 um); each has
-five pins or more, and the route stage had not shortened them either. It replaced 15,966 banned
+which it routes again at their former lengths (to within 6 um), as the
+route stage had left them. It replaced 15,966 banned
 instances and added 3,985 buffers in repair, from -117.7 ps of hold on
 global-route parasitics, and rerouted 29,038 nets; the router rests at
 36,943 markers against the frozen 33,565. No banned instance remains (0 of
