@@ -423,8 +423,8 @@ instances and added 3,985 buffers in repair, from -117.7 ps of hold on
 global-route parasitics, and rerouted 29,038 nets; the router rests at
 36,943 markers against the frozen 33,565. No banned instance remains (0 of
 145,908 cells) and the frozen check finds no miss. Its partial sign-off
-passes lock, size, placement, structure, grid, equiv, crossings, frozen,
-parasitics and corners, and gives setup -204.9 ps at SS and hold -22.0 ps
+passes lock, size, placement, structure, grid, macros, equiv, crossings,
+power, frozen, parasitics and corners, and gives setup -204.9 ps at SS and hold -22.0 ps
 at FF on the patched rules, with the rp_ready outputs within their budget,
 and 29 slew misses. The timing step of its clock group puts the port
 registers from -42.7 to +48.2 ps around the mean at SS, and within 37 ps at
