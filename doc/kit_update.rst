@@ -410,10 +410,10 @@ against -187.7 ps and -29.7 ps for the frozen layout on the installed ones,
 36 slew misses, one open net and port skew +45.7 ps at SS (runs, ECO port
 skew). The release cost was not measured again on this layout.
 
-On the frozen layout of 113fce2
+On the frozen layout of 6a3f044
 -------------------------------
 
-The frozen database is now the build of 113fce2, with the mended free pick,
+The frozen database is now the build of 6a3f044, with the mended free pick,
 a clock tree without non-default rules and the route stage's clock-detour
 step. The ECO finds 3,090 port registers more than 20 ps after the mean at
 SS and five clock nets behind them over 1.25 times their span plus 25 um,

@@ -63,7 +63,7 @@ port registers          -42.8 to +86.5 ps, 497     -42.8 to +39.6 ps, 486
 fast corner             -26.1 to +65.0 ps, 9 over  -26.1 to +29.2 ps, none
 ======================  =========================  ==========================
 
-The layout of 113fce2
+The layout of 6a3f044
 ---------------------
 
 The flow with both changes ran on the mended tracker (RTL of adba751) at
@@ -75,7 +75,7 @@ the leaf, and port 2's payload entry 1 stayed 94.3 ps late behind a branch
 of 65.5 um span routed 137.9 um).
 
 =================================  ================  ================
-route stage, installed rules       56aa5d6           113fce2
+route stage, installed rules       56aa5d6           6a3f044
 =================================  ================  ================
 setup at SS (flow's timing)        -264.7 ps         -308.1 ps
 hold at FF (flow's timing)         -6.0 ps           -37.4 ps

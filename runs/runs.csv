@@ -126,8 +126,8 @@ ready-move,de1d4c2,36,global route,-276.0,-316589.5,-240.5,279,,87442,30279,56.0
 ready-size-global-route,de1d4c2,36,global route,-486.5,-397320.3,-233.6,374,,87442,30279,56.0
 given-entry,56aa5d6,36,detailed route,-264.7,-484477.5,-6.0,,40240,87442,30279,56.0
 eco-port-skew,2019622,36,eco detailed route,-261.0,-605222.5,9.8,,41246,87442,30279,56.0
-clock-detours,113fce2,36,placement,9.4,0.0,0.8,,,86853,30259,55.9
-clock-detours,113fce2,36,clock tree,-48.9,-6881.2,2.5,,,86853,30259,55.9
-clock-detours,113fce2,36,global route,-372.0,-429399.8,-139.6,37,,86853,30259,55.9
-clock-detours,113fce2,36,detailed route,-308.1,-449664.4,-37.4,,33565,86853,30259,55.9
-clock-detours,113fce2,36,eco detailed route,-243.8,-495046.0,3.5,,36943,86853,30259,55.9
+clock-detours,6a3f044,36,placement,9.4,0.0,0.8,,,86853,30259,55.9
+clock-detours,6a3f044,36,clock tree,-48.9,-6881.2,2.5,,,86853,30259,55.9
+clock-detours,6a3f044,36,global route,-372.0,-429399.8,-139.6,37,,86853,30259,55.9
+clock-detours,6a3f044,36,detailed route,-308.1,-449664.4,-37.4,,33565,86853,30259,55.9
+clock-detours,6a3f044,36,eco detailed route,-243.8,-495046.0,3.5,,36943,86853,30259,55.9
