@@ -1,3 +1,11 @@
+# The register whose pin this is, or an empty name for a port or another cell
+proc register_of {pin} {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} { return "" }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match $::scan_pattern [[$inst getMaster] getName]]} { return "" }
+    return $inst
+}
+
 # Names of the registers on a timing path from or to a data or scan port. Clocks, resets,
 # scan enable and test mode stand in no such path.
 proc port_registers {block} {
@@ -13,11 +21,8 @@ proc port_registers {block} {
             set pins [fanin_startpoints $port]
         }
         foreach pin $pins {
-            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-            set inst [sta::sta_to_db_inst $cell]
-            if {[string match $::scan_pattern [[$inst getMaster] getName]]} {
-                dict set flops [$inst getName] 1
-            }
+            set inst [register_of $pin]
+            if {$inst ne ""} { dict set flops [$inst getName] 1 }
         }
     }
     return $flops

@@ -6,14 +6,11 @@ load_stage 8_clock
 set block [ord::get_db_block]
 load_hook
 # A register that takes rp1_data[0], found as the check finds port registers
+source [file join [file dirname [info script]] .. .. scripts port_registers.tcl]
 set victim ""
 foreach pin [fanout_endpoints [get_ports {rp1_data[0]}]] {
-    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-    set inst [sta::sta_to_db_inst $cell]
-    if {[string match $scan_pattern [[$inst getMaster] getName]]} {
-        set victim $inst
-        break
-    }
+    set victim [register_of $pin]
+    if {$victim ne ""} break
 }
 if {$victim eq ""} { error "no register behind rp1_data\[0\]" }
 set pin "[$victim getName]/CLK"
