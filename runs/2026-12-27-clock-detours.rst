@@ -86,6 +86,23 @@ port registers at FF               up to +69.5 ps    -22.2 to +32.7
                                    (sign-off)        ps, none over
 =================================  ================  ================
 
+Sign-off excerpts
+-----------------
+
+From ``signoff run ... --only`` on the build of 6a3f044 and its ECO (the
+frozen groups slack, electrical, lvs and ir; the ECO's slack), lines cut at 150 characters:
+
+.. code-block:: text
+
+   urchin_dca:slack:setup/func/SS: -0.19837 ns (at least 0), rp0_data[421] to g_port[0].u_front.g_entry[5].payload[421]$_DFF_P_/D; 5093 of 64408 endpoints miss, by 306.8 ns in all
+   urchin_dca:slack:hold/func/SS: -0.041225 ns (at least 0), g_port[2].u_front.g_entry[4].payload[158]$_DFF_P_/QN to g_port[2].u_front.launch_data[115]$_DFF_P_/SI; 163 of 64402 endpoin
+   urchin_dca:electrical:slew/func/SS: 246 pins over; worst _121951_/A1 0.8195 ns (at most 0.32), _087882_/B 0.7914 ns (at most 0.32)
+   urchin_dca:lvs:shorts: 2069 shorts: ms0_data[289] to net14885, ms0_data[364] to net10299 to net11678, ms0_data[498] to net13694 to net44811, ms0_tag[4] to net10759, ms2_data
+   urchin_dca:ir:drop/VDD: 4.6784 % (at most 2.5), 32.7 mV at rebuffer19886 (306.558, 45.09)
+   urchin_dca:ir:drop/VSS: 3.5917 % (at most 2.5), 25.1 mV at clkbuf_3_2_0__032742_ (321.3, 45.9)
+   urchin_dca_eco:slack:setup/func/SS: -0.20487 ns (at least 0), u_control.u_learner.g_side[1].bank[6].u_ram.u_ram/rd_out[14] to u_control.u_learner.g_side[1].hit[0]$_DFF_P_/D; 5747 of 6440
+   urchin_dca_eco:slack:hold/func/SS: -0.02124 ns (at least 0), rp0_be[55] to g_port[0].u_front.g_entry[4].payload[567]$_DFF_P_/D; 71 of 64402 endpoints miss, by 0.4415 ns in all
+
 Left open
 ---------
 
